@@ -230,7 +230,7 @@ Registers of a partition
 ======= ===================== ====== ========= ===============================================================
 Address Register              Access Reset     Meaning
 ======= ===================== ====== ========= ===============================================================
-0x00    identity              R      see text  ``32'h0B10_0000`` plus ``part_id``
+0x00    identity              R      see text  ``32'h0B10_0000`` + 256 x contexts + ``part_id``
 0x01    scratch               RW     0         ring-side storage for software
 0x02    counter clear         W      \-        any write clears every core counter of the node; reads give 0
 0x03    snapshot              W      \-        any write requests a fresh snapshot of the counters; reads give 0
@@ -246,6 +246,8 @@ Address Register              Access Reset     Meaning
 0x19    header accesses       R      \-        cycles in which the header SRAM was enabled
 0x1A    bank accesses         R      \-        sum over the four banks of cycles in which the bank was enabled
 ======= ===================== ====== ========= ===============================================================
+
+In the identity register, contexts is the partition's number of walk contexts (``WALK_CONTEXTS``).
 
 Registers of the top
 ~~~~~~~~~~~~~~~~~~~~

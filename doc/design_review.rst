@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan of Glaucous-OBE was reviewed before design work by reviewers who had only the requirements and the plan.
+Each fault that they could show with a failing case is listed below with its severity, the fix that the
+specification now states, and the bench run, model or sign-off step that covers it.
+A second set of cases (S1 to S3) came from a later reading of the plan and the requirements.
+The status column tells whether the covering test has been run on the current design, and with what result.
+Bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The engine is idle and one modify three hops deep goes to partition 0. The top's root gate closes after the
+       dispatch, so the credit that the partition returns two cycles later reaches a stopped clock and is lost.
+       Eight such updates leave no credit, and ``feed_tready`` stays low for good. The initial credits are lost the
+       same way when the top finishes its clear before the partitions.
+     - The top's gate enable includes every dispatch credit counter below its maximum, and the top's own
+       initialisation.
+     - ``latency``: nine isolated non-best updates to one partition, each followed by idle, then one more that must
+       be accepted. ``core_reset``: a feed beat in the first cycle after initialisation.
+   * - R2
+     - high
+     - ``rst_n`` falls while partitions 2 and 3 are gated. Their synchronous resets see no edge, so books, ``busy``
+       and credits survive the reset, and the first beat for partition 2 blocks the feed. A four-state run shows X
+       on the gated clock after power-up.
+     - ``reset_active`` (the synchronised reset, held one cycle past its release) is ORed into every gate enable,
+       and the initialisation flag resets to 1.
+     - ``core_reset``: ``rst_n`` alone while two partitions are idle, then traffic to them. The four-state reset
+       simulation.
+   * - R3
+     - high
+     - One beat, then ``feed_tvalid`` low. The leaf gate of ``feed_rx`` gives no edge, so the beat stays valid and
+       is dispatched again until the credits run out, and the top never gates.
+     - The leaf gate's enable is ``feed_tvalid`` or a held beat.
+     - ``latency``: one isolated beat, then idle, and exactly one update enters the book. ``idle`` shows the gates
+       closed.
+   * - R4
+     - high
+     - The prefetch buffer holds A and F and the head is H. A refill read of H is in flight when a delete pushes B
+       (B.next = H, head = B). The read returns J. Setting head = J leaks B, and keeping head = B hands H out twice.
+       Forwarding cannot see it, because the conflict is on the head register.
+     - ``free_list`` alone owns the head. A freed node goes into the prefetch buffer while there is room, otherwise
+       the push waits for the refill read and links to the head that it returned.
+     - The pipeline model with this interleaving. ``races``: the directed free-list race. ``errors`` and ``races``:
+       free-node count against the model, and a full fill, drain and refill of one partition.
+   * - R5
+     - medium
+     - A delete of the best of a two-level side on an idle engine. The next node must be read for the result, and
+       with a three-cycle hop ``tob_tvalid`` rises at E14, with no margin.
+     - The next read is issued from the forwarded best row at E7, giving 13 edges.
+     - ``latency``: ``FIGURE best_update_latency_cycles``, the worst of modify, delete and new best at the best
+       level.
+   * - R6
+     - high
+     - Every update reads the single-port header and every add and delete writes it. With equal thirds that is
+       1.67 accesses an update, a ceiling of 600 updates per 1,000 cycles, so 20 contexts cannot reach their 625.
+     - The plan gives three bounds (contexts, header port, banks) for a stated mix of half modifies, a quarter adds
+       and a quarter deletes. More than 16 contexts need a relief of the header port, planned and reviewed first.
+     - ``partition_rate``: the rate with that mix, and the header and bank utilisation beside it.
+   * - R7
+     - high
+     - ``tob_tready`` is low and ``tob_tx`` (two entries) holds one beat. The merge issues reads in two cycles in a
+       row, both rows are written, and the second beat finds the buffer full and is lost. Later equal results are
+       suppressed, so the trigger block keeps a stale best.
+     - The merge reserves a ``tob_tx`` entry when it issues the TOB read, and ``tob_tx`` has four entries.
+     - ``backpressure``: ``tob_tready`` random and held low for long spans, every change checked against the
+       model.
+   * - R8
+     - medium
+     - The suppression enable is written 0 twice, so the toggle is back at 0. ``rst_n`` alone resets the core copy
+       to 1 and the last-seen toggle to 0. The ring says suppression is off while the core suppresses. A counter
+       read after the error flag clears returns the old snapshot.
+     - A ring node sends its whole configuration again when its core leaves reset, and answers counter reads with
+       the error flag until a fresh snapshot arrives.
+     - ``core_reset``: ``rst_n`` alone after configuration writes, then ring reads and traffic that depends on the
+       configuration.
+   * - R9
+     - medium
+     - Best bid 100 x 5 at node N, then an add of bid 100 x 3. The walk hits N and inserts a second node at 100,
+       and a later delete at 100 reports a level that the feed has deleted. Separately, near an empty free list an
+       add can fail or succeed depending on whether a delete of another series, earlier on the feed but completing
+       later, has returned its node.
+     - An add at a price that has a level fails as a duplicate. The interface specification states that an add's
+       outcome near an empty free list follows completion order across series, and the bench accepts either
+       outcome there.
+     - ``errors``: every failure class, and free-list exhaustion with interleaved deletes.
+   * - R10
+     - medium
+     - About 6,800 flops per partition at 0.36 um2 plus 17,000 other cells take about 3,850 um2, not 3,000, and the
+       first outline would be 59% full before the tree and hold buffers.
+     - The first outline is 112 x 168 um (622 rows), the engine about 260 x 346 um, both recomputed from the trial
+       synthesis. The size ceiling stays at twice each estimate, and the count against the estimate is tracked by
+       the sizing step.
+     - Trial synthesis counts and the outline derivation in the plan, section Floorplan.
+   * - R11
+     - medium
+     - ``wake_q`` on a short free-running branch sits about 150 ps before the partition's mean arrival, and sign-off
+       holds port registers to 5% of the period around the mean, so ``clocks`` fails. ``feed_rx`` on its leaf gate
+       risks the same.
+     - Every register on a port path is clocked at its level's mean arrival. The root gate enable still has about
+       800 ps from a register at the mean.
+     - ``signoff run --only clocks`` at both levels after the clock tree.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - Series 5 has a best bid at 100 with quantity 20. The level empties, and the feed decoder sends a delete for
+       price 100 with quantity 0 and order count 0. If zero quantity failed every opcode, the level would stay in
+       the book, its node would never be freed, and the engine would keep reporting a bid that no longer exists.
+     - Zero quantity fails an add or a modify only. A delete ignores its quantity and order count fields.
+     - ``errors``: a delete with quantity 0 and order count 0 removes the level and reports the next best.
+   * - S2
+     - medium
+     - Queues 0 and 2 have even series at their heads (TOB SRAM 0), queue 3 odd series (SRAM 1), and queue 1 is
+       empty. With one round-robin pointer that skips a queue whose SRAM is busy, queue 0 and queue 3 alternate and
+       queue 2 is never served while the burst lasts.
+     - The merge keeps one round-robin pointer for each TOB SRAM, moved only by a grant to that SRAM.
+     - ``latency``: the merge fairness case, which bounds the wait of partition 2's results.
+   * - S3
+     - medium
+     - Nothing said when counter snapshots are taken. A snapshot taken on a read answers with the old value, and a
+       continuous refresh keeps a request crossing into the core, which holds the root gates open and defeats the
+       idle power target.
+     - A snapshot is taken only on a write to the snapshot register. Until it arrives, counter reads return the
+       error flag, and afterwards they return that snapshot. Nodes make no periodic requests.
+     - ``ring``: snapshot semantics. ``idle``: gates closed with the ring idle.

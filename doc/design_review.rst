@@ -5,7 +5,6 @@ The plan of Glaucous-OBE was reviewed before design work by reviewers who had on
 Each fault that they could show with a failing case is listed below with its severity, the fix that the
 specification now states, and the bench run, model or sign-off step that covers it.
 A second set of cases (S1 to S3) came from a later reading of the plan and the requirements.
-The status column tells whether the covering test has been run on the current design, and with what result.
 Bench runs are named by their ``+test`` plusarg.
 
 First review

@@ -1,0 +1,326 @@
+Glaucous-OBE plan
+=================
+
+Glaucous-OBE keeps the full-depth price-level books of 512 option series and reports every change of top of book.
+Updates arrive from the feed decoder on a 128-bit AXI4-Stream at up to one a cycle, and top-of-book changes leave
+on another 128-bit AXI4-Stream to the trigger block.
+The engine is built in ASAP7 and closed at 900 MHz (1.111 ns) at the SS corner (0.63 V, 100 C).
+
+One book partition, ``obe_partition``, is hardened once and placed four times around a central spine that holds the
+shared top logic of ``obe_engine``.
+Each partition owns 128 series.
+The engine holds 22 SRAM macros and about 112,000 placed cells.
+Ports, word formats, the register ring and the outcome of every conflict are given in the interface specification
+(*Glaucous-OBE interface*).
+This plan gives the structure, the pipelines, the clocking and the floorplan, and derives the main sizes and margins.
+
+Units
+-----
+
+======================= ================ ===================================================================
+Level                   Instance         Function
+======================= ================ ===================================================================
+``obe_engine``          ``u_feed_rx``    registers the feed beat and decodes its partition
+``obe_engine``          ``u_dispatch``   sends each update on its partition's credit link
+``obe_engine``          ``u_merge``      four result queues, round robin per top-of-book SRAM
+``obe_engine``          ``u_tob_store``  top of book of 512 series in two 256x128 SRAMs, suppression
+``obe_engine``          ``u_tob_tx``     four-entry output buffer of top-of-book beats
+``obe_engine``          ``u_ring_node``  the top's node of the register ring
+``obe_partition``       ``u_intake``     eight-entry queue on the dispatch link
+``obe_partition``       ``u_contexts``   ``WALK_CONTEXTS`` walk contexts, per-series order
+``obe_partition``       ``u_headers``    per-side header SRAM (256x64)
+``obe_partition``       ``u_nodes``      four node banks (256x128) with per-bank write queues
+``obe_partition``       ``u_forward``    forwarding of in-flight writes into returning node reads
+``obe_partition``       ``u_free_list``  free-list head and four-entry prefetch buffer
+``obe_partition``       ``u_result_tx``  result queue on the result credit link
+``obe_partition``       ``u_ring_node``  the partition's node of the register ring
+======================= ================ ===================================================================
+
+The partition's unit instance names are those of the RTL; the table lists them by function.
+
+Book structure
+--------------
+
+A partition keeps 1,024 level nodes in four 256x128 banks and one header per series and side in a 256x64 SRAM.
+A node holds the price, aggregate quantity and order count of one level, links to the previous and next levels,
+and an owner tag (local series and side).
+The levels of one side form a doubly linked list from the best level to the worst.
+Node address bits [1:0] select the bank, so consecutive nodes of the free list fall in different banks.
+
+============ ======= =========================================
+Node field   Bits    Row bits
+============ ======= =========================================
+price        32      [31:0]
+quantity     32      [63:32]
+orders       16      [79:64]
+previous     10      [89:80]
+next         10      [99:90]
+owner        8       [107:100]
+============ ======= =========================================
+
+============ ======= =========================================
+Header field Bits    Row bits
+============ ======= =========================================
+best         10      [9:0]
+tail         10      [19:10]
+depth        11      [30:20]
+best price   32      [62:31]
+non-empty    1       [63]
+============ ======= =========================================
+
+The macros have no write mask, so every write carries a whole row that the writer has read.
+A chip enable is raised only in a cycle with a read or a write, and read data is valid only in the cycle after
+the read.
+
+Partition pipeline
+------------------
+
+An update passes through the units in this order.
+
+1. The intake takes the dispatch link into an eight-entry queue and returns a credit for each entry popped.
+2. The context table allocates a free context to the head of the queue. A context waits while an older live
+   context holds the same series (either side), so updates of one series complete in arrival order and other
+   series pass it.
+3. The context reads the side's header. A target better than the best price, or any add to an empty side, becomes
+   a new best with no walk. Otherwise the context walks from the best node.
+4. The node store issues at most one access a bank a cycle. Writes queue per bank in program order, and queued
+   writes go before hop reads.
+5. The forwarding stage compares the address of each returning node read with every write that is queued or was
+   issued after that read. The youngest match replaces the bank data. It is one pipeline stage: compare, priority
+   select and a 128-bit mux into the context's walk register.
+6. A hop compares the node's price with the target, then ends (hit, insert point or tail) or reads the next node.
+7. The commit writes the changed nodes, the neighbours' links and the header. An add takes a node from the free
+   list, which alone owns the list head and keeps four prefetched free nodes. A delete pushes its node into the
+   prefetch buffer while that has room. Otherwise the push waits until any refill read in flight has returned, and
+   the node is then written with its next link set to the head that the read returned.
+8. The result queue sends a result whenever the update touched the best level. It returns nothing otherwise.
+
+After ``rst_n`` the partition clears its 256 headers and threads all 1,024 nodes onto the free list, four nodes a
+cycle, and only then returns its dispatch credits.
+A delete of the best level needs the next node's price and quantity for its result, so that read is issued from the
+forwarded row of the best node in the cycle after it is captured.
+
+Top pipeline
+------------
+
+The feed stage registers the beat and decodes the target partition in the same stage, so the partition's wake
+leaves one cycle before the update.
+Dispatch sends the update on its partition's link while it holds a credit and holds ``feed_tready`` low when it
+cannot.
+The merge takes the four result queues with one round-robin pointer for each top-of-book SRAM, moved only by a grant
+to that SRAM, and skips a queue whose series falls in the SRAM that is busy in this cycle.
+Results of one series come from one partition in order, so their order is kept.
+The top-of-book store reads the series' row, compares the reported side and writes the row back if it changed.
+Each SRAM is read and written in alternate cycles, so a result always reads a row that holds every earlier write.
+A change becomes a beat in the four-entry output buffer.
+The merge reserves an output entry when it issues the read, because a row that has been written cannot take its
+beat back.
+After ``rst_n`` the top clears its 512 rows before it accepts a beat.
+
+Latency
+-------
+
+An update to the best level of an idle engine raises ``tob_tvalid`` 11 edges after its feed handshake edge E0 for a
+modify and a new best, and 13 for a delete of the best, which needs the next node.
+The requirement is 14.
+
+===== ================= ===============================================================
+Edge  Unit              Action for a delete of the best level
+===== ================= ===============================================================
+E0    feed stage        beat and one-hot wake registered
+E1    dispatch          dispatch link flop (125 um to the spine centre)
+E2    intake            partition input flop, root gate opened by the wake of E0
+E3    context table     context allocated, header read issued
+E4    header store      header captured, best compared
+E5    node store        best node read issued
+E6    forwarding        best node captured with forwarding
+E7    node store        next node read issued from the forwarded row
+E8    forwarding        next node captured
+E9    result queue      node writes queued, result link flop
+E10   merge             merge input flop
+E11   top-of-book store read issued
+E12   top-of-book store row compared, write issued
+E13   output buffer     output flop, ``tob_tvalid`` high
+===== ================= ===============================================================
+
+One spare edge remains on this path, so no stage may be added to it.
+
+Throughput
+----------
+
+The engine accepts one feed beat a cycle while the load is spread over the partitions, so each partition receives
+one update in four cycles.
+A partition's rate is the least of three bounds.
+With the bench mix of half modifies, a quarter adds and a quarter deletes, at uniform depths of zero to four hops:
+
+================= =============================================== ========================= =========
+Bound             Accesses or occupancy per update                Updates per cycle         At 16
+================= =============================================== ========================= =========
+walk contexts     about 20 cycles held under load                 ``WALK_CONTEXTS`` / 20    0.80
+header port       one read, a write for each add and delete: 1.5  1 / 1.5                   0.67
+four banks        modify h+2, add or delete h+5: 5.5 on average   4 / 5.5                   0.73
+================= =============================================== ========================= =========
+
+The goal of 0.5 x ``WALK_CONTEXTS`` / 16 updates a cycle holds up to 16 contexts with margin.
+Above 16 the header port is over 85% busy, so more than 16 contexts need a relief of that port, planned and
+reviewed before the value is chosen.
+
+Clocks, gating and resets
+-------------------------
+
+============== ========= ============================================================
+Clock          Period    Use
+============== ========= ============================================================
+``clk``        1.111 ns  core of both levels
+``ring_clk``   10 ns     register ring, asynchronous to ``clk``
+both           10 ns     scan shift (mode ``shift``)
+============== ========= ============================================================
+
+Each partition has a root clock gate, ``u_root_gate``, ahead of its whole tree, SRAMs included.
+Its enable is ``wake_q | busy | reset_active``.
+``wake_q`` registers ``disp_wake`` on the free-running branch.
+``busy`` is true while the intake queue, any context, a bank write queue or the result queue holds work, while
+result credits are outstanding, during initialisation and while a ring request crosses into the core.
+The top has its own root gate, enabled by a valid beat in the feed stage, any top pipeline stage, any ``res_wake``,
+any dispatch credit count below its maximum, its own initialisation, a pending ring request and ``reset_active``.
+The feed stage sits on a leaf gate, ``u_feed_gate``, enabled by ``feed_tvalid`` or a held beat.
+Only the wake registers, the gate-enable registers and the core-side synchronisers run free, so an idle engine
+clocks a few hundred flops.
+
+Every register on a port path is clocked at the mean clock arrival of its level, because sign-off holds port
+registers to 5% of the period around the mean.
+The enables of the root gates have the least time in the design: the gate's clock is near the root while the
+launching flop is at the mean, so with a tree of about 200 ps the enable has about 800 ps, and its logic is kept
+to a few levels.
+
+Flops that need a reset use a synchronous one, released by a two-flop reset synchroniser of their own domain, one
+for each domain at each level.
+``reset_active`` is the synchronised reset held for one cycle past its release, and it is ORed into every gate
+enable, so a synchronous reset always sees clock edges.
+Configuration crosses from the ring to the core by a toggle handshake with a synchronised toggle.
+Counters cross from the core to the ring by a request and acknowledge handshake with a held snapshot, only on a
+write to the snapshot register.
+
+Scan
+----
+
+Scan is full scan with separate chains for each clock domain, stitched by placement after the first global
+placement.
+ASAP7 scan flops have only an inverted output and no asynchronous reset, which the synchronous resets allow for.
+No chain starts or ends on a synchroniser's first stage.
+Partition chains are stitched inside the partition, and the top wires each of them to its own engine scan ports.
+In ``shift`` both clocks run at 10 ns and the constraints hold ``scan_en`` and ``test_mode`` at 1.
+``test_mode`` holds the synchronised resets inactive, and every clock gate's test enable is ``scan_en``.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                west                spine                east
+      +--------------------+  +------------+  +--------------------+
+      | u_partition_0  R0  |  |  ring/cfg  |  | u_partition_1  MY  |
+      | banks far side     |  |  TOB SRAM 0|  | banks far side     |
+      |      ports near -> |  |  merge     |  | <- ports near      |
+      +--------------------+  |  dispatch  |  +--------------------+
+    feed  ==== channel ======>|  tob_store |====== channel ====>  tob
+      +--------------------+  |  TOB SRAM 1|  +--------------------+
+      |      ports near -> |  |            |  | <- ports near      |
+      | u_partition_2  MX  |  |            |  | u_partition_3  R180|
+      +--------------------+  +------------+  +--------------------+
+                    south edge: clk, resets, ring, scan
+
+The partitions are 1.5:1 rectangles at 54% utilisation, mirrored 2x2 around the spine.
+A partition's long east edge faces the spine, and all its ports sit on that edge in the 70 um nearest the engine's
+centre line.
+The four banks form a row along the far end: two in MY with pins facing east, a walk region of about 40 um, and two
+in R0 with pins facing west.
+The forwarding mux, the walk registers and the bank address muxes sit in the walk region, where the four banks'
+128-bit buses meet.
+The header SRAM, intake, context table and result queue sit between the banks and the ports, and the root gate and
+clock pin beside the ports.
+
+The partition outline follows from its cell area.
+With the first estimate of 3,850 um2 of cells (about 6,800 scan flops at 0.36 um2 and 17,000 other cells) and
+6,320 um2 of macros (four banks of 16.72 x 84 um and a header SRAM of 16.72 x 42 um), 54% utilisation gives about
+18,800 um2, a 1.5:1 outline of about 112 x 168 um, or 622 rows of 0.27 um.
+The row count is kept even, so that mirrored copies keep their rails.
+The outline is recomputed from the trial synthesis in the section Sizing.
+
+The engine is about 260 x 346 um: two partition widths and a 36 um spine across, and two partition heights and a
+10 um channel down.
+The spine holds the top logic and both TOB SRAMs upright with pins facing its centre.
+The feed bus enters at the west end of the channel between ``u_partition_0`` and ``u_partition_2``, and the
+top-of-book bus leaves at the east end of the channel between ``u_partition_1`` and ``u_partition_3``.
+Each bus of about 130 pins fits its 10 um mouth only when spread over M2, M4 and M6.
+No channel is wider than 12 um.
+The clock, resets, ring and scan pins sit on the south edge at the spine.
+
+Power grid and IR
+-----------------
+
+Partitions route signals on M1 to M6 and take their supply on M6 straps.
+The top routes signals up to M7, and M8 and M9 carry supply only.
+M9 takes the bumps, whose arrays for VDD and VSS each have a 50 um pitch, offset by half a pitch.
+The top joins the partitions' M6 straps from M7.
+
+IR is judged at the workload's power, so the requirement's factor of 1.25 is folded into the limits.
+The drops of the two levels add, so the budget is shared out between them:
+
+============ ================== ==================
+Level        Limit at workload  At 1.25 x power
+============ ================== ==================
+partition    0.4%               0.5%
+top          2.0%               2.5%
+sum          2.4%               3.0%
+============ ================== ==================
+
+Each 256x128 macro draws 3.5 mW and each 256x64 macro 2 mW for IR.
+
+Power
+-----
+
+Standard-cell power is measured at SS on three bench runs: full load (``workload``, which also gives IR), partial
+load (``partial``, one partition at its sustained rate and three idle) and idle (``idle``, no updates).
+Idle must be at most 15% and partial at most 50% of full load.
+Clock power dominates, so the root gates carry these targets, and leakage at 100 C is watched through the Vt mix.
+SLVT is at most 25% of cells at each level.
+LVT is the main flavour, and RVT replaces it wherever slack allows.
+
+Constraints
+-----------
+
+Constraints are written for each mode and clock.
+``func`` sets ``clk`` at 1.111 ns and ``ring_clk`` at 10 ns, with uncertainty of 33 ps for setup and 8 ps for hold,
+5% derates early and late on cells and nets, and 10% on the SRAMs, whose views are typical only.
+Port delays count from the mean clock arrival at the registers:
+
+=================== ========== =================================================================
+Ports               Outside    Reason
+=================== ========== =================================================================
+``feed_*``          450 ps     the decoder abuts the west edge
+``tob_*``           500 ps     the trigger block sits across a channel
+``ring_*``          5 ns       ring clock, half its period
+``scan_*``          2.5 ns     shift clock, a quarter of its period
+=================== ========== =================================================================
+
+Paths between ``clk`` and ``ring_clk`` and from the asynchronous resets carry a ``set_max_delay
+-ignore_clock_latency`` of at most 1.0 ns and no hold check.
+The partition's port budgets follow from the flop-to-flop links and are checked by flat timing across the levels.
+
+Sizing
+------
+
+``WALK_CONTEXTS`` of ``obe_partition`` moves the partition's size most.
+It is chosen from the trial synthesis within 12 to 16 to come nearest 24,000 cells per partition.
+The partition's throughput scales with it.
+
+Verification
+------------
+
+A transaction-level reference model (``model/obe_model.py``) follows the interface specification.
+The self-checking testbench ``obe_engine_tb`` is written from the specification by another author than the RTL, and
+tests the partition where it stands in the engine.
+Its runs are listed in the design review table (*Glaucous-OBE design review*).
+Two Murphi models, run by ``make model``, check the credit links with a reset of either end and the partition
+pipeline cycle by cycle.

@@ -1,0 +1,89 @@
+# Engine, scan shift mode
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 33 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The top-of-book SRAMs come with a typical view alone, so their delays get 10% either way at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Test controls
+# Shift moves every chain, with clock gates open and the synchronised resets held inactive by test_mode.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [get_ports {feed_tready ring_out_valid ring_out_data[*] scan_out[*]}]
+set_load 10 [get_ports {tob_tvalid tob_tdata[*]}]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Feed
+set feed_inputs [get_ports {feed_tvalid feed_tdata[*]}]
+set_input_delay {*}$core -max 450 $feed_inputs
+set_input_delay {*}$core -min 0 $feed_inputs
+set_output_delay {*}$core -max 450 [get_ports feed_tready]
+set_output_delay {*}$core -min 0 [get_ports feed_tready]
+
+# Top of book
+set tob_outputs [get_ports {tob_tvalid tob_tdata[*]}]
+set_output_delay {*}$core -max 500 $tob_outputs
+set_output_delay {*}$core -min 0 $tob_outputs
+set_input_delay {*}$core -max 500 [get_ports tob_tready]
+set_input_delay {*}$core -min 0 [get_ports tob_tready]
+
+# Register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring -max 5000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 5000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# Scan ports
+# Chains 3p and 3p+1 of each partition and chain 12 shift on clk, chains 3p+2 and 13 on ring_clk.
+set core_chains {0 1 3 4 6 7 9 10 12}
+set ring_chains {2 5 8 11 13}
+set core_scan_inputs [get_ports [lmap chain $core_chains {string cat scan_in \[ $chain \]}]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {string cat scan_out \[ $chain \]}]]
+set ring_scan_inputs [get_ports [lmap chain $ring_chains {string cat scan_in \[ $chain \]}]]
+set ring_scan_outputs [get_ports [lmap chain $ring_chains {string cat scan_out \[ $chain \]}]]
+set_input_delay {*}$core -max 2500 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 2500 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$ring -max 2500 $ring_scan_inputs
+set_input_delay {*}$ring -min 0 $ring_scan_inputs
+set_output_delay {*}$ring -max 2500 $ring_scan_outputs
+set_output_delay {*}$ring -min 0 $ring_scan_outputs
+
+# Ring and core crossings
+# Configuration and counter snapshots cross as held words beside a toggle that passes a two-flop synchroniser.
+# The bound keeps each held word ahead of its synchronised toggle.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The two clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Counter requests, acknowledges and the core reset state cross the same way toward the ring.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The two clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Asynchronous resets
+# rst_n and ring_rst_n assert at any time and release through each level's own reset synchronisers, so only their
+# flight to the synchroniser clears is bounded.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The reset ports have no clock, so no hold check applies.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Inside each partition the same resets reach only its reset synchronisers.
+set_max_delay 1000 -ignore_clock_latency -to [get_pins {u_partition_*/rst_n u_partition_*/ring_rst_n}]

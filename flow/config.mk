@@ -1,0 +1,64 @@
+# Flow settings
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+export THREADS
+OPENROAD_EXE ?= openroad
+
+# Kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SITE := asap7sc7p5t
+export TAP_CELL := TAPCELL_ASAP7_75t_R
+
+# Liberty by corner; the SRAM views are typical only
+cell_libs = $(foreach vt,RVT LVT SLVT,\
+  $(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export LIBS_SS := $(call cell_libs,SS) $(MACRO_LIBS)
+export LIBS_TT := $(call cell_libs,TT) $(MACRO_LIBS)
+export LIBS_FF := $(call cell_libs,FF) $(MACRO_LIBS)
+export LIB_CORNER ?= SS
+
+# Cells that repair may not insert; DFFHQx4 has no scan twin
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan, partition
+export PART_UTILISATION := 54
+export PART_ASPECT := 1.5
+export PART_BANK_CHANNEL := 4.32
+export PART_BANK_HALO_Y := 1.08
+export PART_HEADER_GAP := 8.64
+export PART_PORT_SPAN := 70
+export PART_PORT_MARGIN := 2.0
+export PART_PIN_LAYERS := M4
+export PART_TOP_LAYER := M6
+
+# Floorplan, engine
+export ENGINE_SPINE_WIDTH := 36
+export ENGINE_CHANNEL := 9.72
+export ENGINE_MACRO_HALO := 2.16
+export ENGINE_PIN_LAYERS_H := M2 M4 M6
+export ENGINE_PIN_LAYERS_V := M3 M5 M7
+export ENGINE_TOP_LAYER := M7
+
+# Power grid
+export GRID_M5_PITCH := 5.4
+export GRID_M6_PITCH := 5.4
+export GRID_M7_PITCH := 10.8
+export GRID_BUMP_PITCH := 50
+
+# Taps
+export TAP_DISTANCE := 25
+
+# Placement
+export PLACE_DENSITY := 0.62
+export PLACE_DENSITY_ENGINE := 0.55
+export SCAN_EN_FANOUT := 24
+export PORT_BUFFER := BUFx4_ASAP7_75t_R

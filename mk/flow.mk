@@ -1,0 +1,144 @@
+# Floorplan and placement flow
+
+include flow/config.mk
+include tools/pnr.mk
+
+BUILD ?= build
+STAMPS := $(BUILD)/stamps
+
+.PHONY: floorplan-obe_partition place-obe_partition abstract-obe_partition \
+  floorplan-obe_engine place-obe_engine images ci-place check-floorplan \
+  check-floorplan-negative check-floorplan-engine flow-force
+
+# Content stamps: a stamp is rewritten only when the file's content changes
+$(STAMPS)/%.sum: % flow-force
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+flow-force: ;
+sums = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+
+FLOW_COMMON := flow/config.mk flow/load.tcl tools/pnr.mk
+
+# Partition
+PART := $(BUILD)/obe_partition
+PART_NETLIST ?= $(PART)/1_synth.v
+PART_SDC ?= constraints/obe_partition.func.sdc
+PART_MODE_SDCS ?= constraints/obe_partition.func.sdc constraints/obe_partition.shift.sdc
+PART_ENV = TOP_LAYER=$(PART_TOP_LAYER) DENSITY=$(PLACE_DENSITY) SDC=$(PART_SDC) \
+  SCAN_CHAINS="{0 1} clk {2} ring_clk" SCAN_START_EAST=1 SCAN_EN_BUFFER=$(PORT_BUFFER) \
+  REPORTS=$(PART)/reports
+
+floorplan-obe_partition: $(PART)/2_floorplan.odb
+place-obe_partition: $(PART)/3_place.odb
+abstract-obe_partition: $(PART)/abstract/obe_partition.lef
+
+$(PART)/2_floorplan.odb: $(call sums,$(PART_NETLIST) flow/floorplan_partition.tcl $(FLOW_COMMON))
+	@mkdir -p $(PART)/logs
+	NETLIST=$(PART_NETLIST) OUT=$(basename $@) \
+	  $(call pnr_run,flow/floorplan_partition.tcl,$(PART)/logs/2_floorplan.log)
+
+$(PART)/2_scan.odb: $(call sums,$(PART)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON))
+	IN=$(PART)/2_floorplan OUT=$(basename $@) \
+	  $(call pnr_run,flow/scan_swap.tcl,$(PART)/logs/2_scan.log)
+
+$(PART)/3_1_place_gp.odb: $(call sums,$(PART)/2_scan.odb $(PART_SDC) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+	IN=$(PART)/2_scan OUT=$(basename $@) $(PART_ENV) \
+	  $(call pnr_run,flow/global_place.tcl,$(PART)/logs/3_1_place_gp.log)
+
+$(PART)/3_place.odb: $(call sums,$(PART)/3_1_place_gp.odb $(PART_SDC) flow/detail_place.tcl $(FLOW_COMMON))
+	IN=$(PART)/3_1_place_gp OUT=$(basename $@) $(PART_ENV) \
+	  $(call pnr_run,flow/detail_place.tcl,$(PART)/logs/3_place.log)
+
+# Partition abstract, one corner a session, from constraints without driving cells
+PART_ABSTRACT_SOURCE ?= $(PART)/3_place
+ABSTRACT := $(PART)/abstract
+$(ABSTRACT)/obe_partition.sdc: $(call sums,$(PART_SDC))
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $(PART_SDC) > $@
+
+$(ABSTRACT)/obe_partition.lef: $(call sums,$(PART_ABSTRACT_SOURCE).odb $(ABSTRACT)/obe_partition.sdc flow/abstract.tcl $(FLOW_COMMON))
+	@mkdir -p $(PART)/logs
+	for corner in SS TT FF; do \
+	  lef=; if [ $$corner = SS ]; then lef=$@; fi; \
+	  IN=$(PART_ABSTRACT_SOURCE) SDC=$(ABSTRACT)/obe_partition.sdc LIB_CORNER=$$corner \
+	    LIBERTY=$(ABSTRACT)/obe_partition_$$corner.lib LEF=$$lef \
+	    $(call pnr_run,flow/abstract.tcl,$(PART)/logs/abstract_$$corner.log) || exit 1; \
+	done
+
+# Engine
+ENGINE := $(BUILD)/obe_engine
+ENGINE_NETLIST ?= $(ENGINE)/1_synth.v
+ENGINE_SDC ?= constraints/obe_engine.func.sdc
+ENGINE_VIEWS = EXTRA_LEFS=$(ABSTRACT)/obe_partition.lef EXTRA_LIBS=$(ABSTRACT)/obe_partition_SS.lib
+ENGINE_ENV = TOP_LAYER=$(ENGINE_TOP_LAYER) DENSITY=$(PLACE_DENSITY_ENGINE) SDC=$(ENGINE_SDC) \
+  SCAN_CHAINS="{12} clk {13} ring_clk" SCAN_START_EAST=0 SCAN_EN_BUFFER=$(PORT_BUFFER) \
+  REPORTS=$(ENGINE)/reports $(ENGINE_VIEWS)
+
+floorplan-obe_engine: $(ENGINE)/2_floorplan.odb
+place-obe_engine: $(ENGINE)/3_place.odb
+
+$(ENGINE)/2_floorplan.odb: $(call sums,$(ENGINE_NETLIST) $(ABSTRACT)/obe_partition.lef flow/floorplan_engine.tcl $(FLOW_COMMON))
+	@mkdir -p $(ENGINE)/logs
+	NETLIST=$(ENGINE_NETLIST) OUT=$(basename $@) $(ENGINE_VIEWS) \
+	  $(call pnr_run,flow/floorplan_engine.tcl,$(ENGINE)/logs/2_floorplan.log)
+
+$(ENGINE)/2_scan.odb: $(call sums,$(ENGINE)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON))
+	IN=$(ENGINE)/2_floorplan OUT=$(basename $@) $(ENGINE_VIEWS) \
+	  $(call pnr_run,flow/scan_swap.tcl,$(ENGINE)/logs/2_scan.log)
+
+$(ENGINE)/3_1_place_gp.odb: $(call sums,$(ENGINE)/2_scan.odb $(ENGINE_SDC) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+	IN=$(ENGINE)/2_scan OUT=$(basename $@) $(ENGINE_ENV) \
+	  $(call pnr_run,flow/global_place.tcl,$(ENGINE)/logs/3_1_place_gp.log)
+
+$(ENGINE)/3_place.odb: $(call sums,$(ENGINE)/3_1_place_gp.odb $(ENGINE_SDC) flow/detail_place.tcl $(FLOW_COMMON))
+	IN=$(ENGINE)/3_1_place_gp OUT=$(basename $@) $(ENGINE_ENV) \
+	  $(call pnr_run,flow/detail_place.tcl,$(ENGINE)/logs/3_place.log)
+
+# Pictures of the placed levels
+IMAGE_WIDTH ?= 480
+images: doc/images/obe_partition.png doc/images/obe_engine.png
+
+doc/images/obe_partition.png: $(call sums,$(PART)/3_place.odb flow/image.tcl)
+	@mkdir -p $(@D)
+	DEF=$(PART)/3_place.def IMAGE=$(abspath $@) IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_LAYERS="M4" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_splash -exit -log $(PART)/logs/image.log flow/image.tcl
+
+doc/images/obe_engine.png: $(call sums,$(ENGINE)/3_place.odb flow/image.tcl)
+	@mkdir -p $(@D)
+	DEF=$(ENGINE)/3_place.def IMAGE=$(abspath $@) IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_LAYERS="M4" \
+	  EXTRA_LEFS=$(ABSTRACT)/obe_partition.lef \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_splash -exit -log $(ENGINE)/logs/image.log flow/image.tcl
+
+# Partition through global placement, held to its constraints, macros and supplies
+ci-place: $(PART)/3_1_place_gp.odb
+	@for sdc in $(PART_MODE_SDCS); do \
+	  echo "ci-place: checks with $$sdc"; \
+	  IN=$(PART)/3_1_place_gp SDC=$$sdc \
+	    $(call pnr_run,flow/ci_checks.tcl,$(PART)/logs/ci_checks_$$(basename $$sdc .sdc).log) || exit 1; \
+	done
+
+# Floorplan and scan targets
+CHECK_FLOORPLAN = LEVEL=$(1) FLOORPLAN_DEF=$(2) PLACED_DEF=$(3) \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(PART)/3_1_place_gp.odb
+	$(call CHECK_FLOORPLAN,obe_partition,$(PART)/2_scan.def,$(PART)/3_1_place_gp.def)
+
+check-floorplan-engine: $(ENGINE)/3_place.odb
+	EXTRA_LEFS=$(ABSTRACT)/obe_partition.lef \
+	  $(call CHECK_FLOORPLAN,obe_engine,$(ENGINE)/2_scan.def,$(ENGINE)/3_place.def)
+
+NEGATIVE := $(BUILD)/place/negative
+check-floorplan-negative: $(PART)/3_1_place_gp.odb
+	@mkdir -p $(NEGATIVE)
+	IN=$(PART)/3_1_place_gp.def OUT=$(NEGATIVE)/broken.def \
+	  $(OPENROAD_EXE) -no_splash -exit tests/cases/break_floorplan.tcl > $(NEGATIVE)/break.log 2>&1
+	@if $(call CHECK_FLOORPLAN,obe_partition,$(PART)/2_scan.def,$(NEGATIVE)/broken.def) \
+	    > $(NEGATIVE)/check.log 2>&1; then \
+	  echo "check-floorplan-negative: the broken floorplan passed"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(NEGATIVE)/check.log
+	@grep -q "orientation" $(NEGATIVE)/check.log && grep -q "edge" $(NEGATIVE)/check.log \
+	  || { echo "check-floorplan-negative: the failures are not the planted ones"; exit 1; }
+	@echo "check-floorplan-negative: the broken floorplan failed as it must"

@@ -42,7 +42,6 @@ module ring_node #(
   logic [COUNTERS*32-1:0] snapshot_held;
   logic                   snapshot_ack;
   logic                   clear_ack;
-  logic                   clear_pulse;
   logic                   reset_report;
 
   // Synchroniser outputs
@@ -248,15 +247,15 @@ module ring_node #(
     if (core_reset) begin
       snapshot_ack <= 1'b0;
       clear_ack    <= 1'b0;
-      clear_pulse  <= 1'b0;
     end else begin
       snapshot_ack <= snapshot_request_core;
       clear_ack    <= clear_request_core;
-      clear_pulse  <= clear_request_core & ~clear_ack;
     end
   end
 
-  assign counter_clear = clear_pulse;
+  // Clear for exactly one gated edge
+  // The pulse is not registered because core_busy falls with it, and a registered pulse would wait for the next opening of the gate.
+  assign counter_clear = clear_request_core & ~clear_ack;
 
   // Synchronise acknowledges into the ring
   synchroniser #(

@@ -1,0 +1,90 @@
+// Dispatch to the partitions
+
+module dispatch (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         initialising_next,
+  input  logic [3:0]   wake,
+  input  logic [121:0] beat_data,
+  input  logic [3:0]   disp_credit,
+  output logic         send,
+  output logic [3:0]   disp_valid,
+  output logic [121:0] disp_data,
+  output logic         feed_tready,
+  output logic         credit_short
+);
+
+  logic [3:0] credit_in;
+  logic [3:0] credit [4];
+  logic [3:0] credit_next [4];
+  logic [3:0] credit_ok;
+  logic [3:0] send_target;
+  logic [3:0] credit_spare;
+  logic [3:0] credit_missing;
+
+  // Capture returned credits
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_in <= '0;
+    end else begin
+      credit_in <= disp_credit;
+    end
+  end
+
+  // Send while the target holds a credit
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      credit_ok[p] = credit[p] != 4'd0;
+    end
+  end
+
+  assign send_target = wake & credit_ok;
+  assign send        = |send_target;
+
+  // Count credits
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      credit_next[p]    = credit[p] - {3'b0, send_target[p]} + {3'b0, credit_in[p]};
+      credit_spare[p]   = credit_next[p] >= 4'd2;
+      credit_missing[p] = credit_next[p] != 4'd8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (reset) begin
+        credit[p] <= 4'd0;
+      end else begin
+        credit[p] <= credit_next[p];
+      end
+    end
+  end
+
+  // Accept a beat only when every partition keeps a credit past the held beat
+  // Two credits a partition guarantee that the held beat leaves at the edge that takes the next one.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      feed_tready  <= 1'b0;
+      credit_short <= 1'b1;
+    end else begin
+      feed_tready  <= ~initialising_next & (&credit_spare);
+      credit_short <= |credit_missing;
+    end
+  end
+
+  // Drive the link
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      disp_valid <= '0;
+    end else begin
+      disp_valid <= send_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      disp_data <= beat_data;
+    end
+  end
+
+endmodule

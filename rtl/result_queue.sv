@@ -1,0 +1,66 @@
+// Result queue of one partition
+
+module result_queue #(
+  parameter int WIDTH = 105,
+  parameter int DEPTH = 8
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             nonempty,
+  output logic [WIDTH-1:0] head_data
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]        entry [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+
+  // Store
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= push_data;
+    end
+  end
+
+  // Move the pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      nonempty      <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        count    <= count + 1'b1;
+        nonempty <= 1'b1;
+      end else if (pop && !push) begin
+        count    <= count - 1'b1;
+        nonempty <= count != 1;
+      end
+    end
+  end
+
+  assign head_data = entry[read_pointer];
+
+  // Check the credit bound
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && !pop && count == (POINTER_BITS + 1)'(DEPTH)))
+        else $error("result_queue: push into a full queue");
+      assert (!(pop && !nonempty))
+        else $error("result_queue: pop from an empty queue");
+    end
+  end
+
+endmodule

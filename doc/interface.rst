@@ -186,12 +186,18 @@ once a cycle, and only after its own reset and initialisation have ended.
 The dispatch link has 8 credits (the partition's intake queue) and the result link has 8 (the top's merge queue for
 that partition).
 Because credits are granted only by a receiver that is out of reset, no beat is ever sent into logic in reset.
-The sender raises its wake signal at least one cycle before each beat, so that the receiver's root clock gate can
-open in time.
+The sender raises its wake signal in every cycle in which it holds a beat for the link, and sends the beat only
+after the wake has been high for at least one cycle, so the receiver's root clock gate is open when the beat
+arrives.
+Each end keeps its root gate open while it has credits still to return, including the initial ones, so no credit
+pulse is lost or stretched by a stopped clock.
 ``rst_n`` resets both ends of every link, but each end leaves reset through its own synchroniser and ends its
 initialisation at its own time.
-A credit pulse that reaches a sender still in reset is discarded, which is safe because the receiver grants credits
-only after its own initialisation and the sender's counter starts from 0 after its own.
+A credit pulse that reaches a sender still in reset is discarded.
+This is safe because the receiver grants credits only after its own initialisation (256 cycles at the top, about
+260 in a partition), which is far longer than the skew between the two levels' reset synchronisers (one cycle at
+most), and the sender's counter starts from 0 after its own reset.
+Neither end is ever reset alone, because a lone reset of one end would leave the other's credits wrong.
 
 Register ring
 -------------

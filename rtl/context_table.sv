@@ -1,0 +1,414 @@
+// Walk context table
+
+module context_table #(
+  parameter int WALK_CONTEXTS = 16
+) (
+  input  logic                      clk,
+  input  logic                      reset,
+
+  // Intake queue head
+  input  logic                      head_valid,
+  input  logic [121:0]              head_update,
+  output logic                      head_pop,
+  output logic                      event_reserved,
+  output logic                      event_zero,
+  output logic                      event_stall,
+
+  // Header port
+  input  logic                      header_busy,
+  output logic                      header_read,
+  output logic [7:0]                header_read_row,
+  output logic [WALK_CONTEXTS-1:0]  header_read_owner,
+  output logic [31:0]               header_read_price,
+  output logic                      header_read_side,
+  input  logic                      header_capture,
+  input  logic [WALK_CONTEXTS-1:0]  header_capture_owner,
+  input  logic [63:0]               header_row,
+  input  logic                      header_equal,
+  input  logic                      header_better,
+
+  // Bank reads
+  input  logic [3:0]                bank_ready,
+  input  logic                      refill_request,
+  input  logic [9:0]                refill_address,
+  output logic                      refill_grant,
+  output logic [3:0]                bank_read,
+  output logic [3:0][7:0]           bank_read_row,
+  input  logic [3:0][127:0]         bank_data,
+
+  // Free nodes
+  input  logic                      pop_available,
+  input  logic                      pop_exhausted,
+  input  logic [9:0]                pop_node,
+  output logic                      pop_take,
+
+  // Commit
+  input  logic                      commit_accept,
+  input  logic [WALK_CONTEXTS-1:0]  commit_select,
+  input  logic [WALK_CONTEXTS-1:0]  commit_done,
+  output logic [WALK_CONTEXTS-1:0]  commit_grant,
+  output logic [89:0]               commit_update,
+  output logic [63:0]               commit_header,
+  output logic [127:0]              commit_current_row,
+  output logic [9:0]                commit_current_address,
+  output logic                      commit_current_valid,
+  output logic [127:0]              commit_previous_row,
+  output logic [9:0]                commit_previous_address,
+  output logic                      commit_previous_valid,
+  output logic [9:0]                commit_target_address,
+  output logic [9:0]                commit_node,
+  output logic [1:0]                commit_fail_class,
+
+  // Result
+  input  logic                      result_accept,
+  output logic                      result_take,
+  output logic [104:0]              result_data,
+  output logic                      result_expected,
+
+  output logic                      busy
+);
+
+  localparam int COUNT       = WALK_CONTEXTS + 1;
+  localparam int REFILL      = WALK_CONTEXTS;
+  localparam int INDEX_WIDTH = $clog2(WALK_CONTEXTS);
+
+  localparam int RESOURCE_HEADER = 0;
+  localparam int RESOURCE_BANK   = 1;
+  localparam int RESOURCE_POP    = 5;
+  localparam int RESOURCE_COMMIT = 6;
+  localparam int RESOURCE_RESULT = 7;
+  localparam int RESOURCES       = 8;
+
+  // Context outputs
+  logic [WALK_CONTEXTS-1:0]          live;
+  logic [WALK_CONTEXTS-1:0]          touch;
+  logic [WALK_CONTEXTS-1:0]          release_context;
+  logic [WALK_CONTEXTS-1:0]          header_request;
+  logic [WALK_CONTEXTS-1:0]          read_request;
+  logic [WALK_CONTEXTS-1:0][9:0]     read_address;
+  logic [WALK_CONTEXTS-1:0]          pop_request;
+  logic [WALK_CONTEXTS-1:0]          commit_request;
+  logic [WALK_CONTEXTS-1:0]          result_request;
+  logic [WALK_CONTEXTS-1:0]          result_pending;
+  logic [WALK_CONTEXTS-1:0][121:0]   update;
+  logic [WALK_CONTEXTS-1:0][63:0]    header;
+  logic [WALK_CONTEXTS-1:0][127:0]   current_row;
+  logic [WALK_CONTEXTS-1:0][9:0]     current_address;
+  logic [WALK_CONTEXTS-1:0]          current_valid;
+  logic [WALK_CONTEXTS-1:0][127:0]   previous_row;
+  logic [WALK_CONTEXTS-1:0][9:0]     previous_address;
+  logic [WALK_CONTEXTS-1:0]          previous_valid;
+  logic [WALK_CONTEXTS-1:0][9:0]     target_address;
+  logic [WALK_CONTEXTS-1:0][9:0]     node;
+  logic [WALK_CONTEXTS-1:0][1:0]     fail_class;
+
+  // Context inputs
+  logic [WALK_CONTEXTS-1:0]          allocate;
+  logic                              allocate_issued;
+  logic [WALK_CONTEXTS-1:0]          blocked;
+  logic [WALK_CONTEXTS-1:0]          header_grant;
+  logic [WALK_CONTEXTS-1:0]          read_grant;
+  logic [WALK_CONTEXTS-1:0]          pop_grant;
+  logic [WALK_CONTEXTS-1:0]          result_grant;
+
+  // Arbitration
+  logic [COUNT-1:0]                  age_touch;
+  logic [RESOURCES-1:0][COUNT-1:0]   age_request;
+  logic [RESOURCES-1:0][COUNT-1:0]   age_grant;
+  logic                              refill_seen;
+
+  // Classify the queue head
+  logic [1:0]  head_opcode;
+  logic [6:0]  head_series;
+  logic        head_drop;
+  logic        any_free;
+  logic        allocate_now;
+
+  assign head_opcode = head_update[1:0];
+  assign head_series = head_update[9:3];
+  assign head_drop   = head_opcode == 2'd3 || (head_opcode != 2'd2 && head_update[73:42] == 32'd0);
+  assign any_free    = ~&live;
+
+  assign allocate_now   = head_valid && !head_drop && any_free;
+  assign head_pop       = head_valid && (head_drop || any_free);
+  assign event_reserved = head_valid && head_opcode == 2'd3;
+  assign event_zero     = head_valid && head_drop && head_opcode != 2'd3;
+  assign event_stall    = head_valid && !head_drop && !any_free;
+
+  // Pick the lowest free context
+  logic [WALK_CONTEXTS-1:0] free_vector;
+  logic [WALK_CONTEXTS-1:0] first_free;
+
+  assign free_vector = ~live;
+  assign first_free  = free_vector & (~free_vector + 1'b1);
+  assign allocate    = allocate_now ? first_free : '0;
+
+  // Find the youngest live context of the same series
+  logic [WALK_CONTEXTS-1:0] series_tail;
+  logic [WALK_CONTEXTS-1:0] series_match;
+  logic                     series_blocked;
+  logic [INDEX_WIDTH-1:0]   series_index;
+
+  always_comb begin
+    series_index = '0;
+    for (int i = 0; i < WALK_CONTEXTS; i++) begin
+      series_match[i] = live[i] && series_tail[i] && update[i][9:3] == head_series;
+      if (series_match[i]) begin
+        series_index = series_index | INDEX_WIDTH'(i);
+      end
+    end
+  end
+
+  assign series_blocked = |series_match;
+
+  // Series order: each context waits for its predecessor to leave
+  logic [WALK_CONTEXTS-1:0][INDEX_WIDTH-1:0] predecessor;
+  logic [WALK_CONTEXTS-1:0]                  predecessor_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      series_tail       <= '0;
+      predecessor_valid <= '0;
+    end else begin
+      for (int i = 0; i < WALK_CONTEXTS; i++) begin
+        if (allocate[i]) begin
+          series_tail[i]       <= 1'b1;
+          predecessor_valid[i] <= series_blocked && !release_context[series_index];
+        end else begin
+          if (release_context[i] || (allocate_now && series_match[i])) begin
+            series_tail[i] <= 1'b0;
+          end
+          if (release_context[predecessor[i]]) begin
+            predecessor_valid[i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WALK_CONTEXTS; i++) begin
+      if (allocate[i]) begin
+        predecessor[i] <= series_index;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < WALK_CONTEXTS; i++) begin
+      if (live[i]) begin
+        blocked[i] = predecessor_valid[i] && !release_context[predecessor[i]];
+      end else begin
+        blocked[i] = series_blocked;
+      end
+    end
+  end
+
+  // Requests to the age order; the refill read ages from the cycle it is raised
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refill_seen <= 1'b0;
+    end else begin
+      refill_seen <= refill_request;
+    end
+  end
+
+  assign age_touch = {refill_request && !refill_seen, touch};
+
+  always_comb begin
+    age_request = '0;
+    for (int i = 0; i < WALK_CONTEXTS; i++) begin
+      age_request[RESOURCE_HEADER][i] = header_request[i] && !header_busy;
+      for (int b = 0; b < 4; b++) begin
+        age_request[RESOURCE_BANK + b][i] = read_request[i] && read_address[i][1:0] == 2'(b) && bank_ready[b];
+      end
+      age_request[RESOURCE_POP][i]    = pop_request[i] && (pop_available || pop_exhausted);
+      age_request[RESOURCE_COMMIT][i] = commit_request[i] && commit_accept;
+      age_request[RESOURCE_RESULT][i] = result_request[i] && result_accept;
+    end
+    for (int b = 0; b < 4; b++) begin
+      age_request[RESOURCE_BANK + b][REFILL] = refill_request && refill_address[1:0] == 2'(b) && bank_ready[b];
+    end
+  end
+
+  age_order #(
+    .COUNT     (COUNT),
+    .RESOURCES (RESOURCES)
+  ) u_age (
+    .clk     (clk),
+    .reset   (reset),
+    .touch   (age_touch),
+    .request (age_request),
+    .grant   (age_grant)
+  );
+
+  // Header reads: a waiting context first, else the new context in its allocation cycle
+  logic header_granted;
+
+  assign header_grant    = age_grant[RESOURCE_HEADER][WALK_CONTEXTS-1:0];
+  assign header_granted  = |header_grant;
+  assign allocate_issued = !header_busy && !(|header_request) && !series_blocked;
+  assign header_read     = header_granted || (allocate_now && allocate_issued);
+
+  always_comb begin
+    header_read_owner = allocate_now && allocate_issued ? first_free : header_grant;
+    header_read_row   = {head_series, head_update[2]};
+    header_read_price = head_update[41:10];
+    header_read_side  = head_update[2];
+    if (header_granted) begin
+      header_read_row   = '0;
+      header_read_price = '0;
+      header_read_side  = 1'b0;
+      for (int i = 0; i < WALK_CONTEXTS; i++) begin
+        if (header_grant[i]) begin
+          header_read_row   = header_read_row | {update[i][9:3], update[i][2]};
+          header_read_price = header_read_price | update[i][41:10];
+          header_read_side  = header_read_side | update[i][2];
+        end
+      end
+    end
+  end
+
+  // Bank reads
+  always_comb begin
+    read_grant   = '0;
+    refill_grant = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      bank_read[b]     = |age_grant[RESOURCE_BANK + b];
+      bank_read_row[b] = age_grant[RESOURCE_BANK + b][REFILL] ? refill_address[9:2] : 8'd0;
+      for (int i = 0; i < WALK_CONTEXTS; i++) begin
+        if (age_grant[RESOURCE_BANK + b][i]) begin
+          bank_read_row[b] = bank_read_row[b] | read_address[i][9:2];
+        end
+      end
+      read_grant   = read_grant | age_grant[RESOURCE_BANK + b][WALK_CONTEXTS-1:0];
+      refill_grant = refill_grant | age_grant[RESOURCE_BANK + b][REFILL];
+    end
+  end
+
+  // Free nodes, one a cycle
+  assign pop_grant = age_grant[RESOURCE_POP][WALK_CONTEXTS-1:0];
+  assign pop_take  = |pop_grant && pop_available;
+
+  // Commit and result grants
+  assign commit_grant = age_grant[RESOURCE_COMMIT][WALK_CONTEXTS-1:0];
+  assign result_grant = age_grant[RESOURCE_RESULT][WALK_CONTEXTS-1:0];
+  assign result_take  = |result_grant;
+
+  // Contexts
+  for (genvar i = 0; i < WALK_CONTEXTS; i++) begin : g_context
+    walk_context u_context (
+      .clk              (clk),
+      .reset            (reset),
+      .allocate         (allocate[i]),
+      .allocate_update  (head_update),
+      .allocate_issued  (allocate_issued),
+      .blocked          (blocked[i]),
+      .header_grant     (header_grant[i]),
+      .header_capture   (header_capture && header_capture_owner[i]),
+      .header_row       (header_row),
+      .header_equal     (header_equal),
+      .header_better    (header_better),
+      .read_grant       (read_grant[i]),
+      .bank_data        (bank_data),
+      .pop_grant        (pop_grant[i]),
+      .pop_exhausted    (pop_exhausted),
+      .pop_node         (pop_node),
+      .commit_grant     (commit_grant[i]),
+      .commit_done      (commit_done[i]),
+      .result_grant     (result_grant[i]),
+      .live             (live[i]),
+      .touch            (touch[i]),
+      .release_context  (release_context[i]),
+      .header_request   (header_request[i]),
+      .read_request     (read_request[i]),
+      .read_address     (read_address[i]),
+      .pop_request      (pop_request[i]),
+      .commit_request   (commit_request[i]),
+      .result_request   (result_request[i]),
+      .result_pending   (result_pending[i]),
+      .update           (update[i]),
+      .header           (header[i]),
+      .current_row      (current_row[i]),
+      .current_address  (current_address[i]),
+      .current_valid    (current_valid[i]),
+      .previous_row     (previous_row[i]),
+      .previous_address (previous_address[i]),
+      .previous_valid   (previous_valid[i]),
+      .target_address   (target_address[i]),
+      .node             (node[i]),
+      .fail_class       (fail_class[i])
+    );
+  end
+
+  // Show the committing context to the commit unit
+  always_comb begin
+    commit_update           = '0;
+    commit_header           = '0;
+    commit_current_row      = '0;
+    commit_current_address  = '0;
+    commit_current_valid    = 1'b0;
+    commit_previous_row     = '0;
+    commit_previous_address = '0;
+    commit_previous_valid   = 1'b0;
+    commit_target_address   = '0;
+    commit_node             = '0;
+    commit_fail_class       = '0;
+    for (int i = 0; i < WALK_CONTEXTS; i++) begin
+      if (commit_select[i]) begin
+        commit_update           = commit_update | update[i][89:0];
+        commit_header           = commit_header | header[i];
+        commit_current_row      = commit_current_row | current_row[i];
+        commit_current_address  = commit_current_address | current_address[i];
+        commit_current_valid    = commit_current_valid | current_valid[i];
+        commit_previous_row     = commit_previous_row | previous_row[i];
+        commit_previous_address = commit_previous_address | previous_address[i];
+        commit_previous_valid   = commit_previous_valid | previous_valid[i];
+        commit_target_address   = commit_target_address | target_address[i];
+        commit_node             = commit_node | node[i];
+        commit_fail_class       = commit_fail_class | fail_class[i];
+      end
+    end
+  end
+
+  // Select the granted result; a delete reports the next node, or an empty side
+  logic [121:0] result_update;
+  logic [63:0]  result_node;
+  logic         result_valid_node;
+  logic         result_from_node;
+
+  always_comb begin
+    result_update     = '0;
+    result_node       = '0;
+    result_valid_node = 1'b0;
+    for (int i = 0; i < WALK_CONTEXTS; i++) begin
+      if (result_grant[i]) begin
+        result_update     = result_update | update[i];
+        result_node       = result_node | current_row[i][63:0];
+        result_valid_node = result_valid_node | current_valid[i];
+      end
+    end
+  end
+
+  assign result_from_node = result_update[1:0] == 2'd2;
+
+  always_comb begin
+    result_data[6:0]    = result_update[9:3];
+    result_data[7]      = result_update[2];
+    result_data[104:73] = result_update[121:90];
+    if (!result_from_node) begin
+      result_data[8]     = 1'b0;
+      result_data[72:9]  = result_update[73:10];
+    end else if (result_valid_node) begin
+      result_data[8]     = 1'b0;
+      result_data[72:9]  = result_node;
+    end else begin
+      result_data[8]     = 1'b1;
+      result_data[72:9]  = '0;
+    end
+  end
+
+  assign result_expected = |result_pending;
+  assign busy            = |live;
+
+endmodule

@@ -1,0 +1,109 @@
+// Free list
+
+module free_list (
+  input  logic                  clk,
+  input  logic                  reset,
+
+  // Refill reads of the head node
+  output logic                  refill_request,
+  output logic [9:0]            refill_address,
+  input  logic                  refill_grant,
+  input  logic                  refill_block,
+  input  logic [3:0][127:0]     forward_data,
+
+  // Allocation from the prefetch buffer
+  output logic                  pop_available,
+  output logic                  pop_exhausted,
+  output logic [9:0]            pop_node,
+  input  logic                  pop,
+
+  // Freed nodes
+  input  logic                  push,
+  input  logic                  push_to_list,
+  input  logic [9:0]            push_node,
+  output logic [9:0]            head,
+  output logic                  buffer_room,
+  output logic                  refill_inflight,
+
+  output logic [10:0]           free_count,
+  output logic                  busy
+);
+
+  localparam int BUFFER = 4;
+
+  logic [BUFFER-1:0][9:0] buffer;
+  logic [2:0]             buffer_count;
+  logic [10:0]            list_count;
+  logic [9:0]             refill_node;
+
+  // A refill is read only when its node has a place waiting in the buffer
+  assign buffer_room    = buffer_count + 3'(refill_inflight) < 3'(BUFFER);
+  assign refill_request = buffer_count < 3'(BUFFER) && list_count != 11'd0 && !refill_inflight && !refill_block;
+  assign refill_address = head;
+
+  assign pop_available = buffer_count != 3'd0;
+  assign pop_exhausted = free_count == 11'd0;
+  assign pop_node      = buffer[buffer_count - 3'd1];
+
+  // The returning head row gives the next head
+  logic [9:0] refill_next;
+
+  assign refill_next = forward_data[refill_node[1:0]][99:90];
+
+  // Pop from the top, then place a pushed node and a refilled node above what remains
+  logic                   push_buffer;
+  logic [2:0]             after_pop;
+  logic [2:0]             after_push;
+  logic [BUFFER-1:0][9:0] buffer_next;
+
+  assign push_buffer = push && !push_to_list;
+  assign after_pop   = buffer_count - 3'(pop);
+  assign after_push  = after_pop + 3'(push_buffer);
+
+  always_comb begin
+    buffer_next = buffer;
+    for (int e = 0; e < BUFFER; e++) begin
+      if (push_buffer && after_pop == 3'(e)) begin
+        buffer_next[e] = push_node;
+      end
+      if (refill_inflight && after_push == 3'(e)) begin
+        buffer_next[e] = refill_node;
+      end
+    end
+  end
+
+  // Start with nodes 0 to 3 in the buffer and 4 to 1023 threaded from head 4
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int e = 0; e < BUFFER; e++) begin
+        buffer[e] <= 10'(e);
+      end
+      buffer_count    <= 3'(BUFFER);
+      head            <= 10'(BUFFER);
+      list_count      <= 11'(1024 - BUFFER);
+      free_count      <= 11'd1024;
+      refill_inflight <= 1'b0;
+    end else begin
+      buffer          <= buffer_next;
+      buffer_count    <= after_push + 3'(refill_inflight);
+      refill_inflight <= refill_grant;
+      free_count      <= free_count + 11'(push) - 11'(pop);
+      if (refill_inflight) begin
+        head       <= refill_next;
+        list_count <= list_count - 11'd1;
+      end else if (push && push_to_list) begin
+        head       <= push_node;
+        list_count <= list_count + 11'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_grant) begin
+      refill_node <= head;
+    end
+  end
+
+  assign busy = refill_request || refill_inflight;
+
+endmodule

@@ -1,0 +1,89 @@
+// Dispatch link intake
+
+module intake (
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          init_active,
+
+  // Dispatch link
+  input  logic          disp_valid,
+  input  logic [121:0]  disp_data,
+  output logic          disp_credit,
+
+  // Queue head
+  output logic          head_valid,
+  output logic [121:0]  head_update,
+  input  logic          pop,
+
+  output logic          busy
+);
+
+  localparam int DEPTH = 8;
+
+  // Port flops
+  logic         input_valid;
+  logic [121:0] input_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= disp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_data <= disp_data;
+  end
+
+  // Queue; an update that finds it empty is offered straight from the port flop
+  logic [DEPTH-1:0][121:0] queue;
+  logic [2:0]              read_pointer;
+  logic [2:0]              write_pointer;
+  logic [3:0]              count;
+  logic                    bypass;
+  logic                    store;
+
+  assign bypass      = count == 4'd0;
+  assign head_valid  = bypass ? input_valid : 1'b1;
+  assign head_update = bypass ? input_data : queue[read_pointer];
+  assign store       = input_valid && !(bypass && pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer  <= 3'd0;
+      write_pointer <= 3'd0;
+      count         <= 4'd0;
+    end else begin
+      count <= count + 4'(store) - 4'(pop && !bypass);
+      if (store) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (pop && !bypass) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      queue[write_pointer] <= input_data;
+    end
+  end
+
+  // Credits: one per entry, granted only once the book is initialised
+  logic [3:0] owed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      owed        <= 4'(DEPTH);
+      disp_credit <= 1'b0;
+    end else begin
+      disp_credit <= !init_active && owed != 4'd0;
+      owed        <= owed + 4'(pop) - 4'(!init_active && owed != 4'd0);
+    end
+  end
+
+  assign busy = input_valid || count != 4'd0 || owed != 4'd0 || disp_credit;
+
+endmodule

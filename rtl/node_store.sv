@@ -1,0 +1,128 @@
+// Node store
+
+module node_store #(
+  parameter int DEPTH = 4
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+
+  // Free-list threading after reset
+  input  logic                          init_active,
+  input  logic [7:0]                    init_row,
+
+  // Commit writes, up to three a cycle
+  input  logic                          enqueue,
+  input  logic [2:0]                    slot_valid,
+  input  logic [2:0][9:0]               slot_address,
+  input  logic [2:0][127:0]             slot_data,
+  output logic [3:0][2:0]               queue_count,
+
+  // Reads, granted only to a bank with an empty queue
+  output logic [3:0]                    read_ready,
+  input  logic [3:0]                    read,
+  input  logic [3:0][7:0]               read_row,
+
+  // Queue contents for forwarding
+  output logic [3:0][DEPTH-1:0]         entry_valid,
+  output logic [3:0][DEPTH-1:0][7:0]    entry_row,
+  output logic [3:0][DEPTH-1:0][127:0]  entry_data,
+
+  // Bank ports
+  output logic [3:0]                    sram_read,
+  output logic [3:0]                    sram_write,
+  output logic [3:0][7:0]               sram_address,
+  output logic [3:0][127:0]             sram_write_data,
+
+  output logic                          busy
+);
+
+  logic [3:0][2:0] count;
+
+  assign queue_count = count;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic       dequeue;
+    logic [2:0] base;
+    logic [2:0] hits;
+    logic [2:0] count_next;
+    logic [DEPTH-1:0][7:0]   row_next;
+    logic [DEPTH-1:0][127:0] data_next;
+
+    // Queued writes take the bank before any read
+    assign dequeue = count[b] != 3'd0 && !init_active;
+    assign base    = count[b] - 3'(dequeue);
+
+    // Shift out the written head and append this cycle's writes in slot order
+    always_comb begin
+      hits = 3'd0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (dequeue && e < DEPTH - 1) begin
+          row_next[e]  = entry_row[b][e + 1];
+          data_next[e] = entry_data[b][e + 1];
+        end else begin
+          row_next[e]  = entry_row[b][e];
+          data_next[e] = entry_data[b][e];
+        end
+      end
+      for (int s = 0; s < 3; s++) begin
+        if (enqueue && slot_valid[s] && slot_address[s][1:0] == 2'(b)) begin
+          for (int e = 0; e < DEPTH; e++) begin
+            if (base + hits == 3'(e)) begin
+              row_next[e]  = slot_address[s][9:2];
+              data_next[e] = slot_data[s];
+            end
+          end
+          hits = hits + 3'd1;
+        end
+      end
+      count_next = base + hits;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count[b] <= 3'd0;
+      end else begin
+        count[b] <= count_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      entry_row[b]  <= row_next;
+      entry_data[b] <= data_next;
+    end
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_valid
+      assign entry_valid[b][e] = count[b] > 3'(e);
+    end
+
+    // Thread node {row, b} to the next node during the clear
+    logic [9:0]   init_node;
+    logic [9:0]   init_next;
+    logic [127:0] init_data;
+
+    assign init_node = {init_row, 2'(b)};
+    assign init_next = init_node + 10'd1;
+    assign init_data = {28'd0, init_next, 90'd0};
+
+    // Bank port
+    always_comb begin
+      sram_write[b] = init_active || dequeue;
+      sram_read[b]  = read[b];
+      if (init_active) begin
+        sram_address[b]    = init_row;
+        sram_write_data[b] = init_data;
+      end else if (dequeue) begin
+        sram_address[b]    = entry_row[b][0];
+        sram_write_data[b] = entry_data[b][0];
+      end else begin
+        sram_address[b]    = read_row[b];
+        sram_write_data[b] = entry_data[b][0];
+      end
+    end
+
+    assign read_ready[b] = count[b] == 3'd0 && !init_active;
+  end
+
+  assign busy = |count;
+
+endmodule

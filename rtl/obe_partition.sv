@@ -1,0 +1,526 @@
+// Book partition
+
+module obe_partition #(
+  parameter int WALK_CONTEXTS = 16
+) (
+  input  logic          clk,
+  input  logic          ring_clk,
+  input  logic          rst_n,
+  input  logic          ring_rst_n,
+  input  logic [1:0]    part_id,
+
+  // Dispatch link
+  input  logic          disp_wake,
+  input  logic          disp_valid,
+  input  logic [121:0]  disp_data,
+  output logic          disp_credit,
+
+  // Result link
+  output logic          res_wake,
+  output logic          res_valid,
+  output logic [104:0]  res_data,
+  input  logic          res_credit,
+
+  // Register ring
+  input  logic          ring_in_valid,
+  input  logic [47:0]   ring_in_data,
+  output logic          ring_out_valid,
+  output logic [47:0]   ring_out_data,
+
+  // Test
+  input  logic          scan_en,
+  input  logic          test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]    scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [2:0]    scan_out
+);
+
+  localparam int          COUNTERS    = 11;
+  localparam int          QUEUE_DEPTH = 4;
+  localparam logic [31:0] IDENTITY    = 32'h0B10_0000 + (WALK_CONTEXTS << 8);
+
+  // Resets
+  logic core_reset;
+  logic ring_reset;
+  logic reset_hold;
+  logic reset_active;
+
+  reset_synchroniser u_core_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset     (core_reset)
+  );
+
+  reset_synchroniser u_ring_reset_sync (
+    .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
+    .test_mode (test_mode),
+    .reset     (ring_reset)
+  );
+
+  // Wake and reset hold on the free-running branch
+  logic wake_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      wake_q <= 1'b0;
+    end else begin
+      wake_q <= disp_wake;
+    end
+    reset_hold <= core_reset;
+  end
+
+  assign reset_active = core_reset || reset_hold;
+
+  // Root clock gate
+  logic gated_clk;
+  logic busy;
+  logic intake_busy;
+  logic contexts_busy;
+  logic nodes_busy;
+  logic free_busy;
+  logic result_busy;
+  logic init_active;
+  logic ring_busy;
+
+  assign busy = intake_busy || contexts_busy || nodes_busy || free_busy || result_busy || init_active || ring_busy;
+
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (wake_q || busy || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Initialisation
+  logic [7:0] init_row;
+
+  book_init u_init (
+    .clk    (gated_clk),
+    .reset  (core_reset),
+    .active (init_active),
+    .row    (init_row)
+  );
+
+  // Intake
+  logic         head_valid;
+  logic [121:0] head_update;
+  logic         head_pop;
+
+  intake u_intake (
+    .clk         (gated_clk),
+    .reset       (core_reset),
+    .init_active (init_active),
+    .disp_valid  (disp_valid),
+    .disp_data   (disp_data),
+    .disp_credit (disp_credit),
+    .head_valid  (head_valid),
+    .head_update (head_update),
+    .pop         (head_pop),
+    .busy        (intake_busy)
+  );
+
+  // Header port
+  logic                     header_write;
+  logic [7:0]               header_write_row;
+  logic [63:0]              header_write_data;
+  logic                     header_read;
+  logic [7:0]               header_read_row;
+  logic [WALK_CONTEXTS-1:0] header_read_owner;
+  logic [31:0]              header_read_price;
+  logic                     header_read_side;
+  logic                     header_capture;
+  logic [WALK_CONTEXTS-1:0] header_capture_owner;
+  logic [63:0]              header_row;
+  logic                     header_equal;
+  logic                     header_better;
+  logic                     header_sram_read;
+  logic                     header_sram_write;
+  logic [7:0]               header_sram_address;
+  logic [63:0]              header_sram_write_data;
+  logic [63:0]              header_sram_read_data;
+
+  header_store #(
+    .WALK_CONTEXTS (WALK_CONTEXTS)
+  ) u_headers (
+    .clk             (gated_clk),
+    .reset           (core_reset),
+    .init_active     (init_active),
+    .init_row        (init_row),
+    .write           (header_write),
+    .write_row       (header_write_row),
+    .write_data      (header_write_data),
+    .read            (header_read),
+    .read_row        (header_read_row),
+    .read_owner      (header_read_owner),
+    .read_price      (header_read_price),
+    .read_side       (header_read_side),
+    .sram_read       (header_sram_read),
+    .sram_write      (header_sram_write),
+    .sram_address    (header_sram_address),
+    .sram_write_data (header_sram_write_data),
+    .sram_read_data  (header_sram_read_data),
+    .capture         (header_capture),
+    .capture_owner   (header_capture_owner),
+    .capture_row     (header_row),
+    .capture_equal   (header_equal),
+    .capture_better  (header_better)
+  );
+
+  sram_256x64 u_header_sram (
+    .clk        (gated_clk),
+    .read       (header_sram_read),
+    .write      (header_sram_write),
+    .address    (header_sram_address),
+    .write_data (header_sram_write_data),
+    .read_data  (header_sram_read_data)
+  );
+
+  // Node banks
+  logic                                 enqueue;
+  logic [2:0]                           slot_valid;
+  logic [2:0][9:0]                      slot_address;
+  logic [2:0][127:0]                    slot_data;
+  logic [3:0][2:0]                      queue_count;
+  logic [3:0]                           bank_ready;
+  logic [3:0]                           bank_read;
+  logic [3:0][7:0]                      bank_read_row;
+  logic [3:0][QUEUE_DEPTH-1:0]          entry_valid;
+  logic [3:0][QUEUE_DEPTH-1:0][7:0]     entry_row;
+  logic [3:0][QUEUE_DEPTH-1:0][127:0]   entry_data;
+  logic [3:0]                           bank_sram_read;
+  logic [3:0]                           bank_sram_write;
+  logic [3:0][7:0]                      bank_sram_address;
+  logic [3:0][127:0]                    bank_sram_write_data;
+  logic [3:0][127:0]                    bank_sram_read_data;
+  logic [3:0][127:0]                    bank_data;
+
+  node_store #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_nodes (
+    .clk             (gated_clk),
+    .reset           (core_reset),
+    .init_active     (init_active),
+    .init_row        (init_row),
+    .enqueue         (enqueue),
+    .slot_valid      (slot_valid),
+    .slot_address    (slot_address),
+    .slot_data       (slot_data),
+    .queue_count     (queue_count),
+    .read_ready      (bank_ready),
+    .read            (bank_read),
+    .read_row        (bank_read_row),
+    .entry_valid     (entry_valid),
+    .entry_row       (entry_row),
+    .entry_data      (entry_data),
+    .sram_read       (bank_sram_read),
+    .sram_write      (bank_sram_write),
+    .sram_address    (bank_sram_address),
+    .sram_write_data (bank_sram_write_data),
+    .busy            (nodes_busy)
+  );
+
+  sram_256x128 u_bank_0 (
+    .clk        (gated_clk),
+    .read       (bank_sram_read[0]),
+    .write      (bank_sram_write[0]),
+    .address    (bank_sram_address[0]),
+    .write_data (bank_sram_write_data[0]),
+    .read_data  (bank_sram_read_data[0])
+  );
+
+  sram_256x128 u_bank_1 (
+    .clk        (gated_clk),
+    .read       (bank_sram_read[1]),
+    .write      (bank_sram_write[1]),
+    .address    (bank_sram_address[1]),
+    .write_data (bank_sram_write_data[1]),
+    .read_data  (bank_sram_read_data[1])
+  );
+
+  sram_256x128 u_bank_2 (
+    .clk        (gated_clk),
+    .read       (bank_sram_read[2]),
+    .write      (bank_sram_write[2]),
+    .address    (bank_sram_address[2]),
+    .write_data (bank_sram_write_data[2]),
+    .read_data  (bank_sram_read_data[2])
+  );
+
+  sram_256x128 u_bank_3 (
+    .clk        (gated_clk),
+    .read       (bank_sram_read[3]),
+    .write      (bank_sram_write[3]),
+    .address    (bank_sram_address[3]),
+    .write_data (bank_sram_write_data[3]),
+    .read_data  (bank_sram_read_data[3])
+  );
+
+  forward_unit #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_forward (
+    .clk         (gated_clk),
+    .read        (bank_read),
+    .read_row    (bank_read_row),
+    .entry_valid (entry_valid),
+    .entry_row   (entry_row),
+    .entry_data  (entry_data),
+    .bank_data   (bank_sram_read_data),
+    .data        (bank_data)
+  );
+
+  // Free list
+  logic       refill_request;
+  logic [9:0] refill_address;
+  logic       refill_grant;
+  logic       refill_block;
+  logic       pop_available;
+  logic       pop_exhausted;
+  logic [9:0] pop_node;
+  logic       pop_take;
+  logic       push;
+  logic       push_to_list;
+  logic [9:0] push_node;
+  logic [9:0] free_head;
+  logic       buffer_room;
+  logic       refill_inflight;
+  logic [10:0] free_count;
+
+  free_list u_free_list (
+    .clk             (gated_clk),
+    .reset           (core_reset),
+    .refill_request  (refill_request),
+    .refill_address  (refill_address),
+    .refill_grant    (refill_grant),
+    .refill_block    (refill_block),
+    .forward_data    (bank_data),
+    .pop_available   (pop_available),
+    .pop_exhausted   (pop_exhausted),
+    .pop_node        (pop_node),
+    .pop             (pop_take),
+    .push            (push),
+    .push_to_list    (push_to_list),
+    .push_node       (push_node),
+    .head            (free_head),
+    .buffer_room     (buffer_room),
+    .refill_inflight (refill_inflight),
+    .free_count      (free_count),
+    .busy            (free_busy)
+  );
+
+  // Contexts
+  logic                     commit_accept;
+  logic [WALK_CONTEXTS-1:0] commit_select;
+  logic [WALK_CONTEXTS-1:0] commit_done;
+  logic [WALK_CONTEXTS-1:0] commit_grant;
+  logic [89:0]              commit_update;
+  logic [63:0]              commit_header;
+  logic [127:0]             commit_current_row;
+  logic [9:0]               commit_current_address;
+  logic                     commit_current_valid;
+  logic [127:0]             commit_previous_row;
+  logic [9:0]               commit_previous_address;
+  logic                     commit_previous_valid;
+  logic [9:0]               commit_target_address;
+  logic [9:0]               commit_node;
+  logic [1:0]               commit_fail_class;
+  logic                     result_accept;
+  logic                     result_take;
+  logic [104:0]             result_data;
+  logic                     result_expected;
+  logic                     event_reserved;
+  logic                     event_zero;
+  logic                     event_stall;
+
+  context_table #(
+    .WALK_CONTEXTS (WALK_CONTEXTS)
+  ) u_contexts (
+    .clk                     (gated_clk),
+    .reset                   (core_reset),
+    .head_valid              (head_valid),
+    .head_update             (head_update),
+    .head_pop                (head_pop),
+    .event_reserved          (event_reserved),
+    .event_zero              (event_zero),
+    .event_stall             (event_stall),
+    .header_busy             (header_write),
+    .header_read             (header_read),
+    .header_read_row         (header_read_row),
+    .header_read_owner       (header_read_owner),
+    .header_read_price       (header_read_price),
+    .header_read_side        (header_read_side),
+    .header_capture          (header_capture),
+    .header_capture_owner    (header_capture_owner),
+    .header_row              (header_row),
+    .header_equal            (header_equal),
+    .header_better           (header_better),
+    .bank_ready              (bank_ready),
+    .refill_request          (refill_request),
+    .refill_address          (refill_address),
+    .refill_grant            (refill_grant),
+    .bank_read               (bank_read),
+    .bank_read_row           (bank_read_row),
+    .bank_data               (bank_data),
+    .pop_available           (pop_available),
+    .pop_exhausted           (pop_exhausted),
+    .pop_node                (pop_node),
+    .pop_take                (pop_take),
+    .commit_accept           (commit_accept),
+    .commit_select           (commit_select),
+    .commit_done             (commit_done),
+    .commit_grant            (commit_grant),
+    .commit_update           (commit_update),
+    .commit_header           (commit_header),
+    .commit_current_row      (commit_current_row),
+    .commit_current_address  (commit_current_address),
+    .commit_current_valid    (commit_current_valid),
+    .commit_previous_row     (commit_previous_row),
+    .commit_previous_address (commit_previous_address),
+    .commit_previous_valid   (commit_previous_valid),
+    .commit_target_address   (commit_target_address),
+    .commit_node             (commit_node),
+    .commit_fail_class       (commit_fail_class),
+    .result_accept           (result_accept),
+    .result_take             (result_take),
+    .result_data             (result_data),
+    .result_expected         (result_expected),
+    .busy                    (contexts_busy)
+  );
+
+  // Commit
+  logic event_absent;
+  logic event_duplicate;
+  logic event_no_node;
+
+  commit_unit #(
+    .WALK_CONTEXTS (WALK_CONTEXTS),
+    .DEPTH         (QUEUE_DEPTH)
+  ) u_commit (
+    .clk              (gated_clk),
+    .reset            (core_reset),
+    .grant            (commit_grant),
+    .accept           (commit_accept),
+    .select           (commit_select),
+    .done             (commit_done),
+    .update           (commit_update),
+    .header           (commit_header),
+    .current_row      (commit_current_row),
+    .current_address  (commit_current_address),
+    .current_valid    (commit_current_valid),
+    .previous_row     (commit_previous_row),
+    .previous_address (commit_previous_address),
+    .previous_valid   (commit_previous_valid),
+    .target_address   (commit_target_address),
+    .node             (commit_node),
+    .fail_class       (commit_fail_class),
+    .free_head        (free_head),
+    .buffer_room      (buffer_room),
+    .refill_inflight  (refill_inflight),
+    .push             (push),
+    .push_to_list     (push_to_list),
+    .push_node        (push_node),
+    .refill_block     (refill_block),
+    .queue_count      (queue_count),
+    .enqueue          (enqueue),
+    .slot_valid       (slot_valid),
+    .slot_address     (slot_address),
+    .slot_data        (slot_data),
+    .header_write     (header_write),
+    .header_row       (header_write_row),
+    .header_data      (header_write_data),
+    .event_absent     (event_absent),
+    .event_duplicate  (event_duplicate),
+    .event_no_node    (event_no_node)
+  );
+
+  // Results
+  logic result_sent;
+
+  result_tx u_result_tx (
+    .clk        (gated_clk),
+    .reset      (core_reset),
+    .take       (result_take),
+    .take_data  (result_data),
+    .expected   (result_expected),
+    .accept     (result_accept),
+    .res_credit (res_credit),
+    .res_wake   (res_wake),
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .sent       (result_sent),
+    .busy       (result_busy)
+  );
+
+  // Counters for the ring
+  logic [COUNTERS-1:0][31:0] counters;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [COUNTERS-1:0][2:0]  increment;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                      counter_clear;
+  logic [2:0]                bank_accesses;
+
+  always_comb begin
+    bank_accesses = 3'd0;
+    for (int b = 0; b < 4; b++) begin
+      bank_accesses = bank_accesses + 3'(bank_sram_read[b] || bank_sram_write[b]);
+    end
+  end
+
+  assign increment[0]  = 3'(head_pop);
+  assign increment[1]  = 3'(result_sent);
+  assign increment[2]  = 3'(event_absent);
+  assign increment[3]  = 3'(event_duplicate);
+  assign increment[4]  = 3'(event_no_node);
+  assign increment[5]  = 3'(event_reserved);
+  assign increment[6]  = 3'(event_zero);
+  assign increment[7]  = 3'd0;
+  assign increment[8]  = 3'(event_stall);
+  assign increment[9]  = 3'(header_sram_read || header_sram_write);
+  assign increment[10] = bank_accesses;
+
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    if (k == 7) begin : g_level
+      // The free-node count is a level, not an event count
+      assign counters[k] = {21'd0, free_count};
+    end else begin : g_events
+      always_ff @(posedge gated_clk) begin
+        if (core_reset || counter_clear) begin
+          counters[k] <= 32'd0;
+        end else begin
+          counters[k] <= counters[k] + 32'(increment[k]);
+        end
+      end
+    end
+  end
+
+  // Ring node
+  logic suppress_unused;
+
+  ring_node #(
+    .COUNTERS (COUNTERS),
+    .IDENTITY (IDENTITY),
+    .TOP      (1'b0)
+  ) u_ring_node (
+    .ring_clk        (ring_clk),
+    .ring_reset      (ring_reset),
+    .clk_free        (clk),
+    .clk             (gated_clk),
+    .core_reset      (core_reset),
+    .node_id         ({1'b0, part_id}),
+    .id_low          (part_id),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .counter_values  (counters),
+    .counter_clear   (counter_clear),
+    .suppress_enable (suppress_unused),
+    .core_busy       (ring_busy)
+  );
+
+  // Scan chains are stitched after synthesis
+  assign scan_out = 3'd0;
+
+endmodule

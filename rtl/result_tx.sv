@@ -1,0 +1,81 @@
+// Result link sender
+
+module result_tx (
+  input  logic          clk,
+  input  logic          reset,
+
+  // Results from the contexts
+  input  logic          take,
+  input  logic [104:0]  take_data,
+  input  logic          expected,
+  output logic          accept,
+
+  // Result link
+  input  logic          res_credit,
+  output logic          res_wake,
+  output logic          res_valid,
+  output logic [104:0]  res_data,
+
+  output logic          sent,
+  output logic          busy
+);
+
+  localparam int DEPTH   = 4;
+  localparam int CREDITS = 8;
+
+  logic [DEPTH-1:0][104:0] queue;
+  logic [1:0]              read_pointer;
+  logic [1:0]              write_pointer;
+  logic [2:0]              count;
+  logic [3:0]              credits;
+  logic                    credit_in;
+
+  // Send only after the wake has been high for a cycle, and only with a credit
+  logic send;
+  logic direct;
+  logic store;
+  logic [2:0] count_next;
+
+  assign send       = res_wake && credits != 4'd0 && (count != 3'd0 || take);
+  assign direct     = count == 3'd0;
+  assign store      = take && !(send && direct);
+  assign count_next = count + 3'(store) - 3'(send && !direct);
+  assign accept     = count != 3'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer  <= 2'd0;
+      write_pointer <= 2'd0;
+      count         <= 3'd0;
+      credits       <= 4'd0;
+      credit_in     <= 1'b0;
+      res_wake      <= 1'b0;
+      res_valid     <= 1'b0;
+    end else begin
+      credit_in <= res_credit;
+      credits   <= credits + 4'(credit_in) - 4'(send);
+      count     <= count_next;
+      res_valid <= send;
+      res_wake  <= expected || count_next != 3'd0 || send;
+      if (store) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (send && !direct) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      queue[write_pointer] <= take_data;
+    end
+    if (send) begin
+      res_data <= direct ? take_data : queue[read_pointer];
+    end
+  end
+
+  assign sent = send;
+  assign busy = res_wake || res_valid || credits != 4'(CREDITS);
+
+endmodule

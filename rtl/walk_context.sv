@@ -1,0 +1,450 @@
+// Walk context
+
+module walk_context (
+  input  logic                  clk,
+  input  logic                  reset,
+
+  // Allocation
+  input  logic                  allocate,
+  input  logic [121:0]          allocate_update,
+  input  logic                  allocate_issued,
+  input  logic                  blocked,
+
+  // Header
+  input  logic                  header_grant,
+  input  logic                  header_capture,
+  input  logic [63:0]           header_row,
+  input  logic                  header_equal,
+  input  logic                  header_better,
+
+  // Node reads
+  input  logic                  read_grant,
+  input  logic [3:0][127:0]     bank_data,
+
+  // Free node
+  input  logic                  pop_grant,
+  input  logic                  pop_exhausted,
+  input  logic [9:0]            pop_node,
+
+  // Commit and result
+  input  logic                  commit_grant,
+  input  logic                  commit_done,
+  input  logic                  result_grant,
+
+  // Requests
+  output logic                  live,
+  output logic                  touch,
+  output logic                  release_context,
+  output logic                  header_request,
+  output logic                  read_request,
+  output logic [9:0]            read_address,
+  output logic                  pop_request,
+  output logic                  commit_request,
+  output logic                  result_request,
+  output logic                  result_pending,
+
+  // Held state for the commit and the result
+  output logic [121:0]          update,
+  output logic [63:0]           header,
+  output logic [127:0]          current_row,
+  output logic [9:0]            current_address,
+  output logic                  current_valid,
+  output logic [127:0]          previous_row,
+  output logic [9:0]            previous_address,
+  output logic                  previous_valid,
+  output logic [9:0]            target_address,
+  output logic [9:0]            node,
+  output logic [1:0]            fail_class
+);
+
+  typedef enum logic [3:0] {
+    FREE,
+    ORDER,
+    HEADER_REQUEST,
+    HEADER_WAIT,
+    READ_REQUEST,
+    READ_WAIT,
+    CHECK,
+    NODE_WAIT,
+    COMMIT_REQUEST,
+    COMMIT,
+    RESULT_WAIT
+  } state_t;
+
+  // What to do with a captured node
+  typedef enum logic [1:0] {
+    PURPOSE_CHECK,
+    PURPOSE_HOP,
+    PURPOSE_NEXT,
+    PURPOSE_FINAL
+  } purpose_t;
+
+  localparam logic [1:0] OPCODE_ADD    = 2'd0;
+  localparam logic [1:0] OPCODE_MODIFY = 2'd1;
+  localparam logic [1:0] OPCODE_DELETE = 2'd2;
+
+  localparam logic [1:0] FAIL_NONE      = 2'd0;
+  localparam logic [1:0] FAIL_ABSENT    = 2'd1;
+  localparam logic [1:0] FAIL_DUPLICATE = 2'd2;
+  localparam logic [1:0] FAIL_NO_NODE   = 2'd3;
+
+  state_t   state;
+  state_t   state_next;
+  purpose_t purpose;
+  purpose_t purpose_next;
+  logic     read_from_best;
+  logic     read_from_best_next;
+  logic     read_shift;
+  logic     read_shift_next;
+
+  logic     needs_node;
+  logic     needs_node_next;
+  logic     has_node;
+  logic     result_ready;
+  logic     result_pending_next;
+  logic     result_ready_next;
+  logic     previous_valid_next;
+  logic     current_valid_next;
+  logic [1:0] fail_class_next;
+  logic     shift_to_previous;
+  logic     save_target;
+
+  // Update fields
+  logic [1:0]  opcode;
+  logic        side;
+  logic [31:0] price;
+
+  assign opcode = update[1:0];
+  assign side   = update[2];
+  assign price  = update[41:10];
+
+  // Header fields
+  logic [9:0]  header_best;
+  logic [9:0]  header_tail;
+  logic        captured_single;
+
+  assign header_best     = header[9:0];
+  assign header_tail     = header[19:10];
+  assign captured_single = header_row[30:20] == 11'd1;
+
+  // Compare the current node with the target
+  logic [31:0] node_price;
+  logic        node_equal;
+  logic        node_better;
+  logic        node_tail;
+
+  assign node_price  = current_row[31:0];
+  assign node_equal  = price == node_price;
+  assign node_better = side ? price < node_price : price > node_price;
+  assign node_tail   = current_address == header_tail;
+
+  // Leave the walk for the commit, waiting for a free node if one is still due
+  state_t finish_state;
+
+  assign finish_state = (needs_node_next && !has_node && fail_class != FAIL_NO_NODE) ? NODE_WAIT : COMMIT_REQUEST;
+
+  // Next state
+  always_comb begin
+    state_next          = state;
+    purpose_next        = purpose;
+    read_from_best_next = read_from_best;
+    read_shift_next     = read_shift;
+    needs_node_next     = needs_node;
+    result_pending_next = result_pending;
+    result_ready_next   = result_ready;
+    previous_valid_next = previous_valid;
+    current_valid_next  = current_valid;
+    fail_class_next     = fail_class;
+    shift_to_previous   = 1'b0;
+    save_target         = 1'b0;
+
+    case (state)
+      FREE: begin
+        if (allocate) begin
+          needs_node_next     = 1'b0;
+          result_pending_next = 1'b0;
+          result_ready_next   = 1'b0;
+          previous_valid_next = 1'b0;
+          current_valid_next  = 1'b0;
+          fail_class_next     = FAIL_NONE;
+          if (blocked) begin
+            state_next = ORDER;
+          end else if (allocate_issued) begin
+            state_next = HEADER_WAIT;
+          end else begin
+            state_next = HEADER_REQUEST;
+          end
+        end
+      end
+
+      ORDER: begin
+        if (!blocked) begin
+          state_next = HEADER_REQUEST;
+        end
+      end
+
+      HEADER_REQUEST: begin
+        if (header_grant) begin
+          state_next = HEADER_WAIT;
+        end
+      end
+
+      // Decide from the header: new best, hit at the best, or a walk
+      HEADER_WAIT: begin
+        read_from_best_next = 1'b1;
+        read_shift_next     = 1'b0;
+        if (!header_row[63]) begin
+          if (opcode == OPCODE_ADD) begin
+            needs_node_next     = 1'b1;
+            result_pending_next = 1'b1;
+            state_next          = NODE_WAIT;
+          end else begin
+            fail_class_next = FAIL_ABSENT;
+            state_next      = COMMIT_REQUEST;
+          end
+        end else if (header_better) begin
+          if (opcode == OPCODE_ADD) begin
+            needs_node_next     = 1'b1;
+            result_pending_next = 1'b1;
+            purpose_next        = PURPOSE_FINAL;
+            state_next          = READ_REQUEST;
+          end else begin
+            fail_class_next = FAIL_ABSENT;
+            state_next      = COMMIT_REQUEST;
+          end
+        end else if (header_equal) begin
+          if (opcode == OPCODE_ADD) begin
+            fail_class_next = FAIL_DUPLICATE;
+            state_next      = COMMIT_REQUEST;
+          end else if (opcode == OPCODE_MODIFY) begin
+            result_pending_next = 1'b1;
+            result_ready_next   = 1'b1;
+            purpose_next        = PURPOSE_FINAL;
+            state_next          = READ_REQUEST;
+          end else begin
+            result_pending_next = 1'b1;
+            if (captured_single) begin
+              result_ready_next = 1'b1;
+              state_next        = COMMIT_REQUEST;
+            end else begin
+              purpose_next = PURPOSE_NEXT;
+              state_next   = READ_REQUEST;
+            end
+          end
+        end else if (captured_single) begin
+          if (opcode == OPCODE_ADD) begin
+            purpose_next = PURPOSE_CHECK;
+            state_next   = READ_REQUEST;
+          end else begin
+            fail_class_next = FAIL_ABSENT;
+            state_next      = COMMIT_REQUEST;
+          end
+        end else begin
+          purpose_next = PURPOSE_HOP;
+          state_next   = READ_REQUEST;
+        end
+      end
+
+      READ_REQUEST: begin
+        if (read_grant) begin
+          state_next = READ_WAIT;
+          if (read_shift) begin
+            previous_valid_next = 1'b1;
+          end
+        end
+      end
+
+      // Capture the forwarded row and act on it
+      READ_WAIT: begin
+        read_from_best_next = 1'b0;
+        case (purpose)
+          PURPOSE_CHECK: begin
+            state_next = CHECK;
+          end
+          PURPOSE_HOP: begin
+            read_shift_next = 1'b1;
+            purpose_next    = PURPOSE_CHECK;
+            state_next      = READ_REQUEST;
+          end
+          PURPOSE_NEXT: begin
+            read_shift_next = 1'b0;
+            purpose_next    = PURPOSE_FINAL;
+            state_next      = READ_REQUEST;
+          end
+          default: begin
+            current_valid_next = 1'b1;
+            if (opcode == OPCODE_DELETE) begin
+              result_ready_next = result_pending;
+            end
+            state_next = finish_state;
+          end
+        endcase
+      end
+
+      // Compare a walked node with the target
+      CHECK: begin
+        if (node_equal) begin
+          if (opcode == OPCODE_ADD) begin
+            fail_class_next = FAIL_DUPLICATE;
+            state_next      = COMMIT_REQUEST;
+          end else if (opcode == OPCODE_MODIFY) begin
+            current_valid_next = 1'b1;
+            state_next         = COMMIT_REQUEST;
+          end else if (node_tail) begin
+            save_target        = 1'b1;
+            current_valid_next = 1'b0;
+            state_next         = COMMIT_REQUEST;
+          end else begin
+            save_target     = 1'b1;
+            read_shift_next = 1'b0;
+            purpose_next    = PURPOSE_FINAL;
+            state_next      = READ_REQUEST;
+          end
+        end else if (node_better) begin
+          if (opcode == OPCODE_ADD) begin
+            needs_node_next    = 1'b1;
+            current_valid_next = 1'b1;
+            state_next         = finish_state;
+          end else begin
+            fail_class_next = FAIL_ABSENT;
+            state_next      = COMMIT_REQUEST;
+          end
+        end else if (node_tail) begin
+          if (opcode == OPCODE_ADD) begin
+            shift_to_previous   = 1'b1;
+            previous_valid_next = 1'b1;
+            current_valid_next  = 1'b0;
+            needs_node_next     = 1'b1;
+            state_next          = finish_state;
+          end else begin
+            fail_class_next = FAIL_ABSENT;
+            state_next      = COMMIT_REQUEST;
+          end
+        end else begin
+          read_shift_next = 1'b1;
+          purpose_next    = PURPOSE_CHECK;
+          state_next      = READ_REQUEST;
+        end
+      end
+
+      NODE_WAIT: begin
+        if (has_node || fail_class == FAIL_NO_NODE) begin
+          state_next = COMMIT_REQUEST;
+        end
+      end
+
+      COMMIT_REQUEST: begin
+        if (commit_grant) begin
+          state_next = COMMIT;
+        end
+      end
+
+      COMMIT: begin
+        if (commit_done) begin
+          if (result_pending && !result_grant) begin
+            state_next = RESULT_WAIT;
+          end else begin
+            state_next = FREE;
+          end
+        end
+      end
+
+      RESULT_WAIT: begin
+        if (result_grant) begin
+          state_next = FREE;
+        end
+      end
+
+      default: begin
+        state_next = FREE;
+      end
+    endcase
+
+    // A free node arrives, or none is left
+    if (pop_grant) begin
+      if (pop_exhausted) begin
+        fail_class_next     = FAIL_NO_NODE;
+        result_pending_next = 1'b0;
+        result_ready_next   = 1'b0;
+      end else if (result_pending) begin
+        result_ready_next = 1'b1;
+      end
+    end
+
+    // The result has left
+    if (result_grant) begin
+      result_pending_next = 1'b0;
+      result_ready_next   = 1'b0;
+    end
+  end
+
+  // Control state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state          <= FREE;
+      needs_node     <= 1'b0;
+      has_node       <= 1'b0;
+      result_pending <= 1'b0;
+      result_ready   <= 1'b0;
+      previous_valid <= 1'b0;
+      current_valid  <= 1'b0;
+      fail_class     <= FAIL_NONE;
+    end else begin
+      state          <= state_next;
+      needs_node     <= needs_node_next;
+      result_pending <= result_pending_next;
+      result_ready   <= result_ready_next;
+      previous_valid <= previous_valid_next;
+      current_valid  <= current_valid_next;
+      fail_class     <= fail_class_next;
+      if (allocate) begin
+        has_node <= 1'b0;
+      end else if (pop_grant && !pop_exhausted) begin
+        has_node <= 1'b1;
+      end
+    end
+  end
+
+  // Held update, header, walk registers and node addresses
+  always_ff @(posedge clk) begin
+    purpose        <= purpose_next;
+    read_from_best <= read_from_best_next;
+    read_shift     <= read_shift_next;
+    if (allocate) begin
+      update <= allocate_update;
+    end
+    if (header_capture) begin
+      header <= header_row;
+    end
+    if (state == READ_REQUEST && read_grant) begin
+      current_address <= read_address;
+    end
+    if (state == READ_WAIT) begin
+      current_row <= bank_data[current_address[1:0]];
+    end
+    if ((state == READ_REQUEST && read_grant && read_shift) || shift_to_previous) begin
+      previous_row     <= current_row;
+      previous_address <= current_address;
+    end
+    if (state == HEADER_WAIT) begin
+      target_address <= header_row[9:0];
+    end else if (save_target) begin
+      target_address <= current_address;
+    end
+    if (pop_grant && !pop_exhausted) begin
+      node <= pop_node;
+    end
+  end
+
+  // Requests
+  assign live            = state != FREE;
+  assign touch           = state_next != state;
+  assign release_context = (state == COMMIT && commit_done && (!result_pending || result_grant)) || (state == RESULT_WAIT && result_grant);
+  assign header_request  = state == HEADER_REQUEST;
+  assign read_request    = state == READ_REQUEST;
+  assign read_address    = read_from_best ? header_best : current_row[99:90];
+  assign pop_request     = live && needs_node && !has_node && fail_class != FAIL_NO_NODE;
+  assign commit_request  = state == COMMIT_REQUEST;
+  assign result_request  = result_ready;
+
+endmodule

@@ -39,14 +39,16 @@ export PART_PORT_SPAN := 70
 export PART_PORT_MARGIN := 2.0
 export PART_PIN_LAYERS := M4
 export PART_TOP_LAYER := M6
+export PART_SCAN_CHAINS := {0 1} clk {2} ring_clk
 
 # Floorplan, engine
 export ENGINE_SPINE_WIDTH := 36
 export ENGINE_CHANNEL := 9.72
 export ENGINE_MACRO_HALO := 2.16
-export ENGINE_PIN_LAYERS_H := M2 M4 M6
+export ENGINE_PIN_LAYERS_H := M4 M6
 export ENGINE_PIN_LAYERS_V := M3 M5 M7
 export ENGINE_TOP_LAYER := M7
+export ENGINE_SCAN_CHAINS := {12} clk {13} ring_clk
 
 # Power grid
 export GRID_M5_PITCH := 5.4

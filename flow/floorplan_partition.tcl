@@ -38,11 +38,8 @@ set utilisation [expr {$::env(PART_UTILISATION) / 100.0}]
 set aspect $::env(PART_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $utilisation}]
 set height [expr {sqrt($core_area * $aspect)}]
-# Take a row count of 4 modulo 8, so the MX and R180 copies keep their M4 pins on track
-set rows [expr {int(ceil($height / $row_height))}]
-while {$rows % 8 != 4} {
-  incr rows
-}
+# Take the nearest row count of 4 modulo 8, so the MX and R180 copies keep their M4 pins on track
+set rows [expr {8 * int(round(($height / $row_height - 4) / 8.0)) + 4}]
 set height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $height / $site_width))}]
 set width [expr {$sites * $site_width}]
@@ -100,9 +97,18 @@ set header_y [expr {$bank_y - $::env(PART_HEADER_GAP) - $header_height}]
 place_at $header $header_x $header_y MY
 
 # Cut the rows around the macros and add taps
+set halo_y $::env(PART_BANK_HALO_Y)
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $channel -halo_width_y $::env(PART_BANK_HALO_Y)
+  -halo_width_x $channel -halo_width_y $halo_y
+
+# Block placement over the halos too, so global placement leaves the pin channels free
+foreach macro [list $bank(0) $bank(1) $bank(2) $bank(3) $header] {
+  set box [$macro getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max(0, [$box xMin] - [dbu $channel])}] [expr {max(0, [$box yMin] - [dbu $halo_y])}] \
+    [expr {min([dbu $width], [$box xMax] + [dbu $channel])}] [expr {min([dbu $height], [$box yMax] + [dbu $halo_y])}]
+}
 
 # Order the ports from the engine's centre line up the east edge
 set groups {
@@ -207,6 +213,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

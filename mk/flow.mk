@@ -25,8 +25,8 @@ PART := $(BUILD)/obe_partition
 PART_NETLIST ?= $(PART)/1_synth.v
 PART_SDC ?= constraints/obe_partition.func.sdc
 PART_MODE_SDCS ?= constraints/obe_partition.func.sdc constraints/obe_partition.shift.sdc
-PART_ENV = TOP_LAYER=$(PART_TOP_LAYER) DENSITY=$(PLACE_DENSITY) SDC=$(PART_SDC) \
-  SCAN_CHAINS="{0 1} clk {2} ring_clk" SCAN_START_EAST=1 SCAN_EN_BUFFER=$(PORT_BUFFER) \
+PART_ENV = TOP_LAYER=$(PART_TOP_LAYER) DENSITY=$(PLACE_DENSITY) SDC=$(PART_SDC) SCAN_CONTROLS_FREE=1 \
+  SCAN_CHAINS="$(PART_SCAN_CHAINS)" SCAN_START_EAST=1 SCAN_EN_BUFFER=$(PORT_BUFFER) \
   REPORTS=$(PART)/reports
 
 floorplan-obe_partition: $(PART)/2_floorplan.odb
@@ -53,15 +53,12 @@ $(PART)/3_place.odb: $(call sums,$(PART)/3_1_place_gp.odb $(PART_SDC) flow/detai
 # Partition abstract, one corner a session, from constraints without driving cells
 PART_ABSTRACT_SOURCE ?= $(PART)/3_place
 ABSTRACT := $(PART)/abstract
-$(ABSTRACT)/obe_partition.sdc: $(call sums,$(PART_SDC))
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $(PART_SDC) > $@
 
-$(ABSTRACT)/obe_partition.lef: $(call sums,$(PART_ABSTRACT_SOURCE).odb $(ABSTRACT)/obe_partition.sdc flow/abstract.tcl $(FLOW_COMMON))
-	@mkdir -p $(PART)/logs
+$(ABSTRACT)/obe_partition.lef: $(call sums,$(PART_ABSTRACT_SOURCE).odb $(PART_SDC) flow/abstract.tcl $(FLOW_COMMON))
+	@mkdir -p $(@D) $(PART)/logs
 	for corner in SS TT FF; do \
 	  lef=; if [ $$corner = SS ]; then lef=$@; fi; \
-	  IN=$(PART_ABSTRACT_SOURCE) SDC=$(ABSTRACT)/obe_partition.sdc LIB_CORNER=$$corner \
+	  IN=$(PART_ABSTRACT_SOURCE) SDC=$(PART_SDC) NO_DRIVING_CELLS=1 LIB_CORNER=$$corner \
 	    LIBERTY=$(ABSTRACT)/obe_partition_$$corner.lib LEF=$$lef \
 	    $(call pnr_run,flow/abstract.tcl,$(PART)/logs/abstract_$$corner.log) || exit 1; \
 	done
@@ -71,8 +68,8 @@ ENGINE := $(BUILD)/obe_engine
 ENGINE_NETLIST ?= $(ENGINE)/1_synth.v
 ENGINE_SDC ?= constraints/obe_engine.func.sdc
 ENGINE_VIEWS = EXTRA_LEFS=$(ABSTRACT)/obe_partition.lef EXTRA_LIBS=$(ABSTRACT)/obe_partition_SS.lib
-ENGINE_ENV = TOP_LAYER=$(ENGINE_TOP_LAYER) DENSITY=$(PLACE_DENSITY_ENGINE) SDC=$(ENGINE_SDC) \
-  SCAN_CHAINS="{12} clk {13} ring_clk" SCAN_START_EAST=0 SCAN_EN_BUFFER=$(PORT_BUFFER) \
+ENGINE_ENV = TOP_LAYER=$(ENGINE_TOP_LAYER) DENSITY=$(PLACE_DENSITY_ENGINE) SDC=$(ENGINE_SDC) SCAN_CONTROLS_FREE=1 \
+  SCAN_CHAINS="$(ENGINE_SCAN_CHAINS)" SCAN_START_EAST=0 SCAN_EN_BUFFER=$(PORT_BUFFER) \
   REPORTS=$(ENGINE)/reports $(ENGINE_VIEWS)
 
 floorplan-obe_engine: $(ENGINE)/2_floorplan.odb
@@ -119,22 +116,24 @@ ci-place: $(PART)/3_1_place_gp.odb
 	done
 
 # Floorplan and scan targets
-CHECK_FLOORPLAN = LEVEL=$(1) FLOORPLAN_DEF=$(2) PLACED_DEF=$(3) \
-  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_splash -exit scripts/check_floorplan.tcl
+# $(1): level, $(2): stage, $(3): layout
+CHECK_FLOORPLAN = LEVEL=$(1) STAGE=$(2) DEF=$(3) $(OPENROAD_EXE) -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(PART)/3_1_place_gp.odb
-	$(call CHECK_FLOORPLAN,obe_partition,$(PART)/2_scan.def,$(PART)/3_1_place_gp.def)
+	SCAN_CHAINS="$(PART_SCAN_CHAINS)" $(call CHECK_FLOORPLAN,obe_partition,floorplan,$(PART)/2_scan.def)
+	SCAN_CHAINS="$(PART_SCAN_CHAINS)" $(call CHECK_FLOORPLAN,obe_partition,global,$(PART)/3_1_place_gp.def)
 
 check-floorplan-engine: $(ENGINE)/3_place.odb
-	EXTRA_LEFS=$(ABSTRACT)/obe_partition.lef \
-	  $(call CHECK_FLOORPLAN,obe_engine,$(ENGINE)/2_scan.def,$(ENGINE)/3_place.def)
+	EXTRA_LEFS=$(ABSTRACT)/obe_partition.lef SCAN_CHAINS="$(ENGINE_SCAN_CHAINS)" \
+	  $(call CHECK_FLOORPLAN,obe_engine,placed,$(ENGINE)/3_place.def)
 
 NEGATIVE := $(BUILD)/place/negative
 check-floorplan-negative: $(PART)/3_1_place_gp.odb
 	@mkdir -p $(NEGATIVE)
 	IN=$(PART)/3_1_place_gp.def OUT=$(NEGATIVE)/broken.def \
 	  $(OPENROAD_EXE) -no_splash -exit tests/cases/break_floorplan.tcl > $(NEGATIVE)/break.log 2>&1
-	@if $(call CHECK_FLOORPLAN,obe_partition,$(PART)/2_scan.def,$(NEGATIVE)/broken.def) \
+	@if SCAN_CHAINS="$(PART_SCAN_CHAINS)" \
+	    $(call CHECK_FLOORPLAN,obe_partition,global,$(NEGATIVE)/broken.def) \
 	    > $(NEGATIVE)/check.log 2>&1; then \
 	  echo "check-floorplan-negative: the broken floorplan passed"; exit 1; \
 	fi

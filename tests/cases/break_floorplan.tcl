@@ -1,0 +1,35 @@
+# Broken partition floorplan
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(IN)
+set block [ord::get_db_block]
+
+# Turn the first bank so its pins face west, into its neighbour
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_bank_0* [$inst getName]]} {
+    set location [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation {*}$location
+    $inst setPlacementStatus FIRM
+    puts "broken: [$inst getName] turned to R0"
+  }
+}
+
+# Move one port to the west edge
+set bterm [$block findBTerm disp_valid]
+set bpin [lindex [$bterm getBPins] 0]
+set box [$bpin getBBox]
+set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+set height [expr {[$box yMax] - [$box yMin]}]
+set length [expr {[$box xMax] - [$box xMin]}]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $layer 0 [$box yMin] $length [$box yMax]
+$bpin setPlacementStatus "FIRM"
+puts "broken: disp_valid moved to the west edge"
+
+write_def $::env(OUT)

@@ -182,20 +182,13 @@ module commit_unit #(
 
   assign header_write = valid && !fail && opcode != OPCODE_MODIFY && !header_done;
 
-  // Room in every bank queue for this commit's writes
+  // Room for three writes in every bank queue; the exact count per bank would put the context mux on this path
   logic room;
 
   always_comb begin
     room = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      logic [2:0] writes;
-      writes = 3'd0;
-      for (int s = 0; s < 3; s++) begin
-        if (slot_valid[s] && slot_address[s][1:0] == 2'(b)) begin
-          writes = writes + 3'd1;
-        end
-      end
-      if (queue_count[b] + writes > 3'(DEPTH)) begin
+      if (queue_count[b] > 3'(DEPTH - 3)) begin
         room = 1'b0;
       end
     end

@@ -104,6 +104,7 @@ module free_list (
     end
   end
 
-  assign busy = refill_request || refill_inflight;
+  // Keep the clock while the buffer can still be refilled
+  assign busy = (buffer_count < 3'(BUFFER) && list_count != 11'd0) || refill_inflight;
 
 endmodule

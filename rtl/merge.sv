@@ -12,6 +12,7 @@ module merge (
   output logic [3:0]        res_credit,
   output logic [1:0]        read_valid,
   output logic [1:0][106:0] read_result,
+  output logic [1:0][7:0]   read_row,
   output logic              busy
 );
 
@@ -39,14 +40,16 @@ module merge (
   // The input register always empties into its queue or the read, because the credits leave a free entry for it.
   logic [3:0]        queue_nonempty;
   logic [3:0][104:0] queue_head;
+  logic [3:0][6:0]   queue_key;
   logic [3:0]        queue_push;
   logic [3:0]        queue_pop;
   logic [3:0]        granted;
 
   for (genvar p = 0; p < 4; p++) begin : g_queue
     result_queue #(
-      .WIDTH (105),
-      .DEPTH (8)
+      .WIDTH     (105),
+      .DEPTH     (8),
+      .KEY_WIDTH (7)
     ) u_queue (
       .clk       (clk),
       .reset     (reset),
@@ -54,7 +57,8 @@ module merge (
       .push_data (in_data[p]),
       .pop       (queue_pop[p]),
       .nonempty  (queue_nonempty[p]),
-      .head_data (queue_head[p])
+      .head_data (queue_head[p]),
+      .head_key  (queue_key[p])
     );
   end
 
@@ -64,13 +68,15 @@ module merge (
   // Offer the oldest result of each partition
   logic [3:0]        candidate_valid;
   logic [3:0][104:0] candidate;
+  logic [3:0][6:0]   candidate_key;
   logic [3:0]        candidate_sram;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       candidate_valid[p] = queue_nonempty[p] | in_valid[p];
       candidate[p]       = queue_nonempty[p] ? queue_head[p] : in_data[p];
-      candidate_sram[p]  = candidate[p][0];
+      candidate_key[p]   = queue_nonempty[p] ? queue_key[p] : in_data[p][6:0];
+      candidate_sram[p]  = candidate_key[p][0];
     end
   end
 
@@ -126,9 +132,11 @@ module merge (
     for (int s = 0; s < 2; s++) begin
       read_valid[s]  = |grant[s];
       read_result[s] = '0;
+      read_row[s]    = '0;
       for (int p = 0; p < 4; p++) begin
         if (grant[s][p]) begin
           read_result[s] = {2'(p), candidate[p]};
+          read_row[s]    = {2'(p), candidate_key[p][6:1]};
         end
       end
     end

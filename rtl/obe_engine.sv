@@ -142,6 +142,7 @@ module obe_engine (
   logic              tob_pop;
   logic [1:0]        read_valid;
   logic [1:0][106:0] read_result;
+  logic [1:0][7:0]   read_row;
 
   merge u_merge (
     .clk          (core_clk),
@@ -155,6 +156,7 @@ module obe_engine (
     .res_credit   (res_credit),
     .read_valid   (read_valid),
     .read_result  (read_result),
+    .read_row     (read_row),
     .busy         (merge_busy)
   );
 
@@ -174,6 +176,7 @@ module obe_engine (
     .suppress_enable   (suppress_enable),
     .read_valid        (read_valid),
     .read_result       (read_result),
+    .read_row          (read_row),
     .sram_read         (sram_read),
     .sram_write        (sram_write),
     .sram_address      (sram_address),

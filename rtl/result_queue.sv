@@ -2,7 +2,8 @@
 
 module result_queue #(
   parameter int WIDTH = 105,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter int KEY_WIDTH = 7
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -10,7 +11,8 @@ module result_queue #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             nonempty,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  output logic [KEY_WIDTH-1:0] head_key
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -53,6 +55,20 @@ module result_queue #(
 
   assign head_data = entry[read_pointer];
 
+  // Keep a registered copy of the head's key
+  // The key selects and addresses the SRAM, so it must not wait for the read pointer's wide multiplexer.
+  logic [POINTER_BITS-1:0] next_pointer;
+
+  assign next_pointer = read_pointer + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (pop && count > 1) begin
+      head_key <= entry[next_pointer][KEY_WIDTH-1:0];
+    end else if (push && (count == 0 || (pop && count == 1))) begin
+      head_key <= push_data[KEY_WIDTH-1:0];
+    end
+  end
+
   // Check the credit bound
   always_ff @(posedge clk) begin
     if (!reset) begin
@@ -60,6 +76,8 @@ module result_queue #(
         else $error("result_queue: push into a full queue");
       assert (!(pop && !nonempty))
         else $error("result_queue: pop from an empty queue");
+      assert (!nonempty || head_key == head_data[KEY_WIDTH-1:0])
+        else $error("result_queue: head key differs from the head");
     end
   end
 

@@ -6,6 +6,7 @@ module tob_store (
   input  logic              suppress_enable,
   input  logic [1:0]        read_valid,
   input  logic [1:0][106:0] read_result,
+  input  logic [1:0][7:0]   read_row,
   output logic [1:0]        sram_read,
   output logic [1:0]        sram_write,
   output logic [1:0][7:0]   sram_address,
@@ -80,7 +81,7 @@ module tob_store (
       end else if (compare_valid[s]) begin
         sram_address[s] = {compare_result[s][106:105], compare_result[s][6:1]};
       end else begin
-        sram_address[s] = {read_result[s][106:105], read_result[s][6:1]};
+        sram_address[s] = read_row[s];
       end
     end
 

@@ -16,6 +16,22 @@ module top_counters (
   logic [31:0] messages_sent;
   logic [31:0] messages_suppressed;
 
+  // Add ahead of the events
+  // The events come late in the cycle (tob_tready is a port), so they only select among sums made from the registers.
+  logic [31:0] updates_plus_one;
+  logic [31:0] results_plus_one;
+  logic [31:0] results_plus_two;
+  logic [31:0] sent_plus_one;
+  logic [31:0] suppressed_plus_one;
+  logic [31:0] suppressed_plus_two;
+
+  assign updates_plus_one    = updates + 32'd1;
+  assign results_plus_one    = results + 32'd1;
+  assign results_plus_two    = results + 32'd2;
+  assign sent_plus_one       = messages_sent + 32'd1;
+  assign suppressed_plus_one = messages_suppressed + 32'd1;
+  assign suppressed_plus_two = messages_suppressed + 32'd2;
+
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       updates             <= '0;
@@ -23,10 +39,22 @@ module top_counters (
       messages_sent       <= '0;
       messages_suppressed <= '0;
     end else begin
-      updates             <= updates + 32'(update);
-      results             <= results + 32'({1'b0, merged[0]} + {1'b0, merged[1]});
-      messages_sent       <= messages_sent + 32'(sent);
-      messages_suppressed <= messages_suppressed + 32'({1'b0, suppressed[0]} + {1'b0, suppressed[1]});
+      if (update) begin
+        updates <= updates_plus_one;
+      end
+      if (&merged) begin
+        results <= results_plus_two;
+      end else if (|merged) begin
+        results <= results_plus_one;
+      end
+      if (sent) begin
+        messages_sent <= sent_plus_one;
+      end
+      if (&suppressed) begin
+        messages_suppressed <= suppressed_plus_two;
+      end else if (|suppressed) begin
+        messages_suppressed <= suppressed_plus_one;
+      end
     end
   end
 

@@ -110,6 +110,7 @@ foreach net_name {VDD VSS} {
       }
     }
   }
+  set unjoined 0
   foreach inst $macros {
     set pin_boxes {}
     foreach mterm [[$inst getMaster] getMTerms] {
@@ -138,10 +139,13 @@ foreach net_name {VDD VSS} {
     }
     if {$joined == 0} {
       fail "macro [$inst getName] has no grid via on its $net_name pins"
+      incr unjoined
     }
   }
+  if {$unjoined == 0} {
+    puts "pass: every macro's $net_name pins carry grid vias"
+  }
 }
-puts "pass check: macro supply pins inspected for grid vias"
 
 if {$failures > 0} {
   puts "ci checks: $failures failed"

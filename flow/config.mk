@@ -33,6 +33,7 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export PART_UTILISATION := 54
 export PART_ASPECT := 1.5
 export PART_BANK_CHANNEL := 4.32
+export PART_BANK_HALO_X := 2.16
 export PART_BANK_HALO_Y := 1.08
 export PART_HEADER_GAP := 8.64
 export PART_PORT_SPAN := 70

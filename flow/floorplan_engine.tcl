@@ -13,21 +13,18 @@ set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.27
 
-# Find the partitions and the top-of-book SRAMs
-proc find_instance {pattern cell} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {[[$inst getMaster] getName] eq $cell && [string match $pattern $name]} {
-      return $inst
-    }
+# Find the partitions and the top-of-book SRAMs by cell and index
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {$cell eq "obe_partition" && [regexp {partition[^0-9]*([0-9])} [$inst getName] -> index]} {
+    set partition($index) $inst
+  } elseif {$cell eq "fakeram_256x128" && [regexp {tob[^0-9]*([0-9])} [$inst getName] -> index]} {
+    set tob($index) $inst
   }
-  error "no $cell instance matches $pattern"
 }
-foreach index {0 1 2 3} {
-  set partition($index) [find_instance "u_partition_${index}" obe_partition]
+if {[array size partition] != 4 || [array size tob] != 2} {
+  error "expected four partitions and two top-of-book SRAMs"
 }
-set tob(0) [find_instance "*u_tob_sram_0/*" fakeram_256x128]
-set tob(1) [find_instance "*u_tob_sram_1/*" fakeram_256x128]
 
 # Size the top logic
 set cell_area 0.0

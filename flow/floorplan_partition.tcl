@@ -50,20 +50,18 @@ puts [format "outline: %d rows x %d sites, %.3f x %.3f um, utilisation %.2f%%" \
 initialize_floorplan -rows $rows -sites $sites -core_space 0 -site $::env(SITE)
 source $::env(MAKE_TRACKS_TCL)
 
-# Find the macros by their cells and wrapper names
-proc find_macro {pattern cell} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {[[$inst getMaster] getName] eq $cell && [string match $pattern $name]} {
-      return $inst
-    }
+# Find the banks by cell and index, and the header SRAM by cell
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {$cell eq "fakeram_256x128" && [regexp {bank[^0-9]*([0-9])} [$inst getName] -> index]} {
+    set bank($index) $inst
+  } elseif {$cell eq "fakeram_256x64"} {
+    set header $inst
   }
-  error "no $cell instance matches $pattern"
 }
-foreach index {0 1 2 3} {
-  set bank($index) [find_macro "*u_bank_${index}/*" fakeram_256x128]
+if {[array size bank] != 4 || ![info exists header]} {
+  error "expected four banks and a header SRAM, found [array names bank] and [info exists header]"
 }
-set header [find_macro "*u_header_sram/*" fakeram_256x64]
 
 # Place a macro by its lower-left corner, on the M4 track grid
 proc place_at {inst x y orient} {
@@ -77,6 +75,7 @@ proc place_at {inst x y orient} {
 set bank_width [microns [[$bank(0) getMaster] getWidth]]
 set bank_height [microns [[$bank(0) getMaster] getHeight]]
 set channel $::env(PART_BANK_CHANNEL)
+set halo_x $::env(PART_BANK_HALO_X)
 set bank_y [expr {$height - $bank_height}]
 set second_x [expr {ceil(($bank_width + $channel) / $site_width) * $site_width}]
 set third_x [expr {[snap [expr {$width - 2 * $bank_width - $channel}] $site_width]}]
@@ -100,14 +99,14 @@ place_at $header $header_x $header_y MY
 set halo_y $::env(PART_BANK_HALO_Y)
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $channel -halo_width_y $halo_y
+  -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Block placement over the halos too, so global placement leaves the pin channels free
+# Block placement over the halos too; the channel between two banks is two halos wide, so it holds no rows
 foreach macro [list $bank(0) $bank(1) $bank(2) $bank(3) $header] {
   set box [$macro getBBox]
   odb::dbBlockage_create $block \
-    [expr {max(0, [$box xMin] - [dbu $channel])}] [expr {max(0, [$box yMin] - [dbu $halo_y])}] \
-    [expr {min([dbu $width], [$box xMax] + [dbu $channel])}] [expr {min([dbu $height], [$box yMax] + [dbu $halo_y])}]
+    [expr {max(0, [$box xMin] - [dbu $halo_x])}] [expr {max(0, [$box yMin] - [dbu $halo_y])}] \
+    [expr {min([dbu $width], [$box xMax] + [dbu $halo_x])}] [expr {min([dbu $height], [$box yMax] + [dbu $halo_y])}]
 }
 
 # Order the ports from the engine's centre line up the east edge

@@ -15,6 +15,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
 }
 gui::set_display_controls "Instances/Physical/*" visible false
 
+# Shade cell density, since cells under a pixel are not drawn at this size
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+
 # Frame the die
 set die [[ord::get_db_block] getDieArea]
 set scale [[ord::get_db_block] getDbUnitsPerMicron]

@@ -178,9 +178,19 @@ foreach {port_list domain_port} $::env(SCAN_CHAINS) {
   set total [llength $order]
   for {set part 0} {$part < $count} {incr part} {
     set chain_index [lindex $port_list $part]
-    set first [expr {$part * $total / $count}]
-    set last [expr {($part + 1) * $total / $count - 1}]
-    set chain [clear_ends [lrange $order $first $last] $first_stage]
+    # Take every count-th flop, out along half of them and back along the rest, so both ends lie by the ports
+    set outward {}
+    set inward {}
+    set step 0
+    for {set i $part} {$i < $total} {incr i $count} {
+      if {$step % 2 == 0} {
+        lappend outward [lindex $order $i]
+      } else {
+        lappend inward [lindex $order $i]
+      }
+      incr step
+    }
+    set chain [clear_ends [concat $outward [lreverse $inward]] $first_stage]
 
     # Feed the chain from its scan input
     set previous [port_net "scan_in\[$chain_index\]"]

@@ -141,3 +141,19 @@ check-floorplan-negative: $(PART)/3_1_place_gp.odb
 	@grep -q "orientation" $(NEGATIVE)/check.log && grep -q "edge" $(NEGATIVE)/check.log \
 	  || { echo "check-floorplan-negative: the failures are not the planted ones"; exit 1; }
 	@echo "check-floorplan-negative: the broken floorplan failed as it must"
+
+# The partition checks must fail on a placement and constraints with planted faults
+.PHONY: ci-place-negative
+ci-place-negative: $(PART)/3_1_place_gp.odb
+	@mkdir -p $(NEGATIVE)
+	IN=$(PART)/3_1_place_gp OUT=$(NEGATIVE)/broken_place \
+	  $(call pnr_run,tests/cases/break_placement.tcl,$(NEGATIVE)/break_placement.log) > /dev/null
+	@if IN=$(NEGATIVE)/broken_place SDC=tests/cases/unmatched.sdc GOOD_SDC=$(PART_SDC) \
+	    $(call pnr_run,flow/ci_checks.tcl,$(NEGATIVE)/ci_checks.log) > /dev/null 2>&1; then \
+	  echo "ci-place-negative: the broken placement passed"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(NEGATIVE)/ci_checks.log
+	@for fault in "match nothing" "unconstrained endpoints" "overlap" "not on a supply net"; do \
+	  grep -q "^FAIL: .*$$fault" $(NEGATIVE)/ci_checks.log || { echo "ci-place-negative: no failure for $$fault"; exit 1; }; \
+	done
+	@echo "ci-place-negative: every planted fault failed"

@@ -100,13 +100,13 @@ proc um {value} {
 proc plain {name} {
   return [string map {\\ ""} $name]
 }
-proc find_inst {pattern} {
+proc find_inst {cell pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [plain [$inst getName]]]} {
+    if {[[$inst getMaster] getName] eq $cell && [regexp $pattern [plain [$inst getName]]]} {
       return $inst
     }
   }
-  fail "no instance matches $pattern"
+  fail "no $cell instance matches $pattern"
   return ""
 }
 
@@ -167,26 +167,27 @@ if {$level eq "obe_partition"} {
   if {$row_count % 2 != 0} {
     fail "the outline holds $row_count rows, an odd count"
   }
-  foreach {pattern orient} {*u_bank_0/* MY *u_bank_1/* MY *u_bank_2/* R0 *u_bank_3/* R0 *u_header_sram/* MY} {
-    expect_orient [find_inst $pattern] $orient
+  foreach {index orient} {0 MY 1 MY 2 R0 3 R0} {
+    expect_orient [find_inst fakeram_256x128 "bank\\D*$index"] $orient
   }
+  expect_orient [find_inst fakeram_256x64 header] MY
 
   # Banks along the far end, the header between them and the ports
   set lowest_bank $height
   foreach index {0 1 2 3} {
-    lassign [box_of [find_inst "*u_bank_${index}/*"]] x0 y0 x1 y1
+    lassign [box_of [find_inst fakeram_256x128 "bank\\D*$index"]] x0 y0 x1 y1
     if {$height - $y1 > 1.0} {
       fail "u_bank_$index stands [format %.2f [expr {$height - $y1}]] um from the far end"
     }
     set lowest_bank [expr {min($lowest_bank, $y0)}]
   }
-  lassign [box_of [find_inst "*u_header_sram/*"]] x0 y0 x1 y1
+  lassign [box_of [find_inst fakeram_256x64 header]] x0 y0 x1 y1
   if {$y1 >= $lowest_bank || $y0 <= 0} {
     fail "the header SRAM is not between the banks and the ports"
   }
 
   # Keep-outs: no row and no cell inside a macro's halo or pin channel
-  set halo_x $::env(PART_BANK_CHANNEL)
+  set halo_x $::env(PART_BANK_HALO_X)
   set halo_y $::env(PART_BANK_HALO_Y)
   set intruders 0
   set loose 0
@@ -249,10 +250,10 @@ if {$level eq "obe_partition"} {
   set supply_layer M6
 } else {
   foreach {index orient} {0 R0 1 MY 2 MX 3 R180} {
-    expect_orient [find_inst "u_partition_$index"] $orient
+    expect_orient [find_inst obe_partition "partition\\D*$index"] $orient
   }
-  lassign [box_of [find_inst u_partition_0]] x0 y0 x1 y1
-  lassign [box_of [find_inst u_partition_2]] a0 b0 a1 b1
+  lassign [box_of [find_inst obe_partition {partition\D*0}]] x0 y0 x1 y1
+  lassign [box_of [find_inst obe_partition {partition\D*2}]] a0 b0 a1 b1
   set channel [expr {$y0 - $b1}]
   if {$channel > 12.0 || $x0 > 0.01 || $a0 > 0.01} {
     fail [format "the west channel is %.2f um wide, or a partition is off the west edge" $channel]
@@ -260,10 +261,10 @@ if {$level eq "obe_partition"} {
     pass [format "channel %.2f um between u_partition_0 and u_partition_2" $channel]
   }
   set spine_low $x1
-  set spine_high [lindex [box_of [find_inst u_partition_1]] 0]
+  set spine_high [lindex [box_of [find_inst obe_partition {partition\D*1}]] 0]
   set centre [expr {($spine_low + $spine_high) / 2}]
   foreach index {0 1} {
-    set inst [find_inst "*u_tob_sram_$index/*"]
+    set inst [find_inst fakeram_256x128 "tob\\D*$index"]
     lassign [box_of $inst] m0 n0 m1 n1
     set facing [expr {[$inst getOrient] in {MY R180} ? "east" : "west"}]
     set side [expr {($m0 + $m1) / 2 < $centre ? "west" : "east"}]
@@ -302,7 +303,7 @@ if {$level eq "obe_partition"} {
   # Partition chains wired to their own engine scan ports
   set miswired 0
   foreach partition {0 1 2 3} {
-    set inst [find_inst "u_partition_$partition"]
+    set inst [find_inst obe_partition "partition\\D*$partition"]
     foreach bit {0 1 2} {
       set port [expr {3 * $partition + $bit}]
       set input [[$inst findITerm "scan_in\[$bit\]"] getNet]

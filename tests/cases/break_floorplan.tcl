@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 
 # Turn the first bank so its pins face west, into its neighbour
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match *u_bank_0* [$inst getName]]} {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {bank[^0-9]*0} [$inst getName]]} {
     set location [$inst getLocation]
     $inst setPlacementStatus PLACED
     $inst setOrient R0

@@ -160,7 +160,27 @@ foreach name $ordered {
   incr index
 }
 
-# Put the root gate beside the clock pin
+# Power grid: rails, M5 and M6 straps, pins on M6, macros from their M4 pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $::env(GRID_M5_PITCH) -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.96 -pitch $::env(GRID_M6_PITCH) -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Put the root gate beside the clock pin, after the grid so its rail keeps its vias
 set clock_net [[$block findBTerm clk] getNet]
 set root_gate ""
 foreach iterm [$clock_net getITerms] {
@@ -195,26 +215,6 @@ $root_gate setOrient $orient
 $root_gate setLocation [dbu $gate_x] [dbu $gate_y]
 $root_gate setPlacementStatus FIRM
 puts [format "root gate: %s at %.3f %.3f" [$root_gate getName] $gate_x $gate_y]
-
-# Power grid: rails, M5 and M6 straps, pins on M6, macros from their M4 pins
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins M6
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $::env(GRID_M5_PITCH) -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.96 -pitch $::env(GRID_M6_PITCH) -offset 1.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
-add_pdn_connect -grid sram -layers {M4 M5}
-pdngen
-
-check_power_grid -net VDD
-check_power_grid -net VSS
 
 # Keep signals off the supply layers above M6
 set_routing_layers -signal M2-$::env(PART_TOP_LAYER) -clock M2-$::env(PART_TOP_LAYER)

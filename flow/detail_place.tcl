@@ -6,7 +6,6 @@ read_sdc $::env(SDC)
 read_rc
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
-run_hook detail_place
 
 # Repair slew, capacitance and fanout on placed wires
 estimate_parasitics -placement
@@ -51,3 +50,15 @@ foreach flavour {L R SL} {
 }
 close $summary
 puts [exec cat $reports/3_place_summary.rpt]
+
+# Estimate congestion with a trial global route, kept out of the checkpoint
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt
+set route_log [utl::teeStringEnd]
+set congestion [open $reports/3_place_congestion_summary.rpt w]
+foreach line [split $route_log "\n"] {
+  if {[regexp {^(M[0-9]|Total) } $line] || [regexp {GRT-(9038|9011|0018)} $line]} {
+    puts $congestion $line
+  }
+}
+close $congestion

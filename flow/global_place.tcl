@@ -6,7 +6,6 @@ read_sdc $::env(SDC)
 read_rc
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
-run_hook global_place
 
 # Place for wire length first, leaving scan_en to its own tree
 set_dont_touch [get_nets scan_en]

@@ -31,17 +31,6 @@ proc snap {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
 
-# Source a tool hook when the tool provides one
-proc run_hook {name} {
-  if {[info exists ::env(PNR_HOOKS_DIR)]} {
-    set hook [file join $::env(PNR_HOOKS_DIR) $name.tcl]
-    if {[file exists $hook]} {
-      puts "hook: $hook"
-      uplevel #0 [list source $hook]
-    }
-  }
-}
-
 # Write a checkpoint and its DEF
 proc write_checkpoint_files {stem {with_def 1}} {
   write_db $stem.odb

@@ -6,6 +6,3 @@ THREADS ?= 8
 # Run one flow script in a fresh session, logging beside its outputs
 # $(1): script, $(2): log file
 pnr_run = $(PNR_EXE) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
-
-# Tool-only commands sourced by the flow scripts
-export PNR_HOOKS_DIR := $(CURDIR)/tools/hooks

@@ -6,7 +6,7 @@ include tools/pnr.mk
 BUILD ?= build
 STAMPS := $(BUILD)/stamps
 
-.PHONY: floorplan-obe_partition place-obe_partition abstract-obe_partition \
+.PHONY: place floorplan-obe_partition place-obe_partition abstract-obe_partition \
   floorplan-obe_engine place-obe_engine images ci-place check-floorplan \
   check-floorplan-negative check-floorplan-engine flow-force
 
@@ -19,6 +19,8 @@ flow-force: ;
 sums = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
 
 FLOW_COMMON := flow/config.mk flow/load.tcl tools/pnr.mk
+
+place: place-obe_partition place-obe_engine
 
 # Partition
 PART := $(BUILD)/obe_partition

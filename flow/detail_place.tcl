@@ -23,7 +23,7 @@ write_verilog $::env(OUT).v
 set reports $::env(REPORTS)
 file mkdir $reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt

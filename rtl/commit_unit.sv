@@ -2,31 +2,30 @@
 
 module commit_unit #(
   parameter int WALK_CONTEXTS = 16,
-  parameter int DEPTH         = 4
+  parameter int DEPTH         = 3
 ) (
   input  logic                      clk,
   input  logic                      reset,
 
-  // Context selection
+  // Context selection, with the granted context's kind of commit and its node banks
   input  logic [WALK_CONTEXTS-1:0]  grant,
+  input  logic [1:0]                grant_opcode,
+  input  logic [1:0]                grant_fail_class,
+  input  logic                      grant_current_valid,
+  input  logic                      grant_previous_valid,
+  input  logic [5:0]                grant_banks,
   output logic                      accept,
   output logic [WALK_CONTEXTS-1:0]  select,
   output logic [WALK_CONTEXTS-1:0]  done,
 
   // Selected context
-  input  logic [89:0]               update,
-  input  logic [63:0]               header,
-  input  logic [127:0]              current_row,
+  input  logic [89:2]               update,
+  input  logic [62:0]               header,
+  input  logic [99:0]               current_row,
   input  logic [9:0]                current_address,
-  input  logic                      current_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0]              previous_row,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [89:0]               previous_row,
   input  logic [9:0]                previous_address,
-  input  logic                      previous_valid,
-  input  logic [9:0]                target_address,
   input  logic [9:0]                node,
-  input  logic [1:0]                fail_class,
 
   // Free list
   input  logic [9:0]                free_head,
@@ -42,7 +41,7 @@ module commit_unit #(
   output logic                      enqueue,
   output logic [2:0]                slot_valid,
   output logic [2:0][9:0]           slot_address,
-  output logic [2:0][127:0]         slot_data,
+  output logic [2:0][107:0]         slot_data,
 
   // Header write
   output logic                      header_write,
@@ -62,8 +61,29 @@ module commit_unit #(
   logic header_done;
   logic complete;
 
+  // Held copy of the commit's control, so that the queue slots do not wait for the context mux
+  logic [1:0] opcode;
+  logic [1:0] fail_class;
+  logic       current_valid;
+  logic       previous_valid;
+  logic [1:0] node_bank;
+  logic [1:0] current_bank;
+  logic [1:0] previous_bank;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      select         <= grant;
+      opcode         <= grant_opcode;
+      fail_class     <= grant_fail_class;
+      current_valid  <= grant_current_valid;
+      previous_valid <= grant_previous_valid;
+      node_bank      <= grant_banks[1:0];
+      current_bank   <= grant_banks[3:2];
+      previous_bank  <= grant_banks[5:4];
+    end
+  end
+
   // Update fields
-  logic [1:0]  opcode;
   logic        fail;
   logic        is_add;
   logic        is_delete;
@@ -71,7 +91,6 @@ module commit_unit #(
   logic [31:0] price;
   logic [47:0] quantity_orders;
 
-  assign opcode          = update[1:0];
   assign fail            = fail_class != 2'd0;
   assign is_add          = opcode == OPCODE_ADD;
   assign is_delete       = opcode == OPCODE_DELETE;
@@ -98,24 +117,18 @@ module commit_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      select <= grant;
-    end
-  end
-
   // New node, or the modified node, or the freed node linked to the list head
   logic [9:0]   new_next;
   logic [9:0]   new_previous;
-  logic [127:0] new_row;
-  logic [127:0] modified_row;
-  logic [127:0] freed_row;
+  logic [107:0] new_row;
+  logic [107:0] modified_row;
+  logic [107:0] freed_row;
 
   assign new_next     = current_valid ? current_address : 10'd0;
   assign new_previous = previous_valid ? previous_address : 10'd0;
-  assign new_row      = {20'd0, owner, new_next, new_previous, quantity_orders, price};
-  assign modified_row = {current_row[127:80], quantity_orders, current_row[31:0]};
-  assign freed_row    = {28'd0, free_head, 90'd0};
+  assign new_row      = {owner, new_next, new_previous, quantity_orders, price};
+  assign modified_row = {owner, current_row[99:80], quantity_orders, current_row[31:0]};
+  assign freed_row    = {8'd0, free_head, 90'd0};
 
   // Neighbour links
   logic [9:0] previous_link;
@@ -128,25 +141,25 @@ module commit_unit #(
 
   always_comb begin
     slot_valid[1]   = !fail && !(opcode == OPCODE_MODIFY) && previous_valid && relink;
-    slot_address[1] = previous_address;
-    slot_data[1]    = {previous_row[127:100], previous_link, previous_row[89:0]};
+    slot_address[1] = {previous_address[9:2], previous_bank};
+    slot_data[1]    = {owner, previous_link, previous_row};
     slot_valid[2]   = !fail && !(opcode == OPCODE_MODIFY) && current_valid && relink;
-    slot_address[2] = current_address;
-    slot_data[2]    = {current_row[127:90], current_link, current_row[79:0]};
+    slot_address[2] = {current_address[9:2], current_bank};
+    slot_data[2]    = {owner, current_row[99:90], current_link, current_row[79:0]};
     case (opcode)
       OPCODE_ADD: begin
         slot_valid[0]   = !fail;
-        slot_address[0] = node;
+        slot_address[0] = {node[9:2], node_bank};
         slot_data[0]    = new_row;
       end
       OPCODE_MODIFY: begin
         slot_valid[0]   = !fail;
-        slot_address[0] = current_address;
+        slot_address[0] = {current_address[9:2], current_bank};
         slot_data[0]    = modified_row;
       end
       default: begin
         slot_valid[0]   = !fail && is_delete && push_to_list;
-        slot_address[0] = target_address;
+        slot_address[0] = {node[9:2], node_bank};
         slot_data[0]    = freed_row;
       end
     endcase
@@ -155,7 +168,7 @@ module commit_unit #(
   // Header of the side after the update
   always_comb begin
     header_row  = owner;
-    header_data = header;
+    header_data = {1'b1, header};
     if (is_add) begin
       header_data[63]    = 1'b1;
       header_data[30:20] = header_depth + 11'd1;
@@ -182,13 +195,20 @@ module commit_unit #(
 
   assign header_write = valid && !fail && opcode != OPCODE_MODIFY && !header_done;
 
-  // Room for three writes in every bank queue; the exact count per bank would put the context mux on this path
+  // Room in every bank queue for this commit's writes, counted from the held banks
   logic room;
 
   always_comb begin
     room = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      if (queue_count[b] > 3'(DEPTH - 3)) begin
+      logic [2:0] writes;
+      writes = 3'd0;
+      for (int s = 0; s < 3; s++) begin
+        if (slot_valid[s] && slot_address[s][1:0] == 2'(b)) begin
+          writes = writes + 3'd1;
+        end
+      end
+      if (queue_count[b] + writes > 3'(DEPTH)) begin
         room = 1'b0;
       end
     end
@@ -205,7 +225,7 @@ module commit_unit #(
   assign done         = complete ? select : '0;
   assign enqueue      = complete && !fail;
   assign push         = complete && !fail && is_delete;
-  assign push_node    = target_address;
+  assign push_node    = node;
   assign refill_block = valid && !fail && is_delete;
 
   assign event_absent    = complete && fail_class == 2'd1;

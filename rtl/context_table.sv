@@ -9,6 +9,7 @@ module context_table #(
   // Intake queue head
   input  logic                      head_valid,
   input  logic [121:0]              head_update,
+  input  logic                      head_drop,
   output logic                      head_pop,
   output logic                      event_reserved,
   output logic                      event_zero,
@@ -34,7 +35,7 @@ module context_table #(
   output logic                      refill_grant,
   output logic [3:0]                bank_read,
   output logic [3:0][7:0]           bank_read_row,
-  input  logic [3:0][127:0]         bank_data,
+  input  logic [3:0][99:0]          bank_data,
 
   // Free nodes
   input  logic                      pop_available,
@@ -47,17 +48,18 @@ module context_table #(
   input  logic [WALK_CONTEXTS-1:0]  commit_select,
   input  logic [WALK_CONTEXTS-1:0]  commit_done,
   output logic [WALK_CONTEXTS-1:0]  commit_grant,
-  output logic [89:0]               commit_update,
-  output logic [63:0]               commit_header,
-  output logic [127:0]              commit_current_row,
+  output logic [1:0]                commit_grant_opcode,
+  output logic [1:0]                commit_grant_fail_class,
+  output logic                      commit_grant_current_valid,
+  output logic                      commit_grant_previous_valid,
+  output logic [5:0]                commit_grant_banks,
+  output logic [89:2]               commit_update,
+  output logic [62:0]               commit_header,
+  output logic [99:0]               commit_current_row,
   output logic [9:0]                commit_current_address,
-  output logic                      commit_current_valid,
-  output logic [127:0]              commit_previous_row,
+  output logic [89:0]               commit_previous_row,
   output logic [9:0]                commit_previous_address,
-  output logic                      commit_previous_valid,
-  output logic [9:0]                commit_target_address,
   output logic [9:0]                commit_node,
-  output logic [1:0]                commit_fail_class,
 
   // Result
   input  logic                      result_accept,
@@ -91,14 +93,13 @@ module context_table #(
   logic [WALK_CONTEXTS-1:0]          result_request;
   logic [WALK_CONTEXTS-1:0]          result_pending;
   logic [WALK_CONTEXTS-1:0][121:0]   update;
-  logic [WALK_CONTEXTS-1:0][63:0]    header;
-  logic [WALK_CONTEXTS-1:0][127:0]   current_row;
+  logic [WALK_CONTEXTS-1:0][62:0]    header;
+  logic [WALK_CONTEXTS-1:0][99:0]    current_row;
   logic [WALK_CONTEXTS-1:0][9:0]     current_address;
   logic [WALK_CONTEXTS-1:0]          current_valid;
-  logic [WALK_CONTEXTS-1:0][127:0]   previous_row;
+  logic [WALK_CONTEXTS-1:0][89:0]    previous_row;
   logic [WALK_CONTEXTS-1:0][9:0]     previous_address;
   logic [WALK_CONTEXTS-1:0]          previous_valid;
-  logic [WALK_CONTEXTS-1:0][9:0]     target_address;
   logic [WALK_CONTEXTS-1:0][9:0]     node;
   logic [WALK_CONTEXTS-1:0][1:0]     fail_class;
 
@@ -115,23 +116,20 @@ module context_table #(
   logic [COUNT-1:0]                  age_touch;
   logic [RESOURCES-1:0][COUNT-1:0]   age_request;
   logic [RESOURCES-1:0][COUNT-1:0]   age_grant;
-  logic                              refill_seen;
 
   // Classify the queue head
   logic [1:0]  head_opcode;
   logic [6:0]  head_series;
-  logic        head_drop;
   logic        any_free;
   logic        allocate_now;
 
   assign head_opcode = head_update[1:0];
   assign head_series = head_update[9:3];
-  assign head_drop   = head_opcode == 2'd3 || (head_opcode != 2'd2 && head_update[73:42] == 32'd0);
   assign any_free    = ~&live;
 
   assign allocate_now   = head_valid && !head_drop && any_free;
   assign head_pop       = head_valid && (head_drop || any_free);
-  assign event_reserved = head_valid && head_opcode == 2'd3;
+  assign event_reserved = head_valid && head_drop && head_opcode == 2'd3;
   assign event_zero     = head_valid && head_drop && head_opcode != 2'd3;
   assign event_stall    = head_valid && !head_drop && !any_free;
 
@@ -161,7 +159,8 @@ module context_table #(
 
   assign series_blocked = |series_match;
 
-  // Series order: each context waits for its predecessor to leave
+  // Series order: each context waits for its predecessor to leave. A predecessor that leaves in the allocation
+  // cycle is found free in the next one and dropped then, before its slot can be allocated again.
   logic [WALK_CONTEXTS-1:0][INDEX_WIDTH-1:0] predecessor;
   logic [WALK_CONTEXTS-1:0]                  predecessor_valid;
 
@@ -173,12 +172,12 @@ module context_table #(
       for (int i = 0; i < WALK_CONTEXTS; i++) begin
         if (allocate[i]) begin
           series_tail[i]       <= 1'b1;
-          predecessor_valid[i] <= series_blocked && !release_context[series_index];
+          predecessor_valid[i] <= series_blocked;
         end else begin
           if (release_context[i] || (allocate_now && series_match[i])) begin
             series_tail[i] <= 1'b0;
           end
-          if (release_context[predecessor[i]]) begin
+          if (release_context[predecessor[i]] || !live[predecessor[i]]) begin
             predecessor_valid[i] <= 1'b0;
           end
         end
@@ -197,23 +196,15 @@ module context_table #(
   always_comb begin
     for (int i = 0; i < WALK_CONTEXTS; i++) begin
       if (live[i]) begin
-        blocked[i] = predecessor_valid[i] && !release_context[predecessor[i]];
+        blocked[i] = predecessor_valid[i] && live[predecessor[i]] && !release_context[predecessor[i]];
       end else begin
         blocked[i] = series_blocked;
       end
     end
   end
 
-  // Requests to the age order; the refill read ages from the cycle it is raised
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      refill_seen <= 1'b0;
-    end else begin
-      refill_seen <= refill_request;
-    end
-  end
-
-  assign age_touch = {refill_request && !refill_seen, touch};
+  // Requests to the age order; the refill read ages like a context
+  assign age_touch = {!refill_request, touch};
 
   always_comb begin
     age_request = '0;
@@ -288,12 +279,12 @@ module context_table #(
 
   // Free nodes, one a cycle
   assign pop_grant = age_grant[RESOURCE_POP][WALK_CONTEXTS-1:0];
-  assign pop_take  = |pop_grant && pop_available;
+  assign pop_take  = |age_request[RESOURCE_POP] && pop_available;
 
   // Commit and result grants
   assign commit_grant = age_grant[RESOURCE_COMMIT][WALK_CONTEXTS-1:0];
   assign result_grant = age_grant[RESOURCE_RESULT][WALK_CONTEXTS-1:0];
-  assign result_take  = |result_grant;
+  assign result_take  = |age_request[RESOURCE_RESULT];
 
   // Contexts
   for (genvar i = 0; i < WALK_CONTEXTS; i++) begin : g_context
@@ -335,7 +326,6 @@ module context_table #(
       .previous_row     (previous_row[i]),
       .previous_address (previous_address[i]),
       .previous_valid   (previous_valid[i]),
-      .target_address   (target_address[i]),
       .node             (node[i]),
       .fail_class       (fail_class[i])
     );
@@ -347,26 +337,36 @@ module context_table #(
     commit_header           = '0;
     commit_current_row      = '0;
     commit_current_address  = '0;
-    commit_current_valid    = 1'b0;
     commit_previous_row     = '0;
     commit_previous_address = '0;
-    commit_previous_valid   = 1'b0;
-    commit_target_address   = '0;
     commit_node             = '0;
-    commit_fail_class       = '0;
     for (int i = 0; i < WALK_CONTEXTS; i++) begin
       if (commit_select[i]) begin
-        commit_update           = commit_update | update[i][89:0];
+        commit_update           = commit_update | update[i][89:2];
         commit_header           = commit_header | header[i];
         commit_current_row      = commit_current_row | current_row[i];
         commit_current_address  = commit_current_address | current_address[i];
-        commit_current_valid    = commit_current_valid | current_valid[i];
         commit_previous_row     = commit_previous_row | previous_row[i];
         commit_previous_address = commit_previous_address | previous_address[i];
-        commit_previous_valid   = commit_previous_valid | previous_valid[i];
-        commit_target_address   = commit_target_address | target_address[i];
         commit_node             = commit_node | node[i];
-        commit_fail_class       = commit_fail_class | fail_class[i];
+      end
+    end
+  end
+
+  // Kind of commit and node banks of the context granted now
+  always_comb begin
+    commit_grant_opcode         = '0;
+    commit_grant_fail_class     = '0;
+    commit_grant_current_valid  = 1'b0;
+    commit_grant_previous_valid = 1'b0;
+    commit_grant_banks          = '0;
+    for (int i = 0; i < WALK_CONTEXTS; i++) begin
+      if (commit_grant[i]) begin
+        commit_grant_opcode         = commit_grant_opcode | update[i][1:0];
+        commit_grant_fail_class     = commit_grant_fail_class | fail_class[i];
+        commit_grant_current_valid  = commit_grant_current_valid | current_valid[i];
+        commit_grant_previous_valid = commit_grant_previous_valid | previous_valid[i];
+        commit_grant_banks          = commit_grant_banks | {previous_address[i][1:0], current_address[i][1:0], node[i][1:0]};
       end
     end
   end

@@ -1,7 +1,7 @@
 // Write forwarding into returning node reads
 
 module forward_unit #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 3
 ) (
   input  logic                          clk,
 
@@ -12,11 +12,11 @@ module forward_unit #(
   // Queued writes
   input  logic [3:0][DEPTH-1:0]         entry_valid,
   input  logic [3:0][DEPTH-1:0][7:0]    entry_row,
-  input  logic [3:0][DEPTH-1:0][127:0]  entry_data,
+  input  logic [3:0][DEPTH-1:0][107:0]  entry_data,
 
   // Bank read data and the forwarded rows
-  input  logic [3:0][127:0]             bank_data,
-  output logic [3:0][127:0]             data
+  input  logic [3:0][99:0]              bank_data,
+  output logic [3:0][99:0]              data
 );
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -44,12 +44,12 @@ module forward_unit #(
       end
     end
 
-    // Replace the bank data with the youngest matching write
+    // Replace the bank data with the youngest matching write; the owner tag is not read back
     always_comb begin
       data[b] = |match ? '0 : bank_data[b];
       for (int e = 0; e < DEPTH; e++) begin
         if (youngest[e]) begin
-          data[b] = data[b] | entry_data[b][e];
+          data[b] = data[b] | entry_data[b][e][99:0];
         end
       end
     end

@@ -9,7 +9,7 @@ module free_list (
   output logic [9:0]            refill_address,
   input  logic                  refill_grant,
   input  logic                  refill_block,
-  input  logic [3:0][127:0]     forward_data,
+  input  logic [3:0][99:0]      forward_data,
 
   // Allocation from the prefetch buffer
   output logic                  pop_available,
@@ -43,7 +43,7 @@ module free_list (
 
   assign pop_available = buffer_count != 3'd0;
   assign pop_exhausted = free_count == 11'd0;
-  assign pop_node      = buffer[buffer_count - 3'd1];
+  assign pop_node      = buffer[2'(buffer_count - 3'd1)];
 
   // The returning head row gives the next head
   logic [9:0] refill_next;
@@ -87,7 +87,11 @@ module free_list (
       buffer          <= buffer_next;
       buffer_count    <= after_push + 3'(refill_inflight);
       refill_inflight <= refill_grant;
-      free_count      <= free_count + 11'(push) - 11'(pop);
+      if (push && !pop) begin
+        free_count <= free_count + 11'd1;
+      end else if (pop && !push) begin
+        free_count <= free_count - 11'd1;
+      end
       if (refill_inflight) begin
         head       <= refill_next;
         list_count <= list_count - 11'd1;

@@ -13,6 +13,7 @@ module intake (
   // Queue head
   output logic          head_valid,
   output logic [121:0]  head_update,
+  output logic          head_drop,
   input  logic          pop,
 
   output logic          busy
@@ -36,8 +37,14 @@ module intake (
     input_data <= disp_data;
   end
 
+  // Reserved opcodes and zero quantities on adds and modifies leave without a context
+  logic input_drop;
+
+  assign input_drop = input_data[1:0] == 2'd3 || (input_data[1:0] != 2'd2 && input_data[73:42] == 32'd0);
+
   // Queue; an update that finds it empty is offered straight from the port flop
   logic [DEPTH-1:0][121:0] queue;
+  logic [DEPTH-1:0]        queue_drop;
   logic [2:0]              read_pointer;
   logic [2:0]              write_pointer;
   logic [3:0]              count;
@@ -47,6 +54,7 @@ module intake (
   assign bypass      = count == 4'd0;
   assign head_valid  = bypass ? input_valid : 1'b1;
   assign head_update = bypass ? input_data : queue[read_pointer];
+  assign head_drop   = bypass ? input_drop : queue_drop[read_pointer];
   assign store       = input_valid && !(bypass && pop);
 
   always_ff @(posedge clk) begin
@@ -67,7 +75,8 @@ module intake (
 
   always_ff @(posedge clk) begin
     if (store) begin
-      queue[write_pointer] <= input_data;
+      queue[write_pointer]      <= input_data;
+      queue_drop[write_pointer] <= input_drop;
     end
   end
 

@@ -1,7 +1,7 @@
 // Node store
 
 module node_store #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 3
 ) (
   input  logic                          clk,
   input  logic                          reset,
@@ -14,7 +14,7 @@ module node_store #(
   input  logic                          enqueue,
   input  logic [2:0]                    slot_valid,
   input  logic [2:0][9:0]               slot_address,
-  input  logic [2:0][127:0]             slot_data,
+  input  logic [2:0][107:0]             slot_data,
   output logic [3:0][2:0]               queue_count,
 
   // Reads, granted only to a bank with an empty queue
@@ -25,7 +25,7 @@ module node_store #(
   // Queue contents for forwarding
   output logic [3:0][DEPTH-1:0]         entry_valid,
   output logic [3:0][DEPTH-1:0][7:0]    entry_row,
-  output logic [3:0][DEPTH-1:0][127:0]  entry_data,
+  output logic [3:0][DEPTH-1:0][107:0]  entry_data,
 
   // Bank ports
   output logic [3:0]                    sram_read,
@@ -46,7 +46,7 @@ module node_store #(
     logic [2:0] hits;
     logic [2:0] count_next;
     logic [DEPTH-1:0][7:0]   row_next;
-    logic [DEPTH-1:0][127:0] data_next;
+    logic [DEPTH-1:0][107:0] data_next;
 
     // Queued writes take the bank before any read
     assign dequeue = count[b] != 3'd0 && !init_active;
@@ -98,11 +98,11 @@ module node_store #(
     // Thread node {row, b} to the next node during the clear
     logic [9:0]   init_node;
     logic [9:0]   init_next;
-    logic [127:0] init_data;
+    logic [107:0] init_data;
 
     assign init_node = {init_row, 2'(b)};
     assign init_next = init_node + 10'd1;
-    assign init_data = {28'd0, init_next, 90'd0};
+    assign init_data = {8'd0, init_next, 90'd0};
 
     // Bank port
     always_comb begin
@@ -110,13 +110,13 @@ module node_store #(
       sram_read[b]  = read[b];
       if (init_active) begin
         sram_address[b]    = init_row;
-        sram_write_data[b] = init_data;
+        sram_write_data[b] = {20'd0, init_data};
       end else if (dequeue) begin
         sram_address[b]    = entry_row[b][0];
-        sram_write_data[b] = entry_data[b][0];
+        sram_write_data[b] = {20'd0, entry_data[b][0]};
       end else begin
         sram_address[b]    = read_row[b];
-        sram_write_data[b] = entry_data[b][0];
+        sram_write_data[b] = {20'd0, entry_data[b][0]};
       end
     end
 

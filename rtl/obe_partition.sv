@@ -37,7 +37,7 @@ module obe_partition #(
 );
 
   localparam int          COUNTERS    = 11;
-  localparam int          QUEUE_DEPTH = 4;
+  localparam int          QUEUE_DEPTH = 3;
   localparam logic [31:0] IDENTITY    = 32'h0B10_0000 + (WALK_CONTEXTS << 8);
 
   // Resets
@@ -84,8 +84,9 @@ module obe_partition #(
   logic result_busy;
   logic init_active;
   logic ring_busy;
+  logic counting;
 
-  assign busy = intake_busy || contexts_busy || nodes_busy || free_busy || result_busy || init_active || ring_busy;
+  assign busy = intake_busy || contexts_busy || nodes_busy || free_busy || result_busy || init_active || ring_busy || counting;
 
   clock_gate u_root_gate (
     .clk         (clk),
@@ -107,6 +108,7 @@ module obe_partition #(
   // Intake
   logic         head_valid;
   logic [121:0] head_update;
+  logic         head_drop;
   logic         head_pop;
 
   intake u_intake (
@@ -118,6 +120,7 @@ module obe_partition #(
     .disp_credit (disp_credit),
     .head_valid  (head_valid),
     .head_update (head_update),
+    .head_drop   (head_drop),
     .pop         (head_pop),
     .busy        (intake_busy)
   );
@@ -178,24 +181,25 @@ module obe_partition #(
     .read_data  (header_sram_read_data)
   );
 
-  // Node banks
+  // Node banks; a queue holds three writes, as one commit may put all three of its nodes in one bank
   logic                                 enqueue;
   logic [2:0]                           slot_valid;
   logic [2:0][9:0]                      slot_address;
-  logic [2:0][127:0]                    slot_data;
+  logic [2:0][107:0]                    slot_data;
   logic [3:0][2:0]                      queue_count;
   logic [3:0]                           bank_ready;
   logic [3:0]                           bank_read;
   logic [3:0][7:0]                      bank_read_row;
   logic [3:0][QUEUE_DEPTH-1:0]          entry_valid;
   logic [3:0][QUEUE_DEPTH-1:0][7:0]     entry_row;
-  logic [3:0][QUEUE_DEPTH-1:0][127:0]   entry_data;
+  logic [3:0][QUEUE_DEPTH-1:0][107:0]   entry_data;
   logic [3:0]                           bank_sram_read;
   logic [3:0]                           bank_sram_write;
   logic [3:0][7:0]                      bank_sram_address;
   logic [3:0][127:0]                    bank_sram_write_data;
   logic [3:0][127:0]                    bank_sram_read_data;
-  logic [3:0][127:0]                    bank_data;
+  logic [3:0][99:0]                     bank_read_data;
+  logic [3:0][99:0]                     bank_data;
 
   node_store #(
     .DEPTH (QUEUE_DEPTH)
@@ -258,6 +262,11 @@ module obe_partition #(
     .read_data  (bank_sram_read_data[3])
   );
 
+  // Only price, quantity, orders and links are read back
+  for (genvar b = 0; b < 4; b++) begin : g_read_data
+    assign bank_read_data[b] = bank_sram_read_data[b][99:0];
+  end
+
   forward_unit #(
     .DEPTH (QUEUE_DEPTH)
   ) u_forward (
@@ -267,7 +276,7 @@ module obe_partition #(
     .entry_valid (entry_valid),
     .entry_row   (entry_row),
     .entry_data  (entry_data),
-    .bank_data   (bank_sram_read_data),
+    .bank_data   (bank_read_data),
     .data        (bank_data)
   );
 
@@ -315,17 +324,18 @@ module obe_partition #(
   logic [WALK_CONTEXTS-1:0] commit_select;
   logic [WALK_CONTEXTS-1:0] commit_done;
   logic [WALK_CONTEXTS-1:0] commit_grant;
-  logic [89:0]              commit_update;
-  logic [63:0]              commit_header;
-  logic [127:0]             commit_current_row;
+  logic [1:0]               commit_grant_opcode;
+  logic [1:0]               commit_grant_fail_class;
+  logic                     commit_grant_current_valid;
+  logic                     commit_grant_previous_valid;
+  logic [5:0]               commit_grant_banks;
+  logic [89:2]              commit_update;
+  logic [62:0]              commit_header;
+  logic [99:0]              commit_current_row;
   logic [9:0]               commit_current_address;
-  logic                     commit_current_valid;
-  logic [127:0]             commit_previous_row;
+  logic [89:0]              commit_previous_row;
   logic [9:0]               commit_previous_address;
-  logic                     commit_previous_valid;
-  logic [9:0]               commit_target_address;
   logic [9:0]               commit_node;
-  logic [1:0]               commit_fail_class;
   logic                     result_accept;
   logic                     result_take;
   logic [104:0]             result_data;
@@ -341,6 +351,7 @@ module obe_partition #(
     .reset                   (core_reset),
     .head_valid              (head_valid),
     .head_update             (head_update),
+    .head_drop               (head_drop),
     .head_pop                (head_pop),
     .event_reserved          (event_reserved),
     .event_zero              (event_zero),
@@ -371,17 +382,18 @@ module obe_partition #(
     .commit_select           (commit_select),
     .commit_done             (commit_done),
     .commit_grant            (commit_grant),
+    .commit_grant_opcode         (commit_grant_opcode),
+    .commit_grant_fail_class     (commit_grant_fail_class),
+    .commit_grant_current_valid  (commit_grant_current_valid),
+    .commit_grant_previous_valid (commit_grant_previous_valid),
+    .commit_grant_banks          (commit_grant_banks),
     .commit_update           (commit_update),
     .commit_header           (commit_header),
     .commit_current_row      (commit_current_row),
     .commit_current_address  (commit_current_address),
-    .commit_current_valid    (commit_current_valid),
     .commit_previous_row     (commit_previous_row),
     .commit_previous_address (commit_previous_address),
-    .commit_previous_valid   (commit_previous_valid),
-    .commit_target_address   (commit_target_address),
     .commit_node             (commit_node),
-    .commit_fail_class       (commit_fail_class),
     .result_accept           (result_accept),
     .result_take             (result_take),
     .result_data             (result_data),
@@ -401,6 +413,11 @@ module obe_partition #(
     .clk              (gated_clk),
     .reset            (core_reset),
     .grant            (commit_grant),
+    .grant_opcode         (commit_grant_opcode),
+    .grant_fail_class     (commit_grant_fail_class),
+    .grant_current_valid  (commit_grant_current_valid),
+    .grant_previous_valid (commit_grant_previous_valid),
+    .grant_banks          (commit_grant_banks),
     .accept           (commit_accept),
     .select           (commit_select),
     .done             (commit_done),
@@ -408,13 +425,9 @@ module obe_partition #(
     .header           (commit_header),
     .current_row      (commit_current_row),
     .current_address  (commit_current_address),
-    .current_valid    (commit_current_valid),
     .previous_row     (commit_previous_row),
     .previous_address (commit_previous_address),
-    .previous_valid   (commit_previous_valid),
-    .target_address   (commit_target_address),
     .node             (commit_node),
-    .fail_class       (commit_fail_class),
     .free_head        (free_head),
     .buffer_room      (buffer_room),
     .refill_inflight  (refill_inflight),
@@ -455,9 +468,7 @@ module obe_partition #(
 
   // Counters for the ring
   logic [COUNTERS-1:0][31:0] counters;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [COUNTERS-1:0][2:0]  increment;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [COUNTERS-2:0][2:0]  increment;
   logic                      counter_clear;
   logic [2:0]                bank_accesses;
 
@@ -468,32 +479,42 @@ module obe_partition #(
     end
   end
 
-  assign increment[0]  = 3'(head_pop);
-  assign increment[1]  = 3'(result_sent);
-  assign increment[2]  = 3'(event_absent);
-  assign increment[3]  = 3'(event_duplicate);
-  assign increment[4]  = 3'(event_no_node);
-  assign increment[5]  = 3'(event_reserved);
-  assign increment[6]  = 3'(event_zero);
-  assign increment[7]  = 3'd0;
-  assign increment[8]  = 3'(event_stall);
-  assign increment[9]  = 3'(header_sram_read || header_sram_write);
-  assign increment[10] = bank_accesses;
+  // Register the events first, so the counter adders start from flops
+  always_ff @(posedge gated_clk) begin
+    if (core_reset) begin
+      increment <= '0;
+    end else begin
+      increment[0]  <= 3'(head_pop);
+      increment[1]  <= 3'(result_sent);
+      increment[2]  <= 3'(event_absent);
+      increment[3]  <= 3'(event_duplicate);
+      increment[4]  <= 3'(event_no_node);
+      increment[5]  <= 3'(event_reserved);
+      increment[6]  <= 3'(event_zero);
+      increment[7]  <= 3'(event_stall);
+      increment[8]  <= 3'(header_sram_read || header_sram_write);
+      increment[9]  <= bank_accesses;
+    end
+  end
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     if (k == 7) begin : g_level
       // The free-node count is a level, not an event count
       assign counters[k] = {21'd0, free_count};
     end else begin : g_events
+      localparam int EVENT = k < 7 ? k : k - 1;
       always_ff @(posedge gated_clk) begin
         if (core_reset || counter_clear) begin
           counters[k] <= 32'd0;
         end else begin
-          counters[k] <= counters[k] + 32'(increment[k]);
+          counters[k] <= counters[k] + 32'(increment[EVENT]);
         end
       end
     end
   end
+
+  // Keep the clock until the last registered event is counted
+  assign counting = |increment;
 
   // Ring node
   logic suppress_unused;

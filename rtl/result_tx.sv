@@ -20,13 +20,13 @@ module result_tx (
   output logic          busy
 );
 
-  localparam int DEPTH   = 4;
+  localparam int DEPTH   = 2;
   localparam int CREDITS = 8;
 
   logic [DEPTH-1:0][104:0] queue;
-  logic [1:0]              read_pointer;
-  logic [1:0]              write_pointer;
-  logic [2:0]              count;
+  logic                    read_pointer;
+  logic                    write_pointer;
+  logic [1:0]              count;
   logic [3:0]              credits;
   logic                    credit_in;
 
@@ -34,19 +34,19 @@ module result_tx (
   logic send;
   logic direct;
   logic store;
-  logic [2:0] count_next;
+  logic [1:0] count_next;
 
-  assign send       = res_wake && credits != 4'd0 && (count != 3'd0 || take);
-  assign direct     = count == 3'd0;
+  assign send       = res_wake && credits != 4'd0 && (count != 2'd0 || take);
+  assign direct     = count == 2'd0;
   assign store      = take && !(send && direct);
-  assign count_next = count + 3'(store) - 3'(send && !direct);
-  assign accept     = count != 3'(DEPTH);
+  assign count_next = count + 2'(store) - 2'(send && !direct);
+  assign accept     = count != 2'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_pointer  <= 2'd0;
-      write_pointer <= 2'd0;
-      count         <= 3'd0;
+      read_pointer  <= 1'b0;
+      write_pointer <= 1'b0;
+      count         <= 2'd0;
       credits       <= 4'd0;
       credit_in     <= 1'b0;
       res_wake      <= 1'b0;
@@ -56,12 +56,12 @@ module result_tx (
       credits   <= credits + 4'(credit_in) - 4'(send);
       count     <= count_next;
       res_valid <= send;
-      res_wake  <= expected || count_next != 3'd0 || send;
+      res_wake  <= expected || count_next != 2'd0 || send;
       if (store) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= !write_pointer;
       end
       if (send && !direct) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= !read_pointer;
       end
     end
   end

@@ -19,7 +19,7 @@ module walk_context (
 
   // Node reads
   input  logic                  read_grant,
-  input  logic [3:0][127:0]     bank_data,
+  input  logic [3:0][99:0]      bank_data,
 
   // Free node
   input  logic                  pop_grant,
@@ -43,16 +43,15 @@ module walk_context (
   output logic                  result_request,
   output logic                  result_pending,
 
-  // Held state for the commit and the result
+  // Held state for the commit and the result; node is the new node of an add or the freed node of a delete
   output logic [121:0]          update,
-  output logic [63:0]           header,
-  output logic [127:0]          current_row,
+  output logic [62:0]           header,
+  output logic [99:0]           current_row,
   output logic [9:0]            current_address,
   output logic                  current_valid,
-  output logic [127:0]          previous_row,
+  output logic [89:0]           previous_row,
   output logic [9:0]            previous_address,
   output logic                  previous_valid,
-  output logic [9:0]            target_address,
   output logic [9:0]            node,
   output logic [1:0]            fail_class
 );
@@ -90,6 +89,8 @@ module walk_context (
 
   state_t   state;
   state_t   state_next;
+  state_t   walk_next;
+  state_t   allocation_state;
   purpose_t purpose;
   purpose_t purpose_next;
   logic     read_from_best;
@@ -145,7 +146,8 @@ module walk_context (
 
   // Next state
   always_comb begin
-    state_next          = state;
+    walk_next           = state;
+    allocation_state    = FREE;
     purpose_next        = purpose;
     read_from_best_next = read_from_best;
     read_shift_next     = read_shift;
@@ -168,24 +170,24 @@ module walk_context (
           current_valid_next  = 1'b0;
           fail_class_next     = FAIL_NONE;
           if (blocked) begin
-            state_next = ORDER;
+            allocation_state = ORDER;
           end else if (allocate_issued) begin
-            state_next = HEADER_WAIT;
+            allocation_state = HEADER_WAIT;
           end else begin
-            state_next = HEADER_REQUEST;
+            allocation_state = HEADER_REQUEST;
           end
         end
       end
 
       ORDER: begin
         if (!blocked) begin
-          state_next = HEADER_REQUEST;
+          walk_next = HEADER_REQUEST;
         end
       end
 
       HEADER_REQUEST: begin
         if (header_grant) begin
-          state_next = HEADER_WAIT;
+          walk_next = HEADER_WAIT;
         end
       end
 
@@ -197,57 +199,57 @@ module walk_context (
           if (opcode == OPCODE_ADD) begin
             needs_node_next     = 1'b1;
             result_pending_next = 1'b1;
-            state_next          = NODE_WAIT;
+            walk_next          = NODE_WAIT;
           end else begin
             fail_class_next = FAIL_ABSENT;
-            state_next      = COMMIT_REQUEST;
+            walk_next      = COMMIT_REQUEST;
           end
         end else if (header_better) begin
           if (opcode == OPCODE_ADD) begin
             needs_node_next     = 1'b1;
             result_pending_next = 1'b1;
             purpose_next        = PURPOSE_FINAL;
-            state_next          = READ_REQUEST;
+            walk_next          = READ_REQUEST;
           end else begin
             fail_class_next = FAIL_ABSENT;
-            state_next      = COMMIT_REQUEST;
+            walk_next      = COMMIT_REQUEST;
           end
         end else if (header_equal) begin
           if (opcode == OPCODE_ADD) begin
             fail_class_next = FAIL_DUPLICATE;
-            state_next      = COMMIT_REQUEST;
+            walk_next      = COMMIT_REQUEST;
           end else if (opcode == OPCODE_MODIFY) begin
             result_pending_next = 1'b1;
             result_ready_next   = 1'b1;
             purpose_next        = PURPOSE_FINAL;
-            state_next          = READ_REQUEST;
+            walk_next          = READ_REQUEST;
           end else begin
             result_pending_next = 1'b1;
             if (captured_single) begin
               result_ready_next = 1'b1;
-              state_next        = COMMIT_REQUEST;
+              walk_next        = COMMIT_REQUEST;
             end else begin
               purpose_next = PURPOSE_NEXT;
-              state_next   = READ_REQUEST;
+              walk_next   = READ_REQUEST;
             end
           end
         end else if (captured_single) begin
           if (opcode == OPCODE_ADD) begin
             purpose_next = PURPOSE_CHECK;
-            state_next   = READ_REQUEST;
+            walk_next   = READ_REQUEST;
           end else begin
             fail_class_next = FAIL_ABSENT;
-            state_next      = COMMIT_REQUEST;
+            walk_next      = COMMIT_REQUEST;
           end
         end else begin
           purpose_next = PURPOSE_HOP;
-          state_next   = READ_REQUEST;
+          walk_next   = READ_REQUEST;
         end
       end
 
       READ_REQUEST: begin
         if (read_grant) begin
-          state_next = READ_WAIT;
+          walk_next = READ_WAIT;
           if (read_shift) begin
             previous_valid_next = 1'b1;
           end
@@ -259,24 +261,24 @@ module walk_context (
         read_from_best_next = 1'b0;
         case (purpose)
           PURPOSE_CHECK: begin
-            state_next = CHECK;
+            walk_next = CHECK;
           end
           PURPOSE_HOP: begin
             read_shift_next = 1'b1;
             purpose_next    = PURPOSE_CHECK;
-            state_next      = READ_REQUEST;
+            walk_next      = READ_REQUEST;
           end
           PURPOSE_NEXT: begin
             read_shift_next = 1'b0;
             purpose_next    = PURPOSE_FINAL;
-            state_next      = READ_REQUEST;
+            walk_next      = READ_REQUEST;
           end
           default: begin
             current_valid_next = 1'b1;
             if (opcode == OPCODE_DELETE) begin
               result_ready_next = result_pending;
             end
-            state_next = finish_state;
+            walk_next = finish_state;
           end
         endcase
       end
@@ -286,28 +288,28 @@ module walk_context (
         if (node_equal) begin
           if (opcode == OPCODE_ADD) begin
             fail_class_next = FAIL_DUPLICATE;
-            state_next      = COMMIT_REQUEST;
+            walk_next      = COMMIT_REQUEST;
           end else if (opcode == OPCODE_MODIFY) begin
             current_valid_next = 1'b1;
-            state_next         = COMMIT_REQUEST;
+            walk_next         = COMMIT_REQUEST;
           end else if (node_tail) begin
             save_target        = 1'b1;
             current_valid_next = 1'b0;
-            state_next         = COMMIT_REQUEST;
+            walk_next         = COMMIT_REQUEST;
           end else begin
             save_target     = 1'b1;
             read_shift_next = 1'b0;
             purpose_next    = PURPOSE_FINAL;
-            state_next      = READ_REQUEST;
+            walk_next      = READ_REQUEST;
           end
         end else if (node_better) begin
           if (opcode == OPCODE_ADD) begin
             needs_node_next    = 1'b1;
             current_valid_next = 1'b1;
-            state_next         = finish_state;
+            walk_next         = finish_state;
           end else begin
             fail_class_next = FAIL_ABSENT;
-            state_next      = COMMIT_REQUEST;
+            walk_next      = COMMIT_REQUEST;
           end
         end else if (node_tail) begin
           if (opcode == OPCODE_ADD) begin
@@ -315,48 +317,48 @@ module walk_context (
             previous_valid_next = 1'b1;
             current_valid_next  = 1'b0;
             needs_node_next     = 1'b1;
-            state_next          = finish_state;
+            walk_next          = finish_state;
           end else begin
             fail_class_next = FAIL_ABSENT;
-            state_next      = COMMIT_REQUEST;
+            walk_next      = COMMIT_REQUEST;
           end
         end else begin
           read_shift_next = 1'b1;
           purpose_next    = PURPOSE_CHECK;
-          state_next      = READ_REQUEST;
+          walk_next      = READ_REQUEST;
         end
       end
 
       NODE_WAIT: begin
         if (has_node || fail_class == FAIL_NO_NODE) begin
-          state_next = COMMIT_REQUEST;
+          walk_next = COMMIT_REQUEST;
         end
       end
 
       COMMIT_REQUEST: begin
         if (commit_grant) begin
-          state_next = COMMIT;
+          walk_next = COMMIT;
         end
       end
 
       COMMIT: begin
         if (commit_done) begin
           if (result_pending && !result_grant) begin
-            state_next = RESULT_WAIT;
+            walk_next = RESULT_WAIT;
           end else begin
-            state_next = FREE;
+            walk_next = FREE;
           end
         end
       end
 
       RESULT_WAIT: begin
         if (result_grant) begin
-          state_next = FREE;
+          walk_next = FREE;
         end
       end
 
       default: begin
-        state_next = FREE;
+        walk_next = FREE;
       end
     endcase
 
@@ -377,6 +379,9 @@ module walk_context (
       result_ready_next   = 1'b0;
     end
   end
+
+  // A free context only waits for the allocation; the walk states never look at it
+  assign state_next = state == FREE ? allocation_state : walk_next;
 
   // Control state
   always_ff @(posedge clk) begin
@@ -410,11 +415,12 @@ module walk_context (
     purpose        <= purpose_next;
     read_from_best <= read_from_best_next;
     read_shift     <= read_shift_next;
-    if (allocate) begin
+    // Free contexts follow the queue head, so that allocation only has to move the state
+    if (state == FREE) begin
       update <= allocate_update;
     end
     if (header_capture) begin
-      header <= header_row;
+      header <= header_row[62:0];
     end
     if (state == READ_REQUEST && read_grant) begin
       current_address <= read_address;
@@ -423,22 +429,21 @@ module walk_context (
       current_row <= bank_data[current_address[1:0]];
     end
     if ((state == READ_REQUEST && read_grant && read_shift) || shift_to_previous) begin
-      previous_row     <= current_row;
+      previous_row     <= current_row[89:0];
       previous_address <= current_address;
     end
-    if (state == HEADER_WAIT) begin
-      target_address <= header_row[9:0];
+    if (state == HEADER_WAIT && opcode == OPCODE_DELETE) begin
+      node <= header_row[9:0];
     end else if (save_target) begin
-      target_address <= current_address;
-    end
-    if (pop_grant && !pop_exhausted) begin
+      node <= current_address;
+    end else if (pop_grant && !pop_exhausted) begin
       node <= pop_node;
     end
   end
 
-  // Requests
+  // Requests; a context is made youngest in every cycle in which it waits for no grant, so its age is the time its wait began
   assign live            = state != FREE;
-  assign touch           = state_next != state;
+  assign touch           = !(state inside {HEADER_REQUEST, READ_REQUEST, NODE_WAIT, COMMIT_REQUEST, RESULT_WAIT});
   assign release_context = (state == COMMIT && commit_done && (!result_pending || result_grant)) || (state == RESULT_WAIT && result_grant);
   assign header_request  = state == HEADER_REQUEST;
   assign read_request    = state == READ_REQUEST;

@@ -65,6 +65,8 @@ $(ABSTRACT)/obe_partition.lef: $(call sums,$(PART_ABSTRACT_SOURCE).odb $(PART_SD
 	    $(call pnr_run,flow/abstract.tcl,$(PART)/logs/abstract_$$corner.log) || exit 1; \
 	done
 
+$(ABSTRACT)/obe_partition_SS.lib $(ABSTRACT)/obe_partition_TT.lib $(ABSTRACT)/obe_partition_FF.lib: $(ABSTRACT)/obe_partition.lef ;
+
 # Engine
 ENGINE := $(BUILD)/obe_engine
 ENGINE_NETLIST ?= $(ENGINE)/1_synth.v
@@ -77,7 +79,9 @@ ENGINE_ENV = TOP_LAYER=$(ENGINE_TOP_LAYER) DENSITY=$(PLACE_DENSITY_ENGINE) SDC=$
 floorplan-obe_engine: $(ENGINE)/2_floorplan.odb
 place-obe_engine: $(ENGINE)/3_place.odb
 
-$(ENGINE)/2_floorplan.odb: $(call sums,$(ENGINE_NETLIST) $(ABSTRACT)/obe_partition.lef flow/floorplan_engine.tcl $(FLOW_COMMON))
+ENGINE_VIEW_FILES := $(ABSTRACT)/obe_partition.lef $(ABSTRACT)/obe_partition_SS.lib
+
+$(ENGINE)/2_floorplan.odb: $(call sums,$(ENGINE_NETLIST) $(ENGINE_VIEW_FILES) flow/floorplan_engine.tcl $(FLOW_COMMON))
 	@mkdir -p $(ENGINE)/logs
 	NETLIST=$(ENGINE_NETLIST) OUT=$(basename $@) $(ENGINE_VIEWS) \
 	  $(call pnr_run,flow/floorplan_engine.tcl,$(ENGINE)/logs/2_floorplan.log)
@@ -86,11 +90,11 @@ $(ENGINE)/2_scan.odb: $(call sums,$(ENGINE)/2_floorplan.odb flow/scan_swap.tcl $
 	IN=$(ENGINE)/2_floorplan OUT=$(basename $@) $(ENGINE_VIEWS) \
 	  $(call pnr_run,flow/scan_swap.tcl,$(ENGINE)/logs/2_scan.log)
 
-$(ENGINE)/3_1_place_gp.odb: $(call sums,$(ENGINE)/2_scan.odb $(ENGINE_SDC) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+$(ENGINE)/3_1_place_gp.odb: $(call sums,$(ENGINE)/2_scan.odb $(ENGINE_SDC) $(ENGINE_VIEW_FILES) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
 	IN=$(ENGINE)/2_scan OUT=$(basename $@) $(ENGINE_ENV) \
 	  $(call pnr_run,flow/global_place.tcl,$(ENGINE)/logs/3_1_place_gp.log)
 
-$(ENGINE)/3_place.odb: $(call sums,$(ENGINE)/3_1_place_gp.odb $(ENGINE_SDC) flow/detail_place.tcl $(FLOW_COMMON))
+$(ENGINE)/3_place.odb: $(call sums,$(ENGINE)/3_1_place_gp.odb $(ENGINE_SDC) $(ENGINE_VIEW_FILES) flow/detail_place.tcl $(FLOW_COMMON))
 	IN=$(ENGINE)/3_1_place_gp OUT=$(basename $@) $(ENGINE_ENV) \
 	  $(call pnr_run,flow/detail_place.tcl,$(ENGINE)/logs/3_place.log)
 

@@ -32,6 +32,8 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Floorplan, partition
 export PART_UTILISATION := 54
 export PART_ASPECT := 1.5
+export PART_CORE_MARGIN_X := 0.216
+export PART_CORE_MARGIN_Y := 0.54
 export PART_BANK_CHANNEL := 4.32
 export PART_BANK_HALO_X := 2.16
 export PART_BANK_HALO_Y := 1.08
@@ -44,6 +46,8 @@ export PART_SCAN_CHAINS := {0 1} clk {2} ring_clk
 
 # Floorplan, engine
 export ENGINE_SPINE_WIDTH := 36
+export ENGINE_CORE_MARGIN_X := 0.216
+export ENGINE_CORE_MARGIN_Y := 2.16
 export ENGINE_CHANNEL := 9.72
 export ENGINE_MACRO_HALO := 2.16
 export ENGINE_PIN_LAYERS_H := M4 M6

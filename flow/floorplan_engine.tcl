@@ -55,18 +55,29 @@ set width [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
 set spine_width [expr {$spine_sites * $site_width}]
 set channel [expr {$channel_rows * $row_height}]
+
+# Keep the rails inside the die; the margin below is a multiple of both the row and the M4 pitch,
+# so every partition keeps its pins on the top's tracks
+set margin_x $::env(ENGINE_CORE_MARGIN_X)
+set margin_y $::env(ENGINE_CORE_MARGIN_Y)
+set die_width [expr {$width + 2 * $margin_x}]
+set die_height [expr {$height + 2 * $margin_y}]
 set top_area [expr {$width * $height - 4 * $part_width * $part_height}]
-puts [format "outline: %.3f x %.3f um, spine %.3f um, channel %.3f um" $width $height $spine_width $channel]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um, channel %.3f um" \
+  $width $height $die_width $die_height $spine_width $channel]
 puts [format "outline: top cells %.1f um2 and SRAMs %.1f um2 in %.1f um2 outside the partitions, %.1f%%" \
   $cell_area $macro_area $top_area [expr {100.0 * ($cell_area + $macro_area) / $top_area}]]
 
-initialize_floorplan -rows $rows -sites $sites -core_space 0 -site $::env(SITE)
+initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 source $::env(MAKE_TRACKS_TCL)
 
 # Mirror the partitions 2x2 around the spine, ports toward the centre
-set upper_y [expr {$part_height + $channel}]
-set east_x [expr {$part_width + $spine_width}]
-foreach {index x y orient} [list 0 0 $upper_y R0 1 $east_x $upper_y MY 2 0 0 MX 3 $east_x 0 R180] {
+set lower_y $margin_y
+set upper_y [expr {$margin_y + $part_height + $channel}]
+set west_x $margin_x
+set east_x [expr {$margin_x + $part_width + $spine_width}]
+foreach {index x y orient} [list 0 $west_x $upper_y R0 1 $east_x $upper_y MY 2 $west_x $lower_y MX 3 $east_x $lower_y R180] {
   place_macro -macro_name [$partition($index) getName] -location [list $x $y] -orientation $orient -exact
   $partition($index) setPlacementStatus FIRM
   puts [format "partition: %-16s %-4s at %8.3f %8.3f" [$partition($index) getName] $orient $x $y]
@@ -78,9 +89,9 @@ set tob_width [microns [[$tob(0) getMaster] getWidth]]
 set tob_height [microns [[$tob(0) getMaster] getHeight]]
 set port_reach [expr {$::env(PART_PORT_SPAN) + $halo}]
 set upper_tob_y [snap [expr {$upper_y + $port_reach}] 0.048]
-set lower_tob_y [snap [expr {$part_height - $port_reach - $tob_height}] 0.048]
-set west_tob_x [expr {ceil(($part_width + $halo) / $site_width) * $site_width}]
-set east_tob_x [snap [expr {$east_x - $halo - $tob_width}] $site_width]
+set lower_tob_y [snap [expr {$lower_y + $part_height - $port_reach - $tob_height}] 0.048]
+set west_tob_x [expr {$margin_x + ceil(($part_width + $halo) / $site_width) * $site_width}]
+set east_tob_x [expr {$margin_x + [snap [expr {$east_x - $margin_x - $halo - $tob_width}] $site_width]}]
 foreach {index x y orient} [list 0 $west_tob_x $upper_tob_y MY 1 $east_tob_x $lower_tob_y R0] {
   place_macro -macro_name [$tob($index) getName] -location [list $x $y] -orientation $orient -exact
   $tob($index) setPlacementStatus FIRM
@@ -96,7 +107,7 @@ tapcell -distance $::env(TAP_DISTANCE) \
 set track_offset [dict create M3 0.009 M4 0.012 M5 0.012 M6 0.016 M7 0.016]
 set track_pitch [dict create M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064]
 proc place_pin_row {names edge low high layers} {
-  global track_offset track_pitch width height
+  global track_offset track_pitch die_width
   set count [llength $names]
   set spacing [expr {$count > 1 ? ($high - $low) / double($count - 1) : 0}]
   set index 0
@@ -108,7 +119,7 @@ proc place_pin_row {names edge low high layers} {
     set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
     switch $edge {
       west { set location [list 0 $along] }
-      east { set location [list $width $along] }
+      east { set location [list $die_width $along] }
       south { set location [list $along 0] }
     }
     place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
@@ -130,7 +141,7 @@ proc ports_matching {pattern} {
 }
 
 # Feed into the west channel mouth, top of book out of the east one
-set mouth_low [expr {$part_height + 0.3}]
+set mouth_low [expr {$lower_y + $part_height + 0.3}]
 set mouth_high [expr {$upper_y - 0.3}]
 place_pin_row [ports_matching {^feed_}] west $mouth_low $mouth_high $::env(ENGINE_PIN_LAYERS_H)
 place_pin_row [ports_matching {^tob_}] east $mouth_low $mouth_high $::env(ENGINE_PIN_LAYERS_H)
@@ -140,7 +151,7 @@ set south {}
 foreach pattern {^ring_in_ {^(clk|rst_n|scan_en|test_mode)$} ^scan_in {^(ring_clk|ring_rst_n)$} ^scan_out ^ring_out_} {
   set south [concat $south [ports_matching $pattern]]
 }
-place_pin_row $south south [expr {$part_width + 1.0}] [expr {$east_x - 1.0}] $::env(ENGINE_PIN_LAYERS_V)
+place_pin_row $south south [expr {$west_x + $part_width + 1.0}] [expr {$east_x - 1.0}] $::env(ENGINE_PIN_LAYERS_V)
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
     error "port [$bterm getName] belongs to no pin group"

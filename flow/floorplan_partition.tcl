@@ -38,16 +38,24 @@ set utilisation [expr {$::env(PART_UTILISATION) / 100.0}]
 set aspect $::env(PART_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $utilisation}]
 set height [expr {sqrt($core_area * $aspect)}]
-# Take the nearest row count of 4 modulo 8, so the MX and R180 copies keep their M4 pins on track
-set rows [expr {8 * int(round(($height / $row_height - 4) / 8.0)) + 4}]
+# Keep the rails inside the die, with a margin of whole rows and of whole M1 and site pitches
+set margin_x $::env(PART_CORE_MARGIN_X)
+set margin_y $::env(PART_CORE_MARGIN_Y)
+set margin_rows [expr {int(round(2 * $margin_y / $row_height))}]
+
+# Take the nearest height of 4 rows modulo 8, so the MX and R180 copies keep their M4 pins on track
+set rows [expr {8 * int(round(($height / $row_height + $margin_rows - 4) / 8.0)) + 4 - $margin_rows}]
 set height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $height / $site_width))}]
 set width [expr {$sites * $site_width}]
+set die_width [expr {$width + 2 * $margin_x}]
+set die_height [expr {$height + 2 * $margin_y}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
-puts [format "outline: %d rows x %d sites, %.3f x %.3f um, utilisation %.2f%%" \
-  $rows $sites $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+puts [format "outline: %d rows x %d sites, core %.3f x %.3f um, die %.3f x %.3f um, utilisation %.2f%%" \
+  $rows $sites $width $height $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
-initialize_floorplan -rows $rows -sites $sites -core_space 0 -site $::env(SITE)
+initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 source $::env(MAKE_TRACKS_TCL)
 
 # Find the banks by cell and index, and the header SRAM by cell
@@ -76,11 +84,12 @@ set bank_width [microns [[$bank(0) getMaster] getWidth]]
 set bank_height [microns [[$bank(0) getMaster] getHeight]]
 set channel $::env(PART_BANK_CHANNEL)
 set halo_x $::env(PART_BANK_HALO_X)
-set bank_y [expr {$height - $bank_height}]
-set second_x [expr {ceil(($bank_width + $channel) / $site_width) * $site_width}]
-set third_x [expr {[snap [expr {$width - 2 * $bank_width - $channel}] $site_width]}]
-set fourth_x [expr {[snap [expr {$width - $bank_width}] $site_width]}]
-place_at $bank(0) 0 $bank_y MY
+set bank_y [expr {$margin_y + $height - $bank_height}]
+set first_x $margin_x
+set second_x [expr {$margin_x + ceil(($bank_width + $channel) / $site_width) * $site_width}]
+set third_x [expr {$margin_x + [snap [expr {$width - 2 * $bank_width - $channel}] $site_width]}]
+set fourth_x [expr {$margin_x + [snap [expr {$width - $bank_width}] $site_width]}]
+place_at $bank(0) $first_x $bank_y MY
 place_at $bank(1) $second_x $bank_y MY
 place_at $bank(2) $third_x $bank_y R0
 place_at $bank(3) $fourth_x $bank_y R0
@@ -91,7 +100,7 @@ puts [format "walk region: %.2f um between the pin edges" [expr {$walk_right - $
 # Header SRAM below the walk region, pins facing the ports
 set header_width [microns [[$header getMaster] getWidth]]
 set header_height [microns [[$header getMaster] getHeight]]
-set header_x [snap [expr {($walk_left + $walk_right - $header_width) / 2}] $site_width]
+set header_x [expr {$margin_x + [snap [expr {($walk_left + $walk_right - $header_width) / 2 - $margin_x}] $site_width]}]
 set header_y [expr {$bank_y - $::env(PART_HEADER_GAP) - $header_height}]
 place_at $header $header_x $header_y MY
 
@@ -104,9 +113,10 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # Block placement over the halos too; the channel between two banks is two halos wide, so it holds no rows
 foreach macro [list $bank(0) $bank(1) $bank(2) $bank(3) $header] {
   set box [$macro getBBox]
+  set core [$block getCoreArea]
   odb::dbBlockage_create $block \
-    [expr {max(0, [$box xMin] - [dbu $halo_x])}] [expr {max(0, [$box yMin] - [dbu $halo_y])}] \
-    [expr {min([dbu $width], [$box xMax] + [dbu $halo_x])}] [expr {min([dbu $height], [$box yMax] + [dbu $halo_y])}]
+    [expr {max([$core xMin], [$box xMin] - [dbu $halo_x])}] [expr {max([$core yMin], [$box yMin] - [dbu $halo_y])}] \
+    [expr {min([$core xMax], [$box xMax] + [dbu $halo_x])}] [expr {min([$core yMax], [$box yMax] + [dbu $halo_y])}]
 }
 
 # Order the ports from the engine's centre line up the east edge
@@ -153,7 +163,7 @@ foreach name $ordered {
   set pitch [dict get $track_pitch $layer]
   set y [expr {$span_low + $index * $spacing}]
   set y [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
-  place_pin -pin_name $name -layer $layer -location [list $width $y] -force_to_die_boundary
+  place_pin -pin_name $name -layer $layer -location [list $die_width $y] -force_to_die_boundary
   if {$name eq "clk"} {
     set clock_y $y
   }
@@ -192,10 +202,14 @@ if {$root_gate eq ""} {
   error "no clock gate on clk"
 }
 set gate_width [microns [[$root_gate getMaster] getWidth]]
-set gate_x [snap [expr {$width - 8.0}] $site_width]
-set gate_y [expr {floor($clock_y / $row_height) * $row_height}]
-set row_index [expr {int(round($gate_y / $row_height))}]
-set orient [expr {$row_index % 2 ? "MX" : "R0"}]
+set gate_x [expr {$margin_x + [snap [expr {$width - 8.0}] $site_width]}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= [dbu $clock_y] && [$box yMax] > [dbu $clock_y]} {
+    set gate_y [microns [$box yMin]]
+    set orient [$row getOrient]
+  }
+}
 set blocked 1
 while {$blocked} {
   set blocked 0

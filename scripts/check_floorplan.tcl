@@ -255,8 +255,9 @@ if {$level eq "obe_partition"} {
   lassign [box_of [find_inst obe_partition {partition\D*0}]] x0 y0 x1 y1
   lassign [box_of [find_inst obe_partition {partition\D*2}]] a0 b0 a1 b1
   set channel [expr {$y0 - $b1}]
-  if {$channel > 12.0 || $x0 > 0.01 || $a0 > 0.01} {
-    fail [format "the west channel is %.2f um wide, or a partition is off the west edge" $channel]
+  set core_west [um [[$block getCoreArea] xMin]]
+  if {$channel > 12.0 || $x0 - $core_west > 0.01 || $a0 - $core_west > 0.01} {
+    fail [format "the west channel is %.2f um wide, or a partition stands off the west edge" $channel]
   } else {
     pass [format "channel %.2f um between u_partition_0 and u_partition_2" $channel]
   }

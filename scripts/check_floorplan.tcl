@@ -301,6 +301,32 @@ if {$level eq "obe_partition"} {
   } else {
     pass "feed on the west channel mouth, top of book on the east one, the rest south at the spine"
   }
+  # Partition pins on the top's M4 tracks in every orientation
+  set off_track 0
+  foreach index {0 1 2 3} {
+    set inst [find_inst obe_partition "partition\\D*$index"]
+    set box [$inst getBBox]
+    set master_height [[$inst getMaster] getHeight]
+    foreach iterm [$inst getITerms] {
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] ne "M4"} { continue }
+          set local [expr {([$shape yMin] + [$shape yMax]) / 2}]
+          if {[$inst getOrient] in {MX R180}} {
+            set local [expr {$master_height - $local}]
+          }
+          set step [expr {([um [expr {[$box yMin] + $local}]] - 0.012) / 0.048}]
+          if {abs($step - round($step)) > 0.001} { incr off_track }
+        }
+      }
+    }
+  }
+  if {$off_track > 0} {
+    fail "$off_track partition pins off the M4 tracks"
+  } else {
+    pass "every partition pin on an M4 track"
+  }
+
   # Partition chains wired to their own engine scan ports
   set miswired 0
   foreach partition {0 1 2 3} {

@@ -11,19 +11,15 @@ set site_width 0.054
 set row_height 0.27
 
 # Sum the cell area, counting each plain flop at its scan twin's area
-proc scan_twin {master_name} {
-  if {[regexp {^DFF([HL])QNx(\d+)_ASAP7_75t_(\w+)$} $master_name -> edge size vt]} {
-    return "SDF${edge}x${size}_ASAP7_75t_${vt}"
-  }
-  return ""
-}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set twin [scan_twin [$master getName]]
-  if {$twin ne "" && [$db findMaster $twin] ne "NULL"} {
-    set master [$db findMaster $twin]
+  if {[regexp {^DFF([HL])QNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> edge size vt]} {
+    set twin [$db findMaster "SDF${edge}x${size}_ASAP7_75t_${vt}"]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
   }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
@@ -38,6 +34,7 @@ set utilisation [expr {$::env(PART_UTILISATION) / 100.0}]
 set aspect $::env(PART_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $utilisation}]
 set height [expr {sqrt($core_area * $aspect)}]
+
 # Keep the rails inside the die, with a margin of whole rows and of whole M1 and site pitches
 set margin_x $::env(PART_CORE_MARGIN_X)
 set margin_y $::env(PART_CORE_MARGIN_Y)
@@ -111,9 +108,9 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Block placement over the halos too; the channel between two banks is two halos wide, so it holds no rows
+set core [$block getCoreArea]
 foreach macro [list $bank(0) $bank(1) $bank(2) $bank(3) $header] {
   set box [$macro getBBox]
-  set core [$block getCoreArea]
   odb::dbBlockage_create $block \
     [expr {max([$core xMin], [$box xMin] - [dbu $halo_x])}] [expr {max([$core yMin], [$box yMin] - [dbu $halo_y])}] \
     [expr {min([$core xMax], [$box xMax] + [dbu $halo_x])}] [expr {min([$core yMax], [$box yMax] + [dbu $halo_y])}]
@@ -149,8 +146,8 @@ foreach bterm [$block getBTerms] {
 
 # Spread the pins over the span, alternating layers
 set layers $::env(PART_PIN_LAYERS)
-set track_offset [dict create M2 0.045 M4 0.012 M6 0.016]
-set track_pitch [dict create M2 0.036 M4 0.048 M6 0.064]
+set track_offset [dict create M4 0.012 M6 0.016]
+set track_pitch [dict create M4 0.048 M6 0.064]
 set span_low $::env(PART_PORT_MARGIN)
 set span_high [expr {$::env(PART_PORT_SPAN) - $::env(PART_PORT_MARGIN)}]
 set count [llength $ordered]

@@ -3,62 +3,80 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_CC := cc -O2 -mcx16
 MODEL_TIME := 300
+MODEL_FLAGS := --quiet --pack-state off
 
 # Plan runs, each of which must pass
-MODEL_PLAN := credit_link
+MODEL_PLAN := credit_link partition_pipeline
 
-# Fault runs and the property each one must break
-credit_link_fault1 := dispatch credit reaches a stopped top clock
-credit_link_fault2 := result credits never exceed the merge queue
-credit_link_fault3 := dispatch beat sent into a partition in reset or initialisation
-credit_link_fault4 := no dispatch beat or credit lost or duplicated
-credit_link_fault5 := dispatch credits never exceed the intake queue
-credit_link_fault6 := dispatch beat reaches a stopped partition clock
-MODEL_FAULTS := $(addprefix credit_link_fault,1 2 3 4 5 6)
+# Variant runs and the property each one must break
+credit_link_variant1 := dispatch credit reaches a stopped top clock
+credit_link_variant2 := result credits never exceed the merge queue
+credit_link_variant3 := dispatch beat sent into a partition in reset or initialisation
+credit_link_variant4 := no dispatch beat or credit lost or duplicated
+credit_link_variant5 := dispatch credits never exceed the intake queue
+credit_link_variant6 := dispatch beat reaches a stopped partition clock
+partition_pipeline_variant1 := every node is in exactly one list or the free list
+partition_pipeline_variant2 := every node is in exactly one list or the free list
+partition_pipeline_variant3 := a refill read returns the youngest write
+partition_pipeline_variant4 := modify finds its level
+partition_pipeline_variant5 := push into a full prefetch buffer
+partition_pipeline_variant6 := refill read returns to a full prefetch buffer
+partition_pipeline_variant8 := a node read returns the youngest write
+
+# Variant 8 breaks the reference book first, so it runs on past that to
+# reach the stale node read.
+partition_pipeline_variant8_flags := --max-errors 100000 --counterexample-trace off
+
+MODEL_VARIANTS := $(addprefix credit_link_variant,1 2 3 4 5 6) \
+	$(addprefix partition_pipeline_variant,1 2 3 4 5 6 8)
+
+MODEL_OUTPUTS := $(foreach name,$(MODEL_PLAN) $(MODEL_VARIANTS),$(addprefix $(MODEL_BUILD)/$(name),.c .verifier))
+.SECONDARY: $(MODEL_OUTPUTS) $(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODEL_VARIANTS)))
 
 .PHONY: model-tools
 model-tools:
 	@command -v rumur >/dev/null || apt-get install -y rumur || { apt-get update && apt-get install -y rumur; }
 
-# Write a fault variant of a model
-$(MODEL_BUILD)/credit_link_fault%.m: model/credit_link.m
+# Write a variant of a model
+$(MODEL_BUILD)/credit_link_variant%.m: model/credit_link.m
 	@mkdir -p $(@D)
-	sed 's/^  FAULT : 0;/  FAULT : $*;/' $< > $@
-	grep -q '^  FAULT : $*;' $@
+	sed 's/^  VARIANT : 0;/  VARIANT : $*;/' $< > $@
+	grep -q '^  VARIANT : $*;' $@
 
-$(MODEL_BUILD)/partition_pipeline_fault%.m: model/partition_pipeline.m
+$(MODEL_BUILD)/partition_pipeline_variant%.m: model/partition_pipeline.m
 	@mkdir -p $(@D)
-	sed 's/^  FAULT : 0;/  FAULT : $*;/' $< > $@
-	grep -q '^  FAULT : $*;' $@
+	sed 's/^  VARIANT : 0;/  VARIANT : $*;/' $< > $@
+	grep -q '^  VARIANT : $*;' $@
 
 # Translate and compile
+# Plan runs use 2 threads. Variant runs use one, so that the search and the
+# first property it breaks are the same on every run.
 $(MODEL_BUILD)/%.c: model/%.m | model-tools
 	@mkdir -p $(@D)
-	rumur --quiet --threads 2 --output $@ $<
+	rumur $(MODEL_FLAGS) --threads 2 --output $@ $<
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
-	rumur --quiet --threads 2 --output $@ $<
+	rumur $(MODEL_FLAGS) $($*_flags) --threads 1 --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -o $@ $< -lpthread
 
 # Run a verifier within the time limit and report its result
-# A fault run passes only when its verifier stops on the property named for it.
+# A variant run passes only when its verifier stops on the property named for it.
 model-run-%: $(MODEL_BUILD)/%.verifier
 	@echo "model: checking $*"
-	@timeout $(MODEL_TIME) $< > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
+	@start=$$(date +%s); \
+	timeout $(MODEL_TIME) $< > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
 	if [ $$status -eq 124 ]; then echo "model: $* ran past $(MODEL_TIME) s"; exit 1; fi; \
 	if [ -z "$($*)" ]; then \
 	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
 	    grep -A3 'error trace for' $(MODEL_BUILD)/$*.log; echo "model: $* FAILED"; exit 1; fi; \
-	  echo "model: $* passed, $$(grep -o '[0-9]* states' $(MODEL_BUILD)/$*.log)"; \
+	  echo "model: $* passed, $$(grep -o '[0-9]* states,' $(MODEL_BUILD)/$*.log | tail -1 | tr -d ,) in $$seconds s"; \
 	else \
 	  if [ $$status -ne 1 ] || ! grep -q '$($*)' $(MODEL_BUILD)/$*.log; then \
 	    echo "model: $* did not break '$($*)'"; exit 1; fi; \
 	  echo "model: $* broke '$($*)' as it must"; \
 	fi
 
-MODEL_OUTPUTS := $(foreach name,$(MODEL_PLAN) $(MODEL_FAULTS),$(addprefix $(MODEL_BUILD)/$(name),.c .verifier))
-.SECONDARY: $(MODEL_OUTPUTS) $(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODEL_FAULTS)))
-
-model: $(addprefix model-run-,$(MODEL_PLAN) $(MODEL_FAULTS))
+model: $(addprefix model-run-,$(MODEL_PLAN) $(MODEL_VARIANTS))

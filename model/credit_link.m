@@ -5,14 +5,14 @@ const
   TOP_INIT : 2;
   PARTITION_INIT : 3;
 
-  -- Set FAULT to run a variant that must fail:
+  -- Set VARIANT to run a variant of the plan that must fail:
   -- 1 top gate enable without the credit debt term,
   -- 2 gate enables without reset_active,
   -- 3 one end reset alone,
   -- 4 release skew between the ends longer than an initialisation,
   -- 5 gate enables without the credits still to be returned,
   -- 6 partition gate enable without the registered wake.
-  FAULT : 0;
+  VARIANT : 0;
 
 type
   Count : 0 .. QUEUE_SIZE;
@@ -63,7 +63,7 @@ end;
 
 function top_enable() : boolean;
 begin
-  return (top_reset & FAULT != 2)
+  return (top_reset & VARIANT != 2)
        | top_stage = initialising
        | feed_held
        | disp_credit_in
@@ -71,14 +71,14 @@ begin
        | merge_count > 0
        | tob_busy
        | res_wake_seen
-       | (disp_credits < QUEUE_SIZE & FAULT != 1)
-       | ((merge_uncredited > 0 | res_credit_out) & FAULT != 5);
+       | (disp_credits < QUEUE_SIZE & VARIANT != 1)
+       | ((merge_uncredited > 0 | res_credit_out) & VARIANT != 5);
 end;
 
 function partition_enable() : boolean;
 begin
-  return (partition_reset & FAULT != 2)
-       | (disp_wake_seen & FAULT != 6)
+  return (partition_reset & VARIANT != 2)
+       | (disp_wake_seen & VARIANT != 6)
        | partition_stage = initialising
        | disp_valid_in
        | intake_count > 0
@@ -86,7 +86,7 @@ begin
        | result_held
        | res_valid_out
        | res_credits < QUEUE_SIZE
-       | ((intake_uncredited > 0 | disp_credit_out) & FAULT != 5);
+       | ((intake_uncredited > 0 | disp_credit_out) & VARIANT != 5);
 end;
 
 function top_ready() : boolean;
@@ -174,7 +174,7 @@ ruleset reset_top : boolean; reset_partition : boolean;
         merge_pop : boolean do
 rule "clock cycle"
   !(quiet & (reset_top | reset_partition))
-  & (reset_top = reset_partition | FAULT = 3)
+  & (reset_top = reset_partition | VARIANT = 3)
   & !(release_top & (!top_reset | reset_top))
   & !(release_partition & (!partition_reset | reset_partition))
   & !(offer & !top_ready())
@@ -202,7 +202,7 @@ begin
   -- Bound the release skew
   -- Both ends leave reset through two-flop synchronisers on one clk, so an
   -- end still in reset must release one cycle after the other end did.
-  if FAULT != 4 then
+  if VARIANT != 4 then
     assume !(top_reset & !reset_top & !release_top & !partition_reset);
     assume !(partition_reset & !reset_partition & !release_partition & !top_reset);
   endif;
@@ -298,7 +298,7 @@ begin
   -- Clock feed_rx
   -- feed_rx sits on its own leaf gate off the free-running clock, so an idle
   -- top with its root gate closed can still take a beat.
-  if top_in_reset & FAULT != 2 then
+  if top_in_reset & VARIANT != 2 then
     feed_held := false;
   elsif dispatching then
     feed_held := false;

@@ -19,8 +19,9 @@ module sram_256x64 (
   );
 
   // Check one access a cycle
+  // Unknown enables before reset are left to the four-state checks.
   always_ff @(posedge clk) begin
-    assert (!(read && write))
+    assert (!(read === 1'b1 && write === 1'b1))
       else $error("sram_256x64: read and write in one cycle");
   end
 

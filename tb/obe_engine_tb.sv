@@ -1,0 +1,1395 @@
+// Glaucous-OBE engine testbench
+
+`timescale 1ns / 1ps
+
+module obe_engine_tb;
+
+  import obe_tb_pkg::*;
+
+  // Clocks and resets
+  real clk_period_ns = 1.111;
+  real ring_period_ns = 10.0;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  logic [127:0] feed_tdata = '0;
+  logic feed_tvalid = 1'b0;
+  wire feed_tready;
+  wire [127:0] tob_tdata;
+  wire tob_tvalid;
+  logic tob_tready = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [47:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire [47:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [13:0] scan_in = '0;
+  wire [13:0] scan_out;
+
+  obe_engine dut (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .feed_tdata(feed_tdata),
+    .feed_tvalid(feed_tvalid),
+    .feed_tready(feed_tready),
+    .tob_tdata(tob_tdata),
+    .tob_tvalid(tob_tvalid),
+    .tob_tready(tob_tready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // Start the ring clock off the core clock's edges
+  initial begin
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    #(3.3);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  bit finished = 1'b0;
+
+  // Report and stop
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("run %s: %0d errors, %0d beats checked, %0d updates accepted, %0d cycles",
+             test_name, errors, tob_beats, feed_accepted, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 25) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+    if (errors >= 40) begin
+      $display("too many errors, run stopped");
+      finish_run();
+    end
+  endtask
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  obe_scoreboard model = new();
+  bit suppress_ring = 1'b1;
+  bit snapshot_valid [0:TOP_NODE];
+
+  function automatic logic [31:0] price_at_depth(int index, bit side, int depth);
+    return model.price_at_depth(index / 2, side, depth);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Feed driver
+
+  logic [127:0] feed_queue [$];
+  bit feed_hold = 1'b0;
+  bit feed_abort = 1'b0;
+  bit feed_take = 1'b0;
+  int feed_rate_permil = 1000;
+  int feed_credit = 1000;
+  longint feed_accepted = 0;
+  longint feed_present_cycle = 0;
+  longint last_accept_cycle = 0;
+  longint accept_cycle [int unsigned];
+  int unsigned sequence_next = 32'h0000_1000;
+
+  always @(negedge clk) begin
+    if (feed_abort) begin
+      feed_queue.delete();
+      feed_tvalid = 1'b0;
+      feed_take = 1'b0;
+    end
+    if (feed_take) begin
+      accept_cycle[beat_sequence(feed_queue[0])] = cycle;
+      last_accept_cycle = cycle;
+      void'(feed_queue.pop_front());
+      feed_accepted++;
+    end
+    if (feed_credit < 1000) feed_credit = feed_credit + feed_rate_permil;
+    if (feed_tvalid && !feed_take) begin
+      // hold the waiting beat
+    end else if (feed_queue.size() > 0 && !feed_hold && !feed_abort && feed_credit >= 1000) begin
+      feed_tvalid = 1'b1;
+      feed_tdata = feed_queue[0];
+      feed_present_cycle = cycle;
+      if (feed_rate_permil < 1000) feed_credit = feed_credit - 1000;
+    end else begin
+      feed_tvalid = 1'b0;
+      feed_tdata = {model.random_word(), model.random_word(), model.random_word(), model.random_word()};
+    end
+    feed_take = feed_tvalid && feed_tready;
+  end
+
+  task automatic wait_feed_room(int limit);
+    while (feed_queue.size() >= limit) @(negedge clk);
+  endtask
+
+  task automatic send(logic [127:0] beat, bit ambiguous = 1'b0);
+    string message;
+    wait_feed_room(48);
+    message = model.feed(beat, ambiguous);
+    if (message != "") fail(message);
+    feed_queue.push_back(beat);
+  endtask
+
+  task automatic send_update(logic [1:0] opcode, bit side, int series, logic [31:0] price, logic [31:0] quantity,
+                             logic [15:0] orders, bit ambiguous = 1'b0);
+    send(update_beat(opcode, side, series, price, quantity, orders, sequence_next), ambiguous);
+    sequence_next++;
+  endtask
+
+  task automatic wait_feed_empty(int limit = 200000);
+    longint start;
+    start = cycle;
+    while ((feed_queue.size() > 0 || feed_tvalid) && cycle - start < limit) @(negedge clk);
+    if (feed_queue.size() > 0) begin
+      fail($sformatf("feed stalled: %0d beats waiting, feed_tready %0d", feed_queue.size(), feed_tready));
+      finish_run();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Top-of-book monitor
+
+  int tob_ready_pct = 100;
+  bit tob_stall = 1'b0;
+  bit tob_ignore = 1'b1;
+  bit tob_prev_wait = 1'b0;
+  logic [127:0] tob_prev_data = '0;
+  longint tob_valid_since = -1;
+  longint tob_beats = 0;
+  longint tob_ignored = 0;
+  longint last_beat_cycle = 0;
+  int last_latency = -1;
+
+  // Merge fairness measurement
+  bit fairness_on = 1'b0;
+  longint fairness_last = -1;
+  int fairness_others = 0;
+  int fairness_worst_gap = 0;
+  int fairness_worst_others = 0;
+
+  task automatic check_beat(logic [127:0] beat, longint since);
+    int series;
+    logic [31:0] sequence_number;
+    string message;
+    series = tob_series(beat);
+    sequence_number = tob_sequence(beat);
+    if (tob_ignore) begin
+      tob_ignored++;
+      return;
+    end
+    tob_beats++;
+    last_beat_cycle = cycle;
+    message = model.check_beat(beat);
+    if (message != "") fail(message);
+    if (accept_cycle.exists(sequence_number)) last_latency = int'(since - accept_cycle[sequence_number]);
+
+    // Count beats of the shared macro between beats of partition 2
+    if (fairness_on && series[0] == 1'b0) begin
+      if (series / 128 == 2) begin
+        if (fairness_last >= 0) begin
+          if (cycle - fairness_last > fairness_worst_gap) fairness_worst_gap = int'(cycle - fairness_last);
+          if (fairness_others > fairness_worst_others) fairness_worst_others = fairness_others;
+        end
+        fairness_others = 0;
+        fairness_last = model.pending_in_partition(2) > 0 ? cycle : -1;
+      end else if (fairness_last >= 0) begin
+        fairness_others++;
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (tob_prev_wait && !tob_ignore) begin
+      if (!tob_tvalid) fail("tob_tvalid withdrawn while the beat waited");
+      else if (tob_tdata !== tob_prev_data) fail("tob_tdata changed while the beat waited");
+    end
+    if (tob_tvalid && tob_valid_since < 0) tob_valid_since = cycle;
+    tob_tready = !tob_stall && (tob_ready_pct >= 100 || model.random_below(100) < tob_ready_pct);
+    if (tob_tvalid && tob_tready) begin
+      check_beat(tob_tdata, tob_valid_since);
+      tob_valid_since = -1;
+    end
+    tob_prev_wait = tob_tvalid && !tob_tready;
+    tob_prev_data = tob_tdata;
+  end
+
+  // Wait until every required beat has left, then let the engine settle
+  task automatic wait_quiet(int settle = 300, int limit = 100000);
+    longint start;
+    string report;
+    int missing;
+    wait_feed_empty(limit);
+    start = cycle;
+    while (model.expected_required > 0 && cycle - start < limit) @(negedge clk);
+    if (model.expected_required > 0) begin
+      missing = model.close_expected(report);
+      fail($sformatf("%0d beats never left:%s", missing, report));
+      finish_run();
+    end
+    repeat (settle) @(negedge clk);
+    missing = model.close_expected(report);
+    if (missing > 0) fail($sformatf("%0d beats never left:%s", missing, report));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register ring
+
+  logic [47:0] ring_seen [$];
+  longint ring_seen_cycle [$];
+  bit ring_ignore = 1'b1;
+  logic [47:0] ring_sent [$];
+  longint ring_sent_cycle [$];
+  logic [47:0] ring_response [$];
+
+  always @(negedge ring_clk) begin
+    if (ring_out_valid && !ring_ignore) begin
+      ring_seen.push_back(ring_out_data);
+      ring_seen_cycle.push_back(ring_cycle);
+    end
+  end
+
+  // Send frames in consecutive ring cycles and collect what leaves the ring.
+  // Task calls are inlined by Verilator, so the ring sequence lives in one process that callers hand their frames to.
+  logic [47:0] ring_frames [$];
+  bit ring_go = 1'b0;
+
+  initial begin
+    longint deadline;
+    forever begin
+      wait (ring_go);
+      ring_seen.delete();
+      ring_seen_cycle.delete();
+      ring_sent.delete();
+      ring_sent_cycle.delete();
+      ring_response.delete();
+      foreach (ring_frames[i]) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_frames[i];
+        ring_sent.push_back(ring_frames[i]);
+        ring_sent_cycle.push_back(ring_cycle);
+      end
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = {model.random_word(), model.random_word()};
+      deadline = ring_cycle + 12;
+      while (ring_seen.size() < ring_frames.size() && ring_cycle < deadline) @(negedge ring_clk);
+      repeat (2) @(negedge ring_clk);
+      if (ring_seen.size() != ring_frames.size()) begin
+        fail($sformatf("ring: %0d frames sent, %0d left the ring", ring_frames.size(), ring_seen.size()));
+      end
+      foreach (ring_seen[i]) begin
+        if (i < ring_sent.size()) begin
+          if (ring_seen_cycle[i] - ring_sent_cycle[i] != 5) begin
+            fail($sformatf("ring: frame %h took %0d ring cycles", ring_sent[i], ring_seen_cycle[i] - ring_sent_cycle[i]));
+          end
+          if (!check_ring_frame(ring_sent[i], ring_seen[i])) begin
+            fail($sformatf("ring: request %h answered as %h", ring_sent[i], ring_seen[i]));
+          end
+        end
+        ring_response.push_back(ring_seen[i]);
+      end
+      while (ring_response.size() < ring_frames.size()) ring_response.push_back(48'hFFFF_FFFF_FFFF);
+      ring_go = 1'b0;
+    end
+  end
+
+  task automatic ring_transfer(logic [47:0] frames [$]);
+    while (ring_go) @(negedge ring_clk);
+    ring_frames = frames;
+    ring_go = 1'b1;
+    wait (!ring_go);
+  endtask
+
+  // Fields a node must keep in its response
+  function automatic bit check_ring_frame(logic [47:0] request, logic [47:0] response);
+    if (request[45] || request[42:40] > 3'd4) return response == request;
+    if (!response[45]) return 1'b0;
+    if (response[47:46] != request[47:46] || response[43:32] != request[43:32]) return 1'b0;
+    if (response[44] && response[31:0] != 32'd0 && !request[43]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  logic ring_last_error;
+  logic [31:0] ring_last_data;
+
+  task automatic ring_access(int node, logic [7:0] register, bit write, logic [31:0] data);
+    logic [47:0] frames [$];
+    frames.push_back(ring_request(node, register, write, data));
+    ring_transfer(frames);
+    ring_last_error = ring_response[0][44];
+    ring_last_data = ring_response[0][31:0];
+  endtask
+
+  task automatic ring_expect(int node, logic [7:0] register, bit write, logic [31:0] data, bit error,
+                             logic [31:0] value, string what);
+    ring_access(node, register, write, data);
+    if (ring_last_error !== error || ring_last_data !== value) begin
+      fail($sformatf("ring %s: node %0d register 0x%02h %s gave error %0d data 0x%08h, expected error %0d data 0x%08h",
+                     what, node, register, write ? "write" : "read", ring_last_error, ring_last_data, error, value));
+    end
+  endtask
+
+  longint snap_part [0:PARTITIONS-1][0:PARTITION_COUNTERS-1];
+  longint snap_top [0:TOP_COUNTERS-1];
+  int walk_contexts = 0;
+
+  // Write the snapshot register of every node and poll until every node answers
+  task automatic take_snapshot();
+    logic [47:0] frames [$];
+    bit pending [0:TOP_NODE];
+    longint written;
+    int polls;
+    for (int n = 0; n <= TOP_NODE; n++) frames.push_back(ring_request(n, REG_SNAPSHOT, 1'b1, 32'h1));
+    ring_transfer(frames);
+    written = ring_sent_cycle[0];
+    for (int n = 0; n <= TOP_NODE; n++) begin
+      pending[n] = 1'b1;
+      if (ring_response[n][44]) fail($sformatf("ring: snapshot write to node %0d gave error", n));
+    end
+    polls = 0;
+    while ((pending[0] || pending[1] || pending[2] || pending[3] || pending[4]) && polls < 12) begin
+      frames.delete();
+      for (int n = 0; n <= TOP_NODE; n++) frames.push_back(ring_request(n, REG_COUNTERS, 1'b0, 32'h0));
+      ring_transfer(frames);
+      for (int n = 0; n <= TOP_NODE; n++) begin
+        if (!ring_response[n][44]) begin
+          pending[n] = 1'b0;
+        end else if (pending[n] && ring_sent_cycle[n] - written - n >= 30) begin
+          fail($sformatf("ring: node %0d counter read %0d ring cycles after the snapshot write still gave error",
+                         n, ring_sent_cycle[n] - written - n));
+          pending[n] = 1'b0;
+        end
+      end
+      polls++;
+    end
+    for (int n = 0; n <= TOP_NODE; n++) snapshot_valid[n] = 1'b1;
+  endtask
+
+  task automatic read_counters();
+    logic [47:0] frames [$];
+    int k;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 0; c < PARTITION_COUNTERS; c++) frames.push_back(ring_request(p, REG_COUNTERS + c, 1'b0, 32'h0));
+    end
+    for (int c = 0; c < TOP_COUNTERS; c++) frames.push_back(ring_request(TOP_NODE, REG_COUNTERS + c, 1'b0, 32'h0));
+    ring_transfer(frames);
+    k = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 0; c < PARTITION_COUNTERS; c++) begin
+        if (ring_response[k][44]) fail($sformatf("ring: counter 0x%02h of node %0d gave error", REG_COUNTERS + c, p));
+        snap_part[p][c] = longint'(ring_response[k][31:0]);
+        k++;
+      end
+    end
+    for (int c = 0; c < TOP_COUNTERS; c++) begin
+      if (ring_response[k][44]) fail($sformatf("ring: counter 0x%02h of the top gave error", REG_COUNTERS + c));
+      snap_top[c] = longint'(ring_response[k][31:0]);
+      k++;
+    end
+  endtask
+
+  function automatic string partition_counter_name(int c);
+    case (c)
+      PC_UPDATES: return "updates";
+      PC_RESULTS: return "results";
+      PC_ABSENT: return "absent level";
+      PC_DUPLICATE: return "duplicate level";
+      PC_NO_FREE: return "no free node";
+      PC_RESERVED: return "reserved opcode";
+      PC_ZERO: return "zero quantity";
+      PC_FREE_NODES: return "free nodes";
+      default: return "other";
+    endcase
+  endfunction
+
+  function automatic string top_counter_name(int c);
+    case (c)
+      TC_UPDATES: return "updates";
+      TC_RESULTS: return "results";
+      TC_SENT: return "messages sent";
+      default: return "messages suppressed";
+    endcase
+  endfunction
+
+  // Compare the counters with the model at a quiet point
+  string counter_where;
+  int counter_mode;
+  bit counter_go = 1'b0;
+
+  initial begin
+    forever begin
+      wait (counter_go);
+      if (counter_mode != 2) take_snapshot();
+      read_counters();
+      if (counter_mode == 0) compare_counters(counter_where);
+      counter_go = 1'b0;
+    end
+  end
+
+  // Take a snapshot (mode 0 and 1), read every counter, and compare them with the model (mode 0)
+  task automatic counter_request(string where, int mode);
+    while (counter_go) @(negedge clk);
+    counter_where = where;
+    counter_mode = mode;
+    counter_go = 1'b1;
+    wait (!counter_go);
+  endtask
+
+  task automatic check_counters(string where);
+    counter_request(where, 0);
+  endtask
+
+  task automatic compare_counters(string where);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 0; c <= PC_ZERO; c++) begin
+        if (snap_part[p][c] != (model.part_count[p][c] & 64'hFFFF_FFFF)) begin
+          fail($sformatf("%s: partition %0d %s counter %0d, expected %0d", where, p, partition_counter_name(c),
+                         snap_part[p][c], model.part_count[p][c]));
+        end
+      end
+      if (snap_part[p][PC_FREE_NODES] != model.free_nodes(p)) begin
+        fail($sformatf("%s: partition %0d free nodes %0d, expected %0d (1024 less %0d levels)", where, p,
+                       snap_part[p][PC_FREE_NODES], model.free_nodes(p), model.level_count[p]));
+      end
+      if (snap_part[p][PC_HEADER] < snap_part[p][PC_UPDATES] - snap_part[p][PC_RESERVED] - snap_part[p][PC_ZERO]) begin
+        note($sformatf("%s: partition %0d header accesses %0d below the book updates", where, p, snap_part[p][PC_HEADER]));
+      end
+    end
+    for (int c = 0; c < TOP_COUNTERS; c++) begin
+      if (snap_top[c] != (model.top_count[c] & 64'hFFFF_FFFF)) begin
+        fail($sformatf("%s: top %s counter %0d, expected %0d", where, top_counter_name(c), snap_top[c], model.top_count[c]));
+      end
+    end
+    note($sformatf("%s: counters checked (top: %0d updates, %0d results, %0d sent, %0d suppressed)", where,
+                   snap_top[TC_UPDATES], snap_top[TC_RESULTS], snap_top[TC_SENT], snap_top[TC_SUPPRESSED]));
+  endtask
+
+  task automatic read_identity();
+    int contexts;
+    ring_expect(TOP_NODE, REG_IDENTITY, 1'b0, 32'h0, 1'b0, TOP_IDENTITY, "identity");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      ring_access(p, REG_IDENTITY, 1'b0, 32'h0);
+      contexts = int'((ring_last_data - PARTITION_IDENTITY) >> 8);
+      if (ring_last_error || ring_last_data[31:20] != 12'h0B1 || ring_last_data[7:0] != p[7:0]
+          || contexts < 12 || contexts > 20) begin
+        fail($sformatf("ring: partition %0d identity 0x%08h (error %0d)", p, ring_last_data, ring_last_error));
+      end
+      if (p == 0) walk_contexts = contexts;
+      else if (contexts != walk_contexts) fail($sformatf("ring: partition %0d has %0d contexts", p, contexts));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic power_up();
+    longint start;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    tob_ignore = 1'b1;
+    ring_ignore = 1'b1;
+    model.core_reset(suppress_ring);
+    for (int n = 0; n <= TOP_NODE; n++) snapshot_valid[n] = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (3) @(negedge ring_clk);
+    ring_ignore = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    tob_ignore = 1'b0;
+    start = cycle;
+    while (!feed_tready && cycle - start < 5000) @(negedge clk);
+    if (!feed_tready) begin
+      fail("feed_tready never rose after reset");
+      finish_run();
+    end
+    note($sformatf("reset released, feed_tready high after %0d cycles", cycle - start));
+  endtask
+
+  // Assert rst_n alone; the bench forgets every beat in flight
+  task automatic core_reset_assert();
+    feed_abort = 1'b1;
+    @(negedge clk);
+    feed_abort = 1'b0;
+    tob_ignore = 1'b1;
+    rst_n = 1'b0;
+    model.core_reset(suppress_ring);
+    for (int n = 0; n <= TOP_NODE; n++) snapshot_valid[n] = 1'b0;
+    repeat (4) @(negedge clk);
+    tob_ignore = 1'b0;
+  endtask
+
+  task automatic wait_ready(int limit = 5000);
+    longint start;
+    start = cycle;
+    while (!feed_tready && cycle - start < limit) @(negedge clk);
+    if (!feed_tready) begin
+      fail("feed_tready stayed low");
+      finish_run();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic
+
+  // Fill one side with levels from the worst up, so every add is a new best
+  task automatic prefill(int series, bit side, int depth, int spacing);
+    int index;
+    logic [31:0] price;
+    index = model.side_index(series, side);
+    for (int i = depth - 1; i >= 0; i--) begin
+      price = side ? 32'd2_000_000 + i * spacing : 32'd1_000_000 - i * spacing;
+      if (model.find_level(index, price) < 0) send_update(OP_ADD, side, series, price, model.fresh_quantity(0), model.fresh_orders());
+    end
+  endtask
+
+  // Send one add, modify or delete within max_depth levels of the best
+  task automatic send_near(int series, int max_depth, int target_depth);
+    logic [127:0] beat;
+    if (model.near_update(series, max_depth, target_depth, sequence_next, beat)) begin
+      send(beat);
+      sequence_next++;
+    end
+  endtask
+
+  // Series of a partition used by random traffic
+  function automatic int series_of(int partition, int count);
+    return partition * 128 + model.random_below(count);
+  endfunction
+
+  task automatic prefill_partitions(bit [3:0] partitions, int count, int depth, int spacing);
+    for (int d = 0; d < depth; d++) begin
+      for (int s = 0; s < count; s++) begin
+        for (int side = 0; side < 2; side++) begin
+          for (int p = 0; p < PARTITIONS; p++) begin
+            if (partitions[p]) begin
+              int index;
+              logic [31:0] price;
+              index = model.side_index(p * 128 + s, side[0]);
+              price = side[0] ? 32'd2_000_000 + (depth - 1 - d) * spacing : 32'd1_000_000 - (depth - 1 - d) * spacing;
+              send_update(OP_ADD, side[0], p * 128 + s, price, model.fresh_quantity(0), model.fresh_orders());
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // Delete every level from the best, so each node's content is reported
+  task automatic drain_series(int series);
+    for (int side = 0; side < 2; side++) begin
+      int index;
+      index = model.side_index(series, side[0]);
+      while (model.book[index].size() > 0) begin
+        send_update(OP_DELETE, side[0], series, model.book[index][0].price, model.random_word(), 16'(model.random_word()));
+      end
+    end
+  endtask
+
+  task automatic drain_partition(int partition);
+    for (int s = partition * 128; s < partition * 128 + 128; s++) drain_series(s);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    longint first;
+    longint last;
+    int updates;
+    real start_ns;
+    note("workload: filling 16 series a partition, 6 levels a side");
+    prefill_partitions(4'b1111, 16, 6, 64);
+    wait_feed_empty();
+    updates = 4000;
+    note($sformatf("workload: %0d updates round robin, feed_tvalid held high", updates));
+    start_ns = $realtime;
+    first = -1;
+    for (int i = 0; i < updates; i++) begin
+      send_near(series_of(i % PARTITIONS, 16), 4, 6);
+      if (i == 0) begin
+        wait (feed_accepted > 0);
+      end
+    end
+    first = accept_cycle[sequence_next - updates];
+    wait_feed_empty();
+    last = last_accept_cycle;
+    $display("FIGURE workload_start_ns %0d", longint'(start_ns));
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    $display("FIGURE engine_updates_per_kcycle %0d", longint'((updates - 1) * 1000.0 / real'(last - first)));
+    if ((updates - 1) * 1000 < (last - first) * 1000) fail("engine took fewer than one update a cycle");
+    wait_quiet();
+    check_counters("workload");
+  endtask
+
+  task automatic run_partition_rate();
+    longint first;
+    longint last;
+    int updates;
+    int partition;
+    longint header_before;
+    longint bank_before;
+    longint stalls_before;
+    real rate;
+    partition = 1;
+    read_identity();
+    $display("FIGURE walk_contexts %0d", walk_contexts);
+    note($sformatf("partition_rate: filling partition %0d, 64 series, 6 levels a side", partition));
+    prefill_partitions(4'b0010, 64, 6, 64);
+    wait_quiet();
+    check_counters("after fill");
+    header_before = snap_part[partition][PC_HEADER];
+    bank_before = snap_part[partition][PC_BANK];
+    stalls_before = snap_part[partition][PC_STALLS];
+    updates = 3000;
+    note($sformatf("partition_rate: %0d updates offered every cycle, within four levels of the best", updates));
+    for (int i = 0; i < updates; i++) send_near(series_of(partition, 64), 4, 6);
+    first = accept_cycle[sequence_next - updates];
+    wait_feed_empty();
+    last = last_accept_cycle;
+    rate = (updates - 1) * 1000.0 / real'(last - first);
+    $display("FIGURE partition_updates_per_kcycle %0d", longint'(rate));
+    if (rate < 31.25 * walk_contexts) fail($sformatf("partition rate %0.1f below %0.1f", rate, 31.25 * walk_contexts));
+    wait_quiet();
+    check_counters("partition_rate");
+    $display("FIGURE header_utilisation_pct %0d",
+             longint'(100.0 * real'(snap_part[partition][PC_HEADER] - header_before) / updates * rate / 1000.0));
+    $display("FIGURE bank_utilisation_pct %0d",
+             longint'(100.0 * real'(snap_part[partition][PC_BANK] - bank_before) / updates * rate / 1000.0 / 4.0));
+    note($sformatf("partition_rate: %0.2f header and %0.2f bank accesses an update, %0d context-full stall cycles",
+                   real'(snap_part[partition][PC_HEADER] - header_before) / updates,
+                   real'(snap_part[partition][PC_BANK] - bank_before) / updates,
+                   snap_part[partition][PC_STALLS] - stalls_before));
+  endtask
+
+  task automatic run_partial();
+    int partition;
+    longint span;
+    partition = 2;
+    read_identity();
+    note($sformatf("partial: filling partition %0d", partition));
+    prefill_partitions(4'b0100, 32, 6, 64);
+    wait_quiet(200);
+    feed_rate_permil = walk_contexts * 500 / 16;
+    note($sformatf("partial: partition %0d offered %0d updates per 1000 cycles, three partitions idle", partition,
+                   feed_rate_permil));
+    $display("FIGURE partial_start_ns %0d", longint'($realtime));
+    span = cycle;
+    for (int i = 0; i < 1500; i++) send_near(series_of(partition, 32), 4, 6);
+    wait_feed_empty();
+    $display("FIGURE partial_end_ns %0d", longint'($realtime));
+    note($sformatf("partial: 1500 updates in %0d cycles", cycle - span));
+    feed_rate_permil = 1000;
+    wait_quiet();
+    check_counters("partial");
+  endtask
+
+  task automatic run_idle();
+    longint start;
+    note("idle: no updates for 4000 cycles");
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    start = cycle;
+    while (cycle - start < 4000) begin
+      @(negedge clk);
+      if (!feed_tready) fail("feed_tready fell while idle");
+      if (tob_tvalid) fail("tob_tvalid rose while idle");
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    check_counters("idle");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (snap_part[p][PC_STALLS] != 0) fail($sformatf("idle: partition %0d counted context stalls", p));
+    end
+  endtask
+
+  task automatic run_deep_walks();
+    note("deep_walks: filling 4 series a partition, 48 levels a side");
+    prefill_partitions(4'b1111, 4, 48, 64);
+    wait_quiet();
+    check_counters("after fill");
+    note("deep_walks: 1200 updates anywhere in the books");
+    for (int i = 0; i < 1200; i++) send_near(series_of(i % PARTITIONS, 4), 60, 48);
+
+    // Walks of tens of hops leave no beat behind, so allow the last of them time to finish
+    wait_quiet(3000);
+    check_counters("deep_walks");
+    note("deep_walks: deleting every level from the best");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int s = 0; s < 4; s++) drain_series(p * 128 + s);
+    end
+    wait_quiet();
+    check_counters("after drain");
+  endtask
+
+  task automatic run_errors();
+    int series;
+    int index;
+    logic [31:0] price;
+    int ambiguous_before;
+    note("errors: every class on every partition");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      series = p * 128 + 17;
+      prefill(series, BID, 4, 10);
+      prefill(series, ASK, 4, 10);
+      index = model.side_index(series, BID);
+      send_update(OP_MODIFY, BID, series, model.book[index][0].price + 5, 32'd9, 16'd1);
+      send_update(OP_DELETE, ASK, series, 32'd5, 32'd0, 16'd0);
+      send_update(OP_ADD, BID, series, model.book[index][1].price, 32'd9, 16'd1);
+      send_update(OP_ADD, BID, series, model.book[index][0].price, 32'd9, 16'd1);
+      send_update(OP_RESERVED, BID, series, model.book[index][0].price, 32'd9, 16'd1);
+      send_update(OP_RESERVED, ASK, series, 32'd0, 32'd0, 16'd0);
+      send_update(OP_ADD, BID, series, model.book[index][0].price + 100, 32'd0, 16'd1);
+      send_update(OP_ADD, BID, series, model.book[index][0].price, 32'd0, 16'd1);
+      send_update(OP_MODIFY, BID, series, model.book[index][0].price, 32'd0, 16'd1);
+      send_update(OP_MODIFY, BID, series, 32'd3, 32'd0, 16'd1);
+      // A delete with quantity and orders zero removes the best and reports the next
+      send_update(OP_DELETE, BID, series, model.book[index][0].price, 32'd0, 16'd0);
+      send_update(OP_DELETE, BID, series, model.book[index][1].price, 32'd0, 16'd0);
+      send_update(OP_MODIFY, BID, series, model.book[index][0].price, 32'd77, 16'd0);
+    end
+    wait_quiet();
+    check_counters("error classes");
+
+    note("errors: filling partition 3 to 1024 levels");
+    for (int s = 384; s < 512; s++) begin
+      if (s != 384 + 17) begin
+        prefill(s, BID, 4, 8);
+        prefill(s, ASK, 4, 8);
+      end
+    end
+    series = 384 + 17;
+    while (model.free_nodes(3) > 0) begin
+      index = model.side_index(series, BID);
+      send_update(OP_ADD, BID, series, price_at_depth(index, BID, model.book[index].size()), model.fresh_quantity(0), 16'd1);
+    end
+    wait_quiet();
+    check_counters("partition 3 full");
+
+    note("errors: adds with no free node");
+    index = model.side_index(400, BID);
+    send_update(OP_ADD, BID, 400, model.book[index][0].price + 1, 32'd5, 16'd1);
+    send_update(OP_ADD, BID, 400, model.book[index][3].price - 1, 32'd5, 16'd1);
+    send_update(OP_ADD, BID, 400, model.book[index][2].price, 32'd5, 16'd1);
+    send_update(OP_ADD, ASK, 400, 32'd7, 32'd0, 16'd1);
+    send_update(OP_MODIFY, ASK, 401, 32'd7, 32'd5, 16'd1);
+    send_update(OP_MODIFY, BID, 400, model.book[index][0].price, 32'd55, 16'd1);
+    wait_quiet();
+    check_counters("no free node");
+
+    note("errors: deletes and adds of other series with the free list empty");
+    ambiguous_before = model.ambiguous_taken + model.ambiguous_failed;
+    for (int round = 0; round < 48; round++) begin
+      series = 384 + model.random_below(48);
+      index = model.side_index(series, round % 2 == 1);
+      if (model.book[index].size() > 0) begin
+        send_update(OP_DELETE, round % 2 == 1, series, model.book[index][model.random_below(model.book[index].size())].price, 32'd0, 16'd0);
+      end
+      series = 448 + round;
+      index = model.side_index(series, ASK);
+      send_update(OP_ADD, ASK, series, model.book[index][0].price - 1, 32'd1000 + round, 16'd1, 1'b1);
+    end
+    wait_quiet();
+    note($sformatf("errors: %0d ambiguous adds found a node, %0d failed", model.ambiguous_taken, model.ambiguous_failed));
+    check_counters("free list exhaustion");
+
+    note("errors: deleting every level of partition 3 and filling it again");
+    drain_partition(3);
+    wait_quiet();
+    check_counters("partition 3 empty");
+    for (int s = 384; s < 512; s++) begin
+      prefill(s, ASK, 4, 5);
+      prefill(s, BID, 4, 5);
+    end
+    wait_quiet();
+    check_counters("partition 3 refilled");
+    index = model.side_index(500, BID);
+    send_update(OP_ADD, BID, 500, model.book[index][0].price + 1, 32'd5, 16'd1);
+    drain_partition(3);
+    wait_quiet();
+    check_counters("partition 3 empty again");
+  endtask
+
+  task automatic run_backpressure();
+    note("backpressure: filling 16 series a partition");
+    prefill_partitions(4'b1111, 16, 4, 32);
+    wait_quiet();
+    tob_ready_pct = 50;
+    note("backpressure: tob_tready random, with long stalls");
+    fork
+      begin
+        for (int span = 0; span < 4; span++) begin
+          repeat (500) @(negedge clk);
+          tob_stall = 1'b1;
+          repeat (200 + 150 * span) @(negedge clk);
+          tob_stall = 1'b0;
+        end
+      end
+      begin
+        for (int i = 0; i < 3000; i++) begin
+          send_near(series_of(model.random_below(PARTITIONS), 16), 1, 4);
+        end
+      end
+    join
+    tob_ready_pct = 100;
+    wait_quiet();
+    check_counters("backpressure");
+    tob_ready_pct = 10;
+    for (int i = 0; i < 400; i++) send_near(series_of(model.random_below(PARTITIONS), 16), 0, 4);
+    wait_quiet();
+    tob_ready_pct = 100;
+    check_counters("slow receiver");
+  endtask
+
+  task automatic run_ring();
+    logic [47:0] frames [$];
+    longint first_values [0:PARTITIONS-1][0:PARTITION_COUNTERS-1];
+    int series;
+    int index;
+    note("ring: identity, scratch and unused addresses of every node");
+    read_identity();
+    $display("FIGURE walk_contexts %0d", walk_contexts);
+    for (int n = 0; n <= TOP_NODE; n++) begin
+      ring_expect(n, REG_SCRATCH, 1'b0, 32'h0, 1'b0, 32'h0, "scratch after reset");
+      ring_expect(n, REG_SCRATCH, 1'b1, 32'hA5A5_0000 + n, 1'b0, 32'hA5A5_0000 + n, "scratch write");
+      ring_expect(n, REG_CLEAR, 1'b0, 32'h0, 1'b0, 32'h0, "counter clear read");
+      ring_expect(n, REG_SNAPSHOT, 1'b0, 32'h0, 1'b0, 32'h0, "snapshot read");
+      ring_expect(n, REG_COUNTERS, 1'b0, 32'h0, 1'b1, 32'h0, "counter before any snapshot");
+      ring_expect(n, 8'h05, 1'b0, 32'h0, 1'b1, 32'h0, "unused address");
+      ring_expect(n, 8'h0F, 1'b1, 32'h1234, 1'b1, 32'h0, "unused address write");
+      ring_expect(n, 8'hFF, 1'b0, 32'h0, 1'b1, 32'h0, "unused address");
+      ring_expect(n, n == TOP_NODE ? 8'h14 : 8'h1B, 1'b0, 32'h0, 1'b1, 32'h0, "address past the counters");
+    end
+    for (int p = 0; p < PARTITIONS; p++) ring_expect(p, REG_SUPPRESS, 1'b0, 32'h0, 1'b1, 32'h0, "no suppression enable");
+    ring_expect(TOP_NODE, REG_SUPPRESS, 1'b0, 32'h0, 1'b0, 32'h1, "suppression enable after reset");
+
+    note("ring: back-to-back frames, foreign nodes and responses pass unchanged");
+    frames.delete();
+    for (int n = 0; n <= 7; n++) frames.push_back(ring_request(n, REG_SCRATCH, 1'b0, 32'h0));
+    frames.push_back(48'h2000_0000_0000 | ring_request(1, REG_SCRATCH, 1'b0, 32'h5555));
+    frames.push_back(48'h3000_0000_0000 | ring_request(TOP_NODE, REG_IDENTITY, 1'b0, 32'h0));
+    frames.push_back(ring_request(2, REG_SCRATCH, 1'b1, 32'hFFFF_FFFF));
+    frames.push_back(ring_request(2, REG_SCRATCH, 1'b0, 32'h0));
+    ring_transfer(frames);
+    for (int n = 0; n <= TOP_NODE; n++) begin
+      if (ring_response[n][31:0] != 32'hA5A5_0000 + n || ring_response[n][44]) fail($sformatf("ring: scratch of node %0d", n));
+    end
+    if (ring_response[11][31:0] != 32'hFFFF_FFFF) fail("ring: scratch read right after its write");
+
+    note("ring: snapshot and counter clear");
+    for (int p = 0; p < PARTITIONS; p++) prefill(p * 128 + 3, BID, 3, 16);
+    wait_quiet();
+    frames.delete();
+    frames.push_back(ring_request(0, REG_SNAPSHOT, 1'b1, 32'h0));
+    frames.push_back(ring_request(0, REG_COUNTERS, 1'b0, 32'h0));
+    ring_transfer(frames);
+    if (!ring_response[1][44]) fail("ring: counter read right after the snapshot write gave no error");
+    check_counters("first snapshot");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 0; c < PARTITION_COUNTERS; c++) first_values[p][c] = snap_part[p][c];
+    end
+    for (int p = 0; p < PARTITIONS; p++) prefill(p * 128 + 4, ASK, 2, 16);
+    wait_quiet();
+    counter_request("read", 2);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 0; c < PARTITION_COUNTERS; c++) begin
+        if (snap_part[p][c] != first_values[p][c]) begin
+          fail($sformatf("ring: partition %0d counter 0x%02h changed without a snapshot write", p, REG_COUNTERS + c));
+        end
+      end
+    end
+    check_counters("second snapshot");
+    if (snap_part[0][PC_UPDATES] == first_values[0][PC_UPDATES]) fail("ring: second snapshot did not move");
+    for (int n = 0; n <= TOP_NODE; n++) begin
+      ring_expect(n, REG_CLEAR, 1'b1, 32'h0000_0007, 1'b0, 32'h0000_0007, "counter clear");
+      model.clear_counters(n);
+    end
+    repeat (100) @(negedge clk);
+    check_counters("after clear");
+
+    note("ring: suppression enable off and on");
+    series = 260;
+    prefill(series, BID, 2, 16);
+    wait_quiet();
+    index = model.side_index(series, BID);
+    ring_expect(TOP_NODE, REG_SUPPRESS, 1'b1, 32'h0, 1'b0, 32'h0, "suppression off");
+    suppress_ring = 1'b0;
+    ring_expect(TOP_NODE, REG_SUPPRESS, 1'b0, 32'h0, 1'b0, 32'h0, "suppression read");
+    repeat (20) @(negedge ring_clk);
+    model.suppress_core = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      send_update(OP_MODIFY, BID, series, model.book[index][0].price, model.book[index][0].quantity, 16'(i + 1));
+      send_update(OP_MODIFY, BID, series, model.book[index][1].price, model.book[index][1].quantity, 16'(i + 1));
+    end
+    wait_quiet();
+    check_counters("suppression off");
+    ring_expect(TOP_NODE, REG_SUPPRESS, 1'b1, 32'hFFFF_FFFF, 1'b0, 32'hFFFF_FFFF, "suppression on");
+    suppress_ring = 1'b1;
+    ring_expect(TOP_NODE, REG_SUPPRESS, 1'b0, 32'h0, 1'b0, 32'h1, "suppression read");
+    repeat (20) @(negedge ring_clk);
+    model.suppress_core = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      send_update(OP_MODIFY, BID, series, model.book[index][0].price, model.book[index][0].quantity, 16'(i + 9));
+      send_update(OP_MODIFY, BID, series, model.book[index][0].price, model.fresh_quantity(model.book[index][0].quantity), 16'(i + 9));
+    end
+    wait_quiet();
+    check_counters("suppression on");
+    if (snap_top[TC_SUPPRESSED] != 6) fail("ring: suppressed results not counted");
+  endtask
+
+  task automatic run_core_reset();
+    longint start;
+    int index;
+    note("core_reset: books in partitions 2 and 3, then traffic to 0 and 1 only");
+    prefill_partitions(4'b1100, 8, 4, 16);
+    prefill_partitions(4'b0011, 16, 4, 16);
+    wait_quiet();
+    check_counters("before reset");
+    ring_expect(TOP_NODE, REG_SUPPRESS, 1'b1, 32'h0, 1'b0, 32'h0, "suppression off");
+    ring_expect(TOP_NODE, REG_SUPPRESS, 1'b1, 32'h0, 1'b0, 32'h0, "suppression off again");
+    suppress_ring = 1'b0;
+    for (int n = 0; n <= TOP_NODE; n++) ring_expect(n, REG_SCRATCH, 1'b1, 32'h600D_0000 + n, 1'b0, 32'h600D_0000 + n, "scratch");
+    repeat (20) @(negedge ring_clk);
+    model.suppress_core = 1'b0;
+    for (int i = 0; i < 300; i++) send_near(series_of(model.random_below(2), 16), 4, 4);
+    repeat (150) @(negedge clk);
+
+    note("core_reset: rst_n alone in mid-traffic");
+    core_reset_assert();
+    repeat (40) @(negedge clk);
+    if (feed_tready) fail("feed_tready high during core reset");
+    for (int n = 0; n <= TOP_NODE; n++) begin
+      ring_expect(n, REG_COUNTERS, 1'b0, 32'h0, 1'b1, 32'h0, "counter read in core reset");
+      ring_expect(n, REG_SCRATCH, 1'b0, 32'h0, 1'b0, 32'h600D_0000 + n, "scratch in core reset");
+    end
+    ring_access(0, REG_SNAPSHOT, 1'b1, 32'h1);
+    if (!ring_last_error) fail("ring: snapshot write in core reset gave no error");
+    ring_access(TOP_NODE, REG_CLEAR, 1'b1, 32'h1);
+    if (!ring_last_error) fail("ring: counter clear write in core reset gave no error");
+
+    // Offer a beat before feed_tready rises, so it is taken in the first ready cycle
+    send_update(OP_ADD, BID, 256 + 1, 32'd777, 32'd5, 16'd1);
+    @(negedge ring_clk);
+    rst_n = 1'b1;
+    ring_expect(TOP_NODE, REG_IDENTITY, 1'b0, 32'h0, 1'b0, TOP_IDENTITY, "identity right after core reset");
+    ring_expect(0, REG_COUNTERS, 1'b0, 32'h0, 1'b1, 32'h0, "counter right after core reset");
+    start = cycle;
+    while (!feed_tready && cycle - start < 5000) begin
+      @(negedge clk);
+      if (feed_take) fail("feed beat taken while feed_tready was low");
+    end
+    if (!feed_tready) begin
+      fail("feed_tready stayed low after core reset");
+      finish_run();
+    end
+    @(negedge clk);
+    #(clk_period_ns / 4.0);
+    if (feed_queue.size() != 0 || accept_cycle[sequence_next - 1] != cycle) fail("first beat not taken in the first ready cycle");
+    note($sformatf("core_reset: feed_tready high %0d cycles after release", cycle - start));
+    wait_quiet();
+    ring_expect(0, REG_COUNTERS, 1'b0, 32'h0, 1'b1, 32'h0, "counter before a fresh snapshot");
+    ring_expect(TOP_NODE, REG_SUPPRESS, 1'b0, 32'h0, 1'b0, 32'h0, "suppression kept over core reset");
+    check_counters("after core reset");
+
+    note("core_reset: partitions 2 and 3 start empty");
+    send_update(OP_DELETE, BID, 256, 32'd1_000_000, 32'd0, 16'd0);
+    send_update(OP_MODIFY, ASK, 384, 32'd2_000_000, 32'd5, 16'd1);
+    prefill(384 + 1, ASK, 3, 16);
+    index = model.side_index(384 + 1, ASK);
+    send_update(OP_MODIFY, ASK, 384 + 1, model.book[index][0].price, model.book[index][0].quantity, 16'd3);
+    send_update(OP_MODIFY, BID, 256 + 1, 32'd777, 32'd5, 16'd4);
+    for (int i = 0; i < 300; i++) send_near(series_of(2 + model.random_below(2), 8), 4, 4);
+    wait_quiet();
+    check_counters("traffic after core reset");
+
+    note("core_reset: second reset with everything idle");
+    core_reset_assert();
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
+    for (int i = 0; i < 200; i++) send_near(series_of(model.random_below(PARTITIONS), 8), 4, 4);
+    wait_quiet();
+    check_counters("after second core reset");
+  endtask
+
+  task automatic run_ring_reset();
+    int index;
+    int series;
+    note("ring_reset: configuration and traffic");
+    prefill_partitions(4'b1111, 8, 4, 16);
+    wait_quiet();
+    for (int n = 0; n <= TOP_NODE; n++) ring_expect(n, REG_SCRATCH, 1'b1, 32'hBEEF_0000 + n, 1'b0, 32'hBEEF_0000 + n, "scratch");
+    ring_expect(TOP_NODE, REG_SUPPRESS, 1'b1, 32'h0, 1'b0, 32'h0, "suppression off");
+    suppress_ring = 1'b0;
+    repeat (20) @(negedge ring_clk);
+    model.suppress_core = 1'b0;
+    check_counters("before ring reset");
+
+    note("ring_reset: ring_rst_n alone in mid-traffic");
+    fork
+      begin
+        for (int i = 0; i < 1500; i++) send_near(series_of(model.random_below(PARTITIONS), 8), 4, 4);
+      end
+      begin
+        repeat (300) @(negedge clk);
+        @(negedge ring_clk);
+        ring_ignore = 1'b1;
+        ring_rst_n = 1'b0;
+        suppress_ring = 1'b1;
+        for (int n = 0; n <= TOP_NODE; n++) snapshot_valid[n] = 1'b0;
+        repeat (5) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        @(negedge ring_clk);
+        ring_ignore = 1'b0;
+        // The synchroniser releases after two edges; the frame is sampled at the third
+        ring_expect(TOP_NODE, REG_SCRATCH, 1'b0, 32'h0, 1'b0, 32'h0, "first access after ring reset");
+        if (ring_sent_cycle[0] != ring_cycle - 8) note("ring_reset: first access timing differs");
+        for (int n = 0; n <= TOP_NODE; n++) begin
+          ring_expect(n, REG_SCRATCH, 1'b0, 32'h0, 1'b0, 32'h0, "scratch after ring reset");
+          ring_expect(n, REG_COUNTERS + 1, 1'b0, 32'h0, 1'b1, 32'h0, "counter before a snapshot");
+        end
+        ring_expect(TOP_NODE, REG_SUPPRESS, 1'b0, 32'h0, 1'b0, 32'h1, "suppression after ring reset");
+      end
+    join
+    wait_quiet();
+    model.suppress_core = 1'b1;
+    check_counters("after ring reset");
+
+    note("ring_reset: the core suppresses again");
+    series = 3;
+    index = model.side_index(series, BID);
+    for (int i = 0; i < 4; i++) send_update(OP_MODIFY, BID, series, model.book[index][0].price, model.book[index][0].quantity, 16'(i + 20));
+    send_update(OP_MODIFY, BID, series, model.book[index][0].price, model.fresh_quantity(model.book[index][0].quantity), 16'd30);
+    wait_quiet();
+    check_counters("suppression after ring reset");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int s = 0; s < 8; s++) drain_series(p * 128 + s);
+    end
+    wait_quiet();
+    check_counters("books drained");
+  endtask
+
+  // Replay one case file of the model; the bench model must agree with every expected beat
+  task automatic run_case_file(string name);
+    logic [131:0] lines [0:8191];
+    string path;
+    int count;
+    int index;
+    logic [127:0] word;
+    for (int i = 0; i < 8192; i++) lines[i] = '0;
+    path = {"tests/cases/", name, ".hex"};
+    $readmemh(path, lines);
+    if (lines[0][131:128] != CASE_RESET) begin
+      fail($sformatf("case %s: file missing or not a case file", path));
+      return;
+    end
+    count = 0;
+    index = 0;
+    while (index < 8192 && lines[index][131:128] != CASE_END) begin
+      word = lines[index][127:0];
+      case (lines[index][131:128])
+        CASE_RESET: begin
+          core_reset_assert();
+          repeat (10) @(negedge clk);
+          rst_n = 1'b1;
+          wait_ready();
+        end
+        CASE_UPDATE: begin
+          if (model.last_beats.size() != 0) fail($sformatf("case %s line %0d: bench model expects %s", name, index + 2,
+                                                         tob_text(model.last_beats[0])));
+          model.last_beats.delete();
+          send(word);
+          count++;
+        end
+        CASE_EXPECT: begin
+          if (model.last_beats.size() == 0 || model.last_beats[0] != word) begin
+            fail($sformatf("case %s line %0d: model expects %s, bench model does not", name, index + 2, tob_text(word)));
+          end
+          if (model.last_beats.size() != 0) void'(model.last_beats.pop_front());
+        end
+        CASE_QUIET: begin
+          wait_quiet(200);
+          counter_request("case", 1);
+        end
+        CASE_COUNTER: begin
+          int node;
+          int register;
+          longint value;
+          node = int'(word[42:40]);
+          register = int'(word[39:32]) - 16;
+          value = node == TOP_NODE ? snap_top[register] : snap_part[node][register];
+          if (value != longint'(word[31:0])) begin
+            fail($sformatf("case %s: node %0d counter 0x%02h is %0d, model says %0d", name, node, word[39:32], value, word[31:0]));
+          end
+        end
+        default: fail($sformatf("case %s line %0d: unknown kind", name, index + 2));
+      endcase
+      index++;
+    end
+    note($sformatf("case %s: %0d updates replayed", name, count));
+  endtask
+
+  task automatic run_races();
+    string cases [$] = '{"delete_zero", "error_classes", "best_moves", "alternation", "node_reuse", "free_list_burst",
+                         "suppression"};
+    int series;
+    int other;
+    int index;
+    int partition;
+    bit side;
+    foreach (cases[i]) run_case_file(cases[i]);
+    model.last_beats.delete();
+    check_counters("after case files");
+
+    note("races: same-series updates right after a delete of the best");
+    prefill_partitions(4'b0010, 4, 8, 16);
+    wait_quiet();
+    for (int round = 0; round < 120; round++) begin
+      series = 128 + model.random_below(4);
+      side = model.random_below(2) == 1;
+      index = model.side_index(series, side);
+      if (model.book[index].size() < 3) begin
+        prefill(series, side, 8, 16);
+        continue;
+      end
+      send_update(OP_DELETE, side, series, model.book[index][0].price, 32'd0, 16'd0);
+      case (model.random_below(4))
+        0: send_update(OP_MODIFY, side, series, model.book[index][0].price, model.fresh_quantity(model.book[index][0].quantity), 16'd2);
+        1: send_update(OP_DELETE, side, series, model.book[index][0].price, 32'd0, 16'd0);
+        2: send_update(OP_ADD, side, series, price_at_depth(index, side, 0), model.fresh_quantity(0), 16'd3);
+        default: send_update(OP_ADD, side, series, price_at_depth(index, side, 1), model.fresh_quantity(0), 16'd3);
+      endcase
+      if (model.random_below(2) == 1) send_update(OP_MODIFY, side, series, model.book[index][0].price, model.fresh_quantity(0), 16'd4);
+    end
+    wait_quiet();
+    check_counters("best moves");
+
+    note("races: add and delete alternating at the best");
+    for (int round = 0; round < 60; round++) begin
+      series = 128 + (round % 4);
+      index = model.side_index(series, BID);
+      send_update(OP_ADD, BID, series, price_at_depth(index, BID, 0), model.fresh_quantity(0), 16'd1);
+      send_update(OP_DELETE, BID, series, model.book[index][0].price, 32'd0, 16'd0);
+    end
+    wait_quiet();
+    check_counters("alternation");
+
+    note("races: deletes and adds of other series with few free nodes");
+    partition = 0;
+    for (int s = 0; s < 128; s++) begin
+      prefill(s, BID, 4, 16);
+      prefill(s, ASK, 3, 16);
+    end
+    while (model.free_nodes(partition) > 24) begin
+      index = model.side_index(model.random_below(128), ASK);
+      send_update(OP_ADD, ASK, index / 2, price_at_depth(index, ASK, model.book[index].size()), model.fresh_quantity(0), 16'd1);
+    end
+    wait_quiet();
+    check_counters("partition 0 nearly full");
+    for (int round = 0; round < 40; round++) begin
+      // Interleave up to eight deletes and adds while every add is sure of a node
+      int adds;
+      adds = 0;
+      for (int step = 0; step < 16; step++) begin
+        series = model.random_below(128);
+        side = model.random_below(2) == 1;
+        index = model.side_index(series, side);
+        if ((model.random_below(2) == 1 || adds >= model.free_nodes(partition) - 1) && model.book[index].size() > 1) begin
+          send_update(OP_DELETE, side, series, model.book[index][model.random_below(model.book[index].size())].price, 32'd0, 16'd0);
+        end else if (adds < model.free_nodes(partition) - 1) begin
+          send_update(OP_ADD, side, series, price_at_depth(index, side, model.random_below(2)), model.fresh_quantity(0), 16'd1);
+          adds++;
+        end
+      end
+      wait_quiet(60);
+    end
+    check_counters("free list bursts");
+
+    note("races: the freed node taken by another series with the free list empty");
+    while (model.free_nodes(partition) > 0) begin
+      index = model.side_index(model.random_below(64), BID);
+      send_update(OP_ADD, BID, index / 2, price_at_depth(index, BID, model.book[index].size()), model.fresh_quantity(0), 16'd1);
+    end
+    wait_quiet();
+    check_counters("partition 0 full");
+    for (int round = 0; round < 32; round++) begin
+      series = model.random_below(64);
+      index = model.side_index(series, BID);
+      send_update(OP_DELETE, BID, series, model.book[index][round % 2 == 0 ? 0 : 1].price, 32'd0, 16'd0);
+      other = 64 + round;
+      index = model.side_index(other, ASK);
+      send_update(OP_ADD, ASK, other, price_at_depth(index, ASK, 0), model.fresh_quantity(0), 16'd1, 1'b1);
+      if (round % 4 == 3) wait_quiet(100);
+    end
+    wait_quiet();
+    note($sformatf("races: %0d ambiguous adds found a node, %0d failed", model.ambiguous_taken, model.ambiguous_failed));
+    check_counters("freed nodes");
+    drain_partition(0);
+    drain_partition(1);
+    wait_quiet();
+    check_counters("books drained");
+  endtask
+
+  task automatic measure_best_latency(logic [1:0] opcode, bit side, int series, output int latency);
+    int index;
+    logic [31:0] price;
+    index = model.side_index(series, side);
+    repeat (200) @(negedge clk);
+    last_latency = -1;
+    case (opcode)
+      OP_MODIFY: send_update(OP_MODIFY, side, series, model.book[index][0].price, model.fresh_quantity(model.book[index][0].quantity), 16'd1);
+      OP_DELETE: send_update(OP_DELETE, side, series, model.book[index][0].price, 32'd0, 16'd0);
+      default: send_update(OP_ADD, side, series, price_at_depth(index, side, 0), model.fresh_quantity(0), 16'd1);
+    endcase
+    wait_quiet(50);
+    latency = last_latency;
+  endtask
+
+  task automatic run_latency();
+    int latency;
+    int worst;
+    int index;
+    logic [31:0] sequence_number;
+    longint present;
+    note("latency: updates at the best of an idle engine");
+    prefill_partitions(4'b1111, 2, 4, 16);
+    wait_quiet();
+    worst = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int op = 0; op < 3; op++) begin
+        measure_best_latency(op[1:0], p[0], p * 128 + 1, latency);
+        note($sformatf("latency: partition %0d opcode %0d: %0d cycles", p, op, latency));
+        if (latency < 0) fail("latency: no beat");
+        if (latency > worst) worst = latency;
+      end
+    end
+    $display("FIGURE best_update_latency_cycles %0d", worst);
+    if (worst > 14) fail($sformatf("best update latency %0d above 14 cycles", worst));
+
+    note("latency: nine isolated updates to one partition, then one more");
+    index = model.side_index(128, BID);
+    for (int i = 0; i < 9; i++) begin
+      send_update(OP_MODIFY, BID, 128, model.book[index][2].price, model.fresh_quantity(0), 16'(i));
+      repeat (120) @(negedge clk);
+    end
+    present = cycle;
+    send_update(OP_MODIFY, BID, 128, model.book[index][3].price, model.fresh_quantity(0), 16'd10);
+    sequence_number = sequence_next - 1;
+    while (feed_queue.size() > 0 && cycle - present < 200) @(negedge clk);
+    if (!accept_cycle.exists(sequence_number) || accept_cycle[sequence_number] - present > 4) fail("tenth isolated update not taken at once");
+
+    note("latency: one isolated beat, then idle");
+    wait_quiet(100);
+    check_counters("before single beat");
+    send_update(OP_ADD, ASK, 128 + 1, price_at_depth(model.side_index(128 + 1, ASK), ASK, 2), model.fresh_quantity(0), 16'd1);
+    repeat (400) @(negedge clk);
+    check_counters("single beat");
+
+    note("latency: merge fairness with partitions 0 and 2 on one macro");
+    for (int s = 0; s < 8; s++) begin
+      prefill(2 * s, BID, 2, 16);
+      prefill(256 + 2 * s, BID, 2, 16);
+      prefill(384 + 2 * s + 1, BID, 2, 16);
+    end
+    wait_quiet();
+    tob_stall = 1'b1;
+    for (int i = 0; i < 60; i++) begin
+      int series;
+      case (i % 3)
+        0: series = 2 * ((i / 3) % 8);
+        1: series = 256 + 2 * ((i / 3) % 8);
+        default: series = 384 + 2 * ((i / 3) % 8) + 1;
+      endcase
+      index = model.side_index(series, BID);
+      send_update(OP_MODIFY, BID, series, model.book[index][0].price, model.fresh_quantity(model.book[index][0].quantity), 16'(i));
+    end
+    repeat (40) @(negedge clk);
+    fairness_on = 1'b1;
+    fairness_last = cycle;
+    tob_stall = 1'b0;
+    wait_quiet(100);
+    fairness_on = 1'b0;
+    note($sformatf("latency: partition 2 waited at most %0d cycles and %0d beats of partition 0",
+                   fairness_worst_gap, fairness_worst_others));
+    if (fairness_worst_gap > 16) fail($sformatf("partition 2 waited %0d cycles between beats", fairness_worst_gap));
+    if (fairness_worst_others > 4) fail($sformatf("partition 2 waited behind %0d beats", fairness_worst_others));
+    check_counters("latency");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    longint limit;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model.seed(seed);
+    $display("run %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "deep_walks", "errors", "races": limit = 400000;
+      default: limit = 200000;
+    endcase
+    fork
+      begin
+        wait (cycle > limit);
+        fail($sformatf("watchdog: run still going after %0d cycles", limit));
+        finish_run();
+      end
+    join_none
+
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "partition_rate": run_partition_rate();
+      "partial": run_partial();
+      "idle": run_idle();
+      "deep_walks": run_deep_walks();
+      "errors": run_errors();
+      "backpressure": run_backpressure();
+      "ring": run_ring();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "races": run_races();
+      "latency": run_latency();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet(100);
+    if (tob_ignored != 0) note($sformatf("%0d beats ignored around resets", tob_ignored));
+    finish_run();
+  end
+
+endmodule

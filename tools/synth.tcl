@@ -143,8 +143,8 @@ foreach vt {L R SL} {
   set share [expr {$standard ? 100.0 * $vt_count($vt) / $standard : 0.0}]
   puts $counts [format "vt_%-9s %8d %11.1f%%" $vt $vt_count($vt) $share]
 }
-puts $counts "worst_slack_ps [worst_slack -max]"
-puts $counts "total_negative_slack_ps [total_negative_slack -max]"
+puts $counts [format "worst_slack_ps %.1f" [worst_slack -max]]
+puts $counts [format "total_negative_slack_ps %.1f" [total_negative_slack -max]]
 close $counts
 puts "synth: [llength [get_cells *]] cells, $logic_cells without buffers and ties, flops $count(flop)"
 

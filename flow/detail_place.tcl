@@ -30,7 +30,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 check_setup -verbose > $reports/3_place_check_setup.rpt
 report_design_area > $reports/3_place_area.rpt
 
-# Summarise slack, area and the threshold mix
+# Summarise slack and the threshold mix
 set summary [open $reports/3_place_summary.rpt w]
 puts $summary [format "setup wns %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $summary [format "setup tns %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]

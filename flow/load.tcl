@@ -32,11 +32,9 @@ proc snap {value pitch} {
 }
 
 # Write a checkpoint and its DEF
-proc write_checkpoint_files {stem {with_def 1}} {
+proc write_checkpoint_files {stem} {
   write_db $stem.odb
-  if {$with_def} {
-    write_def $stem.def
-  }
+  write_def $stem.def
   puts "checkpoint: $stem"
 }
 

@@ -90,13 +90,13 @@ foreach port [array names members] {
   puts "scan: domain $port has [llength $members($port)] flops"
 }
 
-# Mark synchroniser first stages: data from a port or from another domain
+# Mark synchroniser first stages: by name, or data from a port or from another domain
 set first_stage {}
 set scan_ports {scan_in scan_en test_mode}
 foreach inst $flops {
   set source [data_source [[$inst findITerm D] getNet]]
   set name [string map {\\ ""} [$inst getName]]
-  set first 0
+  set first [regexp {sync.*stage1} $name]
   if {[lindex $source 0] eq "port"} {
     regexp {^[a-z_]+} [lindex $source 1] base
     if {$base ni $scan_ports && [string match *sync* $name]} {

@@ -144,8 +144,10 @@ check-floorplan-negative: $(PART)/3_1_place_gp.odb
 	  echo "check-floorplan-negative: the broken floorplan passed"; exit 1; \
 	fi
 	@grep -E "^FAIL" $(NEGATIVE)/check.log
-	@grep -q "orientation" $(NEGATIVE)/check.log && grep -q "edge" $(NEGATIVE)/check.log \
-	  || { echo "check-floorplan-negative: the failures are not the planted ones"; exit 1; }
+	@for fault in "orientation" "east edge" "first stage"; do \
+	  grep -q "^FAIL: .*$$fault" $(NEGATIVE)/check.log \
+	    || { echo "check-floorplan-negative: no failure for $$fault"; exit 1; }; \
+	done
 	@echo "check-floorplan-negative: the broken floorplan failed as it must"
 
 # The partition checks must fail on a placement and constraints with planted faults

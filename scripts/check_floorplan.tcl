@@ -54,6 +54,7 @@ proc clock_root {net} {
   return ""
 }
 proc first_stage {inst} {
+  if {[regexp {sync.*stage1} [plain [$inst getName]]]} { return 1 }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} { return 0 }
   foreach bterm [$net getBTerms] {

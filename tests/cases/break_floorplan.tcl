@@ -32,4 +32,22 @@ odb::dbBox_create $bpin $layer 0 [$box yMin] $length [$box yMax]
 $bpin setPlacementStatus "FIRM"
 puts "broken: disp_valid moved to the west edge"
 
+# Start the ring chain on a synchroniser's first stage
+set first_stage ""
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [regexp {ring_node.*sync.*stage1} [$inst getName]]} {
+    set first_stage $inst
+    break
+  }
+}
+set chain_input [[$block findBTerm "scan_in\[2\]"] getNet]
+foreach iterm [$chain_input getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    $iterm disconnect
+  }
+}
+[$first_stage findITerm SI] disconnect
+[$first_stage findITerm SI] connect $chain_input
+puts "broken: chain 2 starts on [$first_stage getName]"
+
 write_def $::env(OUT)

@@ -104,6 +104,7 @@ module merge (
     for (int s = 0; s < 2; s++) begin
       grant[s]       = '0;
       grant_index[s] = '0;
+      // Scan from the farthest partition, so the nearest request at or after the pointer wins
       for (int k = 3; k >= 0; k--) begin
         if (request[s][pointer[s] + 2'(k)]) begin
           grant[s]       = '0;

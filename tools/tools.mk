@@ -57,7 +57,8 @@ $(SYNTH_STAMPS): %/synth.sha: tools-force
 	  $(notdir $*) $(SYNTH_BLACKBOXES_$(notdir $*)) $(SYNTH_PARAMETERS) $(shell $(SYNTH) --version))
 
 # Synthesis
-# Each level is built alone at the slow corner against its functional constraints.
+# Each level is built alone at the slow corner against its functional constraints. A read past the end of an array
+# (SV-276) fails the build, because simulation gives x there and the netlist any value, which equivalence rejects.
 $(SYNTH_NETLISTS): %/1_synth.v: %/synth.sha
 	@echo "synth: $(notdir $*) from $(words $(RTL_FILES)) files $(SYNTH_PARAMETERS)"
 	@mkdir -p $(@D)
@@ -67,6 +68,8 @@ $(SYNTH_NETLISTS): %/1_synth.v: %/synth.sha
 	  || { rm -f $@; tail -n 20 $(@D)/synth.log; echo "synth: $(notdir $*) failed, see $(@D)/synth.log"; exit 1; }
 	@grep -E '^(synth:|Note: \[FLOW-04[0-6]\]|Warning)' $(@D)/synth.log || true
 	@cat $(@D)/synth_counts.txt
+	@if grep -q '^Warning: \[SV-276\]' $(@D)/synth.log; then \
+	  rm -f $@; echo "synth: $(notdir $*) reads past the end of an array (SV-276), see $(@D)/synth.log"; exit 1; fi
 
 # Walk context sizing
 # Synthesis alone may override WALK_CONTEXTS, to size the partition. The bench never does.

@@ -1,7 +1,7 @@
 // Book partition
 
 module obe_partition #(
-  parameter int WALK_CONTEXTS = 16
+  parameter int WALK_CONTEXTS = 12
 ) (
   input  logic          clk,
   input  logic          ring_clk,

@@ -87,4 +87,14 @@ module dispatch (
     end
   end
 
+  // Check the credit bound
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (!reset) begin
+        assert (credit_next[p] <= 4'd8)
+          else $error("dispatch: partition %0d returned more than 8 credits", p);
+      end
+    end
+  end
+
 endmodule

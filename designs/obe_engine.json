@@ -83,7 +83,8 @@
   "model": "model/obe_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "obe_partition"
   ],
   "platform": "asap7",
   "flow": {

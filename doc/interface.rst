@@ -228,7 +228,9 @@ A node answers a request addressed to it by turning the frame into a response in
 access failed.
 A frame that is a response, or a request for another node, passes unchanged.
 A request for node 5 to 7 leaves the ring unanswered, with ``response`` still 0.
-An access to an unused register address gives a response with ``error`` set and data 0.
+An access to an unused register address, and a write to a read-only register, give a response with ``error`` set
+and data 0.
+Every response with ``error`` set carries data 0.
 
 Registers of a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +268,7 @@ Address Register              Access Reset     Meaning
 0x02    counter clear         W      \-        as in a partition
 0x03    snapshot              W      \-        as in a partition
 0x04    suppression enable    RW     1         bit 0: suppress results that leave the stored best unchanged
-0x10    updates               R      \-        feed beats accepted
+0x10    updates               R      \-        updates sent to the partitions
 0x11    results               R      \-        partition results merged
 0x12    messages sent         R      \-        top-of-book beats sent
 0x13    messages suppressed   R      \-        results that produced no beat
@@ -285,6 +287,8 @@ snapshot and acknowledges.
 From the write until the acknowledge has arrived, a read of any counter gives a response with ``error`` set.
 After it, reads give that snapshot until the next write to the snapshot register.
 The node makes no request of its own, so an idle engine's clocks stay gated.
+A snapshot request that is open when the core enters reset is cancelled, and a new write to the snapshot register
+is needed once the core is back.
 To read counters, write the snapshot register, then read the counters until a response without ``error`` arrives.
 Fewer than 30 ``ring_clk`` cycles separate the snapshot write from valid reads when the core is out of reset.
 

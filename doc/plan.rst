@@ -245,7 +245,7 @@ With the first estimate of 3,850 um2 of cells (about 6,800 scan flops at 0.36 um
 6,320 um2 of macros (four banks of 16.72 x 84 um and a header SRAM of 16.72 x 42 um), 54% utilisation gives about
 18,800 um2, a 1.5:1 outline of about 112 x 168 um, or 622 rows of 0.27 um.
 The row count is kept even, so that mirrored copies keep their rails.
-The outline is recomputed from the trial synthesis in the section Sizing.
+That estimate was outgrown by the trial synthesis, and the corrected outline is given in the section Sizing.
 
 The engine is about 260 x 346 um: two partition widths and a 36 um spine across, and two partition heights and a
 10 um channel down.
@@ -311,9 +311,34 @@ The partition's port budgets follow from the flop-to-flop links and are checked 
 Sizing
 ------
 
-``WALK_CONTEXTS`` of ``obe_partition`` moves the partition's size most.
-It is chosen from the trial synthesis within 12 to 16 to come nearest 24,000 cells per partition.
-The partition's throughput scales with it.
+``WALK_CONTEXTS`` of ``obe_partition`` moves the partition's size most, and the partition's throughput scales with
+it.
+The first synthesis of the complete RTL (SS, flat, registers kept, same polarity) gave these counts for the
+partition, with logic cells counted as the sign-off size check counts them (all cells but buffers, ties and
+macros):
+
+=============== =========== ======= ================ ============== ================
+Contexts        Logic cells Flops   Cell area (um2)  After scan     Outline (um)
+=============== =========== ======= ================ ============== ================
+12              44,885      9,062   6,424            7,085          128.6 x 193.0
+14              50,597      9,947   7,123            7,848          132.3 x 198.4
+16              56,415      10,836  7,809            8,599          135.7 x 203.6
+=============== =========== ======= ================ ============== ================
+
+Each context costs about 2,880 logic cells and 444 flops, and the rest of the partition about 10,300 cells.
+No value from 12 to 16 comes near the estimate of 24,000 cells, which would take about five contexts.
+The nearest is 12, so ``WALK_CONTEXTS`` is 12.
+The flops are the main reason: the RTL holds about 9,000 of them at 12 contexts against the 6,800 of the first
+estimate, and each ASAP7 flop has only an inverted output, so same-polarity mapping adds one inverter a flop.
+
+At 12 contexts the contexts bound is 0.6 updates a cycle, ahead of the header port (0.67) and the banks (0.73).
+The goal scales with the contexts (31.25 updates per 1,000 cycles a context, 375 at 12), so it keeps its margin.
+The top synthesised to 20,621 logic cells against its estimate of 16,000.
+
+The outline follows from the cell area after the scan swap and the macros' 6,320 um2 at 54% utilisation and 1.5:1.
+At 12 contexts that is about 129 x 193 um for the partition (716 rows) and about 293 x 396 um for the engine,
+against the first plan's 112 x 168 um and 260 x 346 um.
+The planned size is corrected to these figures, and the flow computes the outline from the netlist.
 
 Verification
 ------------

@@ -25,6 +25,7 @@ CASE_FILES = (
     "node_reuse",
     "free_list_burst",
     "suppression",
+    "field_limits",
 )
 
 
@@ -219,6 +220,23 @@ def case_suppression(case):
     case.quiet()
 
 
+def case_field_limits(case):
+    series = 511
+    edges = (0, 1, 0x7FFF_FFFE, 0x7FFF_FFFF, 0x8000_0000, 0x8000_0001, 0xFFFF_FFFE, 0xFFFF_FFFF)
+    for side in (m.BID, m.ASK):
+        for index, price in enumerate(edges):
+            quantity = 0xFFFF_FFFF if index % 2 else 1
+            case.update(m.ADD, side, series, price, quantity, 0xFFFF)
+    case.update(m.MODIFY, m.BID, series, 0xFFFF_FFFF, 0x8000_0000, 0)
+    case.update(m.MODIFY, m.ASK, series, 0, 0x7FFF_FFFF, 0xFFFF)
+    case.quiet()
+    case.drain([series])
+    case.add(m.BID, 0, 0x8000_0000, quantity=0xFFFF_FFFF)
+    case.add(m.BID, 0, 0x7FFF_FFFF, quantity=2)
+    case.delete(m.BID, 0, 0x8000_0000, quantity=0xFFFF_FFFF, orders=0xFFFF)
+    case.quiet()
+
+
 def build_cases(seed):
     rng = random.Random(seed)
     cases = {}
@@ -246,7 +264,7 @@ def main():
         path.write_text(case.text())
         updates = sum(1 for kind, _ in case.lines if kind == KIND_UPDATE)
         beats = sum(1 for kind, _ in case.lines if kind == KIND_EXPECT)
-        print(f"{path}: {updates} updates, {beats} expected beats")
+        print(f"{path.name}: {updates} updates, {beats} expected beats")
 
 
 if __name__ == "__main__":

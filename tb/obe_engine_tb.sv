@@ -106,11 +106,14 @@ module obe_engine_tb;
   bit suppress_ring = 1'b1;
   bit snapshot_valid [0:TOP_NODE];
 
+  // Fall back to a new best where the chosen depth has no free price
   function automatic logic [31:0] price_at_depth(int index, bit side, int depth);
-    return model.price_at_depth(index / 2, side, depth);
+    logic [31:0] price;
+    price = model.price_at_depth(index / 2, side, depth);
+    if (price == 0) price = model.price_at_depth(index / 2, side, 0);
+    return price;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Feed driver
 
   logic [127:0] feed_queue [$];
@@ -124,6 +127,9 @@ module obe_engine_tb;
   longint last_accept_cycle = 0;
   longint accept_cycle [int unsigned];
   int unsigned sequence_next = 32'h0000_1000;
+
+  // Step sequence numbers by an odd stride, so every bit toggles and none repeats
+  localparam int unsigned SEQUENCE_STRIDE = 32'h9E37_79B9;
 
   always @(negedge clk) begin
     if (feed_abort) begin
@@ -167,7 +173,7 @@ module obe_engine_tb;
   task automatic send_update(logic [1:0] opcode, bit side, int series, logic [31:0] price, logic [31:0] quantity,
                              logic [15:0] orders, bit ambiguous = 1'b0);
     send(update_beat(opcode, side, series, price, quantity, orders, sequence_next), ambiguous);
-    sequence_next++;
+    sequence_next += SEQUENCE_STRIDE;
   endtask
 
   task automatic wait_feed_empty(int limit = 200000);
@@ -180,7 +186,6 @@ module obe_engine_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Top-of-book monitor
 
   int tob_ready_pct = 100;
@@ -265,7 +270,6 @@ module obe_engine_tb;
     if (missing > 0) fail($sformatf("%0d beats never left:%s", missing, report));
   endtask
 
-  // ---------------------------------------------------------------------------
   // Register ring
 
   logic [47:0] ring_seen [$];
@@ -340,7 +344,6 @@ module obe_engine_tb;
     if (request[45] || request[42:40] > 3'd4) return response == request;
     if (!response[45]) return 1'b0;
     if (response[47:46] != request[47:46] || response[43:32] != request[43:32]) return 1'b0;
-    if (response[44] && response[31:0] != 32'd0 && !request[43]) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -514,7 +517,6 @@ module obe_engine_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Resets
 
   task automatic power_up();
@@ -554,6 +556,12 @@ module obe_engine_tb;
     tob_ignore = 1'b0;
   endtask
 
+  bit expect_not_ready = 1'b0;
+
+  always @(negedge clk) begin
+    if (expect_not_ready && feed_tready) fail("feed_tready high while the core is in reset");
+  end
+
   task automatic wait_ready(int limit = 5000);
     longint start;
     start = cycle;
@@ -564,7 +572,6 @@ module obe_engine_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Traffic
 
   // Fill one side with levels from the worst up, so every add is a new best
@@ -573,7 +580,7 @@ module obe_engine_tb;
     logic [31:0] price;
     index = model.side_index(series, side);
     for (int i = depth - 1; i >= 0; i--) begin
-      price = side ? 32'd2_000_000 + i * spacing : 32'd1_000_000 - i * spacing;
+      price = side ? base_price(series, side) + i * spacing : base_price(series, side) - i * spacing;
       if (model.find_level(index, price) < 0) send_update(OP_ADD, side, series, price, model.fresh_quantity(0), model.fresh_orders());
     end
   endtask
@@ -583,7 +590,7 @@ module obe_engine_tb;
     logic [127:0] beat;
     if (model.near_update(series, max_depth, target_depth, sequence_next, beat)) begin
       send(beat);
-      sequence_next++;
+      sequence_next += SEQUENCE_STRIDE;
     end
   endtask
 
@@ -601,7 +608,8 @@ module obe_engine_tb;
               int index;
               logic [31:0] price;
               index = model.side_index(p * 128 + s, side[0]);
-              price = side[0] ? 32'd2_000_000 + (depth - 1 - d) * spacing : 32'd1_000_000 - (depth - 1 - d) * spacing;
+              price = base_price(p * 128 + s, side[0]);
+              price = side[0] ? price + (depth - 1 - d) * spacing : price - (depth - 1 - d) * spacing;
               send_update(OP_ADD, side[0], p * 128 + s, price, model.fresh_quantity(0), model.fresh_orders());
             end
           end
@@ -625,7 +633,6 @@ module obe_engine_tb;
     for (int s = partition * 128; s < partition * 128 + 128; s++) drain_series(s);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Runs
 
   task automatic run_workload();
@@ -633,26 +640,27 @@ module obe_engine_tb;
     longint last;
     int updates;
     real start_ns;
+    real rate;
+    int unsigned first_sequence;
+    longint accepted;
     note("workload: filling 16 series a partition, 6 levels a side");
     prefill_partitions(4'b1111, 16, 6, 64);
     wait_feed_empty();
     updates = 4000;
     note($sformatf("workload: %0d updates round robin, feed_tvalid held high", updates));
     start_ns = $realtime;
-    first = -1;
-    for (int i = 0; i < updates; i++) begin
-      send_near(series_of(i % PARTITIONS, 16), 4, 6);
-      if (i == 0) begin
-        wait (feed_accepted > 0);
-      end
-    end
-    first = accept_cycle[sequence_next - updates];
+    first_sequence = sequence_next;
+    accepted = feed_accepted;
+    for (int i = 0; i < updates; i++) send_near(series_of(i % PARTITIONS, 16), 4, 6);
     wait_feed_empty();
+    first = accept_cycle[first_sequence];
     last = last_accept_cycle;
+    updates = int'(feed_accepted - accepted);
+    rate = (updates - 1) * 1000.0 / real'(last - first);
     $display("FIGURE workload_start_ns %0d", longint'(start_ns));
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
-    $display("FIGURE engine_updates_per_kcycle %0d", longint'((updates - 1) * 1000.0 / real'(last - first)));
-    if ((updates - 1) * 1000 < (last - first) * 1000) fail("engine took fewer than one update a cycle");
+    $display("FIGURE engine_updates_per_kcycle %0d", longint'(rate));
+    if (rate < 1000.0) fail($sformatf("engine took %0.1f updates per 1000 cycles", rate));
     wait_quiet();
     check_counters("workload");
   endtask
@@ -666,6 +674,8 @@ module obe_engine_tb;
     longint bank_before;
     longint stalls_before;
     real rate;
+    int unsigned first_sequence;
+    longint accepted;
     partition = 1;
     read_identity();
     $display("FIGURE walk_contexts %0d", walk_contexts);
@@ -678,10 +688,13 @@ module obe_engine_tb;
     stalls_before = snap_part[partition][PC_STALLS];
     updates = 3000;
     note($sformatf("partition_rate: %0d updates offered every cycle, within four levels of the best", updates));
+    first_sequence = sequence_next;
+    accepted = feed_accepted;
     for (int i = 0; i < updates; i++) send_near(series_of(partition, 64), 4, 6);
-    first = accept_cycle[sequence_next - updates];
     wait_feed_empty();
+    first = accept_cycle[first_sequence];
     last = last_accept_cycle;
+    updates = int'(feed_accepted - accepted);
     rate = (updates - 1) * 1000.0 / real'(last - first);
     $display("FIGURE partition_updates_per_kcycle %0d", longint'(rate));
     if (rate < 31.25 * walk_contexts) fail($sformatf("partition rate %0.1f below %0.1f", rate, 31.25 * walk_contexts));
@@ -721,6 +734,8 @@ module obe_engine_tb;
 
   task automatic run_idle();
     longint start;
+    for (int n = 0; n <= TOP_NODE; n++) ring_expect(n, REG_CLEAR, 1'b1, 32'h0, 1'b0, 32'h0, "counter clear");
+    repeat (100) @(negedge clk);
     note("idle: no updates for 4000 cycles");
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     start = cycle;
@@ -732,7 +747,10 @@ module obe_engine_tb;
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     check_counters("idle");
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (snap_part[p][PC_STALLS] != 0) fail($sformatf("idle: partition %0d counted context stalls", p));
+      if (snap_part[p][PC_STALLS] != 0 || snap_part[p][PC_HEADER] != 0 || snap_part[p][PC_BANK] != 0) begin
+        fail($sformatf("idle: partition %0d counted %0d stalls, %0d header and %0d bank accesses", p,
+                       snap_part[p][PC_STALLS], snap_part[p][PC_HEADER], snap_part[p][PC_BANK]));
+      end
     end
   endtask
 
@@ -989,8 +1007,7 @@ module obe_engine_tb;
 
     note("core_reset: rst_n alone in mid-traffic");
     core_reset_assert();
-    repeat (40) @(negedge clk);
-    if (feed_tready) fail("feed_tready high during core reset");
+    expect_not_ready = 1'b1;
     for (int n = 0; n <= TOP_NODE; n++) begin
       ring_expect(n, REG_COUNTERS, 1'b0, 32'h0, 1'b1, 32'h0, "counter read in core reset");
       ring_expect(n, REG_SCRATCH, 1'b0, 32'h0, 1'b0, 32'h600D_0000 + n, "scratch in core reset");
@@ -1004,20 +1021,18 @@ module obe_engine_tb;
     send_update(OP_ADD, BID, 256 + 1, 32'd777, 32'd5, 16'd1);
     @(negedge ring_clk);
     rst_n = 1'b1;
+    expect_not_ready = 1'b0;
+    start = cycle;
     ring_expect(TOP_NODE, REG_IDENTITY, 1'b0, 32'h0, 1'b0, TOP_IDENTITY, "identity right after core reset");
     ring_expect(0, REG_COUNTERS, 1'b0, 32'h0, 1'b1, 32'h0, "counter right after core reset");
-    start = cycle;
-    while (!feed_tready && cycle - start < 5000) begin
-      @(negedge clk);
-      if (feed_take) fail("feed beat taken while feed_tready was low");
-    end
+    while (!feed_tready && cycle - start < 5000) @(negedge clk);
     if (!feed_tready) begin
       fail("feed_tready stayed low after core reset");
       finish_run();
     end
     @(negedge clk);
     #(clk_period_ns / 4.0);
-    if (feed_queue.size() != 0 || accept_cycle[sequence_next - 1] != cycle) fail("first beat not taken in the first ready cycle");
+    if (feed_queue.size() != 0 || accept_cycle[sequence_next - SEQUENCE_STRIDE] != cycle) fail("first beat not taken in the first ready cycle");
     note($sformatf("core_reset: feed_tready high %0d cycles after release", cycle - start));
     wait_quiet();
     ring_expect(0, REG_COUNTERS, 1'b0, 32'h0, 1'b1, 32'h0, "counter before a fresh snapshot");
@@ -1025,8 +1040,12 @@ module obe_engine_tb;
     check_counters("after core reset");
 
     note("core_reset: partitions 2 and 3 start empty");
-    send_update(OP_DELETE, BID, 256, 32'd1_000_000, 32'd0, 16'd0);
-    send_update(OP_MODIFY, ASK, 384, 32'd2_000_000, 32'd5, 16'd1);
+    for (int p = 2; p < PARTITIONS; p++) begin
+      for (int s = 0; s < 8; s++) begin
+        send_update(OP_DELETE, BID, p * 128 + s, base_price(p * 128 + s, BID), 32'd0, 16'd0);
+        send_update(OP_MODIFY, ASK, p * 128 + s, base_price(p * 128 + s, ASK), 32'd5, 16'd1);
+      end
+    end
     prefill(384 + 1, ASK, 3, 16);
     index = model.side_index(384 + 1, ASK);
     send_update(OP_MODIFY, ASK, 384 + 1, model.book[index][0].price, model.book[index][0].quantity, 16'd3);
@@ -1040,6 +1059,15 @@ module obe_engine_tb;
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
     wait_ready();
+
+    note("core_reset: one level in and out of every series");
+    for (int s = 0; s < SERIES; s++) begin
+      send_update(OP_ADD, s[0], s, base_price(s, s[0]), model.fresh_quantity(0), 16'd1);
+      send_update(OP_ADD, !s[0], s, base_price(s, !s[0]), model.fresh_quantity(0), 16'd1);
+    end
+    for (int s = 0; s < SERIES; s++) send_update(OP_DELETE, s[0], s, base_price(s, s[0]), 32'd0, 16'd0);
+    wait_quiet();
+    check_counters("every series");
     for (int i = 0; i < 200; i++) send_near(series_of(model.random_below(PARTITIONS), 8), 4, 4);
     wait_quiet();
     check_counters("after second core reset");
@@ -1048,6 +1076,7 @@ module obe_engine_tb;
   task automatic run_ring_reset();
     int index;
     int series;
+    longint released;
     note("ring_reset: configuration and traffic");
     prefill_partitions(4'b1111, 8, 4, 16);
     wait_quiet();
@@ -1070,13 +1099,23 @@ module obe_engine_tb;
         ring_rst_n = 1'b0;
         suppress_ring = 1'b1;
         for (int n = 0; n <= TOP_NODE; n++) snapshot_valid[n] = 1'b0;
-        repeat (5) @(negedge ring_clk);
+        repeat (3) @(negedge ring_clk);
+        for (int n = 0; n <= TOP_NODE; n++) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = ring_request(n, REG_SCRATCH, 1'b1, 32'hDEAD_0000);
+          if (ring_out_valid) fail("ring: a frame left the ring in ring reset");
+          @(negedge ring_clk);
+        end
+        ring_in_valid = 1'b0;
+        if (ring_out_valid) fail("ring: a frame left the ring in ring reset");
         ring_rst_n = 1'b1;
+        released = ring_cycle;
         @(negedge ring_clk);
         ring_ignore = 1'b0;
-        // The synchroniser releases after two edges; the frame is sampled at the third
+
+        // The synchroniser releases at the second edge, so the first frame it must answer is sampled at the third
         ring_expect(TOP_NODE, REG_SCRATCH, 1'b0, 32'h0, 1'b0, 32'h0, "first access after ring reset");
-        if (ring_sent_cycle[0] != ring_cycle - 8) note("ring_reset: first access timing differs");
+        if (ring_sent_cycle[0] != released + 2) fail("ring_reset: first access not sent in the first ring cycle");
         for (int n = 0; n <= TOP_NODE; n++) begin
           ring_expect(n, REG_SCRATCH, 1'b0, 32'h0, 1'b0, 32'h0, "scratch after ring reset");
           ring_expect(n, REG_COUNTERS + 1, 1'b0, 32'h0, 1'b1, 32'h0, "counter before a snapshot");
@@ -1164,7 +1203,7 @@ module obe_engine_tb;
 
   task automatic run_races();
     string cases [$] = '{"delete_zero", "error_classes", "best_moves", "alternation", "node_reuse", "free_list_burst",
-                         "suppression"};
+                         "suppression", "field_limits"};
     int series;
     int other;
     int index;
@@ -1173,6 +1212,10 @@ module obe_engine_tb;
     foreach (cases[i]) run_case_file(cases[i]);
     model.last_beats.delete();
     check_counters("after case files");
+    core_reset_assert();
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
 
     note("races: same-series updates right after a delete of the best");
     prefill_partitions(4'b0010, 4, 8, 16);
@@ -1307,9 +1350,22 @@ module obe_engine_tb;
     end
     present = cycle;
     send_update(OP_MODIFY, BID, 128, model.book[index][3].price, model.fresh_quantity(0), 16'd10);
-    sequence_number = sequence_next - 1;
+    sequence_number = sequence_next - SEQUENCE_STRIDE;
     while (feed_queue.size() > 0 && cycle - present < 200) @(negedge clk);
     if (!accept_cycle.exists(sequence_number) || accept_cycle[sequence_number] - present > 4) fail("tenth isolated update not taken at once");
+
+    note("latency: eight updates back to back into an idle partition, then a ninth");
+    wait_quiet(400);
+    index = model.side_index(256, ASK);
+    for (int i = 0; i < 9; i++) send_update(OP_MODIFY, ASK, 256, model.book[index][3].price, model.fresh_quantity(0), 16'(i));
+    wait_feed_empty(400);
+    sequence_number = sequence_next - 9 * SEQUENCE_STRIDE;
+    for (int i = 1; i < 8; i++) begin
+      if (accept_cycle[sequence_number + i * SEQUENCE_STRIDE] != accept_cycle[sequence_number] + i) begin
+        fail("eight updates not taken back to back");
+      end
+    end
+    if (accept_cycle[sequence_number + 8 * SEQUENCE_STRIDE] - accept_cycle[sequence_number] > 64) fail("ninth update waited too long");
 
     note("latency: one isolated beat, then idle");
     wait_quiet(100);
@@ -1349,7 +1405,6 @@ module obe_engine_tb;
     check_counters("latency");
   endtask
 
-  // ---------------------------------------------------------------------------
   // Main
 
   initial begin

@@ -149,6 +149,11 @@ package obe_tb_pkg;
     return frame;
   endfunction
 
+  // Spread the series over the whole price range, asks above bids
+  function automatic logic [31:0] base_price(int series, bit side);
+    return 32'(series) * 32'h0080_0000 + (side ? 32'h0060_0000 : 32'h0020_0000);
+  endfunction
+
   // Bid levels are kept highest first and ask levels lowest first
   function automatic bit better(bit side, logic [31:0] a, logic [31:0] b);
     return side ? (a < b) : (a > b);
@@ -338,7 +343,8 @@ package obe_tb_pkg;
         entry.beat = tob_beat(series, side, 1'b0, beat_price(beat), beat_quantity(beat), beat_sequence(beat));
         ambiguous_next++;
         if (insert_position(index, side, beat_price(beat)) != 0 || expected[series].size() != 0) begin
-          return "bench: an ambiguous add must be a new best of a series with nothing pending";
+          return $sformatf("bench: ambiguous add %s is not a new best of a series with nothing pending (%0d levels, %0d beats)",
+                           update_text(beat), book[index].size(), expected[series].size());
         end
         expected[series].push_back(entry);
         return "";
@@ -447,7 +453,7 @@ package obe_tb_pkg;
       int size;
       index = side_index(series, side);
       size = book[index].size();
-      if (size == 0) return side ? 32'd2_000_000 : 32'd1_000_000;
+      if (size == 0) return base_price(series, side);
       if (depth == 0) begin
         a = book[index][0].price;
         return side ? a - 1 - random_below(16) : a + 1 + random_below(16);

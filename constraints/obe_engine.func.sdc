@@ -74,9 +74,9 @@ set_input_delay {*}$ring -max 2500 $ring_scan_inputs
 set_input_delay {*}$ring -min 0 $ring_scan_inputs
 set_output_delay {*}$ring -max 2500 $ring_scan_outputs
 set_output_delay {*}$ring -min 0 $ring_scan_outputs
+# The test controls change only between test phases, so the flow times them from the clock edge.
 if {$scan_controls_free} {
-  set_input_delay {*}$core -max 555 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
 }
 
 # Ring and core crossings

@@ -72,9 +72,9 @@ set_input_delay {*}$ring -max 2500 [get_ports {scan_in[2]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[2]}]
 set_output_delay {*}$ring -max 2500 [get_ports {scan_out[2]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[2]}]
+# The test controls change only between test phases, so the flow times them from the clock edge.
 if {$scan_controls_free} {
-  set_input_delay {*}$core -max $link_outside [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
 }
 
 # Ring and core crossings

@@ -7,6 +7,9 @@ read_rc
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
 
+# Give every switching port a buffer of its own
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
 # Place for wire length first, leaving scan_en to its own tree
 set_dont_touch [get_nets scan_en]
 global_placement -density $::env(DENSITY)
@@ -20,6 +23,10 @@ set tree_nets [get_nets -quiet {scan_en scan_en_tree_*}]
 set_dont_touch $tree_nets
 global_placement -timing_driven -incremental -density $::env(DENSITY)
 unset_dont_touch $tree_nets
+
+# Buffer test_mode too, which case analysis hides from buffer_ports and timing-driven placement would strip
+insert_buffer -net [get_nets -of_objects [get_ports test_mode]] -buffer_cell $::env(PORT_BUFFER) \
+  -buffer_name test_mode_buffer -net_name test_mode_buffered
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -164,8 +164,20 @@ proc port_net {name} {
   return $net
 }
 
+# Put a port buffer on the core edge next to its pin, for detailed placement to legalise
+proc place_beside_pin {buffer port} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Build the chains, each domain split into its share of scan ports
-set die [$block getDieArea]
+set core [$block getCoreArea]
 set strip [expr {[dbu 4.32]}]
 set buffer_master [$db findMaster $::env(PORT_BUFFER)]
 set chain_summary {}
@@ -192,8 +204,13 @@ foreach {port_list domain_port} $::env(SCAN_CHAINS) {
     }
     set chain [clear_ends [concat $outward [lreverse $inward]] $first_stage]
 
-    # Feed the chain from its scan input
-    set previous [port_net "scan_in\[$chain_index\]"]
+    # Feed the chain from its scan input through a buffer beside its pin
+    set in_net [port_net "scan_in\[$chain_index\]"]
+    set previous [odb::dbNet_create $block "scan_in_${chain_index}_buffered"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_${chain_index}_buffer"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $previous
+    place_beside_pin $buffer "scan_in\[$chain_index\]"
     foreach inst $chain {
       [$inst findITerm SI] disconnect
       [$inst findITerm SI] connect $previous
@@ -228,11 +245,7 @@ foreach {port_list domain_port} $::env(SCAN_CHAINS) {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain_index}_buffer"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
-    set pin_box [[lindex [[$block findBTerm "scan_out\[$chain_index\]"] getBPins] 0] getBBox]
-    set x [expr {min(max([$pin_box xMin], [$die xMin]), [$die xMax] - [$buffer_master getWidth])}]
-    set y [expr {min(max([$pin_box yMin], [$die yMin]), [$die yMax] - [$buffer_master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_beside_pin $buffer "scan_out\[$chain_index\]"
 
     set head [string map {\\ ""} [[lindex $chain 0] getName]]
     set tail [string map {\\ ""} [[lindex $chain end] getName]]
@@ -297,8 +310,8 @@ while {[llength $loads] > $::env(SCAN_EN_FANOUT)} {
     [$buffer findITerm A] connect $scan_enable_net
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
-    $buffer setLocation [expr {min($x, [$die xMax] - [$tree_master getWidth])}] \
-      [expr {min($y, [$die yMax] - [$tree_master getHeight])}]
+    $buffer setLocation [expr {min($x, [$core xMax] - [$tree_master getWidth])}] \
+      [expr {min($y, [$core yMax] - [$tree_master getHeight])}]
     $buffer setPlacementStatus PLACED
     lappend next [$buffer findITerm A]
     incr index

@@ -434,6 +434,33 @@ if {$stage ne "floorplan"} {
     pass "all $scan_flops scan flops are on a chain"
   }
 
+  # Every port but the clocks and unread inputs meets buffers alone
+  set unbuffered 0
+  set unread 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk}} { continue }
+    set net [$bterm getNet]
+    set cells {}
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        lappend cells [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {[llength $cells] == 0 && [$bterm getIoType] eq "INPUT"} {
+      incr unread
+      continue
+    }
+    if {[llength $cells] == 0 || [llength [lsearch -all -inline -not -regexp $cells {^(BUF|HB)}]] > 0} {
+      incr unbuffered
+      if {$unbuffered <= 5} { puts "  [$bterm getName] meets $cells" }
+    }
+  }
+  if {$unbuffered > 0} {
+    fail "$unbuffered ports without a buffer of their own"
+  } else {
+    pass "every port but the clocks has a buffer ($unread inputs are not read)"
+  }
+
   # scan_en must reach its loads through a buffer tree
   set direct 0
   foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {

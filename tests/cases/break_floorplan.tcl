@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
 }
 set chain_input [[$block findBTerm "scan_in\[2\]"] getNet]
 foreach iterm [$chain_input getITerms] {
+  if {[[$iterm getMTerm] getName] eq "A"} {
+    set chain_input [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+foreach iterm [$chain_input getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     $iterm disconnect
   }

@@ -15,6 +15,7 @@ credit_link_variant3 := dispatch beat sent into a partition in reset or initiali
 credit_link_variant4 := no dispatch beat or credit lost or duplicated
 credit_link_variant5 := dispatch credits never exceed the intake queue
 credit_link_variant6 := dispatch beat reaches a stopped partition clock
+credit_link_variant7 := both links drain with every credit returned
 partition_pipeline_variant1 := every node is in exactly one list or the free list
 partition_pipeline_variant2 := every node is in exactly one list or the free list
 partition_pipeline_variant3 := a refill read returns the youngest write
@@ -22,13 +23,16 @@ partition_pipeline_variant4 := modify finds its level
 partition_pipeline_variant5 := push into a full prefetch buffer
 partition_pipeline_variant6 := refill read returns to a full prefetch buffer
 partition_pipeline_variant8 := a node read returns the youngest write
+partition_pipeline_variant9 := deadlock
 
 # Variant 8 breaks the reference book first, so it runs on past that to
-# reach the stale node read.
+# reach the stale node read. Variant 7 of the links stops moving, so the
+# stuttering check is turned off to let the liveness property report it.
 partition_pipeline_variant8_flags := --max-errors 100000 --counterexample-trace off
+credit_link_variant7_flags := --deadlock-detection off
 
-MODEL_VARIANTS := $(addprefix credit_link_variant,1 2 3 4 5 6) \
-	$(addprefix partition_pipeline_variant,1 2 3 4 5 6 8)
+MODEL_VARIANTS := $(addprefix credit_link_variant,1 2 3 4 5 6 7) \
+	$(addprefix partition_pipeline_variant,1 2 3 4 5 6 8 9)
 
 MODEL_OUTPUTS := $(foreach name,$(MODEL_PLAN) $(MODEL_VARIANTS),$(addprefix $(MODEL_BUILD)/$(name),.c .verifier))
 .SECONDARY: $(MODEL_OUTPUTS) $(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODEL_VARIANTS)))

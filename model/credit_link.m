@@ -11,7 +11,8 @@ const
   -- 3 one end reset alone,
   -- 4 release skew between the ends longer than an initialisation,
   -- 5 gate enables without the credits still to be returned,
-  -- 6 partition gate enable without the registered wake.
+  -- 6 partition gate enable without the registered wake,
+  -- 7 dispatch credits returned only while no wake is seen.
   VARIANT : 0;
 
 type
@@ -349,7 +350,8 @@ begin
         intake_count := intake_count - 1;
         intake_uncredited := intake_uncredited + 1;
       endif;
-      returning := partition_stage = running & intake_uncredited > 0;
+      returning := partition_stage = running & intake_uncredited > 0
+                   & !(disp_wake_seen & VARIANT = 7);
       disp_credit_out := returning;
       if returning then
         intake_uncredited := intake_uncredited - 1;

@@ -20,8 +20,9 @@ const
   -- 5 no prefetch slot held for a refill read in flight,
   -- 6 a refill read issued in the cycle of a push into the last slot,
   -- 7 no forwarding,
-  -- 8 as 3, and no per-series ordering.
-  -- Variants 1 to 6 and 8 must fail.
+  -- 8 as 3, and no per-series ordering,
+  -- 9 an add waits for a free node even when the free list is empty.
+  -- Variants 1 to 6, 8 and 9 must fail.
   VARIANT : 0;
 
 type
@@ -216,7 +217,7 @@ begin
     if x.outcome = insert_before | x.outcome = insert_after | x.outcome = insert_first then
       if buffer_count > 0 then
         plan.allocated := buffer[0];
-      elsif free_list_empty() then
+      elsif free_list_empty() & VARIANT != 9 then
         plan.no_free_node := true;
       else
         plan.ready := false;
@@ -603,8 +604,6 @@ begin
   endif;
 
   -- write the queue heads
-  -- The row of a node in the prefetch buffer is dead until the node is
-  -- handed out, so the model keeps it undefined.
   for b : Bank do
     if queue[b].count > 0 & !bank_read[b] then
       memory[queue[b].entry[0].node] := queue[b].entry[0].row;
@@ -617,6 +616,8 @@ begin
   end;
 
   -- return a refill read
+  -- The row of a node in the prefetch buffer is dead until the node is
+  -- handed out, so the model leaves it undefined to save states.
   if refill_in_flight then
     row := view(refill_node);
     assert refill_row.next = row.next "a refill read returns the youngest write";

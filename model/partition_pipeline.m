@@ -413,7 +413,7 @@ begin
   context[c].stage := idle;
 end;
 
--- Start a walk at a captured row
+-- Step a walk on a captured row
 
 procedure step(c : Context; row : Row);
 begin

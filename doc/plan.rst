@@ -340,6 +340,57 @@ At 12 contexts that is about 129 x 193 um for the partition (716 rows) and about
 against the first plan's 112 x 168 um and 260 x 346 um.
 The planned size is corrected to these figures, and the flow computes the outline from the netlist.
 
+Protocol models
+---------------
+
+Two Murphi models, run by ``make model`` outside CI, check the protocols before and beside the RTL.
+Each holds a constant ``VARIANT``: 0 is the plan as now written, and every other value removes one rule of the plan.
+``make model`` runs every variant as well and fails unless each stops on the property named for it, so every check
+below has been seen to fail.
+
+The credit link model holds the top and one partition, each with its own reset, initialisation and root clock gate,
+joined by the dispatch and result links, with wake, valid and credit as one-cycle flop-to-flop messages.
+It checks that no beat reaches an end in reset, in initialisation or with its clock stopped, that no beat or credit
+is lost or duplicated outside a reset, that credits never exceed the queue size, and that both links drain once
+resets are released.
+It runs with queues of two and initialisations of two and three cycles, in 2,522 states.
+It leaves out the beats' data, the other three partitions and the ring.
+
+The partition pipeline model holds two contexts, three nodes and two series, cycle by cycle: the context table with
+the per-series rule, the single header port, the banks with their write queues and forwarding, the walk, the commit
+and the free list with its prefetch buffer and refill reads.
+It checks that every node is in exactly one list or the free list, that each list holds the reference book in price
+order, that a read returns the youngest write, that results leave in order and are correct, and that the pipeline
+drains when the feed stops.
+The race of design review R4 (a push meeting a refill read in flight) is reached.
+It runs with two banks, write queues of two, a prefetch buffer of one and one quantity value, in 2,592,454 states
+(51 s).
+It leaves out the intake queue, the result link, the second side of a series, the header fields other than the best
+pointer, the failures decided before the book is read and initialisation.
+A run with two quantity values passes in 262 s, too close to the five-minute limit to be part of ``make model``.
+A livelock after the feed stops would not be caught by its deadlock check.
+
+The models led to these rules, which the RTL follows:
+
+* Each end of a link keeps its root gate open while it has credits still to return, including the initial ones, and
+  while its credit pulse register is high. Without it the partition's gate closes with ``disp_credit`` high after
+  initialisation, and the top counts a credit in every cycle.
+* A credit discarded by a sender in reset is safe only because every receiver's initialisation is longer than the
+  skew between the two ends' reset releases. Neither end is ever reset alone.
+* A push into the prefetch buffer takes its slot before a refill read may be issued in the same cycle, and a refill
+  read in flight holds a slot. Without either rule a refill read can return to a full buffer and a node leaks.
+* An add that finds the prefetch buffer empty waits while the free list still has nodes, and fails as no free node
+  only when the buffer, the head and the refill read are all empty.
+* A new best reads the old best node, whose previous link it rewrites as a whole row, and every delete reads the
+  successor of the deleted node for the same reason.
+* At most one commit is taken a cycle, and a commit waits until every bank that it writes has room for all its writes.
+* A context stops holding its series in the cycle its commit is queued.
+
+Because queued writes go before reads and the per-series rule keeps other contexts off a series' nodes, the model
+shows that no returning read ever meets a write to its node under the plan's bank order.
+The forwarding stage is then a guard that no test at the ports can reach, and its mutants are expected to survive
+unless sign-off proves them harmless.
+
 Verification
 ------------
 

@@ -19,7 +19,7 @@ module dispatch (
   logic [3:0] credit_next [4];
   logic [3:0] credit_ok;
   logic [3:0] send_target;
-  logic [3:0] credit_spare;
+  logic [3:0] credit_left;
   logic [3:0] credit_missing;
 
   // Capture returned credits
@@ -45,7 +45,7 @@ module dispatch (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       credit_next[p]    = credit[p] - {3'b0, send_target[p]} + {3'b0, credit_in[p]};
-      credit_spare[p]   = credit_next[p] >= 4'd2;
+      credit_left[p]    = credit_next[p] != 4'd0;
       credit_missing[p] = credit_next[p] != 4'd8;
     end
   end
@@ -60,14 +60,14 @@ module dispatch (
     end
   end
 
-  // Accept a beat only when every partition keeps a credit past the held beat
-  // Two credits a partition guarantee that the held beat leaves at the edge that takes the next one.
+  // Accept a beat only when every partition will hold a credit
+  // The beat taken then leaves at the next edge whatever its partition, so the single beat register never overflows.
   always_ff @(posedge clk) begin
     if (reset) begin
       feed_tready  <= 1'b0;
       credit_short <= 1'b1;
     end else begin
-      feed_tready  <= ~initialising_next & (&credit_spare);
+      feed_tready  <= ~initialising_next & (&credit_left);
       credit_short <= |credit_missing;
     end
   end

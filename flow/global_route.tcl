@@ -30,12 +30,21 @@ utl::teeStringBegin
 global_route -verbose -congestion_report_file $reports/5_1_grt_congestion.rpt
 set route_log [utl::teeStringEnd]
 set congestion [open $reports/5_1_grt_congestion_summary.rpt w]
+set overflow ""
 foreach line [split $route_log "\n"] {
   if {[regexp {^(M[0-9]|Total) } $line] || [regexp {GRT-(9038|9011|0018)} $line]} {
     puts $congestion $line
   }
+  regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
 }
 close $congestion
+if {$overflow eq ""} {
+  error "no final congestion report in the global route log"
+}
+if {$overflow > 0} {
+  error "global route ends with an overflow of $overflow"
+}
+puts "global route: no overflow"
 
 # Report timing on the final routes
 estimate_parasitics -global_routing

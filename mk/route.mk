@@ -1,0 +1,62 @@
+# Clock tree, routing and final views of the partition
+
+.PHONY: cts-obe_partition route-obe_partition final-obe_partition
+
+# Start from the placed partition; ROUTE_FROM=build/route/3_place takes a kept copy instead
+ROUTE_FROM ?= $(PART)/3_place
+ROUTE_SDC ?= $(PART_SDC)
+ROUTE_COMMON := flow/route_common.tcl $(FLOW_COMMON) mk/route.mk
+
+# Each routing stage runs on 6 threads, whatever THREADS says elsewhere
+ROUTE_THREADS := 6
+ROUTE_STAGES := $(addprefix $(PART)/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)
+$(ROUTE_STAGES): THREADS := $(ROUTE_THREADS)
+
+# Clock tree
+CTS_MAX_SKEW := 40
+PORT_SPREAD_LIMIT := 55
+
+# Repair margins, in ps
+SETUP_MARGIN := 0
+HOLD_MARGIN := 10
+
+# Fill and extraction
+FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+ROUTE_ENV = TOP_LAYER=$(PART_TOP_LAYER) SDC=$(ROUTE_SDC) SCAN_CONTROLS_FREE=1 \
+  REPORTS=$(PART)/reports CTS_MAX_SKEW=$(CTS_MAX_SKEW) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES)
+
+cts-obe_partition: $(PART)/4_cts.odb
+route-obe_partition: $(PART)/5_route.odb
+final-obe_partition: $(PART)/6_final.gds
+
+$(PART)/4_cts.odb: $(call sums,$(ROUTE_FROM).odb $(ROUTE_SDC) flow/cts.tcl $(ROUTE_COMMON))
+	@mkdir -p $(PART)/logs
+	IN=$(ROUTE_FROM) OUT=$(basename $@) $(ROUTE_ENV) \
+	  $(call pnr_run,flow/cts.tcl,$(PART)/logs/4_cts.log)
+
+$(PART)/5_1_grt.odb: $(call sums,$(PART)/4_cts.odb $(ROUTE_SDC) flow/global_route.tcl $(ROUTE_COMMON))
+	IN=$(PART)/4_cts OUT=$(basename $@) $(ROUTE_ENV) \
+	  $(call pnr_run,flow/global_route.tcl,$(PART)/logs/5_1_grt.log)
+
+$(PART)/5_route.odb: $(call sums,$(PART)/5_1_grt.odb $(ROUTE_SDC) flow/detail_route.tcl $(ROUTE_COMMON))
+	IN=$(PART)/5_1_grt OUT=$(basename $@) $(ROUTE_ENV) \
+	  $(call pnr_run,flow/detail_route.tcl,$(PART)/logs/5_route.log)
+
+$(PART)/6_final.odb: $(call sums,$(PART)/5_route.odb $(ROUTE_SDC) flow/finish.tcl $(ROUTE_COMMON))
+	IN=$(PART)/5_route OUT=$(basename $@) $(ROUTE_ENV) \
+	  $(call pnr_run,flow/finish.tcl,$(PART)/logs/6_final.log)
+
+$(PART)/6_final.def $(PART)/6_final.v: $(PART)/6_final.odb ;
+
+# Stream the final DEF with the cells' layouts; the SRAMs have none in the kit and stay empty cells
+PYTHON_EXE ?= python3
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PART)/6_final.gds: $(call sums,$(PART)/6_final.def scripts/merge_gds.py)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(PART)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(GDS_FILES) --allow-empty 'fakeram_.*' \
+	  --out $@ > $(PART)/logs/6_final_gds.log 2>&1 || { tail $(PART)/logs/6_final_gds.log; exit 1; }
+	@tail -1 $(PART)/logs/6_final_gds.log

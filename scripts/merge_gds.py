@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Stream a routed DEF to GDS with the cells' own layouts."""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt) of the platform")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
+    parser.add_argument("--gds", nargs="+", required=True, help="layouts of the standard cells and macros")
+    parser.add_argument("--allow-empty", default="", help="regular expression of cells that may have no layout")
+    parser.add_argument("--pin-datatype", type=int, default=251, help="datatype of the DEF pin shapes")
+    parser.add_argument("--out", required=True, help="GDS to write")
+    return parser.parse_args()
+
+
+def main():
+    args = parse_args()
+
+    # Read the DEF with the platform's layer map and the LEFs given here
+    # The technology file names its LEF relative to the flow's folder, so those paths are replaced.
+    tech = db.Technology()
+    tech.load(args.tech)
+    options = tech.load_layout_options
+    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.read_lef_with_def = False
+    layout = db.Layout()
+    print(f"merge_gds: reading {args.def_file}")
+    layout.read(args.def_file, options)
+    top = layout.top_cell()
+    print(f"merge_gds: top cell {top.name}, {layout.cells()} cells")
+
+    # Empty the cells that the LEFs made, keeping the vias
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+            cell.clear()
+
+    # Fill them from the cell layouts
+    for gds in args.gds:
+        print(f"merge_gds: reading {gds}")
+        layout.read(gds)
+
+    # Keep the design's own tree alone
+    merged = db.Layout()
+    merged.dbu = layout.dbu
+    merged_top = merged.create_cell(top.name)
+    merged_top.copy_tree(top)
+
+    # Every instantiated cell needs a layout unless it is allowed to be empty
+    allowed = re.compile(args.allow_empty) if args.allow_empty else None
+    missing = []
+    empty = []
+    for cell in merged.each_cell():
+        if cell.cell_index() == merged_top.cell_index() or not cell.is_empty():
+            continue
+        if allowed and allowed.fullmatch(cell.name):
+            empty.append(cell.name)
+        else:
+            missing.append(cell.name)
+    for name in empty:
+        print(f"merge_gds: {name} has no layout and stays an empty cell")
+    for name in missing:
+        print(f"merge_gds: ERROR: {name} has no layout")
+    orphans = [cell.name for cell in merged.each_cell()
+               if cell.cell_index() != merged_top.cell_index() and cell.parent_cells() == 0]
+    for name in orphans:
+        print(f"merge_gds: ERROR: {name} is not under {top.name}")
+    if missing or orphans:
+        return 1
+
+    # Copy the port shapes onto the drawn metal
+    # The DEF reader puts the ports on the pin datatype alone, where KLayout's DRC and a parent's wires do not see them.
+    copied = 0
+    for index in merged.layer_indexes():
+        info = merged.get_info(index)
+        if info.datatype != args.pin_datatype:
+            continue
+        target = merged.layer(info.layer, 0)
+        shapes = merged_top.shapes(index)
+        merged_top.shapes(target).insert(shapes)
+        copied += shapes.size()
+    print(f"merge_gds: copied {copied} pin shapes to datatype 0")
+
+    merged.write(args.out)
+    print(f"merge_gds: wrote {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

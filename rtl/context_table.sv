@@ -22,11 +22,11 @@ module context_table #(
   output logic [WALK_CONTEXTS-1:0]  header_read_owner,
   output logic [31:0]               header_read_price,
   output logic                      header_read_side,
+  output logic [1:0]                header_read_opcode,
   input  logic                      header_capture,
   input  logic [WALK_CONTEXTS-1:0]  header_capture_owner,
-  input  logic [63:0]               header_row,
-  input  logic                      header_equal,
-  input  logic                      header_better,
+  input  logic [62:0]               header_row,
+  input  logic [8:0]                header_verdict,
 
   // Bank reads
   input  logic [3:0]                bank_ready,
@@ -123,9 +123,11 @@ module context_table #(
   logic        any_free;
   logic        allocate_now;
 
+  logic [WALK_CONTEXTS-1:0] free_choice;
+
   assign head_opcode = head_update[1:0];
   assign head_series = head_update[9:3];
-  assign any_free    = ~&live;
+  assign any_free    = |free_choice;
 
   assign allocate_now   = head_valid && !head_drop && any_free;
   assign head_pop       = head_valid && (head_drop || any_free);
@@ -133,13 +135,37 @@ module context_table #(
   assign event_zero     = head_valid && head_drop && head_opcode != 2'd3;
   assign event_stall    = head_valid && !head_drop && !any_free;
 
-  // Pick the lowest free context
+  // Choose the next free context a cycle ahead: the lowest free one, or the lowest other than the one taken
+  // now. A context freed in this cycle is chosen from the next cycle on.
   logic [WALK_CONTEXTS-1:0] free_vector;
-  logic [WALK_CONTEXTS-1:0] first_free;
+  logic [WALK_CONTEXTS-1:0] free_others;
+  logic [WALK_CONTEXTS-1:0] lowest_free;
+  logic [WALK_CONTEXTS-1:0] second_free;
 
   assign free_vector = ~live;
-  assign first_free  = free_vector & (~free_vector + 1'b1);
-  assign allocate    = allocate_now ? first_free : '0;
+  assign free_others = free_vector & ~free_choice;
+  assign lowest_free = free_vector & (~free_vector + 1'b1);
+  assign second_free = free_others & (~free_others + 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_choice <= WALK_CONTEXTS'(1);
+    end else if (allocate_now) begin
+      free_choice <= second_free;
+    end else begin
+      free_choice <= lowest_free;
+    end
+  end
+
+  assign allocate = allocate_now ? free_choice : '0;
+
+  // Check that an update only goes to a free context
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(|(allocate & live)))
+        else $error("context_table: allocation to a live context");
+    end
+  end
 
   // Find the youngest live context of the same series
   logic [WALK_CONTEXTS-1:0] series_tail;
@@ -159,6 +185,15 @@ module context_table #(
 
   assign series_blocked = |series_match;
 
+  // Predecessor lookups read these, padded to a power of two for the index
+  localparam int PADDED = 1 << INDEX_WIDTH;
+
+  logic [PADDED-1:0] live_padded;
+  logic [PADDED-1:0] release_padded;
+
+  assign live_padded    = PADDED'(live);
+  assign release_padded = PADDED'(release_context);
+
   // Series order: each context waits for its predecessor to leave. A predecessor that leaves in the allocation
   // cycle is found free in the next one and dropped then, before its slot can be allocated again.
   logic [WALK_CONTEXTS-1:0][INDEX_WIDTH-1:0] predecessor;
@@ -177,7 +212,7 @@ module context_table #(
           if (release_context[i] || (allocate_now && series_match[i])) begin
             series_tail[i] <= 1'b0;
           end
-          if (release_context[predecessor[i]] || !live[predecessor[i]]) begin
+          if (release_padded[predecessor[i]] || !live_padded[predecessor[i]]) begin
             predecessor_valid[i] <= 1'b0;
           end
         end
@@ -196,7 +231,7 @@ module context_table #(
   always_comb begin
     for (int i = 0; i < WALK_CONTEXTS; i++) begin
       if (live[i]) begin
-        blocked[i] = predecessor_valid[i] && live[predecessor[i]] && !release_context[predecessor[i]];
+        blocked[i] = predecessor_valid[i] && live_padded[predecessor[i]] && !release_padded[predecessor[i]];
       end else begin
         blocked[i] = series_blocked;
       end
@@ -242,19 +277,22 @@ module context_table #(
   assign header_read     = header_granted || (allocate_now && allocate_issued);
 
   always_comb begin
-    header_read_owner = allocate_now && allocate_issued ? first_free : header_grant;
+    header_read_owner = allocate_now && allocate_issued ? free_choice : header_grant;
     header_read_row   = {head_series, head_update[2]};
     header_read_price = head_update[41:10];
-    header_read_side  = head_update[2];
+    header_read_side   = head_update[2];
+    header_read_opcode = head_opcode;
     if (header_granted) begin
-      header_read_row   = '0;
-      header_read_price = '0;
-      header_read_side  = 1'b0;
+      header_read_row    = '0;
+      header_read_price  = '0;
+      header_read_side   = 1'b0;
+      header_read_opcode = '0;
       for (int i = 0; i < WALK_CONTEXTS; i++) begin
         if (header_grant[i]) begin
           header_read_row   = header_read_row | {update[i][9:3], update[i][2]};
           header_read_price = header_read_price | update[i][41:10];
-          header_read_side  = header_read_side | update[i][2];
+          header_read_side   = header_read_side | update[i][2];
+          header_read_opcode = header_read_opcode | update[i][1:0];
         end
       end
     end
@@ -298,8 +336,7 @@ module context_table #(
       .header_grant     (header_grant[i]),
       .header_capture   (header_capture && header_capture_owner[i]),
       .header_row       (header_row),
-      .header_equal     (header_equal),
-      .header_better    (header_better),
+      .header_verdict   (header_verdict),
       .read_grant       (read_grant[i]),
       .bank_data        (bank_data),
       .pop_grant        (pop_grant[i]),

@@ -108,6 +108,14 @@ module free_list (
     end
   end
 
+  // Check the buffer bounds
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (after_push + 3'(refill_inflight) <= 3'(BUFFER) && !(pop && buffer_count == 3'd0))
+        else $error("free_list: prefetch buffer overflow or pop from an empty buffer");
+    end
+  end
+
   // Keep the clock while the buffer can still be refilled
   assign busy = (buffer_count < 3'(BUFFER) && list_count != 11'd0) || refill_inflight;
 

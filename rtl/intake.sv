@@ -42,16 +42,18 @@ module intake (
 
   assign input_drop = input_data[1:0] == 2'd3 || (input_data[1:0] != 2'd2 && input_data[73:42] == 32'd0);
 
-  // Queue; an update that finds it empty is offered straight from the port flop
+  // Queue; an update that finds it empty is offered straight from the port flop, and the empty flag is its own
+  // flop because it selects all 122 bits of the head
   logic [DEPTH-1:0][121:0] queue;
   logic [DEPTH-1:0]        queue_drop;
   logic [2:0]              read_pointer;
   logic [2:0]              write_pointer;
   logic [3:0]              count;
+  logic [3:0]              count_next;
   logic                    bypass;
   logic                    store;
 
-  assign bypass      = count == 4'd0;
+  assign count_next  = count + 4'(store) - 4'(pop && !bypass);
   assign head_valid  = bypass ? input_valid : 1'b1;
   assign head_update = bypass ? input_data : queue[read_pointer];
   assign head_drop   = bypass ? input_drop : queue_drop[read_pointer];
@@ -62,8 +64,10 @@ module intake (
       read_pointer  <= 3'd0;
       write_pointer <= 3'd0;
       count         <= 4'd0;
+      bypass        <= 1'b1;
     end else begin
-      count <= count + 4'(store) - 4'(pop && !bypass);
+      count  <= count_next;
+      bypass <= count_next == 4'd0;
       if (store) begin
         write_pointer <= write_pointer + 3'd1;
       end

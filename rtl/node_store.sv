@@ -86,6 +86,14 @@ module node_store #(
       end
     end
 
+    // Check the queue bound
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (count_next <= 3'(DEPTH))
+          else $error("node_store: write queue overflow");
+      end
+    end
+
     always_ff @(posedge clk) begin
       entry_row[b]  <= row_next;
       entry_data[b] <= data_next;

@@ -134,11 +134,11 @@ module obe_partition #(
   logic [WALK_CONTEXTS-1:0] header_read_owner;
   logic [31:0]              header_read_price;
   logic                     header_read_side;
+  logic [1:0]               header_read_opcode;
   logic                     header_capture;
   logic [WALK_CONTEXTS-1:0] header_capture_owner;
-  logic [63:0]              header_row;
-  logic                     header_equal;
-  logic                     header_better;
+  logic [62:0]              header_row;
+  logic [8:0]               header_verdict;
   logic                     header_sram_read;
   logic                     header_sram_write;
   logic [7:0]               header_sram_address;
@@ -160,6 +160,7 @@ module obe_partition #(
     .read_owner      (header_read_owner),
     .read_price      (header_read_price),
     .read_side       (header_read_side),
+    .read_opcode     (header_read_opcode),
     .sram_read       (header_sram_read),
     .sram_write      (header_sram_write),
     .sram_address    (header_sram_address),
@@ -168,8 +169,7 @@ module obe_partition #(
     .capture         (header_capture),
     .capture_owner   (header_capture_owner),
     .capture_row     (header_row),
-    .capture_equal   (header_equal),
-    .capture_better  (header_better)
+    .capture_verdict (header_verdict)
   );
 
   sram_256x64 u_header_sram (
@@ -362,11 +362,11 @@ module obe_partition #(
     .header_read_owner       (header_read_owner),
     .header_read_price       (header_read_price),
     .header_read_side        (header_read_side),
+    .header_read_opcode      (header_read_opcode),
     .header_capture          (header_capture),
     .header_capture_owner    (header_capture_owner),
     .header_row              (header_row),
-    .header_equal            (header_equal),
-    .header_better           (header_better),
+    .header_verdict          (header_verdict),
     .bank_ready              (bank_ready),
     .refill_request          (refill_request),
     .refill_address          (refill_address),

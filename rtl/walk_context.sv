@@ -13,9 +13,8 @@ module walk_context (
   // Header
   input  logic                  header_grant,
   input  logic                  header_capture,
-  input  logic [63:0]           header_row,
-  input  logic                  header_equal,
-  input  logic                  header_better,
+  input  logic [62:0]           header_row,
+  input  logic [8:0]            header_verdict,
 
   // Node reads
   input  logic                  read_grant,
@@ -82,6 +81,17 @@ module walk_context (
   localparam logic [1:0] OPCODE_MODIFY = 2'd1;
   localparam logic [1:0] OPCODE_DELETE = 2'd2;
 
+  // Header verdicts, one-hot; header_store and walk_context use the same positions
+  localparam int VERDICT_NEW_EMPTY   = 0;
+  localparam int VERDICT_NEW_BEST    = 1;
+  localparam int VERDICT_ABSENT      = 2;
+  localparam int VERDICT_DUPLICATE   = 3;
+  localparam int VERDICT_MODIFY_BEST = 4;
+  localparam int VERDICT_DELETE_ONLY = 5;
+  localparam int VERDICT_DELETE_BEST = 6;
+  localparam int VERDICT_TAIL_CHECK  = 7;
+  localparam int VERDICT_WALK        = 8;
+
   localparam logic [1:0] FAIL_NONE      = 2'd0;
   localparam logic [1:0] FAIL_ABSENT    = 2'd1;
   localparam logic [1:0] FAIL_DUPLICATE = 2'd2;
@@ -122,11 +132,9 @@ module walk_context (
   // Header fields
   logic [9:0]  header_best;
   logic [9:0]  header_tail;
-  logic        captured_single;
 
-  assign header_best     = header[9:0];
-  assign header_tail     = header[19:10];
-  assign captured_single = header_row[30:20] == 11'd1;
+  assign header_best = header[9:0];
+  assign header_tail = header[19:10];
 
   // Compare the current node with the target
   logic [31:0] node_price;
@@ -191,59 +199,52 @@ module walk_context (
         end
       end
 
-      // Decide from the header: new best, hit at the best, or a walk
+      // Act on the header store's verdict
       HEADER_WAIT: begin
         read_from_best_next = 1'b1;
         read_shift_next     = 1'b0;
-        if (!header_row[63]) begin
-          if (opcode == OPCODE_ADD) begin
-            needs_node_next     = 1'b1;
-            result_pending_next = 1'b1;
-            walk_next          = NODE_WAIT;
-          end else begin
-            fail_class_next = FAIL_ABSENT;
-            walk_next      = COMMIT_REQUEST;
-          end
-        end else if (header_better) begin
-          if (opcode == OPCODE_ADD) begin
-            needs_node_next     = 1'b1;
-            result_pending_next = 1'b1;
-            purpose_next        = PURPOSE_FINAL;
-            walk_next          = READ_REQUEST;
-          end else begin
-            fail_class_next = FAIL_ABSENT;
-            walk_next      = COMMIT_REQUEST;
-          end
-        end else if (header_equal) begin
-          if (opcode == OPCODE_ADD) begin
-            fail_class_next = FAIL_DUPLICATE;
-            walk_next      = COMMIT_REQUEST;
-          end else if (opcode == OPCODE_MODIFY) begin
-            result_pending_next = 1'b1;
-            result_ready_next   = 1'b1;
-            purpose_next        = PURPOSE_FINAL;
-            walk_next          = READ_REQUEST;
-          end else begin
-            result_pending_next = 1'b1;
-            if (captured_single) begin
-              result_ready_next = 1'b1;
-              walk_next        = COMMIT_REQUEST;
-            end else begin
-              purpose_next = PURPOSE_NEXT;
-              walk_next   = READ_REQUEST;
-            end
-          end
-        end else if (captured_single) begin
-          if (opcode == OPCODE_ADD) begin
-            purpose_next = PURPOSE_CHECK;
-            walk_next   = READ_REQUEST;
-          end else begin
-            fail_class_next = FAIL_ABSENT;
-            walk_next      = COMMIT_REQUEST;
-          end
-        end else begin
+        if (header_verdict[VERDICT_NEW_EMPTY]) begin
+          needs_node_next     = 1'b1;
+          result_pending_next = 1'b1;
+          walk_next           = NODE_WAIT;
+        end
+        if (header_verdict[VERDICT_NEW_BEST]) begin
+          needs_node_next     = 1'b1;
+          result_pending_next = 1'b1;
+          purpose_next        = PURPOSE_FINAL;
+          walk_next           = READ_REQUEST;
+        end
+        if (header_verdict[VERDICT_ABSENT]) begin
+          fail_class_next = FAIL_ABSENT;
+          walk_next       = COMMIT_REQUEST;
+        end
+        if (header_verdict[VERDICT_DUPLICATE]) begin
+          fail_class_next = FAIL_DUPLICATE;
+          walk_next       = COMMIT_REQUEST;
+        end
+        if (header_verdict[VERDICT_MODIFY_BEST]) begin
+          result_pending_next = 1'b1;
+          result_ready_next   = 1'b1;
+          purpose_next        = PURPOSE_FINAL;
+          walk_next           = READ_REQUEST;
+        end
+        if (header_verdict[VERDICT_DELETE_ONLY]) begin
+          result_pending_next = 1'b1;
+          result_ready_next   = 1'b1;
+          walk_next           = COMMIT_REQUEST;
+        end
+        if (header_verdict[VERDICT_DELETE_BEST]) begin
+          result_pending_next = 1'b1;
+          purpose_next        = PURPOSE_NEXT;
+          walk_next           = READ_REQUEST;
+        end
+        if (header_verdict[VERDICT_TAIL_CHECK]) begin
+          purpose_next = PURPOSE_CHECK;
+          walk_next    = READ_REQUEST;
+        end
+        if (header_verdict[VERDICT_WALK]) begin
           purpose_next = PURPOSE_HOP;
-          walk_next   = READ_REQUEST;
+          walk_next    = READ_REQUEST;
         end
       end
 
@@ -420,7 +421,7 @@ module walk_context (
       update <= allocate_update;
     end
     if (header_capture) begin
-      header <= header_row[62:0];
+      header <= header_row;
     end
     if (state == READ_REQUEST && read_grant) begin
       current_address <= read_address;
@@ -432,7 +433,7 @@ module walk_context (
       previous_row     <= current_row[89:0];
       previous_address <= current_address;
     end
-    if (state == HEADER_WAIT && opcode == OPCODE_DELETE) begin
+    if (state == HEADER_WAIT && (header_verdict[VERDICT_DELETE_ONLY] || header_verdict[VERDICT_DELETE_BEST])) begin
       node <= header_row[9:0];
     end else if (save_target) begin
       node <= current_address;

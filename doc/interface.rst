@@ -275,6 +275,7 @@ Address Register              Access Reset     Meaning
 ======= ===================== ====== ========= ===============================================================
 
 Counters are 32 bits wide, count up from 0 and wrap.
+Free nodes is a level, not a count, so a counter clear leaves it alone.
 A counter clear and a snapshot act in the core domain some ``ring_clk`` cycles after the write's response leaves
 the node; the order of a clear and of updates in flight at that time is free.
 
@@ -284,7 +285,8 @@ Counter reads
 Counter values cross from the core to the ring only on request.
 A write to the snapshot register sends one request to the core, which copies every counter at once into a held
 snapshot and acknowledges.
-From the write until the acknowledge has arrived, a read of any counter gives a response with ``error`` set.
+From the write until the acknowledge has arrived, a read of any counter gives a response with ``error`` set, so a
+read sent in the ring cycle right after the snapshot write always does.
 After it, reads give that snapshot until the next write to the snapshot register.
 The node makes no request of its own, so an idle engine's clocks stay gated.
 A snapshot request that is open when the core enters reset is cancelled, and a new write to the snapshot register
@@ -331,7 +333,8 @@ The first feed beat may arrive in the first cycle in which ``feed_tready`` is hi
 After the release each node sends its whole configuration to the core, and counter reads give ``error`` until a
 snapshot is taken.
 The core keeps running, with its books intact.
-A request in the first ``ring_clk`` cycle after the release is answered.
+A request sampled at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, the first edge after the
+synchroniser releases, is answered.
 
 Outcomes where requests meet
 ----------------------------

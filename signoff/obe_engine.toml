@@ -3,8 +3,8 @@ design = "designs/obe_engine.json"
 
 [files]
 synth = "build/obe_engine/1_synth.v"
-def = "build/obe_engine/final.def"
-gds = "build/obe_engine/final.gds"
+def = "build/obe_engine/6_final.def"
+gds = "build/obe_engine/6_final.gds"
 
 [[mode]]
 name = "func"

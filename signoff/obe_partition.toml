@@ -3,8 +3,8 @@ design = "designs/obe_partition.json"
 
 [files]
 synth = "build/obe_partition/1_synth.v"
-def = "build/obe_partition/final.def"
-gds = "build/obe_partition/final.gds"
+def = "build/obe_partition/6_final.def"
+gds = "build/obe_partition/6_final.gds"
 
 [[mode]]
 name = "func"

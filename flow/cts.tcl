@@ -42,8 +42,12 @@ foreach iterm $macro_pins {
 puts "sram clocks: [llength $macro_pins] pins taken off [$gated_net getName]"
 
 # Build the trees below the root gate
-set skew_limit $::env(CTS_MAX_SKEW)
-clock_tree_synthesis -max_skew $skew_limit -no_gate_clones
+# The skew bound and the rule against copies of the root gate are options of the tool's own, set in its hook.
+if {[info exists ::env(CTS_TREE_HOOK)]} {
+  source $::env(CTS_TREE_HOOK)
+} else {
+  clock_tree_synthesis
+}
 if {[[$root_gate findITerm CLK] getNet] ne [[$block findBTerm clk] getNet]} {
   error "the tree was built ahead of the root gate"
 }

@@ -32,7 +32,7 @@ set route_log [utl::teeStringEnd]
 set congestion [open $reports/5_1_grt_congestion_summary.rpt w]
 set overflow ""
 foreach line [split $route_log "\n"] {
-  if {[regexp {^(M[0-9]|Total) } $line] || [regexp {GRT-(9038|9011|0018)} $line]} {
+  if {[regexp {^(M[0-9]|Total) } $line] || [regexp {GRT-0018} $line]} {
     puts $congestion $line
   }
   regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow

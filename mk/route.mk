@@ -13,6 +13,7 @@ ROUTE_STAGES := $(addprefix $(PART)/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.o
 $(ROUTE_STAGES): THREADS := $(ROUTE_THREADS)
 
 # Clock tree
+CTS_TREE_HOOK := tools/hooks/cts_tree.tcl
 CTS_MAX_SKEW := 40
 PORT_SPREAD_LIMIT := 55
 
@@ -25,14 +26,14 @@ FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(v
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 ROUTE_ENV = TOP_LAYER=$(PART_TOP_LAYER) SDC=$(ROUTE_SDC) SCAN_CONTROLS_FREE=1 \
-  REPORTS=$(PART)/reports CTS_MAX_SKEW=$(CTS_MAX_SKEW) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
+  REPORTS=$(PART)/reports CTS_TREE_HOOK=$(CTS_TREE_HOOK) CTS_MAX_SKEW=$(CTS_MAX_SKEW) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
   SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES)
 
 cts-obe_partition: $(PART)/4_cts.odb
 route-obe_partition: $(PART)/5_route.odb
 final-obe_partition: $(PART)/6_final.gds
 
-$(PART)/4_cts.odb: $(call sums,$(ROUTE_FROM).odb $(ROUTE_SDC) flow/cts.tcl $(ROUTE_COMMON))
+$(PART)/4_cts.odb: $(call sums,$(ROUTE_FROM).odb $(ROUTE_SDC) flow/cts.tcl $(CTS_TREE_HOOK) $(ROUTE_COMMON))
 	@mkdir -p $(PART)/logs
 	IN=$(ROUTE_FROM) OUT=$(basename $@) $(ROUTE_ENV) \
 	  $(call pnr_run,flow/cts.tcl,$(PART)/logs/4_cts.log)

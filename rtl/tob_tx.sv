@@ -12,82 +12,103 @@ module tob_tx (
   output logic              busy
 );
 
-  // Four entries, the first of which drives the port
-  logic [3:0]        entry_valid;
-  logic [3:0][106:0] entry;
+  // Output register and a three-entry store behind it
+  logic              out_valid;
+  logic [106:0]      out_data;
+  logic [2:0][106:0] store;
+  logic [1:0]        read_pointer;
+  logic [1:0]        write_pointer;
+  logic [1:0]        count;
 
-  assign pop = entry_valid[0] & tob_tready;
+  assign pop = out_valid & tob_tready;
 
-  // Prepare the buffer with and without a sent beat
-  // tob_tready arrives late from its port, so it only selects between the two at the last stage.
-  logic [1:0][3:0]        base_valid;
-  logic [1:0][3:0][106:0] base;
-
-  assign base_valid[0] = entry_valid;
-  assign base[0]       = entry;
-  assign base_valid[1] = {1'b0, entry_valid[3:1]};
-  assign base[1]       = {entry[3], entry[3:1]};
-
-  // Append up to two new beats behind the held ones
-  // Merge reserved an entry for every beat when it issued the read, so neither can find the buffer full.
-  logic              first_valid;
-  logic              second_valid;
-  logic [106:0]      first;
-  logic [1:0][3:0]   first_slot;
-  logic [1:0][3:0]   second_slot;
-  logic [1:0][3:0]   next_valid;
-  logic [1:0][3:0][106:0] next;
+  // Order the new beats
+  logic         first_valid;
+  logic         second_valid;
+  logic [106:0] first;
 
   assign first_valid  = beat_valid[0] | beat_valid[1];
   assign second_valid = beat_valid[0] & beat_valid[1];
   assign first        = beat_valid[0] ? beat[0] : beat[1];
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      first_slot[k]  = ~base_valid[k] & {base_valid[k][2:0], 1'b1};
-      second_slot[k] = ~base_valid[k] & ~{base_valid[k][2:0], 1'b1} & {base_valid[k][1:0], 2'b10};
-      next_valid[k]  = base_valid[k] | (first_slot[k] & {4{first_valid}}) | (second_slot[k] & {4{second_valid}});
-      for (int i = 0; i < 4; i++) begin
-        if (first_slot[k][i] && first_valid) begin
-          next[k][i] = first;
-        end else if (second_slot[k][i] && second_valid) begin
-          next[k][i] = beat[1];
-        end else begin
-          next[k][i] = base[k][i];
-        end
+  // Write every new beat into the store
+  // A beat that goes straight to the output is written too and passed by the read pointer, so tob_tready steers
+  // only the output register and the read side.
+  logic [1:0] pushes;
+  logic [1:0] next_write;
+  logic [1:0] after_next_write;
+
+  assign pushes           = {1'b0, first_valid} + {1'b0, second_valid};
+  assign next_write       = (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+  assign after_next_write = (next_write == 2'd2) ? 2'd0 : next_write + 2'd1;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      if (first_valid && write_pointer == 2'(j)) begin
+        store[j] <= first;
+      end else if (second_valid && next_write == 2'(j)) begin
+        store[j] <= beat[1];
       end
     end
   end
 
-  // Take the sent beat out
+  // Load the output register with the oldest beat
+  // With the store empty the read pointer equals the write pointer, so the oldest beat is the first new one.
+  logic take;
+  logic held;
+
+  assign held = count != 2'd0;
+  assign take = (~out_valid | pop) & (held | first_valid);
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid <= '0;
-    end else if (pop) begin
-      entry_valid <= next_valid[1];
-    end else begin
-      entry_valid <= next_valid[0];
+      out_valid <= 1'b0;
+    end else if (~out_valid | pop) begin
+      out_valid <= held | first_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      entry <= next[1];
-    end else begin
-      entry <= next[0];
+    if (take) begin
+      if (held) begin
+        out_data <= store[read_pointer];
+      end else begin
+        out_data <= first;
+      end
     end
   end
 
-  assign tob_tvalid = entry_valid[0];
-  assign tob_tdata  = {21'b0, entry[0]};
-  assign busy       = entry_valid[0];
+  // Move the pointers
+  logic [1:0] next_read;
+
+  assign next_read = (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      count         <= '0;
+    end else begin
+      if (take) begin
+        read_pointer <= next_read;
+      end
+      if (pushes == 2'd1) begin
+        write_pointer <= next_write;
+      end else if (pushes == 2'd2) begin
+        write_pointer <= after_next_write;
+      end
+      count <= count + pushes - 2'(take);
+    end
+  end
+
+  assign tob_tvalid = out_valid;
+  assign tob_tdata  = {21'b0, out_data};
+  assign busy       = out_valid;
 
   // Check the reservation
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(first_valid && !pop && entry_valid[3]) && !(second_valid && !pop && entry_valid[2]))
-        else $error("tob_tx: beat arrived at a full buffer");
-      assert (!(second_valid && pop && entry_valid[3]))
+      assert ({1'b0, count} + {1'b0, pushes} <= 3'd3 + {2'b0, take})
         else $error("tob_tx: beat arrived at a full buffer");
     end
   end

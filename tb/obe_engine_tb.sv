@@ -104,7 +104,6 @@ module obe_engine_tb;
 
   obe_scoreboard model = new();
   bit suppress_ring = 1'b1;
-  bit snapshot_valid [0:TOP_NODE];
 
   // Fall back to a new best where the chosen depth has no free price
   function automatic logic [31:0] price_at_depth(int index, bit side, int depth);
@@ -117,13 +116,11 @@ module obe_engine_tb;
   // Feed driver
 
   logic [127:0] feed_queue [$];
-  bit feed_hold = 1'b0;
   bit feed_abort = 1'b0;
   bit feed_take = 1'b0;
   int feed_rate_permil = 1000;
   int feed_credit = 1000;
   longint feed_accepted = 0;
-  longint feed_present_cycle = 0;
   longint last_accept_cycle = 0;
   longint accept_cycle [int unsigned];
   int unsigned sequence_next = 32'h0000_1000;
@@ -146,10 +143,9 @@ module obe_engine_tb;
     if (feed_credit < 1000) feed_credit = feed_credit + feed_rate_permil;
     if (feed_tvalid && !feed_take) begin
       // hold the waiting beat
-    end else if (feed_queue.size() > 0 && !feed_hold && !feed_abort && feed_credit >= 1000) begin
+    end else if (feed_queue.size() > 0 && !feed_abort && feed_credit >= 1000) begin
       feed_tvalid = 1'b1;
       feed_tdata = feed_queue[0];
-      feed_present_cycle = cycle;
       if (feed_rate_permil < 1000) feed_credit = feed_credit - 1000;
     end else begin
       feed_tvalid = 1'b0;
@@ -196,7 +192,6 @@ module obe_engine_tb;
   longint tob_valid_since = -1;
   longint tob_beats = 0;
   longint tob_ignored = 0;
-  longint last_beat_cycle = 0;
   int last_latency = -1;
 
   // Merge fairness measurement
@@ -217,7 +212,6 @@ module obe_engine_tb;
       return;
     end
     tob_beats++;
-    last_beat_cycle = cycle;
     message = model.check_beat(beat);
     if (message != "") fail(message);
     if (accept_cycle.exists(sequence_number)) last_latency = int'(since - accept_cycle[sequence_number]);
@@ -400,7 +394,6 @@ module obe_engine_tb;
       end
       polls++;
     end
-    for (int n = 0; n <= TOP_NODE; n++) snapshot_valid[n] = 1'b1;
   endtask
 
   task automatic read_counters();
@@ -526,7 +519,6 @@ module obe_engine_tb;
     tob_ignore = 1'b1;
     ring_ignore = 1'b1;
     model.core_reset(suppress_ring);
-    for (int n = 0; n <= TOP_NODE; n++) snapshot_valid[n] = 1'b0;
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (3) @(negedge ring_clk);
@@ -551,7 +543,6 @@ module obe_engine_tb;
     tob_ignore = 1'b1;
     rst_n = 1'b0;
     model.core_reset(suppress_ring);
-    for (int n = 0; n <= TOP_NODE; n++) snapshot_valid[n] = 1'b0;
     repeat (4) @(negedge clk);
     tob_ignore = 1'b0;
   endtask
@@ -592,6 +583,38 @@ module obe_engine_tb;
       send(beat);
       sequence_next += SEQUENCE_STRIDE;
     end
+  endtask
+
+  // Send a short chain of updates to one side, each touching what the one before wrote
+  task automatic send_chain(int series);
+    bit side;
+    int index;
+    side = model.random_below(2) == 1;
+    index = model.side_index(series, side);
+    if (model.book[index].size() < 4) begin
+      send_update(OP_ADD, side, series, price_at_depth(index, side, 0), model.fresh_quantity(0), model.fresh_orders());
+      send_update(OP_ADD, side, series, price_at_depth(index, side, 1), model.fresh_quantity(0), model.fresh_orders());
+      return;
+    end
+    case (model.random_below(4))
+      0: begin
+        send_update(OP_DELETE, side, series, model.book[index][0].price, 32'd0, 16'd0);
+        send_update(OP_MODIFY, side, series, model.book[index][0].price, model.fresh_quantity(0), model.fresh_orders());
+      end
+      1: begin
+        send_update(OP_DELETE, side, series, model.book[index][1].price, 32'd0, 16'd0);
+        send_update(OP_DELETE, side, series, model.book[index][1].price, 32'd0, 16'd0);
+      end
+      2: begin
+        send_update(OP_ADD, side, series, price_at_depth(index, side, 1), model.fresh_quantity(0), model.fresh_orders());
+        send_update(OP_DELETE, side, series, model.book[index][0].price, 32'd0, 16'd0);
+        send_update(OP_MODIFY, side, series, model.book[index][1].price, model.fresh_quantity(0), model.fresh_orders());
+      end
+      default: begin
+        send_update(OP_DELETE, side, series, model.book[index][0].price, 32'd0, 16'd0);
+        send_update(OP_ADD, side, series, price_at_depth(index, side, 0), model.fresh_quantity(0), model.fresh_orders());
+      end
+    endcase
   endtask
 
   // Series of a partition used by random traffic
@@ -636,6 +659,7 @@ module obe_engine_tb;
   // Runs
 
   task automatic run_workload();
+    int series_count = 64;
     longint first;
     longint last;
     int updates;
@@ -643,15 +667,16 @@ module obe_engine_tb;
     real rate;
     int unsigned first_sequence;
     longint accepted;
-    note("workload: filling 16 series a partition, 6 levels a side");
-    prefill_partitions(4'b1111, 16, 6, 64);
+    void'($value$plusargs("series=%d", series_count));
+    note($sformatf("workload: filling %0d series a partition, 6 levels a side", series_count));
+    prefill_partitions(4'b1111, series_count, 6, 64);
     wait_feed_empty();
     updates = 4000;
     note($sformatf("workload: %0d updates round robin, feed_tvalid held high", updates));
     start_ns = $realtime;
     first_sequence = sequence_next;
     accepted = feed_accepted;
-    for (int i = 0; i < updates; i++) send_near(series_of(i % PARTITIONS, 16), 4, 6);
+    for (int i = 0; i < updates; i++) send_near(series_of(i % PARTITIONS, series_count), 4, 6);
     wait_feed_empty();
     first = accept_cycle[first_sequence];
     last = last_accept_cycle;
@@ -1098,7 +1123,6 @@ module obe_engine_tb;
         ring_ignore = 1'b1;
         ring_rst_n = 1'b0;
         suppress_ring = 1'b1;
-        for (int n = 0; n <= TOP_NODE; n++) snapshot_valid[n] = 1'b0;
         repeat (3) @(negedge ring_clk);
         for (int n = 0; n <= TOP_NODE; n++) begin
           ring_in_valid = 1'b1;
@@ -1240,6 +1264,19 @@ module obe_engine_tb;
     wait_quiet();
     check_counters("best moves");
 
+    note("races: chains of updates on four series under full load of the banks");
+    prefill_partitions(4'b0010, 16, 6, 16);
+    wait_quiet();
+    for (int step = 0; step < 1500; step++) begin
+      if (step % 2 == 0) begin
+        send_near(series_of(1, 16), 4, 6);
+      end else begin
+        send_chain(128 + model.random_below(4));
+      end
+    end
+    wait_quiet();
+    check_counters("chains under load");
+
     note("races: add and delete alternating at the best");
     for (int round = 0; round < 60; round++) begin
       series = 128 + (round % 4);
@@ -1280,6 +1317,27 @@ module obe_engine_tb;
       wait_quiet(60);
     end
     check_counters("free list bursts");
+
+    // Keep 40 to 72 nodes free, so no add can depend on a delete still in flight
+    note("races: bursts of deletes and adds back to back, free list refills racing pushes");
+    for (int burst = 0; burst < 200; burst++) begin
+      bit deleting;
+      deleting = model.free_nodes(partition) < 40 || (model.free_nodes(partition) < 72 && burst % 2 == 0);
+      for (int step = 0; step < 6; step++) begin
+        series = model.random_below(128);
+        side = model.random_below(2) == 1;
+        index = model.side_index(series, side);
+        if (deleting && model.book[index].size() > 1) begin
+          send_update(OP_DELETE, side, series, model.book[index][model.random_below(model.book[index].size())].price,
+                      32'd0, 16'd0);
+        end else if (!deleting) begin
+          send_update(OP_ADD, side, series, price_at_depth(index, side, model.random_below(3)), model.fresh_quantity(0),
+                      16'd1);
+        end
+      end
+    end
+    wait_quiet();
+    check_counters("free list churn");
 
     note("races: the freed node taken by another series with the free list empty");
     while (model.free_nodes(partition) > 0) begin

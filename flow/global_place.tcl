@@ -7,9 +7,6 @@ read_rc
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
 
-# Give every switching port a buffer of its own
-buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
-
 # Place for wire length first, leaving scan_en to its own tree
 set_dont_touch [get_nets scan_en]
 global_placement -density $::env(DENSITY)
@@ -24,7 +21,10 @@ set_dont_touch $tree_nets
 global_placement -timing_driven -incremental -density $::env(DENSITY)
 unset_dont_touch $tree_nets
 
-# Buffer test_mode too, which case analysis hides from buffer_ports and timing-driven placement would strip
+# Give every switching port a buffer of its own, after timing-driven placement, which would move loads onto the ports
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# Buffer test_mode too, which case analysis hides from buffer_ports
 insert_buffer -net [get_nets -of_objects [get_ports test_mode]] -buffer_cell $::env(PORT_BUFFER) \
   -buffer_name test_mode_buffer -net_name test_mode_buffered
 

@@ -37,7 +37,6 @@ module free_list (
   logic [9:0]             refill_node;
 
   // A refill is read only when its node has a place waiting in the buffer
-  assign buffer_room    = buffer_count + 3'(refill_inflight) < 3'(BUFFER);
   assign refill_request = buffer_count < 3'(BUFFER) && list_count != 11'd0 && !refill_inflight && !refill_block;
   assign refill_address = head;
 
@@ -55,10 +54,12 @@ module free_list (
   logic [2:0]             after_pop;
   logic [2:0]             after_push;
   logic [BUFFER-1:0][9:0] buffer_next;
+  logic [2:0]             count_next;
 
   assign push_buffer = push && !push_to_list;
   assign after_pop   = buffer_count - 3'(pop);
   assign after_push  = after_pop + 3'(push_buffer);
+  assign count_next  = after_push + 3'(refill_inflight);
 
   always_comb begin
     buffer_next = buffer;
@@ -72,7 +73,8 @@ module free_list (
     end
   end
 
-  // Start with nodes 0 to 3 in the buffer and 4 to 1023 threaded from head 4
+  // Start with nodes 0 to 3 in the buffer and 4 to 1023 threaded from head 4. The room flag is a flop of its
+  // own because the commit's slots depend on it.
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int e = 0; e < BUFFER; e++) begin
@@ -83,10 +85,12 @@ module free_list (
       list_count      <= 11'(1024 - BUFFER);
       free_count      <= 11'd1024;
       refill_inflight <= 1'b0;
+      buffer_room     <= 1'b0;
     end else begin
       buffer          <= buffer_next;
-      buffer_count    <= after_push + 3'(refill_inflight);
+      buffer_count    <= count_next;
       refill_inflight <= refill_grant;
+      buffer_room     <= count_next + 3'(refill_grant) < 3'(BUFFER);
       if (push && !pop) begin
         free_count <= free_count + 11'd1;
       end else if (pop && !push) begin

@@ -46,7 +46,7 @@ module intake (
   // flop because it selects all 122 bits of the head
   logic [DEPTH-1:0][121:0] queue;
   logic [DEPTH-1:0]        queue_drop;
-  logic [2:0]              read_pointer;
+  logic [DEPTH-1:0]        read_select;
   logic [2:0]              write_pointer;
   logic [3:0]              count;
   logic [3:0]              count_next;
@@ -55,13 +55,28 @@ module intake (
 
   assign count_next  = count + 4'(store) - 4'(pop && !bypass);
   assign head_valid  = bypass ? input_valid : 1'b1;
-  assign head_update = bypass ? input_data : queue[read_pointer];
-  assign head_drop   = bypass ? input_drop : queue_drop[read_pointer];
+  // Read the head through a one-hot pointer, which keeps the pointer decode off the allocation path
+  logic [121:0] queue_head;
+  logic         queue_head_drop;
+
+  always_comb begin
+    queue_head      = '0;
+    queue_head_drop = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_select[e]) begin
+        queue_head      = queue_head | queue[e];
+        queue_head_drop = queue_head_drop | queue_drop[e];
+      end
+    end
+  end
+
+  assign head_update = bypass ? input_data : queue_head;
+  assign head_drop   = bypass ? input_drop : queue_head_drop;
   assign store       = input_valid && !(bypass && pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_pointer  <= 3'd0;
+      read_select   <= DEPTH'(1);
       write_pointer <= 3'd0;
       count         <= 4'd0;
       bypass        <= 1'b1;
@@ -72,7 +87,7 @@ module intake (
         write_pointer <= write_pointer + 3'd1;
       end
       if (pop && !bypass) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end

@@ -503,11 +503,22 @@ module obe_partition #(
       assign counters[k] = {21'd0, free_count};
     end else begin : g_events
       localparam int EVENT = k < 7 ? k : k - 1;
+
+      // Add to the low half and select the high half's increment, so the carry does not ripple through 32 bits
+      logic [16:0] low_sum;
+      logic [15:0] high_next;
+
+      assign low_sum   = {1'b0, counters[k][15:0]} + 17'(increment[EVENT]);
+      assign high_next = counters[k][31:16] + 16'd1;
+
       always_ff @(posedge gated_clk) begin
         if (core_reset || counter_clear) begin
           counters[k] <= 32'd0;
         end else begin
-          counters[k] <= counters[k] + 32'(increment[EVENT]);
+          counters[k][15:0] <= low_sum[15:0];
+          if (low_sum[16]) begin
+            counters[k][31:16] <= high_next;
+          end
         end
       end
     end

@@ -14,6 +14,7 @@ module commit_unit #(
   input  logic                      grant_current_valid,
   input  logic                      grant_previous_valid,
   input  logic [5:0]                grant_banks,
+  input  logic [3:0][1:0]           grant_writes,
   output logic                      accept,
   output logic [WALK_CONTEXTS-1:0]  select,
   output logic [WALK_CONTEXTS-1:0]  done,
@@ -69,9 +70,11 @@ module commit_unit #(
   logic [1:0] node_bank;
   logic [1:0] current_bank;
   logic [1:0] previous_bank;
+  logic [3:0][1:0] held_writes;
 
   always_ff @(posedge clk) begin
     if (accept) begin
+      held_writes    <= grant_writes;
       select         <= grant;
       opcode         <= grant_opcode;
       fail_class     <= grant_fail_class;
@@ -195,44 +198,17 @@ module commit_unit #(
 
   assign header_write = valid && !fail && opcode != OPCODE_MODIFY && !header_done;
 
-  // Writes a commit puts into each bank; a delete's freed node is counted as if it went to the list
-  function automatic logic [3:0][1:0] bank_writes(input logic [1:0] kind, input logic [1:0] failed,
-                                                  input logic current, input logic previous,
-                                                  input logic [5:0] banks);
-    logic relinked;
-    relinked = kind == OPCODE_ADD || (previous && current);
-    bank_writes = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (failed == 2'd0 && banks[1:0] == 2'(b)) begin
-        bank_writes[b] = bank_writes[b] + 2'd1;
-      end
-      if (failed == 2'd0 && kind != OPCODE_MODIFY && previous && relinked && banks[5:4] == 2'(b)) begin
-        bank_writes[b] = bank_writes[b] + 2'd1;
-      end
-      if (failed == 2'd0 && kind != OPCODE_MODIFY && current && relinked && banks[3:2] == 2'(b)) begin
-        bank_writes[b] = bank_writes[b] + 2'd1;
-      end
-    end
-  endfunction
-
   // Room in every bank queue, decided a cycle ahead into a flop: for a new commit on top of the writes of the
   // one ending now, for a waiting one on top of the queues as they stand. Writes that leave a queue in the same
   // cycle are not counted, so the flag errs on the safe side for a cycle.
-  logic [3:0][1:0] held_writes;
-  logic [3:0][1:0] granted_writes;
-  logic            room;
-  logic            room_next;
-
-  assign held_writes    = bank_writes(opcode, fail_class, current_valid, previous_valid,
-                                      {previous_bank, current_bank, node_bank});
-  assign granted_writes = bank_writes(grant_opcode, grant_fail_class, grant_current_valid, grant_previous_valid,
-                                      grant_banks);
+  logic room;
+  logic room_next;
 
   always_comb begin
     room_next = 1'b1;
     for (int b = 0; b < 4; b++) begin
       if (accept) begin
-        if (4'(queue_count[b]) + 4'(valid ? held_writes[b] : 2'd0) + 4'(granted_writes[b]) > 4'(DEPTH)) begin
+        if (4'(queue_count[b]) + 4'(valid ? held_writes[b] : 2'd0) + 4'(grant_writes[b]) > 4'(DEPTH)) begin
           room_next = 1'b0;
         end
       end else if (4'(queue_count[b]) + 4'(held_writes[b]) > 4'(DEPTH)) begin

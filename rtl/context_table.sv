@@ -53,6 +53,7 @@ module context_table #(
   output logic                      commit_grant_current_valid,
   output logic                      commit_grant_previous_valid,
   output logic [5:0]                commit_grant_banks,
+  output logic [3:0][1:0]           commit_grant_writes,
   output logic [89:2]               commit_update,
   output logic [62:0]               commit_header,
   output logic [99:0]               commit_current_row,
@@ -102,6 +103,7 @@ module context_table #(
   logic [WALK_CONTEXTS-1:0]          previous_valid;
   logic [WALK_CONTEXTS-1:0][9:0]     node;
   logic [WALK_CONTEXTS-1:0][1:0]     fail_class;
+  logic [WALK_CONTEXTS-1:0][3:0][1:0] commit_writes;
 
   // Context inputs
   logic [WALK_CONTEXTS-1:0]          allocate;
@@ -364,7 +366,8 @@ module context_table #(
       .previous_address (previous_address[i]),
       .previous_valid   (previous_valid[i]),
       .node             (node[i]),
-      .fail_class       (fail_class[i])
+      .fail_class       (fail_class[i]),
+      .commit_writes    (commit_writes[i])
     );
   end
 
@@ -397,6 +400,7 @@ module context_table #(
     commit_grant_current_valid  = 1'b0;
     commit_grant_previous_valid = 1'b0;
     commit_grant_banks          = '0;
+    commit_grant_writes         = '0;
     for (int i = 0; i < WALK_CONTEXTS; i++) begin
       if (commit_grant[i]) begin
         commit_grant_opcode         = commit_grant_opcode | update[i][1:0];
@@ -404,6 +408,7 @@ module context_table #(
         commit_grant_current_valid  = commit_grant_current_valid | current_valid[i];
         commit_grant_previous_valid = commit_grant_previous_valid | previous_valid[i];
         commit_grant_banks          = commit_grant_banks | {previous_address[i][1:0], current_address[i][1:0], node[i][1:0]};
+        commit_grant_writes         = commit_grant_writes | commit_writes[i];
       end
     end
   end

@@ -329,6 +329,7 @@ module obe_partition #(
   logic                     commit_grant_current_valid;
   logic                     commit_grant_previous_valid;
   logic [5:0]               commit_grant_banks;
+  logic [3:0][1:0]          commit_grant_writes;
   logic [89:2]              commit_update;
   logic [62:0]              commit_header;
   logic [99:0]              commit_current_row;
@@ -387,6 +388,7 @@ module obe_partition #(
     .commit_grant_current_valid  (commit_grant_current_valid),
     .commit_grant_previous_valid (commit_grant_previous_valid),
     .commit_grant_banks          (commit_grant_banks),
+    .commit_grant_writes         (commit_grant_writes),
     .commit_update           (commit_update),
     .commit_header           (commit_header),
     .commit_current_row      (commit_current_row),
@@ -418,6 +420,7 @@ module obe_partition #(
     .grant_current_valid  (commit_grant_current_valid),
     .grant_previous_valid (commit_grant_previous_valid),
     .grant_banks          (commit_grant_banks),
+    .grant_writes         (commit_grant_writes),
     .accept           (commit_accept),
     .select           (commit_select),
     .done             (commit_done),
@@ -504,21 +507,17 @@ module obe_partition #(
     end else begin : g_events
       localparam int EVENT = k < 7 ? k : k - 1;
 
-      // Add to the low half and select the high half's increment, so the carry does not ripple through 32 bits
+      // Add to the low half first, so the high half only waits for one carry bit
       logic [16:0] low_sum;
-      logic [15:0] high_next;
 
-      assign low_sum   = {1'b0, counters[k][15:0]} + 17'(increment[EVENT]);
-      assign high_next = counters[k][31:16] + 16'd1;
+      assign low_sum = {1'b0, counters[k][15:0]} + 17'(increment[EVENT]);
 
       always_ff @(posedge gated_clk) begin
         if (core_reset || counter_clear) begin
           counters[k] <= 32'd0;
         end else begin
-          counters[k][15:0] <= low_sum[15:0];
-          if (low_sum[16]) begin
-            counters[k][31:16] <= high_next;
-          end
+          counters[k][15:0]  <= low_sum[15:0];
+          counters[k][31:16] <= counters[k][31:16] + 16'(low_sum[16]);
         end
       end
     end

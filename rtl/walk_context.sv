@@ -52,7 +52,8 @@ module walk_context (
   output logic [9:0]            previous_address,
   output logic                  previous_valid,
   output logic [9:0]            node,
-  output logic [1:0]            fail_class
+  output logic [1:0]            fail_class,
+  output logic [3:0][1:0]       commit_writes
 );
 
   typedef enum logic [3:0] {
@@ -439,6 +440,29 @@ module walk_context (
       node <= current_address;
     end else if (pop_grant && !pop_exhausted) begin
       node <= pop_node;
+    end
+  end
+
+  // Count the node writes of this context's commit in each bank; a freed node is counted as if it went to the list
+  logic relinked;
+
+  assign relinked = opcode == OPCODE_ADD || (previous_valid && current_valid);
+
+  always_comb begin
+    commit_writes = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (fail_class == FAIL_NONE && node[1:0] == 2'(b) && opcode != OPCODE_MODIFY) begin
+        commit_writes[b] = commit_writes[b] + 2'd1;
+      end
+      if (fail_class == FAIL_NONE && current_address[1:0] == 2'(b) && opcode == OPCODE_MODIFY) begin
+        commit_writes[b] = commit_writes[b] + 2'd1;
+      end
+      if (fail_class == FAIL_NONE && opcode != OPCODE_MODIFY && previous_valid && relinked && previous_address[1:0] == 2'(b)) begin
+        commit_writes[b] = commit_writes[b] + 2'd1;
+      end
+      if (fail_class == FAIL_NONE && opcode != OPCODE_MODIFY && current_valid && relinked && current_address[1:0] == 2'(b)) begin
+        commit_writes[b] = commit_writes[b] + 2'd1;
+      end
     end
   end
 

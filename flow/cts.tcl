@@ -109,6 +109,7 @@ foreach iterm $macro_pins {
 }
 
 # Repair slew and load, then setup at SS and hold at FF
+keep_port_buffers
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -19,6 +19,7 @@ estimate_parasitics -global_routing
 puts [format "first global route: setup %s ps (SS), hold %s ps (FF)" [corner_slack SS max] [corner_slack FF min]]
 
 # Repair slew, setup and hold on the routes
+keep_port_buffers
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

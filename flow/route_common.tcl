@@ -12,6 +12,26 @@ set ::env(LIB_CORNER) NONE
 set ::env(LIBS_NONE) {}
 source [file dirname [info script]]/load.tcl
 
+# Keep the buffer at every port
+# Repair would otherwise take out a port buffer that only slows a path, such as the one on test_mode.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "port buffers: $kept more kept from repair"
+}
+
 # Worst slack of one corner, in ps, from the end-point report
 proc corner_slack {corner side} {
   with_output_to_variable text {

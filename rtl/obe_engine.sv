@@ -24,33 +24,6 @@ module obe_engine (
   output logic [13:0]  scan_out
 );
 
-  // Resets
-  logic reset;
-  logic reset_held;
-  logic reset_active;
-  logic ring_reset;
-
-  reset_synchroniser u_core_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (reset)
-  );
-
-  reset_synchroniser u_ring_reset_sync (
-    .clk       (ring_clk),
-    .rst_n     (ring_rst_n),
-    .test_mode (test_mode),
-    .reset     (ring_reset)
-  );
-
-  // Hold the reset one cycle past its release so that every gated flop sees an edge in reset
-  always_ff @(posedge clk) begin
-    reset_held <= reset;
-  end
-
-  assign reset_active = reset | reset_held;
-
   // Partition links
   logic [3:0]        disp_wake;
   logic [3:0]        disp_valid;
@@ -68,9 +41,12 @@ module obe_engine (
     res_wake_held <= res_wake;
   end
 
-  // Root clock gate
+  // Clock and reset control
   logic core_clk;
-  logic root_enable;
+  logic reset;
+  logic ring_reset;
+  logic reset_active;
+  logic activity;
   logic beat_valid;
   logic dispatch_busy;
   logic merge_busy;
@@ -79,13 +55,20 @@ module obe_engine (
   logic initialising;
   logic ring_busy;
 
-  assign root_enable = beat_valid | dispatch_busy | merge_busy | store_busy | tx_busy | initialising | (|res_wake_held) | ring_busy | reset_active;
+  assign activity = beat_valid | dispatch_busy | merge_busy | store_busy | tx_busy | initialising | (|res_wake_held) | ring_busy;
 
-  clock_gate u_root_gate (
-    .clk         (clk),
-    .enable      (root_enable),
-    .test_enable (scan_en),
-    .gated_clk   (core_clk)
+  clock_reset_control u_clock_reset (
+    .clk          (clk),
+    .ring_clk     (ring_clk),
+    .rst_n        (rst_n),
+    .ring_rst_n   (ring_rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .activity     (activity),
+    .gated_clk    (core_clk),
+    .core_reset   (reset),
+    .ring_reset   (ring_reset),
+    .reset_active (reset_active)
   );
 
   // Feed clock gate

@@ -40,43 +40,39 @@ module obe_partition #(
   localparam int          QUEUE_DEPTH = 3;
   localparam logic [31:0] IDENTITY    = 32'h0B10_0000 + (WALK_CONTEXTS << 8);
 
-  // Resets
+  // Clocks and resets
+  logic gated_clk;
   logic core_reset;
   logic ring_reset;
-  logic reset_hold;
-  logic reset_active;
-
-  reset_synchroniser u_core_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
-  );
-
-  reset_synchroniser u_ring_reset_sync (
-    .clk       (ring_clk),
-    .rst_n     (ring_rst_n),
-    .test_mode (test_mode),
-    .reset     (ring_reset)
-  );
-
-  // Wake and reset hold on the free-running branch
   logic wake_q;
+  logic busy;
 
+  clock_reset_control u_clock_reset (
+    .clk          (clk),
+    .ring_clk     (ring_clk),
+    .rst_n        (rst_n),
+    .ring_rst_n   (ring_rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .activity     (wake_q || busy),
+    .gated_clk    (gated_clk),
+    .core_reset   (core_reset),
+    .ring_reset   (ring_reset),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .reset_active ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // Register the wake on the free-running branch
   always_ff @(posedge clk) begin
     if (core_reset) begin
       wake_q <= 1'b0;
     end else begin
       wake_q <= disp_wake;
     end
-    reset_hold <= core_reset;
   end
 
-  assign reset_active = core_reset || reset_hold;
-
-  // Root clock gate
-  logic gated_clk;
-  logic busy;
+  // Work that keeps the root gate open
   logic intake_busy;
   logic contexts_busy;
   logic nodes_busy;
@@ -87,13 +83,6 @@ module obe_partition #(
   logic counting;
 
   assign busy = intake_busy || contexts_busy || nodes_busy || free_busy || result_busy || init_active || ring_busy || counting;
-
-  clock_gate u_root_gate (
-    .clk         (clk),
-    .enable      (wake_q || busy || reset_active),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
 
   // Initialisation
   logic [7:0] init_row;

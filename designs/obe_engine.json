@@ -1,32 +1,7 @@
 {
   "top": "obe_engine",
   "files": [
-    "rtl/age_order.sv",
-    "rtl/book_init.sv",
-    "rtl/clock_gate.sv",
-    "rtl/commit_unit.sv",
-    "rtl/context_table.sv",
-    "rtl/dispatch.sv",
-    "rtl/feed_rx.sv",
-    "rtl/forward_unit.sv",
-    "rtl/free_list.sv",
-    "rtl/header_store.sv",
-    "rtl/intake.sv",
-    "rtl/merge.sv",
-    "rtl/node_store.sv",
-    "rtl/obe_engine.sv",
-    "rtl/obe_partition.sv",
-    "rtl/reset_synchroniser.sv",
-    "rtl/result_queue.sv",
-    "rtl/result_tx.sv",
-    "rtl/ring_node.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/sram_256x64.sv",
-    "rtl/synchroniser.sv",
-    "rtl/tob_store.sv",
-    "rtl/tob_tx.sv",
-    "rtl/top_counters.sv",
-    "rtl/walk_context.sv"
+    "rtl/*.sv"
   ],
   "inc": [],
   "clocks": [

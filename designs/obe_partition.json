@@ -1,6 +1,7 @@
 {
   "top": "obe_partition",
   "files": [
+    "rtl/clock_reset_control.sv",
     "rtl/clock_gate.sv",
     "rtl/synchroniser.sv",
     "rtl/reset_synchroniser.sv",

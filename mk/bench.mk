@@ -2,8 +2,8 @@
 
 BENCH_DIR ?= $(BUILD)/bench
 BENCH_DESIGN := designs/obe_engine.json
-BENCH_JSON = python3 -c 'import json, sys; d = json.load(open("$(BENCH_DESIGN)")); print(eval(sys.argv[1]))'
-BENCH_RTL = $(shell $(BENCH_JSON) '" ".join(d["files"])')
+BENCH_JSON = python3 -c 'import glob, json, sys; d = json.load(open("$(BENCH_DESIGN)")); print(eval(sys.argv[1]))'
+BENCH_RTL = $(shell $(BENCH_JSON) '" ".join(sorted(f for p in d["files"] for f in glob.glob(p)))')
 BENCH_TB = $(shell $(BENCH_JSON) '" ".join(d["bench"]["files"])')
 BENCH_TOP = $(shell $(BENCH_JSON) 'd["bench"]["top"]')
 BENCH_MODELS := $(wildcard tb/models/fakeram_*.sv)

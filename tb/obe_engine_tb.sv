@@ -539,6 +539,7 @@ module obe_engine_tb;
   task automatic core_reset_assert();
     feed_abort = 1'b1;
     @(negedge clk);
+    #(clk_period_ns / 4.0);
     feed_abort = 1'b0;
     tob_ignore = 1'b1;
     rst_n = 1'b0;
@@ -628,9 +629,7 @@ module obe_engine_tb;
         for (int side = 0; side < 2; side++) begin
           for (int p = 0; p < PARTITIONS; p++) begin
             if (partitions[p]) begin
-              int index;
               logic [31:0] price;
-              index = model.side_index(p * 128 + s, side[0]);
               price = base_price(p * 128 + s, side[0]);
               price = side[0] ? price + (depth - 1 - d) * spacing : price - (depth - 1 - d) * spacing;
               send_update(OP_ADD, side[0], p * 128 + s, price, model.fresh_quantity(0), model.fresh_orders());
@@ -891,7 +890,8 @@ module obe_engine_tb;
     prefill_partitions(4'b1111, 16, 4, 32);
     wait_quiet();
     tob_ready_pct = 50;
-    note("backpressure: tob_tready random, with long stalls");
+    model.same_quantity_pct = 25;
+    note("backpressure: tob_tready random, with long stalls, a quarter of modifies keeping their quantity");
     fork
       begin
         for (int span = 0; span < 4; span++) begin
@@ -1011,6 +1011,27 @@ module obe_engine_tb;
     wait_quiet();
     check_counters("suppression on");
     if (snap_top[TC_SUPPRESSED] != 6) fail("ring: suppressed results not counted");
+
+    // Suppress on both top-of-book macros at once: results of even and odd series queue up behind a stalled
+    // receiver, so the merge meets both macros free when it lets go
+    note("ring: suppressed results of even and odd series together");
+    for (int s = 0; s < 8; s++) prefill(s * 64 + 5 + (s % 2), BID, 1, 16);
+    wait_quiet();
+    tob_stall = 1'b1;
+    for (int i = 0; i < 96; i++) begin
+      series = (i % 8) * 64 + 5 + (i % 2);
+      index = model.side_index(series, BID);
+      if (i < 8) begin
+        send_update(OP_MODIFY, BID, series, model.book[index][0].price, model.fresh_quantity(model.book[index][0].quantity),
+                    16'(i));
+      end else begin
+        send_update(OP_MODIFY, BID, series, model.book[index][0].price, model.book[index][0].quantity, 16'(i));
+      end
+    end
+    repeat (300) @(negedge clk);
+    tob_stall = 1'b0;
+    wait_quiet();
+    check_counters("suppression on both macros");
   endtask
 
   task automatic run_core_reset();
@@ -1079,7 +1100,10 @@ module obe_engine_tb;
     wait_quiet();
     check_counters("traffic after core reset");
 
+    // Flip the parity of configuration writes, so one of the two resets meets each parity
     note("core_reset: second reset with everything idle");
+    ring_expect(TOP_NODE, REG_SUPPRESS, 1'b1, 32'h0, 1'b0, 32'h0, "suppression off once more");
+    repeat (20) @(negedge ring_clk);
     core_reset_assert();
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
@@ -1093,6 +1117,14 @@ module obe_engine_tb;
     for (int s = 0; s < SERIES; s++) send_update(OP_DELETE, s[0], s, base_price(s, s[0]), 32'd0, 16'd0);
     wait_quiet();
     check_counters("every series");
+
+    note("core_reset: suppression still off after the second reset");
+    for (int s = 0; s < SERIES; s += 37) begin
+      index = model.side_index(s, !s[0]);
+      send_update(OP_MODIFY, !s[0], s, model.book[index][0].price, model.book[index][0].quantity, 16'd9);
+    end
+    wait_quiet();
+    check_counters("suppression after the second reset");
     for (int i = 0; i < 200; i++) send_near(series_of(model.random_below(PARTITIONS), 8), 4, 4);
     wait_quiet();
     check_counters("after second core reset");

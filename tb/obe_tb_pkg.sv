@@ -176,8 +176,10 @@ package obe_tb_pkg;
     int ambiguous_failed;
     logic [127:0] last_beats [$];
     logic [63:0] random_state;
+    int same_quantity_pct;
 
     function new();
+      same_quantity_pct = 0;
       random_state = 64'h9E37_79B9_7F4A_7C15;
       ambiguous_next = 1;
       ambiguous_taken = 0;
@@ -518,6 +520,8 @@ package obe_tb_pkg;
       price = book[index][depth].price;
       if (choice == 3) begin
         beat = update_beat(OP_DELETE, side, series, price, random_word(), 16'(random_word()), sequence_number);
+      end else if (random_below(100) < same_quantity_pct) begin
+        beat = update_beat(OP_MODIFY, side, series, price, book[index][depth].quantity, fresh_orders(), sequence_number);
       end else begin
         beat = update_beat(OP_MODIFY, side, series, price, fresh_quantity(book[index][depth].quantity), fresh_orders(),
                            sequence_number);

@@ -21,20 +21,13 @@ module intake (
 
   localparam int DEPTH = 8;
 
-  // Port flops
+  // Port flops, with no reset gate between port and flop; no beat arrives in reset, as no credit is out then
   logic         input_valid;
   logic [121:0] input_data;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= disp_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    input_data <= disp_data;
+    input_valid <= disp_valid;
+    input_data  <= disp_data;
   end
 
   // Reserved opcodes and zero quantities on adds and modifies leave without a context

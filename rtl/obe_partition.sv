@@ -63,13 +63,9 @@ module obe_partition #(
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  // Register the wake on the free-running branch
+  // Register the wake on the free-running branch, straight from the port
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      wake_q <= 1'b0;
-    end else begin
-      wake_q <= disp_wake;
-    end
+    wake_q <= disp_wake;
   end
 
   // Work that keeps the root gate open

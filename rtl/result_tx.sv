@@ -48,11 +48,9 @@ module result_tx (
       write_pointer <= 1'b0;
       count         <= 2'd0;
       credits       <= 4'd0;
-      credit_in     <= 1'b0;
       res_wake      <= 1'b0;
       res_valid     <= 1'b0;
     end else begin
-      credit_in <= res_credit;
       credits   <= credits + 4'(credit_in) - 4'(send);
       count     <= count_next;
       res_valid <= send;
@@ -64,6 +62,11 @@ module result_tx (
         read_pointer <= !read_pointer;
       end
     end
+  end
+
+  // Capture the credit port with no reset gate before the flop; no credit comes back while this end is in reset
+  always_ff @(posedge clk) begin
+    credit_in <= res_credit;
   end
 
   always_ff @(posedge clk) begin

@@ -407,7 +407,8 @@ module context_table #(
         commit_grant_fail_class     = commit_grant_fail_class | fail_class[i];
         commit_grant_current_valid  = commit_grant_current_valid | current_valid[i];
         commit_grant_previous_valid = commit_grant_previous_valid | previous_valid[i];
-        commit_grant_banks          = commit_grant_banks | {previous_address[i][1:0], current_address[i][1:0], node[i][1:0]};
+        commit_grant_banks          = commit_grant_banks
+                                    | {previous_address[i][1:0], current_address[i][1:0], node[i][1:0]};
         commit_grant_writes         = commit_grant_writes | commit_writes[i];
       end
     end

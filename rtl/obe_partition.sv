@@ -78,7 +78,8 @@ module obe_partition #(
   logic ring_busy;
   logic counting;
 
-  assign busy = intake_busy || contexts_busy || nodes_busy || free_busy || result_busy || init_active || ring_busy || counting;
+  assign busy = intake_busy || contexts_busy || nodes_busy || free_busy || result_busy || init_active || ring_busy
+              || counting;
 
   // Initialisation
   logic [7:0] init_row;

@@ -443,33 +443,37 @@ module walk_context (
     end
   end
 
-  // Count the node writes of this context's commit in each bank; a freed node is counted as if it went to the list
-  logic relinked;
+  // Count the node writes of this context's commit in each bank
+  // A freed node is counted as if it went to the list, since the buffer's room is known only at the commit.
+  logic       writes;
+  logic       relinks;
+  logic [1:0] first_bank;
 
-  assign relinked = opcode == OPCODE_ADD || (previous_valid && current_valid);
+  assign writes     = fail_class == FAIL_NONE;
+  assign relinks    = writes && (opcode == OPCODE_ADD || (opcode == OPCODE_DELETE && previous_valid && current_valid));
+  assign first_bank = opcode == OPCODE_MODIFY ? current_address[1:0] : node[1:0];
 
   always_comb begin
     commit_writes = '0;
     for (int b = 0; b < 4; b++) begin
-      if (fail_class == FAIL_NONE && node[1:0] == 2'(b) && opcode != OPCODE_MODIFY) begin
+      if (writes && first_bank == 2'(b)) begin
         commit_writes[b] = commit_writes[b] + 2'd1;
       end
-      if (fail_class == FAIL_NONE && current_address[1:0] == 2'(b) && opcode == OPCODE_MODIFY) begin
+      if (relinks && previous_valid && previous_address[1:0] == 2'(b)) begin
         commit_writes[b] = commit_writes[b] + 2'd1;
       end
-      if (fail_class == FAIL_NONE && opcode != OPCODE_MODIFY && previous_valid && relinked && previous_address[1:0] == 2'(b)) begin
-        commit_writes[b] = commit_writes[b] + 2'd1;
-      end
-      if (fail_class == FAIL_NONE && opcode != OPCODE_MODIFY && current_valid && relinked && current_address[1:0] == 2'(b)) begin
+      if (relinks && current_valid && current_address[1:0] == 2'(b)) begin
         commit_writes[b] = commit_writes[b] + 2'd1;
       end
     end
   end
 
-  // Requests; a context is made youngest in every cycle in which it waits for no grant, so its age is the time its wait began
+  // Requests
+  // A context is made youngest in every cycle in which it waits for no grant, so its age is the time its wait began.
   assign live            = state != FREE;
   assign touch           = !(state inside {HEADER_REQUEST, READ_REQUEST, NODE_WAIT, COMMIT_REQUEST, RESULT_WAIT});
-  assign release_context = (state == COMMIT && commit_done && (!result_pending || result_grant)) || (state == RESULT_WAIT && result_grant);
+  assign release_context = (state == COMMIT && commit_done && (!result_pending || result_grant))
+                        || (state == RESULT_WAIT && result_grant);
   assign header_request  = state == HEADER_REQUEST;
   assign read_request    = state == READ_REQUEST;
   assign read_address    = read_from_best ? header_best : current_row[99:90];

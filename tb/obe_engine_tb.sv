@@ -1504,9 +1504,11 @@ module obe_engine_tb;
     model.seed(seed);
     $display("run %s, seed %0d", test_name, seed);
 
+    // Allow about three times a run's normal length
     case (test_name)
-      "deep_walks", "errors", "races": limit = 400000;
-      default: limit = 200000;
+      "races": limit = 150000;
+      "deep_walks", "errors", "ring", "core_reset": limit = 80000;
+      default: limit = 40000;
     endcase
     fork
       begin

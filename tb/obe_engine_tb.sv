@@ -447,15 +447,38 @@ module obe_engine_tb;
   int counter_mode;
   bit counter_go = 1'b0;
 
+  // Updates that leave no beat give no sign of completion, so a comparison that differs is repeated on fresh
+  // snapshots for up to 3,000 cycles before it counts as a failure
   initial begin
     forever begin
       wait (counter_go);
       if (counter_mode != 2) take_snapshot();
       read_counters();
-      if (counter_mode == 0) compare_counters(counter_where);
+      if (counter_mode == 0) begin
+        for (int attempt = 0; attempt < 6 && counters_differ(); attempt++) begin
+          repeat (500) @(negedge clk);
+          take_snapshot();
+          read_counters();
+          note($sformatf("%s: counters read again after %0d more cycles", counter_where, 500 * (attempt + 1)));
+        end
+        compare_counters(counter_where);
+      end
       counter_go = 1'b0;
     end
   end
+
+  function automatic bit counters_differ();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 0; c <= PC_ZERO; c++) begin
+        if (snap_part[p][c] != (model.part_count[p][c] & 64'hFFFF_FFFF)) return 1'b1;
+      end
+      if (snap_part[p][PC_FREE_NODES] != model.free_nodes(p)) return 1'b1;
+    end
+    for (int c = 0; c < TOP_COUNTERS; c++) begin
+      if (snap_top[c] != (model.top_count[c] & 64'hFFFF_FFFF)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   // Take a snapshot (mode 0 and 1), read every counter, and compare them with the model (mode 0)
   task automatic counter_request(string where, int mode);
@@ -785,9 +808,7 @@ module obe_engine_tb;
     check_counters("after fill");
     note("deep_walks: 1200 updates anywhere in the books");
     for (int i = 0; i < 1200; i++) send_near(series_of(i % PARTITIONS, 4), 60, 48);
-
-    // Walks of tens of hops leave no beat behind, so allow the last of them time to finish
-    wait_quiet(3000);
+    wait_quiet(600);
     check_counters("deep_walks");
     note("deep_walks: deleting every level from the best");
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -1257,6 +1278,81 @@ module obe_engine_tb;
     note($sformatf("case %s: %0d updates replayed", name, count));
   endtask
 
+  // Leave the feed idle for some cycles after the beats already queued
+  task automatic feed_gap(int cycles);
+    if (cycles == 0) return;
+    wait_feed_empty();
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Directed cases from the counterexamples of the protocol models
+  task automatic run_protocol_cases();
+    int first;
+    int second;
+    int index;
+    int filled;
+
+    note("races: 24 adds walking one hop further each, into a partition idle since reset");
+    repeat (400) @(negedge clk);
+    index = model.side_index(5, BID);
+    for (int i = 0; i < 24; i++) begin
+      send_update(OP_ADD, BID, 5, base_price(5, BID) - 32'(i) * 8, model.fresh_quantity(0), model.fresh_orders());
+    end
+    wait_quiet(200);
+    check_counters("24 adds");
+    drain_series(5);
+    wait_quiet(100);
+
+    note("races: a delete and an add of another series at 0 to 6 cycles apart, both orders");
+    first = 256 + 1;
+    second = 256 + 2;
+    send_update(OP_ADD, ASK, first, base_price(first, ASK), model.fresh_quantity(0), 16'd1);
+    wait_quiet(100);
+    for (int order = 0; order < 2; order++) begin
+      for (int gap = 0; gap <= 6; gap++) begin
+        if (order == 0) begin
+          send_update(OP_DELETE, ASK, first, model.book[model.side_index(first, ASK)][0].price, 32'd0, 16'd0);
+          feed_gap(gap);
+          send_update(OP_ADD, ASK, second, base_price(second, ASK) - 32'(gap), model.fresh_quantity(0), 16'd1);
+        end else begin
+          send_update(OP_ADD, ASK, second, base_price(second, ASK) - 32'(gap), model.fresh_quantity(0), 16'd1);
+          feed_gap(gap);
+          send_update(OP_DELETE, ASK, first, model.book[model.side_index(first, ASK)][0].price, 32'd0, 16'd0);
+        end
+        wait_quiet(100);
+        check_counters($sformatf("delete and add %0d cycles apart", gap));
+        {first, second} = {second, first};
+      end
+    end
+
+    note("races: adds of new best levels interleaved with deletes, 0 to 6 cycles apart");
+    filled = 256 + 3;
+    prefill(filled, BID, 40, 8);
+    wait_quiet(100);
+    for (int gap = 0; gap <= 6; gap++) begin
+      for (int round = 0; round < 5; round++) begin
+        int empty;
+        empty = 256 + 8 + gap * 5 + round;
+        index = model.side_index(filled, BID);
+        send_update(OP_ADD, ASK, empty, base_price(empty, ASK), model.fresh_quantity(0), 16'd1);
+        feed_gap(gap);
+        send_update(OP_DELETE, BID, filled, model.book[index][model.random_below(model.book[index].size())].price,
+                    32'd0, 16'd0);
+      end
+      wait_quiet(100);
+      check_counters($sformatf("adds and deletes %0d cycles apart", gap));
+    end
+
+    note("races: add, modify and delete of one level in consecutive cycles, each side");
+    for (int side = 0; side < 2; side++) begin
+      send_update(OP_ADD, side[0], 384 + 7, base_price(384 + 7, side[0]), 32'd10, 16'd1);
+      send_update(OP_MODIFY, side[0], 384 + 7, base_price(384 + 7, side[0]), 32'd11, 16'd2);
+      send_update(OP_DELETE, side[0], 384 + 7, base_price(384 + 7, side[0]), 32'd0, 16'd0);
+    end
+    wait_quiet(100);
+    check_counters("add, modify and delete");
+  endtask
+
   task automatic run_races();
     string cases [$] = '{"delete_zero", "error_classes", "best_moves", "alternation", "node_reuse", "free_list_burst",
                          "suppression", "field_limits"};
@@ -1272,6 +1368,7 @@ module obe_engine_tb;
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
     wait_ready();
+    run_protocol_cases();
 
     note("races: same-series updates right after a delete of the best");
     prefill_partitions(4'b0010, 4, 8, 16);

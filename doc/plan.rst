@@ -17,26 +17,33 @@ This plan gives the structure, the pipelines, the clocking and the floorplan, an
 Units
 -----
 
-======================= ================ ===================================================================
-Level                   Instance         Function
-======================= ================ ===================================================================
-``obe_engine``          ``u_feed_rx``    registers the feed beat and decodes its partition
-``obe_engine``          ``u_dispatch``   sends each update on its partition's credit link
-``obe_engine``          ``u_merge``      four result queues, round robin per top-of-book SRAM
-``obe_engine``          ``u_tob_store``  top of book of 512 series in two 256x128 SRAMs, suppression
-``obe_engine``          ``u_tob_tx``     four-entry output buffer of top-of-book beats
-``obe_engine``          ``u_ring_node``  the top's node of the register ring
-``obe_partition``       ``u_intake``     eight-entry queue on the dispatch link
-``obe_partition``       ``u_contexts``   ``WALK_CONTEXTS`` walk contexts, per-series order
-``obe_partition``       ``u_headers``    per-side header SRAM (256x64)
-``obe_partition``       ``u_nodes``      four node banks (256x128) with per-bank write queues
-``obe_partition``       ``u_forward``    forwarding of in-flight writes into returning node reads
-``obe_partition``       ``u_free_list``  free-list head and four-entry prefetch buffer
-``obe_partition``       ``u_result_tx``  result queue on the result credit link
-``obe_partition``       ``u_ring_node``  the partition's node of the register ring
-======================= ================ ===================================================================
+================= ================== ======================= =================================================
+Level             Instance           Module                  Function
+================= ================== ======================= =================================================
+``obe_engine``    ``u_feed_rx``      ``feed_rx``             registers the feed beat and decodes its partition
+``obe_engine``    ``u_dispatch``     ``dispatch``            sends each update on its partition's credit link
+``obe_engine``    ``u_merge``        ``merge``               four result queues, round robin per TOB SRAM
+``obe_engine``    ``u_tob_store``    ``tob_store``           top of book of 512 series in two SRAMs
+``obe_engine``    ``u_tob_tx``       ``tob_tx``              four-entry output buffer of top-of-book beats
+``obe_engine``    ``u_top_counters`` ``top_counters``        the top's event counters
+both              ``u_ring_node``    ``ring_node``           the level's node of the register ring
+both              ``u_clock_reset``  ``clock_reset_control`` reset synchronisers, reset hold, root gate
+``obe_partition`` ``u_intake``       ``intake``              eight-entry queue on the dispatch link, credits
+``obe_partition`` ``u_contexts``     ``context_table``       walk contexts, series order, age order, grants
+``obe_partition`` ``u_headers``      ``header_store``        header port, best-price compare and verdict
+``obe_partition`` ``u_nodes``        ``node_store``          per-bank write queues and bank ports
+``obe_partition`` ``u_forward``      ``forward_unit``        forwarding of queued writes into node reads
+``obe_partition`` ``u_free_list``    ``free_list``           list head, four-node prefetch buffer, refills
+``obe_partition`` ``u_commit``       ``commit_unit``         one commit a cycle: node and header writes
+``obe_partition`` ``u_result_tx``    ``result_tx``           result queue, result credits, ``res_wake``
+``obe_partition`` ``u_init``         ``book_init``           header clear and free-list threading
+================= ================== ======================= =================================================
 
-The partition's unit instance names are those of the RTL; the table lists them by function.
+Each walk context is a ``walk_context``, and the grants go by age (``age_order``).
+
+The SRAMs are ``u_header_sram`` and ``u_bank_0`` to ``u_bank_3`` in each partition and ``u_tob_sram_0`` and
+``u_tob_sram_1`` in the top, each behind its wrapper (``sram_256x64``, ``sram_256x128``) with the macro as
+``u_macro``.
 
 Book structure
 --------------
@@ -78,27 +85,80 @@ Partition pipeline
 An update passes through the units in this order.
 
 1. The intake takes the dispatch link into an eight-entry queue and returns a credit for each entry popped.
-2. The context table allocates a free context to the head of the queue. A context waits while an older live
-   context holds the same series (either side), so updates of one series complete in arrival order and other
-   series pass it.
-3. The context reads the side's header. A target better than the best price, or any add to an empty side, becomes
-   a new best with no walk. Otherwise the context walks from the best node.
-4. The node store issues at most one access a bank a cycle. Writes queue per bank in program order, and queued
-   writes go before hop reads.
-5. The forwarding stage compares the address of each returning node read with every write that is queued or was
-   issued after that read. The youngest match replaces the bank data. It is one pipeline stage: compare, priority
-   select and a 128-bit mux into the context's walk register.
-6. A hop compares the node's price with the target, then ends (hit, insert point or tail) or reads the next node.
-7. The commit writes the changed nodes, the neighbours' links and the header. An add takes a node from the free
-   list, which alone owns the list head and keeps four prefetched free nodes. A delete pushes its node into the
-   prefetch buffer while that has room. Otherwise the push waits until any refill read in flight has returned, and
-   the node is then written with its next link set to the head that the read returned.
-8. The result queue sends a result whenever the update touched the best level. It returns nothing otherwise.
+   An update with the reserved opcode, and an add or modify with quantity 0, is popped without a context and only
+   counted.
+2. The context table gives the head of the queue a free context, chosen a cycle ahead.
+   A context waits while an older live context holds the same series (either side), so updates of one series
+   complete in arrival order and other series pass it.
+3. The context reads the side's header. The header store compares the target with the best price as the row leaves
+   the SRAM and hands the context one of the verdicts below.
+4. A walk reads the side's list from the best node one hop at a time. A hop takes three cycles without contention:
+   read issued, row captured through the forwarding stage, compare.
+5. The finished context goes to the commit stage, which takes one context a cycle and writes the changed nodes,
+   the neighbours' links and the header.
+6. A context that touched the best level hands its result to the result queue.
+
+========= ================================ ===========================================================
+Opcode    Header says                      Next
+========= ================================ ===========================================================
+add       side empty                       take a free node, commit (new best)
+add       target better than the best      take a free node, read the old best, commit (new best)
+add       equal to the best                fail, duplicate level
+add       worse, depth 1                   read the best and check it
+modify    equal to the best                read the best, commit (result at once)
+delete    equal to the best, depth 1       commit (result: side empty)
+delete    equal to the best                read the best, then its next node, commit (result: next)
+mod/del   empty, better, or worse with     fail, absent level
+          depth 1
+any       worse, depth above 1             read the best and hop to its next node
+========= ================================ ===========================================================
+
+A walked node is compared in the cycle after its capture.
+Equal is a hit, a target better than the node is the insert point before it, and a worse target at the tail is the
+insert point after it.
+Otherwise the context reads the next node and keeps the current row as the previous row.
+A delete that hits a node that is not the tail also reads the node's successor, whose previous link it rewrites.
+A new best reads the old best node for the same reason, because the banks have no write mask.
+
+Each bank has a three-entry write queue, written in program order and drained one write a cycle.
+A bank serves a read only in a cycle in which its queue is empty.
+The commit waits until every bank that it writes has room for all its writes.
+Every node read is captured through the forwarding stage in the cycle after it is issued: the read's row is
+compared with every queued write of its bank, and the youngest match replaces the bank data.
+This is one pipeline stage: compare, priority select and a 128-bit mux into the context's row register.
+
+The free list alone holds the list head.
+After reset the four-node prefetch buffer holds nodes 0 to 3 and the list runs from node 4 to node 1023.
+A refill reads the head node when the buffer has room, and the next edge puts the node into the buffer and takes its
+next link as the new head.
+An add takes the node on top of the buffer, and fails as no free node only when the buffer, the list and any refill
+in flight are all empty.
+A delete pushes its node into the buffer while the buffer and any refill in flight leave room.
+Otherwise the push waits until no refill is in flight, and the node is then written with its next link set to the
+head and becomes the head.
+A delete in the commit stage holds the refill back, so a push and a refill are never issued in one cycle.
+
+=========== ================================================================== ==================================
+Opcode      Node writes                                                        Header write
+=========== ================================================================== ==================================
+modify      the hit node with the new quantity and orders                      none
+add         the new node; the previous node's next link; the next node's       depth + 1; best and best price
+            previous link                                                      when it is the best; tail when
+                                                                               it is the tail
+delete      the previous node's next link and the next node's previous link;   depth - 1; best and best price
+            the freed node when it goes to the list                            from the next node; tail; all
+                                                                               zero when the side empties
+=========== ================================================================== ==================================
+
+The best node's previous link and the tail's next link are never read, so they are not written.
+A result is sent once the update can no longer fail: at the header for a modify of the best and for a delete of the
+only level, when the free node arrives for a new best, and when the next node is captured for a delete of the best.
+``res_wake`` leads each ``res_valid`` by at least a cycle.
+Grants of the header port, each bank, free nodes, the commit stage and the result queue go to the oldest requester,
+by an age order over the contexts and the refill.
 
 After ``rst_n`` the partition clears its 256 headers and threads all 1,024 nodes onto the free list, four nodes a
 cycle, and only then returns its dispatch credits.
-A delete of the best level needs the next node's price and quantity for its result, so that read is issued from the
-forwarded row of the best node in the cycle after it is captured.
 
 Top pipeline
 ------------
@@ -107,6 +167,11 @@ The feed stage registers the beat and decodes the target partition in the same s
 leaves one cycle before the update.
 Dispatch sends the update on its partition's link while it holds a credit and holds ``feed_tready`` low when it
 cannot.
+``feed_tready`` is a register, high once the top has cleared its rows and while every partition will hold a credit
+after the edge, so a beat taken at an edge always leaves at the next one and the feed stage needs a single beat
+register.
+A partition whose eight credits are all in use therefore holds up the feed for every partition, which is the
+plan's head-of-line order.
 The merge takes the four result queues with one round-robin pointer for each top-of-book SRAM, moved only by a grant
 to that SRAM, and skips a queue whose series falls in the SRAM that is busy in this cycle.
 Results of one series come from one partition in order, so their order is kept.
@@ -120,30 +185,30 @@ After ``rst_n`` the top clears its 512 rows before it accepts a beat.
 Latency
 -------
 
-An update to the best level of an idle engine raises ``tob_tvalid`` 11 edges after its feed handshake edge E0 for a
+An update to the best level of an idle engine raises ``tob_tvalid`` 10 edges after its feed handshake edge E0 for a
 modify and a new best, and 13 for a delete of the best, which needs the next node.
 The requirement is 14.
 
-===== ================= ===============================================================
-Edge  Unit              Action for a delete of the best level
-===== ================= ===============================================================
-E0    feed stage        beat and one-hot wake registered
-E1    dispatch          dispatch link flop (125 um to the spine centre)
-E2    intake            partition input flop, root gate opened by the wake of E0
-E3    context table     context allocated, header read issued
-E4    header store      header captured, best compared
-E5    node store        best node read issued
-E6    forwarding        best node captured with forwarding
-E7    node store        next node read issued from the forwarded row
-E8    forwarding        next node captured
-E9    result queue      node writes queued, result link flop
-E10   merge             merge input flop
+===== ================= ================================================= =================================
+Edge  Unit              Delete of the best level                          Modify or new best
+===== ================= ================================================= =================================
+E0    feed stage        beat and one-hot wake registered                  same
+E1    dispatch          dispatch link flop (125 um to the spine centre)   same
+E2    intake            partition input flop, root gate opened by wake    same
+E3    context table     context allocated, header read issued             same
+E4    header store      header captured and compared                      same, result due
+E5    node store        best node read issued, ``res_wake``               result queued, ``res_wake``
+E6    forwarding        best node captured with forwarding                result link flop
+E7    node store        next node read issued from the forwarded row      merge input flop
+E8    forwarding        next node captured, result ready                  TOB read issued
+E9    result queue      result link flop                                  row compared, write issued
+E10   merge             merge input flop                                  output flop, ``tob_tvalid``
 E11   top-of-book store read issued
 E12   top-of-book store row compared, write issued
 E13   output buffer     output flop, ``tob_tvalid`` high
-===== ================= ===============================================================
+===== ================= ================================================= =================================
 
-One spare edge remains on this path, so no stage may be added to it.
+One spare edge remains on the delete path, so no stage may be added to it.
 
 Throughput
 ----------

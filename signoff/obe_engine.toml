@@ -63,3 +63,13 @@ load_ff = 5
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[allow]]
+what = "constant_output"
+names = ["tob_tdata[107]", "tob_tdata[108]", "tob_tdata[109]", "tob_tdata[110]", "tob_tdata[111]", "tob_tdata[112]", "tob_tdata[113]", "tob_tdata[114]", "tob_tdata[115]", "tob_tdata[116]", "tob_tdata[117]", "tob_tdata[118]", "tob_tdata[119]", "tob_tdata[120]", "tob_tdata[121]", "tob_tdata[122]", "tob_tdata[123]", "tob_tdata[124]", "tob_tdata[125]", "tob_tdata[126]", "tob_tdata[127]"]
+reason = "bits 127 to 107 of a top-of-book beat are unused and driven 0, as the interface specification fixes"
+
+[[allow]]
+what = "unread_input"
+names = ["feed_tdata[124]", "feed_tdata[125]", "feed_tdata[126]", "feed_tdata[127]"]
+reason = "bits 127 to 124 of an update beat are unused and ignored, as the interface specification fixes"

@@ -73,3 +73,9 @@ reason = "bits 127 to 107 of a top-of-book beat are unused and driven 0, as the 
 what = "unread_input"
 names = ["feed_tdata[124]", "feed_tdata[125]", "feed_tdata[126]", "feed_tdata[127]"]
 reason = "bits 127 to 124 of an update beat are unused and ignored, as the interface specification fixes"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after the first global placement"

@@ -73,3 +73,9 @@ load_ff = 5
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after the first global placement"

@@ -985,6 +985,23 @@ module obe_engine_tb;
     for (int p = 0; p < PARTITIONS; p++) begin
       for (int c = 0; c < PARTITION_COUNTERS; c++) first_values[p][c] = snap_part[p][c];
     end
+
+    // A held snapshot must not be read once a new one has been asked for
+    frames.delete();
+    for (int n = 0; n <= TOP_NODE; n++) begin
+      frames.push_back(ring_request(n, REG_SNAPSHOT, 1'b1, 32'h0));
+      frames.push_back(ring_request(n, REG_COUNTERS, 1'b0, 32'h0));
+    end
+    ring_transfer(frames);
+    for (int n = 0; n <= TOP_NODE; n++) begin
+      if (!ring_response[2 * n + 1][44]) fail($sformatf("ring: node %0d gave the old snapshot after a snapshot write", n));
+    end
+    counter_request("fresh snapshot", 1);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 0; c < PARTITION_COUNTERS; c++) begin
+        if (snap_part[p][c] != first_values[p][c]) fail($sformatf("ring: partition %0d counter 0x%02h moved while idle", p, c));
+      end
+    end
     for (int p = 0; p < PARTITIONS; p++) prefill(p * 128 + 4, ASK, 2, 16);
     wait_quiet();
     counter_request("read", 2);

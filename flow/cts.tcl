@@ -53,9 +53,10 @@ if {[[$root_gate findITerm CLK] getNet] ne [[$block findBTerm clk] getNet]} {
 }
 
 # Hang each SRAM clock pin on the register tree
-# Each pin gets a copy of the nearest leaf buffer, driven from that leaf's own input and placed by the pin, so the
-# SRAM is clocked with the registers and the leaf keeps its load. The clock pins sit at the top end of the banks,
-# beside channels without rows, so the copy is legalised to the nearest free row.
+# Each pin gets a copy of the nearest leaf buffer, driven from that leaf's own input and placed beside it, so the
+# SRAM is clocked with the registers and the leaf keeps its load. The bank clock pins sit at the top end of the
+# banks, beside channels without rows, whose rails are fed from one side only: a copy placed by the pin drew the
+# worst supply drop of the partition there.
 set leaves {}
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
   set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
@@ -69,7 +70,6 @@ set leaves [lsort -unique $leaves]
 if {[llength $leaves] == 0} {
   error "no buffered leaf net on the register tree"
 }
-set halo [dbu $::env(PART_BANK_HALO_X)]
 foreach iterm $macro_pins {
   set macro [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
@@ -82,15 +82,10 @@ foreach iterm $macro_pins {
       set best_distance $distance
     }
   }
-  set box [$macro getBBox]
-  if {$x - [$box xMin] < [$box xMax] - $x} {
-    set place_x [expr {[$box xMin] - $halo - [dbu 1.0]}]
-  } else {
-    set place_x [expr {[$box xMax] + $halo + [dbu 0.5]}]
-  }
+  lassign [$best getLocation] place_x place_y
   $iterm connect [[$best findITerm A] getNet]
   set copy [insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins [$macro getName]/clk] \
-    -location [list [microns $place_x] [microns $y]] -buffer_name sram_clock -net_name sram_clock]
+    -location [list [microns $place_x] [microns $place_y]] -buffer_name sram_clock -net_name sram_clock]
   puts [format "sram clock: %s from the input of %s, %.1f um from it" [$macro getName] [$best getName] [microns $best_distance]]
 }
 detailed_placement

@@ -806,10 +806,34 @@ module obe_engine_tb;
     prefill_partitions(4'b1111, 4, 48, 64);
     wait_quiet();
     check_counters("after fill");
-    note("deep_walks: 1200 updates anywhere in the books");
+    note("deep_walks: 1200 updates anywhere in the books, one in ten failing");
+    model.error_pct = 10;
     for (int i = 0; i < 1200; i++) send_near(series_of(i % PARTITIONS, 4), 60, 48);
+    model.error_pct = 0;
     wait_quiet(600);
     check_counters("deep_walks");
+
+    // Offer exactly as many deep walks as there are contexts, then one more; only the extra one may wait
+    read_identity();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int extra = 0; extra < 2; extra++) begin
+        longint stalls;
+        counter_request("stalls before", 1);
+        stalls = snap_part[p][PC_STALLS];
+        for (int i = 0; i < walk_contexts + extra; i++) begin
+          int index;
+          index = model.side_index(p * 128 + i % 4, i % 8 >= 4);
+          send_update(OP_MODIFY, i % 8 >= 4, p * 128 + i % 4, model.book[index][40 + i % 4].price,
+                      model.fresh_quantity(0), model.fresh_orders());
+        end
+        wait_quiet(600);
+        counter_request("stalls after", 1);
+        stalls = snap_part[p][PC_STALLS] - stalls;
+        if (extra == 0 && stalls != 0) fail($sformatf("partition %0d stalled %0d cycles with a context free", p, stalls));
+        if (extra == 1 && stalls == 0) fail($sformatf("partition %0d took more walks than its %0d contexts", p, walk_contexts));
+      end
+    end
+    note($sformatf("deep_walks: each partition took %0d deep walks at once and stalled the next", walk_contexts));
     note("deep_walks: deleting every level from the best");
     for (int p = 0; p < PARTITIONS; p++) begin
       for (int s = 0; s < 4; s++) drain_series(p * 128 + s);
@@ -963,7 +987,9 @@ module obe_engine_tb;
     note("ring: back-to-back frames, foreign nodes and responses pass unchanged");
     frames.delete();
     for (int n = 0; n <= 7; n++) frames.push_back(ring_request(n, REG_SCRATCH, 1'b0, 32'h0));
-    frames.push_back(48'h2000_0000_0000 | ring_request(1, REG_SCRATCH, 1'b0, 32'h5555));
+    for (int n = 0; n <= TOP_NODE; n++) begin
+      frames.push_back(48'h2000_0000_0000 | ring_request(n, REG_SCRATCH, 1'b1, 32'hBAD0_0000 + n));
+    end
     frames.push_back(48'h3000_0000_0000 | ring_request(TOP_NODE, REG_IDENTITY, 1'b0, 32'h0));
     frames.push_back(ring_request(2, REG_SCRATCH, 1'b1, 32'hFFFF_FFFF));
     frames.push_back(ring_request(2, REG_SCRATCH, 1'b0, 32'h0));
@@ -971,7 +997,10 @@ module obe_engine_tb;
     for (int n = 0; n <= TOP_NODE; n++) begin
       if (ring_response[n][31:0] != 32'hA5A5_0000 + n || ring_response[n][44]) fail($sformatf("ring: scratch of node %0d", n));
     end
-    if (ring_response[11][31:0] != 32'hFFFF_FFFF) fail("ring: scratch read right after its write");
+    if (ring_response[15][31:0] != 32'hFFFF_FFFF) fail("ring: scratch read right after its write");
+    for (int n = 0; n <= TOP_NODE; n++) begin
+      if (n != 2) ring_expect(n, REG_SCRATCH, 1'b0, 32'h0, 1'b0, 32'hA5A5_0000 + n, "scratch after passing responses");
+    end
 
     note("ring: snapshot and counter clear");
     for (int p = 0; p < PARTITIONS; p++) prefill(p * 128 + 3, BID, 3, 16);
@@ -1163,6 +1192,25 @@ module obe_engine_tb;
     end
     wait_quiet();
     check_counters("suppression after the second reset");
+
+    // The ring must see a core reset even when it is shorter than one ring cycle, at any phase of ring_clk
+    note("core_reset: rst_n low for two cycles, at four phases of the ring clock");
+    for (int phase = 0; phase < 4; phase++) begin
+      counter_request("before a short reset", 1);
+      @(posedge ring_clk);
+      repeat (1 + 2 * phase) @(negedge clk);
+      rst_n = 1'b0;
+      model.core_reset(suppress_ring);
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+      wait_ready();
+      repeat (10) @(negedge ring_clk);
+      for (int n = 0; n <= TOP_NODE; n++) ring_expect(n, REG_COUNTERS, 1'b0, 32'h0, 1'b1, 32'h0, "counter after a short reset");
+    end
+    send_update(OP_ADD, BID, 300, base_price(300, BID), 32'd40, 16'd1);
+    send_update(OP_MODIFY, BID, 300, base_price(300, BID), 32'd40, 16'd2);
+    wait_quiet();
+    check_counters("after a short reset");
     for (int i = 0; i < 200; i++) send_near(series_of(model.random_below(PARTITIONS), 8), 4, 4);
     wait_quiet();
     check_counters("after second core reset");
@@ -1220,6 +1268,28 @@ module obe_engine_tb;
     wait_quiet();
     model.suppress_core = 1'b1;
     check_counters("after ring reset");
+
+    // Complete results while the ring is held in reset: the core keeps its copy, suppression off
+    note("ring_reset: the core keeps its configuration while the ring is in reset");
+    ring_expect(TOP_NODE, REG_SUPPRESS, 1'b1, 32'h0, 1'b0, 32'h0, "suppression off");
+    suppress_ring = 1'b0;
+    repeat (20) @(negedge ring_clk);
+    model.suppress_core = 1'b0;
+    @(negedge ring_clk);
+    ring_ignore = 1'b1;
+    ring_rst_n = 1'b0;
+    suppress_ring = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      index = model.side_index(s * 64 + 2, ASK);
+      if (model.book[index].size() == 0) send_update(OP_ADD, ASK, s * 64 + 2, base_price(s * 64 + 2, ASK), 32'd3, 16'd1);
+      send_update(OP_MODIFY, ASK, s * 64 + 2, model.book[index][0].price, model.book[index][0].quantity, 16'd7);
+    end
+    wait_quiet(100);
+    ring_rst_n = 1'b1;
+    repeat (3) @(negedge ring_clk);
+    ring_ignore = 1'b0;
+    repeat (20) @(negedge ring_clk);
+    model.suppress_core = 1'b1;
 
     note("ring_reset: the core suppresses again");
     series = 3;
@@ -1526,6 +1596,7 @@ module obe_engine_tb;
   endtask
 
   task automatic run_latency();
+    int first_latency [0:2];
     int latency;
     int worst;
     int index;
@@ -1541,6 +1612,10 @@ module obe_engine_tb;
         note($sformatf("latency: partition %0d opcode %0d: %0d cycles", p, op, latency));
         if (latency < 0) fail("latency: no beat");
         if (latency > worst) worst = latency;
+
+        // The four copies of the partition are one design, so they must agree
+        if (p == 0) first_latency[op] = latency;
+        else if (latency != first_latency[op]) fail($sformatf("latency of partition %0d differs from partition 0", p));
       end
     end
     $display("FIGURE best_update_latency_cycles %0d", worst);
@@ -1621,7 +1696,8 @@ module obe_engine_tb;
     // Allow about three times a run's normal length
     case (test_name)
       "races": limit = 150000;
-      "deep_walks", "errors", "ring", "core_reset": limit = 80000;
+      "deep_walks": limit = 120000;
+      "errors", "ring", "core_reset": limit = 80000;
       default: limit = 40000;
     endcase
     fork

@@ -177,9 +177,11 @@ package obe_tb_pkg;
     logic [127:0] last_beats [$];
     logic [63:0] random_state;
     int same_quantity_pct;
+    int error_pct;
 
     function new();
       same_quantity_pct = 0;
+      error_pct = 0;
       random_state = 64'h9E37_79B9_7F4A_7C15;
       ambiguous_next = 1;
       ambiguous_taken = 0;
@@ -500,6 +502,22 @@ package obe_tb_pkg;
       index = side_index(series, side);
       partition = series / 128;
       size = book[index].size();
+
+      // Fail on purpose: absent level, duplicate level, zero quantity or reserved opcode
+      if (size > 1 && random_below(100) < error_pct) begin
+        depth = random_below(size);
+        price = book[index][depth].price;
+        case (random_below(5))
+          0: beat = update_beat(OP_MODIFY, side, series, price_at_depth(series, side, depth), 32'd5, 16'd1, sequence_number);
+          1: beat = update_beat(OP_DELETE, side, series, price_at_depth(series, side, depth), 32'd0, 16'd0, sequence_number);
+          2: beat = update_beat(OP_ADD, side, series, price, 32'd7, 16'd1, sequence_number);
+          3: beat = update_beat(random_below(2) == 1 ? OP_ADD : OP_MODIFY, side, series, price, 32'd0, 16'd1,
+                                sequence_number);
+          default: beat = update_beat(OP_RESERVED, side, series, price, random_word(), 16'(random_word()), sequence_number);
+        endcase
+        return 1'b1;
+      end
+
       choice = random_below(4);
       if (choice == 2 && (size >= target_depth + 2 || free_nodes(partition) < 64)) choice = 3;
       if (choice == 3 && size <= target_depth - 2) choice = 2;

@@ -16,21 +16,27 @@ global_route
 
 # Route in detail to a clean result
 set drc_file $reports/5_2_route_drc.rpt
+file delete $drc_file
 detailed_route -output_drc $drc_file -droute_end_iter 64 \
   -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -verbose 1
 
 # Count what the router left
-set violations 0
-if {[file exists $drc_file]} {
-  set handle [open $drc_file]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*violation type} $line]} {
-      incr violations
-    }
-  }
-  close $handle
+if {![file exists $drc_file]} {
+  error "the router wrote no violation report"
 }
+set violations 0
+set handle [open $drc_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*violation type} $line]} {
+    incr violations
+  }
+}
+close $handle
 puts "detailed route: $violations violations"
+if {$violations > 0} {
+  write_db $::env(OUT)_failed.odb
+  error "detailed route left $violations violations, kept in $::env(OUT)_failed.odb"
+}
 
 # Fill every gap in the rows
 # Fillers alone go in after routing, because decap cells carry M1 that can crowd the routed wires.
@@ -58,7 +64,3 @@ report_checks -scene FF -path_delay min -group_path_count 10 -format full_clock_
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_electrical.rpt
 stage_summary $reports/5_route_summary.rpt
 check_port_spread $reports/5_route_port_spread.rpt $::env(PORT_SPREAD_LIMIT)
-
-if {$violations > 0} {
-  error "detailed route left $violations violations"
-}

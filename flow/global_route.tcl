@@ -10,7 +10,7 @@ set_dont_use $::env(DONT_USE)
 set reports $::env(REPORTS)
 file mkdir $reports
 
-# Keep signals and clocks on M2 to M6; M6 also carries the supply pins
+# Keep signals and clocks on M2 to M6, below the supply layers
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
 
 # Route once to time the repairs on real routes
@@ -26,7 +26,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
-# Route again; any overflow left stops the stage
+# Route again and stop on any overflow
 utl::teeStringBegin
 global_route -verbose -congestion_report_file $reports/5_1_grt_congestion.rpt
 set route_log [utl::teeStringEnd]

@@ -2,7 +2,7 @@
 
 .PHONY: cts-obe_partition route-obe_partition final-obe_partition
 
-# Start from the placed partition; ROUTE_FROM=build/route/3_place takes a kept copy instead
+# Start from the placed partition, or from a kept copy given as ROUTE_FROM=build/route/NAME
 ROUTE_FROM ?= $(PART)/3_place
 ROUTE_SDC ?= $(PART_SDC)
 ROUTE_COMMON := flow/route_common.tcl $(FLOW_COMMON) mk/route.mk
@@ -52,7 +52,8 @@ $(PART)/6_final.odb: $(call sums,$(PART)/5_route.odb $(ROUTE_SDC) flow/finish.tc
 
 $(PART)/6_final.def $(PART)/6_final.v: $(PART)/6_final.odb ;
 
-# Stream the final DEF with the cells' layouts; the SRAMs have none in the kit and stay empty cells
+# Stream the final DEF with the cells' layouts
+# The kit has no layout of the SRAMs, so they stay empty cells.
 PYTHON_EXE ?= python3
 GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 

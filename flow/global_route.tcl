@@ -10,7 +10,7 @@ set_dont_use $::env(DONT_USE)
 set reports $::env(REPORTS)
 file mkdir $reports
 
-# Keep signals and clocks on M2 to M6, below the supply layers
+# Keep signals and clocks on M2 up to the partition's top layer
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
 
 # Route once to time the repairs on real routes

@@ -338,6 +338,7 @@ module obe_engine_tb;
     if (request[45] || request[42:40] > 3'd4) return response == request;
     if (!response[45]) return 1'b0;
     if (response[47:46] != request[47:46] || response[43:32] != request[43:32]) return 1'b0;
+    if (response[44] && response[31:0] != 32'd0) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -806,8 +807,8 @@ module obe_engine_tb;
     prefill_partitions(4'b1111, 4, 48, 64);
     wait_quiet();
     check_counters("after fill");
-    note("deep_walks: 1200 updates anywhere in the books, one in ten failing");
-    model.error_pct = 10;
+    note("deep_walks: 1200 updates anywhere in the books, one in four failing");
+    model.error_pct = 25;
     for (int i = 0; i < 1200; i++) send_near(series_of(i % PARTITIONS, 4), 60, 48);
     model.error_pct = 0;
     wait_quiet(600);
@@ -936,6 +937,7 @@ module obe_engine_tb;
     wait_quiet();
     tob_ready_pct = 50;
     model.same_quantity_pct = 25;
+    model.error_pct = 5;
     note("backpressure: tob_tready random, with long stalls, a quarter of modifies keeping their quantity");
     fork
       begin
@@ -980,7 +982,10 @@ module obe_engine_tb;
       ring_expect(n, 8'h0F, 1'b1, 32'h1234, 1'b1, 32'h0, "unused address write");
       ring_expect(n, 8'hFF, 1'b0, 32'h0, 1'b1, 32'h0, "unused address");
       ring_expect(n, n == TOP_NODE ? 8'h14 : 8'h1B, 1'b0, 32'h0, 1'b1, 32'h0, "address past the counters");
+      ring_expect(n, REG_IDENTITY, 1'b1, 32'h1234_5678, 1'b1, 32'h0, "identity write");
+      ring_expect(n, REG_COUNTERS + 1, 1'b1, 32'h1234_5678, 1'b1, 32'h0, "counter write");
     end
+    read_identity();
     for (int p = 0; p < PARTITIONS; p++) ring_expect(p, REG_SUPPRESS, 1'b0, 32'h0, 1'b1, 32'h0, "no suppression enable");
     ring_expect(TOP_NODE, REG_SUPPRESS, 1'b0, 32'h0, 1'b0, 32'h1, "suppression enable after reset");
 
@@ -1125,10 +1130,8 @@ module obe_engine_tb;
       ring_expect(n, REG_COUNTERS, 1'b0, 32'h0, 1'b1, 32'h0, "counter read in core reset");
       ring_expect(n, REG_SCRATCH, 1'b0, 32'h0, 1'b0, 32'h600D_0000 + n, "scratch in core reset");
     end
-    ring_access(0, REG_SNAPSHOT, 1'b1, 32'h1);
-    if (!ring_last_error) fail("ring: snapshot write in core reset gave no error");
-    ring_access(TOP_NODE, REG_CLEAR, 1'b1, 32'h1);
-    if (!ring_last_error) fail("ring: counter clear write in core reset gave no error");
+    ring_expect(0, REG_SNAPSHOT, 1'b1, 32'h1, 1'b1, 32'h0, "snapshot write in core reset");
+    ring_expect(TOP_NODE, REG_CLEAR, 1'b1, 32'h1, 1'b1, 32'h0, "counter clear write in core reset");
 
     // Offer a beat before feed_tready rises, so it is taken in the first ready cycle
     send_update(OP_ADD, BID, 256 + 1, 32'd777, 32'd5, 16'd1);

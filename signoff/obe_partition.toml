@@ -79,3 +79,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after the first global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through the two-flop reset synchroniser of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.snapshot_request", "u_ring_node.clear_request", "u_ring_node.snapshot_ack", "u_ring_node.clear_ack", "u_ring_node.reset_report", "u_ring_node.u_core_reset_status_sync.stage2"]
+reason = "four-phase request and acknowledge levels of the snapshot and clear handshakes, and the core reset report and its echo, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_held"]
+reason = "the counter snapshot is held from the core's acknowledge until the next request, and the ring reads it only once the synchronised acknowledge has marked it ready"

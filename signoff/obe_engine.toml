@@ -79,3 +79,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after the first global placement"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_partition_*.rst_n", "u_partition_*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition takes the raw resets into its own two-flop reset synchronisers, which its own crossing check verifies"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through the two-flop reset synchroniser of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.snapshot_request", "u_ring_node.clear_request", "u_ring_node.snapshot_ack", "u_ring_node.clear_ack", "u_ring_node.reset_report", "u_ring_node.u_core_reset_status_sync.stage2", "u_ring_node.g_config.config_toggle"]
+reason = "four-phase request and acknowledge levels of the snapshot and clear handshakes, the core reset report and its echo, and the configuration toggle, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_held", "u_ring_node.suppress_ring"]
+reason = "the counter snapshot is held from the core's acknowledge until the next request and read by the ring only once the synchronised acknowledge has marked it ready; the suppression enable is held on the ring side and taken by the core only when the synchronised toggle moves"

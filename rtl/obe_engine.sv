@@ -194,6 +194,16 @@ module obe_engine (
     .read_data  (sram_read_data[1])
   );
 
+  // Check one access a cycle at each top-of-book SRAM
+  always_ff @(posedge core_clk) begin
+    if (!reset) begin
+      for (int m = 0; m < 2; m++) begin
+        assert (!(sram_read[m] && sram_write[m]))
+          else $error("obe_engine: top-of-book SRAM %0d read and written in one cycle", m);
+      end
+    end
+  end
+
   // Top-of-book output
   tob_tx u_tob_tx (
     .clk        (core_clk),

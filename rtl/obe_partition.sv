@@ -248,6 +248,18 @@ module obe_partition #(
     .read_data  (bank_sram_read_data[3])
   );
 
+  // Check one access a cycle at every SRAM
+  always_ff @(posedge gated_clk) begin
+    if (!core_reset) begin
+      assert (!(header_sram_read && header_sram_write))
+        else $error("obe_partition: header SRAM read and written in one cycle");
+      for (int b = 0; b < 4; b++) begin
+        assert (!(bank_sram_read[b] && bank_sram_write[b]))
+          else $error("obe_partition: bank %0d read and written in one cycle", b);
+      end
+    end
+  end
+
   // Only price, quantity, orders and links are read back
   for (genvar b = 0; b < 4; b++) begin : g_read_data
     assign bank_read_data[b] = bank_sram_read_data[b][99:0];

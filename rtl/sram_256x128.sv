@@ -18,11 +18,4 @@ module sram_256x128 (
     .ce_in   (read | write)
   );
 
-  // Check one access a cycle
-  // Unknown enables before reset are left to the four-state checks.
-  always_ff @(posedge clk) begin
-    assert (!(read === 1'b1 && write === 1'b1))
-      else $error("sram_256x128: read and write in one cycle");
-  end
-
 endmodule

@@ -11,8 +11,8 @@ module obe_engine_tb;
   real ring_period_ns = 10.0;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   longint cycle = 0;
   longint ring_cycle = 0;
 
@@ -538,6 +538,8 @@ module obe_engine_tb;
 
   task automatic power_up();
     longint start;
+    // Fall before the first clock edge, so the reset synchronisers clear whatever state the power-up left
+    #(clk_period_ns / 8.0);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     tob_ignore = 1'b1;

@@ -1114,6 +1114,11 @@ module obe_engine_tb;
     note("core_reset: books in partitions 2 and 3, then traffic to 0 and 1 only");
     prefill_partitions(4'b1100, 8, 4, 16);
     prefill_partitions(4'b0011, 16, 4, 16);
+
+    // Put a level on the last header row of every partition, which initialisation clears last
+    for (int p = 0; p < PARTITIONS; p++) begin
+      send_update(OP_ADD, ASK, p * 128 + 127, base_price(p * 128 + 127, ASK), 32'd7, 16'd1);
+    end
     wait_quiet();
     check_counters("before reset");
     ring_expect(TOP_NODE, REG_SUPPRESS, 1'b1, 32'h0, 1'b0, 32'h0, "suppression off");
@@ -1163,6 +1168,9 @@ module obe_engine_tb;
         send_update(OP_DELETE, BID, p * 128 + s, base_price(p * 128 + s, BID), 32'd0, 16'd0);
         send_update(OP_MODIFY, ASK, p * 128 + s, base_price(p * 128 + s, ASK), 32'd5, 16'd1);
       end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      send_update(OP_MODIFY, ASK, p * 128 + 127, base_price(p * 128 + 127, ASK), 32'd5, 16'd1);
     end
     prefill(384 + 1, ASK, 3, 16);
     index = model.side_index(384 + 1, ASK);
@@ -1617,6 +1625,9 @@ module obe_engine_tb;
         note($sformatf("latency: partition %0d opcode %0d: %0d cycles", p, op, latency));
         if (latency < 0) fail("latency: no beat");
         if (latency > worst) worst = latency;
+
+        // The plan's latency table gives 10 edges for an add or modify at the best and 13 for a delete of the best
+        if (latency != ((op == 2) ? 13 : 10)) fail($sformatf("latency: partition %0d opcode %0d took %0d cycles, not as planned", p, op, latency));
 
         // The four copies of the partition are one design, so they must agree
         if (p == 0) first_latency[op] = latency;

@@ -1,0 +1,35 @@
+Runs
+====
+
+Every run that decided something has a record in this folder.
+The table lists the runs in order, with the commit whose files they used.
+Slack is at SS with the functional constraints (hold at FF once extracted), in ps.
+Placement slack is with ideal clocks, OCV derates, uncertainty, scan flops and clock gates in.
+
+==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
+Run  Commit   Level         Stage         Cells   WNS     TNS    Hold   Overflow DRC    Area (um2) Record
+==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
+1    8745ca9  obe_partition synthesis     56,415  -35     -344   \-     \-       \-     14,001     context sizing (16 contexts)
+1    8745ca9  obe_engine    synthesis     20,621  -81     -2,820 \-     \-       \-     5,764      context sizing
+2    8745ca9  obe_partition synthesis     44,885  -50     -1,441 \-     \-       \-     12,616     context sizing (12 contexts)
+3    905ef93  obe_partition placement     43,151  +87.7   0      +28.6  0        \-     24,898     placement
+3    905ef93  obe_engine    placement     20,504  +71.6   0      +30.4  0        \-     117,812    placement
+4    a9f9f80  obe_partition routed, GDS   43,151  +38.6   0      +8.2   0        0      24,898     partition route
+5    60dfe1d  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     partition sign-off
+==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
+
+Cells are logic cells as sign-off's size check counts them, and the area is the die once a layout exists, the
+synthesised cell and macro area before.
+Synthesis slack is the report's, with ideal clocks and wires by fan-out, before any buffering.
+
+Function and CI
+---------------
+
+==== ======== =========================================================================================================
+Run  Commit   Result
+==== ======== =========================================================================================================
+6    60dfe1d  ``make bench``: 12 passed, 0 failed; engine 1,000 and partition 545 updates per 1,000 cycles, latency 13
+7    60dfe1d  all twelve runs from three random power-up states (Verilator, random reset): 36 passed
+8    45b406b  ``bash .ci/run`` in a fresh clone with an empty HOME: 11 passed, 1 failed (the engine's mutant draw), 29 min
+9    4c61da6  sign-off mutants of the engine: 25 of 30 over all modules (26 needed), control draw passed
+==== ======== =========================================================================================================

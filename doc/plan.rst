@@ -321,10 +321,34 @@ Each bus of about 130 pins fits its 10 um mouth only when spread over M2, M4 and
 No channel is wider than 12 um.
 The clock, resets, ring and scan pins sit on the south edge at the spine.
 
+The flow builds the partition at 128.79 x 193.32 um, 54.0% full at the floorplan.
+The four banks stand flush with the far end, the outer two flush with the side edges so that no row narrower than a
+tap pitch is left beside them.
+The two banks of a pair are 4.32 um apart, exactly two halos, so the gap holds no rows and stays free for the outer
+bank's pins, which escape on M4 and climb to M6 over the inner bank.
+The walk region between the pairs is 61.8 um wide, wider than the first plan's 40 um because the partition grew.
+The header SRAM is MY, its pins facing the ports, under the walk region and 8.64 um below the banks.
+All 345 partition ports sit on M4 on the east edge, between 2 and 68 um from the end nearest the engine's centre
+line, four M4 tracks apart, grouped from the centre line: dispatch link, clocks, resets and test, result link and
+ring.
+M4 alone keeps every pin on the top's tracks in all four orientations, and the row count is chosen so that the
+mirrored copies' pins land on those tracks.
+The root gate is placed beside the ``clk`` pin.
+
+The engine is 294.03 x 400.68 um, with a 36 um spine and a 9.72 um channel.
+``u_tob_sram_0`` (MY) stands in the upper spine and ``u_tob_sram_1`` (R0) in the lower, both upright with their pins
+facing the spine's centre, above and below the partitions' port spans so that they do not shadow them.
+The feed pins enter on M4 and M6 at the west end of the channel and the top-of-book pins leave at its east end.
+M2 was tried for the channel pins, and the pin placer found no free track near the rails.
+
 Power grid and IR
 -----------------
 
 Partitions route signals on M1 to M6 and take their supply on M6 straps.
+A partition has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um pitch with its supply pins on the M6
+straps, and a macro grid that joins each SRAM's M4 supply pins to the M5 straps.
+The engine adds M7 straps at a 10.8 um pitch across the die, which join the partitions' M6 pins, M8 straps at 25 um
+and M9 straps for the bumps, each net every 50 um and the two nets 25 um apart.
 The top routes signals up to M7, and M8 and M9 carry supply only.
 M9 takes the bumps, whose arrays for VDD and VSS each have a 50 um pitch, offset by half a pitch.
 The top joins the partitions' M6 straps from M7.

@@ -81,3 +81,21 @@ No.    Change and why the bench missed it
 
 The bench then gained two checks: ``core_reset`` puts a level on the last header row of every partition before the
 reset and expects it gone after, and ``latency`` holds each partition to the plan's 10 and 13 edges exactly.
+
+Second run
+----------
+
+The same command ran again on commit f745f99, with the two new bench checks and the same layout, in 35 minutes.
+Every check passed, the mutant draws with 27 of 30 over all modules and 18 of 20 in control logic, and the figures
+above were unchanged:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2065 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS obe_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The three survivors left over all modules are mutants 6, 8 and 22 of the table above, and the two in control logic
+hold a header verdict term and one age-order term at a constant.

@@ -16,6 +16,7 @@ Run  Commit   Level         Stage         Cells   WNS     TNS    Hold   Overflow
 3    905ef93  obe_engine    placement     20,504  +71.6   0      +30.4  0        \-     117,812    placement
 4    a9f9f80  obe_partition routed, GDS   43,151  +38.6   0      +8.2   0        0      24,898     partition route
 5    60dfe1d  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     partition sign-off
+12   f745f99  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     partition sign-off (PASS)
 ==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
 
 Cells are logic cells as sign-off's size check counts them, and the area is the die once a layout exists, the
@@ -32,4 +33,6 @@ Run  Commit   Result
 7    60dfe1d  all twelve runs from three random power-up states (Verilator, random reset): 36 passed
 8    45b406b  ``bash .ci/run`` in a fresh clone with an empty HOME: 11 passed, 1 failed (the engine's mutant draw), 29 min
 9    4c61da6  sign-off mutants of the engine: 25 of 30 over all modules (26 needed), control draw passed
+10   5cb8e24  sign-off mutants after two new bench checks: partition 27 of 30 and 18 of 20 (pass), engine 25 of 30 (open)
+11   f745f99  ``bash .ci/run`` in a fresh clone with an empty HOME: 12 passed, 0 failed, 19 min
 ==== ======== =========================================================================================================

@@ -484,7 +484,7 @@ Verification
 ------------
 
 A transaction-level reference model (``model/obe_model.py``) follows the interface specification.
-The self-checking testbench ``obe_engine_tb`` is written from the specification by another author than the RTL, and
+The self-checking testbench ``obe_engine_tb`` is written from the specification independently of the RTL, and
 tests the partition where it stands in the engine.
 Its runs are listed in the design review table (*Glaucous-OBE design review*).
 Two Murphi models, run by ``make model``, check the credit links with a reset of either end and the partition

@@ -2,7 +2,7 @@ Placement of both levels at 12 contexts
 =======================================
 
 Both levels were built from synthesis through floorplan, scan swap, global placement with scan stitching and
-detailed placement with ``make place BUILD=build/lead/flow THREADS=6`` on the RTL of commit 905ef93 (the bench-only
+detailed placement with ``make place BUILD=build/placement-run THREADS=6`` on the RTL of commit 905ef93 (the bench-only
 commits up to 45b406b change nothing that the flow reads).
 Timing is at SS with the functional constraints, ideal clocks, scan flops, the clock gates, 5% OCV derates (10% on the
 SRAMs) and the 33 ps setup uncertainty.

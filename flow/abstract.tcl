@@ -2,9 +2,20 @@
 
 source [file dirname [info script]]/load.tcl
 read_db $::env(IN).odb
+
+# A routed partition is timed with its built tree and extracted wires, so that the view carries the clock's
+# insertion delay and the real arcs; a placed one with ideal clocks and estimated wires
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 read_rc
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view of this session's corner
 if {$::env(LIBERTY) ne ""} {

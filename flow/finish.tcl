@@ -31,6 +31,16 @@ if {$violations > 0} {
   error "the routed design breaks $violations rules"
 }
 
+# Antenna rules
+# The kit's technology LEF carries no antenna rules and the library no diode cell, so the check has no rule to
+# apply and the router's antenna repair nothing to act on; the count is reported all the same.
+set antenna_file $reports/6_final_antenna.rpt
+set antenna_violations [check_antennas -report_file $antenna_file]
+puts "final: $antenna_violations antenna violations"
+if {$antenna_violations > 0} {
+  error "the routed design breaks $antenna_violations antenna rules"
+}
+
 # Write the final views, the netlist without fillers
 write_def $::env(OUT).def
 write_db $::env(OUT).odb

@@ -53,14 +53,17 @@ $(PART)/3_place.odb: $(call sums,$(PART)/3_1_place_gp.odb $(PART_SDC) flow/detai
 	  $(call pnr_run,flow/detail_place.tcl,$(PART)/logs/3_place.log)
 
 # Partition abstract, one corner a session, from constraints without driving cells
-PART_ABSTRACT_SOURCE ?= $(PART)/3_place
+# The routed partition with its extracted wires is the source; PART_ABSTRACT_SOURCE=$(PART)/3_place with an empty
+# PART_ABSTRACT_SPEF gives an early view from the placement, with ideal clocks.
+PART_ABSTRACT_SOURCE ?= $(PART)/6_final
+PART_ABSTRACT_SPEF ?= $(PART)/5_route.spef
 ABSTRACT := $(PART)/abstract
 
-$(ABSTRACT)/obe_partition.lef: $(call sums,$(PART_ABSTRACT_SOURCE).odb $(PART_SDC) flow/abstract.tcl $(FLOW_COMMON))
+$(ABSTRACT)/obe_partition.lef: $(call sums,$(PART_ABSTRACT_SOURCE).odb $(PART_ABSTRACT_SPEF) $(PART_SDC) flow/abstract.tcl $(FLOW_COMMON))
 	@mkdir -p $(@D) $(PART)/logs
 	for corner in SS TT FF; do \
 	  lef=; if [ $$corner = SS ]; then lef=$@; fi; \
-	  IN=$(PART_ABSTRACT_SOURCE) SDC=$(PART_SDC) NO_DRIVING_CELLS=1 LIB_CORNER=$$corner \
+	  IN=$(PART_ABSTRACT_SOURCE) SPEF=$(PART_ABSTRACT_SPEF) SDC=$(PART_SDC) NO_DRIVING_CELLS=1 LIB_CORNER=$$corner \
 	    LIBERTY=$(ABSTRACT)/obe_partition_$$corner.lib LEF=$$lef \
 	    $(call pnr_run,flow/abstract.tcl,$(PART)/logs/abstract_$$corner.log) || exit 1; \
 	done

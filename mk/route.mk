@@ -51,6 +51,7 @@ $(PART)/6_final.odb: $(call sums,$(PART)/5_route.odb $(ROUTE_SDC) flow/finish.tc
 	  $(call pnr_run,flow/finish.tcl,$(PART)/logs/6_final.log)
 
 $(PART)/6_final.def $(PART)/6_final.v: $(PART)/6_final.odb ;
+$(PART)/5_route.spef: $(PART)/5_route.odb ;
 
 # Stream the final DEF with the cells' layouts
 # The kit has no layout of the SRAMs, so they stay empty cells.
@@ -62,3 +63,49 @@ $(PART)/6_final.gds: $(call sums,$(PART)/6_final.def scripts/merge_gds.py)
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(GDS_FILES) --allow-empty 'fakeram_.*' \
 	  --out $@ > $(PART)/logs/6_final_gds.log 2>&1 || { tail $(PART)/logs/6_final_gds.log; exit 1; }
 	@tail -1 $(PART)/logs/6_final_gds.log
+
+# Engine: clock tree, routing and final views on the partition's views of each corner
+ENGINE_ROUTE_FROM ?= $(ENGINE)/3_place
+ENGINE_ROUTE_SDC ?= $(ENGINE_SDC)
+ENGINE_ROUTE_STAGES := $(addprefix $(ENGINE)/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)
+$(ENGINE_ROUTE_STAGES): THREADS := $(ROUTE_THREADS)
+ENGINE_ROUTE_VIEWS := $(ABSTRACT)/obe_partition.lef $(ABSTRACT)/obe_partition_SS.lib $(ABSTRACT)/obe_partition_FF.lib
+
+ENGINE_ROUTE_ENV = TOP_LAYER=$(ENGINE_TOP_LAYER) SDC=$(ENGINE_ROUTE_SDC) SCAN_CONTROLS_FREE=1 \
+  LIBS_SS="$(LIBS_SS) $(ABSTRACT)/obe_partition_SS.lib" LIBS_FF="$(LIBS_FF) $(ABSTRACT)/obe_partition_FF.lib" \
+  REPORTS=$(ENGINE)/reports CTS_TREE_HOOK=$(CTS_TREE_HOOK) CTS_MAX_SKEW=$(CTS_MAX_SKEW) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES)
+ENGINE_ROUTE_COMMON := $(ROUTE_COMMON) $(ENGINE_ROUTE_VIEWS)
+
+.PHONY: cts-obe_engine route-obe_engine final-obe_engine
+cts-obe_engine: $(ENGINE)/4_cts.odb
+route-obe_engine: $(ENGINE)/5_route.odb
+final-obe_engine: $(ENGINE)/6_final.gds
+
+$(ENGINE)/4_cts.odb: $(call sums,$(ENGINE_ROUTE_FROM).odb $(ENGINE_ROUTE_SDC) flow/cts_engine.tcl $(CTS_TREE_HOOK) $(ENGINE_ROUTE_COMMON))
+	@mkdir -p $(ENGINE)/logs
+	IN=$(ENGINE_ROUTE_FROM) OUT=$(basename $@) $(ENGINE_ROUTE_ENV) \
+	  $(call pnr_run,flow/cts_engine.tcl,$(ENGINE)/logs/4_cts.log)
+
+$(ENGINE)/5_1_grt.odb: $(call sums,$(ENGINE)/4_cts.odb $(ENGINE_ROUTE_SDC) flow/global_route.tcl $(ENGINE_ROUTE_COMMON))
+	IN=$(ENGINE)/4_cts OUT=$(basename $@) $(ENGINE_ROUTE_ENV) \
+	  $(call pnr_run,flow/global_route.tcl,$(ENGINE)/logs/5_1_grt.log)
+
+$(ENGINE)/5_route.odb: $(call sums,$(ENGINE)/5_1_grt.odb $(ENGINE_ROUTE_SDC) flow/detail_route.tcl $(ENGINE_ROUTE_COMMON))
+	IN=$(ENGINE)/5_1_grt OUT=$(basename $@) $(ENGINE_ROUTE_ENV) \
+	  $(call pnr_run,flow/detail_route.tcl,$(ENGINE)/logs/5_route.log)
+
+$(ENGINE)/6_final.odb: $(call sums,$(ENGINE)/5_route.odb $(ENGINE_ROUTE_SDC) flow/finish.tcl $(ENGINE_ROUTE_COMMON))
+	IN=$(ENGINE)/5_route OUT=$(basename $@) $(ENGINE_ROUTE_ENV) \
+	  $(call pnr_run,flow/finish.tcl,$(ENGINE)/logs/6_final.log)
+
+$(ENGINE)/6_final.def $(ENGINE)/6_final.v: $(ENGINE)/6_final.odb ;
+$(ENGINE)/5_route.spef: $(ENGINE)/5_route.odb ;
+
+# Stream the engine with the routed partition's own layout in each of its four places
+$(ENGINE)/6_final.gds: $(call sums,$(ENGINE)/6_final.def $(PART)/6_final.gds $(ABSTRACT)/obe_partition.lef scripts/merge_gds.py)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ENGINE)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ABSTRACT)/obe_partition.lef --gds $(GDS_FILES) \
+	  --block obe_partition=$(PART)/6_final.gds --allow-empty 'fakeram_.*' \
+	  --out $@ > $(ENGINE)/logs/6_final_gds.log 2>&1 || { tail $(ENGINE)/logs/6_final_gds.log; exit 1; }
+	@tail -1 $(ENGINE)/logs/6_final_gds.log

@@ -14,6 +14,8 @@ def parse_args():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt) of the platform")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the standard cells and macros")
+    parser.add_argument("--block", nargs="*", default=[], metavar="NAME=GDS",
+                        help="hardened blocks: the cell NAME takes the top cell of the same name from GDS")
     parser.add_argument("--allow-empty", default="", help="regular expression of cells that may have no layout")
     parser.add_argument("--pin-datatype", type=int, default=251, help="datatype of the DEF pin shapes")
     parser.add_argument("--out", required=True, help="GDS to write")
@@ -45,6 +47,55 @@ def main():
     for gds in args.gds:
         print(f"merge_gds: reading {gds}")
         layout.read(gds)
+
+    # Fill each hardened block from its own layout
+    # The block's cells are taken by name where the layout already holds them with content (the library cells and
+    # the vias), so that none is drawn twice; the rest of its tree is copied in.
+    for block in args.block:
+        name, _, gds = block.partition("=")
+        if not gds or not layout.has_cell(name):
+            print(f"merge_gds: ERROR: block {block!r} names no cell of the design")
+            return 1
+        print(f"merge_gds: reading block {name} from {gds}")
+        source = db.Layout()
+        source.read(gds)
+        if not source.has_cell(name):
+            print(f"merge_gds: ERROR: {gds} has no cell {name}")
+            return 1
+        if abs(source.dbu - layout.dbu) > 1e-12:
+            print(f"merge_gds: ERROR: {gds} has a database unit of {source.dbu}, the design {layout.dbu}")
+            return 1
+        mapped = {}
+
+        def import_cell(cell, target_index=None):
+            if cell.cell_index() in mapped:
+                return mapped[cell.cell_index()]
+            cell_name = cell.name
+            if target_index is None and layout.has_cell(cell_name) and not layout.cell(cell_name).is_empty():
+                # A cell of the same name but another outline, such as a via of other cuts, gets a name of its own
+                if layout.cell(cell_name).bbox() == cell.bbox():
+                    mapped[cell.cell_index()] = layout.cell(cell_name).cell_index()
+                    return mapped[cell.cell_index()]
+                cell_name = f"{name}_{cell_name}"
+                print(f"merge_gds: {cell.name} of {name} differs from the design's and becomes {cell_name}")
+            if target_index is None:
+                target = layout.cell(cell_name) if layout.has_cell(cell_name) else layout.create_cell(cell_name)
+            else:
+                target = layout.cell(target_index)
+            mapped[cell.cell_index()] = target.cell_index()
+            for index in source.layer_indexes():
+                shapes = cell.shapes(index)
+                if not shapes.is_empty():
+                    target.shapes(layout.layer(source.get_info(index))).insert(shapes)
+            for instance in cell.each_inst():
+                array = instance.cell_inst.dup()
+                array.cell_index = import_cell(source.cell(instance.cell_index))
+                target.insert(array)
+            return target.cell_index()
+
+        block_cell = layout.cell(name)
+        import_cell(source.cell(name), block_cell.cell_index())
+        print(f"merge_gds: block {name} filled, {len(mapped)} cells of its tree")
 
     # Keep the design's own tree alone
     merged = db.Layout()

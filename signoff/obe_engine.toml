@@ -25,7 +25,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "obe_partition"
 lef = "build/obe_partition/abstract/obe_partition.lef"
-gds = "build/obe_partition/final.gds"
+gds = "build/obe_partition/6_final.gds"
 lib = { slow = "build/obe_partition/abstract/obe_partition_SS.lib", typical = "build/obe_partition/abstract/obe_partition_TT.lib", fast = "build/obe_partition/abstract/obe_partition_FF.lib" }
 
 # Ports that the locked limits leave out: feed and top of book in shift, scan in func, and the drivers of the rest
@@ -103,3 +103,9 @@ reason = "four-phase request and acknowledge levels of the snapshot and clear ha
 scheme = "qualified"
 from = ["u_ring_node.snapshot_held", "u_ring_node.suppress_ring"]
 reason = "the counter snapshot is held from the core's acknowledge until the next request and read by the ring only once the synchronised acknowledge has marked it ready; the suppression enable is held on the ring side and taken by the core only when the synchronised toggle moves"
+
+# Supply feed at the bumps of the plan, on the M9 straps
+[power]
+# Bump feed points, written by scripts/bump_sources.py from the routed engine: one a bump, 8 rows 50 um apart
+sources.VDD = [["M9", 37.716, 25.0], ["M9", 37.716, 75.0], ["M9", 37.716, 125.0], ["M9", 37.716, 175.0], ["M9", 37.716, 225.0], ["M9", 37.716, 275.0], ["M9", 37.716, 325.0], ["M9", 37.716, 375.0], ["M9", 87.716, 25.0], ["M9", 87.716, 75.0], ["M9", 87.716, 125.0], ["M9", 87.716, 175.0], ["M9", 87.716, 225.0], ["M9", 87.716, 275.0], ["M9", 87.716, 325.0], ["M9", 87.716, 375.0], ["M9", 137.716, 25.0], ["M9", 137.716, 75.0], ["M9", 137.716, 125.0], ["M9", 137.716, 175.0], ["M9", 137.716, 225.0], ["M9", 137.716, 275.0], ["M9", 137.716, 325.0], ["M9", 137.716, 375.0], ["M9", 187.716, 25.0], ["M9", 187.716, 75.0], ["M9", 187.716, 125.0], ["M9", 187.716, 175.0], ["M9", 187.716, 225.0], ["M9", 187.716, 275.0], ["M9", 187.716, 325.0], ["M9", 187.716, 375.0], ["M9", 237.716, 25.0], ["M9", 237.716, 75.0], ["M9", 237.716, 125.0], ["M9", 237.716, 175.0], ["M9", 237.716, 225.0], ["M9", 237.716, 275.0], ["M9", 237.716, 325.0], ["M9", 237.716, 375.0], ["M9", 287.716, 25.0], ["M9", 287.716, 75.0], ["M9", 287.716, 125.0], ["M9", 287.716, 175.0], ["M9", 287.716, 225.0], ["M9", 287.716, 275.0], ["M9", 287.716, 325.0], ["M9", 287.716, 375.0]]
+sources.VSS = [["M9", 12.716, 25.0], ["M9", 12.716, 75.0], ["M9", 12.716, 125.0], ["M9", 12.716, 175.0], ["M9", 12.716, 225.0], ["M9", 12.716, 275.0], ["M9", 12.716, 325.0], ["M9", 12.716, 375.0], ["M9", 62.716, 25.0], ["M9", 62.716, 75.0], ["M9", 62.716, 125.0], ["M9", 62.716, 175.0], ["M9", 62.716, 225.0], ["M9", 62.716, 275.0], ["M9", 62.716, 325.0], ["M9", 62.716, 375.0], ["M9", 112.716, 25.0], ["M9", 112.716, 75.0], ["M9", 112.716, 125.0], ["M9", 112.716, 175.0], ["M9", 112.716, 225.0], ["M9", 112.716, 275.0], ["M9", 112.716, 325.0], ["M9", 112.716, 375.0], ["M9", 162.716, 25.0], ["M9", 162.716, 75.0], ["M9", 162.716, 125.0], ["M9", 162.716, 175.0], ["M9", 162.716, 225.0], ["M9", 162.716, 275.0], ["M9", 162.716, 325.0], ["M9", 162.716, 375.0], ["M9", 212.716, 25.0], ["M9", 212.716, 75.0], ["M9", 212.716, 125.0], ["M9", 212.716, 175.0], ["M9", 212.716, 225.0], ["M9", 212.716, 275.0], ["M9", 212.716, 325.0], ["M9", 212.716, 375.0], ["M9", 262.716, 25.0], ["M9", 262.716, 75.0], ["M9", 262.716, 125.0], ["M9", 262.716, 175.0], ["M9", 262.716, 225.0], ["M9", 262.716, 275.0], ["M9", 262.716, 325.0], ["M9", 262.716, 375.0]]

@@ -47,3 +47,15 @@ model-test:
 # Regenerate the directed cases from the model
 cases:
 	python3 model/gen_cases.py
+
+# Clock gating and reset hold bench, inside the engine's hierarchy
+GATING_DIR ?= $(BUILD)/gating
+.PHONY: bench-gating
+bench-gating:
+	@test -f "$(BENCH_CELLS)" || { echo "missing clock gate model $(BENCH_CELLS) (is FLOW_HOME set?)"; exit 1; }
+	mkdir -p $(GATING_DIR)
+	verilator --binary --timing -Wno-fatal -j 2 --top-module obe_gating_tb -Mdir $(GATING_DIR) \
+	  $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_RTL) tb/obe_tb_pkg.sv tb/obe_gating_tb.sv > $(GATING_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(GATING_DIR)/build.log; exit 1; }
+	$(GATING_DIR)/Vobe_gating_tb +test=gating +period_ns=$(BENCH_PERIOD_NS) | tee $(GATING_DIR)/run.log | grep -v '^- '
+	@test "$$(grep -v '^- ' $(GATING_DIR)/run.log | tail -n 1)" = "BENCH PASS"

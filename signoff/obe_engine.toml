@@ -14,6 +14,12 @@ sdc = ["constraints/obe_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/obe_engine.shift.sdc"]
 
+# Clock gates and reset hold, seen at the gated clocks and reset_active of every level
+[[extra_bench]]
+top = "obe_gating_tb"
+files = ["tb/obe_tb_pkg.sv", "tb/obe_gating_tb.sv"]
+plusargs = ["+test=gating"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -57,5 +57,11 @@ scan-chains: $(SCAN_CELLS)
 SCAN_NEGATIVE := $(SCAN_DIR)/negative
 scan-chains-negative: scan-chains
 	@$(PYTHON) scripts/plant_scan_faults.py $(SCAN_DIR)/obe_partition.chains $(SCAN_NETLIST_obe_partition) $(SCAN_NEGATIVE)
+	@if $(PYTHON) scripts/trace_scan_chains.py --top obe_partition --netlist $(SCAN_NEGATIVE)/gate_closed.v \
+	    --cells $(SCAN_CELLS) --chains $(SCAN_CHAINS_obe_partition) --out $(SCAN_NEGATIVE)/gate_closed.chains \
+	    > $(SCAN_NEGATIVE)/gate_closed_trace.log 2>&1; then \
+	  echo "scan-chains-negative: the trace passed a clock gate without scan_en"; exit 1; \
+	fi
+	@grep FAIL $(SCAN_NEGATIVE)/gate_closed_trace.log
 
 -include tools/xcheck.mk

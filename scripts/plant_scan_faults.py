@@ -32,3 +32,12 @@ flop = flops[args.flop]
 start, end = flop.span(2)
 (args.out_dir / "cut_chain.v").write_text(text[:start] + "1'bx" + text[end:])
 print(f"plant: cut_chain.v has the shift input of {flop.group(1)} unknown, in place of {flop.group(2)}")
+
+# Tie the test enable of the partition's root clock gate low
+gates = list(re.finditer(r"^ ICGx\w+ (\S+)\s*\(.*?\.SE\(([^()]*)\)", text, re.S | re.M))
+if not gates:
+    sys.exit("plant: no clock gate")
+gate = gates[0]
+start, end = gate.span(2)
+(args.out_dir / "gate_closed.v").write_text(text[:start] + "1'b0" + text[end:])
+print(f"plant: gate_closed.v has the test enable of {gate.group(1)} tied low, in place of {gate.group(2)}")

@@ -135,6 +135,34 @@ def trace(module, chain, memo):
     return memo[key]
 
 
+def enable_source(module, net):
+    """Walk back from a clock gate's test enable through buffers to a port."""
+    inverters = 0
+    for _ in range(64):
+        if net in directions[module] and directions[module][net] == "input":
+            return net, inverters
+        if net not in drivers[module]:
+            return None, inverters
+        cell, instance, port, index = drivers[module][net]
+        if not re.match(r"(BUF|HB|INV|CKINV)", cell):
+            return f"{cell} {instance}", inverters
+        inverters += cell.startswith(("INV", "CKINV"))
+        net = instances[module][instance][1]["A"][0]
+    return None, inverters
+
+
+# Check that scan_en opens every clock gate
+failed = False
+for module in modules:
+    gates = [(name, pins) for name, (cell, pins) in instances[module].items() if cell.startswith("ICG")]
+    for name, pins in gates:
+        source, inverters = enable_source(module, pins["SE"][0])
+        if source != "scan_en" or inverters % 2:
+            source = source or "a constant or undriven net"
+            print(f"scan trace: FAIL, clock gate {module}.{name} takes its test enable from {source}")
+            failed = True
+    print(f"scan trace: {module}: {len(gates)} clock gates, test enable checked")
+
 # Read the chain lengths that the stitch reported
 # A partition chain appears at the engine as chain 3p + k, with k its own number.
 def stitch_report(log):
@@ -152,7 +180,6 @@ for chain in range(12 if inner else 0):
         reported[chain] = inner[chain % 3]
 
 # Trace every chain and write the table for the testbench
-failed = False
 memo = {}
 lines = [f"// {args.top}: chain length and inversion, one chain a line (length * 2 + inverted)"]
 for chain in range(args.chains):
@@ -176,4 +203,4 @@ for chain in range(args.chains):
 args.out.write_text("\n".join(lines) + "\n")
 print(f"scan trace: wrote {args.out}")
 if failed:
-    sys.exit("scan trace: FAIL, a chain is empty or differs from the stitch log")
+    sys.exit("scan trace: FAIL, a chain is empty or differs from the stitch log, or a clock gate misses scan_en")

@@ -17,6 +17,7 @@ module reset_xcheck_tb;
   localparam integer RING_CHECKS = 100;
   localparam integer REPORT_LIMIT = 5;
   localparam integer FORCE_CYCLE = 500;
+  localparam integer FORCE_LENGTH = 12;
 
   // Clocks
   // ring_clk starts 3.3 ns late so that its edges drift against clk, as they would on the board.
@@ -215,9 +216,10 @@ module reset_xcheck_tb;
       begin
         repeat (FORCE_CYCLE) @(posedge clk);
         #0.1;
-        $display("%s: %s forced unknown for one clk cycle (planted fault)", LEVEL, `"`XCHECK_FORCE_PATH`");
+        $display("%s: %s forced unknown for %0d clk cycles (planted fault)", LEVEL, `"`XCHECK_FORCE_PATH`",
+                 FORCE_LENGTH);
         force `XCHECK_FORCE_PATH = 'x;
-        @(posedge clk);
+        repeat (FORCE_LENGTH) @(posedge clk);
         #0.1;
         release `XCHECK_FORCE_PATH;
       end

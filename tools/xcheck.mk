@@ -54,6 +54,11 @@ scan-shift-negative: scan-chains-negative
 	  tb/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $(SCAN_NEGATIVE)/cut_chain.v); \
 	grep -q 'chain 1: .* [1-9][0-9]* wrong' $(SCAN_NEGATIVE)/wrong_length.log \
 	  || { echo "scan-shift-negative: no mismatch on the long chain"; exit 1; }; \
+	$(call xcheck_run,scan-shift closed clock gate,$(SCAN_NEGATIVE)/gate_closed.log,SCAN SHIFT PASS,\
+	  --top scan_shift_tb -nospecify +chains=$(SCAN_DIR)/obe_partition.chains \
+	  tb/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $(SCAN_NEGATIVE)/gate_closed.v); \
+	grep -q 'chain 0: .* FAIL' $(SCAN_NEGATIVE)/gate_closed.log \
+	  || { echo "scan-shift-negative: chain 0 shifted behind a closed clock gate"; exit 1; }; \
 	grep -q 'chain 2 is missing' $(SCAN_NEGATIVE)/wrong_length.log \
 	  || { echo "scan-shift-negative: the missing chain passed"; exit 1; }; \
 	grep -q ' [1-9][0-9]* unknown: FAIL' $(SCAN_NEGATIVE)/cut_chain.log \
@@ -61,24 +66,29 @@ scan-shift-negative: scan-chains-negative
 	if [ $$passed -ne 0 ]; then echo "scan-shift-negative: a planted fault passed"; exit 1; fi; \
 	echo "scan-shift-negative: every planted fault failed as it must"
 
-# Reset each level's RTL from the unknown state
-reset-xcheck:
+# Reset each level's RTL and final netlist from the unknown state
+reset-xcheck: $(SCAN_CELLS)
 	@passed=0; failed=0; \
 	for level in $(SCAN_LEVELS); do \
 	  mkdir -p $(XCHECK_DIR)/$$level; \
 	  case $$level in \
-	    obe_partition) rtl="$(XCHECK_RTL_obe_partition)"; defines="$(XCHECK_DEFINES_obe_partition)";; \
-	    obe_engine) rtl="$(XCHECK_RTL_obe_engine)"; defines="$(XCHECK_DEFINES_obe_engine)";; \
+	    obe_partition) rtl="$(XCHECK_RTL_obe_partition)"; defines="$(XCHECK_DEFINES_obe_partition)"; \
+	      netlists="$(SCAN_NETLIST_obe_partition)";; \
+	    obe_engine) rtl="$(XCHECK_RTL_obe_engine)"; defines="$(XCHECK_DEFINES_obe_engine)"; \
+	      netlists="$(SCAN_NETLIST_obe_engine)";; \
 	  esac; \
 	  $(call xcheck_run,reset-xcheck $$level rtl,$(XCHECK_DIR)/$$level/rtl.log,RESET XCHECK PASS,\
 	    --top reset_xcheck_tb $$defines tb/reset_xcheck_tb.sv $(SCAN_SRAMS) $(XCHECK_CLOCK_GATE) $$rtl); \
+	  $(call xcheck_run,reset-xcheck $$level netlist,$(XCHECK_DIR)/$$level/netlist.log,RESET XCHECK PASS,\
+	    --top reset_xcheck_tb -nospecify $$defines tb/reset_xcheck_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $$netlists); \
 	done; \
 	echo "reset-xcheck: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # The reset check must fail when reset is never asserted, and on one register forced unknown after reset
 XCHECK_FORCE_PATH ?= dut.u_result_tx.count
-reset-xcheck-negative:
+XCHECK_FORCE_RING_PATH ?= dut.u_ring_node.ring_out_valid
+reset-xcheck-negative: $(SCAN_CELLS)
 	@mkdir -p $(XCHECK_DIR)/negative
 	@passed=0; failed=0; \
 	$(call xcheck_run,reset-xcheck forced unknown,$(XCHECK_DIR)/negative/forced.log,RESET XCHECK PASS,\
@@ -86,10 +96,20 @@ reset-xcheck-negative:
 	  $(XCHECK_CLOCK_GATE) $(XCHECK_RTL_obe_partition)); \
 	grep -q '^FAIL: clk cycle 50[0-9] ' $(XCHECK_DIR)/negative/forced.log \
 	  || { echo "reset-xcheck-negative: the forced register was not reported"; exit 1; }; \
+	$(call xcheck_run,reset-xcheck forced ring unknown,$(XCHECK_DIR)/negative/forced_ring.log,RESET XCHECK PASS,\
+	  --top reset_xcheck_tb +define+XCHECK_FORCE_PATH=$(XCHECK_FORCE_RING_PATH) tb/reset_xcheck_tb.sv $(SCAN_SRAMS) \
+	  $(XCHECK_CLOCK_GATE) $(XCHECK_RTL_obe_partition)); \
+	grep -q '^FAIL: ring_clk cycle' $(XCHECK_DIR)/negative/forced_ring.log \
+	  || { echo "reset-xcheck-negative: the forced ring register was not reported"; exit 1; }; \
 	$(call xcheck_run,reset-xcheck no reset,$(XCHECK_DIR)/negative/no_reset.log,RESET XCHECK PASS,\
 	  --top reset_xcheck_tb +skip_reset tb/reset_xcheck_tb.sv $(SCAN_SRAMS) $(XCHECK_CLOCK_GATE) \
 	  $(XCHECK_RTL_obe_partition)); \
 	grep -q '^FAIL: clk cycle' $(XCHECK_DIR)/negative/no_reset.log \
 	  || { echo "reset-xcheck-negative: no unknown control reported"; exit 1; }; \
+	$(call xcheck_run,reset-xcheck netlist no reset,$(XCHECK_DIR)/negative/netlist_no_reset.log,RESET XCHECK PASS,\
+	  --top reset_xcheck_tb -nospecify +skip_reset tb/reset_xcheck_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) \
+	  $(SCAN_NETLIST_obe_partition)); \
+	grep -q '^FAIL: clk cycle' $(XCHECK_DIR)/negative/netlist_no_reset.log \
+	  || { echo "reset-xcheck-negative: no unknown control reported on the netlist"; exit 1; }; \
 	if [ $$passed -ne 0 ]; then echo "reset-xcheck-negative: a planted fault passed"; exit 1; fi; \
-	echo "reset-xcheck-negative: both planted faults failed as they must"
+	echo "reset-xcheck-negative: every planted fault failed as it must"

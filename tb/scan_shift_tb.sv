@@ -30,17 +30,20 @@ module scan_shift_tb;
   end
 
   // Design under test
-  // Resets are held released. test_mode holds the synchronised resets inactive, and the synchroniser flops are
-  // off the chains, so the reset pins cannot change what shifts.
+  // Resets are held released unless +hold_resets is given. test_mode holds the synchronised resets inactive and the
+  // synchroniser flops are off the chains, so either level of the reset pins must shift alike.
   reg [CHAINS-1:0] scan_in = {CHAINS{1'b0}};
+  reg reset_level;
+
+  initial reset_level = !$test$plusargs("hold_resets");
   wire [CHAINS-1:0] scan_out;
 
 `ifdef SCAN_ENGINE
   obe_engine dut (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst_n          (1'b1),
-    .ring_rst_n     (1'b1),
+    .rst_n          (reset_level),
+    .ring_rst_n     (reset_level),
     .feed_tdata     (128'd0),
     .feed_tvalid    (1'b0),
     .feed_tready    (),
@@ -60,8 +63,8 @@ module scan_shift_tb;
   obe_partition dut (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst_n          (1'b1),
-    .ring_rst_n     (1'b1),
+    .rst_n          (reset_level),
+    .ring_rst_n     (reset_level),
     .part_id        (2'd0),
     .disp_wake      (1'b0),
     .disp_valid     (1'b0),
@@ -138,7 +141,9 @@ module scan_shift_tb;
       $display("%s chain %0d: %0d flops, %s, %0d bits in", LEVEL, chain, length[chain],
                inverted[chain] ? "inverted" : "not inverted", bits_in[chain]);
     end
-    $display("%s: scan_en = 1, test_mode = 1, rst_n = 1, ring_rst_n = 1, %0d shift cycles", LEVEL, cycles);
+    $display("%s: scan_en = 1, test_mode = 1, rst_n = ring_rst_n = %b, %0d shift cycles", LEVEL, reset_level, cycles);
+    $display("%s: the resets may stay at either level, because test_mode holds the synchronised resets inactive",
+             LEVEL);
 
     // Shift every chain at once
     // Outputs are sampled and inputs changed 1 ns after the falling edge of clk, clear of both rising edges.

@@ -20,7 +20,7 @@ module reset_xcheck_tb;
   localparam integer FORCE_LENGTH = 12;
 
   // Clocks
-  // ring_clk starts 3.3 ns late so that its edges drift against clk, as they would on the board.
+  // Start ring_clk 3.3 ns late, off the clk grid
   reg clk = 1'b0;
   reg ring_clk = 1'b0;
 

@@ -1,0 +1,76 @@
+# Power, SRAM enables, Vt mix and utilisation of the final netlists
+
+POWER := $(BUILD)/power
+POWER_RUNS := workload partial idle
+POWER_ARGS_workload := +test=workload +seed=1
+POWER_ARGS_partial := +test=partial +seed=3
+POWER_ARGS_idle := +test=idle
+POWER_NETLISTS := $(PART)/6_final.v $(ENGINE)/6_final.v
+POWER_SPEFS := $(PART)/5_route.spef $(ENGINE)/5_route.spef
+POWER_PERIOD_PS := 1111
+POWER_IDLE_LIMIT ?= 15
+POWER_PARTIAL_LIMIT ?= 50
+POWER_MONITOR := tb/sram_enable_monitor.sv
+SRAM_ENABLE_RTL = $(BENCH_RTL)
+
+.PHONY: power-force power power-sim power-report sram-enables vt-mix power-negative
+
+# Cell models for L and SL
+# The platform's models name only the RVT cells, so each file is copied with the module names of the other two
+# flavours. The copies stay in the build folder.
+POWER_STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+POWER_MODEL_FILES := $(wildcard $(POWER_STDCELL)/asap7sc7p5t_*.v) $(POWER_STDCELL)/empty.v
+POWER_CELLS := $(foreach vt,R L SL,$(foreach file,$(POWER_MODEL_FILES),$(POWER)/cells/$(vt)_$(notdir $(file))))
+
+$(POWER)/cells/%.v:
+	@mkdir -p $(@D)
+	@test -n "$(POWER_MODEL_FILES)" || { echo "power: no cell models in $(POWER_STDCELL)"; exit 1; }
+	@vt=$$(echo $* | cut -d_ -f1); file=$$(echo $* | cut -d_ -f2-); \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(POWER_STDCELL)/$$file.v > $@
+
+$(POWER)/cells.f: $(POWER_CELLS)
+	@printf '%s\n' $(POWER_CELLS) > $@
+
+# Stamp of the netlists and bench, rewritten only when their content changes
+# The netlists are not prerequisites, so that asking for power never starts the layout flow.
+$(POWER)/inputs.sha: power-force
+	@mkdir -p $(@D)
+	@for file in $(POWER_NETLISTS); do test -f $$file || { echo "power: missing $$file"; exit 1; }; done
+	@sha256sum $(POWER_NETLISTS) $(BENCH_MODELS) $(BENCH_TB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+power-force: ;
+
+POWER_SOURCES = $(BENCH_MODELS) -f $(POWER)/cells.f $(POWER_NETLISTS) $(BENCH_TB)
+
+# Verdict of a testbench log, taken right after the simulator returns
+power_verdict = status=$$?; \
+  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $(1) || grep -q 'BENCH FAIL' $(1); then \
+    echo "power: $(1) did not pass (exit $$status)"; grep -m 5 -E '^ERROR|rror' $(1); exit 1; fi
+
+include tools/power.mk
+
+power-sim: $(addprefix $(POWER)/,$(addsuffix .saif,$(POWER_RUNS)))
+
+# Power of the standard cells at SS from the three windows
+POWER_ENV = LIBS_SS="$(LIBS_SS)" PART_NETLIST=$(PART)/6_final.v ENGINE_NETLIST=$(ENGINE)/6_final.v \
+  PART_SPEF=$(PART)/5_route.spef ENGINE_SPEF=$(ENGINE)/5_route.spef SDC=$(ENGINE_SDC) \
+  ACTIVITY_DIR=$(POWER) POWER_RUNS="$(POWER_RUNS)" IDLE_LIMIT=$(POWER_IDLE_LIMIT) PARTIAL_LIMIT=$(POWER_PARTIAL_LIMIT) \
+  RESULT=$(POWER)/power.txt
+
+power-report: power-sim
+	@echo "power: standard-cell power at SS"
+	@$(POWER_ENV) $(call pnr_run,scripts/power.tcl,$(POWER)/power.log) > /dev/null 2>&1; status=$$?; \
+	  grep -E '^(power|FAIL|PASS)' $(POWER)/power.log; \
+	  test $$status -eq 0 || { echo "power: the power script failed (exit $$status, $(POWER)/power.log)"; exit 1; }
+
+# SRAM enables on the workload
+sram-enables: $(POWER)/sram_enables.log
+	@$(PYTHON) scripts/sram_enables.py $<
+
+# Vt mix, utilisation and channels of the final layouts
+vt-mix:
+	@$(PYTHON) scripts/vt_mix.py --part-def $(PART)/6_final.def --engine-def $(ENGINE)/6_final.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(ABSTRACT)/obe_partition.lef
+
+power: power-report sram-enables vt-mix
+	@echo "power: every check passed; figures in $(POWER)/power.txt"

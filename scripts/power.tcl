@@ -1,0 +1,205 @@
+# Standard-cell power at SS
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+
+# Check the inputs
+foreach name {LIBS_SS PART_NETLIST ENGINE_NETLIST PART_SPEF ENGINE_SPEF SDC ACTIVITY_DIR POWER_RUNS IDLE_LIMIT
+              PARTIAL_LIMIT RESULT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL: $name is not set"
+    exit 1
+  }
+}
+set runs $::env(POWER_RUNS)
+foreach file [concat $::env(LIBS_SS) $::env(PART_NETLIST) $::env(ENGINE_NETLIST) $::env(PART_SPEF) \
+                $::env(ENGINE_SPEF) $::env(SDC)] {
+  if {![file exists $file]} {
+    puts "FAIL: missing $file"
+    exit 1
+  }
+}
+foreach run {workload partial idle} {
+  if {$run ni $runs || ![file exists $::env(ACTIVITY_DIR)/$run.saif]} {
+    puts "FAIL: no activity of the $run run"
+    exit 1
+  }
+}
+
+# Read the slow corner
+puts "power: reading the SS libraries"
+foreach lib $::env(LIBS_SS) {
+  read_liberty $lib
+}
+
+# Link the engine over the partition's own netlist
+puts "power: reading the final netlists"
+read_verilog $::env(PART_NETLIST)
+read_verilog $::env(ENGINE_NETLIST)
+link_design obe_engine
+
+# Read the extracted wires, the partition's once for each copy
+puts "power: reading parasitics"
+read_spef $::env(ENGINE_SPEF)
+foreach index {0 1 2 3} {
+  read_spef -path u_partition_$index $::env(PART_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# Count the SRAM macros and find the root and feed gates
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeram_*"]
+puts "power: [llength $macros] SRAM macros"
+if {[llength $macros] != 22} {
+  fail "found [llength $macros] SRAM macros, not 22"
+}
+set root_gates {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set name [get_full_name $gate]
+  if {[string match *u_root_gate* $name] || [string match *u_feed_gate* $name]} {
+    lappend root_gates $gate
+  }
+}
+if {[llength $root_gates] != 6} {
+  fail "found [llength $root_gates] root and feed gates, not 6"
+}
+
+# Give every pin of a net the toggles and duty that the simulation wrote for the net
+# The simulator's SAIF names nets, not cell pins, and read_saif matches only pins, so the file is read here. Pins
+# annotated this way also hold for clock nets, where the timer would otherwise count every edge of the clock.
+proc annotate {file_name period} {
+  set file [open $file_name]
+  set stack {}
+  set duration 0
+  set nets 0
+  set missing 0
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\(DURATION ([0-9]+)\)} $line -> duration]} {
+      continue
+    }
+    if {[regexp {^\(INSTANCE (\S+)} $line -> name]} {
+      lappend stack $name
+      continue
+    }
+    if {$line eq "(NET"} {
+      lappend stack NET
+      continue
+    }
+    if {$line eq ")"} {
+      set stack [lrange $stack 0 end-1]
+      continue
+    }
+    if {![regexp {^\((\S+) \(T0 ([0-9]+)\) \(T1 ([0-9]+)\) \(TX ([0-9]+)\) \(TC ([0-9]+)\)\)$} $line -> \
+            net low high unknown toggles]} {
+      continue
+    }
+
+    # Take the nets of the engine and of each partition; an SRAM's own port nets repeat its parent's
+    set scopes [lrange $stack 2 end-1]
+    if {[llength $scopes] > 1 || ([llength $scopes] == 1 && ![string match u_partition_* [lindex $scopes 0]])} {
+      continue
+    }
+    set path [join [concat $scopes [list [string map {{\.} .} $net]]] /]
+    set object [get_nets -quiet $path]
+    if {$object eq ""} {
+      incr missing
+      continue
+    }
+    incr nets
+    set pins [get_pins -quiet -of_objects $object -filter "is_hierarchical == false"]
+    if {$pins eq "" || $duration == 0} {
+      continue
+    }
+    set duty [expr {$low + $high > 0 ? double($high) / ($low + $high) : 0.0}]
+    set_power_activity -pins $pins -activity [expr {double($toggles) * $period / $duration}] \
+      -clock clk -duty $duty
+  }
+  close $file
+  return [list $nets $missing $duration]
+}
+
+# Report each run from its own activity
+set period [get_property [get_clocks clk] period]
+puts "power: clk period $period ps"
+foreach run $runs {
+  puts "power: $run activity"
+  lassign [annotate $::env(ACTIVITY_DIR)/$run.saif $period] nets missing duration
+  puts [format "power: %s annotated %d nets over %.1f ns, %d nets of the file not in the design" $run $nets \
+          [expr {$duration / 1000.0}] $missing]
+  if {$nets == 0 || $missing > 0} {
+    fail "$run: $missing nets of the activity file are not in the design"
+  }
+  report_activity_annotation
+  report_activity_annotation -report_unannotated > $::env(ACTIVITY_DIR)/unannotated_$run.txt
+
+  # Take the SRAM macros off the total
+  report_power
+  set json_file $::env(ACTIVITY_DIR)/power_$run.json
+  report_power -format json -digits 5 > $json_file
+  set file [open $json_file]
+  set text [read $file]
+  close $file
+  if {![regexp {"Total": \{[^\}]*"total": ([-0-9.e+]+)} $text -> total]
+      || ![regexp {"Macro": \{[^\}]*"total": ([-0-9.e+]+)} $text -> sram($run)]} {
+    puts "FAIL: $run: no total or macro group in $json_file"
+    exit 1
+  }
+  set standard($run) [expr {$total - $sram($run)}]
+  puts [format "power: %s standard cells %.3f mW, SRAMs %.3f mW" $run \
+          [expr {$standard($run) * 1e3}] [expr {$sram($run) * 1e3}]]
+
+  # Show the gated clocks as simulated, not as the clock's own rate
+  foreach gate $root_gates {
+    set pin [get_pins -of_objects $gate -filter "direction == output"]
+    set activity [get_property $pin activity]
+    puts [format "power: %s %s toggles %.3f a cycle, from %s" $run [get_full_name $pin] \
+            [expr {[lindex $activity 0] * $period * 1e-12}] [lindex $activity 2]]
+    if {[lindex $activity 0] * $period * 1e-12 > 2.01} {
+      fail "$run: [get_full_name $pin] toggles faster than its clock"
+    }
+    if {[lindex $activity 2] ne "user"} {
+      fail "$run: [get_full_name $pin] takes its activity from [lindex $activity 2], not the simulation"
+    }
+  }
+}
+
+# Ratios against the limits
+if {$standard(workload) <= 0.0} {
+  puts "FAIL: no full-load power"
+  exit 1
+}
+set idle_ratio [expr {100.0 * $standard(idle) / $standard(workload)}]
+set partial_ratio [expr {100.0 * $standard(partial) / $standard(workload)}]
+set result [open $::env(RESULT) w]
+foreach run $runs {
+  puts $result [format "%s_mw %.3f" $run [expr {$standard($run) * 1e3}]]
+  puts $result [format "%s_sram_mw %.3f" $run [expr {$sram($run) * 1e3}]]
+}
+puts $result [format "idle_pct %.2f" $idle_ratio]
+puts $result [format "partial_pct %.2f" $partial_ratio]
+close $result
+
+puts [format "power: full load %.3f mW, partial %.3f mW, idle %.3f mW (standard cells, SS)" \
+        [expr {$standard(workload) * 1e3}] [expr {$standard(partial) * 1e3}] [expr {$standard(idle) * 1e3}]]
+if {$idle_ratio > $::env(IDLE_LIMIT)} {
+  fail [format "idle is %.2f%% of full load, over %s%%" $idle_ratio $::env(IDLE_LIMIT)]
+} else {
+  puts [format "PASS: idle is %.2f%% of full load, limit %s%%" $idle_ratio $::env(IDLE_LIMIT)]
+}
+if {$partial_ratio > $::env(PARTIAL_LIMIT)} {
+  fail [format "partial load is %.2f%% of full load, over %s%%" $partial_ratio $::env(PARTIAL_LIMIT)]
+} else {
+  puts [format "PASS: partial load is %.2f%% of full load, limit %s%%" $partial_ratio $::env(PARTIAL_LIMIT)]
+}
+
+if {$failures > 0} {
+  puts "power: $failures checks failed"
+  exit 1
+}
+puts "power: all checks passed"

@@ -3,6 +3,8 @@
 # Run-time switches
 # SCAN_CONTROLS_FREE=1 leaves scan_en and test_mode untied for the flow, which then repairs shift hold too.
 set scan_controls_free [expr {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)}]
+# NO_DRIVING_CELLS=1 leaves out the port drivers, for writing the engine's timing views.
+set driving_cells [expr {![info exists ::env(NO_DRIVING_CELLS)] || !$::env(NO_DRIVING_CELLS)}]
 
 # Clocks
 create_clock -name clk -period 1111 [get_ports clk]
@@ -26,7 +28,9 @@ if {!$scan_controls_free} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {$driving_cells} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [get_ports {feed_tready ring_out_valid ring_out_data[*] scan_out[*]}]
 set_load 10 [get_ports {tob_tvalid tob_tdata[*]}]
 

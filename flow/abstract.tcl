@@ -1,4 +1,4 @@
-# Partition abstract
+# Block abstract
 
 source [file dirname [info script]]/load.tcl
 read_db $::env(IN).odb
@@ -19,7 +19,7 @@ if {$routed} {
 
 # Write the timing view of this session's corner
 if {$::env(LIBERTY) ne ""} {
-  write_timing_model -library_name obe_partition_$lib_corner $::env(LIBERTY)
+  write_timing_model -library_name $::env(LIBRARY)_$lib_corner $::env(LIBERTY)
 }
 
 # Write the layout view once, every layer in use closed over the die

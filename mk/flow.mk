@@ -63,7 +63,7 @@ $(ABSTRACT)/obe_partition.lef: $(call sums,$(PART_ABSTRACT_SOURCE).odb $(PART_AB
 	@mkdir -p $(@D) $(PART)/logs
 	for corner in SS TT FF; do \
 	  lef=; if [ $$corner = SS ]; then lef=$@; fi; \
-	  IN=$(PART_ABSTRACT_SOURCE) SPEF=$(PART_ABSTRACT_SPEF) SDC=$(PART_SDC) NO_DRIVING_CELLS=1 LIB_CORNER=$$corner \
+	  IN=$(PART_ABSTRACT_SOURCE) SPEF=$(PART_ABSTRACT_SPEF) SDC=$(PART_SDC) NO_DRIVING_CELLS=1 LIB_CORNER=$$corner LIBRARY=obe_partition \
 	    LIBERTY=$(ABSTRACT)/obe_partition_$$corner.lib LEF=$$lef \
 	    $(call pnr_run,flow/abstract.tcl,$(PART)/logs/abstract_$$corner.log) || exit 1; \
 	done

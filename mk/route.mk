@@ -109,3 +109,23 @@ $(ENGINE)/6_final.gds: $(call sums,$(ENGINE)/6_final.def $(PART)/6_final.gds $(A
 	  --block obe_partition=$(PART)/6_final.gds --allow-empty 'fakeram_.*' \
 	  --out $@ > $(ENGINE)/logs/6_final_gds.log 2>&1 || { tail $(ENGINE)/logs/6_final_gds.log; exit 1; }
 	@tail -1 $(ENGINE)/logs/6_final_gds.log
+
+# Engine abstract for integration, one corner a session, on the partition's view of the same corner
+ENGINE_ABSTRACT := $(ENGINE)/abstract
+ENGINE_ABSTRACT_INPUTS := $(ENGINE)/6_final.odb $(ENGINE)/5_route.spef $(ENGINE_SDC) flow/abstract.tcl $(FLOW_COMMON) \
+  $(ABSTRACT)/obe_partition_SS.lib $(ABSTRACT)/obe_partition_TT.lib $(ABSTRACT)/obe_partition_FF.lib
+
+.PHONY: abstract-obe_engine
+abstract-obe_engine: $(ENGINE_ABSTRACT)/obe_engine.lef
+
+$(ENGINE_ABSTRACT)/obe_engine.lef: $(call sums,$(ENGINE_ABSTRACT_INPUTS))
+	@mkdir -p $(@D)
+	for corner in SS TT FF; do \
+	  lef=; if [ $$corner = SS ]; then lef=$@; fi; \
+	  IN=$(ENGINE)/6_final SPEF=$(ENGINE)/5_route.spef SDC=$(ENGINE_SDC) NO_DRIVING_CELLS=1 LIB_CORNER=$$corner \
+	    LIBRARY=obe_engine EXTRA_LIBS=$(ABSTRACT)/obe_partition_$$corner.lib \
+	    LIBERTY=$(ENGINE_ABSTRACT)/obe_engine_$$corner.lib LEF=$$lef \
+	    $(call pnr_run,flow/abstract.tcl,$(ENGINE)/logs/abstract_$$corner.log) || exit 1; \
+	done
+
+$(ENGINE_ABSTRACT)/obe_engine_SS.lib $(ENGINE_ABSTRACT)/obe_engine_TT.lib $(ENGINE_ABSTRACT)/obe_engine_FF.lib: $(ENGINE_ABSTRACT)/obe_engine.lef ;

@@ -21,10 +21,10 @@ SCAN_STITCH_obe_engine = --stitch-log $(BUILD)/obe_engine/logs/3_1_place_gp.log 
   --inner-stitch-log $(BUILD)/obe_partition/logs/3_1_place_gp.log
 
 # RTL of each level, from its design description
-XCHECK_RTL_obe_partition = $(shell $(PYTHON) -c 'import glob, json, sys; \
-  print(" ".join(sorted(f for p in json.load(open(sys.argv[1]))["files"] for f in glob.glob(p))))' designs/obe_partition.json)
-XCHECK_RTL_obe_engine = $(shell $(PYTHON) -c 'import glob, json, sys; \
-  print(" ".join(sorted(f for p in json.load(open(sys.argv[1]))["files"] for f in glob.glob(p))))' designs/obe_engine.json)
+design_files = $(shell $(PYTHON) -c 'import glob, json, sys; \
+  print(" ".join(sorted(f for p in json.load(open(sys.argv[1]))["files"] for f in glob.glob(p))))' $(1))
+XCHECK_RTL_obe_partition = $(call design_files,designs/obe_partition.json)
+XCHECK_RTL_obe_engine = $(call design_files,designs/obe_engine.json)
 XCHECK_DEFINES_obe_partition :=
 XCHECK_DEFINES_obe_engine := +define+XCHECK_ENGINE
 

@@ -74,3 +74,37 @@ vt-mix:
 
 power: power-report sram-enables vt-mix
 	@echo "power: every check passed; figures in $(POWER)/power.txt"
+
+# Planted faults: each check must fail on them
+# The partial run loses the activity of the partition's root gate output, and the idle run is the workload's own
+# activity. The SRAM run takes a header wrapper whose chip enable is tied on.
+PLANTED := $(POWER)/planted
+$(PLANTED)/sram_enables.log: SRAM_ENABLE_RTL = $(filter-out rtl/sram_256x64.sv,$(BENCH_RTL)) \
+  tests/cases/sram_256x64_always_enabled.sv
+
+# $(1): label, $(2): command that must fail, $(3): message it must print
+expect_failure = if $(2) > $(PLANTED)/$(1).out 2>&1; then echo "power-negative: $(1) passed a planted fault"; exit 1; fi; \
+  grep -E '^FAIL' $(PLANTED)/$(1).out | head -n 3; \
+  grep -q -E '$(3)' $(PLANTED)/$(1).out || { echo "power-negative: $(1) failed without '$(3)'"; exit 1; }; \
+  echo "power-negative: $(1) failed as it must"
+
+power-negative: power-sim $(PLANTED)/sram_enables.log
+	@mkdir -p $(PLANTED)
+	@gate=$$(grep -A2 'u_clock_reset.u_root_gate.u_icg ' $(PART)/6_final.v | sed -n 's/.*\.GCLK(\([^)]*\)).*/\1/p'); \
+	  test -n "$$gate" || { echo "power-negative: no root gate output in $(PART)/6_final.v"; exit 1; }; \
+	  cp $(POWER)/workload.saif $(PLANTED)/workload.saif; \
+	  grep -v "^($$gate " $(POWER)/partial.saif > $(PLANTED)/partial.saif; \
+	  cp $(POWER)/workload.saif $(PLANTED)/idle.saif
+	@$(call expect_failure,ratios,$(POWER_ENV) ACTIVITY_DIR=$(PLANTED) RESULT=$(PLANTED)/power.txt \
+	  $(call pnr_run,scripts/power.tcl,$(PLANTED)/power.log),idle is 100)
+	@grep -E '^FAIL: partial: u_partition_0/.*GCLK' $(PLANTED)/power.log \
+	  || { echo "power-negative: the unannotated root gate passed"; exit 1; }
+	@$(call expect_failure,limits,$(POWER_ENV) PARTIAL_LIMIT=30 RESULT=$(PLANTED)/power_limits.txt \
+	  $(call pnr_run,scripts/power.tcl,$(PLANTED)/power_limits.log),partial load is .* over 30)
+	@$(call expect_failure,missing,$(POWER_ENV) POWER_RUNS="workload partial" \
+	  $(call pnr_run,scripts/power.tcl,$(PLANTED)/power_missing.log),no activity of the idle run)
+	@$(call expect_failure,sram,$(PYTHON) scripts/sram_enables.py $(PLANTED)/sram_enables.log,without an access)
+	@$(call expect_failure,vt,$(PYTHON) scripts/vt_mix.py --part-def $(PART)/6_final.def \
+	  --engine-def $(ENGINE)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(ABSTRACT)/obe_partition.lef \
+	  --slvt-limit 2 --channel-limit 9,SLVT is .* over 2)
+	@echo "power-negative: every planted fault failed"

@@ -117,18 +117,27 @@ proc annotate {file_name period} {
       continue
     }
     set duty [expr {$low + $high > 0 ? double($high) / ($low + $high) : 0.0}]
-    set_power_activity -pins $pins -activity [expr {double($toggles) * $period / $duration}] \
-      -clock clk -duty $duty
+    set activity [expr {double($toggles) * $period / $duration}]
+    set_power_activity -pins $pins -activity $activity -clock clk -duty $duty
+    set port [get_ports -quiet $path]
+    if {$port ne "" && [get_property $port direction] eq "input"} {
+      set_power_activity -input_ports $port -activity $activity -clock clk -duty $duty
+    }
   }
   close $file
   return [list $nets $missing $duration]
 }
 
 # Report each run from its own activity
+set leaf_pins [get_pins -hierarchical * -filter "is_hierarchical == false"]
 set period [get_property [get_clocks clk] period]
 puts "power: clk period $period ps"
 foreach run $runs {
   puts "power: $run activity"
+
+  # Clear the last run's activity, so that a net this file lacks cannot keep it
+  unset_power_activity -pins $leaf_pins
+  unset_power_activity -input_ports [all_inputs]
   lassign [annotate $::env(ACTIVITY_DIR)/$run.saif $period] nets missing duration
   puts [format "power: %s annotated %d nets over %.1f ns, %d nets of the file not in the design" $run $nets \
           [expr {$duration / 1000.0}] $missing]
@@ -136,7 +145,21 @@ foreach run $runs {
     fail "$run: $missing nets of the activity file are not in the design"
   }
   report_activity_annotation
-  report_activity_annotation -report_unannotated > $::env(ACTIVITY_DIR)/unannotated_$run.txt
+  set unannotated_file $::env(ACTIVITY_DIR)/unannotated_$run.txt
+  report_activity_annotation -report_unannotated > $unannotated_file
+
+  # Only output ports may lack an activity of their own
+  set file [open $unannotated_file]
+  set cell_pins 0
+  while {[gets $file line] >= 0} {
+    if {[string match " */*" $line]} {
+      incr cell_pins
+    }
+  }
+  close $file
+  if {$cell_pins > 0} {
+    fail "$run: $cell_pins cell pins have no activity from the simulation (see $unannotated_file)"
+  }
 
   # Take the SRAM macros off the total
   report_power

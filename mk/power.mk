@@ -12,6 +12,7 @@ POWER_IDLE_LIMIT ?= 15
 POWER_PARTIAL_LIMIT ?= 50
 POWER_MONITOR := tb/sram_enable_monitor.sv
 SRAM_ENABLE_RTL = $(BENCH_RTL)
+POWER_THREADS ?= 3
 
 .PHONY: power-force power power-sim power-report sram-enables vt-mix power-negative
 
@@ -57,6 +58,7 @@ POWER_ENV = LIBS_SS="$(LIBS_SS)" PART_NETLIST=$(PART)/6_final.v ENGINE_NETLIST=$
   ACTIVITY_DIR=$(POWER) POWER_RUNS="$(POWER_RUNS)" IDLE_LIMIT=$(POWER_IDLE_LIMIT) PARTIAL_LIMIT=$(POWER_PARTIAL_LIMIT) \
   RESULT=$(POWER)/power.txt
 
+power-report power-negative: THREADS = $(POWER_THREADS)
 power-report: power-sim
 	@echo "power: standard-cell power at SS"
 	@$(POWER_ENV) $(call pnr_run,scripts/power.tcl,$(POWER)/power.log) > /dev/null 2>&1; status=$$?; \
@@ -73,7 +75,9 @@ vt-mix:
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(ABSTRACT)/obe_partition.lef
 
 power: power-report sram-enables vt-mix
-	@echo "power: every check passed; figures in $(POWER)/power.txt"
+	@echo "power: summary at SS, standard cells unless named"
+	@sed 's/^/  /' $(POWER)/power.txt
+	@echo "power: every check passed"
 
 # Planted faults: each check must fail on them
 # The partial run loses the activity of the partition's root gate output, and the idle run is the workload's own

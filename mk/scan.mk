@@ -14,8 +14,8 @@ SCAN_NETLIST_obe_partition = $(BUILD)/obe_partition/6_final.v
 SCAN_NETLIST_obe_engine = $(BUILD)/obe_engine/6_final.v $(BUILD)/obe_partition/6_final.v
 SCAN_CHAINS_obe_partition := 3
 SCAN_CHAINS_obe_engine := 14
-SCAN_DEFINES_obe_partition :=
-SCAN_DEFINES_obe_engine := +define+SCAN_ENGINE
+SCAN_MACROS_obe_partition :=
+SCAN_MACROS_obe_engine := SCAN_ENGINE
 SCAN_STITCH_obe_partition = --stitch-log $(BUILD)/obe_partition/logs/3_1_place_gp.log
 SCAN_STITCH_obe_engine = --stitch-log $(BUILD)/obe_engine/logs/3_1_place_gp.log \
   --inner-stitch-log $(BUILD)/obe_partition/logs/3_1_place_gp.log
@@ -25,8 +25,8 @@ design_files = $(shell $(PYTHON) -c 'import glob, json, sys; \
   print(" ".join(sorted(f for p in json.load(open(sys.argv[1]))["files"] for f in glob.glob(p))))' $(1))
 XCHECK_RTL_obe_partition = $(call design_files,designs/obe_partition.json)
 XCHECK_RTL_obe_engine = $(call design_files,designs/obe_engine.json)
-XCHECK_DEFINES_obe_partition :=
-XCHECK_DEFINES_obe_engine := +define+XCHECK_ENGINE
+XCHECK_MACROS_obe_partition :=
+XCHECK_MACROS_obe_engine := XCHECK_ENGINE
 
 # Copy the cell models under every Vt name the netlists use
 scan-cells: $(SCAN_CELLS)

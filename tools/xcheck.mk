@@ -33,8 +33,8 @@ scan-shift: scan-chains
 	for level in $(SCAN_LEVELS); do \
 	  mkdir -p $(SCAN_DIR)/$$level; \
 	  case $$level in \
-	    obe_partition) netlists="$(SCAN_NETLIST_obe_partition)"; defines="$(SCAN_DEFINES_obe_partition)";; \
-	    obe_engine) netlists="$(SCAN_NETLIST_obe_engine)"; defines="$(SCAN_DEFINES_obe_engine)";; \
+	    obe_partition) netlists="$(SCAN_NETLIST_obe_partition)"; defines="$(addprefix +define+,$(SCAN_MACROS_obe_partition))";; \
+	    obe_engine) netlists="$(SCAN_NETLIST_obe_engine)"; defines="$(addprefix +define+,$(SCAN_MACROS_obe_engine))";; \
 	  esac; \
 	  $(call xcheck_run,scan-shift $$level,$(SCAN_DIR)/$$level/shift.log,SCAN SHIFT PASS,\
 	    --top scan_shift_tb -nospecify $$defines +chains=$(SCAN_DIR)/$$level.chains \
@@ -72,9 +72,9 @@ reset-xcheck: $(SCAN_CELLS)
 	for level in $(SCAN_LEVELS); do \
 	  mkdir -p $(XCHECK_DIR)/$$level; \
 	  case $$level in \
-	    obe_partition) rtl="$(XCHECK_RTL_obe_partition)"; defines="$(XCHECK_DEFINES_obe_partition)"; \
+	    obe_partition) rtl="$(XCHECK_RTL_obe_partition)"; defines="$(addprefix +define+,$(XCHECK_MACROS_obe_partition))"; \
 	      netlists="$(SCAN_NETLIST_obe_partition)";; \
-	    obe_engine) rtl="$(XCHECK_RTL_obe_engine)"; defines="$(XCHECK_DEFINES_obe_engine)"; \
+	    obe_engine) rtl="$(XCHECK_RTL_obe_engine)"; defines="$(addprefix +define+,$(XCHECK_MACROS_obe_engine))"; \
 	      netlists="$(SCAN_NETLIST_obe_engine)";; \
 	  esac; \
 	  $(call xcheck_run,reset-xcheck $$level rtl,$(XCHECK_DIR)/$$level/rtl.log,RESET XCHECK PASS,\

@@ -143,6 +143,9 @@ Not checked
 * A chain that passes from ``ring_clk`` to ``clk`` shifts correctly at zero delay and is not caught by the shift. The
   stitch builds each chain from one clock's flops.
 * The planted faults run at the partition only. The engine runs the same testbench code.
+* ``ring_out_valid`` is known even without a reset, because each ring node registers ``ring_in_valid`` every cycle.
+  The fault without reset therefore tests only the ``clk`` controls, and the forced ring register tests the
+  ``ring_clk`` check.
 * The reset check drives no traffic, so it shows that the controls are known while idle after reset, and that the
   partition grants its 8 credits and the engine raises ``feed_tready``, but not that every later state is known.
 * A first attempt with the clocks running for 20 cycles at ``rst_n`` = 1 before reset was asserted fired the

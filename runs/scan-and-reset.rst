@@ -9,7 +9,8 @@ RTL and the final netlist of each level from an unknown state and checks that no
 afterwards.
 Both run four-state in the simulator named in the tools guide, the netlists with the kit's cell models and no
 specify blocks (zero delay).
-The files were those of commit e5b7ed2, and the netlists those in the build folder at the time:
+The files were those of commit 745f6ad (first at e5b7ed2, with the same results), and the netlists those in the build
+folder at the time:
 
 ================================= ================ ==============
 Netlist                           sha256 (start)   Written (UTC)

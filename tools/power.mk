@@ -4,12 +4,13 @@
 # Timing checks are off, because the netlist carries no delays.
 POWER_SIM_FLAGS := -nospecify -initreg random:1 --threads 1 --build-threads 1
 
-# Run one test on the final netlists, then again up to its window's end with activity from its start
+# Run one test on the final netlists with a monitor on every SRAM's pins, then again up to its window's end with
+# activity from its start
 # The second run ends by its time limit, which the simulator reports as exit 1, so its length is checked instead.
 # The window figures are whole nanoseconds, so the activity may fall short of them by less than a clock period.
 $(POWER)/%.saif: $(POWER)/inputs.sha $(POWER)/cells.f
 	@echo "power: gate-level run $* ($(POWER_ARGS_$*))"
-	@$(SIM) sim $(POWER_SIM_FLAGS) --cache $(POWER)/cache_$* --top $(BENCH_TOP) $(POWER_SOURCES) \
+	@$(SIM) sim $(POWER_SIM_FLAGS) --cache $(POWER)/cache_$* --top $(BENCH_TOP) $(POWER_SOURCES) $(POWER_PIN_MONITOR) \
 	  $(POWER_ARGS_$*) +period_ns=$(BENCH_PERIOD_NS) > $(POWER)/$*.log 2>&1; \
 	  $(call power_verdict,$(POWER)/$*.log)
 	@start=$$(sed -n 's/^FIGURE $*_start_ns //p' $(POWER)/$*.log); end=$$(sed -n 's/^FIGURE $*_end_ns //p' $(POWER)/$*.log); \

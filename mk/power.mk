@@ -11,6 +11,7 @@ POWER_PERIOD_PS := 1111
 POWER_IDLE_LIMIT ?= 15
 POWER_PARTIAL_LIMIT ?= 50
 POWER_MONITOR := tb/sram_enable_monitor.sv
+POWER_PIN_MONITOR := tb/sram_pin_monitor.sv
 SRAM_ENABLE_RTL = $(BENCH_RTL)
 POWER_THREADS ?= 3
 
@@ -37,7 +38,7 @@ $(POWER)/cells.f: $(POWER_CELLS)
 $(POWER)/inputs.sha: power-force
 	@mkdir -p $(@D)
 	@for file in $(POWER_NETLISTS); do test -f $$file || { echo "power: missing $$file"; exit 1; }; done
-	@sha256sum $(POWER_NETLISTS) $(BENCH_MODELS) $(BENCH_TB) > $@.new
+	@sha256sum $(POWER_NETLISTS) $(BENCH_MODELS) $(BENCH_TB) $(POWER_PIN_MONITOR) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 power-force: ;
 
@@ -62,12 +63,12 @@ power-report power-negative: THREADS = $(POWER_THREADS)
 power-report: power-sim
 	@echo "power: standard-cell power at SS"
 	@$(POWER_ENV) $(call pnr_run,scripts/power.tcl,$(POWER)/power.log) > /dev/null 2>&1; status=$$?; \
-	  grep -E '^(power|FAIL|PASS)' $(POWER)/power.log; \
+	  grep -E "^(power|FAIL|PASS|Found)" $(POWER)/power.log; \
 	  test $$status -eq 0 || { echo "power: the power script failed (exit $$status, $(POWER)/power.log)"; exit 1; }
 
 # SRAM enables on the workload
-sram-enables: $(POWER)/sram_enables.log
-	@$(PYTHON) scripts/sram_enables.py $<
+sram-enables: $(POWER)/sram_enables.log $(POWER)/workload.saif
+	@$(PYTHON) scripts/sram_enables.py --rtl $< --netlist $(POWER)/workload.log
 
 # Vt mix, utilisation and channels of the final layouts
 vt-mix:
@@ -81,7 +82,8 @@ power: power-report sram-enables vt-mix
 
 # Planted faults: each check must fail on them
 # The partial run loses the activity of the partition's root gate output, and the idle run is the workload's own
-# activity. The SRAM run takes a header wrapper whose chip enable is tied on.
+# activity. The SRAM run takes a header wrapper whose chip enable is tied on, and the macro pins of the idle run
+# stand in for the workload's.
 PLANTED := $(POWER)/planted
 $(PLANTED)/sram_enables.log: SRAM_ENABLE_RTL = $(filter-out rtl/sram_256x64.sv,$(BENCH_RTL)) \
   tests/cases/sram_256x64_always_enabled.sv
@@ -92,7 +94,7 @@ expect_failure = if $(2) > $(PLANTED)/$(1).out 2>&1; then echo "power-negative: 
   grep -q -E '$(3)' $(PLANTED)/$(1).out || { echo "power-negative: $(1) failed without '$(3)'"; exit 1; }; \
   echo "power-negative: $(1) failed as it must"
 
-power-negative: power-sim $(PLANTED)/sram_enables.log
+power-negative: power-sim $(POWER)/sram_enables.log $(PLANTED)/sram_enables.log
 	@mkdir -p $(PLANTED)
 	@gate=$$(grep -A2 'u_clock_reset.u_root_gate.u_icg ' $(PART)/6_final.v | sed -n 's/.*\.GCLK(\([^)]*\)).*/\1/p'); \
 	  test -n "$$gate" || { echo "power-negative: no root gate output in $(PART)/6_final.v"; exit 1; }; \
@@ -107,7 +109,10 @@ power-negative: power-sim $(PLANTED)/sram_enables.log
 	  $(call pnr_run,scripts/power.tcl,$(PLANTED)/power_limits.log),partial load is .* over 30)
 	@$(call expect_failure,missing,$(POWER_ENV) POWER_RUNS="workload partial" \
 	  $(call pnr_run,scripts/power.tcl,$(PLANTED)/power_missing.log),no activity of the idle run)
-	@$(call expect_failure,sram,$(PYTHON) scripts/sram_enables.py $(PLANTED)/sram_enables.log,without an access)
+	@$(call expect_failure,sram,$(PYTHON) scripts/sram_enables.py --rtl $(PLANTED)/sram_enables.log \
+	  --netlist $(POWER)/workload.log,without an access)
+	@$(call expect_failure,sram_pins,$(PYTHON) scripts/sram_enables.py --rtl $(POWER)/sram_enables.log \
+	  --netlist $(POWER)/idle.log,at the macro pins for)
 	@$(call expect_failure,vt,$(PYTHON) scripts/vt_mix.py --part-def $(PART)/6_final.def \
 	  --engine-def $(ENGINE)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(ABSTRACT)/obe_partition.lef \
 	  --slvt-limit 2 --channel-limit 9,SLVT is .* over 2)

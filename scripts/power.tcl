@@ -48,6 +48,7 @@ read_spef $::env(ENGINE_SPEF)
 foreach index {0 1 2 3} {
   read_spef -path u_partition_$index $::env(PART_SPEF)
 }
+report_parasitic_annotation
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -1,7 +1,5 @@
 // SRAM enable monitor
 
-// Count, at every clock edge of one SRAM wrapper, the cycles in which the macro's chip enable is asserted and the
-// cycles in which the logic asks for a read or a write. The counts are printed when the run finishes.
 module sram_enable_monitor (
   input logic clk,
   input logic read,
@@ -15,17 +13,16 @@ module sram_enable_monitor (
   longint writes = 0;
   longint enabled_without_access = 0;
   longint access_without_enable = 0;
-  longint unknown_before_reset = 0;
+  longint power_up = 0;
   longint unknown = 0;
-  bit known = 1'b0;
 
-  // Pins are unknown until the reset reaches the wrapper; only unknown edges after that count against it
+  // Count from the bench's cycle 8, once the reset synchronisers have cleared the random power-up state
   always @(posedge clk) begin
-    if ($isunknown({read, write, chip_enable, write_enable})) begin
-      if (known) unknown++;
-      else unknown_before_reset++;
+    if (obe_engine_tb.cycle < 8) begin
+      power_up++;
+    end else if ($isunknown({read, write, chip_enable, write_enable})) begin
+      unknown++;
     end else begin
-      known = 1'b1;
       if (chip_enable) enabled++;
       if (read) reads++;
       if (write) writes++;
@@ -37,7 +34,7 @@ module sram_enable_monitor (
   final begin
     $write("SRAM %m enabled %0d reads %0d writes %0d enabled_without_access %0d access_without_enable %0d ",
            enabled, reads, writes, enabled_without_access, access_without_enable);
-    $display("unknown %0d unknown_before_reset %0d", unknown, unknown_before_reset);
+    $display("unknown %0d power_up %0d", unknown, power_up);
   end
 
 endmodule

@@ -43,6 +43,10 @@ share of full load    100%        34.46%      3.44%
 SRAM macros           56.329 mW   19.877 mW   2.836 mW
 ===================== =========== =========== ===========
 
+The engine's SPEF and the partition's, read once for each of the four copies, leave 479 drivers without
+parasitics: 448 are the bank SRAMs' read bits 100 to 127, which nothing reads, and 31 are cell outputs that were
+not looked at one by one.
+
 Idle power is mostly leakage (about 2.1 mW of the standard cells).
 In the partial run the top's own root gate stays open for the whole window, because the feed keeps arriving at 375
 updates per 1000 cycles.
@@ -51,21 +55,28 @@ The SRAM power rests on the typical-only views of the macros and is not part of 
 SRAM enables
 ------------
 
-An access is a cycle in which the logic asks an SRAM wrapper for a read or a write, and the chip enable is the
-macro's ``ce_in`` at the same clock edge.
-The check runs on the RTL workload (``+test=workload +seed=1``) with a monitor bound to every wrapper, because the
-netlist no longer holds the wrappers' read and write requests apart from the chip enable.
+An access is a cycle in which the logic asks an SRAM wrapper for a read or a write.
+The requests and the RTL's chip enable (the macro's ``ce_in``) are counted on the RTL workload
+(``+test=workload +seed=1``) by a monitor bound to every wrapper, because the netlist no longer holds the read and
+write requests apart from the chip enable.
+The enables and writes at the macro pins of the final netlists are counted in the gate-level workload run by a
+monitor bound to every macro.
+Both count at each edge of the SRAM's own clock from the bench's cycle 8, once the reset synchronisers have cleared
+the random power-up state.
+Counted from the first edge, the netlist showed one or two more enables than the RTL, in the power-up edges where
+the RTL's pins are still unknown.
 
 =========================== ================ ================ ================ ========================
 SRAM                        Enabled cycles   Reads            Writes           Enabled without access
 =========================== ================ ================ ================ ========================
-``u_tob_sram_0``            4,187            1,932            2,255            0
-``u_tob_sram_1``            4,149            1,913            2,236            0
-4 header SRAMs              3,320 to 3,369   1,768 each       1,552 to 1,601   0
-16 bank SRAMs               2,174 to 2,461   1,096 to 1,300   1,078 to 1,161   0
+``u_tob_sram_0``            4,180            1,932            2,248            0
+``u_tob_sram_1``            4,142            1,913            2,229            0
+4 header SRAMs              3,314 to 3,363   1,768 each       1,546 to 1,595   0
+16 bank SRAMs               2,167 to 2,454   1,096 to 1,300   1,071 to 1,154   0
 =========================== ================ ================ ================ ========================
 
-All 22 SRAMs were enabled only in cycles with an access, and no access went without its enable.
+Every SRAM was enabled in the RTL only in cycles with an access, and its enables and writes at the netlist's macro
+pins equal its accesses and writes in the RTL, for all 22.
 
 Vt mix and floorplan
 --------------------
@@ -101,6 +112,8 @@ partial limit set to 30%                             ``FAIL: partial load is 34.
 idle run left out                                    ``FAIL: no activity of the idle run``
 header wrapper with ``ce_in`` tied on                ``FAIL: u_partition_0.u_header_sram is enabled in 4099 cycles
                                                      without an access``
+idle run's macro pins given as the workload's        ``FAIL: u_partition_0.u_bank_0 has 316 enables and 316 writes at the
+                                                     macro pins for 2351 accesses and 1128 writes asked for, ...``
 SLVT limit of 2%, channel limit of 9 um              ``FAIL: obe_partition: SLVT is 2.80% of cells, over 2.0%``,
                                                      ``FAIL: obe_engine: west channel ... 9.72 um, limit 9.0 um``
 ==================================================== ==========================================================

@@ -6,7 +6,6 @@ POWER_ARGS_workload := +test=workload +seed=1
 POWER_ARGS_partial := +test=partial +seed=3
 POWER_ARGS_idle := +test=idle
 POWER_NETLISTS := $(PART)/6_final.v $(ENGINE)/6_final.v
-POWER_SPEFS := $(PART)/5_route.spef $(ENGINE)/5_route.spef
 POWER_PERIOD_PS := 1111
 POWER_IDLE_LIMIT ?= 15
 POWER_PARTIAL_LIMIT ?= 50

@@ -132,4 +132,5 @@ The windows are given in whole nanoseconds, so each activity file is up to one c
 window.
 The SRAM check shows the chip enables against the logic's requests on the RTL, and it does not show that the data
 of every requested read is used.
-The bench was not run in Verilator on the netlists.
+The bench was not run in Verilator on the netlists: a build of both netlists with the cell models took 35 minutes
+to write 1.1 GB of C++ and had compiled 3 of its 893 files after 13 more minutes on two threads, so it was stopped.

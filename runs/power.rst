@@ -130,7 +130,8 @@ They start from random sequential tables with one seed, and only the three power
 netlists.
 The windows are given in whole nanoseconds, so each activity file is up to one clock period shorter than the
 window.
-The SRAM check shows the chip enables against the logic's requests on the RTL, and it does not show that the data
-of every requested read is used.
-The bench was not run in Verilator on the netlists: a build of both netlists with the cell models took 35 minutes
+The SRAM check holds the enables to the logic's read and write requests, and it does not show that the data of
+every requested read is used.
+It leaves out the power-up edges before the bench's cycle 8.
+The bench was not run in Verilator on the netlists: a build of both netlists with the cell models took 31 minutes
 to write 1.1 GB of C++ and had compiled 3 of its 893 files after 13 more minutes on two threads, so it was stopped.

@@ -2,6 +2,7 @@
 """Stream a routed DEF to GDS with the cells' own layouts."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -30,7 +31,8 @@ def main():
     tech = db.Technology()
     tech.load(args.tech)
     options = tech.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    # The reader takes a relative LEF path from the DEF's folder, so every path is made absolute.
+    options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()
     print(f"merge_gds: reading {args.def_file}")

@@ -60,6 +60,10 @@ export GRID_M5_PITCH := 5.4
 export GRID_M6_PITCH := 5.4
 export GRID_M7_PITCH := 10.8
 export GRID_BUMP_PITCH := 50
+export GRID_TOP_STRAP_WIDTH := 2.0
+export GRID_TOP_STRAP_GAP := 1.2
+export GRID_M8_STRAPS := 2
+export GRID_M9_STRAPS := 3
 
 # Taps
 export TAP_DISTANCE := 25

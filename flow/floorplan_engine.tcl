@@ -170,8 +170,19 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $::env(GRID_
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.96 -pitch $::env(GRID_M6_PITCH) -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $::env(GRID_M7_PITCH) -offset 2.0
 set bump_pitch $::env(GRID_BUMP_PITCH)
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 4.0 - 1.6}] -pitch [expr {$bump_pitch / 2.0}] -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2.0 - 1.6}] -pitch $bump_pitch -offset [expr {$bump_pitch / 4.0}]
+# Bundle the M8 and M9 straps under each bump row and column
+# They carry all of the partitions' current from the bumps. M8 allows no strap wider than 2 um, so each net gets
+# several straps side by side.
+set strap_width $::env(GRID_TOP_STRAP_WIDTH)
+set strap_step [expr {$strap_width + $::env(GRID_TOP_STRAP_GAP)}]
+foreach {layer count pitch offset} [list M8 $::env(GRID_M8_STRAPS) [expr {$bump_pitch / 2.0}] 4.0 \
+                                       M9 $::env(GRID_M9_STRAPS) $bump_pitch [expr {$bump_pitch / 4.0}]] {
+  for {set index 0} {$index < $count} {incr index} {
+    set shift [expr {($index - ($count - 1) / 2.0) * $strap_step}]
+    add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing [expr {$pitch / 2.0 - $strap_width}] \
+      -pitch $pitch -offset [expr {$offset + $shift}]
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

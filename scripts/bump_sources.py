@@ -2,10 +2,10 @@
 """Print the engine's bump feed points as sign-off [power] sources.
 
 The plan puts the bumps on M9: one array for VDD and one for VSS, each on a 50 um pitch, the two arrays offset by
-half a pitch. The flow lays each net's M9 straps under its bump columns, so every bump sits on a strap. This script
-reads the straps from the routed DEF and gives one feed point for each bump, at its centre on the strap, in rows
-25 um + 50 um * k up the die. One point a bump is the conservative model: a bump pad feeds the strap over its
-whole width, which only lowers the drop.
+half a pitch. The flow lays a bundle of each net's M9 straps under every bump column, so every bump sits on its
+bundle. This script reads the straps from the routed DEF and gives each bump one feed point on every strap of its
+bundle, at the bump's row, in rows 25 um + 50 um * k up the die. Points are the conservative model: a bump pad
+feeds the straps over its whole width, which only lowers the drop.
 """
 
 import argparse
@@ -41,6 +41,9 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--vsrc", nargs=2, metavar=("NET", "VOLTS"),
+                        help="write the net's feed points as a voltage source list (x, y, size, volts) instead")
+    parser.add_argument("--size", type=float, default=1.6, help="size of a feed point in um, for --vsrc")
     args = parser.parse_args()
     found, height = straps(args.def_file, args.layer)
     rows = []
@@ -48,8 +51,18 @@ def main():
     while y < height:
         rows.append(y)
         y += args.pitch
-    print(f"# Bump feed points, written by scripts/bump_sources.py from the routed engine: one a bump, "
-          f"{len(rows)} rows 50 um apart")
+    if args.vsrc:
+        net, volts = args.vsrc
+        columns = sorted(found.get(net, []))
+        if not columns:
+            print(f"bump_sources: no vertical {args.layer} strap on {net}", file=sys.stderr)
+            return 1
+        for x in columns:
+            for y in rows:
+                print(f"{x:.3f}, {y:.1f}, {args.size:.3f}, {volts}")
+        return 0
+    print(f"# Bump feed points, written by scripts/bump_sources.py from the routed engine: one on each strap under "
+          f"a bump, {len(rows)} rows 50 um apart")
     for net in args.nets:
         columns = sorted(found.get(net, []))
         if not columns:

@@ -258,6 +258,17 @@ The enables of the root gates have the least time in the design: the gate's cloc
 launching flop is at the mean, so with a tree of about 200 ps the enable has about 800 ps, and its logic is kept
 to a few levels.
 
+The partition's tree is built below its root gate, which stays a single cell at the clock pin.
+The SRAM clock pins are taken off the gated net before the tree is built and hung on the register tree afterwards,
+each on a copy of the nearest leaf buffer, so that the SRAMs are clocked with the registers and not on a tree of
+their own well ahead of them.
+The partition's timing views carry its clock insertion delay (at SS, 246 ps to the earliest and 295 ps to the latest
+register).
+The engine's tree keeps the partitions' clock pins as sinks and balances them with that delay, so the pins are
+clocked about 170 ps after the clock port and the partitions' registers land within about 15 ps of the engine
+registers' mean arrival (432 ps at SS).
+The top-of-book SRAMs are hung on the engine's register tree as in the partition.
+
 Flops that need a reset use a synchronous one, released by a two-flop reset synchroniser of their own domain, one
 for each domain at each level.
 ``reset_active`` is the synchronised reset held for one cycle past its release, and it is ORed into every gate
@@ -347,8 +358,12 @@ Power grid and IR
 Partitions route signals on M1 to M6 and take their supply on M6 straps.
 A partition has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um pitch with its supply pins on the M6
 straps, and a macro grid that joins each SRAM's M4 supply pins to the M5 straps.
-The engine adds M7 straps at a 10.8 um pitch across the die, which join the partitions' M6 pins, M8 straps at 25 um
-and M9 straps for the bumps, each net every 50 um and the two nets 25 um apart.
+The engine adds M7 straps at a 10.8 um pitch across the die, which join the partitions' M6 pins, and M8 and M9
+straps for the bumps: each net has a bundle every 50 um, the two nets 25 um apart, of two 2 um straps on M8 (under
+each bump row) and three 2 um straps on M9 (under each bump column).
+M8 allows no strap wider than 2 um, so the width comes from bundles.
+With a single 1.6 um strap a net on each of M8 and M9 the drop at the bumps was 2.6% at the workload, nearly all of
+it on those two layers; the bundles bring it to 1.6%.
 The top routes signals up to M7, and M8 and M9 carry supply only.
 M9 takes the bumps, whose arrays for VDD and VSS each have a 50 um pitch, offset by half a pitch.
 The top joins the partitions' M6 straps from M7.
@@ -365,6 +380,8 @@ sum          2.4%               3.0%
 ============ ================== ==================
 
 Each 256x128 macro draws 3.5 mW and each 256x64 macro 2 mW for IR.
+At the engine, each partition draws the power of its own sign-off run, and each bump feeds one point on every M9
+strap of its bundle at the bump's row.
 
 Power
 -----
@@ -489,3 +506,39 @@ tests the partition where it stands in the engine.
 Its runs are listed in the design review table (*Glaucous-OBE design review*).
 Two Murphi models, run by ``make model``, check the credit links with a reset of either end and the partition
 pipeline cycle by cycle.
+A second bench, ``obe_gating_tb`` (``make bench-gating``), watches the gated clocks and ``reset_active`` of every
+level from inside the design: no gated clock moves while the engine is idle, an update opens only the top's gates
+and its own partition's root gate, and each level holds its reset one cycle past release.
+
+Sign-off
+--------
+
+Both levels are signed off by the ``signoff`` command, configured in ``signoff/``, the partition first, since the
+engine is judged on the partition's views and GDS.
+The project's own scripts cover what the command does not measure:
+
+======================= ======================= ================================================================
+Target                  Command                 What it does
+======================= ======================= ================================================================
+flat timing             ``make flat-timing``    both final netlists linked flat with each level's extracted wires,
+                                                at SS and FF, against each level's own figures
+power ratios            ``make power``          standard-cell power at SS from gate-level activity of the workload,
+                                                partial and idle runs; SRAM enables against accesses; Vt mix,
+                                                partition utilisation and channel widths
+drop at the bumps       ``make ir-engine``      the engine's supply drop from the bump feed points
+scan shift              ``make scan-shift``     a pattern through every chain of the final netlists at both levels
+reset in four states    ``make reset-xcheck``   no control output unknown after reset, RTL and final netlists
+======================= ======================= ================================================================
+
+``make signoff`` builds both levels to GDS, writes their views, runs the command on each level with the figures
+recorded, and then runs these scripts.
+``make handoff`` gathers the GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and constraints of both levels in
+``build/handoff``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5130a57.
+The final outlines are 128.79 x 193.32 um for the partition (1:1.5, 54.0% utilisation at the floorplan, 24,898 um2)
+and 294.03 x 400.68 um for the engine (117,812 um2), with a 36.02 um spine and 9.72 um channels.
+A later RTL change needs a reason from a report, a review or a failing test.

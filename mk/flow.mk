@@ -101,19 +101,19 @@ $(ENGINE)/3_place.odb: $(call sums,$(ENGINE)/3_1_place_gp.odb $(ENGINE_SDC) $(EN
 	IN=$(ENGINE)/3_1_place_gp OUT=$(basename $@) $(ENGINE_ENV) \
 	  $(call pnr_run,flow/detail_place.tcl,$(ENGINE)/logs/3_place.log)
 
-# Pictures of the placed levels, in microns per pixel; coarser than a cell, so density is shaded instead
+# Pictures of the routed levels, in microns per pixel; coarser than a cell, so density is shaded instead
 PART_IMAGE_RESOLUTION ?= 0.34
 ENGINE_IMAGE_RESOLUTION ?= 0.7
 images: doc/images/obe_partition.png doc/images/obe_engine.png
 
-doc/images/obe_partition.png: $(call sums,$(PART)/3_place.odb flow/image.tcl)
+doc/images/obe_partition.png: $(call sums,$(PART)/6_final.def flow/image.tcl)
 	@mkdir -p $(@D)
-	DEF=$(PART)/3_place.def IMAGE=$(abspath $@) IMAGE_RESOLUTION=$(PART_IMAGE_RESOLUTION) IMAGE_LAYERS="M4" \
+	DEF=$(PART)/6_final.def IMAGE=$(abspath $@) IMAGE_RESOLUTION=$(PART_IMAGE_RESOLUTION) IMAGE_LAYERS="M6" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_splash -exit -log $(PART)/logs/image.log flow/image.tcl
 
-doc/images/obe_engine.png: $(call sums,$(ENGINE)/3_place.odb flow/image.tcl)
+doc/images/obe_engine.png: $(call sums,$(ENGINE)/6_final.def flow/image.tcl)
 	@mkdir -p $(@D)
-	DEF=$(ENGINE)/3_place.def IMAGE=$(abspath $@) IMAGE_RESOLUTION=$(ENGINE_IMAGE_RESOLUTION) IMAGE_LAYERS="M4" \
+	DEF=$(ENGINE)/6_final.def IMAGE=$(abspath $@) IMAGE_RESOLUTION=$(ENGINE_IMAGE_RESOLUTION) IMAGE_LAYERS="M7 M9" \
 	  EXTRA_LEFS=$(ABSTRACT)/obe_partition.lef \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_splash -exit -log $(ENGINE)/logs/image.log flow/image.tcl
 

@@ -17,6 +17,10 @@ Run  Commit   Level         Stage         Cells   WNS     TNS    Hold   Overflow
 4    a9f9f80  obe_partition routed, GDS   43,151  +38.6   0      +8.2   0        0      24,898     partition route
 5    60dfe1d  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     partition sign-off
 12   f745f99  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     partition sign-off (PASS)
+13   4c55050  obe_engine    routed, GDS   20,504  +111.0  0      +7.2   0        0      117,812    engine route
+14   81696f6  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     engine route (PASS again)
+15   3b5e21c  obe_engine    sign-off      20,504  +116.4  0      +7.6   0        348k   117,812    engine route (first)
+16   ef01434  obe_engine    routed, GDS   20,504  +94.7   0      +7.7   0        0      117,812    engine route (bump straps)
 ==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
 
 Cells are logic cells as sign-off's size check counts them, and the area is the die once a layout exists, the
@@ -35,4 +39,9 @@ Run  Commit   Result
 9    4c61da6  sign-off mutants of the engine: 25 of 30 over all modules (26 needed), control draw passed
 10   5cb8e24  sign-off mutants after two new bench checks: partition 27 of 30 and 18 of 20 (pass), engine 25 of 30 (open)
 11   f745f99  ``bash .ci/run`` in a fresh clone with an empty HOME: 12 passed, 0 failed, 19 min
+17   26ccf64  ``make flat-timing`` on the layouts of runs 12 and 16: no negative slack at SS or FF (engine route)
+18   26ccf64  ``make power``, ``make ir-engine`` on the layouts of runs 12 and 16: idle 3.42%, partial 34.59%, no SRAM
+              enabled without an access, SLVT 2.80% and 2.15%, drop at the bumps 1.60% (power, engine route)
+19   b24142f  ``make scan-shift``, ``make reset-xcheck`` on the layouts of runs 12 and 13: 14 chains shift, no unknown
+              control output (scan and reset)
 ==== ======== =========================================================================================================

@@ -8,66 +8,83 @@ It is built in ASAP7 for 900 MHz (1.111 ns) at SS (0.63 V, 100 C).
 One book partition, `obe_partition`, which owns 128 series in five SRAMs, is hardened once and placed four times
 around a spine of top logic, `obe_engine`, which holds two more SRAMs for the top of book of every series.
 
-![Placed engine: four mirrored partitions around the spine](doc/images/obe_engine.png)
+![Routed engine: four mirrored partitions around the spine, M7 and M9 straps](doc/images/obe_engine.png)
 
-The picture shows the placed engine (placement density shaded, macros outlined), drawn by `make images`.
+The picture shows the routed engine (placement density shaded, the M7 and M9 supply straps drawn), made by
+`make images`.
 
 ## Status
 
-The design is **not signed off**.
-The RTL, the testbench, the reference and protocol models, the constraints and the flow through placement of both
-levels are complete, and both levels meet the placed timing target.
-The partition is also routed to GDS and **signed off**: its full sign-off gives SIGNOFF PASS (run 12, commit
-f745f99).
-The engine is placed only: its clock tree, routing, GDS and sign-off, the power and IR scripts and flat timing across
-the levels are the next work.
-Every figure below names the run that gave it, and the runs are listed in `runs/README.rst`.
+Both levels are routed to GDS and have been through the whole sign-off in both modes, and the RTL is frozen
+(commit 5130a57, see the plan's section RTL freeze).
+The design is **not signed off**: the partition gives SIGNOFF PASS, but the engine stays open on three items, listed
+below and in `signoff/pending`.
+Every figure names the run that gave it, and `runs/README.rst` lists the runs.
 
 | Target (SS, 0.63 V, 100 C) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, partition | 1.111 ns | setup +50.8 ps, hold +8.6 ps, all modes and corners, extracted | 12: partition sign-off | met |
-| Core clock, engine | 1.111 ns | setup +71.6 ps, hold +30.4 ps, placed with ideal clocks | 3: placement | placed only |
-| Placed timing, both levels | WNS no worse than -56 ps | partition +87.7 ps, engine +71.6 ps | 3: placement | met |
-| Engine rate | at least 1,000 updates per 1,000 cycles | 1,000 | 12: partition sign-off | met |
-| Partition rate | at least 31.25 x contexts (375 at 12) | 545 | 12: partition sign-off | met |
-| Best-update latency | at most 14 cycles | 13 (delete of the best), 10 (modify, new best) | 12: partition sign-off | met |
+| Core clock, partition | 1.111 ns | setup +50.8 ps, hold +8.6 ps, both modes, all corners, extracted | 14: partition sign-off | met |
+| Core clock, engine | 1.111 ns | setup +116.4 ps, hold +7.6 ps, both modes, all corners, extracted | 15: engine sign-off | met |
+| Flat timing across the levels | no negative slack | setup +38.6 ps (inside a partition), +144.0 ps (across its edge), +114.5 ps (top) at SS; hold +8.2, +66.7, +7.7 ps at FF | 17: flat timing | met |
+| Engine rate | at least 1,000 updates per 1,000 cycles | 1,000 | 14 | met |
+| Partition rate | at least 31.25 x contexts (375 at 12) | 545 | 14 | met |
+| Best-update latency | at most 14 cycles | 13 (delete of the best), 10 (modify, new best) | 14 | met |
 | Walk contexts | 12 to 20 | 12 | 2: sizing | set |
-| Partition cells | planned 48,000 (sign-off allows 72,000) | 43,151 logic cells, 50,719 placed | 12: partition sign-off | within |
-| Top cells | planned 32,000 (sign-off allows 48,000) | 20,504 logic cells | 3: placement | within |
-| Partition outline | 1.5:1 at 54% | 128.79 x 193.32 um, 54.0% at floorplan, 57.0% routed | 3, 12 | met |
-| Engine outline, channels | mirrored 2x2, channels at most 12 um | 294.03 x 400.68 um, channel 9.72 um | 3: placement | met |
-| Partition layers | signals M1 to M6 | M2 to M6 | 12: partition sign-off | met |
-| Vt mix | SLVT at most 25% at each level | partition 2.8% placed, top 0.7% placed | 4, 3 | met |
-| Clock at port registers | within 5% of the period (55 ps) | partition 22.2 ps | 12: partition sign-off | met |
-| Partition IR drop | 0.4% at the workload (0.5% at 1.25 times) | 0.294% | 12: partition sign-off | met |
-| Engine IR drop | 2.0% at the workload (2.5% at 1.25 times) | not measured | \- | open |
-| Idle power | at most 15% of full load | not measured | \- | open |
-| Partial-load power | at most 50% of full load | not measured | \- | open |
-| SRAM enables | only with an access, on the workload | by construction in the wrappers, not shown on the workload | \- | open |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, mutants 27 of 30 and 18 of 20 | 12: partition sign-off | met |
-| Engine sign-off | SIGNOFF PASS | function checks only, layout not routed; mutants 25 of 30 (26 needed) | 10, 11 | open |
+| Partition cells | planned 48,000 (sign-off allows 72,000) | 43,151 logic cells, 50,719 placed | 14 | within |
+| Top cells | planned 32,000 (sign-off allows 48,000) | 20,504 logic cells, 25,045 placed | 15 | within |
+| Partition outline | 1.5:1 at 54% | 128.79 x 193.32 um, 54.0% at floorplan, 57.0% routed | 3, 18: power | met |
+| Engine outline, channels | mirrored 2x2, channels at most 12 um | 294.03 x 400.68 um, both channels 9.72 um, spine 36.02 um | 18: power | met |
+| Layers | partition M1 to M6, top up to M7, M8 and M9 supply only | partition M2 to M6, top M2 to M7 | 14, 15 | met |
+| Vt mix | SLVT at most 25% at each level | partition 2.80%, top 2.15% of cells | 18: power | met |
+| Clock at port registers | within 5% of the period (55 ps) | partition 22.2 ps, engine 14.2 ps | 14, 15 | met |
+| Partition IR drop | 0.4% at the workload (0.5% at 1.25 times) | 0.294% | 14 | met |
+| Engine IR drop at the bumps | 2.0% at the workload (2.5% at 1.25 times) | 1.60% (VDD), 1.47% (VSS), own script | 18: drop at the bumps | met, own check |
+| Idle power | at most 15% of full load | 3.42% (2.53 of 73.98 mW, standard cells) | 18: power | met |
+| Partial-load power | at most 50% of full load | 34.59% (25.59 mW) | 18: power | met |
+| SRAM enables | only with an access, on the workload | 0 of 22 SRAMs enabled without an access | 18: power | met |
+| Scan | every chain shifts | 14 chains (4,498, 4,498 and 92 flops a partition, 5,312 and 96 in the top), no wrong bit | 19: scan and reset | met |
+| Reset | no control output unknown after reset | none, RTL and final netlists of both levels | 19: scan and reset | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 14 | met |
+| Engine sign-off | SIGNOFF PASS | every check passed but three: mutants 25 of 30 (26 needed); power and IR refused by the command | 15 | open |
 
-The partition's power at the workload is 41.1 mW, 27.3 mW of it in the SRAMs, with timing and power of paths
-through the SRAMs resting on their typical-only views, so those figures are estimates.
-The engine's mutant draw over all modules catches 25 of 30, one short of the bar.
-Its five survivors hold a root gate enable at 1 or drop a partition's extra reset cycle, which only clock power
-shows, or lie in the forwarding stage, which the pipeline model shows that no port can reach.
-They, and every other open item, stand in `signoff/pending` with their reasons.
-CI (`bash .ci/run`) passed in a fresh clone at commit f745f99 (run 11).
+The engine's three open items:
+
+- **Mutants**, 25 of 30 on the draw over all modules, one short of the bar. The survivors hold a root gate enable at
+  1 or drop a level's extra reset cycle, which no port shows, or lie in the forwarding stage, which the pipeline
+  model shows that no port can reach. `make bench-gating` catches the first two kinds when they are planted by hand,
+  but it reaches inside the design, which the mutant run cannot build. The miss stands.
+- **Power** and **IR** are refused by the command at the engine ("power.macro_mw: fakeram_256x64 must be a macro of
+  the layout"): the locked limits give the partition's header SRAM a power at the engine, where it sits only inside
+  the partitions. The rows stay open with the reason `tool:`, and `make power` and `make ir-engine` stand in (the
+  idle, partial, SRAM-enable and engine IR rows above).
+
+The power figures rest on gate-level activity from the simulator without delays, so glitches are not counted.
+The SRAM figures rest on their typical-only views, so every timing and power figure through the SRAMs is an
+estimate, and the kit has no SRAM layout, so the SRAMs are empty cells in DRC and LVS.
+CI (`bash .ci/run`) runs the function sign-off with coverage and mutants at both levels, the clock gating bench, and
+the partition's flow through global placement with its checks.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of sources, bench and mutants at both levels, the partition's flow through global placement with its checks, equivalence of that netlist, the floorplan and scan checks and their planted faults, and the early sign-off of both levels |
+| `bash .ci/run` | the test command: sign-off of sources, bench, coverage and mutants at both levels, the clock gating bench, the partition's flow through global placement with its checks, equivalence of that netlist, the floorplan and scan checks and their planted faults, and the early sign-off of both levels |
 | `make bench` | builds the testbench and runs its twelve runs |
 | `make model-test` | unit tests of the reference model |
 | `make model` | the two Murphi models and their fault variants (outside CI, about 8 minutes) |
 | `make synth-obe_partition`, `make synth-obe_engine` | synthesis of each level |
 | `make equiv-obe_partition`, `make equiv-obe_engine` | equivalence of each level's netlist with the RTL |
 | `make place` | floorplan, grid, scan, placement and the partition's abstract, both levels |
-| `make final-obe_partition` | clock tree, routing, fill, final views and GDS of the partition |
-| `signoff run signoff/obe_partition.toml` | the full sign-off of the partition (about 30 minutes) |
+| `make final-obe_partition`, `make final-obe_engine` | clock tree, routing, fill, final views and GDS of each level |
+| `make abstract-obe_partition`, `make abstract-obe_engine` | each level's LEF and its Liberty at SS, TT and FF |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints of both levels in `build/handoff/` |
+| `make signoff` | both levels from the committed files to GDS, the sign-off of each, and the checks below (about two hours) |
+| `signoff run signoff/LEVEL.toml` | the full sign-off of one level (about 35 minutes for the partition, 50 for the engine) |
+| `make flat-timing` | flat timing across the levels at SS and FF |
+| `make power` | standard-cell power of the full-load, partial and idle runs, SRAM enables, Vt mix, utilisation, channels |
+| `make ir-engine` | the engine's supply drop from the bumps |
+| `make scan-shift`, `make reset-xcheck` | a pattern through every scan chain, and no unknown control output after reset |
+| `make bench-gating` | the clock gating and reset hold bench |
 | `make images` | the layout pictures in `doc/images/` (generated files) |
 
 The build goes to `build/`, which you can make a link to a cache folder.
@@ -94,12 +111,12 @@ CI installs `pytest` from PyPI for the model's unit tests.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the self-checking testbench and the SRAM models |
+| `tb/` | the self-checking testbench, the gating, scan and reset benches, monitors and the SRAM models |
 | `model/` | the reference model, its tests, the directed case generator and the Murphi models |
 | `tests/cases/` | directed cases written by the generator, and planted faults for the flow checks |
 | `constraints/` | constraints of each level by mode |
 | `flow/` | the floorplan, grid, scan and placement scripts and their settings |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the floorplan and scan check, the GDS merge, flat timing, power, drop, scan and SRAM-enable scripts |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that sign-off reads |
 | `tools/` | everything that names the four tools |

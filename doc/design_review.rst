@@ -157,7 +157,8 @@ ID     Run and result
 ====== =========================================================================================================
 R1     ``latency`` and ``core_reset`` pass; the credit link model's variant without the term fails as expected
 R2     ``core_reset`` passes; the credit link model's variant without ``reset_active`` fails as expected
-R3     ``latency`` passes; the idle gates are not observable at the ports, and the power scripts are not written
+R3     ``latency`` passes; ``make bench-gating`` sees every gated clock stop while idle, and ``make power`` gives
+       idle at 3.42% of full load on the final netlists
 R4     ``races`` and ``errors`` pass; the pipeline model reaches the race and its variants without the fix fail
 R5     ``latency`` passes with 13 edges for a delete of the best, 10 for a modify and a new best
 R6     ``partition_rate`` passes with 545 updates per 1,000 cycles at 12 contexts, header port 81%, banks 70%
@@ -165,9 +166,9 @@ R7     ``backpressure`` passes
 R8     ``core_reset`` and ``ring_reset`` pass
 R9     ``errors`` passes
 R10    trial synthesis gave 44,885 cells at 12 contexts; the outline was recomputed (plan, section Sizing)
-R11    the partition's full sign-off passes ``clocks`` (port registers within 22 ps of the mean); the engine
-       has no clock tree yet
+R11    both levels' full sign-off runs pass ``clocks`` (port registers within 22 ps of the mean in the partition,
+       14 ps in the engine); flat timing has no negative slack across the partitions' edges
 S1     ``errors`` passes
 S2     ``latency`` passes (at most one beat of partition 0 between two of partition 2)
-S3     ``ring`` passes; the idle gates are not observable at the ports
+S3     ``ring`` passes; ``make bench-gating`` sees no gated clock move while the ring is idle
 ====== =========================================================================================================

@@ -21,6 +21,8 @@ Run  Commit   Level         Stage         Cells   WNS     TNS    Hold   Overflow
 14   81696f6  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     engine route (PASS again)
 15   3b5e21c  obe_engine    sign-off      20,504  +116.4  0      +7.6   0        348k   117,812    engine route (first)
 16   ef01434  obe_engine    routed, GDS   20,504  +94.7   0      +7.7   0        0      117,812    engine route (bump straps)
+20   26ccf64  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     make signoff (PASS)
+20   26ccf64  obe_engine    sign-off      20,504  +119.0  0      +7.3   0        0      117,812    make signoff (open)
 ==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
 
 Cells are logic cells as sign-off's size check counts them, and the area is the die once a layout exists, the
@@ -44,4 +46,6 @@ Run  Commit   Result
               enabled without an access, SLVT 2.80% and 2.15%, drop at the bumps 1.60% (power, engine route)
 19   b24142f  ``make scan-shift``, ``make reset-xcheck`` on the layouts of runs 12 and 13: 14 chains shift, no unknown
               control output (scan and reset)
+20   26ccf64  ``make signoff`` in a fresh clone: partition SIGNOFF PASS, engine open on mutants, power and IR; flat
+              timing, power, drop, scan, reset and gating checks all pass; ``runs/signoff.csv`` recorded (make signoff)
 ==== ======== =========================================================================================================

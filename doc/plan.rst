@@ -287,6 +287,11 @@ No chain starts or ends on a synchroniser's first stage.
 Partition chains are stitched inside the partition, and the top wires each of them to its own engine scan ports.
 In ``shift`` both clocks run at 10 ns and the constraints hold ``scan_en`` and ``test_mode`` at 1.
 ``test_mode`` holds the synchronised resets inactive, and every clock gate's test enable is ``scan_en``.
+Each chain stays on one clock, so no chain needs a lockup latch between clocks.
+A ``clk`` chain does pass between the free-running branch and the gated ones, which the tree balances, and
+sign-off's hold check in ``shift`` covers those steps (+7.3 ps at FF in the engine, +8.6 ps in the partition).
+The stitch keeps the partition's chains at 4,498, 4,498 and 92 flops and the top's at 5,312 and 96, and
+``make scan-shift`` shifts every chain of the final netlists.
 
 Floorplan
 ---------

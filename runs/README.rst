@@ -48,4 +48,5 @@ Run  Commit   Result
               control output (scan and reset)
 20   26ccf64  ``make signoff`` in a fresh clone: partition SIGNOFF PASS, engine open on mutants, power and IR; flat
               timing, power, drop, scan, reset and gating checks all pass; ``runs/signoff.csv`` recorded (make signoff)
+21   3aa6fec  ``bash .ci/run`` in a fresh clone with an empty HOME: 13 passed, 0 failed, 21 min
 ==== ======== =========================================================================================================

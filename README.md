@@ -64,7 +64,8 @@ The power figures rest on gate-level activity from the simulator without delays,
 The SRAM figures rest on their typical-only views, so every timing and power figure through the SRAMs is an
 estimate, and the kit has no SRAM layout, so the SRAMs are empty cells in DRC and LVS.
 CI (`bash .ci/run`) runs the function sign-off with coverage and mutants at both levels, the clock gating bench, and
-the partition's flow through global placement with its checks.
+the partition's flow through global placement with its checks; its 13 steps passed in a fresh clone at commit
+3aa6fec (run 21).
 
 ## Using the repository
 

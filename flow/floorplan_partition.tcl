@@ -29,27 +29,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Derive the outline from the utilisation and aspect ratio
-set utilisation [expr {$::env(PART_UTILISATION) / 100.0}]
-set aspect $::env(PART_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set height [expr {sqrt($core_area * $aspect)}]
-
-# Keep the rails inside the die, with a margin of whole rows and of whole M1 and site pitches
+# Take the frozen outline; the cell area only sets the utilisation
 set margin_x $::env(PART_CORE_MARGIN_X)
 set margin_y $::env(PART_CORE_MARGIN_Y)
-set margin_rows [expr {int(round(2 * $margin_y / $row_height))}]
-
-# Take the nearest height of 4 rows modulo 8, so the MX and R180 copies keep their M4 pins on track
-set rows [expr {8 * int(round(($height / $row_height + $margin_rows - 4) / 8.0)) + 4 - $margin_rows}]
+set rows $::env(PART_CORE_ROWS)
+set sites $::env(PART_CORE_SITES)
 set height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $height / $site_width))}]
 set width [expr {$sites * $site_width}]
 set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+puts [format "outline: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "outline: %d rows x %d sites, core %.3f x %.3f um, die %.3f x %.3f um, utilisation %.2f%%" \
-  $rows $sites $width $height $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+  $rows $sites $width $height $die_width $die_height $utilisation]
+
+# Report a utilisation more than a point away from its target
+if {abs($utilisation - $::env(PART_UTILISATION)) > 1.0} {
+  puts [format "outline: utilisation %.2f%% is more than a point from the target of %s%%" \
+    $utilisation $::env(PART_UTILISATION)]
+}
 
 initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]

@@ -77,7 +77,6 @@ top_supply_layer = "M9"
 [power]
 corner = "SS"
 macro_mw.fakeram_256x128 = 3.5
-macro_mw.fakeram_256x64 = 2.0
 
 [[goal]]
 figure = "bench_engine_updates_per_kcycle"
@@ -91,3 +90,7 @@ min = 500
 [[goal]]
 figure = "bench_best_update_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 118000

@@ -39,3 +39,7 @@ macro_mw.fakeram_256x64 = 2.0
 figure = "partition_rate_per_16_contexts"
 value = "bench_partition_updates_per_kcycle * 16 / bench_walk_contexts"
 min = 500
+
+[[goal]]
+figure = "die_area_um2"
+max = 25000

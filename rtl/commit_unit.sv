@@ -38,7 +38,8 @@ module commit_unit #(
   output logic                      refill_block,
 
   // Node writes
-  input  logic [3:0][2:0]           queue_count,
+  input  logic [3:0][2:0]           queue_count_next,
+  output logic [3:0]                drain_request,
   output logic                      enqueue,
   output logic [2:0]                slot_valid,
   output logic [2:0][9:0]           slot_address,
@@ -198,32 +199,31 @@ module commit_unit #(
 
   assign header_write = valid && !fail && opcode != OPCODE_MODIFY && !header_done;
 
-  // Room in every bank queue, decided a cycle ahead into a flop: for a new commit on top of the writes of the
-  // one ending now, for a waiting one on top of the queues as they stand. Writes that leave a queue in the same
-  // cycle are not counted, so the flag errs on the safe side for a cycle.
-  logic room;
-  logic room_next;
+  // Room in every bank queue, decided a cycle ahead into a flop from the queues as they will stand after this edge:
+  // for a new commit, or for a waiting one. A bank short of room is flagged to the node store, which then drains
+  // its queue ahead of reads, so that reads cannot starve a waiting commit.
+  logic       room;
+  logic [3:0] short_next;
 
   always_comb begin
-    room_next = 1'b1;
     for (int b = 0; b < 4; b++) begin
       if (accept) begin
-        if (4'(queue_count[b]) + 4'(valid ? held_writes[b] : 2'd0) + 4'(grant_writes[b]) > 4'(DEPTH)) begin
-          room_next = 1'b0;
-        end
-      end else if (4'(queue_count[b]) + 4'(held_writes[b]) > 4'(DEPTH)) begin
-        room_next = 1'b0;
+        short_next[b] = 4'(queue_count_next[b]) + 4'(grant_writes[b]) > 4'(DEPTH);
+      end else begin
+        short_next[b] = 4'(queue_count_next[b]) + 4'(held_writes[b]) > 4'(DEPTH);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      room <= 1'b0;
+      drain_request <= '0;
     end else begin
-      room <= room_next;
+      drain_request <= short_next;
     end
   end
+
+  assign room = ~|drain_request;
 
   // A freed node waits for a refill in flight when the buffer is full
   logic push_ready;

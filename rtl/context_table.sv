@@ -305,7 +305,7 @@ module context_table #(
     read_grant   = '0;
     refill_grant = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      bank_read[b]     = |age_grant[RESOURCE_BANK + b];
+      bank_read[b]     = |age_request[RESOURCE_BANK + b];
       bank_read_row[b] = age_grant[RESOURCE_BANK + b][REFILL] ? refill_address[9:2] : 8'd0;
       for (int i = 0; i < WALK_CONTEXTS; i++) begin
         if (age_grant[RESOURCE_BANK + b][i]) begin

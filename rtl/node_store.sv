@@ -15,9 +15,10 @@ module node_store #(
   input  logic [2:0]                    slot_valid,
   input  logic [2:0][9:0]               slot_address,
   input  logic [2:0][107:0]             slot_data,
-  output logic [3:0][2:0]               queue_count,
+  output logic [3:0][2:0]               queue_count_next,
 
-  // Reads, granted only to a bank with an empty queue
+  // Reads go ahead of queued writes, except in a bank where a waiting commit needs room
+  input  logic [3:0]                    drain_request,
   output logic [3:0]                    read_ready,
   input  logic [3:0]                    read,
   input  logic [3:0][7:0]               read_row,
@@ -38,8 +39,6 @@ module node_store #(
 
   logic [3:0][2:0] count;
 
-  assign queue_count = count;
-
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic       dequeue;
     logic [2:0] base;
@@ -48,8 +47,8 @@ module node_store #(
     logic [DEPTH-1:0][7:0]   row_next;
     logic [DEPTH-1:0][107:0] data_next;
 
-    // Queued writes take the bank before any read
-    assign dequeue = count[b] != 3'd0 && !init_active;
+    // A queued write takes the bank in a cycle with no read of it; a waiting commit holds reads off
+    assign dequeue = count[b] != 3'd0 && !init_active && !read[b];
     assign base    = count[b] - 3'(dequeue);
 
     // Shift out the written head and append this cycle's writes in slot order
@@ -77,6 +76,8 @@ module node_store #(
       end
       count_next = base + hits;
     end
+
+    assign queue_count_next[b] = count_next;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -128,7 +129,7 @@ module node_store #(
       end
     end
 
-    assign read_ready[b] = count[b] == 3'd0 && !init_active;
+    assign read_ready[b] = !init_active && !drain_request[b];
   end
 
   assign busy = |count;

@@ -172,8 +172,9 @@ module obe_partition #(
   logic [2:0]                           slot_valid;
   logic [2:0][9:0]                      slot_address;
   logic [2:0][107:0]                    slot_data;
-  logic [3:0][2:0]                      queue_count;
+  logic [3:0][2:0]                      queue_count_next;
   logic [3:0]                           bank_ready;
+  logic [3:0]                           drain_request;
   logic [3:0]                           bank_read;
   logic [3:0][7:0]                      bank_read_row;
   logic [3:0][QUEUE_DEPTH-1:0]          entry_valid;
@@ -198,7 +199,8 @@ module obe_partition #(
     .slot_valid      (slot_valid),
     .slot_address    (slot_address),
     .slot_data       (slot_data),
-    .queue_count     (queue_count),
+    .queue_count_next (queue_count_next),
+    .drain_request   (drain_request),
     .read_ready      (bank_ready),
     .read            (bank_read),
     .read_row        (bank_read_row),
@@ -436,7 +438,8 @@ module obe_partition #(
     .push_to_list     (push_to_list),
     .push_node        (push_node),
     .refill_block     (refill_block),
-    .queue_count      (queue_count),
+    .queue_count_next (queue_count_next),
+    .drain_request    (drain_request),
     .enqueue          (enqueue),
     .slot_valid       (slot_valid),
     .slot_address     (slot_address),

@@ -65,7 +65,9 @@ export GRID_M6_PITCH := 5.4
 export GRID_M7_PITCH := 10.8
 export GRID_BUMP_PITCH := 50
 export GRID_TOP_STRAP_WIDTH := 2.0
-export GRID_TOP_STRAP_GAP := 1.2
+# With a 1.2 um gap the grid generator silently drops the second strap of each bundle, so the straps stand 2.4 um
+# apart
+export GRID_TOP_STRAP_GAP := 2.4
 export GRID_M8_STRAPS := 2
 export GRID_M9_STRAPS := 3
 

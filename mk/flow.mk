@@ -56,7 +56,7 @@ $(PART)/3_place.odb: $(call sums,$(PART)/3_1_place_gp.odb $(PART_SDC) flow/detai
 # The routed partition with its extracted wires is the source; PART_ABSTRACT_SOURCE=$(PART)/3_place with an empty
 # PART_ABSTRACT_SPEF gives an early view from the placement, with ideal clocks.
 PART_ABSTRACT_SOURCE ?= $(PART)/6_final
-PART_ABSTRACT_SPEF ?= $(PART)/5_route.spef
+PART_ABSTRACT_SPEF ?= $(PART)/5_3_eco.spef
 ABSTRACT := $(PART)/abstract
 
 $(ABSTRACT)/obe_partition.lef: $(call sums,$(PART_ABSTRACT_SOURCE).odb $(PART_ABSTRACT_SPEF) $(PART_SDC) flow/abstract.tcl $(FLOW_COMMON))

@@ -54,7 +54,7 @@ power-sim: $(addprefix $(POWER)/,$(addsuffix .saif,$(POWER_RUNS)))
 
 # Power of the standard cells at SS from the three windows
 POWER_ENV = LIBS_SS="$(LIBS_SS)" PART_NETLIST=$(PART)/6_final.v ENGINE_NETLIST=$(ENGINE)/6_final.v \
-  PART_SPEF=$(PART)/5_route.spef ENGINE_SPEF=$(ENGINE)/5_route.spef SDC=$(ENGINE_SDC) \
+  PART_SPEF=$(PART)/5_3_eco.spef ENGINE_SPEF=$(ENGINE)/5_3_eco.spef SDC=$(ENGINE_SDC) \
   ACTIVITY_DIR=$(POWER) POWER_RUNS="$(POWER_RUNS)" IDLE_LIMIT=$(POWER_IDLE_LIMIT) PARTIAL_LIMIT=$(POWER_PARTIAL_LIMIT) \
   RESULT=$(POWER)/power.txt
 

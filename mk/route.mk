@@ -9,7 +9,7 @@ ROUTE_COMMON := flow/route_common.tcl $(FLOW_COMMON) mk/route.mk
 
 # Each routing stage runs on 6 threads, whatever THREADS says elsewhere
 ROUTE_THREADS := 6
-ROUTE_STAGES := $(addprefix $(PART)/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)
+ROUTE_STAGES := $(addprefix $(PART)/,4_cts.odb 5_1_grt.odb 5_route.odb 5_3_eco.odb 6_final.odb)
 $(ROUTE_STAGES): THREADS := $(ROUTE_THREADS)
 
 # Clock tree
@@ -17,9 +17,10 @@ CTS_TREE_HOOK := tools/hooks/cts_tree.tcl
 CTS_MAX_SKEW := 40
 PORT_SPREAD_LIMIT := 55
 
-# Repair margins, in ps
+# Repair margins, in ps; the ECO repairs hold on the extracted design up to its target
 SETUP_MARGIN := 0
 HOLD_MARGIN := 10
+ECO_HOLD_TARGET := 10
 
 # Fill and extraction
 FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -27,7 +28,7 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 ROUTE_ENV = TOP_LAYER=$(PART_TOP_LAYER) SDC=$(ROUTE_SDC) SCAN_CONTROLS_FREE=1 \
   REPORTS=$(PART)/reports CTS_TREE_HOOK=$(CTS_TREE_HOOK) CTS_MAX_SKEW=$(CTS_MAX_SKEW) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
-  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES)
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES)
 
 cts-obe_partition: $(PART)/4_cts.odb
 route-obe_partition: $(PART)/5_route.odb
@@ -46,12 +47,17 @@ $(PART)/5_route.odb: $(call sums,$(PART)/5_1_grt.odb $(ROUTE_SDC) flow/detail_ro
 	IN=$(PART)/5_1_grt OUT=$(basename $@) $(ROUTE_ENV) \
 	  $(call pnr_run,flow/detail_route.tcl,$(PART)/logs/5_route.log)
 
-$(PART)/6_final.odb: $(call sums,$(PART)/5_route.odb $(ROUTE_SDC) flow/finish.tcl $(ROUTE_COMMON))
+$(PART)/5_3_eco.odb: $(call sums,$(PART)/5_route.odb $(PART)/5_route.spef $(ROUTE_SDC) flow/eco.tcl $(ROUTE_COMMON))
 	IN=$(PART)/5_route OUT=$(basename $@) $(ROUTE_ENV) \
+	  $(call pnr_run,flow/eco.tcl,$(PART)/logs/5_3_eco.log)
+
+$(PART)/6_final.odb: $(call sums,$(PART)/5_3_eco.odb $(ROUTE_SDC) flow/finish.tcl $(ROUTE_COMMON))
+	IN=$(PART)/5_3_eco OUT=$(basename $@) $(ROUTE_ENV) \
 	  $(call pnr_run,flow/finish.tcl,$(PART)/logs/6_final.log)
 
 $(PART)/6_final.def $(PART)/6_final.v: $(PART)/6_final.odb ;
 $(PART)/5_route.spef: $(PART)/5_route.odb ;
+$(PART)/5_3_eco.spef: $(PART)/5_3_eco.odb ;
 
 # Stream the final DEF with the cells' layouts
 # The kit has no layout of the SRAMs, so they stay empty cells.
@@ -67,14 +73,14 @@ $(PART)/6_final.gds: $(call sums,$(PART)/6_final.def scripts/merge_gds.py)
 # Engine: clock tree, routing and final views on the partition's views of each corner
 ENGINE_ROUTE_FROM ?= $(ENGINE)/3_place
 ENGINE_ROUTE_SDC ?= $(ENGINE_SDC)
-ENGINE_ROUTE_STAGES := $(addprefix $(ENGINE)/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)
+ENGINE_ROUTE_STAGES := $(addprefix $(ENGINE)/,4_cts.odb 5_1_grt.odb 5_route.odb 5_3_eco.odb 6_final.odb)
 $(ENGINE_ROUTE_STAGES): THREADS := $(ROUTE_THREADS)
 ENGINE_ROUTE_VIEWS := $(ABSTRACT)/obe_partition.lef $(ABSTRACT)/obe_partition_SS.lib $(ABSTRACT)/obe_partition_FF.lib
 
 ENGINE_ROUTE_ENV = TOP_LAYER=$(ENGINE_TOP_LAYER) SDC=$(ENGINE_ROUTE_SDC) SCAN_CONTROLS_FREE=1 \
   LIBS_SS="$(LIBS_SS) $(ABSTRACT)/obe_partition_SS.lib" LIBS_FF="$(LIBS_FF) $(ABSTRACT)/obe_partition_FF.lib" \
   REPORTS=$(ENGINE)/reports CTS_TREE_HOOK=$(CTS_TREE_HOOK) CTS_MAX_SKEW=$(CTS_MAX_SKEW) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
-  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES)
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES)
 ENGINE_ROUTE_COMMON := $(ROUTE_COMMON) $(ENGINE_ROUTE_VIEWS)
 
 .PHONY: cts-obe_engine route-obe_engine final-obe_engine
@@ -95,12 +101,17 @@ $(ENGINE)/5_route.odb: $(call sums,$(ENGINE)/5_1_grt.odb $(ENGINE_ROUTE_SDC) flo
 	IN=$(ENGINE)/5_1_grt OUT=$(basename $@) $(ENGINE_ROUTE_ENV) \
 	  $(call pnr_run,flow/detail_route.tcl,$(ENGINE)/logs/5_route.log)
 
-$(ENGINE)/6_final.odb: $(call sums,$(ENGINE)/5_route.odb $(ENGINE_ROUTE_SDC) flow/finish.tcl $(ENGINE_ROUTE_COMMON))
+$(ENGINE)/5_3_eco.odb: $(call sums,$(ENGINE)/5_route.odb $(ENGINE)/5_route.spef $(ENGINE_ROUTE_SDC) flow/eco.tcl $(ENGINE_ROUTE_COMMON))
 	IN=$(ENGINE)/5_route OUT=$(basename $@) $(ENGINE_ROUTE_ENV) \
+	  $(call pnr_run,flow/eco.tcl,$(ENGINE)/logs/5_3_eco.log)
+
+$(ENGINE)/6_final.odb: $(call sums,$(ENGINE)/5_3_eco.odb $(ENGINE_ROUTE_SDC) flow/finish.tcl $(ENGINE_ROUTE_COMMON))
+	IN=$(ENGINE)/5_3_eco OUT=$(basename $@) $(ENGINE_ROUTE_ENV) \
 	  $(call pnr_run,flow/finish.tcl,$(ENGINE)/logs/6_final.log)
 
 $(ENGINE)/6_final.def $(ENGINE)/6_final.v: $(ENGINE)/6_final.odb ;
 $(ENGINE)/5_route.spef: $(ENGINE)/5_route.odb ;
+$(ENGINE)/5_3_eco.spef: $(ENGINE)/5_3_eco.odb ;
 
 # Stream the engine with the routed partition's own layout in each of its four places
 $(ENGINE)/6_final.gds: $(call sums,$(ENGINE)/6_final.def $(PART)/6_final.gds $(ABSTRACT)/obe_partition.lef scripts/merge_gds.py)
@@ -112,7 +123,7 @@ $(ENGINE)/6_final.gds: $(call sums,$(ENGINE)/6_final.def $(PART)/6_final.gds $(A
 
 # Engine abstract for integration, one corner a session, on the partition's view of the same corner
 ENGINE_ABSTRACT := $(ENGINE)/abstract
-ENGINE_ABSTRACT_INPUTS := $(ENGINE)/6_final.odb $(ENGINE)/5_route.spef $(ENGINE_SDC) flow/abstract.tcl $(FLOW_COMMON) \
+ENGINE_ABSTRACT_INPUTS := $(ENGINE)/6_final.odb $(ENGINE)/5_3_eco.spef $(ENGINE_SDC) flow/abstract.tcl $(FLOW_COMMON) \
   $(ABSTRACT)/obe_partition_SS.lib $(ABSTRACT)/obe_partition_TT.lib $(ABSTRACT)/obe_partition_FF.lib
 
 .PHONY: abstract-obe_engine
@@ -122,7 +133,7 @@ $(ENGINE_ABSTRACT)/obe_engine.lef: $(call sums,$(ENGINE_ABSTRACT_INPUTS))
 	@mkdir -p $(@D)
 	for corner in SS TT FF; do \
 	  lef=; if [ $$corner = SS ]; then lef=$@; fi; \
-	  IN=$(ENGINE)/6_final SPEF=$(ENGINE)/5_route.spef SDC=$(ENGINE_SDC) NO_DRIVING_CELLS=1 LIB_CORNER=$$corner \
+	  IN=$(ENGINE)/6_final SPEF=$(ENGINE)/5_3_eco.spef SDC=$(ENGINE_SDC) NO_DRIVING_CELLS=1 LIB_CORNER=$$corner \
 	    LIBRARY=obe_engine EXTRA_LIBS=$(ABSTRACT)/obe_partition_$$corner.lib \
 	    LIBERTY=$(ENGINE_ABSTRACT)/obe_engine_$$corner.lib LEF=$$lef \
 	    $(call pnr_run,flow/abstract.tcl,$(ENGINE)/logs/abstract_$$corner.log) || exit 1; \

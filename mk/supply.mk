@@ -17,7 +17,7 @@ ir-engine: $(POWER)/workload.saif
 	$(PYTHON_EXE) scripts/bump_sources.py $(ENGINE)/6_final.def --vsrc VDD $(IR_SUPPLY_VOLTS) --size $(IR_BUMP_SIZE) > $(IR)/VDD.vsrc
 	$(PYTHON_EXE) scripts/bump_sources.py $(ENGINE)/6_final.def --vsrc VSS 0 --size $(IR_BUMP_SIZE) > $(IR)/VSS.vsrc
 	@echo "ir: partitions at $$(cat $(IR)/partition_mw.txt) mW each, from their sign-off run"
-	IN=$(ENGINE)/6_final SDC=$(ENGINE_SDC) SPEF=$(ENGINE)/5_route.spef SAIF=$(POWER)/workload.saif \
+	IN=$(ENGINE)/6_final SDC=$(ENGINE_SDC) SPEF=$(ENGINE)/5_3_eco.spef SAIF=$(POWER)/workload.saif \
 	  EXTRA_LIBS=$(ABSTRACT)/obe_partition_SS.lib LIB_CORNER=SS REPORTS=$(IR) \
 	  PARTITION_POWER_MW=$$(cat $(IR)/partition_mw.txt) SRAM_POWER_MW=$(IR_SRAM_MW) SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) \
 	  VSRC_VDD=$(IR)/VDD.vsrc VSRC_VSS=$(IR)/VSS.vsrc LIMIT_PCT=$(IR_LIMIT_PCT) \

@@ -107,5 +107,5 @@ reason = "the counter snapshot is held from the core's acknowledge until the nex
 # Supply feed at the bumps of the plan, on the M9 straps
 [power]
 # Bump feed points, written by scripts/bump_sources.py from the routed engine: one on each strap under a bump, 8 rows 50 um apart
-sources.VDD = [["M9", 34.516, 25.0], ["M9", 34.516, 75.0], ["M9", 34.516, 125.0], ["M9", 34.516, 175.0], ["M9", 34.516, 225.0], ["M9", 34.516, 275.0], ["M9", 34.516, 325.0], ["M9", 34.516, 375.0], ["M9", 40.916, 25.0], ["M9", 40.916, 75.0], ["M9", 40.916, 125.0], ["M9", 40.916, 175.0], ["M9", 40.916, 225.0], ["M9", 40.916, 275.0], ["M9", 40.916, 325.0], ["M9", 40.916, 375.0], ["M9", 84.516, 25.0], ["M9", 84.516, 75.0], ["M9", 84.516, 125.0], ["M9", 84.516, 175.0], ["M9", 84.516, 225.0], ["M9", 84.516, 275.0], ["M9", 84.516, 325.0], ["M9", 84.516, 375.0], ["M9", 90.916, 25.0], ["M9", 90.916, 75.0], ["M9", 90.916, 125.0], ["M9", 90.916, 175.0], ["M9", 90.916, 225.0], ["M9", 90.916, 275.0], ["M9", 90.916, 325.0], ["M9", 90.916, 375.0], ["M9", 134.516, 25.0], ["M9", 134.516, 75.0], ["M9", 134.516, 125.0], ["M9", 134.516, 175.0], ["M9", 134.516, 225.0], ["M9", 134.516, 275.0], ["M9", 134.516, 325.0], ["M9", 134.516, 375.0], ["M9", 140.916, 25.0], ["M9", 140.916, 75.0], ["M9", 140.916, 125.0], ["M9", 140.916, 175.0], ["M9", 140.916, 225.0], ["M9", 140.916, 275.0], ["M9", 140.916, 325.0], ["M9", 140.916, 375.0], ["M9", 184.516, 25.0], ["M9", 184.516, 75.0], ["M9", 184.516, 125.0], ["M9", 184.516, 175.0], ["M9", 184.516, 225.0], ["M9", 184.516, 275.0], ["M9", 184.516, 325.0], ["M9", 184.516, 375.0], ["M9", 190.916, 25.0], ["M9", 190.916, 75.0], ["M9", 190.916, 125.0], ["M9", 190.916, 175.0], ["M9", 190.916, 225.0], ["M9", 190.916, 275.0], ["M9", 190.916, 325.0], ["M9", 190.916, 375.0], ["M9", 234.516, 25.0], ["M9", 234.516, 75.0], ["M9", 234.516, 125.0], ["M9", 234.516, 175.0], ["M9", 234.516, 225.0], ["M9", 234.516, 275.0], ["M9", 234.516, 325.0], ["M9", 234.516, 375.0], ["M9", 240.916, 25.0], ["M9", 240.916, 75.0], ["M9", 240.916, 125.0], ["M9", 240.916, 175.0], ["M9", 240.916, 225.0], ["M9", 240.916, 275.0], ["M9", 240.916, 325.0], ["M9", 240.916, 375.0], ["M9", 284.516, 25.0], ["M9", 284.516, 75.0], ["M9", 284.516, 125.0], ["M9", 284.516, 175.0], ["M9", 284.516, 225.0], ["M9", 284.516, 275.0], ["M9", 284.516, 325.0], ["M9", 284.516, 375.0], ["M9", 290.916, 25.0], ["M9", 290.916, 75.0], ["M9", 290.916, 125.0], ["M9", 290.916, 175.0], ["M9", 290.916, 225.0], ["M9", 290.916, 275.0], ["M9", 290.916, 325.0], ["M9", 290.916, 375.0]]
-sources.VSS = [["M9", 9.516, 25.0], ["M9", 9.516, 75.0], ["M9", 9.516, 125.0], ["M9", 9.516, 175.0], ["M9", 9.516, 225.0], ["M9", 9.516, 275.0], ["M9", 9.516, 325.0], ["M9", 9.516, 375.0], ["M9", 15.916, 25.0], ["M9", 15.916, 75.0], ["M9", 15.916, 125.0], ["M9", 15.916, 175.0], ["M9", 15.916, 225.0], ["M9", 15.916, 275.0], ["M9", 15.916, 325.0], ["M9", 15.916, 375.0], ["M9", 59.516, 25.0], ["M9", 59.516, 75.0], ["M9", 59.516, 125.0], ["M9", 59.516, 175.0], ["M9", 59.516, 225.0], ["M9", 59.516, 275.0], ["M9", 59.516, 325.0], ["M9", 59.516, 375.0], ["M9", 65.916, 25.0], ["M9", 65.916, 75.0], ["M9", 65.916, 125.0], ["M9", 65.916, 175.0], ["M9", 65.916, 225.0], ["M9", 65.916, 275.0], ["M9", 65.916, 325.0], ["M9", 65.916, 375.0], ["M9", 109.516, 25.0], ["M9", 109.516, 75.0], ["M9", 109.516, 125.0], ["M9", 109.516, 175.0], ["M9", 109.516, 225.0], ["M9", 109.516, 275.0], ["M9", 109.516, 325.0], ["M9", 109.516, 375.0], ["M9", 115.916, 25.0], ["M9", 115.916, 75.0], ["M9", 115.916, 125.0], ["M9", 115.916, 175.0], ["M9", 115.916, 225.0], ["M9", 115.916, 275.0], ["M9", 115.916, 325.0], ["M9", 115.916, 375.0], ["M9", 159.516, 25.0], ["M9", 159.516, 75.0], ["M9", 159.516, 125.0], ["M9", 159.516, 175.0], ["M9", 159.516, 225.0], ["M9", 159.516, 275.0], ["M9", 159.516, 325.0], ["M9", 159.516, 375.0], ["M9", 165.916, 25.0], ["M9", 165.916, 75.0], ["M9", 165.916, 125.0], ["M9", 165.916, 175.0], ["M9", 165.916, 225.0], ["M9", 165.916, 275.0], ["M9", 165.916, 325.0], ["M9", 165.916, 375.0], ["M9", 209.516, 25.0], ["M9", 209.516, 75.0], ["M9", 209.516, 125.0], ["M9", 209.516, 175.0], ["M9", 209.516, 225.0], ["M9", 209.516, 275.0], ["M9", 209.516, 325.0], ["M9", 209.516, 375.0], ["M9", 215.916, 25.0], ["M9", 215.916, 75.0], ["M9", 215.916, 125.0], ["M9", 215.916, 175.0], ["M9", 215.916, 225.0], ["M9", 215.916, 275.0], ["M9", 215.916, 325.0], ["M9", 215.916, 375.0], ["M9", 259.516, 25.0], ["M9", 259.516, 75.0], ["M9", 259.516, 125.0], ["M9", 259.516, 175.0], ["M9", 259.516, 225.0], ["M9", 259.516, 275.0], ["M9", 259.516, 325.0], ["M9", 259.516, 375.0], ["M9", 265.916, 25.0], ["M9", 265.916, 75.0], ["M9", 265.916, 125.0], ["M9", 265.916, 175.0], ["M9", 265.916, 225.0], ["M9", 265.916, 275.0], ["M9", 265.916, 325.0], ["M9", 265.916, 375.0]]
+sources.VDD = [["M9", 33.316, 25.0], ["M9", 33.316, 75.0], ["M9", 33.316, 125.0], ["M9", 33.316, 175.0], ["M9", 33.316, 225.0], ["M9", 33.316, 275.0], ["M9", 33.316, 325.0], ["M9", 33.316, 375.0], ["M9", 37.716, 25.0], ["M9", 37.716, 75.0], ["M9", 37.716, 125.0], ["M9", 37.716, 175.0], ["M9", 37.716, 225.0], ["M9", 37.716, 275.0], ["M9", 37.716, 325.0], ["M9", 37.716, 375.0], ["M9", 42.116, 25.0], ["M9", 42.116, 75.0], ["M9", 42.116, 125.0], ["M9", 42.116, 175.0], ["M9", 42.116, 225.0], ["M9", 42.116, 275.0], ["M9", 42.116, 325.0], ["M9", 42.116, 375.0], ["M9", 83.316, 25.0], ["M9", 83.316, 75.0], ["M9", 83.316, 125.0], ["M9", 83.316, 175.0], ["M9", 83.316, 225.0], ["M9", 83.316, 275.0], ["M9", 83.316, 325.0], ["M9", 83.316, 375.0], ["M9", 87.716, 25.0], ["M9", 87.716, 75.0], ["M9", 87.716, 125.0], ["M9", 87.716, 175.0], ["M9", 87.716, 225.0], ["M9", 87.716, 275.0], ["M9", 87.716, 325.0], ["M9", 87.716, 375.0], ["M9", 92.116, 25.0], ["M9", 92.116, 75.0], ["M9", 92.116, 125.0], ["M9", 92.116, 175.0], ["M9", 92.116, 225.0], ["M9", 92.116, 275.0], ["M9", 92.116, 325.0], ["M9", 92.116, 375.0], ["M9", 133.316, 25.0], ["M9", 133.316, 75.0], ["M9", 133.316, 125.0], ["M9", 133.316, 175.0], ["M9", 133.316, 225.0], ["M9", 133.316, 275.0], ["M9", 133.316, 325.0], ["M9", 133.316, 375.0], ["M9", 137.716, 25.0], ["M9", 137.716, 75.0], ["M9", 137.716, 125.0], ["M9", 137.716, 175.0], ["M9", 137.716, 225.0], ["M9", 137.716, 275.0], ["M9", 137.716, 325.0], ["M9", 137.716, 375.0], ["M9", 142.116, 25.0], ["M9", 142.116, 75.0], ["M9", 142.116, 125.0], ["M9", 142.116, 175.0], ["M9", 142.116, 225.0], ["M9", 142.116, 275.0], ["M9", 142.116, 325.0], ["M9", 142.116, 375.0], ["M9", 183.316, 25.0], ["M9", 183.316, 75.0], ["M9", 183.316, 125.0], ["M9", 183.316, 175.0], ["M9", 183.316, 225.0], ["M9", 183.316, 275.0], ["M9", 183.316, 325.0], ["M9", 183.316, 375.0], ["M9", 187.716, 25.0], ["M9", 187.716, 75.0], ["M9", 187.716, 125.0], ["M9", 187.716, 175.0], ["M9", 187.716, 225.0], ["M9", 187.716, 275.0], ["M9", 187.716, 325.0], ["M9", 187.716, 375.0], ["M9", 192.116, 25.0], ["M9", 192.116, 75.0], ["M9", 192.116, 125.0], ["M9", 192.116, 175.0], ["M9", 192.116, 225.0], ["M9", 192.116, 275.0], ["M9", 192.116, 325.0], ["M9", 192.116, 375.0], ["M9", 233.316, 25.0], ["M9", 233.316, 75.0], ["M9", 233.316, 125.0], ["M9", 233.316, 175.0], ["M9", 233.316, 225.0], ["M9", 233.316, 275.0], ["M9", 233.316, 325.0], ["M9", 233.316, 375.0], ["M9", 237.716, 25.0], ["M9", 237.716, 75.0], ["M9", 237.716, 125.0], ["M9", 237.716, 175.0], ["M9", 237.716, 225.0], ["M9", 237.716, 275.0], ["M9", 237.716, 325.0], ["M9", 237.716, 375.0], ["M9", 242.116, 25.0], ["M9", 242.116, 75.0], ["M9", 242.116, 125.0], ["M9", 242.116, 175.0], ["M9", 242.116, 225.0], ["M9", 242.116, 275.0], ["M9", 242.116, 325.0], ["M9", 242.116, 375.0], ["M9", 283.316, 25.0], ["M9", 283.316, 75.0], ["M9", 283.316, 125.0], ["M9", 283.316, 175.0], ["M9", 283.316, 225.0], ["M9", 283.316, 275.0], ["M9", 283.316, 325.0], ["M9", 283.316, 375.0], ["M9", 287.716, 25.0], ["M9", 287.716, 75.0], ["M9", 287.716, 125.0], ["M9", 287.716, 175.0], ["M9", 287.716, 225.0], ["M9", 287.716, 275.0], ["M9", 287.716, 325.0], ["M9", 287.716, 375.0], ["M9", 292.116, 25.0], ["M9", 292.116, 75.0], ["M9", 292.116, 125.0], ["M9", 292.116, 175.0], ["M9", 292.116, 225.0], ["M9", 292.116, 275.0], ["M9", 292.116, 325.0], ["M9", 292.116, 375.0]]
+sources.VSS = [["M9", 8.316, 25.0], ["M9", 8.316, 75.0], ["M9", 8.316, 125.0], ["M9", 8.316, 175.0], ["M9", 8.316, 225.0], ["M9", 8.316, 275.0], ["M9", 8.316, 325.0], ["M9", 8.316, 375.0], ["M9", 12.716, 25.0], ["M9", 12.716, 75.0], ["M9", 12.716, 125.0], ["M9", 12.716, 175.0], ["M9", 12.716, 225.0], ["M9", 12.716, 275.0], ["M9", 12.716, 325.0], ["M9", 12.716, 375.0], ["M9", 17.116, 25.0], ["M9", 17.116, 75.0], ["M9", 17.116, 125.0], ["M9", 17.116, 175.0], ["M9", 17.116, 225.0], ["M9", 17.116, 275.0], ["M9", 17.116, 325.0], ["M9", 17.116, 375.0], ["M9", 58.316, 25.0], ["M9", 58.316, 75.0], ["M9", 58.316, 125.0], ["M9", 58.316, 175.0], ["M9", 58.316, 225.0], ["M9", 58.316, 275.0], ["M9", 58.316, 325.0], ["M9", 58.316, 375.0], ["M9", 62.716, 25.0], ["M9", 62.716, 75.0], ["M9", 62.716, 125.0], ["M9", 62.716, 175.0], ["M9", 62.716, 225.0], ["M9", 62.716, 275.0], ["M9", 62.716, 325.0], ["M9", 62.716, 375.0], ["M9", 67.116, 25.0], ["M9", 67.116, 75.0], ["M9", 67.116, 125.0], ["M9", 67.116, 175.0], ["M9", 67.116, 225.0], ["M9", 67.116, 275.0], ["M9", 67.116, 325.0], ["M9", 67.116, 375.0], ["M9", 108.316, 25.0], ["M9", 108.316, 75.0], ["M9", 108.316, 125.0], ["M9", 108.316, 175.0], ["M9", 108.316, 225.0], ["M9", 108.316, 275.0], ["M9", 108.316, 325.0], ["M9", 108.316, 375.0], ["M9", 112.716, 25.0], ["M9", 112.716, 75.0], ["M9", 112.716, 125.0], ["M9", 112.716, 175.0], ["M9", 112.716, 225.0], ["M9", 112.716, 275.0], ["M9", 112.716, 325.0], ["M9", 112.716, 375.0], ["M9", 117.116, 25.0], ["M9", 117.116, 75.0], ["M9", 117.116, 125.0], ["M9", 117.116, 175.0], ["M9", 117.116, 225.0], ["M9", 117.116, 275.0], ["M9", 117.116, 325.0], ["M9", 117.116, 375.0], ["M9", 158.316, 25.0], ["M9", 158.316, 75.0], ["M9", 158.316, 125.0], ["M9", 158.316, 175.0], ["M9", 158.316, 225.0], ["M9", 158.316, 275.0], ["M9", 158.316, 325.0], ["M9", 158.316, 375.0], ["M9", 162.716, 25.0], ["M9", 162.716, 75.0], ["M9", 162.716, 125.0], ["M9", 162.716, 175.0], ["M9", 162.716, 225.0], ["M9", 162.716, 275.0], ["M9", 162.716, 325.0], ["M9", 162.716, 375.0], ["M9", 167.116, 25.0], ["M9", 167.116, 75.0], ["M9", 167.116, 125.0], ["M9", 167.116, 175.0], ["M9", 167.116, 225.0], ["M9", 167.116, 275.0], ["M9", 167.116, 325.0], ["M9", 167.116, 375.0], ["M9", 208.316, 25.0], ["M9", 208.316, 75.0], ["M9", 208.316, 125.0], ["M9", 208.316, 175.0], ["M9", 208.316, 225.0], ["M9", 208.316, 275.0], ["M9", 208.316, 325.0], ["M9", 208.316, 375.0], ["M9", 212.716, 25.0], ["M9", 212.716, 75.0], ["M9", 212.716, 125.0], ["M9", 212.716, 175.0], ["M9", 212.716, 225.0], ["M9", 212.716, 275.0], ["M9", 212.716, 325.0], ["M9", 212.716, 375.0], ["M9", 217.116, 25.0], ["M9", 217.116, 75.0], ["M9", 217.116, 125.0], ["M9", 217.116, 175.0], ["M9", 217.116, 225.0], ["M9", 217.116, 275.0], ["M9", 217.116, 325.0], ["M9", 217.116, 375.0], ["M9", 258.316, 25.0], ["M9", 258.316, 75.0], ["M9", 258.316, 125.0], ["M9", 258.316, 175.0], ["M9", 258.316, 225.0], ["M9", 258.316, 275.0], ["M9", 258.316, 325.0], ["M9", 258.316, 375.0], ["M9", 262.716, 25.0], ["M9", 262.716, 75.0], ["M9", 262.716, 125.0], ["M9", 262.716, 175.0], ["M9", 262.716, 225.0], ["M9", 262.716, 275.0], ["M9", 262.716, 325.0], ["M9", 262.716, 375.0], ["M9", 267.116, 25.0], ["M9", 267.116, 75.0], ["M9", 267.116, 125.0], ["M9", 267.116, 175.0], ["M9", 267.116, 225.0], ["M9", 267.116, 275.0], ["M9", 267.116, 325.0], ["M9", 267.116, 375.0]]

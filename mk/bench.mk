@@ -59,3 +59,138 @@ bench-gating:
 	  || { tail -n 30 $(GATING_DIR)/build.log; exit 1; }
 	$(GATING_DIR)/Vobe_gating_tb +test=gating +period_ns=$(BENCH_PERIOD_NS) | tee $(GATING_DIR)/run.log | grep -v '^- '
 	@test "$$(grep -v '^- ' $(GATING_DIR)/run.log | tail -n 1)" = "BENCH PASS"
+
+# Forwarding monitor bound into every partition's forwarding stage, on the engine bench
+FORWARD_DIR ?= $(BUILD)/forward
+FORWARD_NEGATIVE_DIR ?= $(BUILD)/forward_negative
+FORWARD_RUNS := workload races forwarding
+FORWARD_MONITOR := tb/forward_monitor.sv
+FORWARD_ARGS = $(BENCH_JSON) '"\n".join(d["bench"]["plusargs"])' | awk -v run=$(1) '$$1 == "+test=" run'
+
+.PHONY: bench-forward bench-forward-negative
+
+# Sum the monitor's counts by bank, and the forwarded captures by window of the forwarding run.
+# A run that did not finish, a captured row that is not the youngest, or a window with no forwarded capture fails;
+# the port verdict is required of the forwarding run only, since make bench judges every run at the ports.
+# Case d must also give a multi-match capture (two or more queued writes to the row) at every spacing.
+define FORWARD_SUMMARY
+/forwarding window closed/ { window = ""; next }
+/forwarding window / {
+  window = "case " $$4 " spacing " $$6
+  if (!(window in pairs)) order[++windows] = window
+  pairs[window]++; pair = window " pair " $$8; next
+}
+/^- forward cycle/ && window != "" {
+  hits[window]++; changes[window] += $$NF; window_bank[window, $$8]++
+  if ($$(NF - 2) > 1) multiples[window]++
+  if (!(pair in met)) { met[pair] = 1; pairs_met[window]++ }
+}
+/^FORWARD partition/ {
+  captures[$$5] += $$7; forwarded[$$5] += $$9; changed[$$5] += $$11; wrong += $$13; multiple[$$5] += $$15; monitors++
+}
+/^run .* errors, / { finished = 1 }
+$$0 == "BENCH PASS" { verdict = "pass" }
+$$0 == "BENCH FAIL" { verdict = "FAIL" }
+END {
+  if (!finished || monitors != 16) { print "  run did not finish"; exit 1 }
+  for (b = 0; b < 4; b++) {
+    total_captures += captures[b]; total_forwarded += forwarded[b]; total_changed += changed[b]
+    total_multiple += multiple[b]
+    printf "  bank %d: %d captures, %d forwarded, %d multi-match, %d changed\n", b, captures[b], forwarded[b],
+      multiple[b], changed[b]
+  }
+  printf "  all banks: %d captures, %d forwarded (%.2f%%), %d multi-match, %d changed the bank data, %d wrong,",
+    total_captures, total_forwarded, 100.0 * total_forwarded / (total_captures ? total_captures : 1), total_multiple,
+    total_changed, wrong
+  printf " port checks %s\n", verdict
+  failed = wrong > 0 || (required && verdict != "pass")
+  for (i = 1; i <= windows; i++) {
+    w = order[i]
+    printf "  %s: %d of %d pairs met a queued write, %d forwarded, %d multi-match, %d changed, by bank %d %d %d %d\n",
+      w, pairs_met[w], pairs[w], hits[w], multiples[w], changes[w], window_bank[w, 0], window_bank[w, 1],
+      window_bank[w, 2], window_bank[w, 3]
+    if (hits[w] == 0) { print "  no forwarded capture in " w; failed = 1 }
+    if (w ~ /^case d /) {
+      spacings_d++
+      if (multiples[w] == 0) { print "  no multi-match capture in " w; failed = 1 }
+    }
+  }
+  if (required && windows == 0) { print "  no windows found"; failed = 1 }
+  if (required && spacings_d != 3) { print "  case d has " spacings_d + 0 " spacings, not 3"; failed = 1 }
+  exit failed
+}
+endef
+export FORWARD_SUMMARY
+
+# Name the window of each port error that the forwarding run prints (the bench prints its first 25)
+define FORWARD_ERRORS
+/forwarding window closed/ { window = "between windows"; next }
+/forwarding window / { window = "case " $$4 " spacing " $$6; next }
+/forwarding: draining/ { window = "the drain" }
+/^ERROR/ {
+  where = window == "" ? "the fill" : window
+  if (!(where in errors)) order[++places] = where
+  errors[where]++
+}
+END { for (i = 1; i <= places; i++) printf "  port errors in %s: %d\n", order[i], errors[order[i]] }
+endef
+export FORWARD_ERRORS
+
+bench-forward:
+	@test -f "$(BENCH_CELLS)" || { echo "missing clock gate model $(BENCH_CELLS) (is FLOW_HOME set?)"; exit 1; }
+	mkdir -p $(FORWARD_DIR)
+	verilator --binary --timing -Wno-fatal -j 2 --top-module $(BENCH_TOP) -Mdir $(FORWARD_DIR) \
+	  $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) $(FORWARD_MONITOR) > $(FORWARD_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(FORWARD_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(FORWARD_RUNS); do \
+	  args=$$($(call FORWARD_ARGS,$$run)); \
+	  test -n "$$args" || { echo "$$run: no plusargs entry in $(BENCH_DESIGN)"; failed=1; continue; }; \
+	  echo "$$run ($$args):"; \
+	  timeout 120 $(FORWARD_DIR)/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > $(FORWARD_DIR)/$$run.log 2>&1; \
+	  awk -v required=$$(test $$run = forwarding && echo 1 || echo 0) "$$FORWARD_SUMMARY" $(FORWARD_DIR)/$$run.log \
+	    || { failed=1; echo "$$run: FAIL ($(FORWARD_DIR)/$$run.log)"; }; \
+	done; \
+	test $$failed -eq 0 && echo "forwarding monitor: pass" || { echo "forwarding monitor: FAIL"; exit 1; }
+
+# Planted forwarding stages, written into the build folder: one never matches a queued write, and one drops the
+# priority select, so that every matching write is ORed into the row. Each must fail the forwarding run at the
+# ports, and the monitor must find rows that are not the youngest. The second must also fail in a window of case d,
+# the only case that puts two writes to one row in a queue.
+FORWARD_PLANTS := match priority
+FORWARD_PLANT_EDIT_match := s/match\[e\] = entry_valid.*/match[e] = 1'b0;/
+FORWARD_PLANT_TEXT_match := match forced to 0
+FORWARD_PLANT_CASE_match :=
+FORWARD_PLANT_EDIT_priority := /youngest\[e\] = youngest\[e\] && !match\[later\];/d
+FORWARD_PLANT_TEXT_priority := every matching write selected
+FORWARD_PLANT_CASE_priority := d
+FORWARD_PLANT_TARGETS := $(FORWARD_PLANTS:%=bench-forward-negative-%)
+
+.PHONY: $(FORWARD_PLANT_TARGETS)
+
+bench-forward-negative: $(FORWARD_PLANT_TARGETS)
+
+$(FORWARD_PLANT_TARGETS): bench-forward-negative-%:
+	@test -f "$(BENCH_CELLS)" || { echo "missing clock gate model $(BENCH_CELLS) (is FLOW_HOME set?)"; exit 1; }
+	mkdir -p $(FORWARD_NEGATIVE_DIR)/$*
+	sed "$(FORWARD_PLANT_EDIT_$*)" rtl/forward_unit.sv > $(FORWARD_NEGATIVE_DIR)/$*/forward_unit.sv
+	@! cmp -s rtl/forward_unit.sv $(FORWARD_NEGATIVE_DIR)/$*/forward_unit.sv || { echo "planted edit did not apply"; exit 1; }
+	verilator --binary --timing -Wno-fatal -j 2 --top-module $(BENCH_TOP) -Mdir $(FORWARD_NEGATIVE_DIR)/$* \
+	  $(BENCH_MODELS) $(BENCH_CELLS) $(filter-out rtl/forward_unit.sv,$(BENCH_RTL)) \
+	  $(FORWARD_NEGATIVE_DIR)/$*/forward_unit.sv $(BENCH_TB) $(FORWARD_MONITOR) > $(FORWARD_NEGATIVE_DIR)/$*/build.log 2>&1 \
+	  || { tail -n 30 $(FORWARD_NEGATIVE_DIR)/$*/build.log; exit 1; }
+	@log=$(FORWARD_NEGATIVE_DIR)/$*/forwarding.log; \
+	args=$$($(call FORWARD_ARGS,forwarding)); \
+	echo "forwarding ($$args) with $(FORWARD_PLANT_TEXT_$*):"; \
+	timeout 120 $(FORWARD_NEGATIVE_DIR)/$*/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	awk -v required=1 "$$FORWARD_SUMMARY" $$log; \
+	grep -m 5 '^ERROR' $$log | sed 's/^/  /'; \
+	awk "$$FORWARD_ERRORS" $$log | tee $(FORWARD_NEGATIVE_DIR)/$*/errors.txt; \
+	wrong=$$(awk '/^FORWARD partition/ { wrong += $$13 } END { print wrong + 0 }' $$log); \
+	if ! grep -q '^BENCH FAIL' $$log || [ "$$wrong" -eq 0 ]; then \
+	  echo "negative test $*: FAIL (planted stage not caught, $$wrong wrong rows)"; exit 1; \
+	elif [ -n "$(FORWARD_PLANT_CASE_$*)" ] && ! grep -q "in case $(FORWARD_PLANT_CASE_$*) " $(FORWARD_NEGATIVE_DIR)/$*/errors.txt; then \
+	  echo "negative test $*: FAIL (no port error in case $(FORWARD_PLANT_CASE_$*))"; exit 1; \
+	else \
+	  echo "negative test $*: pass (ports failed, $$wrong rows not the youngest)"; \
+	fi

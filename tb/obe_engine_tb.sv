@@ -695,7 +695,7 @@ module obe_engine_tb;
     void'($value$plusargs("series=%d", series_count));
     note($sformatf("workload: filling %0d series a partition, 6 levels a side", series_count));
     prefill_partitions(4'b1111, series_count, 6, 64);
-    wait_feed_empty();
+    wait_quiet();
     updates = 4000;
     note($sformatf("workload: %0d updates round robin, feed_tvalid held high", updates));
     start_ns = $realtime;
@@ -1700,6 +1700,169 @@ module obe_engine_tb;
     check_counters("latency");
   endtask
 
+  // Series of partition 1 for the forwarding pairs, six for each case and spacing, and the reader series whose
+  // walks keep the banks busy. Case d runs twelve pairs for each spacing, on both sides of its six series.
+  localparam int FORWARD_UNLINK = 128;
+  localparam int FORWARD_FREED = 128 + 20;
+  localparam int FORWARD_TAKER = 128 + 40;
+  localparam int FORWARD_BEST = 128 + 60;
+  localparam int FORWARD_READER = 128 + 96;
+  localparam int FORWARD_READERS = 10;
+  localparam int FORWARD_TWICE = 128 + 106;
+  localparam int FORWARD_PAIRS = 6;
+
+  // Walk every reader series to its tail with a modify that fails as absent, so the banks are read and not written
+  task automatic send_walkers();
+    for (int r = 0; r < FORWARD_READERS; r++) begin
+      int index;
+      index = model.side_index(FORWARD_READER + r, BID);
+      send_update(OP_MODIFY, BID, FORWARD_READER + r, model.book[index][model.book[index].size() - 1].price - 8,
+                  32'd5, 16'd1);
+    end
+  endtask
+
+  // Leave the given number of idle feed cycles after the beats already queued
+  task automatic feed_spacing(int spacing);
+    if (spacing == 0) return;
+    wait_feed_empty();
+    repeat (spacing - 1) @(negedge clk);
+  endtask
+
+  // Send one pair of a case and return the idle feed cycles seen between its first two beats
+  task automatic forward_pair(int kind, int spacing, int pair, output int seen);
+    int series;
+    int other;
+    int index;
+    int other_index;
+    bit side;
+    logic [31:0] price;
+    logic [31:0] first_sequence;
+    case (kind)
+      // Unlink the level behind the best, then walk the same side over the rewritten links. A bank drains a queued
+      // write in its first cycle without a read, and the series' next context reads no earlier than the second cycle
+      // after the commit, so the pair meets the queued writes only while reader walks hold the banks.
+      0: begin
+        series = FORWARD_UNLINK + spacing * FORWARD_PAIRS + pair;
+        index = model.side_index(series, BID);
+        send_walkers();
+        send_update(OP_DELETE, BID, series, model.book[index][1].price, 32'd0, 16'd0);
+        first_sequence = sequence_next - SEQUENCE_STRIDE;
+        feed_spacing(spacing);
+        if (pair % 2 == 0) begin
+          send_update(OP_DELETE, BID, series, model.book[index][0].price, 32'd0, 16'd0);
+        end else begin
+          send_update(OP_MODIFY, BID, series, model.book[index][1].price,
+                      model.fresh_quantity(model.book[index][1].quantity), 16'd2);
+        end
+      end
+
+      // Free a node to the list head and pop another series' node in the cycle the delete commits, so that the
+      // refill reads the freed node at once; the pair for each spacing is chosen to meet that cycle
+      1: begin
+        series = FORWARD_FREED + spacing * FORWARD_PAIRS + pair;
+        other = FORWARD_TAKER + spacing * FORWARD_PAIRS + pair;
+        index = model.side_index(series, BID);
+        other_index = model.side_index(other, BID);
+        case (spacing)
+          0: send_update(OP_DELETE, ASK, series, model.book[model.side_index(series, ASK)][0].price, 32'd0, 16'd0);
+          1: send_update(OP_DELETE, BID, series, model.book[index][0].price, 32'd0, 16'd0);
+          default: send_update(OP_DELETE, BID, series, model.book[index][1].price, 32'd0, 16'd0);
+        endcase
+        first_sequence = sequence_next - SEQUENCE_STRIDE;
+        feed_spacing(spacing);
+        case (spacing)
+          0: send_update(OP_ADD, BID, other, price_at_depth(other_index, BID, 0), model.fresh_quantity(0), 16'd3);
+          1: send_update(OP_ADD, ASK, other, model.book[model.side_index(other, ASK)][0].price + 8,
+                         model.fresh_quantity(0), 16'd3);
+          default: send_update(OP_ADD, BID, other, price_at_depth(other_index, BID, 1), model.fresh_quantity(0), 16'd3);
+        endcase
+      end
+
+      // Delete the best and add a new best on the same side. The freed node goes to the list head, and the refill
+      // after the add's pop reads it, again later than a quiet bank keeps the write.
+      2: begin
+        series = FORWARD_BEST + spacing * FORWARD_PAIRS + pair;
+        index = model.side_index(series, BID);
+        send_walkers();
+        send_update(OP_DELETE, BID, series, model.book[index][0].price, 32'd0, 16'd0);
+        first_sequence = sequence_next - SEQUENCE_STRIDE;
+        feed_spacing(spacing);
+        send_update(OP_ADD, BID, series, price_at_depth(index, BID, 0), model.fresh_quantity(0), 16'd3);
+      end
+
+      // Modify the best twice, add a new best, which reads the old best and writes it back with a new previous link,
+      // and delete the new best, which reports the old best. Both modify writes stay queued only while reader walks
+      // hold the old best's bank. A capture of the older write, or of both ORed, reports quantity 5 or 15, not 10.
+      default: begin
+        series = FORWARD_TWICE + spacing * FORWARD_PAIRS + pair / 2;
+        side = pair % 2 == 1;
+        index = model.side_index(series, side);
+        send_walkers();
+        send_update(OP_MODIFY, side, series, model.book[index][0].price, 32'h5, 16'h5);
+        first_sequence = sequence_next - SEQUENCE_STRIDE;
+        feed_spacing(spacing);
+        send_update(OP_MODIFY, side, series, model.book[index][0].price, 32'hA, 16'hA);
+        price = price_at_depth(index, side, 0);
+        send_update(OP_ADD, side, series, price, model.fresh_quantity(0), 16'd3);
+        send_update(OP_DELETE, side, series, price, 32'd0, 16'd0);
+      end
+    endcase
+    wait_quiet(kind == 1 ? 12 : 50);
+    seen = int'(accept_cycle[first_sequence + SEQUENCE_STRIDE] - accept_cycle[first_sequence]) - 1;
+  endtask
+
+  task automatic run_forwarding();
+    string kinds [0:3] = '{"a", "b", "c", "d"};
+    int seen;
+    int pairs;
+
+    // Fill each case's series in a block of its own. Five, seven, ten or seventeen nodes a series turn the banks of
+    // the levels from one series to the next, so the readers, which walk in step, spread over the four banks.
+    note("forwarding: filling partition 1");
+    for (int s = 0; s < 3 * FORWARD_PAIRS; s++) prefill(FORWARD_UNLINK + s, BID, 5, 16);
+    for (int s = 0; s < 3 * FORWARD_PAIRS; s++) begin
+      prefill(FORWARD_FREED + s, ASK, 1, 16);
+      prefill(FORWARD_FREED + s, BID, 6, 16);
+    end
+    for (int s = 0; s < 3 * FORWARD_PAIRS; s++) begin
+      prefill(FORWARD_TAKER + s, ASK, 1, 16);
+      prefill(FORWARD_TAKER + s, BID, 6, 16);
+    end
+    for (int s = 0; s < 3 * FORWARD_PAIRS; s++) prefill(FORWARD_BEST + s, BID, 5, 16);
+    for (int r = 0; r < FORWARD_READERS; r++) prefill(FORWARD_READER + r, BID, 17, 16);
+    for (int s = 0; s < 3 * FORWARD_PAIRS; s++) begin
+      prefill(FORWARD_TWICE + s, BID, 5, 16);
+      prefill(FORWARD_TWICE + s, ASK, 5, 16);
+    end
+    wait_quiet();
+
+    // Each pair has a window of its own; the forwarding monitor counts by these notes
+    for (int kind = 0; kind < 4; kind++) begin
+      pairs = kind == 3 ? 2 * FORWARD_PAIRS : FORWARD_PAIRS;
+      for (int spacing = 0; spacing <= 2; spacing++) begin
+        for (int pair = 0; pair < pairs; pair++) begin
+          note($sformatf("forwarding window %s spacing %0d pair %0d", kinds[kind], spacing, pair));
+          forward_pair(kind, spacing, pair, seen);
+          note("forwarding window closed");
+          if (seen != spacing) fail($sformatf("forwarding: case %s pair %0d sent %0d cycles apart, not %0d",
+                                               kinds[kind], pair, seen, spacing));
+        end
+      end
+    end
+
+    // A stale row leaves wrong links or a wrong list head behind, which the deletes from the best bring out
+    note("forwarding: draining the books of the pairs");
+    for (int s = 0; s < 3 * FORWARD_PAIRS; s++) begin
+      drain_series(FORWARD_UNLINK + s);
+      drain_series(FORWARD_FREED + s);
+      drain_series(FORWARD_TAKER + s);
+      drain_series(FORWARD_BEST + s);
+      drain_series(FORWARD_TWICE + s);
+    end
+    wait_quiet();
+    check_counters("forwarding");
+  endtask
+
   // Main
 
   initial begin
@@ -1714,6 +1877,7 @@ module obe_engine_tb;
       "races": limit = 150000;
       "deep_walks": limit = 120000;
       "errors", "ring", "core_reset": limit = 80000;
+      "forwarding": limit = 20000;
       default: limit = 40000;
     endcase
     fork
@@ -1738,6 +1902,7 @@ module obe_engine_tb;
       "ring_reset": run_ring_reset();
       "races": run_races();
       "latency": run_latency();
+      "forwarding": run_forwarding();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet(100);

@@ -5,6 +5,8 @@ The plan of Glaucous-OBE was reviewed before design work by reviewers who had on
 Each fault that they could show with a failing case is listed below with its severity, the fix that the
 specification now states, and the bench run, model or sign-off step that covers it.
 A second set of cases (S1 to S3) came from a later reading of the plan and the requirements.
+A review of the routed design against the requirements (F1 to F5) changed the node store's bank order, and that
+change was reviewed again, with the requirements and the revised plan only (B1 to B6).
 Bench runs are named by their ``+test`` plusarg.
 
 First review
@@ -146,6 +148,115 @@ Second review
      - A snapshot is taken only on a write to the snapshot register. Until it arrives, counter reads return the
        error flag, and afterwards they return that snapshot. Nodes make no periodic requests.
      - ``ring``: snapshot semantics. ``idle``: gates closed with the ring idle.
+
+Review of the routed design
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - A bank served a read only in a cycle with an empty write queue, so a read could never meet a queued write to
+       its node, which the pipeline model confirmed. The comparators, priority select and muxes of the forwarding
+       stage served no input, and every walk read waited behind the writes of the last commit to its bank, against
+       the requirements' race between unlinking, allocation and best-pointer moves.
+     - Reads go ahead of queued writes. A queue drains in a cycle without a read of its bank, and a registered flag
+       holds reads off a bank in which the waiting commit lacks room. Forwarding compares every read with the queue
+       as it stands at capture.
+     - The pipeline model's plan run, and its variant without forwarding, which fails. ``races``: the four
+       forwarding cases at the ports. ``make bench-forward``: forwarded and multi-match captures per case.
+   * - F2
+     - medium
+     - The command refused the engine's power and IR, so the engine's drop rested on the project's own check with
+       one feed point on each strap under a bump.
+     - The corrected limits name only the top-of-book SRAMs. The command's power and IR run on the engine with the
+       bump feed points of its configuration, and the drops of both levels are added at 1.25 times the full-load
+       power against 3% per rail.
+     - The closing ``make signoff``, with ``make ir-engine`` beside it.
+   * - F3
+     - medium
+     - The engine's mutant draw caught 25 of 30, one short. The survivors were a forwarding select, three terms
+       that hold a root gate open and a partition's extra reset cycle.
+     - After F1, a port test for each survivor that a port can show: case d of the forwarding cases puts two
+       writes to one node in a queue, so that an older or ORed row gives a wrong top of book.
+     - The closing ``make signoff``'s mutant draw, and ``make bench-forward-negative``.
+   * - F4
+     - low
+     - The README called the sign-off ceilings of 48,000 and 32,000 cells the planned sizes.
+     - The README gives the requirements' estimate, the measured size with its run, and the cause of the
+       difference from the plan's section Sizing.
+     - The README's table of targets.
+   * - F5
+     - low
+     - A run record quoted a sign-off line that named a folder outside the repository.
+     - The record says in its own words that the clean checkout had no locked limits beside it.
+     - The make-signoff record of run 20.
+
+Review of the bank order
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - medium
+     - The forwarding mux carries 100 bits of a 108-bit row. If a new best's write of node 9 (owner 5) is still
+       queued when the next new best reads node 9, the owner tag would come from the bank (owner 3) and be written
+       back.
+     - No change to the RTL: every writer sets the owner tag from its own update and no read uses it, and the upper
+       20 bits of the word are always written as zero. The plan now says so.
+     - ``races`` (cases c and d rewrite a forwarded row) and every run's top-of-book checks.
+   * - B2
+     - medium
+     - "Stops holding its series when its commit is queued" could be read as when the commit stage takes it, so
+       the series' next update would read a header that the waiting commit has not yet written.
+     - The plan states that a context releases its series in the cycle its commit completes, when its node writes
+       enter the queues and its header write has been issued, as the RTL does.
+     - The pipeline model's per-series rule (its variant without it fails). ``races``.
+   * - B3
+     - low
+     - The drain flag, decided from the queue counts before the edge, stays set a cycle after the queue has room,
+       so a read waits a cycle longer than it needs to.
+     - The flag is decided from the queue counts after the edge, and the plan bounds a read's wait by the writes
+       that the commit lacks room for.
+     - ``partition_rate``: 573 updates per 1,000 cycles with the flag from the counts after the edge.
+   * - B4
+     - low
+     - The plan did not say whether the write drained in a read's capture cycle is compared. A queue that drops
+       the entry it drains from the compare would hand the read a stale row.
+     - The plan states that the entry drained in the capture cycle is still compared, because the queue counts it
+       until the edge.
+     - ``make bench-forward``: no captured row differs from the youngest write, in every run.
+   * - B5
+     - low
+     - A reset in mid-traffic with writes queued and the flag set: if the queue kept its count, a stale write would
+       drain after the free list was threaded.
+     - The plan states that a reset clears the queue counts and the flags, and that the threading writes the banks
+       directly while no read and no queued write exist.
+     - ``core_reset``: ``rst_n`` in mid-traffic. ``make reset-xcheck``.
+   * - B6
+     - low
+     - The throughput table gave its bounds at 16 contexts, while the design has 12.
+     - The table gives the bounds at 12 contexts (0.60, 0.67, 0.73), with the contexts bound binding.
+     - ``partition_rate``.
+
+The same review worked these cases through and found them sound: a write queued before, with or after a read of its
+node in adjacent cycles; a full queue with a waiting commit while other contexts keep reading the bank, which cannot
+starve or deadlock; a refill read of a head that a delete has just pushed; and the latency table, unchanged at 13 and
+10 edges.
 
 Status
 ------

@@ -120,12 +120,31 @@ Otherwise the context reads the next node and keeps the current row as the previ
 A delete that hits a node that is not the tail also reads the node's successor, whose previous link it rewrites.
 A new best reads the old best node for the same reason, because the banks have no write mask.
 
-Each bank has a three-entry write queue, written in program order and drained one write a cycle.
-A bank serves a read only in a cycle in which its queue is empty.
+Each bank has a three-entry write queue, written in program order and drained at most one write a cycle.
+A bank serves a read in any cycle, ahead of its queued writes, and drains its oldest queued write in a cycle in
+which it has no read.
 The commit waits until every bank that it writes has room for all its writes.
-Every node read is captured through the forwarding stage in the cycle after it is issued: the read's row is
-compared with every queued write of its bank, and the youngest match replaces the bank data.
-This is one pipeline stage: compare, priority select and a 128-bit mux into the context's row register.
+A bank in which the waiting commit lacks room is flagged from a register, and while the flag is set the bank takes
+no read and drains a write every cycle, so a stream of reads cannot starve a commit.
+The flag is decided from the queue counts as they will stand after the edge, so it clears in the cycle in which the
+commit gets its room, and a read waits at most one cycle for each write that the commit lacks room for.
+Every node read, the refill read of the free-list head included, is captured through the forwarding stage in the
+cycle after it is issued.
+The read's row is compared with every write then in its bank's queue, those queued before the read, any that
+entered the queue at the edge after it and the one being drained in the capture cycle, and the youngest match
+replaces the bank data.
+A write still queued when a read is issued has not reached the bank, and a write drained earlier has, so the bank
+data with the queue contents at capture is always the node's youngest row.
+This is one pipeline stage: compare, priority select and a 100-bit mux into the context's row register.
+The mux carries the 100 bits that a read uses. Every writer sets the owner tag from its own update and no read
+uses it, and the upper 20 bits of the 128-bit word are always written as zero, so the rest of the word needs no
+forwarding.
+A reset clears the queue counts and the flags, so queued writes are dropped, and the free-list threading that
+follows writes the banks directly while no read and no queued write exist.
+Forwarding carries the data when a read meets a node whose write is still queued: a walk that follows a commit on
+its series while other walks keep the bank busy, or the refill read of a node that a delete has just pushed to the
+free-list head.
+A queue drains in its first cycle without a read, so in a quiet partition a write seldom waits for long.
 
 The free list alone holds the list head.
 After reset the four-node prefetch buffer holds nodes 0 to 3 and the list runs from node 4 to node 1023.
@@ -219,15 +238,18 @@ A partition's rate is the least of three bounds.
 With the bench mix of half modifies, a quarter adds and a quarter deletes, at uniform depths of zero to four hops:
 
 ================= =============================================== ========================= =========
-Bound             Accesses or occupancy per update                Updates per cycle         At 16
+Bound             Accesses or occupancy per update                Updates per cycle         At 12
 ================= =============================================== ========================= =========
-walk contexts     about 20 cycles held under load                 ``WALK_CONTEXTS`` / 20    0.80
+walk contexts     about 20 cycles held under load                 ``WALK_CONTEXTS`` / 20    0.60
 header port       one read, a write for each add and delete: 1.5  1 / 1.5                   0.67
 four banks        modify h+2, add or delete h+5: 5.5 on average   4 / 5.5                   0.73
 ================= =============================================== ========================= =========
 
-The goal of 0.5 x ``WALK_CONTEXTS`` / 16 updates a cycle holds up to 16 contexts with margin.
-Above 16 the header port is over 85% busy, so more than 16 contexts need a relief of that port, planned and
+At the 12 contexts chosen in section Sizing the contexts bound the rate, and the goal of 0.5 x ``WALK_CONTEXTS`` / 16
+updates a cycle (0.375) holds with margin.
+Reads ahead of queued writes leave the bank counts unchanged, and a read no longer waits for the writes of the
+previous commit to its bank, which shortens the time a context is held.
+Above 16 contexts the header port is over 85% busy, so more than 16 contexts need a relief of that port, planned and
 reviewed before the value is chosen.
 
 Clocks, gating and resets
@@ -364,11 +386,14 @@ Partitions route signals on M1 to M6 and take their supply on M6 straps.
 A partition has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um pitch with its supply pins on the M6
 straps, and a macro grid that joins each SRAM's M4 supply pins to the M5 straps.
 The engine adds M7 straps at a 10.8 um pitch across the die, which join the partitions' M6 pins, and M8 and M9
-straps for the bumps: each net has a bundle every 50 um, the two nets 25 um apart, of two 2 um straps on M8 (under
-each bump row) and three 2 um straps on M9 (under each bump column).
+straps for the bumps, in bundles of 2 um straps 2.4 um apart: two on M8 every 25 um for each net, and three on M9
+every 50 um for each net (under each bump column), the two nets' bundles 25 um apart.
 M8 allows no strap wider than 2 um, so the width comes from bundles.
 With a single 1.6 um strap a net on each of M8 and M9 the drop at the bumps was 2.6% at the workload, nearly all of
-it on those two layers; the bundles bring it to 1.6%.
+it on those two layers.
+With the straps of a bundle 1.2 um apart the grid generator dropped the second strap of each bundle without a
+message, so the layouts up to run 20 had one M8 strap and two M9 straps a bundle, and their 1.6% was measured on that
+grid.
 The top routes signals up to M7, and M8 and M9 carry supply only.
 M9 takes the bumps, whose arrays for VDD and VSS each have a 50 um pitch, offset by half a pitch.
 The top joins the partitions' M6 straps from M7.
@@ -449,7 +474,9 @@ The top synthesised to 20,621 logic cells against its estimate of 16,000.
 The outline follows from the cell area after the scan swap and the macros' 6,320 um2 at 54% utilisation and 1.5:1.
 At 12 contexts that is about 129 x 193 um for the partition (716 rows) and about 293 x 396 um for the engine,
 against the first plan's 112 x 168 um and 260 x 346 um.
-The planned size is corrected to these figures, and the flow computes the outline from the netlist.
+The planned size is corrected to these figures.
+The flow computed the outline from the netlist up to the RTL freeze, and since then takes the frozen outline (712 rows
+of 2,377 sites in the partition's core), so that an RTL change moves the utilisation and not the outline.
 
 Protocol models
 ---------------
@@ -468,18 +495,44 @@ It runs with queues of two and initialisations of two and three cycles, in 2,522
 It leaves out the beats' data, the other three partitions and the ring.
 
 The partition pipeline model holds two contexts, three nodes and two series, cycle by cycle: the context table with
-the per-series rule, the single header port, the banks with their write queues and forwarding, the walk, the commit
-and the free list with its prefetch buffer and refill reads.
-It checks that every node is in exactly one list or the free list, that each list holds the reference book in price
-order, that a read returns the youngest write, that results leave in order and are correct, and that the pipeline
-drains when the feed stops.
-The race of design review R4 (a push meeting a refill read in flight) is reached.
-It runs with two banks, write queues of two, a prefetch buffer of one and one quantity value, in 2,592,454 states
-(51 s).
+the per-series rule, the single header port, the banks with their write queues, drain flags and forwarding, the walk,
+the commit and the free list with its prefetch buffer and refill reads.
+A bank serves a read ahead of its queued writes and drains the oldest one in a cycle without a read.
+As in the RTL, the flags are registers decided from the queue counts after the edge and the writes of the commit
+that waits in the next cycle, with a freed node always counted, and a flagged bank takes no read.
+The model checks that every node is in exactly one list or the free list, that each list holds the reference book
+in price order, that every node read and refill read returns the youngest write, that no write queue overflows,
+that results leave in order and are correct, and that the pipeline drains when the feed stops.
+The refill read and the walks' reads take a bank in either order, which covers every grant of the age order, and
+the race of design review R4 (a push meeting a refill read in flight) is reached.
+It runs with two banks, write queues of two, a prefetch buffer of one and one quantity value, in 2,459,170 states
+(86 s).
+
+With two contexts a bank is seldom busy, so the queues never fill far enough to set a flag, and a node read never
+meets a queued write of its own series, although a refill read does.
+A second run (``CONTENTION`` set to 1) therefore lets walks of other series, whose rows are not modelled, read any
+bank in any cycle ahead of the modelled reads, as older contexts would.
+To stay within time it holds a single series and grants the refill read ahead of the walks' reads.
+It passes in 2,681,156 states (103 s), and in it banks are flagged for a waiting commit and node reads take their rows
+from the queue.
+Its variants show both.
+Without forwarding, the next update of a series reads a new best node whose write the other reads have kept queued,
+and gets the bank's stale row (variant 3).
+Without forwarding into the refill read, a refill takes a stale free-list link (variant 8).
+A commit that does not wait for the flags overflows a queue (variant 7).
+
+The model takes a commit in the cycle after its walk ends, a cycle sooner than the RTL, and writes the header with
+the nodes.
+Its commit stage goes in each cycle to the oldest context that has ended its walk and holds its free node, where the
+RTL keeps a granted commit in the stage until it completes.
+To save states, the model drops a node's bank row and any older queued row once a write to the node is queued,
+because forwarding hides them from every read.
 It leaves out the intake queue, the result link, the second side of a series, the header fields other than the best
 pointer, the failures decided before the book is read and initialisation.
-A run with two quantity values passes in 262 s, too close to the five-minute limit to be part of ``make model``.
+A run with two quantity values passes in 462 s (12,730,648 states), too slow to be part of ``make model``.
 A livelock after the feed stops would not be caught by its deadlock check.
+Neither would a commit starved by reads, which the flags prevent, because the reads of other series in the model can
+always stop.
 
 The models led to these rules, which the RTL follows:
 
@@ -495,12 +548,13 @@ The models led to these rules, which the RTL follows:
 * A new best reads the old best node, whose previous link it rewrites as a whole row, and every delete reads the
   successor of the deleted node for the same reason.
 * At most one commit is taken a cycle, and a commit waits until every bank that it writes has room for all its writes.
-* A context stops holding its series in the cycle its commit is queued.
-
-Because queued writes go before reads and the per-series rule keeps other contexts off a series' nodes, the model
-shows that no returning read ever meets a write to its node under the plan's bank order.
-The forwarding stage is then a guard that no test at the ports can reach, and its mutants are expected to survive
-unless sign-off proves them harmless.
+* A context stops holding its series in the cycle its commit completes, when its node writes enter the queues and
+  its header write has been issued.
+* A bank serves reads ahead of its queued writes, so a refill read meets the write that pushed its node to the
+  free-list head, and a walk meets the writes of the previous commit on its series while other reads keep the bank
+  busy. Forwarding from the queue is then needed for a correct row (variants 3 and 8).
+* A bank whose queue lacks room for the waiting commit takes no read until the commit has room, so reads cannot
+  starve the commit.
 
 Verification
 ------------
@@ -514,6 +568,9 @@ pipeline cycle by cycle.
 A second bench, ``obe_gating_tb`` (``make bench-gating``), watches the gated clocks and ``reset_active`` of every
 level from inside the design: no gated clock moves while the engine is idle, an update opens only the top's gates
 and its own partition's root gate, and each level holds its reset one cycle past release.
+The ``races`` run opens with the forwarding cases, in which reads meet queued writes to their nodes while other walks
+keep the banks busy, and ``make bench-forward`` binds a monitor into every forwarding stage that works out the
+youngest row itself and counts the forwarded captures of each case.
 
 Sign-off
 --------

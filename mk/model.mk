@@ -6,7 +6,11 @@ MODEL_TIME := 300
 MODEL_FLAGS := --quiet --pack-state off
 
 # Plan runs, each of which must pass
+# The contention run of the pipeline model is written from the model, as the
+# variants are, and takes two threads as the other plan runs do.
 MODEL_PLAN := credit_link partition_pipeline
+MODEL_PLAN_WRITTEN := partition_pipeline_contention
+partition_pipeline_contention_threads := 2
 
 # Variant runs and the property each one must break
 credit_link_variant1 := dispatch credit reaches a stopped top clock
@@ -18,24 +22,26 @@ credit_link_variant6 := dispatch beat reaches a stopped partition clock
 credit_link_variant7 := both links drain with every credit returned
 partition_pipeline_variant1 := every node is in exactly one list or the free list
 partition_pipeline_variant2 := every node is in exactly one list or the free list
-partition_pipeline_variant3 := a refill read returns the youngest write
 partition_pipeline_variant4 := modify finds its level
 partition_pipeline_variant5 := push into a full prefetch buffer
 partition_pipeline_variant6 := refill read returns to a full prefetch buffer
-partition_pipeline_variant8 := a node read returns the youngest write
 partition_pipeline_variant9 := deadlock
+# These three need the reads of other series to reach their case
+partition_pipeline_contention_variant3 := a node read returns the youngest write
+partition_pipeline_contention_variant7 := no write queue overflows
+partition_pipeline_contention_variant8 := a refill read returns the youngest write
 
-# Variant 8 breaks the reference book first, so it runs on past that to
-# reach the stale node read. Variant 7 of the links stops moving, so the
-# stuttering check is turned off to let the liveness property report it.
-partition_pipeline_variant8_flags := --max-errors 100000 --counterexample-trace off
+# Variant 7 of the links stops moving, so the stuttering check is turned off
+# to let the liveness property report it.
 credit_link_variant7_flags := --deadlock-detection off
 
 MODEL_VARIANTS := $(addprefix credit_link_variant,1 2 3 4 5 6 7) \
-	$(addprefix partition_pipeline_variant,1 2 3 4 5 6 8 9)
+	$(addprefix partition_pipeline_variant,1 2 4 5 6 9) \
+	$(addprefix partition_pipeline_contention_variant,3 7 8)
 
-MODEL_OUTPUTS := $(foreach name,$(MODEL_PLAN) $(MODEL_VARIANTS),$(addprefix $(MODEL_BUILD)/$(name),.c .verifier))
-.SECONDARY: $(MODEL_OUTPUTS) $(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODEL_VARIANTS)))
+MODEL_WRITTEN := $(MODEL_PLAN_WRITTEN) $(MODEL_VARIANTS)
+MODEL_OUTPUTS := $(foreach name,$(MODEL_PLAN) $(MODEL_WRITTEN),$(addprefix $(MODEL_BUILD)/$(name),.c .verifier))
+.SECONDARY: $(MODEL_OUTPUTS) $(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODEL_WRITTEN)))
 
 .PHONY: model-tools
 model-tools:
@@ -52,6 +58,17 @@ $(MODEL_BUILD)/partition_pipeline_variant%.m: model/partition_pipeline.m
 	sed 's/^  VARIANT : 0;/  VARIANT : $*;/' $< > $@
 	grep -q '^  VARIANT : $*;' $@
 
+$(MODEL_BUILD)/partition_pipeline_contention.m: model/partition_pipeline.m
+	@mkdir -p $(@D)
+	sed 's/^  CONTENTION : 0;/  CONTENTION : 1;/' $< > $@
+	grep -q '^  CONTENTION : 1;' $@
+
+$(MODEL_BUILD)/partition_pipeline_contention_variant%.m: model/partition_pipeline.m
+	@mkdir -p $(@D)
+	sed -e 's/^  CONTENTION : 0;/  CONTENTION : 1;/' -e 's/^  VARIANT : 0;/  VARIANT : $*;/' $< > $@
+	grep -q '^  CONTENTION : 1;' $@
+	grep -q '^  VARIANT : $*;' $@
+
 # Translate and compile
 # Plan runs use 2 threads. Variant runs use one, so that the search and the
 # first property it breaks are the same on every run.
@@ -60,7 +77,7 @@ $(MODEL_BUILD)/%.c: model/%.m | model-tools
 	rumur $(MODEL_FLAGS) --threads 2 --output $@ $<
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
-	rumur $(MODEL_FLAGS) $($*_flags) --threads 1 --output $@ $<
+	rumur $(MODEL_FLAGS) $($*_flags) --threads $(or $($*_threads),1) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -o $@ $< -lpthread
@@ -83,4 +100,4 @@ model-run-%: $(MODEL_BUILD)/%.verifier
 	  echo "model: $* broke '$($*)' as it must"; \
 	fi
 
-model: $(addprefix model-run-,$(MODEL_PLAN) $(MODEL_VARIANTS))
+model: $(addprefix model-run-,$(MODEL_PLAN) $(MODEL_PLAN_WRITTEN) $(MODEL_VARIANTS))

@@ -4,7 +4,12 @@ const
   NODES : 3;
   NONE : 3;
   BANKS : 2;
-  SERIES : 2;
+
+  -- Set CONTENTION to 1 to let contexts of other series, not modelled, read
+  -- any bank in any cycle, ahead of the two modelled contexts. The run then
+  -- holds one series, to stay within its time.
+  CONTENTION : 0;
+  SERIES : 2 - CONTENTION;
   PRICES : 3;
   QUANTITIES : 1;
   CONTEXTS : 2;
@@ -15,14 +20,14 @@ const
   -- 1 a push always links to the head, and a refill read that returns
   --   afterwards sets the head to the link it read (design review R4),
   -- 2 as 1, but a returning refill read keeps a head that a push changed,
-  -- 3 hop reads ahead of queued writes, without forwarding,
+  -- 3 no forwarding,
   -- 4 no per-series ordering in the context table,
   -- 5 no prefetch slot held for a refill read in flight,
   -- 6 a refill read issued in the cycle of a push into the last slot,
-  -- 7 no forwarding,
-  -- 8 as 3, and no per-series ordering,
+  -- 7 a commit does not wait for room in the write queues,
+  -- 8 no forwarding into the refill read,
   -- 9 an add waits for a free node even when the free list is empty.
-  -- Variants 1 to 6, 8 and 9 must fail.
+  -- Every variant must fail.
   VARIANT : 0;
 
 type
@@ -79,6 +84,7 @@ type
 
   Commit : record
     ready : boolean;
+    node_wait : boolean;
     no_free_node : boolean;
     count : 0 .. 4;
     write : array [0 .. 3] of Write;
@@ -105,6 +111,7 @@ var
   -- node banks and their write queues
   memory : array [Node] of Row;
   queue : array [Bank] of WriteQueue;
+  drain : array [Bank] of boolean;
 
   -- free list
   head : Link;
@@ -148,12 +155,30 @@ begin
   return row;
 end;
 
--- Forward queued writes into a returning read
-
-function forwarded(node : Node) : Row;
+function queued(node : Node) : boolean;
 begin
-  if VARIANT = 3 | VARIANT = 7 | VARIANT = 8 then
+  alias q : queue[bank_of(node)] do
+    for i : 0 .. QUEUE_DEPTH - 1 do
+      if i < q.count then
+        if q.entry[i].node = node then
+          return true;
+        endif;
+      endif;
+    end;
+  end;
+  return false;
+end;
+
+-- Forward queued writes into a returning read
+-- The bank was not written in the cycle of the read, so its row is still the
+-- one in memory, and every write queued for it then is still queued.
+function forwarded(node : Node; refill : boolean) : Row;
+begin
+  if VARIANT = 3 | (VARIANT = 8 & refill) then
     return memory[node];
+  endif;
+  if refill & queued(node) then
+    cover "a refill read takes a queued write" true;
   endif;
   return view(node);
 end;
@@ -198,11 +223,10 @@ function commit_plan(c : Context) : Commit;
 var
   plan : Commit;
   row : Row;
-  node : Node;
-  needed : array [Bank] of 0 .. 4;
 begin
   undefine plan;
   plan.ready := true;
+  plan.node_wait := false;
   plan.no_free_node := false;
   plan.count := 0;
   plan.header_write := false;
@@ -220,6 +244,7 @@ begin
       elsif free_list_empty() & VARIANT != 9 then
         plan.no_free_node := true;
       else
+        plan.node_wait := true;
         plan.ready := false;
       endif;
     endif;
@@ -318,23 +343,57 @@ begin
       endswitch;
     endif;
 
-    -- check room in the write queues
-    for b : Bank do
-      needed[b] := queue[b].count;
-    end;
-    for i : 0 .. 3 do
-      if i < plan.count then
-        node := plan.write[i].node;
-        needed[bank_of(node)] := needed[bank_of(node)] + 1;
-      endif;
-    end;
-    for b : Bank do
-      if needed[b] > QUEUE_DEPTH then
-        plan.ready := false;
-      endif;
-    end;
+    -- wait while a bank is flagged, unless the update fails
+    if x.outcome != absent & x.outcome != duplicate & !plan.no_free_node & VARIANT != 7 then
+      for b : Bank do
+        if drain[b] then
+          plan.ready := false;
+        endif;
+      end;
+    endif;
   end;
   return plan;
+end;
+
+-- Writes a commit may queue in a bank
+-- A freed node is counted as written wherever it goes, because the buffer's
+-- room is known only at the commit.
+function bank_writes(c : Context; plan : Commit; b : Bank) : 0 .. 4;
+var
+  count : 0 .. 4;
+begin
+  count := 0;
+  for i : 0 .. 3 do
+    if i < plan.count then
+      if bank_of(plan.write[i].node) = b then
+        count := count + 1;
+      endif;
+    endif;
+  end;
+  if (plan.push = into_buffer | plan.push = push_waits) & bank_of(context[c].current) = b then
+    count := count + 1;
+  endif;
+  return count;
+end;
+
+-- Context in the commit stage
+-- The oldest context done with its walk holds the stage, unless it is an add
+-- still waiting for a free node.
+function commit_stage() : Link;
+var
+  which : Context;
+  plan : Commit;
+begin
+  for i : 0 .. 1 do
+    which := (i = 0 ? older : other(older));
+    if context[which].stage = committing then
+      plan := commit_plan(which);
+      if !plan.node_wait then
+        return which;
+      endif;
+    endif;
+  end;
+  return NONE;
 end;
 
 -- Check a commit against the reference book and apply it there
@@ -495,6 +554,7 @@ begin
   undefine queue;
   for b : Bank do
     queue[b].count := 0;
+    drain[b] := false;
   end;
   buffer_count := 0;
   undefine buffer;
@@ -505,12 +565,14 @@ end;
 
 -- Advance the partition by one clk cycle
 
-procedure clock(arriving : boolean; update : Update);
+procedure clock(arriving : boolean; update : Update; outside : 0 .. BANKS; hops_first : 0 .. 1);
 var
   order : array [0 .. 1] of Context;
   bank_busy : array [Bank] of boolean;
   bank_read : array [Bank] of boolean;
+  needed : 0 .. QUEUE_DEPTH + 4;
   refill_issue : boolean;
+  refill_wanted : boolean;
   pushing : boolean;
   refill_row : Row;
   header_busy : boolean;
@@ -523,6 +585,7 @@ var
   bests : array [Context] of Link;
   row : Row;
   allocate : Link;
+  waiting : Link;
   which : Context;
   node : Node;
 begin
@@ -533,19 +596,17 @@ begin
   -- At most one commit a cycle, because the header port and the free list
   -- each serve one.
   committer := NONE;
-  for i : 0 .. 1 do
-    which := order[i];
-    if committer = NONE & context[which].stage = committing then
-      candidate := commit_plan(which);
-      if candidate.push = push_waits then
-        cover "push waits for a refill read in flight" true;
-      endif;
-      if candidate.ready then
-        committer := which;
-        plan := candidate;
-      endif;
+  waiting := commit_stage();
+  if waiting != NONE then
+    candidate := commit_plan(waiting);
+    if candidate.push = push_waits then
+      cover "push waits for a refill read in flight" true;
     endif;
-  end;
+    if candidate.ready then
+      committer := waiting;
+      plan := candidate;
+    endif;
+  endif;
 
   -- grant the header port, commit write first
   header_busy := committer != NONE & plan.header_write;
@@ -560,15 +621,26 @@ begin
     endif;
   end;
 
-  -- grant the banks, queued writes first, then the refill read, then hops
+  -- grant the banks
+  -- A flagged bank takes no read, so that it drains for the waiting commit.
+  -- Reads of other contexts go first. The refill read and the hops take the
+  -- banks left in either order, because the age order can grant either, but
+  -- the run with contention keeps the refill first to save states.
   for b : Bank do
-    bank_busy[b] := queue[b].count > 0 & VARIANT != 3 & VARIANT != 8;
+    bank_busy[b] := drain[b];
     bank_read[b] := false;
   end;
+  if outside != BANKS then
+    if !bank_busy[outside] then
+      bank_busy[outside] := true;
+      bank_read[outside] := true;
+    endif;
+  endif;
   -- A push of this cycle takes its slot before a refill read may claim it.
   refill_issue := false;
   pushing := committer != NONE & plan.push = into_buffer & VARIANT != 6;
-  if !refill_in_flight & head != NONE & buffer_count + (pushing ? 1 : 0) < PREFETCH then
+  refill_wanted := !refill_in_flight & head != NONE & buffer_count + (pushing ? 1 : 0) < PREFETCH;
+  if refill_wanted & hops_first = 0 then
     if !bank_busy[bank_of(head)] then
       bank_busy[bank_of(head)] := true;
       bank_read[bank_of(head)] := true;
@@ -585,6 +657,13 @@ begin
       endif;
     endif;
   end;
+  if refill_wanted & hops_first = 1 then
+    if !bank_busy[bank_of(head)] then
+      bank_busy[bank_of(head)] := true;
+      bank_read[bank_of(head)] := true;
+      refill_issue := true;
+    endif;
+  endif;
 
   -- capture returning reads with forwarding
   for k : Context do
@@ -595,16 +674,19 @@ begin
         bests[k] := header[context[k].update.series];
       endif;
       if context[k].stage = node_data then
-        rows[k] := forwarded(context[k].address);
+        rows[k] := forwarded(context[k].address, false);
       endif;
     endif;
   end;
   if refill_in_flight then
-    refill_row := forwarded(refill_node);
+    refill_row := forwarded(refill_node, true);
   endif;
 
-  -- write the queue heads
+  -- write the queue heads of banks not read
   for b : Bank do
+    if queue[b].count > 0 & bank_read[b] then
+      cover "a read goes ahead of a queued write" true;
+    endif;
     if queue[b].count > 0 & !bank_read[b] then
       memory[queue[b].entry[0].node] := queue[b].entry[0].row;
       for i : 0 .. QUEUE_DEPTH - 2 do
@@ -620,6 +702,9 @@ begin
   -- handed out, so the model leaves it undefined to save states.
   if refill_in_flight then
     row := view(refill_node);
+    if isundefined(refill_row.next) then
+      assert false "a refill read returns the youngest write";
+    endif;
     assert refill_row.next = row.next "a refill read returns the youngest write";
     assert buffer_count < PREFETCH "refill read returns to a full prefetch buffer";
     buffer[buffer_count] := refill_node;
@@ -636,10 +721,25 @@ begin
   if committer != NONE then
     which := committer;
     check_commit(which, plan);
+    -- queue the node writes
+    -- With forwarding, a queued write hides the bank's row and any older
+    -- queued write to its node from every read, so the model drops those
+    -- rows to save states.
     for i : 0 .. 3 do
       if i < plan.count then
         node := plan.write[i].node;
         alias q : queue[bank_of(node)] do
+          assert q.count < QUEUE_DEPTH "no write queue overflows";
+          if VARIANT != 3 & VARIANT != 8 then
+            undefine memory[node];
+            for e : 0 .. QUEUE_DEPTH - 1 do
+              if e < q.count then
+                if q.entry[e].node = node then
+                  undefine q.entry[e].row;
+                endif;
+              endif;
+            end;
+          endif;
           q.entry[q.count] := plan.write[i];
           q.count := q.count + 1;
         end;
@@ -672,6 +772,15 @@ begin
     refill_node := head;
   endif;
 
+  -- check every captured node read against the youngest write
+  -- The check comes after this cycle's commit, whose writes the walk must
+  -- also see, and before the walk reads the row.
+  for k : Context do
+    if captured[k] & context[k].stage = node_data then
+      assert rows[k] = view(context[k].address) "a node read returns the youngest write";
+    endif;
+  end;
+
   -- advance the walks
   for k : Context do
     alias x : context[k] do
@@ -695,25 +804,12 @@ begin
       elsif granted[k] & x.stage = node_read then
         x.stage := node_data;
       elsif x.stage = ordering then
-        if VARIANT = 4 | VARIANT = 8 | !(context[other(k)].stage != idle & older = other(k)
+        if VARIANT = 4 | !(context[other(k)].stage != idle & older = other(k)
                          & context[other(k)].update.series = x.update.series) then
           x.stage := header_read;
         endif;
       endif;
     end;
-  end;
-
-  -- check every captured read against the youngest write
-  for k : Context do
-    if captured[k] & context[k].stage != idle then
-      if context[k].reading_next & context[k].stage = committing then
-        assert context[k].following_row = view(context[k].current_row.next)
-          "a node read returns the youngest write";
-      elsif context[k].current != NONE then
-        assert context[k].current_row = view(context[k].current)
-          "a node read returns the youngest write";
-      endif;
-    endif;
   end;
 
   -- allocate a context to an arriving update
@@ -742,12 +838,29 @@ begin
       older := 0;
     endif;
   endif;
+
+  -- flag the banks short of room for the next cycle's commit
+  waiting := commit_stage();
+  if waiting != NONE then
+    candidate := commit_plan(waiting);
+  endif;
+  for b : Bank do
+    needed := queue[b].count;
+    if waiting != NONE then
+      needed := needed + bank_writes(waiting, candidate, b);
+    endif;
+    drain[b] := needed > QUEUE_DEPTH;
+  end;
 end;
 
 function drained() : boolean;
 begin
-  return context[0].stage = idle & context[1].stage = idle
-       & queue[0].count = 0 & queue[1].count = 0;
+  for b : Bank do
+    if queue[b].count > 0 then
+      return false;
+    endif;
+  end;
+  return context[0].stage = idle & context[1].stage = idle;
 end;
 
 -- Check for deadlock
@@ -767,15 +880,18 @@ begin
   feed_stopped := false;
 end;
 
+ruleset outside : BANKS * (1 - CONTENTION) .. BANKS; hops_first : 0 .. 1 - CONTENTION do
 rule "clock cycle without an update"
 var
   nothing : Update;
 begin
   undefine nothing;
-  clock(false, nothing);
+  clock(false, nothing, outside, hops_first);
+end;
 end;
 
-ruleset opcode : Opcode; series : Series; price : Price; quantity : Quantity do
+ruleset outside : BANKS * (1 - CONTENTION) .. BANKS; hops_first : 0 .. 1 - CONTENTION;
+        opcode : Opcode; series : Series; price : Price; quantity : Quantity do
 rule "clock cycle with an update"
   !feed_stopped
   & opcode != none
@@ -793,7 +909,7 @@ begin
   else
     update.quantity := quantity;
   endif;
-  clock(true, update);
+  clock(true, update, outside, hops_first);
 end;
 end;
 

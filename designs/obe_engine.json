@@ -51,8 +51,7 @@
       "+test=core_reset +seed=9",
       "+test=ring_reset +seed=10",
       "+test=races +seed=11",
-      "+test=latency +seed=12",
-      "+test=forwarding +seed=13"
+      "+test=latency +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -63,7 +63,8 @@ bench-gating:
 # Forwarding monitor bound into every partition's forwarding stage, on the engine bench
 FORWARD_DIR ?= $(BUILD)/forward
 FORWARD_NEGATIVE_DIR ?= $(BUILD)/forward_negative
-FORWARD_RUNS := workload races forwarding
+# The forwarding cases open the races run
+FORWARD_RUNS := workload races
 FORWARD_MONITOR := tb/forward_monitor.sv
 FORWARD_ARGS = $(BENCH_JSON) '"\n".join(d["bench"]["plusargs"])' | awk -v run=$(1) '$$1 == "+test=" run'
 
@@ -71,7 +72,7 @@ FORWARD_ARGS = $(BENCH_JSON) '"\n".join(d["bench"]["plusargs"])' | awk -v run=$(
 
 # Sum the monitor's counts by bank, and the forwarded captures by window of the forwarding run.
 # A run that did not finish, a captured row that is not the youngest, or a window with no forwarded capture fails;
-# the port verdict is required of the forwarding run only, since make bench judges every run at the ports.
+# the port verdict is required of the races run only, since make bench judges every run at the ports.
 # Case d must also give a multi-match capture (two or more queued writes to the row) at every spacing.
 define FORWARD_SUMMARY
 /forwarding window closed/ { window = ""; next }
@@ -148,13 +149,13 @@ bench-forward:
 	  test -n "$$args" || { echo "$$run: no plusargs entry in $(BENCH_DESIGN)"; failed=1; continue; }; \
 	  echo "$$run ($$args):"; \
 	  timeout 120 $(FORWARD_DIR)/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > $(FORWARD_DIR)/$$run.log 2>&1; \
-	  awk -v required=$$(test $$run = forwarding && echo 1 || echo 0) "$$FORWARD_SUMMARY" $(FORWARD_DIR)/$$run.log \
+	  awk -v required=$$(test $$run = races && echo 1 || echo 0) "$$FORWARD_SUMMARY" $(FORWARD_DIR)/$$run.log \
 	    || { failed=1; echo "$$run: FAIL ($(FORWARD_DIR)/$$run.log)"; }; \
 	done; \
 	test $$failed -eq 0 && echo "forwarding monitor: pass" || { echo "forwarding monitor: FAIL"; exit 1; }
 
 # Planted forwarding stages, written into the build folder: one never matches a queued write, and one drops the
-# priority select, so that every matching write is ORed into the row. Each must fail the forwarding run at the
+# priority select, so that every matching write is ORed into the row. Each must fail the races run at the
 # ports, and the monitor must find rows that are not the youngest. The second must also fail in a window of case d,
 # the only case that puts two writes to one row in a queue.
 FORWARD_PLANTS := match priority
@@ -180,8 +181,8 @@ $(FORWARD_PLANT_TARGETS): bench-forward-negative-%:
 	  $(FORWARD_NEGATIVE_DIR)/$*/forward_unit.sv $(BENCH_TB) $(FORWARD_MONITOR) > $(FORWARD_NEGATIVE_DIR)/$*/build.log 2>&1 \
 	  || { tail -n 30 $(FORWARD_NEGATIVE_DIR)/$*/build.log; exit 1; }
 	@log=$(FORWARD_NEGATIVE_DIR)/$*/forwarding.log; \
-	args=$$($(call FORWARD_ARGS,forwarding)); \
-	echo "forwarding ($$args) with $(FORWARD_PLANT_TEXT_$*):"; \
+	args=$$($(call FORWARD_ARGS,races)); \
+	echo "races ($$args) with $(FORWARD_PLANT_TEXT_$*):"; \
 	timeout 120 $(FORWARD_NEGATIVE_DIR)/$*/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	awk -v required=1 "$$FORWARD_SUMMARY" $$log; \
 	grep -m 5 '^ERROR' $$log | sed 's/^/  /'; \

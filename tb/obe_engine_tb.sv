@@ -1461,6 +1461,7 @@ module obe_engine_tb;
     int index;
     int partition;
     bit side;
+    run_forwarding();
     foreach (cases[i]) run_case_file(cases[i]);
     model.last_beats.delete();
     check_counters("after case files");

@@ -385,15 +385,18 @@ Power grid and IR
 Partitions route signals on M1 to M6 and take their supply on M6 straps.
 A partition has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um pitch with its supply pins on the M6
 straps, and a macro grid that joins each SRAM's M4 supply pins to the M5 straps.
-The engine adds M7 straps at a 10.8 um pitch across the die, which join the partitions' M6 pins, and M8 and M9
-straps for the bumps, in bundles of 2 um straps 2.4 um apart: two on M8 every 25 um for each net, and three on M9
-every 50 um for each net (under each bump column), the two nets' bundles 25 um apart.
-M8 allows no strap wider than 2 um, so the width comes from bundles.
-With a single 1.6 um strap a net on each of M8 and M9 the drop at the bumps was 2.6% at the workload, nearly all of
-it on those two layers.
+The engine adds M7 straps of 0.544 um (the widest that M7 allows) at a 5.4 um pitch for each net across the die,
+which join the partitions' M6 pins, and M8 and M9 straps for the bumps: one 2 um M8 strap for each net every 12.5 um,
+and under each bump column a bundle of three 4 um M9 straps 2.4 um apart, every 50 um for each net, the two nets'
+bundles 25 um apart.
+M8 allows no strap wider than 2 um, and the M8 straps stand close, so that the M7 runs between them are short.
+The sign-off's drop analysis takes each partition's current at the partition's middle column, so most of it
+flows along the nearest M7 straps to the next M8 strap.
+With M7 straps every 10.8 um and M8 bundles every 25 um the command measured 3.43% on VDD at the workload; with the
+grid above it measures 1.15% (VDD) and 1.33% (VSS).
+With a single 1.6 um strap a net on each of M8 and M9 the project's own check had measured 2.6%.
 With the straps of a bundle 1.2 um apart the grid generator dropped the second strap of each bundle without a
-message, so the layouts up to run 20 had one M8 strap and two M9 straps a bundle, and their 1.6% was measured on that
-grid.
+message, so the layouts up to run 20 had fewer straps than their configuration asked for.
 The top routes signals up to M7, and M8 and M9 carry supply only.
 M9 takes the bumps, whose arrays for VDD and VSS each have a 50 um pitch, offset by half a pitch.
 The top joins the partitions' M6 straps from M7.
@@ -600,7 +603,14 @@ recorded, and then runs these scripts.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5130a57.
-The final outlines are 128.79 x 193.32 um for the partition (1:1.5, 54.0% utilisation at the floorplan, 24,898 um2)
-and 294.03 x 400.68 um for the engine (117,812 um2), with a 36.02 um spine and 9.72 um channels.
+The RTL was first frozen at commit 5130a57, with outlines of 128.79 x 193.32 um for the partition (1:1.5, 54.0%
+utilisation at the floorplan, 24,898 um2) and 294.03 x 400.68 um for the engine (117,812 um2), a 36.02 um spine and
+9.72 um channels.
+Those outlines stay fixed, and the floorplan takes them as given.
+
+The review of the routed design (F1 in *Glaucous-OBE design review*) showed that the forwarding stage could never
+replace bank data, because a bank served a read only with an empty write queue.
+The node store was changed at commit 93ef885 to serve reads ahead of queued writes, with the drain flag for a
+waiting commit, and the RTL is frozen again at that commit.
+The change moved the partition to 42,677 logic cells and 53.92% utilisation at the floorplan.
 A later RTL change needs a reason from a report, a review or a failing test.

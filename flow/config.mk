@@ -62,14 +62,16 @@ export ENGINE_SCAN_CHAINS := {12} clk {13} ring_clk
 # Power grid
 export GRID_M5_PITCH := 5.4
 export GRID_M6_PITCH := 5.4
-export GRID_M7_PITCH := 10.8
+export GRID_M7_PITCH := 5.4
 export GRID_BUMP_PITCH := 50
-export GRID_TOP_STRAP_WIDTH := 2.0
-# With a 1.2 um gap the grid generator silently drops the second strap of each bundle, so the straps stand 2.4 um
-# apart
+# With the straps of a bundle 1.2 um apart the grid generator silently drops the second strap of each bundle, so
+# the straps stand 2.4 um apart
 export GRID_TOP_STRAP_GAP := 2.4
-export GRID_M8_STRAPS := 2
+export GRID_M8_STRAPS := 1
+export GRID_M8_STRAP_WIDTH := 2.0
+export GRID_M8_PITCH := 12.5
 export GRID_M9_STRAPS := 3
+export GRID_M9_STRAP_WIDTH := 4.0
 
 # Taps
 export TAP_DISTANCE := 25

@@ -168,18 +168,20 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $::env(GRID_M5_PITCH) -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.96 -pitch $::env(GRID_M6_PITCH) -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $::env(GRID_M7_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$::env(GRID_M7_PITCH) / 2.0 - 0.544}] \
+  -pitch $::env(GRID_M7_PITCH) -offset 2.0
 set bump_pitch $::env(GRID_BUMP_PITCH)
 # Bundle the M8 and M9 straps under each bump row and column
-# They carry all of the partitions' current from the bumps. M8 allows no strap wider than 2 um, so each net gets
-# several straps side by side.
-set strap_width $::env(GRID_TOP_STRAP_WIDTH)
-set strap_step [expr {$strap_width + $::env(GRID_TOP_STRAP_GAP)}]
-foreach {layer count pitch offset} [list M8 $::env(GRID_M8_STRAPS) [expr {$bump_pitch / 2.0}] 4.0 \
-                                       M9 $::env(GRID_M9_STRAPS) $bump_pitch [expr {$bump_pitch / 4.0}]] {
+# They carry all of the partitions' current from the bumps. M8 allows no strap wider than 2 um, so it gets a strap
+# of each net every quarter bump pitch, which also keeps the M7 runs between M8 straps short. M9 takes bundles of
+# wider straps under each bump column.
+set strap_gap $::env(GRID_TOP_STRAP_GAP)
+foreach {layer count width pitch offset} [list \
+    M8 $::env(GRID_M8_STRAPS) $::env(GRID_M8_STRAP_WIDTH) $::env(GRID_M8_PITCH) 4.0 \
+    M9 $::env(GRID_M9_STRAPS) $::env(GRID_M9_STRAP_WIDTH) $bump_pitch [expr {$bump_pitch / 4.0}]] {
   for {set index 0} {$index < $count} {incr index} {
-    set shift [expr {($index - ($count - 1) / 2.0) * $strap_step}]
-    add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing [expr {$pitch / 2.0 - $strap_width}] \
+    set shift [expr {($index - ($count - 1) / 2.0) * ($width + $strap_gap)}]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2.0 - $width}] \
       -pitch $pitch -offset [expr {$offset + $shift}]
   }
 }

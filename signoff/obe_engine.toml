@@ -107,5 +107,5 @@ reason = "the counter snapshot is held from the core's acknowledge until the nex
 # Supply feed at the bumps of the plan, on the M9 straps
 [power]
 # Bump feed points, written by scripts/bump_sources.py from the routed engine: one on each strap under a bump, 8 rows 50 um apart
-sources.VDD = [["M9", 33.316, 25.0], ["M9", 33.316, 75.0], ["M9", 33.316, 125.0], ["M9", 33.316, 175.0], ["M9", 33.316, 225.0], ["M9", 33.316, 275.0], ["M9", 33.316, 325.0], ["M9", 33.316, 375.0], ["M9", 37.716, 25.0], ["M9", 37.716, 75.0], ["M9", 37.716, 125.0], ["M9", 37.716, 175.0], ["M9", 37.716, 225.0], ["M9", 37.716, 275.0], ["M9", 37.716, 325.0], ["M9", 37.716, 375.0], ["M9", 42.116, 25.0], ["M9", 42.116, 75.0], ["M9", 42.116, 125.0], ["M9", 42.116, 175.0], ["M9", 42.116, 225.0], ["M9", 42.116, 275.0], ["M9", 42.116, 325.0], ["M9", 42.116, 375.0], ["M9", 83.316, 25.0], ["M9", 83.316, 75.0], ["M9", 83.316, 125.0], ["M9", 83.316, 175.0], ["M9", 83.316, 225.0], ["M9", 83.316, 275.0], ["M9", 83.316, 325.0], ["M9", 83.316, 375.0], ["M9", 87.716, 25.0], ["M9", 87.716, 75.0], ["M9", 87.716, 125.0], ["M9", 87.716, 175.0], ["M9", 87.716, 225.0], ["M9", 87.716, 275.0], ["M9", 87.716, 325.0], ["M9", 87.716, 375.0], ["M9", 92.116, 25.0], ["M9", 92.116, 75.0], ["M9", 92.116, 125.0], ["M9", 92.116, 175.0], ["M9", 92.116, 225.0], ["M9", 92.116, 275.0], ["M9", 92.116, 325.0], ["M9", 92.116, 375.0], ["M9", 133.316, 25.0], ["M9", 133.316, 75.0], ["M9", 133.316, 125.0], ["M9", 133.316, 175.0], ["M9", 133.316, 225.0], ["M9", 133.316, 275.0], ["M9", 133.316, 325.0], ["M9", 133.316, 375.0], ["M9", 137.716, 25.0], ["M9", 137.716, 75.0], ["M9", 137.716, 125.0], ["M9", 137.716, 175.0], ["M9", 137.716, 225.0], ["M9", 137.716, 275.0], ["M9", 137.716, 325.0], ["M9", 137.716, 375.0], ["M9", 142.116, 25.0], ["M9", 142.116, 75.0], ["M9", 142.116, 125.0], ["M9", 142.116, 175.0], ["M9", 142.116, 225.0], ["M9", 142.116, 275.0], ["M9", 142.116, 325.0], ["M9", 142.116, 375.0], ["M9", 183.316, 25.0], ["M9", 183.316, 75.0], ["M9", 183.316, 125.0], ["M9", 183.316, 175.0], ["M9", 183.316, 225.0], ["M9", 183.316, 275.0], ["M9", 183.316, 325.0], ["M9", 183.316, 375.0], ["M9", 187.716, 25.0], ["M9", 187.716, 75.0], ["M9", 187.716, 125.0], ["M9", 187.716, 175.0], ["M9", 187.716, 225.0], ["M9", 187.716, 275.0], ["M9", 187.716, 325.0], ["M9", 187.716, 375.0], ["M9", 192.116, 25.0], ["M9", 192.116, 75.0], ["M9", 192.116, 125.0], ["M9", 192.116, 175.0], ["M9", 192.116, 225.0], ["M9", 192.116, 275.0], ["M9", 192.116, 325.0], ["M9", 192.116, 375.0], ["M9", 233.316, 25.0], ["M9", 233.316, 75.0], ["M9", 233.316, 125.0], ["M9", 233.316, 175.0], ["M9", 233.316, 225.0], ["M9", 233.316, 275.0], ["M9", 233.316, 325.0], ["M9", 233.316, 375.0], ["M9", 237.716, 25.0], ["M9", 237.716, 75.0], ["M9", 237.716, 125.0], ["M9", 237.716, 175.0], ["M9", 237.716, 225.0], ["M9", 237.716, 275.0], ["M9", 237.716, 325.0], ["M9", 237.716, 375.0], ["M9", 242.116, 25.0], ["M9", 242.116, 75.0], ["M9", 242.116, 125.0], ["M9", 242.116, 175.0], ["M9", 242.116, 225.0], ["M9", 242.116, 275.0], ["M9", 242.116, 325.0], ["M9", 242.116, 375.0], ["M9", 283.316, 25.0], ["M9", 283.316, 75.0], ["M9", 283.316, 125.0], ["M9", 283.316, 175.0], ["M9", 283.316, 225.0], ["M9", 283.316, 275.0], ["M9", 283.316, 325.0], ["M9", 283.316, 375.0], ["M9", 287.716, 25.0], ["M9", 287.716, 75.0], ["M9", 287.716, 125.0], ["M9", 287.716, 175.0], ["M9", 287.716, 225.0], ["M9", 287.716, 275.0], ["M9", 287.716, 325.0], ["M9", 287.716, 375.0], ["M9", 292.116, 25.0], ["M9", 292.116, 75.0], ["M9", 292.116, 125.0], ["M9", 292.116, 175.0], ["M9", 292.116, 225.0], ["M9", 292.116, 275.0], ["M9", 292.116, 325.0], ["M9", 292.116, 375.0]]
-sources.VSS = [["M9", 8.316, 25.0], ["M9", 8.316, 75.0], ["M9", 8.316, 125.0], ["M9", 8.316, 175.0], ["M9", 8.316, 225.0], ["M9", 8.316, 275.0], ["M9", 8.316, 325.0], ["M9", 8.316, 375.0], ["M9", 12.716, 25.0], ["M9", 12.716, 75.0], ["M9", 12.716, 125.0], ["M9", 12.716, 175.0], ["M9", 12.716, 225.0], ["M9", 12.716, 275.0], ["M9", 12.716, 325.0], ["M9", 12.716, 375.0], ["M9", 17.116, 25.0], ["M9", 17.116, 75.0], ["M9", 17.116, 125.0], ["M9", 17.116, 175.0], ["M9", 17.116, 225.0], ["M9", 17.116, 275.0], ["M9", 17.116, 325.0], ["M9", 17.116, 375.0], ["M9", 58.316, 25.0], ["M9", 58.316, 75.0], ["M9", 58.316, 125.0], ["M9", 58.316, 175.0], ["M9", 58.316, 225.0], ["M9", 58.316, 275.0], ["M9", 58.316, 325.0], ["M9", 58.316, 375.0], ["M9", 62.716, 25.0], ["M9", 62.716, 75.0], ["M9", 62.716, 125.0], ["M9", 62.716, 175.0], ["M9", 62.716, 225.0], ["M9", 62.716, 275.0], ["M9", 62.716, 325.0], ["M9", 62.716, 375.0], ["M9", 67.116, 25.0], ["M9", 67.116, 75.0], ["M9", 67.116, 125.0], ["M9", 67.116, 175.0], ["M9", 67.116, 225.0], ["M9", 67.116, 275.0], ["M9", 67.116, 325.0], ["M9", 67.116, 375.0], ["M9", 108.316, 25.0], ["M9", 108.316, 75.0], ["M9", 108.316, 125.0], ["M9", 108.316, 175.0], ["M9", 108.316, 225.0], ["M9", 108.316, 275.0], ["M9", 108.316, 325.0], ["M9", 108.316, 375.0], ["M9", 112.716, 25.0], ["M9", 112.716, 75.0], ["M9", 112.716, 125.0], ["M9", 112.716, 175.0], ["M9", 112.716, 225.0], ["M9", 112.716, 275.0], ["M9", 112.716, 325.0], ["M9", 112.716, 375.0], ["M9", 117.116, 25.0], ["M9", 117.116, 75.0], ["M9", 117.116, 125.0], ["M9", 117.116, 175.0], ["M9", 117.116, 225.0], ["M9", 117.116, 275.0], ["M9", 117.116, 325.0], ["M9", 117.116, 375.0], ["M9", 158.316, 25.0], ["M9", 158.316, 75.0], ["M9", 158.316, 125.0], ["M9", 158.316, 175.0], ["M9", 158.316, 225.0], ["M9", 158.316, 275.0], ["M9", 158.316, 325.0], ["M9", 158.316, 375.0], ["M9", 162.716, 25.0], ["M9", 162.716, 75.0], ["M9", 162.716, 125.0], ["M9", 162.716, 175.0], ["M9", 162.716, 225.0], ["M9", 162.716, 275.0], ["M9", 162.716, 325.0], ["M9", 162.716, 375.0], ["M9", 167.116, 25.0], ["M9", 167.116, 75.0], ["M9", 167.116, 125.0], ["M9", 167.116, 175.0], ["M9", 167.116, 225.0], ["M9", 167.116, 275.0], ["M9", 167.116, 325.0], ["M9", 167.116, 375.0], ["M9", 208.316, 25.0], ["M9", 208.316, 75.0], ["M9", 208.316, 125.0], ["M9", 208.316, 175.0], ["M9", 208.316, 225.0], ["M9", 208.316, 275.0], ["M9", 208.316, 325.0], ["M9", 208.316, 375.0], ["M9", 212.716, 25.0], ["M9", 212.716, 75.0], ["M9", 212.716, 125.0], ["M9", 212.716, 175.0], ["M9", 212.716, 225.0], ["M9", 212.716, 275.0], ["M9", 212.716, 325.0], ["M9", 212.716, 375.0], ["M9", 217.116, 25.0], ["M9", 217.116, 75.0], ["M9", 217.116, 125.0], ["M9", 217.116, 175.0], ["M9", 217.116, 225.0], ["M9", 217.116, 275.0], ["M9", 217.116, 325.0], ["M9", 217.116, 375.0], ["M9", 258.316, 25.0], ["M9", 258.316, 75.0], ["M9", 258.316, 125.0], ["M9", 258.316, 175.0], ["M9", 258.316, 225.0], ["M9", 258.316, 275.0], ["M9", 258.316, 325.0], ["M9", 258.316, 375.0], ["M9", 262.716, 25.0], ["M9", 262.716, 75.0], ["M9", 262.716, 125.0], ["M9", 262.716, 175.0], ["M9", 262.716, 225.0], ["M9", 262.716, 275.0], ["M9", 262.716, 325.0], ["M9", 262.716, 375.0], ["M9", 267.116, 25.0], ["M9", 267.116, 75.0], ["M9", 267.116, 125.0], ["M9", 267.116, 175.0], ["M9", 267.116, 225.0], ["M9", 267.116, 275.0], ["M9", 267.116, 325.0], ["M9", 267.116, 375.0]]
+sources.VDD = [["M9", 31.316, 25.0], ["M9", 31.316, 75.0], ["M9", 31.316, 125.0], ["M9", 31.316, 175.0], ["M9", 31.316, 225.0], ["M9", 31.316, 275.0], ["M9", 31.316, 325.0], ["M9", 31.316, 375.0], ["M9", 37.716, 25.0], ["M9", 37.716, 75.0], ["M9", 37.716, 125.0], ["M9", 37.716, 175.0], ["M9", 37.716, 225.0], ["M9", 37.716, 275.0], ["M9", 37.716, 325.0], ["M9", 37.716, 375.0], ["M9", 44.116, 25.0], ["M9", 44.116, 75.0], ["M9", 44.116, 125.0], ["M9", 44.116, 175.0], ["M9", 44.116, 225.0], ["M9", 44.116, 275.0], ["M9", 44.116, 325.0], ["M9", 44.116, 375.0], ["M9", 81.316, 25.0], ["M9", 81.316, 75.0], ["M9", 81.316, 125.0], ["M9", 81.316, 175.0], ["M9", 81.316, 225.0], ["M9", 81.316, 275.0], ["M9", 81.316, 325.0], ["M9", 81.316, 375.0], ["M9", 87.716, 25.0], ["M9", 87.716, 75.0], ["M9", 87.716, 125.0], ["M9", 87.716, 175.0], ["M9", 87.716, 225.0], ["M9", 87.716, 275.0], ["M9", 87.716, 325.0], ["M9", 87.716, 375.0], ["M9", 94.116, 25.0], ["M9", 94.116, 75.0], ["M9", 94.116, 125.0], ["M9", 94.116, 175.0], ["M9", 94.116, 225.0], ["M9", 94.116, 275.0], ["M9", 94.116, 325.0], ["M9", 94.116, 375.0], ["M9", 131.316, 25.0], ["M9", 131.316, 75.0], ["M9", 131.316, 125.0], ["M9", 131.316, 175.0], ["M9", 131.316, 225.0], ["M9", 131.316, 275.0], ["M9", 131.316, 325.0], ["M9", 131.316, 375.0], ["M9", 137.716, 25.0], ["M9", 137.716, 75.0], ["M9", 137.716, 125.0], ["M9", 137.716, 175.0], ["M9", 137.716, 225.0], ["M9", 137.716, 275.0], ["M9", 137.716, 325.0], ["M9", 137.716, 375.0], ["M9", 144.116, 25.0], ["M9", 144.116, 75.0], ["M9", 144.116, 125.0], ["M9", 144.116, 175.0], ["M9", 144.116, 225.0], ["M9", 144.116, 275.0], ["M9", 144.116, 325.0], ["M9", 144.116, 375.0], ["M9", 181.316, 25.0], ["M9", 181.316, 75.0], ["M9", 181.316, 125.0], ["M9", 181.316, 175.0], ["M9", 181.316, 225.0], ["M9", 181.316, 275.0], ["M9", 181.316, 325.0], ["M9", 181.316, 375.0], ["M9", 187.716, 25.0], ["M9", 187.716, 75.0], ["M9", 187.716, 125.0], ["M9", 187.716, 175.0], ["M9", 187.716, 225.0], ["M9", 187.716, 275.0], ["M9", 187.716, 325.0], ["M9", 187.716, 375.0], ["M9", 194.116, 25.0], ["M9", 194.116, 75.0], ["M9", 194.116, 125.0], ["M9", 194.116, 175.0], ["M9", 194.116, 225.0], ["M9", 194.116, 275.0], ["M9", 194.116, 325.0], ["M9", 194.116, 375.0], ["M9", 231.316, 25.0], ["M9", 231.316, 75.0], ["M9", 231.316, 125.0], ["M9", 231.316, 175.0], ["M9", 231.316, 225.0], ["M9", 231.316, 275.0], ["M9", 231.316, 325.0], ["M9", 231.316, 375.0], ["M9", 237.716, 25.0], ["M9", 237.716, 75.0], ["M9", 237.716, 125.0], ["M9", 237.716, 175.0], ["M9", 237.716, 225.0], ["M9", 237.716, 275.0], ["M9", 237.716, 325.0], ["M9", 237.716, 375.0], ["M9", 244.116, 25.0], ["M9", 244.116, 75.0], ["M9", 244.116, 125.0], ["M9", 244.116, 175.0], ["M9", 244.116, 225.0], ["M9", 244.116, 275.0], ["M9", 244.116, 325.0], ["M9", 244.116, 375.0], ["M9", 281.316, 25.0], ["M9", 281.316, 75.0], ["M9", 281.316, 125.0], ["M9", 281.316, 175.0], ["M9", 281.316, 225.0], ["M9", 281.316, 275.0], ["M9", 281.316, 325.0], ["M9", 281.316, 375.0], ["M9", 287.716, 25.0], ["M9", 287.716, 75.0], ["M9", 287.716, 125.0], ["M9", 287.716, 175.0], ["M9", 287.716, 225.0], ["M9", 287.716, 275.0], ["M9", 287.716, 325.0], ["M9", 287.716, 375.0]]
+sources.VSS = [["M9", 6.316, 25.0], ["M9", 6.316, 75.0], ["M9", 6.316, 125.0], ["M9", 6.316, 175.0], ["M9", 6.316, 225.0], ["M9", 6.316, 275.0], ["M9", 6.316, 325.0], ["M9", 6.316, 375.0], ["M9", 12.716, 25.0], ["M9", 12.716, 75.0], ["M9", 12.716, 125.0], ["M9", 12.716, 175.0], ["M9", 12.716, 225.0], ["M9", 12.716, 275.0], ["M9", 12.716, 325.0], ["M9", 12.716, 375.0], ["M9", 19.116, 25.0], ["M9", 19.116, 75.0], ["M9", 19.116, 125.0], ["M9", 19.116, 175.0], ["M9", 19.116, 225.0], ["M9", 19.116, 275.0], ["M9", 19.116, 325.0], ["M9", 19.116, 375.0], ["M9", 56.316, 25.0], ["M9", 56.316, 75.0], ["M9", 56.316, 125.0], ["M9", 56.316, 175.0], ["M9", 56.316, 225.0], ["M9", 56.316, 275.0], ["M9", 56.316, 325.0], ["M9", 56.316, 375.0], ["M9", 62.716, 25.0], ["M9", 62.716, 75.0], ["M9", 62.716, 125.0], ["M9", 62.716, 175.0], ["M9", 62.716, 225.0], ["M9", 62.716, 275.0], ["M9", 62.716, 325.0], ["M9", 62.716, 375.0], ["M9", 69.116, 25.0], ["M9", 69.116, 75.0], ["M9", 69.116, 125.0], ["M9", 69.116, 175.0], ["M9", 69.116, 225.0], ["M9", 69.116, 275.0], ["M9", 69.116, 325.0], ["M9", 69.116, 375.0], ["M9", 106.316, 25.0], ["M9", 106.316, 75.0], ["M9", 106.316, 125.0], ["M9", 106.316, 175.0], ["M9", 106.316, 225.0], ["M9", 106.316, 275.0], ["M9", 106.316, 325.0], ["M9", 106.316, 375.0], ["M9", 112.716, 25.0], ["M9", 112.716, 75.0], ["M9", 112.716, 125.0], ["M9", 112.716, 175.0], ["M9", 112.716, 225.0], ["M9", 112.716, 275.0], ["M9", 112.716, 325.0], ["M9", 112.716, 375.0], ["M9", 119.116, 25.0], ["M9", 119.116, 75.0], ["M9", 119.116, 125.0], ["M9", 119.116, 175.0], ["M9", 119.116, 225.0], ["M9", 119.116, 275.0], ["M9", 119.116, 325.0], ["M9", 119.116, 375.0], ["M9", 156.316, 25.0], ["M9", 156.316, 75.0], ["M9", 156.316, 125.0], ["M9", 156.316, 175.0], ["M9", 156.316, 225.0], ["M9", 156.316, 275.0], ["M9", 156.316, 325.0], ["M9", 156.316, 375.0], ["M9", 162.716, 25.0], ["M9", 162.716, 75.0], ["M9", 162.716, 125.0], ["M9", 162.716, 175.0], ["M9", 162.716, 225.0], ["M9", 162.716, 275.0], ["M9", 162.716, 325.0], ["M9", 162.716, 375.0], ["M9", 169.116, 25.0], ["M9", 169.116, 75.0], ["M9", 169.116, 125.0], ["M9", 169.116, 175.0], ["M9", 169.116, 225.0], ["M9", 169.116, 275.0], ["M9", 169.116, 325.0], ["M9", 169.116, 375.0], ["M9", 206.316, 25.0], ["M9", 206.316, 75.0], ["M9", 206.316, 125.0], ["M9", 206.316, 175.0], ["M9", 206.316, 225.0], ["M9", 206.316, 275.0], ["M9", 206.316, 325.0], ["M9", 206.316, 375.0], ["M9", 212.716, 25.0], ["M9", 212.716, 75.0], ["M9", 212.716, 125.0], ["M9", 212.716, 175.0], ["M9", 212.716, 225.0], ["M9", 212.716, 275.0], ["M9", 212.716, 325.0], ["M9", 212.716, 375.0], ["M9", 219.116, 25.0], ["M9", 219.116, 75.0], ["M9", 219.116, 125.0], ["M9", 219.116, 175.0], ["M9", 219.116, 225.0], ["M9", 219.116, 275.0], ["M9", 219.116, 325.0], ["M9", 219.116, 375.0], ["M9", 256.316, 25.0], ["M9", 256.316, 75.0], ["M9", 256.316, 125.0], ["M9", 256.316, 175.0], ["M9", 256.316, 225.0], ["M9", 256.316, 275.0], ["M9", 256.316, 325.0], ["M9", 256.316, 375.0], ["M9", 262.716, 25.0], ["M9", 262.716, 75.0], ["M9", 262.716, 125.0], ["M9", 262.716, 175.0], ["M9", 262.716, 225.0], ["M9", 262.716, 275.0], ["M9", 262.716, 325.0], ["M9", 262.716, 375.0], ["M9", 269.116, 25.0], ["M9", 269.116, 75.0], ["M9", 269.116, 125.0], ["M9", 269.116, 175.0], ["M9", 269.116, 225.0], ["M9", 269.116, 275.0], ["M9", 269.116, 325.0], ["M9", 269.116, 375.0]]

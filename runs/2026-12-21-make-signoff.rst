@@ -55,13 +55,13 @@ Own check           Result
 Sign-off lines
 --------------
 
-The engine's run, as printed:
+The engine's run, as printed, less the lock line: the clean checkout had no locked limits beside it, so the
+lock check compared nothing and reported N/A.
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 44 s
    PASS  structure    7 of 7 items passed, 46 s

@@ -1701,23 +1701,25 @@ module obe_engine_tb;
     check_counters("latency");
   endtask
 
-  // Series of partition 1 for the forwarding pairs, six for each case and spacing, and the reader series whose
-  // walks keep the banks busy. Case d runs twelve pairs for each spacing, on both sides of its six series.
-  localparam int FORWARD_UNLINK = 128;
-  localparam int FORWARD_FREED = 128 + 20;
-  localparam int FORWARD_TAKER = 128 + 40;
-  localparam int FORWARD_BEST = 128 + 60;
-  localparam int FORWARD_READER = 128 + 96;
+  // Series of one partition for the forwarding pairs, six for each case and spacing, and the reader series whose
+  // walks keep the banks busy, from the partition's first series. Case d runs twelve pairs for each spacing, on both
+  // sides of its six series. The cases run in each partition in turn, because a fault may sit in one copy only.
+  localparam int FORWARD_UNLINK = 0;
+  localparam int FORWARD_FREED = 20;
+  localparam int FORWARD_TAKER = 40;
+  localparam int FORWARD_BEST = 60;
+  localparam int FORWARD_READER = 96;
   localparam int FORWARD_READERS = 10;
-  localparam int FORWARD_TWICE = 128 + 106;
+  localparam int FORWARD_TWICE = 106;
   localparam int FORWARD_PAIRS = 6;
+  int forward_base = 128;
 
   // Walk every reader series to its tail with a modify that fails as absent, so the banks are read and not written
   task automatic send_walkers();
     for (int r = 0; r < FORWARD_READERS; r++) begin
       int index;
-      index = model.side_index(FORWARD_READER + r, BID);
-      send_update(OP_MODIFY, BID, FORWARD_READER + r, model.book[index][model.book[index].size() - 1].price - 8,
+      index = model.side_index(forward_base + FORWARD_READER + r, BID);
+      send_update(OP_MODIFY, BID, forward_base + FORWARD_READER + r, model.book[index][model.book[index].size() - 1].price - 8,
                   32'd5, 16'd1);
     end
   endtask
@@ -1743,7 +1745,7 @@ module obe_engine_tb;
       // write in its first cycle without a read, and the series' next context reads no earlier than the second cycle
       // after the commit, so the pair meets the queued writes only while reader walks hold the banks.
       0: begin
-        series = FORWARD_UNLINK + spacing * FORWARD_PAIRS + pair;
+        series = forward_base + FORWARD_UNLINK + spacing * FORWARD_PAIRS + pair;
         index = model.side_index(series, BID);
         send_walkers();
         send_update(OP_DELETE, BID, series, model.book[index][1].price, 32'd0, 16'd0);
@@ -1760,8 +1762,8 @@ module obe_engine_tb;
       // Free a node to the list head and pop another series' node in the cycle the delete commits, so that the
       // refill reads the freed node at once; the pair for each spacing is chosen to meet that cycle
       1: begin
-        series = FORWARD_FREED + spacing * FORWARD_PAIRS + pair;
-        other = FORWARD_TAKER + spacing * FORWARD_PAIRS + pair;
+        series = forward_base + FORWARD_FREED + spacing * FORWARD_PAIRS + pair;
+        other = forward_base + FORWARD_TAKER + spacing * FORWARD_PAIRS + pair;
         index = model.side_index(series, BID);
         other_index = model.side_index(other, BID);
         case (spacing)
@@ -1782,7 +1784,7 @@ module obe_engine_tb;
       // Delete the best and add a new best on the same side. The freed node goes to the list head, and the refill
       // after the add's pop reads it, again later than a quiet bank keeps the write.
       2: begin
-        series = FORWARD_BEST + spacing * FORWARD_PAIRS + pair;
+        series = forward_base + FORWARD_BEST + spacing * FORWARD_PAIRS + pair;
         index = model.side_index(series, BID);
         send_walkers();
         send_update(OP_DELETE, BID, series, model.book[index][0].price, 32'd0, 16'd0);
@@ -1795,7 +1797,7 @@ module obe_engine_tb;
       // and delete the new best, which reports the old best. Both modify writes stay queued only while reader walks
       // hold the old best's bank. A capture of the older write, or of both ORed, reports quantity 5 or 15, not 10.
       default: begin
-        series = FORWARD_TWICE + spacing * FORWARD_PAIRS + pair / 2;
+        series = forward_base + FORWARD_TWICE + spacing * FORWARD_PAIRS + pair / 2;
         side = pair % 2 == 1;
         index = model.side_index(series, side);
         send_walkers();
@@ -1813,27 +1815,35 @@ module obe_engine_tb;
   endtask
 
   task automatic run_forwarding();
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      forward_base = partition * 128;
+      note($sformatf("forwarding: partition %0d", partition));
+      run_forwarding_partition(partition);
+    end
+  endtask
+
+  task automatic run_forwarding_partition(int partition);
     string kinds [0:3] = '{"a", "b", "c", "d"};
     int seen;
     int pairs;
 
     // Fill each case's series in a block of its own. Five, seven, ten or seventeen nodes a series turn the banks of
     // the levels from one series to the next, so the readers, which walk in step, spread over the four banks.
-    note("forwarding: filling partition 1");
-    for (int s = 0; s < 3 * FORWARD_PAIRS; s++) prefill(FORWARD_UNLINK + s, BID, 5, 16);
+    note($sformatf("forwarding: filling partition %0d", partition));
+    for (int s = 0; s < 3 * FORWARD_PAIRS; s++) prefill(forward_base + FORWARD_UNLINK + s, BID, 5, 16);
     for (int s = 0; s < 3 * FORWARD_PAIRS; s++) begin
-      prefill(FORWARD_FREED + s, ASK, 1, 16);
-      prefill(FORWARD_FREED + s, BID, 6, 16);
+      prefill(forward_base + FORWARD_FREED + s, ASK, 1, 16);
+      prefill(forward_base + FORWARD_FREED + s, BID, 6, 16);
     end
     for (int s = 0; s < 3 * FORWARD_PAIRS; s++) begin
-      prefill(FORWARD_TAKER + s, ASK, 1, 16);
-      prefill(FORWARD_TAKER + s, BID, 6, 16);
+      prefill(forward_base + FORWARD_TAKER + s, ASK, 1, 16);
+      prefill(forward_base + FORWARD_TAKER + s, BID, 6, 16);
     end
-    for (int s = 0; s < 3 * FORWARD_PAIRS; s++) prefill(FORWARD_BEST + s, BID, 5, 16);
-    for (int r = 0; r < FORWARD_READERS; r++) prefill(FORWARD_READER + r, BID, 17, 16);
+    for (int s = 0; s < 3 * FORWARD_PAIRS; s++) prefill(forward_base + FORWARD_BEST + s, BID, 5, 16);
+    for (int r = 0; r < FORWARD_READERS; r++) prefill(forward_base + FORWARD_READER + r, BID, 17, 16);
     for (int s = 0; s < 3 * FORWARD_PAIRS; s++) begin
-      prefill(FORWARD_TWICE + s, BID, 5, 16);
-      prefill(FORWARD_TWICE + s, ASK, 5, 16);
+      prefill(forward_base + FORWARD_TWICE + s, BID, 5, 16);
+      prefill(forward_base + FORWARD_TWICE + s, ASK, 5, 16);
     end
     wait_quiet();
 
@@ -1854,11 +1864,11 @@ module obe_engine_tb;
     // A stale row leaves wrong links or a wrong list head behind, which the deletes from the best bring out
     note("forwarding: draining the books of the pairs");
     for (int s = 0; s < 3 * FORWARD_PAIRS; s++) begin
-      drain_series(FORWARD_UNLINK + s);
-      drain_series(FORWARD_FREED + s);
-      drain_series(FORWARD_TAKER + s);
-      drain_series(FORWARD_BEST + s);
-      drain_series(FORWARD_TWICE + s);
+      drain_series(forward_base + FORWARD_UNLINK + s);
+      drain_series(forward_base + FORWARD_FREED + s);
+      drain_series(forward_base + FORWARD_TAKER + s);
+      drain_series(forward_base + FORWARD_BEST + s);
+      drain_series(forward_base + FORWARD_TWICE + s);
     end
     wait_quiet();
     check_counters("forwarding");

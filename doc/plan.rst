@@ -572,8 +572,10 @@ A second bench, ``obe_gating_tb`` (``make bench-gating``), watches the gated clo
 level from inside the design: no gated clock moves while the engine is idle, an update opens only the top's gates
 and its own partition's root gate, and each level holds its reset one cycle past release.
 The ``races`` run opens with the forwarding cases, in which reads meet queued writes to their nodes while other walks
-keep the banks busy, and ``make bench-forward`` binds a monitor into every forwarding stage that works out the
-youngest row itself and counts the forwarded captures of each case.
+keep the banks busy, in each partition in turn, and ``make bench-forward`` binds a monitor into every forwarding
+stage that works out the youngest row itself and counts the forwarded captures of each case.
+Case d meets two writes to one row in a queue and case e a queue full of writes to one row, in banks 1 and 2 of
+every partition; no order of the other walks that was tried fills a queue in bank 0 or 3.
 
 Sign-off
 --------

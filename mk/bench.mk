@@ -73,7 +73,8 @@ FORWARD_ARGS = $(BENCH_JSON) '"\n".join(d["bench"]["plusargs"])' | awk -v run=$(
 # Sum the monitor's counts by bank, and the forwarded captures by window of the forwarding run.
 # A run that did not finish, a captured row that is not the youngest, or a window with no forwarded capture fails;
 # the port verdict is required of the races run only, since make bench judges every run at the ports.
-# Case d must also give a multi-match capture (two or more queued writes to the row) at every spacing.
+# Case d must also give a multi-match capture (two or more queued writes to the row) at every spacing, and case e a
+# capture in which the two youngest writes of a full queue both match its row, in every partition.
 define FORWARD_SUMMARY
 /forwarding window closed/ { window = ""; next }
 /forwarding window / {
@@ -84,10 +85,12 @@ define FORWARD_SUMMARY
 /^- forward cycle/ && window != "" {
   hits[window]++; changes[window] += $$NF; window_bank[window, $$8]++
   if ($$(NF - 2) > 1) multiples[window]++
+  if ($$(NF - 4) == 1) { tails[window]++; if (window ~ /^case e /) tail_e[$$6]++ }
   if (!(pair in met)) { met[pair] = 1; pairs_met[window]++ }
 }
 /^FORWARD partition/ {
   captures[$$5] += $$7; forwarded[$$5] += $$9; changed[$$5] += $$11; wrong += $$13; multiple[$$5] += $$15; monitors++
+  tail[$$3, $$5] = $$17
 }
 /^run .* errors, / { finished = 1 }
 $$0 == "BENCH PASS" { verdict = "pass" }
@@ -104,11 +107,14 @@ END {
     total_captures, total_forwarded, 100.0 * total_forwarded / (total_captures ? total_captures : 1), total_multiple,
     total_changed, wrong
   printf " port checks %s\n", verdict
+  for (p = 0; p < 4; p++)
+    printf "  partition %d: %d %d %d %d tail-pair captures in banks 0 to 3\n", p, tail[p, 0], tail[p, 1], tail[p, 2],
+      tail[p, 3]
   failed = wrong > 0 || (required && verdict != "pass")
   for (i = 1; i <= windows; i++) {
     w = order[i]
-    printf "  %s: %d of %d pairs met a queued write, %d forwarded, %d multi-match, %d changed, by bank %d %d %d %d\n",
-      w, pairs_met[w], pairs[w], hits[w], multiples[w], changes[w], window_bank[w, 0], window_bank[w, 1],
+    printf "  %s: %d of %d pairs met a queued write, %d forwarded, %d multi-match, %d tail-pair, %d changed, by bank %d %d %d %d\n",
+      w, pairs_met[w], pairs[w], hits[w], multiples[w], tails[w], changes[w], window_bank[w, 0], window_bank[w, 1],
       window_bank[w, 2], window_bank[w, 3]
     if (hits[w] == 0) { print "  no forwarded capture in " w; failed = 1 }
     if (w ~ /^case d /) {
@@ -118,6 +124,8 @@ END {
   }
   if (required && windows == 0) { print "  no windows found"; failed = 1 }
   if (required && spacings_d != 3) { print "  case d has " spacings_d + 0 " spacings, not 3"; failed = 1 }
+  for (p = 0; p < 4 && required; p++)
+    if (tail_e[p] == 0) { print "  no tail-pair capture in case e in partition " p; failed = 1 }
   exit failed
 }
 endef
@@ -154,17 +162,21 @@ bench-forward:
 	done; \
 	test $$failed -eq 0 && echo "forwarding monitor: pass" || { echo "forwarding monitor: FAIL"; exit 1; }
 
-# Planted forwarding stages, written into the build folder: one never matches a queued write, and one drops the
-# priority select, so that every matching write is ORed into the row. Each must fail the races run at the
-# ports, and the monitor must find rows that are not the youngest. The second must also fail in a window of case d,
-# the only case that puts two writes to one row in a queue.
-FORWARD_PLANTS := match priority
+# Planted forwarding stages, written into the build folder: one never matches a queued write, one drops the
+# priority select, so that every matching write is ORed into the row, and one drops it between the two youngest
+# entries only. Each must fail the races run at the ports, and the monitor must find rows that are not the youngest.
+# The second must also fail in a window of case d, which puts two writes to one row in a queue, and the third in a
+# window of case e, which fills the queue with writes to one row.
+FORWARD_PLANTS := match priority tail
 FORWARD_PLANT_EDIT_match := s/match\[e\] = entry_valid.*/match[e] = 1'b0;/
 FORWARD_PLANT_TEXT_match := match forced to 0
 FORWARD_PLANT_CASE_match :=
 FORWARD_PLANT_EDIT_priority := /youngest\[e\] = youngest\[e\] && !match\[later\];/d
 FORWARD_PLANT_TEXT_priority := every matching write selected
 FORWARD_PLANT_CASE_priority := d
+FORWARD_PLANT_EDIT_tail := s/youngest\[e\] = youngest\[e\] \&\& !match\[later\];/youngest[e] = youngest[e] \&\& (!match[later] || e == DEPTH - 2);/
+FORWARD_PLANT_TEXT_tail := the older of the two youngest entries selected whatever the youngest holds
+FORWARD_PLANT_CASE_tail := e
 FORWARD_PLANT_TARGETS := $(FORWARD_PLANTS:%=bench-forward-negative-%)
 
 .PHONY: $(FORWARD_PLANT_TARGETS)

@@ -18,6 +18,7 @@ module forward_monitor #(
   longint changed [0:3];
   longint wrong [0:3];
   longint multiple [0:3];
+  longint tail [0:3];
   logic [3:0]      pending = '0;
   logic [3:0][7:0] pending_row;
   string partition = "?";
@@ -35,15 +36,18 @@ module forward_monitor #(
       changed[b] = 0;
       wrong[b] = 0;
       multiple[b] = 0;
+      tail[b] = 0;
     end
   end
 
   // Work out the youngest row of every captured read and compare it with the unit's output, and count the captures
-  // that meet more than one queued write to their row
+  // that meet more than one queued write to their row, and those in which the two youngest entries of a full queue
+  // both match
   always @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (pending[b] && obe_engine_tb.cycle >= 8) begin
         logic        hit;
+        logic        tail_pair;
         int          match_count;
         logic [99:0] queued;
         logic [99:0] expected;
@@ -57,15 +61,18 @@ module forward_monitor #(
             queued = entry_data[b][e][99:0];
           end
         end
+        tail_pair = entry_valid[b][DEPTH-1] && entry_row[b][DEPTH-1] == pending_row[b]
+                    && entry_row[b][DEPTH-2] == pending_row[b];
         expected = hit ? queued : bank_data[b];
         captures[b]++;
         if (hit) begin
           forwarded[b]++;
           if (queued != bank_data[b]) changed[b]++;
           if (match_count > 1) multiple[b]++;
-          $display("- forward cycle %0d partition %s bank %0d row %0d price %0d quantity %0d next %0d matches %0d changed %0d",
+          if (tail_pair) tail[b]++;
+          $display("- forward cycle %0d partition %s bank %0d row %0d price %0d quantity %0d next %0d tail %0d matches %0d changed %0d",
                    obe_engine_tb.cycle, partition, b, pending_row[b], queued[31:0], queued[63:32], queued[99:90],
-                   match_count, queued != bank_data[b]);
+                   tail_pair, match_count, queued != bank_data[b]);
         end
         if (data[b] !== expected) begin
           wrong[b]++;
@@ -82,8 +89,8 @@ module forward_monitor #(
 
   final begin
     for (int b = 0; b < 4; b++) begin
-      $display("FORWARD partition %s bank %0d captures %0d forwarded %0d changed %0d wrong %0d multiple %0d", partition,
-               b, captures[b], forwarded[b], changed[b], wrong[b], multiple[b]);
+      $display("FORWARD partition %s bank %0d captures %0d forwarded %0d changed %0d wrong %0d multiple %0d tail %0d",
+               partition, b, captures[b], forwarded[b], changed[b], wrong[b], multiple[b], tail[b]);
     end
   end
 

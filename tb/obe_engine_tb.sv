@@ -1702,25 +1702,31 @@ module obe_engine_tb;
   endtask
 
   // Series of one partition for the forwarding pairs, six for each case and spacing, and the reader series whose
-  // walks keep the banks busy, from the partition's first series. Case d runs twelve pairs for each spacing, on both
-  // sides of its six series. The cases run in each partition in turn, because a fault may sit in one copy only.
+  // walks keep the banks busy, from the partition's first series. Cases d and e run twelve pairs for each spacing, on
+  // both sides of their six series. The cases run in each partition in turn, because a fault may sit in one copy only.
   localparam int FORWARD_UNLINK = 0;
   localparam int FORWARD_FREED = 20;
   localparam int FORWARD_TAKER = 40;
   localparam int FORWARD_BEST = 60;
+  localparam int FORWARD_THRICE = 78;
   localparam int FORWARD_READER = 96;
   localparam int FORWARD_READERS = 10;
   localparam int FORWARD_TWICE = 106;
   localparam int FORWARD_PAIRS = 6;
+
+  // Case e sends its reader walks from the sixth reader series on. Found by trial: in that order the walks hold
+  // banks 1 and 2 while the case's three writes wait, in every partition; no order tried fills a queue in bank 0 or 3.
+  localparam int FORWARD_E_FIRST_READER = 5;
   int forward_base = 128;
 
   // Walk every reader series to its tail with a modify that fails as absent, so the banks are read and not written
-  task automatic send_walkers();
+  task automatic send_walkers(int first = 0);
     for (int r = 0; r < FORWARD_READERS; r++) begin
+      int series;
       int index;
-      index = model.side_index(forward_base + FORWARD_READER + r, BID);
-      send_update(OP_MODIFY, BID, forward_base + FORWARD_READER + r, model.book[index][model.book[index].size() - 1].price - 8,
-                  32'd5, 16'd1);
+      series = forward_base + FORWARD_READER + (first + r) % FORWARD_READERS;
+      index = model.side_index(series, BID);
+      send_update(OP_MODIFY, BID, series, model.book[index][model.book[index].size() - 1].price - 8, 32'd5, 16'd1);
     end
   endtask
 
@@ -1796,7 +1802,7 @@ module obe_engine_tb;
       // Modify the best twice, add a new best, which reads the old best and writes it back with a new previous link,
       // and delete the new best, which reports the old best. Both modify writes stay queued only while reader walks
       // hold the old best's bank. A capture of the older write, or of both ORed, reports quantity 5 or 15, not 10.
-      default: begin
+      3: begin
         series = forward_base + FORWARD_TWICE + spacing * FORWARD_PAIRS + pair / 2;
         side = pair % 2 == 1;
         index = model.side_index(series, side);
@@ -1805,6 +1811,23 @@ module obe_engine_tb;
         first_sequence = sequence_next - SEQUENCE_STRIDE;
         feed_spacing(spacing);
         send_update(OP_MODIFY, side, series, model.book[index][0].price, 32'hA, 16'hA);
+        price = price_at_depth(index, side, 0);
+        send_update(OP_ADD, side, series, price, model.fresh_quantity(0), 16'd3);
+        send_update(OP_DELETE, side, series, price, 32'd0, 16'd0);
+      end
+
+      // As case d with a third modify, so that the add's read can meet a full queue of writes to its row. Only the
+      // youngest write (quantity 20) may reach the row; the two youngest ORed report 30, all three 31.
+      default: begin
+        series = forward_base + FORWARD_THRICE + spacing * FORWARD_PAIRS + pair / 2;
+        side = pair % 2 == 1;
+        index = model.side_index(series, side);
+        send_walkers(FORWARD_E_FIRST_READER);
+        send_update(OP_MODIFY, side, series, model.book[index][0].price, 32'h5, 16'h5);
+        first_sequence = sequence_next - SEQUENCE_STRIDE;
+        feed_spacing(spacing);
+        send_update(OP_MODIFY, side, series, model.book[index][0].price, 32'hA, 16'hA);
+        send_update(OP_MODIFY, side, series, model.book[index][0].price, 32'h14, 16'h14);
         price = price_at_depth(index, side, 0);
         send_update(OP_ADD, side, series, price, model.fresh_quantity(0), 16'd3);
         send_update(OP_DELETE, side, series, price, 32'd0, 16'd0);
@@ -1823,7 +1846,7 @@ module obe_engine_tb;
   endtask
 
   task automatic run_forwarding_partition(int partition);
-    string kinds [0:3] = '{"a", "b", "c", "d"};
+    string kinds [0:4] = '{"a", "b", "c", "d", "e"};
     int seen;
     int pairs;
 
@@ -1847,9 +1870,17 @@ module obe_engine_tb;
     end
     wait_quiet();
 
-    // Each pair has a window of its own; the forwarding monitor counts by these notes
-    for (int kind = 0; kind < 4; kind++) begin
-      pairs = kind == 3 ? 2 * FORWARD_PAIRS : FORWARD_PAIRS;
+    // Each pair has a window of its own; the forwarding monitor counts by these notes. Case e's series are filled
+    // after the other cases, so that its nodes leave the earlier cases' allocations as they were.
+    for (int kind = 0; kind < 5; kind++) begin
+      if (kind == 4) begin
+        for (int s = 0; s < 3 * FORWARD_PAIRS; s++) begin
+          prefill(forward_base + FORWARD_THRICE + s, BID, 5, 16);
+          prefill(forward_base + FORWARD_THRICE + s, ASK, 7, 16);
+        end
+        wait_quiet();
+      end
+      pairs = kind >= 3 ? 2 * FORWARD_PAIRS : FORWARD_PAIRS;
       for (int spacing = 0; spacing <= 2; spacing++) begin
         for (int pair = 0; pair < pairs; pair++) begin
           note($sformatf("forwarding window %s spacing %0d pair %0d", kinds[kind], spacing, pair));
@@ -1869,6 +1900,7 @@ module obe_engine_tb;
       drain_series(forward_base + FORWARD_TAKER + s);
       drain_series(forward_base + FORWARD_BEST + s);
       drain_series(forward_base + FORWARD_TWICE + s);
+      drain_series(forward_base + FORWARD_THRICE + s);
     end
     wait_quiet();
     check_counters("forwarding");
@@ -1885,10 +1917,10 @@ module obe_engine_tb;
 
     // Allow about three times a run's normal length
     case (test_name)
-      "races": limit = 150000;
+      "races": limit = 200000;
       "deep_walks": limit = 120000;
       "errors", "ring", "core_reset": limit = 80000;
-      "forwarding": limit = 20000;
+      "forwarding": limit = 100000;
       default: limit = 40000;
     endcase
     fork

@@ -14,7 +14,7 @@ POWER_PIN_MONITOR := tb/sram_pin_monitor.sv
 SRAM_ENABLE_RTL = $(BENCH_RTL)
 POWER_THREADS ?= 3
 
-.PHONY: power-force power power-sim power-report sram-enables vt-mix power-negative
+.PHONY: power-force power power-sim power-report power-tt sram-enables vt-mix power-negative
 
 # Cell models for L and SL
 # The platform's models name only the RVT cells, so each file is copied with the module names of the other two
@@ -58,12 +58,22 @@ POWER_ENV = LIBS_SS="$(LIBS_SS)" PART_NETLIST=$(PART)/6_final.v ENGINE_NETLIST=$
   ACTIVITY_DIR=$(POWER) POWER_RUNS="$(POWER_RUNS)" IDLE_LIMIT=$(POWER_IDLE_LIMIT) PARTIAL_LIMIT=$(POWER_PARTIAL_LIMIT) \
   RESULT=$(POWER)/power.txt
 
-power-report power-negative: THREADS = $(POWER_THREADS)
+power-report power-tt power-negative: THREADS = $(POWER_THREADS)
 power-report: power-sim
 	@echo "power: standard-cell power at SS"
 	@$(POWER_ENV) $(call pnr_run,scripts/power.tcl,$(POWER)/power.log) > /dev/null 2>&1; status=$$?; \
 	  grep -E "^(power|FAIL|PASS|Found)" $(POWER)/power.log; \
 	  test $$status -eq 0 || { echo "power: the power script failed (exit $$status, $(POWER)/power.log)"; exit 1; }
+
+# The same three runs at TT, for the integration notes: the standard cells' TT libraries, the SRAMs' typical view
+# (their only one), the same activity and parasitics. The ratio limits are judged at SS; this run reports them.
+power-tt: power-sim
+	@echo "power: standard-cell and SRAM power at TT"
+	@$(POWER_ENV) POWER_CORNER=TT LIBS_TT="$(LIBS_TT)" RESULT=$(POWER)/power_tt.txt \
+	  $(call pnr_run,scripts/power.tcl,$(POWER)/power_tt.log) > /dev/null 2>&1; status=$$?; \
+	  grep -E "^(power|FAIL|PASS|Found)" $(POWER)/power_tt.log; \
+	  test $$status -eq 0 || { echo "power: the power script failed at TT (exit $$status, $(POWER)/power_tt.log)"; exit 1; }
+	@sed 's/^/  /' $(POWER)/power_tt.txt
 
 # SRAM enables on the workload
 sram-enables: $(POWER)/sram_enables.log $(POWER)/workload.saif

@@ -1,4 +1,4 @@
-# Standard-cell power at SS
+# Standard-cell and SRAM power at one corner (SS unless POWER_CORNER names another)
 
 set failures 0
 proc fail {message} {
@@ -8,15 +8,21 @@ proc fail {message} {
 }
 
 # Check the inputs
-foreach name {LIBS_SS PART_NETLIST ENGINE_NETLIST PART_SPEF ENGINE_SPEF SDC ACTIVITY_DIR POWER_RUNS IDLE_LIMIT
-              PARTIAL_LIMIT RESULT} {
+if {![info exists ::env(POWER_CORNER)] || $::env(POWER_CORNER) eq ""} {
+  set ::env(POWER_CORNER) SS
+}
+set corner $::env(POWER_CORNER)
+set libs_var LIBS_$corner
+set suffix [expr {$corner eq "SS" ? "" : "_$corner"}]
+foreach name [list $libs_var PART_NETLIST ENGINE_NETLIST PART_SPEF ENGINE_SPEF SDC ACTIVITY_DIR POWER_RUNS IDLE_LIMIT \
+              PARTIAL_LIMIT RESULT] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL: $name is not set"
     exit 1
   }
 }
 set runs $::env(POWER_RUNS)
-foreach file [concat $::env(LIBS_SS) $::env(PART_NETLIST) $::env(ENGINE_NETLIST) $::env(PART_SPEF) \
+foreach file [concat $::env($libs_var) $::env(PART_NETLIST) $::env(ENGINE_NETLIST) $::env(PART_SPEF) \
                 $::env(ENGINE_SPEF) $::env(SDC)] {
   if {![file exists $file]} {
     puts "FAIL: missing $file"
@@ -30,9 +36,9 @@ foreach run {workload partial idle} {
   }
 }
 
-# Read the slow corner
-puts "power: reading the SS libraries"
-foreach lib $::env(LIBS_SS) {
+# Read the corner's libraries
+puts "power: reading the $corner libraries"
+foreach lib $::env($libs_var) {
   read_liberty $lib
 }
 
@@ -90,7 +96,7 @@ foreach run $runs {
     fail "$run: $missing nets of the activity file are not in the design"
   }
   report_activity_annotation
-  set unannotated_file $::env(ACTIVITY_DIR)/unannotated_$run.txt
+  set unannotated_file $::env(ACTIVITY_DIR)/unannotated_$run$suffix.txt
   report_activity_annotation -report_unannotated > $unannotated_file
 
   # Only output ports may lack an activity of their own
@@ -108,7 +114,7 @@ foreach run $runs {
 
   # Take the SRAM macros off the total
   report_power
-  set json_file $::env(ACTIVITY_DIR)/power_$run.json
+  set json_file $::env(ACTIVITY_DIR)/power_$run$suffix.json
   report_power -format json -digits 5 > $json_file
   set file [open $json_file]
   set text [read $file]
@@ -153,8 +159,10 @@ puts $result [format "idle_pct %.2f" $idle_ratio]
 puts $result [format "partial_pct %.2f" $partial_ratio]
 close $result
 
-puts [format "power: full load %.3f mW, partial %.3f mW, idle %.3f mW (standard cells, SS)" \
-        [expr {$standard(workload) * 1e3}] [expr {$standard(partial) * 1e3}] [expr {$standard(idle) * 1e3}]]
+puts [format "power: full load %.3f mW, partial %.3f mW, idle %.3f mW (standard cells, %s)" \
+        [expr {$standard(workload) * 1e3}] [expr {$standard(partial) * 1e3}] [expr {$standard(idle) * 1e3}] $corner]
+puts [format "power: full load %.3f mW, partial %.3f mW, idle %.3f mW (SRAMs, %s)" \
+        [expr {$sram(workload) * 1e3}] [expr {$sram(partial) * 1e3}] [expr {$sram(idle) * 1e3}] $corner]
 if {$idle_ratio > $::env(IDLE_LIMIT)} {
   fail [format "idle is %.2f%% of full load, over %s%%" $idle_ratio $::env(IDLE_LIMIT)]
 } else {

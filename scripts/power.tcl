@@ -79,6 +79,13 @@ if {[llength $root_gates] != 6} {
 # Read activity by net
 source [file join [file dirname [info script]] activity.tcl]
 
+# Name each leaf cell's level, and mark the SRAMs
+set leaf_cells [get_cells -hierarchical * -filter "is_hierarchical == false"]
+foreach macro $macros {
+  set is_macro([get_full_name $macro]) 1
+}
+set levels {u_partition_0 u_partition_1 u_partition_2 u_partition_3 top}
+
 # Report each run from its own activity
 set leaf_pins [get_pins -hierarchical * -filter "is_hierarchical == false"]
 set period [get_property [get_clocks clk] period]
@@ -128,6 +135,38 @@ foreach run $runs {
   puts [format "power: %s standard cells %.3f mW, SRAMs %.3f mW" $run \
           [expr {$standard($run) * 1e3}] [expr {$sram($run) * 1e3}]]
 
+  # Split the run by level from the power of every leaf cell
+  foreach level $levels {
+    set level_power($run,$level,standard) 0.0
+    set level_power($run,$level,sram) 0.0
+  }
+  set cells_file $::env(ACTIVITY_DIR)/power_cells_$run$suffix.json
+  report_power -instances $leaf_cells -format json -digits 6 > $cells_file
+  set file [open $cells_file]
+  set text [read $file]
+  close $file
+  set counted 0
+  foreach {-> name value} [regexp -all -inline {"name": "([^"]*)",[^\}]*"total": ([-0-9.e+]+)} $text] {
+    set level top
+    regexp {^(u_partition_[0-3])/} $name -> level
+    set group [expr {[info exists is_macro($name)] ? "sram" : "standard"}]
+    set level_power($run,$level,$group) [expr {$level_power($run,$level,$group) + $value}]
+    incr counted
+  }
+  if {$counted != [llength $leaf_cells]} {
+    fail "$run: $counted of [llength $leaf_cells] cells read back from $cells_file"
+  }
+  set split 0.0
+  foreach level $levels {
+    set split [expr {$split + $level_power($run,$level,standard) + $level_power($run,$level,sram)}]
+    puts [format "power: %s %s standard cells %.3f mW, SRAMs %.3f mW" $run $level \
+            [expr {$level_power($run,$level,standard) * 1e3}] [expr {$level_power($run,$level,sram) * 1e3}]]
+  }
+  if {abs($split - $total) > 1e-3 * $total} {
+    fail [format "%s: the levels add up to %.3f mW, the total is %.3f mW" $run [expr {$split * 1e3}] \
+            [expr {$total * 1e3}]]
+  }
+
   # Show the gated clocks as simulated, not as the clock's own rate
   foreach gate $root_gates {
     set pin [get_pins -of_objects $gate -filter "direction == output"]
@@ -154,6 +193,10 @@ set result [open $::env(RESULT) w]
 foreach run $runs {
   puts $result [format "%s_mw %.3f" $run [expr {$standard($run) * 1e3}]]
   puts $result [format "%s_sram_mw %.3f" $run [expr {$sram($run) * 1e3}]]
+  foreach level $levels {
+    puts $result [format "%s_%s_mw %.3f" $run $level [expr {$level_power($run,$level,standard) * 1e3}]]
+    puts $result [format "%s_%s_sram_mw %.3f" $run $level [expr {$level_power($run,$level,sram) * 1e3}]]
+  }
 }
 puts $result [format "idle_pct %.2f" $idle_ratio]
 puts $result [format "partial_pct %.2f" $partial_ratio]

@@ -124,5 +124,5 @@ power-negative: power-sim $(POWER)/sram_enables.log $(PLANTED)/sram_enables.log
 	  --netlist $(POWER)/idle.log,at the macro pins for)
 	@$(call expect_failure,vt,$(PYTHON) scripts/vt_mix.py --part-def $(PART)/6_final.def \
 	  --engine-def $(ENGINE)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(ABSTRACT)/obe_partition.lef \
-	  --slvt-limit 2 --channel-limit 9,SLVT is .* over 2)
+	  --slvt-limit 1 --channel-limit 9,SLVT is .* over 1)
 	@echo "power-negative: every planted fault failed"

@@ -96,3 +96,8 @@ reason = "four-phase request and acknowledge levels of the snapshot and clear ha
 scheme = "qualified"
 from = ["u_ring_node.snapshot_held"]
 reason = "the counter snapshot is held from the core's acknowledge until the next request, and the ring reads it only once the synchronised acknowledge has marked it ready"
+
+# Power over the workload's full-rate window, as the bench prints it, not over the fill and drain around it
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -185,11 +185,15 @@ Review of the routed design
      - The engine's mutant draw caught 25 of 30, one short. The survivors were a forwarding select, three terms
        that hold a root gate open and a partition's extra reset cycle.
      - After F1, a port test for each survivor that a port can show: case d of the forwarding cases puts two
-       writes to one node in a queue, so that an older or ORed row gives a wrong top of book.
+       writes to one node in a queue, so that an older or ORed row gives a wrong top of book, and case e fills a
+       queue with three writes to one node, so that the select between the two youngest entries is seen at the
+       ports. The other four survivors only keep a root gate open or drop a cycle of reset hold, which no port
+       shows, and the design was not changed for them.
      - The closing ``make signoff``'s mutant draw, and ``make bench-forward-negative``.
    * - F4
      - low
-     - The README called the sign-off ceilings of 48,000 and 32,000 cells the planned sizes.
+     - The README called 48,000 and 32,000 cells the planned sizes. Those are the locked limits' sizes, which the
+       sign-off's size check allows 1.5 times over; the requirements estimate 24,000 and 16,000.
      - The README gives the requirements' estimate, the measured size with its run, and the cause of the
        difference from the plan's section Sizing.
      - The README's table of targets.
@@ -282,4 +286,25 @@ R11    both levels' full sign-off runs pass ``clocks`` (port registers within 22
 S1     ``errors`` passes
 S2     ``latency`` passes (at most one beat of partition 0 between two of partition 2)
 S3     ``ring`` passes; ``make bench-gating`` sees no gated clock move while the ring is idle
+F1     ``make model`` (run 23): the plan's pipeline models pass in 2,459,170 and 2,681,156 states, and the variants
+       without forwarding and without forwarding into refills fail on a read that does not return the youngest
+       write. ``make bench-forward`` (run 26): 887 of 79,171 node reads forwarded in ``races`` (112 with more than
+       one match) and 38 of 19,145 on the workload, none wrong, every case a to d forwarding in each partition;
+       ``make bench-forward-negative`` fails at the ports with the match forced off and without the priority select.
+       With case e (run 29): 1,473 of 107,646 forwarded in ``races``, 372 with more than one match, none wrong.
+       The partition's function sign-off leaves no line or branch of ``forward_unit`` uncovered (runs 27 and 30)
+F2     run 30: the sign-off's power and IR checks of the engine pass, 203.0 mW at the workload, drop 1.295% on VDD
+       and 1.501% on VSS (limit 2.0%); ``make ir-engine`` gives 0.695% and 0.622% on the same layout, and with the
+       partition's 0.302% and 0.316% the hierarchy takes 2.00% on VDD and 2.27% on VSS at 1.25 times, against 3%
+F3     run 27: 25 of 30, the forwarding select of partition 3, bank 1 surviving; with case e, run 29's draw catches
+       26 of 30, and run 30's 26 of 30 and 17 of 20 control; ``make bench-forward-negative`` fails on the
+       planted select in case e
+F4     the README's table gives the estimate, the measured size of run 30 and the cause
+F5     the make-signoff record of run 20 says that the clean checkout had no locked limits beside it
+B1     ``races`` passes with cases c and d rewriting forwarded rows (run 26)
+B2     ``make model`` (run 23): the variant without the per-series rule fails; ``races`` passes
+B3     ``partition_rate`` passes with 573 updates per 1,000 cycles (run 22)
+B4     ``make bench-forward`` (run 26): no captured row differs from the youngest queued write
+B5     ``core_reset`` passes with ``rst_n`` in mid-traffic (run 27); ``make reset-xcheck`` passes (run 27)
+B6     ``partition_rate`` passes at 12 contexts (run 22)
 ====== =========================================================================================================

@@ -311,9 +311,12 @@ In ``shift`` both clocks run at 10 ns and the constraints hold ``scan_en`` and `
 ``test_mode`` holds the synchronised resets inactive, and every clock gate's test enable is ``scan_en``.
 Each chain stays on one clock, so no chain needs a lockup latch between clocks.
 A ``clk`` chain does pass between the free-running branch and the gated ones, which the tree balances, and
-sign-off's hold check in ``shift`` covers those steps (+7.3 ps at FF in the engine, +8.6 ps in the partition).
-The stitch keeps the partition's chains at 4,498, 4,498 and 92 flops and the top's at 5,312 and 96, and
+sign-off's hold check in ``shift`` covers those steps (+13.3 ps at FF in the engine, +12.7 ps in the partition, run
+30).
+The stitch gives the partition's chains 4,500, 4,499 and 92 flops and the top's 5,312 and 96, and
 ``make scan-shift`` shifts every chain of the final netlists.
+Each scan flop has only an inverted output, so a chain whose flops and inverters add up to an odd number inverts;
+the partition's second ``clk`` chain does, and a test program expects the complement at its output.
 
 Floorplan
 ---------
@@ -393,7 +396,8 @@ M8 allows no strap wider than 2 um, and the M8 straps stand close, so that the M
 The sign-off's drop analysis takes each partition's current at the partition's middle column, so most of it
 flows along the nearest M7 straps to the next M8 strap.
 With M7 straps every 10.8 um and M8 bundles every 25 um the command measured 3.43% on VDD at the workload; with the
-grid above it measures 1.15% (VDD) and 1.33% (VSS).
+grid above it measures 1.15% (VDD) and 1.33% (VSS) at the power averaged over the whole workload run (run 25),
+and 1.29% and 1.50% over the workload's full-rate window, which the sign-off now takes (run 30).
 With a single 1.6 um strap a net on each of M8 and M9 the project's own check had measured 2.6%.
 With the straps of a bundle 1.2 um apart the grid generator dropped the second strap of each bundle without a
 message, so the layouts up to run 20 had fewer straps than their configuration asked for.

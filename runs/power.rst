@@ -124,7 +124,8 @@ Both channels of the engine are 9.72 um wide, against 12 um, and the spine betwe
 Planted faults
 --------------
 
-``make power-negative`` plants each fault below, and each check fails on it (run 32, on run 30's build at c9ecb79):
+``make power-negative`` plants each fault below, and each check fails on it (run 32, on run 30's build at
+c9ecb79):
 
 ==================================================== ==========================================================
 Fault                                                Check that fails

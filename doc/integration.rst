@@ -6,13 +6,13 @@ It takes updates from the feed decoder on its west edge and sends top-of-book ch
 east edge, both at 900 MHz.
 Its LEF, Liberty, GDS, netlist, parasitics and constraints come in one hand-off folder, and
 ``make handoff-check`` tells you whether those views agree with each other.
-The ports, word formats and register map are given in the *Glaucous-OBE interface specification*, and this guide
+The ports, word formats and register map are given in the *Glaucous-OBE interface*, and this guide
 covers what you need to place, supply, clock, reset, test and time the engine on your chip.
 
 Every figure below names the run that gave it, from the table of runs (*Runs*).
-The current figures come from run 20 (``make signoff`` at commit 26ccf64), including the views that its
-``make handoff`` wrote.
-A closing run will replace run 20, so the figures are kept in the tables of this guide.
+The figures are those of release 1.0: run 30 is the closing ``make signoff`` from a clean checkout, and run 31 ran
+both levels with ``--release`` and built and checked the hand-off views on run 30's build, whose design files the
+release commit holds unchanged.
 
 Outline and pins
 ----------------
@@ -32,7 +32,7 @@ The LEF declares no symmetry, and every figure in this guide is for R0.
 A mirrored engine moves its pins and straps (MY puts the feed on the east edge and the first VDD strap bundle at
 6.314 um instead of 37.716 um), so keep R0 unless you have planned for the change.
 
-Pin positions are read from the LEF of run 20 by ``make handoff-check``, along the edge from the lower left corner:
+Pin positions are read from the LEF of run 31 by ``make handoff-check``, along the edge from the lower left corner:
 
 ========== =========== ========== ============== ===========================================================
 Edge       Pins        Layers     Along the edge Ports
@@ -54,48 +54,51 @@ Supply
 
 The engine takes VDD and VSS from bumps on M9.
 Each rail has a bump array of 50 um pitch, and the VSS array is offset from the VDD array by half a pitch along x.
-Under each bump column the engine has a bundle of two 2 um M9 straps of that rail, 6.4 um apart centre to centre,
+Under each bump column the engine has a bundle of three 4 um M9 straps of that rail, 6.4 um apart centre to centre,
 which run from y = 2.151 um to 398.529 um.
 These straps are the engine's supply pins in the LEF, and your bumps must land on them.
-Below M9 the straps reach the partitions' M6 pins through 2 um M8 straps (one a rail every 25 um) and M7 straps at a
-10.8 um pitch (*Glaucous-OBE plan*, section Power grid and IR).
-The plan gives three M9 straps a bundle, and the layout of run 20 has the outer two of them.
+Below M9 the straps reach the partitions' M6 pins through one 2 um M8 strap a rail every 12.5 um and M7 straps of
+0.544 um every 5.4 um for each rail (*Glaucous-OBE plan*, section Power grid and IR).
 
 =========== ================================= =================================== ====================
 Rail        Bundle centres (x, um)            Strap centres (x, um)               Source
 =========== ================================= =================================== ====================
-VDD         37.716 + 50 k, k = 0 to 5         bundle centre -3.2 and +3.2         LEF, run 20
-VSS         12.716 + 50 k, k = 0 to 5         bundle centre -3.2 and +3.2         LEF, run 20
-bump rows   y = 25 + 50 k um, k = 0 to 7      one feed point on each strap        drop model, run 20
+VDD         37.716 + 50 k, k = 0 to 5         bundle centre -6.4, 0 and +6.4      LEF, run 31
+VSS         12.716 + 50 k, k = 0 to 5         bundle centre -6.4, 0 and +6.4      LEF, run 31
+bump rows   y = 25 + 50 k um, k = 0 to 7      one feed point on each strap        sign-off, run 30
 =========== ================================= =================================== ====================
 
-The drop figures below assume a bump at every crossing of a bundle and a bump row, each bump feeding both straps of
+The last VDD bundle has only its two western straps, because the third would lie outside the outline.
+The drop figures below assume a bump at every crossing of a bundle and a bump row, each bump feeding the straps of
 its bundle.
 Because the straps run the full height, you may move the rows along the columns, but the drop was not measured
 with other rows.
 The engine's width is not a multiple of the bump pitch, so place each engine's origin on your bump grid with these
 offsets.
 
-The requirement allows a static drop of 3% a rail at 1.25 times full load, from the supply to the engine's cells.
-The drop is linear in the current, so the figures at full load are multiplied by 1.25.
-The plan shares the whole 3% between the partition (0.5%) and the engine's top grid (2.5%) and leaves no share to
-the chip (*Glaucous-OBE plan*, section Power grid and IR).
-What the engine takes now is smaller, and the rest is yours:
+The requirement allows a static drop of 3% a rail at 1.25 times full load, from the supply to the engine's cells,
+shared between the levels.
+The drop is linear in the current, so the figures at the workload are multiplied by 1.25.
+The sign-off limits give the partition 0.4% and the engine's grid 2.0% at the workload (0.5% and 2.5% at 1.25
+times), which leaves nothing to the chip.
+What the engine takes is smaller, and the rest is yours:
 
 ============================= ============ =============== =============== =====================
 Drop, % of 0.63 V at SS       Limit at     VDD             VSS             Run
                               1.25 x load  at 1.25 x load  at 1.25 x load
 ============================= ============ =============== =============== =====================
-partition                     0.5          0.37            0.37            20 (0.294% at full)
-engine top grid, at the bumps 2.5          2.00            1.84            20 (1.603% and 1.473%)
-engine in total               3.0          2.37            2.21            computed
-left to the chip              \-           0.63 (4.0 mV)   0.79 (5.0 mV)   computed
+partition                     0.5          0.38            0.40            30 (0.302% and 0.316%)
+engine grid, at the bumps     2.5          1.62            1.88            30 (1.295% and 1.501%)
+engine in total               3.0          2.00            2.27            computed
+left to the chip              \-           1.00 (6.3 mV)   0.73 (4.6 mV)   computed
 ============================= ============ =============== =============== =====================
 
-The partition's sign-off gives one figure for its worst rail, and it is used for both rails here.
-The engine's figure is from the project's own drop script, with each partition at the 41.1 mW of its sign-off run
-and each top-of-book SRAM at 3.5 mW.
-A new closing run may take more of the plan's budget, so agree your share before you close your grid.
+The engine's figures are those of the sign-off's own drop analysis, which feeds the grid at the bump points of
+``signoff/obe_engine.toml``, takes each partition at the 45.50 mW of its own sign-off run, injected at the
+partition's middle, and uses the kit's sheet resistance on M7 to M9.
+The project's own drop script, which spreads each partition's current over its supply pins and uses the extraction
+rules' lower resistance on M8 and M9, gives 0.695% and 0.622% on the same layout (run 30).
+Neither counts the bumps' own resistance or your grid.
 
 Clocks
 ------
@@ -111,31 +114,31 @@ both           10 ns     scan shift
 The engine's own trees start at its clock pins.
 Its registers see each clock edge later than the pin by the insertion delay below, which the Liberty views carry as
 the earliest and latest register of each clock.
-``make handoff-check`` reads the figures from the views of run 20, at a rising edge with 0 ps transition at the
+``make handoff-check`` reads the figures from the views of run 31, at a rising edge with 0 ps transition at the
 pin; the Liberty tables give them for other transitions.
 
 ======== ============== ================ ================ ================ ================
 Corner   PVT            ``clk`` earliest ``clk`` latest   ``ring_clk``     ``ring_clk``
                                                           earliest         latest
 ======== ============== ================ ================ ================ ================
-SS       0.63 V, 100 C  355.8 ps         431.9 ps         216.8 ps         232.9 ps
-TT       0.70 V, 25 C   252.0 ps         322.0 ps         162.1 ps         172.5 ps
-FF       0.77 V, 0 C    192.5 ps         259.1 ps         128.6 ps         139.9 ps
+SS       0.63 V, 100 C  367.1 ps         442.8 ps         229.0 ps         249.4 ps
+TT       0.70 V, 25 C   269.0 ps         326.6 ps         168.2 ps         180.9 ps
+FF       0.77 V, 0 C    211.9 ps         259.3 ps         133.1 ps         141.5 ps
 ======== ============== ================ ================ ================ ================
 
-The engine's sign-off gives the mean clock arrival at its registers as 423 ps at SS, with every port register within
-15.4 ps of that mean (run 20).
+The engine's sign-off gives the mean clock arrival at its registers as 456 ps at SS and 257 ps at FF, with every
+port register within 14.8 ps of that mean (run 30).
 
 The port budgets below count from that mean arrival, as if the feed decoder's output registers and the trigger
 block's input registers were clocked at the same moment as the engine's port registers.
 Your tree should therefore reach the engine's ``clk`` pin earlier than those blocks' registers by the engine's
-mean insertion, 423 ps at SS.
+mean insertion, 456 ps at SS.
 Treat the ``clk`` pin as a sink with its own insertion delay taken from the Liberty, as the engine itself treats its
 partitions' clock pins.
 Any skew that is left comes out of the budgets.
 A decoder clocked later than the engine's registers shortens its 450 ps, and one clocked earlier by more than its
 clock-to-output delay breaks the hold side of the feed.
-The engine's latest register moves from 431.9 ps at SS to 259.1 ps at FF, and your own tree must follow it at each
+The engine's latest register moves from 442.8 ps at SS to 259.3 ps at FF, and your own tree must follow it at each
 corner.
 Balance ``ring_clk`` the same way at the engine's ``ring_clk`` pin, where the budget is half the ring period and
 leaves plenty of room.
@@ -147,7 +150,7 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released inside the engine through a two-flop synchroniser
-of their own clock (*Glaucous-OBE interface specification*, section Resets).
+of their own clock (*Glaucous-OBE interface*, section Resets).
 Assert both before the first clock edge after power-up, because the engine's simulations start that way and the
 SRAM and queue checks inside the RTL fire on an engine that clocks before its reset (*Scan shift and reset X
 checks of both levels*, section Not checked).
@@ -170,7 +173,7 @@ Counter reads give a response with ``error`` set until a snapshot is taken after
 After ``rst_n`` is released, the partitions clear their headers and thread their free lists, and the top clears its
 512 rows in 256 cycles.
 The engine raises ``feed_tready`` 261 ``clk`` cycles after the release, and a partition sends its first credit
-after 259 cycles (run 19).
+after 259 cycles (run 30).
 A ring request is answered from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 No port accepts a transfer while its logic is in reset.
@@ -188,7 +191,7 @@ The ring is a chain on ``ring_clk`` through five nodes in each engine: the top's
 Each node registers the frame, so a frame takes 5 ``ring_clk`` cycles from ``ring_in`` to ``ring_out``, and you may
 send one in every cycle.
 The frame format, the register map of each node and the rules for reading counters are given in the
-*Glaucous-OBE interface specification*, sections Frame format, Registers of a partition, Registers of the top and
+*Glaucous-OBE interface*, sections Frame format, Registers of a partition, Registers of the top and
 Counter reads.
 
 You can daisy-chain engines by driving each engine's ``ring_in_valid`` and ``ring_in_data`` from the previous
@@ -245,62 +248,69 @@ corner, except ``feed_tdata[127:124]``, which the engine ignores, and ``tob_tdat
 ``rst_n`` and ``ring_rst_n`` have a setup arc only, from the 1.0 ns bound inside.
 ``scan_en`` and ``test_mode`` have no arcs, because the views were written with both at 0.
 
-Against these constraints the engine has +119.0 ps of setup slack at SS and +7.3 ps of hold slack at FF, and flat
-timing across both levels finds no negative slack (run 20).
+Against these constraints the engine has +79.6 ps of setup slack at SS and +13.3 ps of hold slack at FF, and flat
+timing across both levels finds no negative slack (run 30).
 
 Scan
 ----
 
 The engine has full scan in 14 chains, each on one clock, so no chain needs a lockup latch between clocks
 (*Glaucous-OBE plan*, section Scan).
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain inverts.
-The lengths are traced in the final netlists (run 19), and run 20 shifted every chain of both levels without a
-wrong bit:
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+The lengths are traced in the final netlists, and run 30 shifted every chain of both levels without a wrong bit:
 
 ============================= ============ ===================== ============
 Chains                        Clock        Registers             Flops each
 ============================= ============ ===================== ============
-0, 1, 3, 4, 6, 7, 9, 10       ``clk``      partition 0 to 3      4,498
+0, 3, 6, 9                    ``clk``      partition 0 to 3      4,500
+1, 4, 7, 10                   ``clk``      partition 0 to 3      4,499
 2, 5, 8, 11                   ``ring_clk`` partition 0 to 3      92
 12                            ``clk``      top                   5,312
 13                            ``ring_clk`` top                   96
 ============================= ============ ===================== ============
 
 Chain 3p and 3p + 1 belong to ``u_partition_p``, and chain 3p + 2 is its ring chain.
+Chains 1, 4, 7 and 10 hold an odd number of inversions, so a pattern leaves them inverted; your test program must
+expect the complement at ``scan_out`` of those chains.
 The longest chain, 12, needs 5,312 shift cycles a load, 53.1 us at 10 ns.
 
 Hold ``scan_en`` and ``test_mode`` at 1 to shift, and run both clocks at 10 ns.
 ``scan_en`` is the test enable of every clock gate, so every gate passes its clock while it is 1.
 ``test_mode`` holds the synchronised resets inactive, so the reset pins cannot disturb shift or capture.
 Both are 0 in operation, and the engine's constraints assume that they change only between test phases.
-Sign-off timed shift at +632.3 ps of setup slack at SS (run 20).
+Sign-off timed shift at +617.6 ps of setup slack at SS (run 30).
 
 Power
 -----
 
-Power was measured at SS from gate-level activity of three testbench runs: full load (the ``workload`` run), partial
-load (one partition at its sustained rate, three idle) and idle (no updates):
+Power was measured from gate-level activity of three testbench runs on the final netlists with their extracted
+wires: full load (the ``workload`` run), partial load (one partition at its sustained rate, three idle) and idle (no
+updates).
+The SRAM figures are the macros' Liberty power at the simulated accesses.
 
-========== ================ ================ ================
-At SS      Standard cells   SRAM macros      Total
-========== ================ ================ ================
-full load  73.98 mW         56.33 mW         130.31 mW
-partial    25.59 mW         19.88 mW         45.47 mW
-idle       2.53 mW          2.84 mW          5.37 mW
-========== ================ ================ ================
+========== ================ ================ ================ ================ ================ ================
+Load       Standard cells,  SRAMs, SS        Total, SS        Standard cells,  SRAMs, TT        Total, TT
+           SS                                                 TT
+========== ================ ================ ================ ================ ================ ================
+full load  75.10 mW         56.31 mW         131.41 mW        90.83 mW         56.31 mW         147.14 mW
+partial    25.67 mW         19.89 mW         45.57 mW         29.64 mW         19.89 mW         49.54 mW
+idle       2.43 mW          2.84 mW          5.27 mW          0.83 mW          2.84 mW          3.67 mW
+========== ================ ================ ================ ================ ================ ================
 
-The standard-cell figures are from run 20.
-The SRAM figures are from the power record on the final netlists of run 13 (*Power, SRAM enables and Vt mix of the
-final engine*, section Power), and run 20 printed the same three values.
-The totals are the sums of the two columns.
-Idle is 3.42% and partial load 34.59% of full load in the standard cells (run 20).
+The SS figures are from ``make power`` in run 30, and the TT figures from ``make power-tt`` in run 32, on the same
+activity and parasitics with the kit's TT libraries.
+In the standard cells idle is 3.24% and partial load 34.19% of full load at SS (run 30).
+At TT the standard cells take more at load than at SS, because switching power grows with the supply (0.70 V
+against 0.63 V), and less at idle, where leakage dominates and falls with temperature.
 
-The SRAM power rests on the macros' typical-only views.
+The sign-off's own power check gives the engine 203.0 mW at SS over the workload's full-rate window (run 30).
+It counts each partition at the 45.50 mW of the partition's own sign-off run, and adds to every SRAM's Liberty power
+the full-access power that the specification gives for the drop analysis (3.5 mW for each 256x128 and 2 mW for each
+256x64 macro), 71 mW over the 22 SRAMs.
+Budget your supply for that figure: it is the load at which the drop above was measured.
+
+The SRAM power rests on the macros' typical-only views, so it is an estimate at every corner.
 The gate-level runs have no delays, so glitches are not counted and combinational power is low by their share.
-
-Power at TT was not measured.
-The power runs read the SS libraries only, and the hand-off Liberty views carry no power data, so the views cannot
-give it either.
 
 Hand-off views
 --------------
@@ -357,30 +367,15 @@ The check repeats none of the sign-off.
 Open items and estimates
 ------------------------
 
-The engine is not signed off.
-The partition gives SIGNOFF PASS, and the engine passes every check of the sign-off but three, which stay open as
-the sign-off's pending rows (run 20):
-
-========== ======================================================================================================
-Item       Pending row, as it stands
-========== ======================================================================================================
-mutants    25 of 30 caught on the draw over all modules (26 needed). The five survivors hold a root gate enable
-           at 1 or drop a level's extra reset cycle, which no port shows, or lie in the forwarding stage, which the
-           pipeline model shows no port can reach. ``make bench-gating`` catches the first two kinds when planted
-           by hand, but it reaches inside the design, which the mutant run cannot build.
-power      The sign-off command refuses the engine's power ("power.macro_mw: fakeram_256x64 must be a macro of the
-           layout"), because the locked limits give ``fakeram_256x64`` a power at the engine, where those SRAMs sit
-           only inside the partitions. ``make power`` stands in: standard cells 74.0 mW at full load, partial 34.6%
-           and idle 3.4% of it.
-ir         Refused for the same reason as power. ``make ir-engine`` stands in: 1.60% worst drop at the bumps, one
-           feed point on each M9 strap under a bump (limit 2.0%).
-========== ======================================================================================================
+Both levels give SIGNOFF PASS (run 30) and again with ``--release`` (run 31), and ``signoff/pending`` is empty:
+no check of the sign-off is open.
 
 These figures rest on estimates or were not checked:
 
-* Timing and power through the SRAMs use their typical-only views with a 10% derate.
-* The drop assumes the bump rows of the drop model and leaves out the bumps' own resistance and your grid.
-* The power runs have no delays and start from one random state, and power at TT was not measured.
+* Timing and power through the SRAMs use their typical-only views with a 10% derate, and the SRAMs have no layout.
+* The drop assumes the bump rows above and leaves out the bumps' own resistance and your grid.
+* The power runs have no delays and start from one random state.
 * Scan capture was not simulated, only shift.
 * The engine's SDC needs the sign-off installation's ``at_mean_arrival``.
 * The clock insertion delays are those of the views, and no chip-level tree has been built against them.
+* Engines on one plain ring chain cannot be told apart, as described in section Register ring.

@@ -23,6 +23,12 @@ Run  Commit   Level         Stage         Cells   WNS     TNS    Hold   Overflow
 16   ef01434  obe_engine    routed, GDS   20,504  +94.7   0      +7.7   0        0      117,812    engine route (bump straps)
 20   26ccf64  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     make signoff (PASS)
 20   26ccf64  obe_engine    sign-off      20,504  +119.0  0      +7.3   0        0      117,812    make signoff (open)
+24   ae30688  obe_partition sign-off      42,585  +52.0   0      +12.7  0        0      24,898     closure (PASS)
+24   ae30688  obe_engine    sign-off      20,504  +107.3  0      +13.1  0        0      117,812    closure (open: design, ir)
+27   95c3d90  obe_partition sign-off      42,585  +52.0   0      +12.7  0        0      24,898     closure (PASS)
+27   95c3d90  obe_engine    sign-off      20,504  +79.6   0      +13.3  0        0      117,812    closure (open: mutants)
+30   c9ecb79  obe_partition sign-off      42,585  +52.0   0      +12.7  0        0      24,898     closure (make signoff, PASS)
+30   c9ecb79  obe_engine    sign-off      20,504  +79.6   0      +13.3  0        0      117,812    closure (make signoff, PASS)
 ==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
 
 Cells are logic cells as sign-off's size check counts them, and the area is the die once a layout exists, the
@@ -49,4 +55,21 @@ Run  Commit   Result
 20   26ccf64  ``make signoff`` in a fresh clone: partition SIGNOFF PASS, engine open on mutants, power and IR; flat
               timing, power, drop, scan, reset and gating checks all pass; ``runs/signoff.csv`` recorded (make signoff)
 21   3aa6fec  ``bash .ci/run`` in a fresh clone with an empty HOME: 13 passed, 0 failed, 21 min
+22   93ef885  ``make bench`` before (5a50667) and after the node store's bank order change: engine 1,000 both,
+              partition 545 and 573 updates per 1,000 cycles, latency 13 both (bank order)
+23   2cfc5ef  ``make model``: both plan models pass, every variant fails on its property (bank order)
+25   6353090  the sign-off's IR check of the engine on the strengthened grid: 1.15% on VDD, 1.33% on VSS (closure)
+26   95c3d90  ``make bench-forward``: 887 of 79,171 node reads forwarded in ``races``, 38 of 19,145 on the workload,
+              none wrong (closure)
+28   95c3d90  ``bash .ci/run`` in a fresh clone with an empty HOME: 13 passed, 0 failed, 18 min
+29   6f8e35e  case e of the forwarding cases: ``make bench-forward`` (1,473 of 107,646 node reads forwarded in
+              ``races``, none wrong), ``make bench-forward-negative`` and the engine's mutant draw, 26 of 30 (closure)
+30   c9ecb79  ``make signoff`` in a fresh clone: both levels SIGNOFF PASS; flat timing, power, drop, scan, reset and
+              gating checks all pass; ``runs/signoff.csv`` recorded (closure)
+31   c9ecb79  ``signoff run --release`` of both levels on run 30's build: SIGNOFF PASS each; ``make handoff``,
+              ``make handoff-check`` pass and ``make handoff-check-negative`` fails the check on each planted view
+              (closure)
+32   c9ecb79  ``make power-tt`` on run 30's build: full load 90.83 mW, partial 29.64 mW, idle 0.83 mW in the standard
+              cells at TT; ``make power-negative``: every planted fault fails its check (power)
+33   c9ecb79  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside run 30: 13 passed, 0 failed, 25 min
 ==== ======== =========================================================================================================

@@ -152,6 +152,12 @@ The engine's four surviving mutants are the four named above that only touch clo
 The layouts repeat exactly for the same thread count: the slack, skew, cell and area figures equal those of run 27
 on the same design files, and ``make images`` on run 30's build redraws both pictures byte for byte.
 
+.. image:: ../doc/images/obe_engine.png
+   :alt: Run 30's routed engine: four mirrored partitions around the spine, M7 and M9 supply straps
+
+.. image:: ../doc/images/obe_partition.png
+   :alt: Run 30's routed partition: its five SRAMs, placement density shaded, M6 straps
+
 ======================================== ======================== ========================
 Figure                                   Run 20 (26ccf64)         Run 30 (c9ecb79)
 ======================================== ======================== ========================

@@ -72,4 +72,6 @@ Run  Commit   Result
 32   c9ecb79  ``make power-tt`` on run 30's build: full load 90.83 mW, partial 29.64 mW, idle 0.83 mW in the standard
               cells at TT; ``make power-negative``: every planted fault fails its check (power)
 33   c9ecb79  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside run 30: 13 passed, 0 failed, 25 min
+34   0aceff7  ``bash .ci/run`` in a fresh clone of the release documents with an empty HOME: 13 passed, 0 failed,
+              25 min
 ==== ======== =========================================================================================================

@@ -194,14 +194,33 @@ The frame format, the register map of each node and the rules for reading counte
 *Glaucous-OBE interface*, sections Frame format, Registers of a partition, Registers of the top and
 Counter reads.
 
-You can daisy-chain engines by driving each engine's ``ring_in_valid`` and ``ring_in_data`` from the previous
-engine's ``ring_out_valid`` and ``ring_out_data``.
-Note that the frame has no engine number.
-Its node field names one of the five nodes that every engine holds, so the first engine on the chain answers every
-request, and every later engine passes the response unchanged.
-On a plain chain you therefore reach the first engine only.
-To reach all 16 engines, give each engine a ring of its own from your register block, or put a selector of your own
-in front of each engine that passes a frame into it only when it is meant for that engine.
+Tie each engine's ``ring_in_engine_number[3:0]`` to its own number from 0 to 15 and daisy-chain the engines: each
+engine's ``ring_in_valid`` and ``ring_in_data[51:0]`` come from the previous engine's ``ring_out_valid`` and
+``ring_out_data[51:0]``, and your register block drives the first engine and reads the last.
+A request goes to the engine whose number is in its engine field (bits [51:48]) and there to the node that its node
+field names, and every other engine passes it unchanged, so one chain reaches every node of every engine.
+
+.. code-block:: text
+
+    register block
+      | ring_in (52 bits + valid)
+      v
+    +-----------+   +-----------+         +-----------+   +-----------+
+    | engine    |-->| engine    |-->...-->| engine    |-->| engine    |--> ring_out to the register block
+    | number 0  |   | number 1  |         | number 14 |   | number 15 |
+    +-----------+   +-----------+         +-----------+   +-----------+
+      5 cycles        5 cycles              5 cycles        5 cycles      80 ring_clk cycles in all
+
+Every engine keeps each frame in its slot, so frames leave the chain in the order and spacing in which you sent them,
+80 ``ring_clk`` cycles later on a chain of 16.
+The order of the engines on the chain need not follow their numbers.
+A request for a number that no engine has, or for node 5 to 7, comes back as sent, without ``response``; so does a
+request for a number that two engines share, which is how a wrong tie-off shows.
+Change a number only while that engine's ``ring_rst_n`` is low.
+A ring reset of one engine loses the frames inside it and those that reach it before its release, for every engine,
+and leaves the rest of the chain running (*Glaucous-OBE interface*, section Resets).
+
+Release 1.0 had 48-bit ring ports and no engine number, so on a chain it reached the first engine only.
 
 The ring ports are timed on ``ring_clk`` with 5 ns outside the engine on each side, half the ring period.
 Time a connection between two engines, or between an engine and your register block, with the Liberty views of

@@ -12,28 +12,29 @@ All core-side ports are sampled and driven on the rising edge of ``clk`` and all
 Engine ports
 ------------
 
-========================= ====== ======== ==========================================================
-Port                      Dir    Clock    Function
-========================= ====== ======== ==========================================================
-``clk``                   in              core clock, 1.111 ns
-``ring_clk``              in              register ring clock, 10 ns, asynchronous to ``clk``
-``rst_n``                 in     async    core reset, active low
-``ring_rst_n``            in     async    ring reset, active low
-``feed_tdata[127:0]``     in     clk      update beat
-``feed_tvalid``           in     clk      update beat valid
-``feed_tready``           out    clk      engine accepts the beat in this cycle
-``tob_tdata[127:0]``      out    clk      top-of-book beat
-``tob_tvalid``            out    clk      top-of-book beat valid
-``tob_tready``            in     clk      receiver accepts the beat in this cycle
-``ring_in_valid``         in     ring_clk ring frame valid
-``ring_in_data[47:0]``    in     ring_clk ring frame
-``ring_out_valid``        out    ring_clk ring frame valid
-``ring_out_data[47:0]``   out    ring_clk ring frame
-``scan_en``               in              scan shift enable
-``test_mode``             in              test mode, held at 1 in every test mode
-``scan_in[13:0]``         in              scan chain inputs
-``scan_out[13:0]``        out             scan chain outputs
-========================= ====== ======== ==========================================================
+================================ ====== ======== ==========================================================
+Port                             Dir    Clock    Function
+================================ ====== ======== ==========================================================
+``clk``                          in              core clock, 1.111 ns
+``ring_clk``                     in              register ring clock, 10 ns, asynchronous to ``clk``
+``rst_n``                        in     async    core reset, active low
+``ring_rst_n``                   in     async    ring reset, active low
+``feed_tdata[127:0]``            in     clk      update beat
+``feed_tvalid``                  in     clk      update beat valid
+``feed_tready``                  out    clk      engine accepts the beat in this cycle
+``tob_tdata[127:0]``             out    clk      top-of-book beat
+``tob_tvalid``                   out    clk      top-of-book beat valid
+``tob_tready``                   in     clk      receiver accepts the beat in this cycle
+``ring_in_engine_number[3:0]``   in     ring_clk engine number on the chain, tied by the chip
+``ring_in_valid``                in     ring_clk ring frame valid
+``ring_in_data[51:0]``           in     ring_clk ring frame
+``ring_out_valid``               out    ring_clk ring frame valid
+``ring_out_data[51:0]``          out    ring_clk ring frame
+``scan_en``                      in              scan shift enable
+``test_mode``                    in              test mode, held at 1 in every test mode
+``scan_in[13:0]``                in              scan chain inputs
+``scan_out[13:0]``               out             scan chain outputs
+================================ ====== ======== ==========================================================
 
 Both streams follow AXI4-Stream: a beat is transferred on a rising edge of ``clk`` at which ``tvalid`` and
 ``tready`` are both high.
@@ -202,11 +203,23 @@ Neither end is ever reset alone, because a lone reset of one end would leave the
 Register ring
 -------------
 
-The ring is a daisy chain on ``ring_clk``: the top's own node, then ``u_partition_2``, ``u_partition_0``,
-``u_partition_1``, ``u_partition_3`` and back to the top, which drives ``ring_out_valid`` and ``ring_out_data``.
-Each node registers the frame, so a frame takes one ``ring_clk`` cycle a node and 5 cycles from ``ring_in`` to
-``ring_out``.
-You may send a frame in every cycle.
+The ring is a daisy chain on ``ring_clk`` that runs through every engine of the chip.
+Inside an engine it passes the top's own node, then ``u_partition_2``, ``u_partition_0``, ``u_partition_1``,
+``u_partition_3`` and back to the top, which drives ``ring_out_valid`` and ``ring_out_data``.
+Each node registers the frame, so a frame takes one ``ring_clk`` cycle a node and exactly 5 cycles from ``ring_in``
+to ``ring_out`` of an engine, whether the engine answers it or not.
+On a chain of N engines a frame takes 5N cycles from the first engine's ``ring_in`` to the last one's ``ring_out``.
+You may send a frame in every cycle, and frames leave every engine in the order and the cycle spacing in which they
+entered it.
+
+Each engine takes its number on the chain from ``ring_in_engine_number``, which the chip ties to a constant from 0
+to 15.
+Give every engine of a chain a number of its own.
+The number is compared with each frame in every ring cycle and is not held in a register.
+Change it only while ``ring_rst_n`` is low: a change while the ring runs can make one request be answered by two
+engines or by none.
+A number that two engines share, or that no engine has, shows as requests for it that come back unanswered, since
+the first engine with the number answers and every later one passes the response.
 
 Frame format
 ~~~~~~~~~~~~
@@ -221,16 +234,28 @@ Bits          Field       Meaning
 [44]          error       set by the node in a response that failed
 [45]          response    0 request, 1 response
 [47:46]       unused      0 in a request, passed unchanged
+[51:48]       engine      engine number of the request, passed unchanged
 ============= =========== ===========================================================
 
-A node answers a request addressed to it by turning the frame into a response in the same slot of the chain:
-``response`` is set, ``data`` holds the read value (or the written value for a write), and ``error`` is set when the
-access failed.
-A frame that is a response, or a request for another node, passes unchanged.
-A request for node 5 to 7 leaves the ring unanswered, with ``response`` still 0.
+Release 1.0 had 48-bit ring ports and no engine field; bits [47:0] keep their meaning.
+
+A request is answered by the engine whose ``ring_in_engine_number`` equals its engine field, and there by the node
+that its node field names.
+That node turns the frame into a response in the same slot of the chain: ``response`` is set, ``data`` holds the read
+value (or the written value for a write), and ``error`` is set when the access failed.
+The engine and node fields of the response are those of the request.
+Every other engine passes the request unchanged, and every engine passes every response unchanged, so a request is
+answered exactly once.
+Inside an engine, a request for another engine travels through the nodes with ``response`` set, so that no node
+answers it, and the top clears ``response`` again as the frame leaves; at the partitions' ring ports such a frame
+therefore shows ``response`` set.
+A request for node 5 to 7, or for an engine number that no engine of the chain has, leaves the chain unanswered,
+with ``response`` still 0 and every other bit as sent.
 An access to an unused register address, and a write to a read-only register, give a response with ``error`` set
 and data 0.
 Every response with ``error`` set carries data 0.
+
+A chain of 16 engines is shown in *Glaucous-OBE integration notes*, section Register ring.
 
 Registers of a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,8 +338,9 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-flop synchroniser of their own domain.
-The synchronised reset is held for one more cycle past its release, and every root and leaf clock gate is enabled
-while it is active, so every synchronous reset sees clock edges.
+Every root and leaf clock gate is enabled while the synchronised reset is active and for one more cycle past its
+release, so every synchronous reset sees clock edges.
+That extra cycle holds only the gate enables, not the registers' resets.
 While ``test_mode`` is 1 the synchronised resets are held inactive, so scan shift and capture are not disturbed by
 the reset pins.
 
@@ -330,11 +356,22 @@ The first feed beat may arrive in the first cycle in which ``feed_tready`` is hi
 
 ``ring_rst_n`` alone resets every ring node and its configuration to the reset values above, ignores
 ``ring_in_valid`` until its synchroniser releases, and drops any frame in flight.
-After the release each node sends its whole configuration to the core, and counter reads give ``error`` until a
-snapshot is taken.
-The core keeps running, with its books intact.
-A request sampled at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, the first edge after the
-synchroniser releases, is answered.
+On a chain, a ring reset of one engine drops the frames inside that engine and every frame that reaches it while
+its reset is active, whichever engine the frame is for.
+The nodes clear their valid registers at the first ``ring_clk`` edge after ``ring_rst_n`` falls, so the frame that
+stands on ``ring_out`` when ``ring_rst_n`` falls still reaches the next engine, unchanged; when ``ring_rst_n`` falls
+within a setup time of an edge, the frame behind it can leave unchanged too.
+No frame leaves a resetting engine changed.
+``ring_out_valid`` of that engine then stays low until the frames sent after the release arrive.
+The other engines of the chain are not disturbed: they answer and pass frames as before, and a frame that has
+already passed the reset engine reaches the end of the chain.
+A ring reset alone never clears or snapshots the core's counters.
+Whether a counter clear whose request is still crossing to the core when ``ring_rst_n`` falls takes effect is free,
+and a snapshot acknowledge for a request made before the reset is discarded, so counter reads give ``error`` until a
+snapshot is written after the release.
+When ``ring_rst_n`` rises at least a setup time before a ``ring_clk`` edge, a request sampled at the third rising
+edge from that one, the first edge after the synchroniser releases, is answered if it is for this engine and passed
+unchanged if it is for another; when it rises later, the first request taken is one edge later.
 
 Outcomes where requests meet
 ----------------------------
@@ -382,6 +419,17 @@ Results of one series arrive from one partition in order, and the merge serves e
 other cycle, so every result reads a row that holds every earlier write.
 The merge keeps one round-robin pointer for each top-of-book SRAM, which moves only when that SRAM is granted, so no
 partition's queue waits for more than four grants of its SRAM.
+
+Requests for different engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frames for different engines never wait for each other and never change order, because every engine registers each
+frame in the same slot whether it answers it or not.
+Two requests for the same engine and node are answered in the order they were sent.
+A request for one engine can follow a response of another in the next ring cycle, and both pass unchanged through
+every engine that they do not address.
+While a ring reset of one engine is active, frames for every engine that reach it are lost; a frame sent so that it
+reaches that engine after the release is served normally.
 
 Ring access during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

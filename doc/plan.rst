@@ -201,6 +201,31 @@ The merge reserves an output entry when it issues the read, because a row that h
 beat back.
 After ``rst_n`` the top clears its 512 rows before it accepts a beat.
 
+Engine number on the ring
+-------------------------
+
+The chip carries 16 engines on one daisy-chained ring, so a request names an engine as well as a node.
+Each engine reads its number from ``ring_in_engine_number``, four ports that the chip ties, and the frame gains a
+4-bit engine field above the 48 bits of release 1.0, so the ring ports are 52 bits wide.
+The change is confined to the top, so that the partition's release-1.0 RTL, layout and views are used unchanged.
+
+The top decides at its ring input whether a request is for another engine: its engine field differs from
+``ring_in_engine_number`` and its response bit is 0.
+Such a request enters the engine's five nodes with the response bit set, and every node passes responses unchanged,
+so none of them answers it.
+Beside the five nodes' frame registers the top carries the engine field and this mark through five ring-clock
+registers of its own, one a node, so both reach ``ring_out`` in the same cycle as the frame.
+At ``ring_out`` the engine field is put back above the frame, and the response bit of a marked frame is cleared, so
+the request leaves exactly as it entered.
+A request for this engine and every response pass the same registers with the mark clear, so the latency through an
+engine stays five ring cycles for every frame and frames keep their order and spacing.
+
+The ring reset drops a frame by clearing the nodes' valid registers, as before; the side registers have no reset,
+because they matter only beside a valid frame.
+The engine number is compared in every ring cycle and not registered, so the chip may change it only while the
+ring is in reset.
+The 25 side registers are scan flops on chain 13, the top's ring-clock chain, which grows from 96 to 121 flops.
+
 Latency
 -------
 
@@ -381,6 +406,13 @@ The engine is 294.03 x 400.68 um, with a 36 um spine and a 9.72 um channel.
 facing the spine's centre, above and below the partitions' port spans so that they do not shadow them.
 The feed pins enter on M4 and M6 at the west end of the channel and the top-of-book pins leave at its east end.
 M2 was tried for the channel pins, and the pin placer found no free track near the rails.
+
+The south edge carries 132 pins of release 1.0 between 130.0 and 164.0 um, under the spine, spread over M3, M5 and
+M7, so that pins of one layer stand about 0.77 um apart.
+Release 1.1 adds 12 (``ring_in_engine_number``, ``ring_in_data[51:48]`` and ``ring_out_data[51:48]``).
+They take free tracks between the existing pins of the same span, the inputs among the ring inputs and the outputs
+among the ring outputs, and no existing pin moves.
+The span holds about 940 M3, 700 M5 and 530 M7 tracks, so 144 pins use about a fifteenth of them.
 
 Power grid and IR
 -----------------
@@ -620,3 +652,11 @@ The node store was changed at commit 93ef885 to serve reads ahead of queued writ
 waiting commit, and the RTL is frozen again at that commit.
 The change moved the partition to 42,677 logic cells and 53.92% utilisation at the floorplan.
 A later RTL change needs a reason from a report, a review or a failing test.
+
+Release 1.1 changes the top alone, as a functional ECO of release 1.0.
+Placing 16 engines on one ring left every engine after the first unreachable, because a request carried no engine
+number, and the top's output buffer read its three-entry store through an index that could pass the end (SV-276 in
+every synthesis).
+The RTL under ``rtl/`` stays that of release 1.0, so that the release-1.0 database is rebuilt from it, and the change
+is the patch ``eco/engine_number.patch``, which ``make eco-sources`` applies to a copy of ``rtl/`` and ``tb/``.
+The patched RTL is frozen at the commit that adds the patch.

@@ -56,7 +56,8 @@ foreach parameter [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PA
 read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 
 # Read the constraints
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+set sdc [expr {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne "" ? $::env(SYNTH_SDC) : "constraints/$level.func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 # Keep every instantiated clock gate, also one whose enable is constant
 set gates [get_cells -hierarchical -quiet *u_icg]

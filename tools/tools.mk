@@ -10,16 +10,20 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
-.PHONY: synth synth-obe_partition synth-obe_engine equiv equiv-obe_partition equiv-obe_engine \
-  synth-walk-contexts tools-force
+.PHONY: synth synth-obe_partition synth-obe_engine synth-obe_engine_eco equiv equiv-obe_partition equiv-obe_engine \
+  equiv-obe_engine_eco synth-walk-contexts tools-force
 tools-force: ;
 
 # Sources
-# The file list is the one the bench uses, from the engine's design description once it exists.
+# The file list is the one the bench uses, from the engine's design description once it exists. Release 1.1's
+# description names the patched copy of the sources under build/, which stands for $(BUILD) here.
 DESIGN_JSON := designs/obe_engine.json
 RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),\
   $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),\
   $(sort $(wildcard rtl/*.sv)))
+ECO_DESIGN_JSON := designs/obe_engine_eco.json
+RTL_FILES_obe_engine_eco := $(if $(wildcard $(ECO_DESIGN_JSON)),$(patsubst build/%,$(BUILD)/%,\
+  $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))))
 
 # Slow-corner Liberty, LVT first, macros last
 SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,\
@@ -29,14 +33,24 @@ SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,\
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Levels
-# The engine sees the partition as a hardened block.
+# A level is named by its build folder, which maps to a top module. The engine sees the partition as a hardened
+# block, and release 1.1's top is the engine's module built from the patched sources.
 SYNTH_SCRIPT := tools/synth.tcl
+LEVEL_TOP_obe_partition := obe_partition
+LEVEL_TOP_obe_engine := obe_engine
+LEVEL_TOP_obe_engine_eco := obe_engine
 SYNTH_BLACKBOXES_obe_partition :=
 SYNTH_BLACKBOXES_obe_engine := obe_partition
+SYNTH_BLACKBOXES_obe_engine_eco := obe_partition
+level_rtl = $(or $(RTL_FILES_$(1)),$(RTL_FILES))
+# Release 1.1's constraints add the engine number ports to the engine's
+level_sdc = $(or $(SYNTH_SDC_$(1)),constraints/$(LEVEL_TOP_$(1)).func.sdc)
+SYNTH_SDC_obe_engine_eco := constraints/obe_engine_eco.func.sdc
 
 synth: synth-obe_partition synth-obe_engine
 synth-obe_partition: $(BUILD)/obe_partition/1_synth.v
 synth-obe_engine: $(BUILD)/obe_engine/1_synth.v
+synth-obe_engine_eco: $(BUILD)/obe_engine_eco/1_synth.v
 
 # Content stamps
 # A stamp is rewritten only when the content of its inputs changes, so later stages ignore file dates.
@@ -48,23 +62,25 @@ define content_stamp
 endef
 
 WALK_CONTEXTS_STUDY ?= 12 14 16
-SYNTH_NETLISTS := $(BUILD)/obe_partition/1_synth.v $(BUILD)/obe_engine/1_synth.v \
+SYNTH_NETLISTS := $(BUILD)/obe_partition/1_synth.v $(BUILD)/obe_engine/1_synth.v $(BUILD)/obe_engine_eco/1_synth.v \
   $(foreach contexts,$(WALK_CONTEXTS_STUDY),$(BUILD)/synth/walk_$(contexts)/obe_partition/1_synth.v)
 SYNTH_STAMPS := $(SYNTH_NETLISTS:%/1_synth.v=%/synth.sha)
 
 $(SYNTH_STAMPS): %/synth.sha: tools-force
-	$(call content_stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk constraints/$(notdir $*).func.sdc $(SYNTH_LIBS),\
+	$(call content_stamp,$@,$(call level_rtl,$(notdir $*)) $(SYNTH_SCRIPT) tools/tools.mk \
+	  $(call level_sdc,$(notdir $*)) $(SYNTH_LIBS),\
 	  $(notdir $*) $(SYNTH_BLACKBOXES_$(notdir $*)) $(SYNTH_PARAMETERS) $(shell $(SYNTH) --version))
 
 # Synthesis
 # Each level is built alone at the slow corner against its functional constraints. A read past the end of an array
 # (SV-276) is x in simulation and any value in the netlist, so it is repeated at the end for the equivalence job.
 $(SYNTH_NETLISTS): %/1_synth.v: %/synth.sha
-	@echo "synth: $(notdir $*) from $(words $(RTL_FILES)) files $(SYNTH_PARAMETERS)"
+	@echo "synth: $(notdir $*) from $(words $(call level_rtl,$(notdir $*))) files $(SYNTH_PARAMETERS)"
 	@mkdir -p $(@D)
-	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_RTL="$(RTL_FILES)" \
+	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_RTL="$(call level_rtl,$(notdir $*))" \
+	  SYNTH_SDC=$(call level_sdc,$(notdir $*)) \
 	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(notdir $*))" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	  $(SYNTH) --run-record $(@D)/synth_run.json $(SYNTH_SCRIPT) $(notdir $*) $(@D) > $(@D)/synth.log 2>&1 \
+	  $(SYNTH) --run-record $(@D)/synth_run.json $(SYNTH_SCRIPT) $(LEVEL_TOP_$(notdir $*)) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(@D)/synth.log; echo "synth: $(notdir $*) failed, see $(@D)/synth.log"; exit 1; }
 	@grep -E '^(synth:|Note: \[FLOW-04[0-6]\]|Warning)' $(@D)/synth.log || true
 	@cat $(@D)/synth_counts.txt
@@ -88,9 +104,13 @@ synth-walk-contexts: $(WALK_NETLISTS)
 equiv: equiv-obe_partition equiv-obe_engine
 equiv-obe_partition: $(BUILD)/obe_partition/equiv/pass
 equiv-obe_engine: $(BUILD)/obe_engine/equiv/pass
+equiv-obe_engine_eco: $(BUILD)/obe_engine_eco/equiv/pass
 
 EQUIV_NETLIST_obe_partition ?= $(BUILD)/obe_partition/1_synth.v
 EQUIV_NETLIST_obe_engine ?= $(BUILD)/obe_engine/1_synth.v
+EQUIV_NETLIST_obe_engine_eco ?= $(BUILD)/obe_engine_eco/1_synth.v
+# The release-1.1 top's final netlist, for EQUIV_NETLIST_obe_engine_eco with EQUIV_SCAN=1
+EQUIV_FINAL_obe_engine_eco := $(BUILD)/obe_engine_eco/6_final.v
 EQUIV_SCAN ?= 0
 EQUIV_WALL_SECONDS ?= 3600
 EQUIV_THREADS ?= $(THREADS)
@@ -103,21 +123,23 @@ scan_words = $(if $(filter 1,$(EQUIV_SCAN)),$(1),$(2))
 # $(1): level
 define equiv_level
 $(BUILD)/$(1)/equiv.sha: $(EQUIV_NETLIST_$(1)) tools-force
-	$$(call content_stamp,$$@,$(RTL_FILES) $(EQUIV_NETLIST_$(1)) tools/equiv.job.in tools/equiv_ports.py tools/tools.mk,\
+	$$(call content_stamp,$$@,$(call level_rtl,$(1)) $(EQUIV_NETLIST_$(1)) tools/equiv.job.in tools/equiv_ports.py \
+	  tools/tools.mk,\
 	  $(1) $(SYNTH_BLACKBOXES_$(1)) scan=$(EQUIV_SCAN) $(EQUIV_WALL_SECONDS) $$(shell $(EQUIV) --version))
 
 $(BUILD)/$(1)/equiv/pass: $(BUILD)/$(1)/equiv.sha
 	@rm -f $$@
 	@rm -rf $$(@D)/in && mkdir -p $$(@D)/in
-	@echo "equiv: $(1) reference from $(words $(RTL_FILES)) files"
-	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) \
+	@echo "equiv: $(1) reference from $(words $(call level_rtl,$(1))) files"
+	@$(SYNTH) ref --top $(LEVEL_TOP_$(1)) $(addprefix --lib ,$(SYNTH_LIBS)) \
+	  $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) \
 	  $(call scan_words,--remove-port scan_out) --findings $$(@D)/in/ref.findings -o $$(@D)/in/ref.v \
-	  $(RTL_FILES) > $$(@D)/ref.log 2>&1 || { tail -n 20 $$(@D)/ref.log; exit 1; }
+	  $(call level_rtl,$(1)) > $$(@D)/ref.log 2>&1 || { tail -n 20 $$(@D)/ref.log; exit 1; }
 	@$(PYTHON) tools/equiv_ports.py $(EQUIV_NETLIST_$(1)) $$(@D)/in/netlist.v $(call scan_words,--drop-output scan_out)
 	@if [ -d $(BUILD)/$(1)/stages ]; then cp -r $(BUILD)/$(1)/stages $$(@D)/in/stages; else mkdir $$(@D)/in/stages; fi
 	@golden_x=free; \
 	  if grep -qE '^(x|undriven|full_case|parallel_case)\b' $$(@D)/in/ref.findings; then golden_x=dont_care; fi; \
-	  sed -e 's|@TOP@|$(1)|g' -e "s|@GOLDEN_X@|$$$$golden_x|" \
+	  sed -e 's|@TOP@|$(LEVEL_TOP_$(1))|g' -e "s|@GOLDEN_X@|$$$$golden_x|" \
 	    -e "s|@LIBS@|'$(subst $(space),'$(comma)$(space)',$(strip $(SYNTH_LIBS)))'|" \
 	    -e '$(call scan_words,s|@CONSTANTS@|constants: {scan_en: 0}|,/@CONSTANTS@/d)' \
 	    -e 's|@WALL@|$(EQUIV_WALL_SECONDS)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
@@ -129,4 +151,4 @@ $(BUILD)/$(1)/equiv/pass: $(BUILD)/$(1)/equiv.sha
 	@echo "equiv: $(1) PASS"
 endef
 
-$(foreach level,obe_partition obe_engine,$(eval $(call equiv_level,$(level))))
+$(foreach level,obe_partition obe_engine obe_engine_eco,$(eval $(call equiv_level,$(level))))

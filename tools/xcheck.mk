@@ -38,7 +38,7 @@ scan-shift: scan-chains
 	  esac; \
 	  $(call xcheck_run,scan-shift $$level,$(SCAN_DIR)/$$level/shift.log,SCAN SHIFT PASS,\
 	    --top scan_shift_tb -nospecify $$defines +chains=$(SCAN_DIR)/$$level.chains \
-	    tb/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $$netlists); \
+	    $(TB_DIR)/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $$netlists); \
 	done; \
 	echo "scan-shift: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -48,15 +48,15 @@ scan-shift-negative: scan-chains-negative
 	@passed=0; failed=0; \
 	$(call xcheck_run,scan-shift wrong length,$(SCAN_NEGATIVE)/wrong_length.log,SCAN SHIFT PASS,\
 	  --top scan_shift_tb -nospecify +chains=$(SCAN_NEGATIVE)/wrong_length.chains \
-	  tb/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $(SCAN_NETLIST_obe_partition)); \
+	  $(TB_DIR)/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $(SCAN_NETLIST_obe_partition)); \
 	$(call xcheck_run,scan-shift cut chain,$(SCAN_NEGATIVE)/cut_chain.log,SCAN SHIFT PASS,\
 	  --top scan_shift_tb -nospecify +chains=$(SCAN_DIR)/obe_partition.chains \
-	  tb/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $(SCAN_NEGATIVE)/cut_chain.v); \
+	  $(TB_DIR)/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $(SCAN_NEGATIVE)/cut_chain.v); \
 	grep -q 'chain 1: .* [1-9][0-9]* wrong' $(SCAN_NEGATIVE)/wrong_length.log \
 	  || { echo "scan-shift-negative: no mismatch on the long chain"; exit 1; }; \
 	$(call xcheck_run,scan-shift closed clock gate,$(SCAN_NEGATIVE)/gate_closed.log,SCAN SHIFT PASS,\
 	  --top scan_shift_tb -nospecify +chains=$(SCAN_DIR)/obe_partition.chains \
-	  tb/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $(SCAN_NEGATIVE)/gate_closed.v); \
+	  $(TB_DIR)/scan_shift_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $(SCAN_NEGATIVE)/gate_closed.v); \
 	grep -q 'chain 0: .* FAIL' $(SCAN_NEGATIVE)/gate_closed.log \
 	  || { echo "scan-shift-negative: chain 0 shifted behind a closed clock gate"; exit 1; }; \
 	grep -q 'chain 2 is missing' $(SCAN_NEGATIVE)/wrong_length.log \
@@ -78,9 +78,9 @@ reset-xcheck: $(SCAN_CELLS)
 	      netlists="$(SCAN_NETLIST_obe_engine)";; \
 	  esac; \
 	  $(call xcheck_run,reset-xcheck $$level rtl,$(XCHECK_DIR)/$$level/rtl.log,RESET XCHECK PASS,\
-	    --top reset_xcheck_tb $$defines tb/reset_xcheck_tb.sv $(SCAN_SRAMS) $(XCHECK_CLOCK_GATE) $$rtl); \
+	    --top reset_xcheck_tb $$defines $(TB_DIR)/reset_xcheck_tb.sv $(SCAN_SRAMS) $(XCHECK_CLOCK_GATE) $$rtl); \
 	  $(call xcheck_run,reset-xcheck $$level netlist,$(XCHECK_DIR)/$$level/netlist.log,RESET XCHECK PASS,\
-	    --top reset_xcheck_tb -nospecify $$defines tb/reset_xcheck_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $$netlists); \
+	    --top reset_xcheck_tb -nospecify $$defines $(TB_DIR)/reset_xcheck_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) $$netlists); \
 	done; \
 	echo "reset-xcheck: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -92,22 +92,22 @@ reset-xcheck-negative: $(SCAN_CELLS)
 	@mkdir -p $(XCHECK_DIR)/negative
 	@passed=0; failed=0; \
 	$(call xcheck_run,reset-xcheck forced unknown,$(XCHECK_DIR)/negative/forced.log,RESET XCHECK PASS,\
-	  --top reset_xcheck_tb +define+XCHECK_FORCE_PATH=$(XCHECK_FORCE_PATH) tb/reset_xcheck_tb.sv $(SCAN_SRAMS) \
+	  --top reset_xcheck_tb +define+XCHECK_FORCE_PATH=$(XCHECK_FORCE_PATH) $(TB_DIR)/reset_xcheck_tb.sv $(SCAN_SRAMS) \
 	  $(XCHECK_CLOCK_GATE) $(XCHECK_RTL_obe_partition)); \
 	grep -q '^FAIL: clk cycle 50[0-9] ' $(XCHECK_DIR)/negative/forced.log \
 	  || { echo "reset-xcheck-negative: the forced register was not reported"; exit 1; }; \
 	$(call xcheck_run,reset-xcheck forced ring unknown,$(XCHECK_DIR)/negative/forced_ring.log,RESET XCHECK PASS,\
-	  --top reset_xcheck_tb +define+XCHECK_FORCE_PATH=$(XCHECK_FORCE_RING_PATH) tb/reset_xcheck_tb.sv $(SCAN_SRAMS) \
-	  $(XCHECK_CLOCK_GATE) $(XCHECK_RTL_obe_partition)); \
+	  --top reset_xcheck_tb +define+XCHECK_FORCE_PATH=$(XCHECK_FORCE_RING_PATH) $(TB_DIR)/reset_xcheck_tb.sv \
+	  $(SCAN_SRAMS) $(XCHECK_CLOCK_GATE) $(XCHECK_RTL_obe_partition)); \
 	grep -q '^FAIL: ring_clk cycle' $(XCHECK_DIR)/negative/forced_ring.log \
 	  || { echo "reset-xcheck-negative: the forced ring register was not reported"; exit 1; }; \
 	$(call xcheck_run,reset-xcheck no reset,$(XCHECK_DIR)/negative/no_reset.log,RESET XCHECK PASS,\
-	  --top reset_xcheck_tb +skip_reset tb/reset_xcheck_tb.sv $(SCAN_SRAMS) $(XCHECK_CLOCK_GATE) \
+	  --top reset_xcheck_tb +skip_reset $(TB_DIR)/reset_xcheck_tb.sv $(SCAN_SRAMS) $(XCHECK_CLOCK_GATE) \
 	  $(XCHECK_RTL_obe_partition)); \
 	grep -q '^FAIL: clk cycle' $(XCHECK_DIR)/negative/no_reset.log \
 	  || { echo "reset-xcheck-negative: no unknown control reported"; exit 1; }; \
 	$(call xcheck_run,reset-xcheck netlist no reset,$(XCHECK_DIR)/negative/netlist_no_reset.log,RESET XCHECK PASS,\
-	  --top reset_xcheck_tb -nospecify +skip_reset tb/reset_xcheck_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) \
+	  --top reset_xcheck_tb -nospecify +skip_reset $(TB_DIR)/reset_xcheck_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS) \
 	  $(SCAN_NETLIST_obe_partition)); \
 	grep -q '^FAIL: clk cycle' $(XCHECK_DIR)/negative/netlist_no_reset.log \
 	  || { echo "reset-xcheck-negative: no unknown control reported on the netlist"; exit 1; }; \

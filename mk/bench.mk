@@ -1,12 +1,20 @@
 # Engine testbench and reference model
 
 BENCH_DIR ?= $(BUILD)/bench
-BENCH_DESIGN := designs/obe_engine.json
-BENCH_JSON = python3 -c 'import glob, json, sys; d = json.load(open("$(BENCH_DESIGN)")); print(eval(sys.argv[1]))'
-BENCH_RTL = $(shell $(BENCH_JSON) '" ".join(sorted(f for p in d["files"] for f in glob.glob(p)))')
-BENCH_TB = $(shell $(BENCH_JSON) '" ".join(d["bench"]["files"])')
+
+# Sources of the top
+# A later release is checked from its own design description and its patched copy of rtl/ and tb/. Paths in a
+# description start at the project's root, with build/ for the build folder.
+BENCH_DESIGN ?= designs/obe_engine.json
+RTL_DIR ?= rtl
+TB_DIR ?= tb
+design_path = $(patsubst build/%,$(BUILD)/%,$(1))
+
+BENCH_JSON = python3 -c 'import json, sys; d = json.load(open("$(BENCH_DESIGN)")); print(eval(sys.argv[1]))'
+BENCH_RTL = $(sort $(wildcard $(call design_path,$(shell $(BENCH_JSON) '" ".join(d["files"])'))))
+BENCH_TB = $(call design_path,$(shell $(BENCH_JSON) '" ".join(d["bench"]["files"])'))
 BENCH_TOP = $(shell $(BENCH_JSON) 'd["bench"]["top"]')
-BENCH_MODELS := $(wildcard tb/models/fakeram_*.sv)
+BENCH_MODELS := $(wildcard $(TB_DIR)/models/fakeram_*.sv)
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_PERIOD_NS := 1.111
 BENCH_EXE = $(BENCH_DIR)/V$(BENCH_TOP)
@@ -55,8 +63,8 @@ bench-gating:
 	@test -f "$(BENCH_CELLS)" || { echo "missing clock gate model $(BENCH_CELLS) (is FLOW_HOME set?)"; exit 1; }
 	mkdir -p $(GATING_DIR)
 	verilator --binary --timing -Wno-fatal -j 2 --top-module obe_gating_tb -Mdir $(GATING_DIR) \
-	  $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_RTL) tb/obe_tb_pkg.sv tb/obe_gating_tb.sv > $(GATING_DIR)/build.log 2>&1 \
-	  || { tail -n 30 $(GATING_DIR)/build.log; exit 1; }
+	  $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_RTL) $(TB_DIR)/obe_tb_pkg.sv $(TB_DIR)/obe_gating_tb.sv \
+	  > $(GATING_DIR)/build.log 2>&1 || { tail -n 30 $(GATING_DIR)/build.log; exit 1; }
 	$(GATING_DIR)/Vobe_gating_tb +test=gating +period_ns=$(BENCH_PERIOD_NS) | tee $(GATING_DIR)/run.log | grep -v '^- '
 	@test "$$(grep -v '^- ' $(GATING_DIR)/run.log | tail -n 1)" = "BENCH PASS"
 
@@ -65,7 +73,7 @@ FORWARD_DIR ?= $(BUILD)/forward
 FORWARD_NEGATIVE_DIR ?= $(BUILD)/forward_negative
 # The forwarding cases open the races run
 FORWARD_RUNS := workload races
-FORWARD_MONITOR := tb/forward_monitor.sv
+FORWARD_MONITOR := $(TB_DIR)/forward_monitor.sv
 FORWARD_ARGS = $(BENCH_JSON) '"\n".join(d["bench"]["plusargs"])' | awk -v run=$(1) '$$1 == "+test=" run'
 
 .PHONY: bench-forward bench-forward-negative
@@ -186,10 +194,11 @@ bench-forward-negative: $(FORWARD_PLANT_TARGETS)
 $(FORWARD_PLANT_TARGETS): bench-forward-negative-%:
 	@test -f "$(BENCH_CELLS)" || { echo "missing clock gate model $(BENCH_CELLS) (is FLOW_HOME set?)"; exit 1; }
 	mkdir -p $(FORWARD_NEGATIVE_DIR)/$*
-	sed "$(FORWARD_PLANT_EDIT_$*)" rtl/forward_unit.sv > $(FORWARD_NEGATIVE_DIR)/$*/forward_unit.sv
-	@! cmp -s rtl/forward_unit.sv $(FORWARD_NEGATIVE_DIR)/$*/forward_unit.sv || { echo "planted edit did not apply"; exit 1; }
+	sed "$(FORWARD_PLANT_EDIT_$*)" $(RTL_DIR)/forward_unit.sv > $(FORWARD_NEGATIVE_DIR)/$*/forward_unit.sv
+	@! cmp -s $(RTL_DIR)/forward_unit.sv $(FORWARD_NEGATIVE_DIR)/$*/forward_unit.sv \
+	  || { echo "planted edit did not apply"; exit 1; }
 	verilator --binary --timing -Wno-fatal -j 2 --top-module $(BENCH_TOP) -Mdir $(FORWARD_NEGATIVE_DIR)/$* \
-	  $(BENCH_MODELS) $(BENCH_CELLS) $(filter-out rtl/forward_unit.sv,$(BENCH_RTL)) \
+	  $(BENCH_MODELS) $(BENCH_CELLS) $(filter-out $(RTL_DIR)/forward_unit.sv,$(BENCH_RTL)) \
 	  $(FORWARD_NEGATIVE_DIR)/$*/forward_unit.sv $(BENCH_TB) $(FORWARD_MONITOR) > $(FORWARD_NEGATIVE_DIR)/$*/build.log 2>&1 \
 	  || { tail -n 30 $(FORWARD_NEGATIVE_DIR)/$*/build.log; exit 1; }
 	@log=$(FORWARD_NEGATIVE_DIR)/$*/forwarding.log; \

@@ -5,12 +5,12 @@ POWER_RUNS := workload partial idle
 POWER_ARGS_workload := +test=workload +seed=1
 POWER_ARGS_partial := +test=partial +seed=3
 POWER_ARGS_idle := +test=idle
-POWER_NETLISTS := $(PART)/6_final.v $(ENGINE)/6_final.v
+POWER_NETLISTS = $(PART)/6_final.v $(TOP_LAYOUT)/6_final.v
 POWER_PERIOD_PS := 1111
 POWER_IDLE_LIMIT ?= 15
 POWER_PARTIAL_LIMIT ?= 50
-POWER_MONITOR := tb/sram_enable_monitor.sv
-POWER_PIN_MONITOR := tb/sram_pin_monitor.sv
+POWER_MONITOR := $(TB_DIR)/sram_enable_monitor.sv
+POWER_PIN_MONITOR := $(TB_DIR)/sram_pin_monitor.sv
 SRAM_ENABLE_RTL = $(BENCH_RTL)
 POWER_THREADS ?= 3
 
@@ -53,8 +53,8 @@ include tools/power.mk
 power-sim: $(addprefix $(POWER)/,$(addsuffix .saif,$(POWER_RUNS)))
 
 # Power of the standard cells at SS from the three windows
-POWER_ENV = LIBS_SS="$(LIBS_SS)" PART_NETLIST=$(PART)/6_final.v ENGINE_NETLIST=$(ENGINE)/6_final.v \
-  PART_SPEF=$(PART)/5_3_eco.spef ENGINE_SPEF=$(ENGINE)/5_3_eco.spef SDC=$(ENGINE_SDC) \
+POWER_ENV = LIBS_SS="$(LIBS_SS)" PART_NETLIST=$(PART)/6_final.v ENGINE_NETLIST=$(TOP_LAYOUT)/6_final.v \
+  PART_SPEF=$(PART)/5_3_eco.spef ENGINE_SPEF=$(TOP_SPEF) SDC=$(TOP_SDC) \
   ACTIVITY_DIR=$(POWER) POWER_RUNS="$(POWER_RUNS)" IDLE_LIMIT=$(POWER_IDLE_LIMIT) PARTIAL_LIMIT=$(POWER_PARTIAL_LIMIT) \
   RESULT=$(POWER)/power.txt
 
@@ -81,7 +81,7 @@ sram-enables: $(POWER)/sram_enables.log $(POWER)/workload.saif
 
 # Vt mix, utilisation and channels of the final layouts
 vt-mix:
-	@$(PYTHON) scripts/vt_mix.py --part-def $(PART)/6_final.def --engine-def $(ENGINE)/6_final.def \
+	@$(PYTHON) scripts/vt_mix.py --part-def $(PART)/6_final.def --engine-def $(TOP_LAYOUT)/6_final.def \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(ABSTRACT)/obe_partition.lef
 
 power: power-report sram-enables vt-mix
@@ -94,7 +94,7 @@ power: power-report sram-enables vt-mix
 # activity. The SRAM run takes a header wrapper whose chip enable is tied on, and the macro pins of the idle run
 # stand in for the workload's.
 PLANTED := $(POWER)/planted
-$(PLANTED)/sram_enables.log: SRAM_ENABLE_RTL = $(filter-out rtl/sram_256x64.sv,$(BENCH_RTL)) \
+$(PLANTED)/sram_enables.log: SRAM_ENABLE_RTL = $(filter-out $(RTL_DIR)/sram_256x64.sv,$(BENCH_RTL)) \
   tests/cases/sram_256x64_always_enabled.sv
 
 # $(1): label, $(2): command that must fail, $(3): message it must print
@@ -123,6 +123,6 @@ power-negative: power-sim $(POWER)/sram_enables.log $(PLANTED)/sram_enables.log
 	@$(call expect_failure,sram_pins,$(PYTHON) scripts/sram_enables.py --rtl $(POWER)/sram_enables.log \
 	  --netlist $(POWER)/idle.log,at the macro pins for)
 	@$(call expect_failure,vt,$(PYTHON) scripts/vt_mix.py --part-def $(PART)/6_final.def \
-	  --engine-def $(ENGINE)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(ABSTRACT)/obe_partition.lef \
+	  --engine-def $(TOP_LAYOUT)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(ABSTRACT)/obe_partition.lef \
 	  --slvt-limit 1 --channel-limit 9,SLVT is .* over 1)
 	@echo "power-negative: every planted fault failed"

@@ -4,27 +4,28 @@ SCAN_DIR ?= $(BUILD)/scan
 XCHECK_DIR ?= $(BUILD)/xcheck
 CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS := $(SCAN_DIR)/cells.v
-SCAN_SRAMS := $(wildcard tb/models/fakeram_*.sv)
+SCAN_SRAMS := $(wildcard $(TB_DIR)/models/fakeram_*.sv)
 SCAN_LEVELS := obe_partition obe_engine
 
 .PHONY: scan-cells scan-chains scan-chains-negative
 
 # Final netlists of each level, the partition inside the engine
 SCAN_NETLIST_obe_partition = $(BUILD)/obe_partition/6_final.v
-SCAN_NETLIST_obe_engine = $(BUILD)/obe_engine/6_final.v $(BUILD)/obe_partition/6_final.v
+SCAN_NETLIST_obe_engine = $(TOP_LAYOUT)/6_final.v $(BUILD)/obe_partition/6_final.v
 SCAN_CHAINS_obe_partition := 3
 SCAN_CHAINS_obe_engine := 14
 SCAN_MACROS_obe_partition :=
 SCAN_MACROS_obe_engine := SCAN_ENGINE
 SCAN_STITCH_obe_partition = --stitch-log $(BUILD)/obe_partition/logs/3_1_place_gp.log
-SCAN_STITCH_obe_engine = --stitch-log $(BUILD)/obe_engine/logs/3_1_place_gp.log \
+TOP_STITCH_LOG ?= $(BUILD)/obe_engine/logs/3_1_place_gp.log
+SCAN_STITCH_obe_engine = --stitch-log $(TOP_STITCH_LOG) \
   --inner-stitch-log $(BUILD)/obe_partition/logs/3_1_place_gp.log
 
 # RTL of each level, from its design description
-design_files = $(shell $(PYTHON) -c 'import glob, json, sys; \
-  print(" ".join(sorted(f for p in json.load(open(sys.argv[1]))["files"] for f in glob.glob(p))))' $(1))
+design_files = $(sort $(wildcard $(call design_path,$(shell $(PYTHON) -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))))
 XCHECK_RTL_obe_partition = $(call design_files,designs/obe_partition.json)
-XCHECK_RTL_obe_engine = $(call design_files,designs/obe_engine.json)
+XCHECK_RTL_obe_engine = $(call design_files,$(BENCH_DESIGN))
 XCHECK_MACROS_obe_partition :=
 XCHECK_MACROS_obe_engine := XCHECK_ENGINE
 

@@ -1,21 +1,52 @@
-# Whole sign-off of both levels from the committed files
+# Whole sign-off of every level from the committed files
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECKS := flat-timing power ir-engine scan-shift reset-xcheck bench-gating
 
-# Build every level to GDS, sign each off in turn, then run the project's own checks
-# A failed level or check does not stop the rest, so that one run shows every miss; the target fails at the end.
+# Top under the own checks
+# Release 1.0's routed top unless a call names another, as the release-1.1 checks of mk/eco.mk do
+TOP_LAYOUT ?= $(ENGINE)
+TOP_SPEF ?= $(ENGINE)/5_3_eco.spef
+TOP_SDC ?= $(ENGINE_SDC)
+TOP_SUMMARY ?= $(ENGINE)/reports/5_3_eco_summary.rpt
+
+# Levels, configurations and own checks of the sign-off
+# Release 1.0's top is built, since the release-1.1 top is patched from its routed database, and is judged only when
+# SIGNOFF_TOPS names signoff/obe_engine.toml too. The own checks of release 1.0 are added with SIGNOFF_OWN.
+SIGNOFF_BUILDS := final-obe_partition abstract-obe_partition final-obe_engine abstract-obe_engine handoff \
+  eco-sources synth-obe_engine_eco final-obe_engine_eco abstract-obe_engine_eco
+SIGNOFF_TOPS ?= signoff/obe_engine_eco.toml
+SIGNOFF_CONFIGS = signoff/obe_partition.toml $(SIGNOFF_TOPS)
+SIGNOFF_OWN ?= signoff-checks-eco
+SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+
+.PHONY: signoff-checks
+
+# Build every level, sign each configuration off in turn, then run the own checks
+# A failed level or check does not stop the rest, so that one run shows every miss; the target fails at the end. The
+# configurations read build/, so no other build folder is signed off. Each step is a recipe line of its own, so that
+# make -n only prints the sign-off runs.
 signoff:
-	$(MAKE) final-obe_partition abstract-obe_partition final-obe_engine abstract-obe_engine handoff
-	@status=0; failed=; \
-	for level in obe_partition obe_engine; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || { status=1; failed="$$failed $$level"; }; \
-	done; \
+	@test "$(abspath $(BUILD))" = "$(abspath build)" \
+	  || { echo "signoff: the configurations read build/, not $(BUILD)"; exit 1; }
+	$(MAKE) $(SIGNOFF_BUILDS)
+	@rm -f $(SIGNOFF_FAILED)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff: $$config"; \
+	  signoff run $$config -j $(SIGNOFF_JOBS) --record || echo "$$config" >> $(SIGNOFF_FAILED); \
+	done
+	@for own in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$own || echo "$$own" >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "signoff: every level and check passed"
+
+# Run each own check in a make of its own
+signoff-checks:
+	@failed=; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "signoff: every level and check passed"; \
-	else echo "signoff: failed:$$failed"; fi; \
-	exit $$status
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "signoff-checks: every check passed"

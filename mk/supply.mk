@@ -14,10 +14,11 @@ ir-engine: $(POWER)/workload.saif
 	@test -f $(PART_SIGNOFF_REPORT) || { echo "ir: no sign-off report of the partition ($(PART_SIGNOFF_REPORT))"; exit 1; }
 	@$(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 	  $(PART_SIGNOFF_REPORT) > $(IR)/partition_mw.txt
-	$(PYTHON_EXE) scripts/bump_sources.py $(ENGINE)/6_final.def --vsrc VDD $(IR_SUPPLY_VOLTS) --size $(IR_BUMP_SIZE) > $(IR)/VDD.vsrc
-	$(PYTHON_EXE) scripts/bump_sources.py $(ENGINE)/6_final.def --vsrc VSS 0 --size $(IR_BUMP_SIZE) > $(IR)/VSS.vsrc
+	$(PYTHON_EXE) scripts/bump_sources.py $(TOP_LAYOUT)/6_final.def --vsrc VDD $(IR_SUPPLY_VOLTS) --size $(IR_BUMP_SIZE) \
+	  > $(IR)/VDD.vsrc
+	$(PYTHON_EXE) scripts/bump_sources.py $(TOP_LAYOUT)/6_final.def --vsrc VSS 0 --size $(IR_BUMP_SIZE) > $(IR)/VSS.vsrc
 	@echo "ir: partitions at $$(cat $(IR)/partition_mw.txt) mW each, from their sign-off run"
-	IN=$(ENGINE)/6_final SDC=$(ENGINE_SDC) SPEF=$(ENGINE)/5_3_eco.spef SAIF=$(POWER)/workload.saif \
+	IN=$(TOP_LAYOUT)/6_final SDC=$(TOP_SDC) SPEF=$(TOP_SPEF) SAIF=$(POWER)/workload.saif \
 	  EXTRA_LIBS=$(ABSTRACT)/obe_partition_SS.lib LIB_CORNER=SS REPORTS=$(IR) \
 	  PARTITION_POWER_MW=$$(cat $(IR)/partition_mw.txt) SRAM_POWER_MW=$(IR_SRAM_MW) SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) \
 	  VSRC_VDD=$(IR)/VDD.vsrc VSRC_VSS=$(IR)/VSS.vsrc LIMIT_PCT=$(IR_LIMIT_PCT) \

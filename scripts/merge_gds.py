@@ -140,8 +140,14 @@ def main():
         copied += shapes.size()
     print(f"merge_gds: copied {copied} pin shapes to datatype 0")
 
-    merged.write(args.out)
-    print(f"merge_gds: wrote {args.out}")
+    # Write the GDS with its date fields zeroed
+    # KLayout stamps the library and every cell with the time of writing by default, so that no rebuild would give
+    # the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    merged.write(args.out, save_options)
+    print(f"merge_gds: wrote {args.out} without timestamps")
     return 0
 
 

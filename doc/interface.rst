@@ -43,14 +43,17 @@ The engine never withdraws ``tob_tvalid`` or changes ``tob_tdata`` while a beat 
 
 Scan chains are assigned as follows.
 
-============== =============================================
-Chain          Registers
-============== =============================================
-3p, 3p+1       ``u_partition_p`` on ``clk`` (p = 0 to 3)
-3p+2           ``u_partition_p`` on ``ring_clk``
-12             top on ``clk``
-13             top on ``ring_clk``
-============== =============================================
+============== ============================================= ======= ==========
+Chain          Registers                                     Flops   Output
+============== ============================================= ======= ==========
+3p             ``u_partition_p`` on ``clk`` (p = 0 to 3)     4,500   true
+3p+1           ``u_partition_p`` on ``clk``                  4,499   inverted
+3p+2           ``u_partition_p`` on ``ring_clk``             92      true
+12             top on ``clk``                                5,312   true
+13             top on ``ring_clk``                           121     inverted
+============== ============================================= ======= ==========
+
+An inverted chain delivers the complement of what was shifted in.
 
 Update beat
 -----------

@@ -340,8 +340,10 @@ sign-off's hold check in ``shift`` covers those steps (+13.3 ps at FF in the eng
 30).
 The stitch gives the partition's chains 4,500, 4,499 and 92 flops and the top's 5,312 and 96, and
 ``make scan-shift`` shifts every chain of the final netlists.
+Release 1.1 splices its 25 side registers into chain 13, which then holds 121 flops.
 Each scan flop has only an inverted output, so a chain whose flops and inverters add up to an odd number inverts;
-the partition's second ``clk`` chain does, and a test program expects the complement at its output.
+the partition's second ``clk`` chain does, and so does chain 13 from release 1.1 on, and a test program expects the
+complement at their outputs.
 
 Floorplan
 ---------

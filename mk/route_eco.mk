@@ -56,3 +56,13 @@ $(ECO_ENGINE_ABSTRACT)/obe_engine.lef: $(call sums,$(ECO_ENGINE_ABSTRACT_INPUTS)
 	done
 
 $(ECO_ENGINE_ABSTRACT)/obe_engine_SS.lib $(ECO_ENGINE_ABSTRACT)/obe_engine_TT.lib $(ECO_ENGINE_ABSTRACT)/obe_engine_FF.lib: $(ECO_ENGINE_ABSTRACT)/obe_engine.lef ;
+
+# Picture of release 1.1's top
+.PHONY: images-eco
+images-eco: doc/images/obe_engine_eco.png
+
+doc/images/obe_engine_eco.png: $(call sums,$(ECO_ENGINE)/6_final.def flow/image.tcl)
+	@mkdir -p $(@D)
+	DEF=$(ECO_ENGINE)/6_final.def IMAGE=$(abspath $@) IMAGE_RESOLUTION=$(ENGINE_IMAGE_RESOLUTION) IMAGE_LAYERS="M7 M9" \
+	  EXTRA_LEFS=$(ABSTRACT)/obe_partition.lef \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_splash -exit -log $(ECO_ENGINE)/logs/image.log flow/image.tcl

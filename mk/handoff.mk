@@ -1,41 +1,105 @@
 # Hand-off views of both levels
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := obe_partition obe_engine
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_CHECK_THREADS := 1
 HANDOFF_CHECK_TIMEOUT := 600
 
-.PHONY: handoff handoff-manifest handoff-check handoff-check-negative
-handoff: $(PART)/6_final.gds $(ABSTRACT)/obe_partition.lef $(ENGINE)/6_final.gds $(ENGINE)/abstract/obe_engine.lef
+# Sources of each level: final layout, extraction, constraints of each mode and sign-off report
+# The engine's are those of release 1.1's top; point them at $(ENGINE) and its own files for release 1.0's. The
+# hand-off folder keeps the level's name.
+HANDOFF_SOURCE_obe_partition ?= $(PART)
+HANDOFF_SPEF_obe_partition ?= $(PART)/5_3_eco.spef
+HANDOFF_SDC_obe_partition_func ?= constraints/obe_partition.func.sdc
+HANDOFF_SDC_obe_partition_shift ?= constraints/obe_partition.shift.sdc
+HANDOFF_SIGNOFF_obe_partition ?= $(BUILD)/signoff/obe_partition/report.json
+HANDOFF_SOURCE_obe_engine ?= $(ECO_ENGINE)
+HANDOFF_SPEF_obe_engine ?= $(ECO_ENGINE)/6_final.spef
+HANDOFF_SDC_obe_engine_func ?= constraints/obe_engine_eco.func.sdc
+HANDOFF_SDC_obe_engine_shift ?= constraints/obe_engine_eco.shift.sdc
+HANDOFF_SIGNOFF_obe_engine ?= $(BUILD)/signoff/obe_engine_eco/report.json
+
+# Resolved constraints, one file a level, mode and corner
+# The budgets are resolved in OpenROAD, the timer that sign-off runs, with the sign-off's own extraction and
+# libraries. The router's timer, the flow's extraction and the kit's unchanged clock gate views each pick other
+# reference pins from the same layout.
+HANDOFF_TIMER ?= openroad
+HANDOFF_SDC := $(BUILD)/handoff_sdc
+HANDOFF_SDC_THREADS := 4
+handoff_sdc_files = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(1)_$(corner).$(mode).sdc))
+handoff_partition_views = $(HANDOFF_SOURCE_obe_partition)/abstract/obe_partition.lef \
+  $(HANDOFF_SOURCE_obe_partition)/abstract/obe_partition_$(1).lib
+
+# $(1): level, $(2): mode, $(3): corner
+define handoff_sdc_rule
+$(HANDOFF_SDC)/$(1)_$(3).$(2).sdc: $(call sums,$(HANDOFF_SOURCE_$(1))/6_final.def $(HANDOFF_SDC_$(1)_$(2)) \
+    $(if $(filter obe_engine,$(1)),$(call handoff_partition_views,$(3))) scripts/write_handoff_sdc.tcl $(FLOW_COMMON)) \
+    $(HANDOFF_SIGNOFF_$(1))
+	@mkdir -p $$(@D)
+	env -u SCAN_CONTROLS_FREE -u NO_DRIVING_CELLS LEVEL=$(1) MODE=$(2) LIB_CORNER=$(3) THREADS=$(HANDOFF_SDC_THREADS) \
+	  DEF=$(HANDOFF_SOURCE_$(1))/6_final.def SPEF=$(dir $(HANDOFF_SIGNOFF_$(1)))parasitics/$(3).spef \
+	  SDC_FILES="$(HANDOFF_SDC_$(1)_$(2))" SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_$(1)) OUT=$$@ \
+	  $(if $(filter obe_engine,$(1)),EXTRA_LEFS=$(word 1,$(call handoff_partition_views,$(3))) \
+	    EXTRA_LIBS=$(word 2,$(call handoff_partition_views,$(3)))) \
+	  $(HANDOFF_TIMER) -no_splash -no_init -exit -threads $(HANDOFF_SDC_THREADS) scripts/write_handoff_sdc.tcl \
+	  > $$(basename $$@).log 2>&1 || { tail -n 20 $$(basename $$@).log; exit 1; }
+	@grep '^handoff-sdc: ' $$(basename $$@).log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+# A sign-off report comes from the sign-off command alone
+$(HANDOFF_SIGNOFF_obe_partition) $(HANDOFF_SIGNOFF_obe_engine):
+	@echo "handoff: no sign-off report $@; the constraints are resolved from the sign-off of the final layout"
+	@exit 1
+
+.PHONY: handoff handoff-sdc handoff-manifest handoff-check handoff-check-negative
+handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sdc_files,$(level)))
+
+handoff: $(HANDOFF_SOURCE_obe_partition)/6_final.gds $(HANDOFF_SOURCE_obe_partition)/abstract/obe_partition.lef \
+    $(HANDOFF_SOURCE_obe_engine)/6_final.gds $(HANDOFF_SOURCE_obe_engine)/abstract/obe_engine.lef handoff-sdc
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/obe_partition $(HANDOFF)/obe_engine
-	cp $(PART)/6_final.gds $(HANDOFF)/obe_partition/obe_partition.gds
-	cp $(PART)/6_final.v $(HANDOFF)/obe_partition/obe_partition.v
-	cp $(PART)/5_3_eco.spef $(HANDOFF)/obe_partition/obe_partition.spef
-	cp $(ABSTRACT)/obe_partition.lef $(HANDOFF)/obe_partition/
-	for corner in $(HANDOFF_CORNERS); do cp $(ABSTRACT)/obe_partition_$$corner.lib $(HANDOFF)/obe_partition/; done
-	cp constraints/obe_partition.func.sdc constraints/obe_partition.shift.sdc $(HANDOFF)/obe_partition/
-	cp $(ENGINE)/6_final.gds $(HANDOFF)/obe_engine/obe_engine.gds
-	cp $(ENGINE)/6_final.v $(HANDOFF)/obe_engine/obe_engine.v
-	cp $(ENGINE)/5_3_eco.spef $(HANDOFF)/obe_engine/obe_engine.spef
-	cp $(ENGINE)/abstract/obe_engine.lef $(HANDOFF)/obe_engine/
-	for corner in $(HANDOFF_CORNERS); do cp $(ENGINE)/abstract/obe_engine_$$corner.lib $(HANDOFF)/obe_engine/; done
-	cp constraints/obe_engine.func.sdc constraints/obe_engine.shift.sdc $(HANDOFF)/obe_engine/
+	cp $(HANDOFF_SOURCE_obe_partition)/6_final.gds $(HANDOFF)/obe_partition/obe_partition.gds
+	cp $(HANDOFF_SOURCE_obe_partition)/6_final.v $(HANDOFF)/obe_partition/obe_partition.v
+	cp $(HANDOFF_SPEF_obe_partition) $(HANDOFF)/obe_partition/obe_partition.spef
+	cp $(HANDOFF_SOURCE_obe_partition)/abstract/obe_partition.lef $(HANDOFF)/obe_partition/
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SOURCE_obe_partition)/abstract/obe_partition_$$corner.lib $(HANDOFF)/obe_partition/; done
+	cp $(call handoff_sdc_files,obe_partition) $(HANDOFF)/obe_partition/
+	cp $(HANDOFF_SOURCE_obe_engine)/6_final.gds $(HANDOFF)/obe_engine/obe_engine.gds
+	cp $(HANDOFF_SOURCE_obe_engine)/6_final.v $(HANDOFF)/obe_engine/obe_engine.v
+	cp $(HANDOFF_SPEF_obe_engine) $(HANDOFF)/obe_engine/obe_engine.spef
+	cp $(HANDOFF_SOURCE_obe_engine)/abstract/obe_engine.lef $(HANDOFF)/obe_engine/
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SOURCE_obe_engine)/abstract/obe_engine_$$corner.lib $(HANDOFF)/obe_engine/; done
+	cp $(call handoff_sdc_files,obe_engine) $(HANDOFF)/obe_engine/
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
-	@$(call handoff_step,$(HANDOFF),$(HANDOFF_CHECK),manifest)
+	@$(call handoff_step,$(HANDOFF),$(HANDOFF_CHECK),manifest,$(OPENROAD_EXE),$(HANDOFF_CHECK_THREADS))
 	@cat $(HANDOFF)/MANIFEST
 
-# One step of the check script in a fresh session
-# $(1): views folder, $(2): work folder, $(3): step
-handoff_step = HANDOFF=$(1) WORK=$(2) STEP=$(3) timeout $(HANDOFF_CHECK_TIMEOUT) \
-  $(OPENROAD_EXE) -no_splash -no_init -exit -threads $(HANDOFF_CHECK_THREADS) scripts/handoff_check.tcl
+# One step of the check script in a fresh session, without the constraints' run-time switches
+# $(1): views folder, $(2): work folder, $(3): step, $(4): timer, $(5): threads
+handoff_step = env -u SCAN_CONTROLS_FREE -u NO_DRIVING_CELLS HANDOFF=$(1) WORK=$(2) STEP=$(3) \
+  SIGNOFF_REPORTS="$(foreach level,$(HANDOFF_LEVELS),$(level) $(HANDOFF_SIGNOFF_$(level)))" \
+  SLACK_TOLERANCE=$(HANDOFF_SLACK_TOLERANCE) timeout $(HANDOFF_CHECK_TIMEOUT) \
+  $(4) -no_splash -no_init -exit -threads $(5) scripts/handoff_check.tcl
 
 # List the views: file, view, level, corner, bytes and sha256
 handoff-manifest:
-	@$(call handoff_step,$(HANDOFF),$(HANDOFF_CHECK),manifest)
+	@$(call handoff_step,$(HANDOFF),$(HANDOFF_CHECK),manifest,$(OPENROAD_EXE),$(HANDOFF_CHECK_THREADS))
 
-# Views, pins, arcs and clock insertion of the hand-off, one fresh session a corner
+# Timing of each level, mode and corner with the hand-off constraints alone, in the sign-off's timer
+# Worst setup and hold slack on the sign-off's extraction must come within the tolerance, in ps, of the sign-off's
+# own figures. The sign-off reports slack to the femtosecond, so the tolerance only absorbs rounding. The same
+# session then times the hand-off SPEF, which must not show a negative slack.
+HANDOFF_SLACK_TOLERANCE := 1
+HANDOFF_TIMING_THREADS := 4
+HANDOFF_TIMING_STEPS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),timing-$(level)-$(mode)-$(corner))))
+
+# Views, pins, arcs and clock insertion of the hand-off, one fresh session a corner, then timing
 # A step passes only if it exits 0, prints its PASS line and the tool printed no warning or error, so a view that
 # the tool read only in part fails. A step that crashes or runs out of time has no PASS line.
 # $(1): views folder, $(2): work folder
@@ -43,8 +107,11 @@ define handoff_check
 	@rm -rf $(2)
 	@mkdir -p $(2)
 	@failed=; \
-	for step in views $(HANDOFF_CORNERS); do \
-	  $(call handoff_step,$(1),$(2),$$step) > $(2)/$$step.log 2>&1; status=$$?; \
+	for step in views $(HANDOFF_CORNERS) $(HANDOFF_TIMING_STEPS); do \
+	  case $$step in \
+	    timing-*) $(call handoff_step,$(1),$(2),$$step,$(HANDOFF_TIMER),$(HANDOFF_TIMING_THREADS)) > $(2)/$$step.log 2>&1;; \
+	    *) $(call handoff_step,$(1),$(2),$$step,$(OPENROAD_EXE),$(HANDOFF_CHECK_THREADS)) > $(2)/$$step.log 2>&1;; \
+	  esac; status=$$?; \
 	  grep -E '^(handoff-check|FAIL)' $(2)/$$step.log; \
 	  if grep -qE '^(\[WARNING|\[ERROR|Warning|Error)' $(2)/$$step.log; then \
 	    grep -E '^(\[WARNING|\[ERROR|Warning|Error)' $(2)/$$step.log | head -n 5 | sed "s/^/FAIL: $$step: tool: /"; \
@@ -55,7 +122,7 @@ define handoff_check
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "handoff-check: FAIL in$$failed: $(1)"; exit 1; fi; \
-	echo "handoff-check: PASS, views of both levels at $(HANDOFF_CORNERS): $(1)"
+	echo "handoff-check: PASS, views of both levels at $(HANDOFF_CORNERS), $(words $(HANDOFF_TIMING_STEPS)) timing sessions: $(1)"
 endef
 
 handoff-check:
@@ -63,25 +130,32 @@ handoff-check:
 
 # Planted faults: the check must fail on each, with its own message
 # The planted folders link to the real views and copy only the ones they change. A folder whose views are all present
-# gets a fresh MANIFEST, so that its planted fault is the only difference.
+# gets a fresh MANIFEST, so that its planted fault is the only difference. A fault in the constraints is timed in
+# the one session it touches.
 HANDOFF_PLANTED := $(HANDOFF_CHECK)/planted
-HANDOFF_FAULTS := lef_pin missing_corner no_arcs truncated
+HANDOFF_FAULTS := lef_pin missing_corner no_arcs truncated sourced uncertainty
 HANDOFF_FAULT_lef_pin := obe_engine pin ring_in_valid is missing from the LEF
 HANDOFF_FAULT_missing_corner := obe_partition/obe_partition_FF.lib is missing
 HANDOFF_FAULT_no_arcs := tob_tvalid has no clock-to-output arc from clk
 HANDOFF_FAULT_truncated := obe_engine/obe_engine_SS.lib could not be read
+HANDOFF_FAULT_sourced := obe_engine/obe_engine_TT.func.sdc sources a file
+HANDOFF_FAULT_uncertainty := setup slack of obe_engine func at TT is .* ps apart
+HANDOFF_FAULT_TIMING_sourced := timing-obe_engine-func-TT
+HANDOFF_FAULT_TIMING_uncertainty := timing-obe_engine-func-TT
 
 handoff-check-negative:
 	@rm -rf $(HANDOFF_PLANTED)
 	@mkdir -p $(HANDOFF_PLANTED)
 	tclsh tests/cases/plant_handoff_faults.tcl $(HANDOFF) $(HANDOFF_PLANTED)
 	@for fault in $(HANDOFF_FAULTS); do \
-	  $(call handoff_step,$(HANDOFF_PLANTED)/$$fault,$(HANDOFF_PLANTED)/$$fault.work,manifest) > /dev/null 2>&1; \
+	  $(call handoff_step,$(HANDOFF_PLANTED)/$$fault,$(HANDOFF_PLANTED)/$$fault.work,manifest,$(OPENROAD_EXE),1) \
+	    > /dev/null 2>&1; \
 	done
-	@for fault in $(HANDOFF_FAULTS); do \
-	  echo "handoff-check-negative: $$fault"; \
+	@for pair in $(foreach fault,$(HANDOFF_FAULTS),$(fault):$(HANDOFF_FAULT_TIMING_$(fault))); do \
+	  fault=$${pair%%:*}; timing=$${pair#*:}; \
+	  echo "handoff-check-negative: $$fault$${timing:+, timed in $$timing}"; \
 	  if $(MAKE) --no-print-directory HANDOFF=$(HANDOFF_PLANTED)/$$fault HANDOFF_CHECK=$(HANDOFF_PLANTED)/$$fault.work \
-	      handoff-check > $(HANDOFF_PLANTED)/$$fault.log 2>&1; then \
+	      HANDOFF_TIMING_STEPS="$$timing" handoff-check > $(HANDOFF_PLANTED)/$$fault.log 2>&1; then \
 	    echo "handoff-check-negative: the check passed the $$fault fault"; exit 1; \
 	  fi; \
 	  grep -E '^FAIL|^handoff-check: FAIL' $(HANDOFF_PLANTED)/$$fault.log | sed 's/^/  /'; \

@@ -13,7 +13,7 @@ TOP_SUMMARY ?= $(ENGINE)/reports/5_3_eco_summary.rpt
 # Levels, configurations and own checks of the sign-off
 # Release 1.0's top is built, since the release-1.1 top is patched from its routed database, and is judged only when
 # SIGNOFF_TOPS names signoff/obe_engine.toml too. The own checks of release 1.0 are added with SIGNOFF_OWN.
-SIGNOFF_BUILDS := final-obe_partition abstract-obe_partition final-obe_engine abstract-obe_engine handoff \
+SIGNOFF_BUILDS := final-obe_partition abstract-obe_partition final-obe_engine abstract-obe_engine \
   eco-sources synth-obe_engine_eco final-obe_engine_eco abstract-obe_engine_eco
 SIGNOFF_TOPS ?= signoff/obe_engine_eco.toml
 SIGNOFF_CONFIGS = signoff/obe_partition.toml $(SIGNOFF_TOPS)

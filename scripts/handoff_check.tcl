@@ -4,6 +4,7 @@ set handoff $::env(HANDOFF)
 set step $::env(STEP)
 set levels {obe_partition obe_engine}
 set corners {SS TT FF}
+set modes {func shift}
 set failures 0
 
 proc fail {message} {
@@ -17,12 +18,14 @@ proc say {message} {
 }
 
 # Views of a level as view, corner and file name
-# Only the Liberty depends on the corner. The netlist, the single extraction and the constraints serve every corner.
+# The Liberty and the constraints depend on the corner. The netlist and the single extraction serve every corner.
 proc views_of {level} {
-  set views [list gds all $level.gds lef all $level.lef netlist all $level.v spef all $level.spef \
-    sdc-func all $level.func.sdc sdc-shift all $level.shift.sdc]
+  set views [list gds all $level.gds lef all $level.lef netlist all $level.v spef all $level.spef]
   foreach corner $::corners {
     lappend views liberty $corner ${level}_$corner.lib
+    foreach mode $::modes {
+      lappend views sdc-$mode $corner ${level}_$corner.$mode.sdc
+    }
   }
   return $views
 }
@@ -113,6 +116,65 @@ proc netlist_ports {level} {
   return $ports
 }
 
+# Standard SDC commands, and the object queries that may stand in their brackets
+set sdc_commands {
+  current_design set_units set_operating_conditions
+  create_clock create_generated_clock set_clock_groups set_clock_uncertainty set_clock_latency set_clock_transition
+  set_propagated_clock set_clock_sense set_clock_gating_check set_ideal_network
+  set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path set_max_time_borrow
+  set_case_analysis set_logic_zero set_logic_one set_disable_timing set_timing_derate
+  set_driving_cell set_input_transition set_load set_port_fanout_number set_max_transition set_max_capacitance
+  set_max_fanout set_min_pulse_width
+}
+set sdc_queries {get_ports get_pins get_clocks get_cells get_nets get_lib_cells get_lib_pins all_inputs all_outputs
+  all_clocks all_registers list}
+
+# Commands of a constraints file that a timing tool without this project's files cannot run
+# Braced words are names, so only the text outside braces can hold a command or a variable.
+proc sdc_problems {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set problems {}
+  set command ""
+  set number 0
+  foreach line $lines {
+    incr number
+    if {$command eq ""} {
+      set start $number
+    }
+    if {[regexp {^(.*)\\$} $line -> head]} {
+      append command "$head "
+      continue
+    }
+    append command $line
+    set text [string trim $command]
+    set command ""
+    if {$text eq "" || [string match "#*" $text]} {
+      continue
+    }
+    set word [lindex [split $text] 0]
+    if {$word in {source read_sdc include}} {
+      lappend problems source "at line $start ($text)"
+      continue
+    }
+    set bare $text
+    while {[regsub -all {\{[^{}]*\}} $bare {} bare]} {}
+    if {$word ni $::sdc_commands} {
+      lappend problems tcl "$word at line $start"
+    }
+    foreach {match query} [regexp -all -inline {\[\s*([^\s\]]+)} $bare] {
+      if {$query ni $::sdc_queries} {
+        lappend problems tcl "\[$query\] at line $start"
+      }
+    }
+    if {[string first "\$" $bare] >= 0} {
+      lappend problems tcl "a variable at line $start"
+    }
+  }
+  return $problems
+}
+
 # Match a pattern in the head of a view
 proc header_matches {path pattern} {
   set file [open $path]
@@ -131,10 +193,10 @@ if {$step eq "manifest"} {
   cd $handoff
   set sums [checksums [lmap entry $found { lindex $entry 0 }]]
   set out [open MANIFEST w]
-  puts $out [format "# %-36s %-9s %-13s %-6s %10s %s" file view level corner bytes sha256]
+  puts $out [format "# %-40s %-9s %-13s %-6s %10s %s" file view level corner bytes sha256]
   foreach entry $found {
     lassign $entry path view level corner
-    puts $out [format "%-38s %-9s %-13s %-6s %10d %s" $path $view $level $corner [file size $path] [dict get $sums $path]]
+    puts $out [format "%-42s %-9s %-13s %-6s %10d %s" $path $view $level $corner [file size $path] [dict get $sums $path]]
   }
   close $out
   say "[llength $found] views listed in $handoff/MANIFEST"
@@ -195,19 +257,169 @@ if {$step eq "views"} {
     if {[file isfile $handoff/$level/$level.v]} {
       say "$level netlist: [dict size [netlist_ports $level]] ports"
     }
-    foreach mode {func shift} {
-      set path $handoff/$level/$level.$mode.sdc
-      if {![file isfile $path]} {
-        continue
-      }
-      set file [open $path]
-      set text [read $file]
-      close $file
-      foreach clock {clk ring_clk} {
-        if {![regexp "create_clock\\s+-name\\s+$clock\\s+-period\\s+\[0-9.\]+" $text]} {
-          fail "$level/$level.$mode.sdc creates no clock $clock"
+    foreach mode $modes {
+      foreach corner $corners {
+        set path $level/${level}_$corner.$mode.sdc
+        if {![file isfile $handoff/$path]} {
+          continue
+        }
+        set file [open $handoff/$path]
+        set text [read $file]
+        close $file
+        foreach clock {clk ring_clk} {
+          if {![regexp "create_clock\\s+-name\\s+$clock\\s+-period\\s+\[0-9.\]+" $text]} {
+            fail "$path creates no clock $clock"
+          }
+        }
+        set others {}
+        foreach {kind problem} [sdc_problems $handoff/$path] {
+          if {$kind eq "source"} {
+            fail "$path sources a file $problem"
+          } else {
+            lappend others $problem
+          }
+        }
+        if {[llength $others]} {
+          fail "$path is not plain SDC: [llength $others] commands, queries or variables of Tcl\
+            ([join [lrange $others 0 4] {, }][expr {[llength $others] > 5 ? ", ..." : ""}])"
         }
       }
+    }
+    say "$level: constraints of [llength $modes] modes at [llength $corners] corners read as plain SDC"
+  }
+  if {$failures} {
+    say "FAIL, $failures [expr {$failures == 1 ? "problem" : "problems"}]"
+    exit 1
+  }
+  say "PASS"
+  exit 0
+}
+
+# One level, mode and corner: the hand-off netlist timed with its constraints alone, against sign-off
+if {[regexp {^timing-(\w+)-(\w+)-(\w+)$} $step -> level mode corner]} {
+  set path $level/${level}_$corner.$mode.sdc
+  set tolerance $::env(SLACK_TOLERANCE)
+
+  # Take the sign-off's figures and extraction of this level
+  set signoff {}
+  set report [expr {[dict exists $::env(SIGNOFF_REPORTS) $level] ? [dict get $::env(SIGNOFF_REPORTS) $level] : ""}]
+  if {![file isfile $report]} {
+    fail "no sign-off report of $level ('$report')"
+  } else {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {![regexp {"top"\s*:\s*"([^"]*)"} $text -> top] || $top ne $level} {
+      fail "$report is no sign-off of $level"
+    }
+    foreach check {setup hold} {
+      set key ${check}_slack_${mode}_${corner}_ns
+      if {[regexp "\"$key\"\\s*:\\s*(-?\[0-9.eE+-\]+)" $text -> value]} {
+        dict set signoff $check [expr {$value * 1000.0}]
+      } else {
+        fail "$report gives no $key"
+      }
+    }
+  }
+  set extraction [file join [file dirname $report] parasitics $corner.spef]
+  if {![file isfile $extraction]} {
+    fail "no sign-off extraction $extraction"
+  }
+  if {![file isfile $handoff/$path]} {
+    fail "$path is missing"
+  }
+  if {$failures} {
+    say "FAIL, $failures [expr {$failures == 1 ? "problem" : "problems"}]"
+    exit 1
+  }
+
+  # Read the kit's views of this corner and the level's hand-off views
+  # The kit's Liberty has timing groups on output ports, which the timer skips with a warning each, and the netlist
+  # keeps the tap cells, which have no timing view.
+  suppress_message STA 1212
+  suppress_message ORD 2011
+  # Sign-off keeps its own copy of each kit library that it changed, at the library's path under liberty/, so that
+  # copy is read in its place.
+  set copies 0
+  set reading {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+      read_lef $lef
+    }
+    foreach lib $::env(LIBS_$corner) {
+      set copy [file dirname $report]/liberty$lib
+      if {[file isfile $copy]} {
+        set lib $copy
+        incr copies
+      }
+      read_liberty $lib
+    }
+    if {$level eq "obe_engine"} {
+      read_lef $handoff/obe_partition/obe_partition.lef
+      read_liberty $handoff/obe_partition/obe_partition_$corner.lib
+    }
+    read_verilog $handoff/$level/$level.v
+    link_design $level
+  }
+  if {[catch $reading message]} {
+    fail "the views of $level at $corner could not be read ($message)"
+    exit 1
+  }
+  say "$level linked from $level/$level.v with the kit's $corner Liberty, $copies libraries as sign-off's copies"
+
+  # Read the constraints with source taken away
+  # A file that still needs another script, such as the sign-off's budget procedures, fails here.
+  rename source handoff_source
+  proc source {args} {
+    error "sources a file ([join $args])"
+  }
+  set status [catch { read_sdc $handoff/$path } message]
+  rename source {}
+  rename handoff_source source
+  if {$status} {
+    if {[regexp {sources a file \([^)]*\)} $message reason]} {
+      fail "$path $reason, which a timing tool without that file cannot read"
+    } else {
+      fail "$path could not be read ($message)"
+    }
+    exit 1
+  }
+  say "$path read alone, without sourced scripts or run-time switches"
+
+  # Worst slacks on the sign-off's extraction, then on the hand-off's own
+  # Recovery, removal and clock gating checks are on, as sign-off times them.
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+  set slacks {}
+  foreach {parasitics spef} [list sign-off $extraction hand-off $handoff/$level/$level.spef] {
+    read_spef $spef
+    foreach {check side} {setup max hold min} {
+      sta::with_output_to_variable text [list report_worst_slack -$side -digits 3]
+      if {[regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
+        dict set slacks $parasitics $check $slack
+      } else {
+        fail "no $check slack with $path on the $parasitics extraction ([string trim $text])"
+      }
+    }
+  }
+
+  # Compare with sign-off
+  foreach check {setup hold} {
+    if {![dict exists $signoff $check] || ![dict exists $slacks sign-off $check] || ![dict exists $slacks hand-off $check]} {
+      continue
+    }
+    set ours [dict get $slacks sign-off $check]
+    set theirs [dict get $signoff $check]
+    set spef_slack [dict get $slacks hand-off $check]
+    set apart [expr {abs($ours - $theirs)}]
+    say [format "%s slack %s %s %s: %+.3f ps with the hand-off SDC, %+.3f ps at sign-off, %.3f ps apart;\
+      %+.3f ps on the hand-off SPEF" $check $level $mode $corner $ours $theirs $apart $spef_slack]
+    if {$apart > $tolerance} {
+      fail [format "%s slack of %s %s at %s is %+.3f ps with %s and %+.3f ps at sign-off, %.3f ps apart (more than %s ps)" \
+        $check $level $mode $corner $ours $path $theirs $apart $tolerance]
+    }
+    if {$spef_slack < 0} {
+      fail [format "%s slack of %s %s at %s is %+.3f ps on the hand-off SPEF" $check $level $mode $corner $spef_slack]
     }
   }
   if {$failures} {
@@ -458,12 +670,15 @@ if {$linked} {
 
 # Clock insertion delay carried by the Liberty
 if {$linked} {
-  set file [open $handoff/obe_engine/obe_engine.func.sdc]
-  set sdc [read $file]
-  close $file
+  set sdc ""
+  if {[file isfile $handoff/obe_engine/obe_engine_$corner.func.sdc]} {
+    set file [open $handoff/obe_engine/obe_engine_$corner.func.sdc]
+    set sdc [read $file]
+    close $file
+  }
   foreach clock {clk ring_clk} {
     if {![regexp "create_clock\\s+-name\\s+$clock\\s+-period\\s+(\[0-9.\]+)" $sdc -> period]} {
-      fail "obe_engine.func.sdc gives no period for $clock"
+      fail "obe_engine_$corner.func.sdc gives no period for $clock"
       continue
     }
     create_clock -name $clock -period $period [get_ports $clock]

@@ -25,9 +25,13 @@ proc edit_view {case path edit} {
   set file [open $case/$path]
   set text [read $file]
   close $file
+  set edited [apply [list text $edit] $text]
+  if {$edited eq $text} {
+    error "planted: the edit left $path as it was"
+  }
   file delete $case/$path
   set file [open $case/$path w]
-  puts -nonewline $file [apply [list text $edit] $text]
+  puts -nonewline $file $edited
   close $file
 }
 
@@ -55,4 +59,19 @@ edit_view $case obe_engine/obe_engine_TT.lib {
 set case [new_case truncated]
 edit_view $case obe_engine/obe_engine_SS.lib {
   string range $text 0 [expr {[string length $text] / 2}]
+}
+
+# Put back the engine's TT constraints as the repository holds them, sourcing the sign-off's budget procedures
+set case [new_case sourced]
+edit_view $case obe_engine/obe_engine_TT.func.sdc {
+  set file [open constraints/obe_engine.func.sdc]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# Widen the engine's setup uncertainty on clk at TT by 10 ps
+set case [new_case uncertainty]
+edit_view $case obe_engine/obe_engine_TT.func.sdc {
+  regsub {set_clock_uncertainty -setup 33(\.0*)? clk\n} $text "set_clock_uncertainty -setup 43 clk\n"
 }

@@ -660,5 +660,8 @@ Placing 16 engines on one ring left every engine after the first unreachable, be
 number, and the top's output buffer read its three-entry store through an index that could pass the end (SV-276 in
 every synthesis).
 The RTL under ``rtl/`` stays that of release 1.0, so that the release-1.0 database is rebuilt from it, and the change
-is the patch ``eco/engine_number.patch``, which ``make eco-sources`` applies to a copy of ``rtl/`` and ``tb/``.
-The patched RTL is frozen at the commit that adds the patch.
+is the patch ``eco/engine_number.patch``, which ``make eco-sources`` applies to a copy of ``rtl/`` and ``tb/``
+together with the benches' patch ``eco/engine_number_bench.patch``.
+The patched RTL is frozen at commit 406f843, which adds the patch.
+The layout of release 1.1's top is the ECO stage ``flow/eco_engine.tcl`` on release 1.0's routed top
+(*Engine number ECO of the top*).

@@ -7,6 +7,8 @@ specification now states, and the bench run, model or sign-off step that covers 
 A second set of cases (S1 to S3) came from a later reading of the plan and the requirements.
 A review of the routed design against the requirements (F1 to F5) changed the node store's bank order, and that
 change was reviewed again, with the requirements and the revised plan only (B1 to B6).
+Release 1.1 adds an engine number to the register ring; its revised plan was reviewed with the requirements only
+(G1 to G7), and a review of release 1.0's hand-off gave H1 to H5.
 Bench runs are named by their ``+test`` plusarg.
 
 First review
@@ -262,6 +264,123 @@ node in adjacent cycles; a full queue with a waiting commit while other contexts
 starve or deadlock; a refill read of a head that a delete has just pushed; and the latency table, unchanged at 13 and
 10 edges.
 
+Review of the engine number
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - Engine 5's ``ring_rst_n`` falls at 3 ns while a frame drives its ``ring_out``. The nodes reset synchronously,
+       so the frame is still on ``ring_out`` at the next edge and engine 6 takes it, where the interface said that
+       every frame inside the engine is dropped.
+     - The interface (Resets) says that the frame on ``ring_out`` when ``ring_rst_n`` falls, and the one behind it
+       when the fall is within a setup time of an edge, leave unchanged, and that no frame leaves changed.
+     - ``obe_chain_tb`` (``+test=chain``): a ring reset of the middle engine in mid-traffic
+   * - G2
+     - medium
+     - The interface said that the synchronised reset is held one cycle past its release, which read as the nodes
+       taking their first request at the fourth edge, not the third, and it gave no setup window.
+     - The interface says that the extra cycle holds only the gate enables, and gives the third edge when
+       ``ring_rst_n`` rises a setup time before the first, the fourth otherwise.
+     - ``ring_reset`` and ``obe_chain_tb``: a request in the first ring cycle after the release
+   * - G3
+     - medium
+     - The 25 side registers join chain 13, so a test program built for 96 flops sees its pattern 25 shifts late,
+       and the chain's polarity flips.
+     - The plan (Scan) and the interface give chain 13 as 121 flops, inverted; ``make scan-shift`` traces and
+       shifts it.
+     - ``make scan-shift`` on the ECO's netlist (runs 37, 42)
+   * - G4
+     - medium
+     - A counter clear or snapshot still crossing to the core when the engine's ``ring_rst_n`` falls has no stated
+       outcome, and the snapshot rule reads two ways.
+     - The interface says that a ring reset alone never clears or snapshots the counters, that a clear caught by it
+       may or may not act, and that an acknowledge for a request made before the reset is discarded.
+     - ``ring_reset``: counter reads give ``error`` after a ring reset until a new snapshot
+   * - G5
+     - low
+     - The plan said that a frame is judged on either value when the engine number changes while the ring runs.
+       One compare feeds two registers, so near an edge a write can be done by two engines or by none.
+     - The claim is gone: the number may change only while ``ring_rst_n`` is low (interface, Register ring).
+     - No test: a rule for the chip, stated in the interface and the integration notes
+   * - G6
+     - low
+     - Two engines tied to one number: requests for the missing number come back unanswered, and no register shows
+       an engine's number.
+     - No RTL change: the identity register sits in ``ring_node``, which the partition shares and whose RTL stays
+       release 1.0's. The interface and the integration notes say that a shared or missing number shows as
+       unanswered requests, which a chip test finds by writing and reading back each engine's scratch register.
+     - ``obe_chain_tb``: requests for missing engine numbers come back unanswered
+   * - G7
+     - low
+     - A request for another engine reaches the partitions' ring ports with ``response`` set, which the interface
+       did not say.
+     - The interface (Register ring) says so.
+     - ``ring``: frames for other engines leave unchanged
+
+The same review worked these cases through and found them sound: requests for the first and the last of 16 engines
+among responses in flight, a request for node 5 of an engine, back-to-back frames for different engines, the side
+registers without a reset, the top's and partitions' ring synchronisers releasing an edge apart, the new ports'
+timing, snapshot and clear writes for another engine, and the south edge's pins (144 pins in a 34 um span with
+about 944, 708 and 531 tracks on M3, M5 and M7).
+
+Review of release 1.0's hand-off
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - medium
+     - ``make handoff`` copied the constraints as they are: each sources the sign-off installation's helper, reads
+       environment switches and computes its budgets in Tcl procedures, so a chip team's timing tool cannot read
+       them.
+     - ``make handoff`` writes an SDC of standard commands for each level and mode, with every budget resolved to
+       the sign-off's numbers, and ``make handoff-check`` times the final netlist and parasitics with each in a
+       fresh session against the sign-off's worst slack; a planted SDC that sources a file fails it.
+     - runs 41, 43
+   * - H2
+     - low
+     - The README and the release notes named a tag ``v1.0`` that the repository does not hold.
+     - Each release is named by its commits, the figures' and the release's, in the README and in
+       ``runs/README.rst``.
+     - README, section Releases
+   * - H3
+     - low
+     - The engine lost 39.4 ps of setup slack between runs 20 and 30, with its cause not traced.
+     - Traced to the stronger engine grid (M7 straps every 5.4 um, M8 and M9 bundles): it took 15% of M7 in global
+       routing, and the repairs settled the ``tob_tready`` cone at slower cells and a hold buffer. The paths and
+       the new worst path after the ECO are in the ECO record.
+     - run 39 (rebuilds of both commits and of c9ecb79 with the old grid), run 42
+   * - H4
+     - low
+     - ``tob_tx`` read ``store[read_pointer]`` from three entries with a two-bit pointer (SV-276 in every
+       synthesis of the top).
+     - The store is read through a select that gives entry 2 at pointer 3, with an assertion that neither pointer
+       leaves 0 to 2; synthesis of release 1.1's top prints no SV-276. The released netlist's value at pointer 3 was
+       none of entry 0, 1, 2 or zero (run 35), so the ECO adds the select in front of each data register.
+     - runs 35, 36, 42; every bench run checks the assertion
+   * - H5
+     - low
+     - The GDS header carries the time of writing, so a rebuild never matched the release manifest's checksums.
+     - The GDS merge writes zeroed dates. Every hand-off view is then reproducible byte for byte: GDS, LEF,
+       Liberty, netlist and SPEF (which name the tool's build but no date).
+     - run 40
+
 Status
 ------
 
@@ -307,4 +426,24 @@ B3     ``partition_rate`` passes with 573 updates per 1,000 cycles (run 22)
 B4     ``make bench-forward`` (run 26): no captured row differs from the youngest queued write
 B5     ``core_reset`` passes with ``rst_n`` in mid-traffic (run 27); ``make reset-xcheck`` passes (run 27)
 B6     ``partition_rate`` passes at 12 contexts (run 22)
+G1     ``obe_chain_tb`` (run 38): two ring resets of the middle engine in mid-traffic; the frame on its ``ring_out`` as
+       the reset falls passes, the one behind it and every frame that reaches it in reset are lost, all others
+       arrive correct (2,083 sent, 2,029 out, 54 lost, all at the middle engine)
+G2     ``ring_reset`` and ``obe_chain_tb`` (run 38): the request sampled at the third edge after ``ring_rst_n`` rises
+       is served, for this engine and for another
+G3     ``make scan-shift`` on release 1.1 (runs 37, 42): chain 13 traced at 121 flops, inverted, shifted without a
+       wrong bit
+G4     ``ring_reset`` (run 38): counter reads give ``error`` after a ring reset until a new snapshot
+G5     no test; the rule stands in the interface and the integration notes
+G6     ``obe_chain_tb`` (run 38): requests for missing engine numbers and for nodes 5 to 7 leave the chain as sent
+G7     ``ring`` (run 38): requests for every other engine number leave unchanged, bit for bit
+H1     run 41 on release 1.0's build: each of the 12 hand-off SDCs gives the sign-off's worst setup and hold slack
+       within 0.000 ps, and ``make handoff-check-negative`` fails on an SDC that sources a file and on one with
+       10 ps more uncertainty; run 43 on release 1.1's build
+H2     the README and *Runs* name each release by its figures' commit and its release commit
+H3     run 39: rebuilds of 26ccf64 and of c9ecb79 with and without run 20's grid (+114.6, +116.2 and +79.1 ps); the
+       worst path after the ECO is in *Engine number ECO of the top* (run 42)
+H4     run 35: the released gates' value at pointer 3 is none of the four tried; synthesis of release 1.1's top
+       prints no SV-276 (run 42), and the assertion holds in every bench run (run 38)
+H5     run 40: two streams of one DEF, and two rebuilds of both levels' views, equal byte for byte
 ====== =========================================================================================================

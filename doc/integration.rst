@@ -10,9 +10,10 @@ The ports, word formats and register map are given in the *Glaucous-OBE interfac
 covers what you need to place, supply, clock, reset, test and time the engine on your chip.
 
 Every figure below names the run that gave it, from the table of runs (*Runs*).
-The figures are those of release 1.0: run 30 is the closing ``make signoff`` from a clean checkout, and run 31 ran
-both levels with ``--release`` and built and checked the hand-off views on run 30's build, whose design files the
-release commit holds unchanged.
+The figures are those of release 1.1: run 42 is the closing ``make signoff`` from a clean checkout of commit
+f834309, and run 43 ran both levels with ``--release`` and built and checked the hand-off views on run 42's build.
+Release 1.1 changes the top alone, as a functional ECO of release 1.0's routed top: each engine takes a number on
+the register ring, and the ring ports widen to 52 bits (*Engine number ECO of the top*).
 
 Outline and pins
 ----------------
@@ -32,7 +33,7 @@ The LEF declares no symmetry, and every figure in this guide is for R0.
 A mirrored engine moves its pins and straps (MY puts the feed on the east edge and the first VDD strap bundle at
 6.314 um instead of 37.716 um), so keep R0 unless you have planned for the change.
 
-Pin positions are read from the LEF of run 31 by ``make handoff-check``, along the edge from the lower left corner:
+Pin positions are read from the LEF of run 43 by ``make handoff-check``, along the edge from the lower left corner:
 
 ========== =========== ========== ============== ===========================================================
 Edge       Pins        Layers     Along the edge Ports
@@ -41,12 +42,16 @@ west       130         M4, M6     195.804 to     ``feed_tdata[127:0]``, ``feed_t
                                   204.880 um
 east       130         M4, M6     195.804 to     ``tob_tdata[127:0]``, ``tob_tvalid``, ``tob_tready``
                                   204.880 um
-south      132         M3, M5, M7 130.005 to     ``ring_in_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+south      144         M3, M5, M7 130.005 to     ``ring_in_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
                                   164.048 um     ``scan_in[13:0]``, ``ring_clk``, ``ring_rst_n``, ``scan_out[13:0]``,
                                                  ``ring_out_*``, in that order from west to east
 ========== =========== ========== ============== ===========================================================
 
-The feed and top-of-book pins alternate between M4 and M6, and the south pins cycle through M3, M5 and M7.
+The feed and top-of-book pins alternate between M4 and M6, and the south pins of release 1.0 cycle through M3, M5
+and M7.
+The twelve pins that release 1.1 adds stand on M5 between them: ``ring_in_engine_number[3:0]`` and
+``ring_in_data[51:48]`` among the first ring inputs at the west end, ``ring_out_data[51:48]`` among the last ring
+outputs at the east end, and no pin of release 1.0 moved.
 ``clk`` is on M5 at x = 142.716 um and ``ring_clk`` on M5 at x = 147.420 um.
 
 Supply
@@ -63,9 +68,9 @@ Below M9 the straps reach the partitions' M6 pins through one 2 um M8 strap a ra
 =========== ================================= =================================== ====================
 Rail        Bundle centres (x, um)            Strap centres (x, um)               Source
 =========== ================================= =================================== ====================
-VDD         37.716 + 50 k, k = 0 to 5         bundle centre -6.4, 0 and +6.4      LEF, run 31
-VSS         12.716 + 50 k, k = 0 to 5         bundle centre -6.4, 0 and +6.4      LEF, run 31
-bump rows   y = 25 + 50 k um, k = 0 to 7      one feed point on each strap        sign-off, run 30
+VDD         37.716 + 50 k, k = 0 to 5         bundle centre -6.4, 0 and +6.4      LEF, run 43
+VSS         12.716 + 50 k, k = 0 to 5         bundle centre -6.4, 0 and +6.4      LEF, run 43
+bump rows   y = 25 + 50 k um, k = 0 to 7      one feed point on each strap        sign-off, run 42
 =========== ================================= =================================== ====================
 
 The last VDD bundle has only its two western straps, because the third would lie outside the outline.
@@ -87,8 +92,8 @@ What the engine takes is smaller, and the rest is yours:
 Drop, % of 0.63 V at SS       Limit at     VDD             VSS             Run
                               1.25 x load  at 1.25 x load  at 1.25 x load
 ============================= ============ =============== =============== =====================
-partition                     0.5          0.38            0.40            30 (0.302% and 0.316%)
-engine grid, at the bumps     2.5          1.62            1.88            30 (1.295% and 1.501%)
+partition                     0.5          0.38            0.40            42 (0.302% and 0.316%)
+engine grid, at the bumps     2.5          1.62            1.88            42 (1.295% and 1.501%)
 engine in total               3.0          2.00            2.27            computed
 left to the chip              \-           1.00 (6.3 mV)   0.73 (4.6 mV)   computed
 ============================= ============ =============== =============== =====================
@@ -97,7 +102,7 @@ The engine's figures are those of the sign-off's own drop analysis, which feeds 
 ``signoff/obe_engine.toml``, takes each partition at the 45.50 mW of its own sign-off run, injected at the
 partition's middle, and uses the kit's sheet resistance on M7 to M9.
 The project's own drop script, which spreads each partition's current over its supply pins and uses the extraction
-rules' lower resistance on M8 and M9, gives 0.695% and 0.622% on the same layout (run 30).
+rules' lower resistance on M8 and M9, gives 0.695% and 0.622% on the same layout (run 42).
 Neither counts the bumps' own resistance or your grid.
 
 Clocks
@@ -114,7 +119,7 @@ both           10 ns     scan shift
 The engine's own trees start at its clock pins.
 Its registers see each clock edge later than the pin by the insertion delay below, which the Liberty views carry as
 the earliest and latest register of each clock.
-``make handoff-check`` reads the figures from the views of run 31, at a rising edge with 0 ps transition at the
+``make handoff-check`` reads the figures from the views of run 43, at a rising edge with 0 ps transition at the
 pin; the Liberty tables give them for other transitions.
 
 ======== ============== ================ ================ ================ ================
@@ -127,7 +132,7 @@ FF       0.77 V, 0 C    211.9 ps         259.3 ps         133.1 ps         141.5
 ======== ============== ================ ================ ================ ================
 
 The engine's sign-off gives the mean clock arrival at its registers as 456 ps at SS and 257 ps at FF, with every
-port register within 14.8 ps of that mean (run 30).
+port register within 14.8 ps of that mean (run 42).
 
 The port budgets below count from that mean arrival, as if the feed decoder's output registers and the trigger
 block's input registers were clocked at the same moment as the engine's port registers.
@@ -229,7 +234,7 @@ both ends.
 Port timing
 -----------
 
-The functional constraints (``obe_engine.func.sdc``) give each port group the time left outside the engine,
+The functional constraints give each port group the time left outside the engine,
 counted from the mean clock arrival at the engine's registers:
 
 =============================================== ====== ============ ============ ===== ========================
@@ -239,8 +244,9 @@ Ports                                           Dir    Clock        Outside, max
 ``feed_tready``                                 out    ``clk``      450 ps       0     5 fF
 ``tob_tvalid``, ``tob_tdata[127:0]``            out    ``clk``      500 ps       0     10 fF
 ``tob_tready``                                  in     ``clk``      500 ps       0     ``BUFx4_ASAP7_75t_R``
-``ring_in_valid``, ``ring_in_data[47:0]``       in     ``ring_clk`` 5 ns         0     ``BUFx4_ASAP7_75t_R``
-``ring_out_valid``, ``ring_out_data[47:0]``     out    ``ring_clk`` 5 ns         0     5 fF
+``ring_in_valid``, ``ring_in_data[51:0]``       in     ``ring_clk`` 5 ns         0     ``BUFx4_ASAP7_75t_R``
+``ring_in_engine_number[3:0]``                  in     ``ring_clk`` 5 ns         0     ``BUFx4_ASAP7_75t_R``
+``ring_out_valid``, ``ring_out_data[51:0]``     out    ``ring_clk`` 5 ns         0     5 fF
 ``scan_in``, ``scan_out`` of the ``clk`` chains both   ``clk``      555 ps       0     as above
 ``scan_in``, ``scan_out`` of the ring chains    both   ``ring_clk`` 2.5 ns       0     as above
 =============================================== ====== ============ ============ ===== ========================
@@ -248,15 +254,17 @@ Ports                                           Dir    Clock        Outside, max
 The feed budget is short because the decoder abuts the west edge, and the top-of-book budget allows for the channel
 between the engine and the trigger block (*Glaucous-OBE plan*, section Constraints).
 A minimum of 0 means that your logic must hold the data until the engine's registers have seen the edge.
-In the shift constraints (``obe_engine.shift.sdc``) both clocks run at 10 ns and every scan port has 2.5 ns.
+In the shift constraints both clocks run at 10 ns and every scan port has 2.5 ns.
+``ring_in_engine_number`` is tied by your chip, but the engine compares it with each frame in every ring cycle, so it
+takes the ring inputs' budget rather than a static exception.
 
 Each budget is written as ``set_input_delay`` or ``set_output_delay`` with ``-clock`` and ``-reference_pin``, where
-the reference pin is the register clock pin nearest the mean arrival.
-The SDC finds that pin with ``at_mean_arrival``, a procedure of the sign-off installation that it sources from
-``/opt/signoff/sdc.tcl``.
-You need that file, or an equivalent procedure, to read the engine's SDC in your own tools.
-Set ``::clock_tree_built`` to 1 before you read it with the routed netlist and parasitics, or the procedure gives
-``-clock`` alone and the budgets count from the clock pin instead.
+the reference pin is the register clock pin nearest the mean arrival, which differs between corners.
+The hand-off's constraints are plain SDC, one file for each level, mode and corner (``obe_engine_SS.func.sdc`` and
+so on), with every budget resolved to the numbers of the sign-off: each was written from a timing session on the
+final layout with the sign-off's extraction and libraries.
+The repository's own constraints compute the reference pin with a procedure of the sign-off installation and read
+run-time switches, and you need neither.
 Both SDC files also set 33 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and nets, and 10% on the
 SRAMs.
 Paths between ``clk`` and ``ring_clk`` and from the reset ports carry a maximum delay of 1.0 ns and no hold check.
@@ -267,8 +275,8 @@ corner, except ``feed_tdata[127:124]``, which the engine ignores, and ``tob_tdat
 ``rst_n`` and ``ring_rst_n`` have a setup arc only, from the 1.0 ns bound inside.
 ``scan_en`` and ``test_mode`` have no arcs, because the views were written with both at 0.
 
-Against these constraints the engine has +79.6 ps of setup slack at SS and +13.3 ps of hold slack at FF, and flat
-timing across both levels finds no negative slack (run 30).
+Against these constraints the engine has +44.7 ps of setup slack at SS and +13.4 ps of hold slack at FF, and flat
+timing across both levels finds no negative slack (run 42).
 
 Scan
 ----
@@ -276,7 +284,7 @@ Scan
 The engine has full scan in 14 chains, each on one clock, so no chain needs a lockup latch between clocks
 (*Glaucous-OBE plan*, section Scan).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
-The lengths are traced in the final netlists, and run 30 shifted every chain of both levels without a wrong bit:
+The lengths are traced in the final netlists, and run 42 shifted every chain of both levels without a wrong bit:
 
 ============================= ============ ===================== ============
 Chains                        Clock        Registers             Flops each
@@ -285,19 +293,20 @@ Chains                        Clock        Registers             Flops each
 1, 4, 7, 10                   ``clk``      partition 0 to 3      4,499
 2, 5, 8, 11                   ``ring_clk`` partition 0 to 3      92
 12                            ``clk``      top                   5,312
-13                            ``ring_clk`` top                   96
+13                            ``ring_clk`` top                   121
 ============================= ============ ===================== ============
 
 Chain 3p and 3p + 1 belong to ``u_partition_p``, and chain 3p + 2 is its ring chain.
-Chains 1, 4, 7 and 10 hold an odd number of inversions, so a pattern leaves them inverted; your test program must
-expect the complement at ``scan_out`` of those chains.
+Chains 1, 4, 7, 10 and 13 hold an odd number of inversions, so a pattern leaves them inverted; your test program
+must expect the complement at ``scan_out`` of those chains.
+Chain 13 holds 96 flops in release 1.0 and 121 in release 1.1, whose ring registers were added to it.
 The longest chain, 12, needs 5,312 shift cycles a load, 53.1 us at 10 ns.
 
 Hold ``scan_en`` and ``test_mode`` at 1 to shift, and run both clocks at 10 ns.
 ``scan_en`` is the test enable of every clock gate, so every gate passes its clock while it is 1.
 ``test_mode`` holds the synchronised resets inactive, so the reset pins cannot disturb shift or capture.
 Both are 0 in operation, and the engine's constraints assume that they change only between test phases.
-Sign-off timed shift at +617.6 ps of setup slack at SS (run 30).
+Sign-off timed shift at +617.4 ps of setup slack at SS (run 42).
 
 Power
 -----
@@ -311,18 +320,18 @@ The SRAM figures are the macros' Liberty power at the simulated accesses.
 Load       Standard cells,  SRAMs, SS        Total, SS        Standard cells,  SRAMs, TT        Total, TT
            SS                                                 TT
 ========== ================ ================ ================ ================ ================ ================
-full load  75.10 mW         56.31 mW         131.41 mW        90.83 mW         56.31 mW         147.14 mW
-partial    25.67 mW         19.89 mW         45.57 mW         29.64 mW         19.89 mW         49.54 mW
-idle       2.43 mW          2.84 mW          5.27 mW          0.83 mW          2.84 mW          3.67 mW
+full load  75.13 mW         56.31 mW         131.44 mW        90.85 mW         56.31 mW         147.17 mW
+partial    25.69 mW         19.89 mW         45.58 mW         29.66 mW         19.89 mW         49.55 mW
+idle       2.44 mW          2.84 mW          5.28 mW          0.84 mW          2.84 mW          3.68 mW
 ========== ================ ================ ================ ================ ================ ================
 
-The SS figures are from ``make power`` in run 30, and the TT figures from ``make power-tt`` in run 32, on the same
-activity and parasitics with the kit's TT libraries.
-In the standard cells idle is 3.24% and partial load 34.19% of full load at SS (run 30).
+The SS figures are from ``make power`` in run 42, and the TT figures from ``make power-tt`` in run 45, on the same
+layout, activity and parasitics with the kit's TT libraries.
+In the standard cells idle is 3.25% and partial load 34.19% of full load at SS (run 42).
 At TT the standard cells take more at load than at SS, because switching power grows with the supply (0.70 V
 against 0.63 V), and less at idle, where leakage dominates and falls with temperature.
 
-The sign-off's own power check gives the engine 203.0 mW at SS over the workload's full-rate window (run 30).
+The sign-off's own power check gives the engine 203.0 mW at SS over the workload's full-rate window (run 42).
 It counts each partition at the 45.50 mW of the partition's own sign-off run, and adds to every SRAM's Liberty power
 the full-access power that the specification gives for the drop analysis (3.5 mW for each 256x128 and 2 mW for each
 256x64 macro), 71 mW over the 22 SRAMs.
@@ -348,14 +357,15 @@ timing         ``obe_engine_SS.lib``,             extracted models of the routed
                ``obe_engine_FF.lib``
 netlist        ``obe_engine.v``                   the top, with four instances of ``obe_partition``
 parasitics     ``obe_engine.spef``                the top's wires, from one extraction with the kit's rules
-constraints    ``obe_engine.func.sdc``,           operation and scan shift
-               ``obe_engine.shift.sdc``
+constraints    ``obe_engine_SS.func.sdc``,        operation and scan shift at each corner, plain SDC with
+               ``obe_engine_SS.shift.sdc``,       the budgets resolved to the sign-off's numbers
+               and the same for TT and FF
 lists          ``MANIFEST``, ``SHA256SUMS``       view, level, corner, size and sha256 of every file
 ============== ================================== ======================================================
 
 The partition's folder holds the same views under ``obe_partition``.
-The Liberty views are the only views that depend on the corner, and each names its corner in its file name.
-The netlist, the parasitics and the constraints serve every corner.
+The Liberty views and the constraints depend on the corner, and each names its corner in its file name.
+The netlist and the parasitics serve every corner.
 
 ==== ============== ============================================================================
      PVT            Liberty views
@@ -377,16 +387,21 @@ fresh timing session for each corner, reads the LEF and Liberty of both levels.
 It compares every pin's name, direction and bus width in the LEF, the Liberty and the netlist's port list, links a
 small wrapper that instantiates ``obe_engine`` with every port, and checks that each feed, top-of-book and ring port
 has its arcs.
+It reads every hand-off SDC and fails on one that sources a file or holds anything but SDC commands.
+Then, for each level, mode and corner, it reads the netlist, the sign-off's extraction and that SDC in a fresh
+session with no helper and no run-time switches, and compares the worst setup and hold slack with the sign-off's
+figures, within 1 ps; it also times the hand-off SPEF and fails on negative slack there.
 A missing view, a file it cannot read, a warning from the tool or a crash fails it, and it ends with one PASS or
 FAIL line.
 ``make handoff-check-negative`` plants a LEF without ``ring_in_valid``, a missing corner, a Liberty without the arcs
-of ``tob_tvalid`` and a truncated Liberty, and passes only if the check fails on each.
+of ``tob_tvalid``, a truncated Liberty, an SDC that sources a file and an SDC with 10 ps more setup uncertainty, and
+passes only if the check fails on each.
 The check repeats none of the sign-off.
 
 Open items and estimates
 ------------------------
 
-Both levels give SIGNOFF PASS (run 30) and again with ``--release`` (run 31), and ``signoff/pending`` is empty:
+Both levels give SIGNOFF PASS (run 42) and again with ``--release`` (run 43), and ``signoff/pending`` is empty:
 no check of the sign-off is open.
 
 These figures rest on estimates or were not checked:
@@ -395,6 +410,9 @@ These figures rest on estimates or were not checked:
 * The drop assumes the bump rows above and leaves out the bumps' own resistance and your grid.
 * The power runs have no delays and start from one random state.
 * Scan capture was not simulated, only shift.
-* The engine's SDC needs the sign-off installation's ``at_mean_arrival``.
+* The hand-off SPEF is the flow's extraction, not the sign-off's, and gives up to 6.2 ps less setup slack (partition,
+  func, SS); the hand-off SDCs were read only by OpenROAD, which wrote them.
+* The sign-off times with copies of the kit's sequential libraries whose clock gate arcs lack their ``when``
+  condition; with the kit's own libraries the shift mode's slack differs.
 * The clock insertion delays are those of the views, and no chip-level tree has been built against them.
-* Engines on one plain ring chain cannot be told apart, as described in section Register ring.
+* A chip that changes an engine number while the ring runs, or ties two engines to one number, is not tested.

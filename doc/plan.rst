@@ -635,10 +635,14 @@ scan shift              ``make scan-shift``     a pattern through every chain of
 reset in four states    ``make reset-xcheck``   no control output unknown after reset, RTL and final netlists
 ======================= ======================= ================================================================
 
-``make signoff`` builds both levels to GDS, writes their views, runs the command on each level with the figures
-recorded, and then runs these scripts.
-``make handoff`` gathers the GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and constraints of both levels in
-``build/handoff``.
+Release 1.1's top is judged by its own configuration, ``signoff/obe_engine_eco.toml``, with the same limits and a
+frozen table against release 1.0's routed top: the outline, every released pin and cell, the clock tree and the
+straps on M8 and M9 must be unchanged.
+``make signoff`` builds every level to GDS, release 1.0's top and the ECO on it included, writes their views, runs
+the command on the partition and on release 1.1's top with the figures recorded, and then runs these scripts on
+release 1.1.
+``make handoff`` gathers the GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and plain SDC of the partition and
+release 1.1's top in ``build/handoff``.
 
 RTL freeze
 ----------

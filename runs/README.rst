@@ -3,6 +3,24 @@ Runs
 
 Every run that decided something has a record in this folder.
 The table lists the runs in order, with the commit whose files they used.
+
+Releases
+--------
+
+======= ================ ================ ================================================================
+Release Figures' commit  Release commit   Runs
+======= ================ ================ ================================================================
+1.0     c9ecb79          aaba54d          30 (``make signoff``), 31 (``--release`` and hand-off)
+1.1     f834309          RELEASE_COMMIT   42 (``make signoff``), 43 (``--release`` and hand-off)
+======= ================ ================ ================================================================
+
+The figures' commit holds the design, flow and sign-off files that gave a release's figures, and the release commit
+adds its documents; the commits between them change only documents, records and ``runs/signoff.csv``.
+Release 1.1's top is built from release 1.0's routed top, so its figures' commit rebuilds both releases' layouts.
+
+Layout runs
+-----------
+
 Slack is at SS with the functional constraints (hold at FF once extracted), in ps.
 Placement slack is with ideal clocks, OCV derates, uncertainty, scan flops and clock gates in.
 
@@ -29,8 +47,14 @@ Run  Commit   Level         Stage         Cells   WNS     TNS    Hold   Overflow
 27   95c3d90  obe_engine    sign-off      20,504  +79.6   0      +13.3  0        0      117,812    closure (open: mutants)
 30   c9ecb79  obe_partition sign-off      42,585  +52.0   0      +12.7  0        0      24,898     closure (make signoff, PASS)
 30   c9ecb79  obe_engine    sign-off      20,504  +79.6   0      +13.3  0        0      117,812    closure (make signoff, PASS)
+36   582b0b1  obe_engine    ECO route     20,745  +43.3   0      +13.5  \-       0      117,812    engine number ECO (flow)
+37   582b0b1  obe_engine    ECO sign-off  20,745  +44.7   0      +13.4  \-       0      117,812    engine number ECO (partial)
+42   f834309  obe_partition sign-off      42,585  +52.0   0      +12.7  0        0      24,898     engine number ECO (PASS)
+42   f834309  obe_engine    ECO sign-off  20,745  +44.7   0      +13.4  0        0      117,812    engine number ECO (PASS)
 ==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
 
+Rows of release 1.1's top carry ``ECO`` in the stage and are judged by ``signoff/obe_engine_eco.toml``; run 36's
+slack is the flow's own.
 Cells are logic cells as sign-off's size check counts them, and the area is the die once a layout exists, the
 synthesised cell and macro area before.
 Synthesis slack is the report's, with ideal clocks and wires by fan-out, before any buffering.
@@ -74,4 +98,32 @@ Run  Commit   Result
 33   c9ecb79  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside run 30: 13 passed, 0 failed, 25 min
 34   0aceff7  ``bash .ci/run`` in a fresh clone of the release documents with an empty HOME: 13 passed, 0 failed,
               25 min
+35   aaba54d  ``eqcheck`` of run 30's top netlist against the top RTL with ``tob_tx`` selecting entry 2, 1, 0 or zero
+              at read pointer 3: INCONCLUSIVE each, so the released gates choose a value of their own (engine number ECO)
+36   582b0b1  the ECO stage on run 30's routed top, in five attempts: 2 pins off track, a loaded scan enable leaf,
+              5,536 router violations with copied cones, -309.5 ps before the setup round, then +43.3 ps and +13.5 ps
+              with 0 violations; ``eqcheck`` proves its final netlist equal to the patched RTL (engine number ECO)
+37   582b0b1  on run 36's layout: the command's frozen, rtl, equiv, crossings, slack, electrical, clocks, placement,
+              routing, macros, structure, corners, parasitics, sdc, constrained and exceptions checks pass (clocks after
+              the leaf copy, 62.3 ps of clock slew before); flat timing, power, drop, scan and reset checks and the
+              gating bench pass on release 1.1 (engine number ECO)
+38   c085f09  release 1.1's benches: 12 main runs in 4.5 s and the chain run pass; the command's design, bench,
+              coverage (99.61% lines, 99.55% branches) and mutants (27 of 30, control 17 of 20) pass; seven planted
+              RTL faults each fail ``ring`` or ``ring_reset`` and the chain run (engine number ECO)
+39   c9ecb79  rebuilds of 26ccf64 (run 20's commit) and of c9ecb79 with the grid of run 20 and without: worst engine
+              setup +114.6 ps, +116.2 ps and +79.1 ps by the same timing (engine number ECO)
+40   793917c  streams of run 30's DEFs twice, and two rebuilds of both levels' views: GDS, LEF, Liberty, netlist and
+              SPEF equal byte for byte, the GDS equal to the release's once its dates are zeroed (engine number ECO)
+41   74287dd  ``make handoff``, ``make handoff-check`` with plain SDC on run 30's build: 12 resolved SDCs, each within
+              0.000 ps of the sign-off's worst setup and hold; ``make handoff-check-negative`` fails on six planted
+              faults (engine number ECO)
+42   f834309  ``make signoff`` in a fresh clone beside the locked limits: ``obe_partition`` and ``obe_engine_eco`` (release
+              1.1's top) SIGNOFF PASS; flat timing, power, drop, scan, reset and gating checks on release 1.1 all pass;
+              ``runs/signoff.csv`` recorded (engine number ECO)
+43   f834309  ``signoff run --release`` of both levels on run 42's build: SIGNOFF PASS each; ``make handoff`` with plain
+              SDC, ``make handoff-check`` and ``make handoff-check-negative`` (engine number ECO)
+44   f834309  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside run 42: 18 passed, 0 failed, 39 min
+45   f834309  ``make power-tt-eco``, ``make power-negative-eco`` on release 1.1's layout (the same as run 42's): full
+              load 90.85 mW, partial 29.66 mW, idle 0.84 mW in the standard cells at TT; every planted fault fails its
+              check (power)
 ==== ======== =========================================================================================================

@@ -1,12 +1,15 @@
 Power, SRAM enables and Vt mix of the final engine
 ==================================================
 
-At SS (0.63 V, 100 C) the engine draws 131.4 mW at full load, 45.6 mW with one partition busy and 5.3 mW idle,
-standard cells and SRAMs together.
-In the standard cells idle is 3.24% and partial load 34.19% of full load, against limits of 15% and 50%.
-The figures are from ``make power`` in the closing ``make signoff`` (run 30), on the final netlists of both levels
-and their extracted wires after the hold ECO, and the TT figures from ``make power-tt`` on the same build (run 32).
-``make power-negative`` runs the planted faults.
+At SS (0.63 V, 100 C) release 1.1's engine draws 131.4 mW at full load, 45.6 mW with one partition busy and 5.3 mW
+idle, standard cells and SRAMs together.
+In the standard cells idle is 3.25% and partial load 34.19% of full load, against limits of 15% and 50%.
+The figures are from ``make power`` in the closing ``make signoff`` of release 1.1 (run 42), on the final netlists of
+the partition and of release 1.1's top with their extracted wires, and the TT figures from ``make power-tt`` on the
+same layout (run 45).
+``make power-negative`` runs the planted faults (run 45).
+Release 1.0's figures (runs 30 and 32) are given beside them where they differ; the ECO added 372 cells to the top
+and 0.03 mW at full load.
 
 Activity
 --------
@@ -40,11 +43,12 @@ Level                          Full, SS     Partial, SS  Idle, SS     Full, TT  
 ============================== ============ ============ ============ ============ ============ ============
 partition, standard cells      16.53-16.59  0.55 (15.89) 0.47-0.48    19.98-20.07  0.20 (19.25) 0.11
 partition, SRAMs               12.80        0.64 (12.86) 0.64         12.80        0.64 (12.86) 0.64
-top, standard cells            8.86         8.15         0.53         10.73        9.80         0.40
+top, standard cells            8.88         8.16         0.54         10.75        9.81         0.40
 top, SRAMs                     5.11         5.10         0.26         5.11         5.10         0.26
-engine, standard cells         75.10        25.67        2.43         90.83        29.64        0.83
+engine, standard cells         75.13        25.69        2.44         90.85        29.66        0.84
 engine, SRAMs                  56.31        19.89        2.84         56.31        19.89        2.84
-engine, total                  131.41       45.57        5.27         147.14       49.54        3.67
+engine, total                  131.44       45.58        5.28         147.17       49.55        3.68
+release 1.0, engine total      131.41       45.57        5.27         147.14       49.54        3.67
 ============================== ============ ============ ============ ============ ============ ============
 
 All figures are in mW.
@@ -102,18 +106,18 @@ SRAM                        Enabled cycles   Reads            Writes           E
 =========================== ================ ================ ================ ========================
 
 Every SRAM was enabled in the RTL only in cycles with an access, and its enables and writes at the netlist's macro
-pins equal its accesses and writes in the RTL, for all 22 (run 30).
+pins equal its accesses and writes in the RTL, for all 22 (run 42).
 
 Vt mix and floorplan
 --------------------
 
-The counts leave out tap, fill and decap cells and take every other cell of each level's final DEF (run 30).
+The counts leave out tap, fill and decap cells and take every other cell of each level's final DEF (run 42).
 
 ============== ======== =============== =============== ============
 Level          Cells    RVT             LVT             SLVT
 ============== ======== =============== =============== ============
 obe_partition  52,155   39,949 (76.6%)  11,297 (21.7%)  909 (1.7%)
-obe_engine top 27,543   20,483 (74.4%)  6,564 (23.8%)   496 (1.8%)
+obe_engine top 27,895   20,542 (73.6%)  6,850 (24.6%)   503 (1.8%)
 ============== ======== =============== =============== ============
 
 The partition's utilisation is 57.6% after routing: 7,900.5 um2 of cells (taps included, fill and decap left out)
@@ -124,8 +128,8 @@ Both channels of the engine are 9.72 um wide, against 12 um, and the spine betwe
 Planted faults
 --------------
 
-``make power-negative`` plants each fault below, and each check fails on it (run 32, on run 30's build at
-c9ecb79):
+``make power-negative`` plants each fault below, and each check fails on it (run 32 on release 1.0's build, and run 45
+on release 1.1's):
 
 ==================================================== ==========================================================
 Fault                                                Check that fails

@@ -25,6 +25,32 @@ obe_engine,setup_slack_ns,0.079648
 obe_engine,synth_cells,20529
 obe_engine,timed_endpoints,23974
 obe_engine,wire_length_um,259179
+obe_engine_eco,bench_bank_utilisation_pct,73
+obe_engine_eco,bench_best_update_latency_cycles,13
+obe_engine_eco,bench_engine_updates_per_kcycle,1000
+obe_engine_eco,bench_header_utilisation_pct,85
+obe_engine_eco,bench_idle_end_ns,5372
+obe_engine_eco,bench_idle_start_ns,924
+obe_engine_eco,bench_partial_end_ns,6350
+obe_engine_eco,bench_partial_start_ns,1902
+obe_engine_eco,bench_partition_updates_per_kcycle,573
+obe_engine_eco,bench_walk_contexts,12
+obe_engine_eco,bench_workload_end_ns,8877
+obe_engine_eco,bench_workload_start_ns,4428
+obe_engine_eco,cell_area_um2,4095.49
+obe_engine_eco,core_area_um2,116371
+obe_engine_eco,die_area_um2,117812
+obe_engine_eco,excepted_endpoints,224
+obe_engine_eco,exceptions,16
+obe_engine_eco,hold_slack_ns,0.013432
+obe_engine_eco,max_delays_ns,1
+obe_engine_eco,partition_rate_per_16_contexts,764
+obe_engine_eco,period_ns,1.111
+obe_engine_eco,power_mw,202.982
+obe_engine_eco,setup_slack_ns,0.044727
+obe_engine_eco,synth_cells,20770
+obe_engine_eco,timed_endpoints,24082
+obe_engine_eco,wire_length_um,265159
 obe_partition,bench_bank_utilisation_pct,73
 obe_partition,bench_best_update_latency_cycles,13
 obe_partition,bench_engine_updates_per_kcycle,1000

@@ -8,81 +8,120 @@ It is built in ASAP7 for 900 MHz (1.111 ns) at SS (0.63 V, 100 C).
 One book partition, `obe_partition`, which owns 128 series in five SRAMs, is hardened once and placed four times
 around a spine of top logic, `obe_engine`, which holds two more SRAMs for the top of book of every series.
 
-![Routed engine: four mirrored partitions around the spine, M7 and M9 straps](doc/images/obe_engine.png)
+![Routed engine of release 1.1: four mirrored partitions around the spine, M7 and M9 straps](doc/images/obe_engine_eco.png)
 
-The picture shows the routed engine (placement density shaded, the M7 and M9 supply straps drawn), made by
-`make images`.
+The picture shows the routed engine of release 1.1 (placement density shaded, the M7 and M9 supply straps drawn),
+made by `make images-eco`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 of `obe_engine` is signed off: the closing `make signoff` (run 30, commit c9ecb79) gives
-SIGNOFF PASS for `obe_partition` and for `obe_engine`, and every check of the project's own passes.
-Both levels give SIGNOFF PASS again with `--release` (run 31), and `signoff/pending` is empty.
-The RTL was frozen again at commit 93ef885, when the node store began to serve reads ahead of queued writes (*Glaucous-OBE plan*,
-section RTL freeze).
-The integration notes (*Glaucous-OBE integration*) tell a chip team how to place, supply, clock, reset, test and time the
-engine, and `make handoff` gathers its views.
+| Release | Figures' commit | Release commit | Runs | State |
+|---|---|---|---|---|
+| 1.0 | c9ecb79 | aaba54d | 30 (`make signoff`), 31 (`--release`, hand-off) | both levels SIGNOFF PASS |
+| 1.1 | f834309 | named in *Runs*, section Releases | 42 (`make signoff`), 43 (`--release`, hand-off) | both levels SIGNOFF PASS |
 
-Every figure names the run that gave it, and the table of runs (*Runs*) lists them.
-Run 30 is `make signoff` from a clean checkout of commit c9ecb79: it rebuilt both levels to GDS, ran
-the sign-off of each with `--record` and every check of the project's own, and wrote `runs/signoff.csv`
-(*Closure of both levels*).
-Later commits change only documents and records, so the figures stand for the release commit, tagged `v1.0`.
-Run 31 ran both levels again with `--release` and built and checked the hand-off views on run 30's build; its record
-lists every view with its size and checksum (*Closure of both levels*, section Release runs).
+A release is named by two commits: the one whose design, flow and sign-off files gave its figures, and the one that
+adds its documents; the commits between them change only documents, records and `runs/signoff.csv`.
+The repository holds no tags.
+
+## Release 1.1
+
+Release 1.1 gives every engine a number on the register ring, so that one daisy-chained ring reaches all 16 engines
+of the chip, and hands off plain SDC.
+It is signed off: run 42, `make signoff` from a clean checkout of commit f834309 with the locked limits beside it,
+gives SIGNOFF PASS for `obe_partition` and for `obe_engine_eco`, the configuration of release 1.1's top, and every
+check of the project's own passes.
+Run 43 gives SIGNOFF PASS for both with `--release`, and builds and checks the hand-off views.
+The commits after f834309 change only documents, records and `runs/signoff.csv`, which run 42 wrote.
+
+What changed since release 1.0:
+
+- Each engine reads its number from `ring_in_engine_number[3:0]`, which the chip ties, and the ring frame gains an
+  engine field in bits [51:48], so the ring ports are 52 bits wide. A request is answered by the engine of that
+  number and passed unchanged by every other (*Glaucous-OBE interface*, section Register ring). The plan was
+  reviewed again with the requirements only (G1 to G7 in *Glaucous-OBE design review*).
+- The top-of-book store is read without an index past its end, so synthesis prints no SV-276 for release 1.1's top.
+- The change is confined to the top. `rtl/` and `tb/` stay release 1.0's, so that `make` rebuilds release 1.0's
+  routed top, and the change is the patches in `eco/` (RTL frozen at 406f843). Release 1.1's top is a functional
+  ECO on that database (`flow/eco_engine.tcl`): 352 cells added, 2 resized, none removed or moved, 681 nets routed
+  again, and the outline, every released pin, the clock tree and the M8 and M9 straps unchanged, which the
+  sign-off's `frozen` check confirms (*Engine number ECO of the top*). `eqcheck` and the sign-off's `equiv` and
+  `rtl` checks prove the final netlist equal to the patched RTL. The partition's RTL, layout and views are release
+  1.0's.
+- `make handoff` writes plain SDC, resolved to the sign-off's numbers, and `make handoff-check` times the final
+  netlists with it against the sign-off; the GDS is written without dates, so every hand-off view rebuilds byte
+  for byte (H1 and H5).
+
+| Figure | Release 1.0 (run 30) | Release 1.1 (run 42) |
+|---|---|---|
+| Partition: logic cells, setup at SS, hold at FF, port registers from the mean | 42,585, +52.0 ps, +12.7 ps, 10.8 ps | the same |
+| Top: logic cells, placed cells | 20,504, 27,543 | 20,745, 27,895 |
+| Top: setup at SS, hold at FF | +79.6 ps, +13.3 ps | +44.7 ps, +13.4 ps |
+| Top: port registers from the mean | 14.8 ps | 14.8 ps |
+| Standard-cell power at SS: full, partial, idle | 75.10, 25.67, 2.43 mW | 75.13, 25.69, 2.44 mW |
+| Engine power (sign-off) | 203.0 mW | 203.0 mW |
+| Drop at the bumps (sign-off), VDD and VSS | 1.295%, 1.501% | 1.295%, 1.501% |
+
+The top's setup slack falls by 34.9 ps because the new select on the top-of-book data registers lies on the
+`tob_tready` cone, which has been the top's worst path since the grid was strengthened (*Engine number ECO of the
+top*, section Engine setup slack since run 20).
 
 | Target (SS, 0.63 V, 100 C) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, partition | 1.111 ns | setup +52.0 ps, hold +12.7 ps, both modes, all corners, extracted | 30 | met |
-| Core clock, engine | 1.111 ns | setup +79.6 ps, hold +13.3 ps, both modes, all corners, extracted | 30 | met |
-| Flat timing across the levels | no negative slack | setup +45.6 ps (inside a partition), +82.7 ps (across its edge), +72.5 ps (top) at SS; hold +13.1, +72.6, +12.7 ps at FF | 30 | met |
-| Ring and scan shift clocks | 10 ns | shift setup +650.7 ps (partition), +617.6 ps (engine) | 30 | met |
-| Port budgets | feed 450 ps, top of book 500 ps, ring 5 ns | met in both modes at every corner | 30 | met |
-| Clock at port registers | within 5% of the period (55 ps) | partition 10.8 ps, engine 14.8 ps from the mean | 30 | met |
-| Engine rate | at least 1,000 updates per 1,000 cycles | 1,000 | 30 | met |
-| Partition rate | at least 31.25 x contexts (375 at 12) | 573 (764 scaled to 16 contexts, goal 500) | 30 | met |
-| Best-update latency | at most 14 cycles | 13 (delete of the best), 10 (add or modify at the best), `latency` run | 30 | met |
+| Core clock, partition | 1.111 ns | setup +52.0 ps, hold +12.7 ps, both modes, all corners, extracted | 42 | met |
+| Core clock, engine | 1.111 ns | setup +44.7 ps, hold +13.4 ps, both modes, all corners, extracted | 42 | met |
+| Flat timing across the levels | no negative slack | setup +45.6 ps (inside a partition), +82.6 ps (across its edge), +68.6 ps (top) at SS; hold +13.1, +72.6, +13.5 ps at FF | 42 | met |
+| Ring and scan shift clocks | 10 ns | shift setup +650.7 ps (partition), +617.4 ps (engine) | 42 | met |
+| Port budgets | feed 450 ps, top of book 500 ps, ring 5 ns | met in both modes at every corner, the engine number ports on the ring budget | 42 | met |
+| Clock at port registers | within 5% of the period (55 ps) | partition 10.8 ps, engine 14.8 ps from the mean | 42 | met |
+| Engine rate | at least 1,000 updates per 1,000 cycles | 1,000 | 42 | met |
+| Partition rate | at least 31.25 x contexts (375 at 12) | 573 (764 scaled to 16 contexts, goal 500) | 42 | met |
+| Best-update latency | at most 14 cycles | 13 (delete of the best), 10 (add or modify at the best), `latency` run | 42 | met |
+| Register ring | 16 engines on one daisy-chained ring | every engine reached: a chain of three engines with running cores answers each request once, passes every other frame unchanged and in order, and leaves requests for missing engines unanswered, through ring resets of one engine | 38, 42 | met |
 | Write forwarding | one cycle, every node address in flight | forwards on the workload (38 of 19,145 node reads, run 26) and in every directed case (1,473 of 107,646 in `races`, run 29), none wrong | 26, 29 | met |
 | Walk contexts | 12 to 20 | 12 | 2: sizing | set |
-| Partition cells | estimate 24,000 | 42,585 logic cells (52,155 placed); the sign-off's size check plans 48,000 and allows 72,000 | 30 | over the estimate, within sign-off |
-| Top cells | estimate 16,000 | 20,504 logic cells (27,543 placed); the sign-off plans 32,000 and allows 48,000 | 30 | over the estimate, within sign-off |
-| All placed cells | about 112,000 | 190,844 logic cells over all levels; 236,163 placed cells (four copies of 52,155 and the top's 27,543, taps and fill aside) | 30 | over the estimate |
-| Partition outline | 1.5:1 at 54% | 128.79 x 193.32 um (24,898 um2, goal 25,000), 53.92% at the floorplan, 57.6% routed | 30 | met |
-| Engine outline, channels | mirrored 2x2, channels at most 12 um | 294.03 x 400.68 um (117,812 um2, goal 118,000), both channels 9.72 um, spine 36.02 um | 30 | met |
-| Layers | partition M1 to M6, top up to M7, M8 and M9 supply only | partition M2 to M6, top M2 to M7 | 30 | met |
-| Vt mix | SLVT at most 25% at each level | partition 1.74%, top 1.80% of cells | 30 | met |
-| Idle power | at most 15% of full load | 3.24% (2.43 of 75.10 mW, standard cells) | 30 | met |
-| Partial-load power | at most 50% of full load | 34.19% (25.67 mW) | 30 | met |
-| SRAM enables | only with an access, on the workload | 0 of 22 SRAMs enabled without an access, in the RTL and at the macro pins | 30 | met |
-| Power at the workload | reported | partition 45.50 mW, engine 203.0 mW with its four partitions (sign-off, over the workload's full-rate window) | 30 | reported |
-| Partition IR drop | 0.4% at the workload (0.5% at 1.25 times) | 0.302% (VDD), 0.316% (VSS) | 30 | met |
-| Engine IR drop at the bumps | 2.0% at the workload (2.5% at 1.25 times) | 1.295% (VDD), 1.501% (VSS) | 30 | met |
-| IR drop of the hierarchy | 3% a rail at 1.25 times full load | VDD (0.302 + 1.295) x 1.25 = 2.00%, VSS (0.316 + 1.501) x 1.25 = 2.27% | 30 | met |
-| Scan | every chain shifts | 14 chains (4,500, 4,499 and 92 flops a partition, 5,312 and 96 in the top), no wrong bit | 30 | met |
-| Reset | no control output unknown after reset | none, RTL and final netlists of both levels | 30 | met |
-| DRC, LVS | no class of error beyond a stock block's | clean at both levels | 30 | met |
-| Coverage | sign-off's bars | partition 99.75% lines, 99.70% branches; engine 99.61%, 99.55% | 30 | met |
-| Mutants | 85% of the draw over all modules | partition 28 of 30 (93.3%), control 18 of 20; engine 26 of 30 (86.7%), control 17 of 20 | 30 | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed), and with `--release` | 30, 31 | met |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed), and with `--release` | 30, 31 | met |
+| Partition cells | estimate 24,000 | 42,585 logic cells (52,155 placed); the sign-off's size check plans 48,000 and allows 72,000 | 42 | over the estimate, within sign-off |
+| Top cells | estimate 16,000 | 20,745 logic cells (27,895 placed); the sign-off plans 32,000 and allows 48,000 | 42 | over the estimate, within sign-off |
+| All placed cells | about 112,000 | 191,085 logic cells over all levels; 236,515 placed cells (four copies of 52,155 and the top's 27,895, taps and fill aside) | 42 | over the estimate |
+| Partition outline | 1.5:1 at 54% | 128.79 x 193.32 um (24,898 um2, goal 25,000), 53.92% at the floorplan, 57.6% routed | 42 | met |
+| Engine outline, channels | mirrored 2x2, channels at most 12 um | 294.03 x 400.68 um (117,812 um2, goal 118,000), both channels 9.72 um, spine 36.02 um | 42 | met |
+| Layers | partition M1 to M6, top up to M7, M8 and M9 supply only | partition M2 to M6, top M2 to M7 | 42 | met |
+| Vt mix | SLVT at most 25% at each level | partition 1.74%, top 1.80% of cells | 42 | met |
+| Idle power | at most 15% of full load | 3.25% (2.44 of 75.13 mW, standard cells) | 42 | met |
+| Partial-load power | at most 50% of full load | 34.19% (25.69 mW) | 42 | met |
+| SRAM enables | only with an access, on the workload | 0 of 22 SRAMs enabled without an access, in the RTL and at the macro pins | 42 | met |
+| Power at the workload | reported | partition 45.50 mW, engine 203.0 mW with its four partitions (sign-off, over the workload's full-rate window) | 42 | reported |
+| Partition IR drop | 0.4% at the workload (0.5% at 1.25 times) | 0.302% (VDD), 0.316% (VSS) | 42 | met |
+| Engine IR drop at the bumps | 2.0% at the workload (2.5% at 1.25 times) | 1.295% (VDD), 1.501% (VSS) | 42 | met |
+| IR drop of the hierarchy | 3% a rail at 1.25 times full load | VDD (0.302 + 1.295) x 1.25 = 2.00%, VSS (0.316 + 1.501) x 1.25 = 2.27% | 42 | met |
+| Scan | every chain shifts | 14 chains (4,500, 4,499 and 92 flops a partition, 5,312 and 121 in the top), no wrong bit | 42 | met |
+| Reset | no control output unknown after reset | none, RTL and final netlists of both levels | 42 | met |
+| DRC, LVS | no class of error beyond a stock block's | clean at both levels | 42 | met |
+| Coverage | sign-off's bars | partition 99.75% lines, 99.70% branches; engine 99.61%, 99.55% | 42 | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | partition 28 of 30, control 18 of 20; engine 27 of 30, control 17 of 20 (by its own bench alone, as at a release) | 42 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed), and with `--release` (29) | 42, 43 | met |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS of release 1.1's top (30 checks passed, `frozen` and `levels` among them), and with `--release` | 42, 43 | met |
+
 
 What is closed and what is open:
 
 - Closed: every target in the table, the sign-off of both levels, the project's own checks (flat timing, power,
-  SRAM enables, Vt mix, drop at the bumps, scan shift, reset, clock gating bench), the hand-off views and their
-  consistency check, and CI (a fresh-clone dry run of the test command at c9ecb79 passed 13 of 13 steps in 25
-  minutes, run 33).
+  SRAM enables, Vt mix, drop at the bumps, scan shift, reset, clock gating bench) on release 1.1, the hand-off
+  views and their check, the findings G1 to G7 and H1 to H5, and CI (a fresh-clone dry run of the test command at
+  f834309 passed 18 of 18 steps in 39 minutes, run 44).
 - Open: nothing in `signoff/pending`.
 - Estimates and weaknesses: the SRAMs have typical-only views (timing with a 10% derate) and no layout, so they are
-  empty cells in DRC and LVS; power comes from zero-delay gate-level runs (no glitch power); four of the engine's 30
-  drawn mutants survive, because they only keep a root gate open or drop a cycle of reset hold and no port shows
-  them; forwarding is rare at the workload's load (38 of 19,145 node reads), and a full write queue to one row is
-  reached only in banks 1 and 2; case c of the forwarding cases meets a queued write in one pair of six at its
-  widest spacing, so a change of timing can leave it with none; the result path takes one result a cycle, so a fill
-  of every series at full rate backs up behind it; a commit starved by reads is not model-checked; engines on one
-  plain ring chain cannot be told apart; the hand-off constraints source the sign-off installation's `sdc.tcl`.
+  empty cells in DRC and LVS; power comes from zero-delay gate-level runs (no glitch power); three of the top's 30
+  drawn mutants survive, all in a partition's busy and reset hold terms, which change only clock power; forwarding
+  is rare at the workload's load (38 of 19,145 node reads), and a full write queue to one row is reached only in
+  banks 1 and 2; case c of the forwarding cases meets a queued write in one pair of six at its widest spacing; the
+  result path takes one result a cycle; a commit starved by reads is not model-checked; the main bench runs the
+  engine with the numbers 5 and 10 and the chain bench with three engines, not 16, and changing an engine number
+  while the ring runs is not tested; the hand-off SPEF is the flow's extraction, up to 6.2 ps more pessimistic in
+  setup than the sign-off's, and the hand-off SDCs were read only by OpenROAD; synthesis of release 1.0's top,
+  which `make` still rebuilds, still prints SV-276.
 - The cell counts lie above the requirements' estimates (24,000 a partition, 16,000 in the top, about 112,000
-  placed in all): the partition has 42,585 logic cells and the top 20,504 (run 30), 190,844 over all levels. The
+  placed in all): the partition has 42,585 logic cells and the top 20,745 (run 42), 191,085 over all levels. The
   walk contexts' flops cause it: each context holds its update and two node rows, and every ASAP7 flop has only an
   inverted output, so mapping with the same polarity adds an inverter a flop (*Context sizing from the first
   synthesis*).
@@ -90,35 +129,46 @@ What is closed and what is open:
 - The partition's utilisation at the floorplan is 53.92% on the frozen outline, against the 54% target, since the
   RTL change of 93ef885 left 42,677 cells where the outline was sized for 43,151.
 
+## Release 1.0
+
+Release 1.0 is signed off by run 30, `make signoff` from a clean checkout of commit c9ecb79 (SIGNOFF PASS for
+`obe_partition` and `obe_engine`), and run 31 (`--release` and the hand-off views); its documents are at aaba54d.
+Its top is still built by `make` from `rtl/`, since release 1.1's top is an ECO on it, and
+`signoff/obe_engine.toml` still judges it.
+Its figures stand in the first column of the table above and in *Closure of both levels*.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of sources, bench, coverage and mutants at both levels, the clock gating bench, the partition's flow through global placement with its checks, equivalence of that netlist, the floorplan and scan checks and their planted faults, and the early sign-off of both levels |
+| `bash .ci/run` | the test command: sign-off of sources, bench, coverage and mutants of the partition and of release 1.0's and 1.1's tops, the clock gating bench, the partition's flow through global placement with its checks, equivalence of that netlist and of release 1.1's synthesized top, the floorplan and scan checks and their planted faults, and the early sign-off of every level |
+| `make eco-sources` | release 1.1's sources: `rtl/` and `tb/` with the patches in `eco/` applied, in `build/eco/src/` |
 | `make bench` | builds the testbench and runs its twelve runs |
 | `make bench-forward`, `make bench-forward-negative` | the forwarding monitor on the workload and the forwarding cases, and the planted forwarding stages that it must catch |
 | `make model-test` | unit tests of the reference model |
 | `make model` | the two Murphi models and their fault variants (outside CI, about 10 minutes) |
-| `make synth-obe_partition`, `make synth-obe_engine` | synthesis of each level |
-| `make equiv-obe_partition`, `make equiv-obe_engine` | equivalence of each level's netlist with the RTL |
+| `make synth-obe_partition`, `make synth-obe_engine`, `make synth-obe_engine_eco` | synthesis of each level; the last is release 1.1's top |
+| `make equiv-obe_partition`, `make equiv-obe_engine`, `make equiv-obe_engine_eco`, `make equiv-obe_engine_eco-final` | equivalence of each level's netlist with its RTL, and of release 1.1's final netlist |
 | `make place` | floorplan, grid, scan, placement and the partition's abstract, both levels |
-| `make final-obe_partition`, `make final-obe_engine` | clock tree, routing, hold ECO, fill, final views and GDS of each level |
-| `make abstract-obe_partition`, `make abstract-obe_engine` | each level's LEF and its Liberty at SS, TT and FF |
-| `make handoff`, `make handoff-check` | GDS, LEF, Liberty, netlist, SPEF and constraints of both levels in `build/handoff/`, and the check that those views agree |
-| `make signoff` | both levels from the committed files to GDS, the sign-off of each, and the checks below (about 75 minutes on eight threads) |
-| `signoff run signoff/LEVEL.toml` | the full sign-off of one level (about 15 minutes for the partition, 30 for the engine) |
+| `make final-obe_partition`, `make final-obe_engine` | clock tree, routing, hold ECO, fill, final views and GDS of the partition and of release 1.0's top |
+| `make final-obe_engine_eco` | release 1.1's top: the ECO stage on release 1.0's routed top, final checks and GDS |
+| `make abstract-obe_partition`, `make abstract-obe_engine`, `make abstract-obe_engine_eco` | each level's LEF and its Liberty at SS, TT and FF |
+| `make handoff`, `make handoff-check`, `make handoff-check-negative` | GDS, LEF, Liberty, netlist, SPEF and plain SDC of the partition and release 1.1's top in `build/handoff/`, the check that those views agree and time as the sign-off did, and its planted faults |
+| `make signoff` | every level from the committed files to GDS, the sign-off of the partition and of release 1.1's top, and the checks below on release 1.1 (about two hours on eight threads) |
+| `signoff run signoff/LEVEL.toml` | the full sign-off of one level (`obe_partition`, `obe_engine_eco` for release 1.1's top, `obe_engine` for release 1.0's) |
 | `make flat-timing` | flat timing across the levels at SS and FF |
 | `make power`, `make power-tt` | standard-cell and SRAM power of the full-load, partial and idle runs at SS (with SRAM enables, Vt mix, utilisation, channels) and at TT |
 | `make ir-engine` | the engine's supply drop from the bumps |
 | `make scan-shift`, `make reset-xcheck` | a pattern through every scan chain, and no unknown control output after reset |
 | `make bench-gating` | the clock gating and reset hold bench |
-| `make images` | the layout pictures in `doc/images/` (generated files) |
+| `make signoff-checks-eco`, `make CHECK-eco` | the checks above on release 1.1's top and benches; without `-eco` they run on release 1.0's |
+| `make images`, `make images-eco` | the layout pictures in `doc/images/` (generated files) |
 
 The build goes to `build/`, which you can make a link to a cache folder.
 `THREADS` sets the thread count of every tool (8 unless given), and layouts repeat exactly for the same count.
 
 You need these installed tools: the sign-off command `signoff`, which is the project's sign-off and judges every
-level by `signoff/obe_partition.toml` and `signoff/obe_engine.toml`; the synthesis, place-and-route, simulation and
+level by `signoff/obe_partition.toml`, `signoff/obe_engine_eco.toml` and `signoff/obe_engine.toml`; the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, whose commands all stand in `tools/`; OpenROAD, Verilator, Yosys,
 KLayout and the ASAP7 platform of the OpenROAD flow scripts in `$FLOW_HOME`; and Debian's `rumur` for `make model`.
 CI installs `pytest` from PyPI for the model's unit tests.
@@ -138,8 +188,9 @@ CI installs `pytest` from PyPI for the model's unit tests.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
-| `tb/` | the self-checking testbench, the gating, scan and reset benches, monitors and the SRAM models |
+| `rtl/` | the RTL, one module per file, as of release 1.0 |
+| `tb/` | the self-checking testbench, the gating, scan and reset benches, monitors and the SRAM models, as of release 1.0 |
+| `eco/` | release 1.1's change to `rtl/` and `tb/`, as patches |
 | `model/` | the reference model, its tests, the directed case generator and the Murphi models |
 | `tests/cases/` | directed cases written by the generator, and planted faults for the flow checks |
 | `constraints/` | constraints of each level by mode |

@@ -121,14 +121,16 @@ Its registers see each clock edge later than the pin by the insertion delay belo
 the earliest and latest register of each clock.
 ``make handoff-check`` reads the figures from the views of run 43, at a rising edge with 0 ps transition at the
 pin; the Liberty tables give them for other transitions.
+The latest ``ring_clk`` register is 8 to 16 ps later than in release 1.0 (249.4 ps at SS), because the side
+registers of release 1.1 hang on a copy of a leaf buffer.
 
 ======== ============== ================ ================ ================ ================
 Corner   PVT            ``clk`` earliest ``clk`` latest   ``ring_clk``     ``ring_clk``
                                                           earliest         latest
 ======== ============== ================ ================ ================ ================
-SS       0.63 V, 100 C  367.1 ps         442.8 ps         229.0 ps         249.4 ps
-TT       0.70 V, 25 C   269.0 ps         326.6 ps         168.2 ps         180.9 ps
-FF       0.77 V, 0 C    211.9 ps         259.3 ps         133.1 ps         141.5 ps
+SS       0.63 V, 100 C  367.1 ps         442.8 ps         229.0 ps         265.2 ps
+TT       0.70 V, 25 C   269.0 ps         326.6 ps         168.2 ps         191.7 ps
+FF       0.77 V, 0 C    211.9 ps         259.3 ps         133.1 ps         149.4 ps
 ======== ============== ================ ================ ================ ================
 
 The engine's sign-off gives the mean clock arrival at its registers as 456 ps at SS and 257 ps at FF, with every
@@ -389,8 +391,8 @@ small wrapper that instantiates ``obe_engine`` with every port, and checks that 
 has its arcs.
 It reads every hand-off SDC and fails on one that sources a file or holds anything but SDC commands.
 Then, for each level, mode and corner, it reads the netlist, the sign-off's extraction and that SDC in a fresh
-session with no helper and no run-time switches, and compares the worst setup and hold slack with the sign-off's
-figures, within 1 ps; it also times the hand-off SPEF and fails on negative slack there.
+session with no sourced procedure and no run-time switches, and compares the worst setup and hold slack with the
+sign-off's figures, within 1 ps; it also times the hand-off SPEF and fails on negative slack there.
 A missing view, a file it cannot read, a warning from the tool or a crash fails it, and it ends with one PASS or
 FAIL line.
 ``make handoff-check-negative`` plants a LEF without ``ring_in_valid``, a missing corner, a Liberty without the arcs

@@ -219,6 +219,12 @@ The views, from the ``MANIFEST`` that ``make handoff`` writes (bytes and SHA-256
    obe_engine/obe_engine_TT.lib           liberty   obe_engine    TT        1048111 bb4cd11fd7a23c4121fbf8dd7cabb515420e9df95fb53b893d15cfbb02562962
    obe_engine/obe_engine_FF.lib           liberty   obe_engine    FF        1040348 e0747a78faaa0e140c8d81e94fd11780b73205e9c76f3f7b003a987c7afc713b
 
+The two GDS checksums above include the time of writing, so no rebuild can match them.
+Since 793917c the GDS is written with zeroed dates: run 40 and the closing run of release 1.1 (run 42) rebuilt
+these layouts and gave ``b81c192043635cb78810df1a7d230ff2f0edb5d86876de1675d6ea5b58e5da21`` for the partition and
+``096f69d1acd1c0883f1546721f052be010ad35a45b3d38182568b7c3432c4704`` for release 1.0's engine, equal to the files
+above once their dates are zeroed; the other views above rebuild byte for byte (run 40).
+
 The clock insertion that the check reads from the engine's views, at a rising edge with 0 ps transition, from the
 earliest to the latest register: ``clk`` 367.1 to 442.8 ps at SS, 269.0 to 326.6 ps at TT and 211.9 to 259.3 ps at
 FF; ``ring_clk`` 229.0 to 249.4, 168.2 to 180.9 and 133.1 to 141.5 ps.

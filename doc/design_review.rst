@@ -377,8 +377,9 @@ Review of release 1.0's hand-off
    * - H5
      - low
      - The GDS header carries the time of writing, so a rebuild never matched the release manifest's checksums.
-     - The GDS merge writes zeroed dates. Every hand-off view is then reproducible byte for byte: GDS, LEF,
-       Liberty, netlist and SPEF (which name the tool's build but no date).
+     - The GDS merge writes zeroed dates. The GDS, LEF, Liberty, netlist and SPEF are then reproducible byte for
+       byte (they name the tool's build but no date). The resolved SDCs of H1 hold the same commands from one
+       writing to the next, but the timer can list the SRAM derates in another order (runs 41 and 43).
      - run 40
 
 Status

@@ -104,6 +104,52 @@ The partition's figures are unchanged: 42,585 logic cells, +52.0 ps and +12.7 ps
 The mutant draw of the top moved with the new code; its three survivors are all in a partition's busy and reset
 hold terms, which change only clock power.
 
+Release runs
+------------
+
+Run 43 ran both levels with ``--release`` on run 42's build, and ``make handoff``, ``make handoff-check`` and
+``make handoff-check-negative`` there:
+
+.. code-block:: text
+
+   SIGNOFF PASS obe_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS obe_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   handoff-check: PASS, views of both levels at SS TT FF, 12 timing sessions: build/handoff
+   handoff-check-negative: every planted fault failed as it must
+
+Each hand-off SDC gives the sign-off's worst slack exactly, for example in the engine:
+
+.. code-block:: text
+
+   timing-obe_engine-func-SS: setup slack obe_engine func SS: +44.727 ps with the hand-off SDC, +44.727 ps at sign-off
+   timing-obe_engine-func-FF: hold slack obe_engine func FF: +13.432 ps with the hand-off SDC, +13.432 ps at sign-off
+   timing-obe_engine-shift-SS: setup slack obe_engine shift SS: +617.415 ps with the hand-off SDC, +617.415 ps at sign-off
+
+On the hand-off SPEF, the flow's extraction, the same SDC gives +43.9 ps of setup at SS.
+The partition's views other than its SDCs are byte for byte those of release 1.0, and its GDS is release 1.0's with
+zeroed dates.
+Its resolved SDCs equal those that run 41 wrote from release 1.0's sign-off, except that the two TT files list the
+SRAM derates in another order, so a rebuilt SDC is to be compared by its commands, not its checksum.
+The engine's views, from the ``MANIFEST`` (bytes and SHA-256), and the partition's GDS:
+
+.. code-block:: text
+
+   # file                                     view      level         corner      bytes sha256
+   obe_partition/obe_partition.gds            gds       obe_partition all      98205502 b81c192043635cb78810df1a7d230ff2f0edb5d86876de1675d6ea5b58e5da21
+   obe_engine/obe_engine.gds                  gds       obe_engine    all     139541010 32a3f1e00e6e5996b0ee28026eed437a0377e351a03de598f17b6228247e286d
+   obe_engine/obe_engine.lef                  lef       obe_engine    all         66170 7692a3ad0e75aab8ceba7ab049bc55f86f3794375dd96d6456e7ab653a58b96c
+   obe_engine/obe_engine.v                    netlist   obe_engine    all       3764655 512eb5997b0610c5f3e2bdde7bf8e578379a4b442867be66506f84202243874d
+   obe_engine/obe_engine.spef                 spef      obe_engine    all      40842719 a4bd7ce38d01a2c5f9200c7a0e6a7b67ccfcc4fe3631ed57362f2806fd6515ca
+   obe_engine/obe_engine_SS.lib               liberty   obe_engine    SS        1089106 22aaf30a0ba2ccf45ee84c2528e8522ddbdee4ae64ab4e6969646752a14d04d2
+   obe_engine/obe_engine_SS.func.sdc          sdc-func  obe_engine    SS         186632 c32327003273e3865575ef17c69d691bfe3cab7b49f89128b88c1dc098eb3162
+   obe_engine/obe_engine_SS.shift.sdc         sdc-shift obe_engine    SS         186652 329f3591039daaeeba558f2901310660ae8f27020ae7c36174681088c9a1f382
+   obe_engine/obe_engine_TT.lib               liberty   obe_engine    TT        1084766 7f9ea8a35a32952801de948f7633933a6e1ac7ed731dd887683728d5b40ab651
+   obe_engine/obe_engine_TT.func.sdc          sdc-func  obe_engine    TT         174956 1e83f24cde922c391b86fa4f100d7171da4d97031ccd922242ddb4bbb53fa9c9
+   obe_engine/obe_engine_TT.shift.sdc         sdc-shift obe_engine    TT         174976 c35a7e1d75181a3b1465eaf4e27d49b969dc3d7d54e04a71472d5e86378590d2
+   obe_engine/obe_engine_FF.lib               liberty   obe_engine    FF        1075553 79f79e09a927514f52a42ce04515229bf0babf92e76f4c7a5e7091e5764b8709
+   obe_engine/obe_engine_FF.func.sdc          sdc-func  obe_engine    FF         186076 c274e0fdd711ee0309e992f122419dc077e8f0347915d310739352c44a588770
+   obe_engine/obe_engine_FF.shift.sdc         sdc-shift obe_engine    FF         186096 c3c7325408801ccf467a99ca48bd1cabd9dad79dc855e510cc115ff318eeabce
+
 Engine setup slack since run 20
 -------------------------------
 

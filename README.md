@@ -49,8 +49,9 @@ What changed since release 1.0:
   `rtl` checks prove the final netlist equal to the patched RTL. The partition's RTL, layout and views are release
   1.0's.
 - `make handoff` writes plain SDC, resolved to the sign-off's numbers, and `make handoff-check` times the final
-  netlists with it against the sign-off; the GDS is written without dates, so every hand-off view rebuilds byte
-  for byte (H1 and H5).
+  netlists with it against the sign-off; the GDS is written without dates, so the GDS, LEF, Liberty, netlist and
+  SPEF rebuild byte for byte (H1 and H5). The resolved SDCs rebuild with the same commands, but the timer may write
+  the SRAM derates in another order.
 
 | Figure | Release 1.0 (run 30) | Release 1.1 (run 42) |
 |---|---|---|

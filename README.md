@@ -18,7 +18,7 @@ made by `make images-eco`.
 | Release | Figures' commit | Release commit | Runs | State |
 |---|---|---|---|---|
 | 1.0 | c9ecb79 | aaba54d | 30 (`make signoff`), 31 (`--release`, hand-off) | both levels SIGNOFF PASS |
-| 1.1 | f834309 | named in *Runs*, section Releases | 42 (`make signoff`), 43 (`--release`, hand-off) | both levels SIGNOFF PASS |
+| 1.1 | f834309 | 8cd2c2e | 42 (`make signoff`), 43 (`--release`, hand-off) | both levels SIGNOFF PASS |
 
 A release is named by two commits: the one whose design, flow and sign-off files gave its figures, and the one that
 adds its documents; the commits between them change only documents, records and `runs/signoff.csv`.

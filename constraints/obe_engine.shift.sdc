@@ -44,7 +44,9 @@ set_input_delay {*}$core -max 500 [get_ports tob_tready]
 set_input_delay {*}$core -min 0 [get_ports tob_tready]
 
 # Register ring
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+# The engine number is tied by the chip, but it is compared with each frame in the ring cycle, so it takes the ring
+# inputs' budget rather than a static exception.
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_in_engine_number[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$ring -max 5000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs

@@ -9,18 +9,16 @@ HANDOFF_CHECK_THREADS := 1
 HANDOFF_CHECK_TIMEOUT := 600
 
 # Sources of each level: final layout, extraction, constraints of each mode and sign-off report
-# The engine's are those of release 1.1's top; point them at $(ENGINE) and its own files for release 1.0's. The
-# hand-off folder keeps the level's name.
 HANDOFF_SOURCE_obe_partition ?= $(PART)
 HANDOFF_SPEF_obe_partition ?= $(PART)/5_3_eco.spef
 HANDOFF_SDC_obe_partition_func ?= constraints/obe_partition.func.sdc
 HANDOFF_SDC_obe_partition_shift ?= constraints/obe_partition.shift.sdc
 HANDOFF_SIGNOFF_obe_partition ?= $(BUILD)/signoff/obe_partition/report.json
-HANDOFF_SOURCE_obe_engine ?= $(ECO_ENGINE)
-HANDOFF_SPEF_obe_engine ?= $(ECO_ENGINE)/6_final.spef
-HANDOFF_SDC_obe_engine_func ?= constraints/obe_engine_eco.func.sdc
-HANDOFF_SDC_obe_engine_shift ?= constraints/obe_engine_eco.shift.sdc
-HANDOFF_SIGNOFF_obe_engine ?= $(BUILD)/signoff/obe_engine_eco/report.json
+HANDOFF_SOURCE_obe_engine ?= $(ENGINE)
+HANDOFF_SPEF_obe_engine ?= $(ENGINE)/5_3_eco.spef
+HANDOFF_SDC_obe_engine_func ?= constraints/obe_engine.func.sdc
+HANDOFF_SDC_obe_engine_shift ?= constraints/obe_engine.shift.sdc
+HANDOFF_SIGNOFF_obe_engine ?= $(BUILD)/signoff/obe_engine/report.json
 
 # Resolved constraints, one file a level, mode and corner
 # The budgets are resolved in OpenROAD, the timer that sign-off runs, with the sign-off's own extraction and

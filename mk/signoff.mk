@@ -4,20 +4,15 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECKS := flat-timing power ir-engine scan-shift reset-xcheck bench-gating
 
 # Top under the own checks
-# Release 1.0's routed top unless a call names another, as the release-1.1 checks of mk/eco.mk do
 TOP_LAYOUT ?= $(ENGINE)
 TOP_SPEF ?= $(ENGINE)/5_3_eco.spef
 TOP_SDC ?= $(ENGINE_SDC)
 TOP_SUMMARY ?= $(ENGINE)/reports/5_3_eco_summary.rpt
 
 # Levels, configurations and own checks of the sign-off
-# Release 1.0's top is built, since the release-1.1 top is patched from its routed database, and is judged only when
-# SIGNOFF_TOPS names signoff/obe_engine.toml too. The own checks of release 1.0 are added with SIGNOFF_OWN.
-SIGNOFF_BUILDS := final-obe_partition abstract-obe_partition final-obe_engine abstract-obe_engine \
-  eco-sources synth-obe_engine_eco final-obe_engine_eco abstract-obe_engine_eco
-SIGNOFF_TOPS ?= signoff/obe_engine_eco.toml
-SIGNOFF_CONFIGS = signoff/obe_partition.toml $(SIGNOFF_TOPS)
-SIGNOFF_OWN ?= signoff-checks-eco
+SIGNOFF_BUILDS := final-obe_partition abstract-obe_partition final-obe_engine abstract-obe_engine
+SIGNOFF_CONFIGS := signoff/obe_partition.toml signoff/obe_engine.toml
+SIGNOFF_OWN := signoff-checks
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 
 .PHONY: signoff-checks

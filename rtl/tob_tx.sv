@@ -52,6 +52,12 @@ module tob_tx (
     end
   end
 
+  // Select the oldest stored beat
+  // The read pointer counts 0 to 2, so its value 3 is never reached and selects entry 2.
+  logic [106:0] stored;
+
+  assign stored = read_pointer[1] ? store[2] : (read_pointer[0] ? store[1] : store[0]);
+
   // Load the output register with the oldest beat
   // With the store empty the read pointer equals the write pointer, so the oldest beat is the first new one.
   logic take;
@@ -71,7 +77,7 @@ module tob_tx (
   always_ff @(posedge clk) begin
     if (take) begin
       if (held) begin
-        out_data <= store[read_pointer];
+        out_data <= stored;
       end else begin
         out_data <= first;
       end
@@ -105,9 +111,11 @@ module tob_tx (
   assign tob_tdata  = {21'b0, out_data};
   assign busy       = out_valid;
 
-  // Check the reservation
+  // Check the reservation and the pointers
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (read_pointer != 2'd3 && write_pointer != 2'd3)
+        else $error("tob_tx: a pointer left 0 to 2");
       assert ({1'b0, count} + {1'b0, pushes} <= 3'd3 + {2'b0, take})
         else $error("tob_tx: beat arrived at a full buffer");
     end

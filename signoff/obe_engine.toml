@@ -28,6 +28,12 @@ lef = "build/obe_partition/abstract/obe_partition.lef"
 gds = "build/obe_partition/6_final.gds"
 lib = { slow = "build/obe_partition/abstract/obe_partition_SS.lib", typical = "build/obe_partition/abstract/obe_partition_TT.lib", fast = "build/obe_partition/abstract/obe_partition_FF.lib" }
 
+# A chain of three engines on one ring, each with its core running traffic
+[[extra_bench]]
+top = "obe_chain_tb"
+files = ["tb/obe_tb_pkg.sv", "tb/obe_chain_tb.sv"]
+plusargs = ["+test=chain +seed=21"]
+
 # Ports that the locked limits leave out: feed and top of book in shift, scan in func, and the drivers of the rest
 [[timing.port]]
 name = "feed_*"

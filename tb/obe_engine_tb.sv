@@ -22,10 +22,11 @@ module obe_engine_tb;
   wire [127:0] tob_tdata;
   wire tob_tvalid;
   logic tob_tready = 1'b0;
+  int engine_number = 5;
   logic ring_in_valid = 1'b0;
-  logic [47:0] ring_in_data = '0;
+  logic [51:0] ring_in_data = '0;
   wire ring_out_valid;
-  wire [47:0] ring_out_data;
+  wire [51:0] ring_out_data;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [13:0] scan_in = '0;
@@ -42,6 +43,7 @@ module obe_engine_tb;
     .tob_tdata(tob_tdata),
     .tob_tvalid(tob_tvalid),
     .tob_tready(tob_tready),
+    .ring_in_engine_number(engine_number[3:0]),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
@@ -266,12 +268,12 @@ module obe_engine_tb;
 
   // Register ring
 
-  logic [47:0] ring_seen [$];
+  logic [51:0] ring_seen [$];
   longint ring_seen_cycle [$];
   bit ring_ignore = 1'b1;
-  logic [47:0] ring_sent [$];
+  logic [51:0] ring_sent [$];
   longint ring_sent_cycle [$];
-  logic [47:0] ring_response [$];
+  logic [51:0] ring_response [$];
 
   always @(negedge ring_clk) begin
     if (ring_out_valid && !ring_ignore) begin
@@ -280,13 +282,16 @@ module obe_engine_tb;
     end
   end
 
-  // Send frames in consecutive ring cycles and collect what leaves the ring.
+  // Send frames in consecutive ring cycles and collect what leaves the ring. A slot marked idle keeps ring_in_valid
+  // low while its frame stands on ring_in_data, so a node must ignore it.
   // Task calls are inlined by Verilator, so the ring sequence lives in one process that callers hand their frames to.
-  logic [47:0] ring_frames [$];
+  logic [51:0] ring_frames [$];
+  bit ring_idle [$];
   bit ring_go = 1'b0;
 
   initial begin
     longint deadline;
+    int valid_frames;
     forever begin
       wait (ring_go);
       ring_seen.delete();
@@ -294,21 +299,25 @@ module obe_engine_tb;
       ring_sent.delete();
       ring_sent_cycle.delete();
       ring_response.delete();
+      valid_frames = 0;
       foreach (ring_frames[i]) begin
         @(negedge ring_clk);
-        ring_in_valid = 1'b1;
         ring_in_data = ring_frames[i];
-        ring_sent.push_back(ring_frames[i]);
-        ring_sent_cycle.push_back(ring_cycle);
+        ring_in_valid = i >= ring_idle.size() || !ring_idle[i];
+        if (ring_in_valid) begin
+          ring_sent.push_back(ring_frames[i]);
+          ring_sent_cycle.push_back(ring_cycle);
+          valid_frames++;
+        end
       end
       @(negedge ring_clk);
       ring_in_valid = 1'b0;
-      ring_in_data = {model.random_word(), model.random_word()};
+      ring_in_data = 52'({model.random_word(), model.random_word()});
       deadline = ring_cycle + 12;
-      while (ring_seen.size() < ring_frames.size() && ring_cycle < deadline) @(negedge ring_clk);
+      while (ring_seen.size() < valid_frames && ring_cycle < deadline) @(negedge ring_clk);
       repeat (2) @(negedge ring_clk);
-      if (ring_seen.size() != ring_frames.size()) begin
-        fail($sformatf("ring: %0d frames sent, %0d left the ring", ring_frames.size(), ring_seen.size()));
+      if (ring_seen.size() != valid_frames) begin
+        fail($sformatf("ring: %0d frames sent, %0d left the ring", valid_frames, ring_seen.size()));
       end
       foreach (ring_seen[i]) begin
         if (i < ring_sent.size()) begin
@@ -316,28 +325,39 @@ module obe_engine_tb;
             fail($sformatf("ring: frame %h took %0d ring cycles", ring_sent[i], ring_seen_cycle[i] - ring_sent_cycle[i]));
           end
           if (!check_ring_frame(ring_sent[i], ring_seen[i])) begin
-            fail($sformatf("ring: request %h answered as %h", ring_sent[i], ring_seen[i]));
+            fail($sformatf("ring: %s left as %s", frame_text(ring_sent[i]), frame_text(ring_seen[i])));
           end
         end
         ring_response.push_back(ring_seen[i]);
       end
-      while (ring_response.size() < ring_frames.size()) ring_response.push_back(48'hFFFF_FFFF_FFFF);
+      while (ring_response.size() < valid_frames) ring_response.push_back(52'hF_FFFF_FFFF_FFFF);
+      ring_idle.delete();
       ring_go = 1'b0;
     end
   end
 
-  task automatic ring_transfer(logic [47:0] frames [$]);
+  task automatic ring_transfer(logic [51:0] frames [$]);
     while (ring_go) @(negedge ring_clk);
     ring_frames = frames;
     ring_go = 1'b1;
     wait (!ring_go);
   endtask
 
-  // Fields a node must keep in its response
-  function automatic bit check_ring_frame(logic [47:0] request, logic [47:0] response);
-    if (request[45] || request[42:40] > 3'd4) return response == request;
+  // Send frames with idle slots where idle is set
+  task automatic ring_transfer_spaced(logic [51:0] frames [$], bit idle [$]);
+    while (ring_go) @(negedge ring_clk);
+    ring_frames = frames;
+    ring_idle = idle;
+    ring_go = 1'b1;
+    wait (!ring_go);
+  endtask
+
+  // Fields a node must keep in its response. Responses, requests for another engine and requests for nodes 5 to 7
+  // leave with every bit as sent.
+  function automatic bit check_ring_frame(logic [51:0] request, logic [51:0] response);
+    if (request[45] || request[51:48] != engine_number[3:0] || request[42:40] > 3'd4) return response == request;
     if (!response[45]) return 1'b0;
-    if (response[47:46] != request[47:46] || response[43:32] != request[43:32]) return 1'b0;
+    if (response[51:46] != request[51:46] || response[43:32] != request[43:32]) return 1'b0;
     if (response[44] && response[31:0] != 32'd0) return 1'b0;
     return 1'b1;
   endfunction
@@ -346,8 +366,8 @@ module obe_engine_tb;
   logic [31:0] ring_last_data;
 
   task automatic ring_access(int node, logic [7:0] register, bit write, logic [31:0] data);
-    logic [47:0] frames [$];
-    frames.push_back(ring_request(node, register, write, data));
+    logic [51:0] frames [$];
+    frames.push_back(ring_request(engine_number, node, register, write, data));
     ring_transfer(frames);
     ring_last_error = ring_response[0][44];
     ring_last_data = ring_response[0][31:0];
@@ -368,11 +388,11 @@ module obe_engine_tb;
 
   // Write the snapshot register of every node and poll until every node answers
   task automatic take_snapshot();
-    logic [47:0] frames [$];
+    logic [51:0] frames [$];
     bit pending [0:TOP_NODE];
     longint written;
     int polls;
-    for (int n = 0; n <= TOP_NODE; n++) frames.push_back(ring_request(n, REG_SNAPSHOT, 1'b1, 32'h1));
+    for (int n = 0; n <= TOP_NODE; n++) frames.push_back(ring_request(engine_number, n, REG_SNAPSHOT, 1'b1, 32'h1));
     ring_transfer(frames);
     written = ring_sent_cycle[0];
     for (int n = 0; n <= TOP_NODE; n++) begin
@@ -382,7 +402,7 @@ module obe_engine_tb;
     polls = 0;
     while ((pending[0] || pending[1] || pending[2] || pending[3] || pending[4]) && polls < 12) begin
       frames.delete();
-      for (int n = 0; n <= TOP_NODE; n++) frames.push_back(ring_request(n, REG_COUNTERS, 1'b0, 32'h0));
+      for (int n = 0; n <= TOP_NODE; n++) frames.push_back(ring_request(engine_number, n, REG_COUNTERS, 1'b0, 32'h0));
       ring_transfer(frames);
       for (int n = 0; n <= TOP_NODE; n++) begin
         if (!ring_response[n][44]) begin
@@ -398,12 +418,12 @@ module obe_engine_tb;
   endtask
 
   task automatic read_counters();
-    logic [47:0] frames [$];
+    logic [51:0] frames [$];
     int k;
     for (int p = 0; p < PARTITIONS; p++) begin
-      for (int c = 0; c < PARTITION_COUNTERS; c++) frames.push_back(ring_request(p, REG_COUNTERS + c, 1'b0, 32'h0));
+      for (int c = 0; c < PARTITION_COUNTERS; c++) frames.push_back(ring_request(engine_number, p, REG_COUNTERS + c, 1'b0, 32'h0));
     end
-    for (int c = 0; c < TOP_COUNTERS; c++) frames.push_back(ring_request(TOP_NODE, REG_COUNTERS + c, 1'b0, 32'h0));
+    for (int c = 0; c < TOP_COUNTERS; c++) frames.push_back(ring_request(engine_number, TOP_NODE, REG_COUNTERS + c, 1'b0, 32'h0));
     ring_transfer(frames);
     k = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -532,6 +552,245 @@ module obe_engine_tb;
       if (p == 0) walk_contexts = contexts;
       else if (contexts != walk_contexts) fail($sformatf("ring: partition %0d has %0d contexts", p, contexts));
     end
+  endtask
+
+  // Engine addressing
+
+  bit [15:0] engines_seen = '0;
+
+  // Compare what left the ring with the model
+  task automatic ring_compare(logic [51:0] expected [$], string what);
+    int mismatches;
+    mismatches = 0;
+    if (ring_response.size() != expected.size()) begin
+      fail($sformatf("ring %s: %0d frames left, %0d expected", what, ring_response.size(), expected.size()));
+    end
+    foreach (expected[i]) begin
+      if (i < ring_response.size() && ring_response[i] !== expected[i]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail($sformatf("ring %s: frame %0d, %s, left as %s, expected %s", what, i, frame_text(ring_sent[i]),
+                         frame_text(ring_response[i]), frame_text(expected[i])));
+        end
+      end
+    end
+    if (mismatches > 4) fail($sformatf("ring %s: %0d frames differ in all", what, mismatches));
+    foreach (ring_response[i]) engines_seen[ring_response[i][51:48]] = 1'b1;
+  endtask
+
+  // Request for this engine that the ring model can predict, so no counter reads and no writes that act on the core
+  function automatic logic [51:0] own_request(bit writes);
+    int node;
+    node = model.random_below(8);
+    case (model.random_below(9))
+      0, 1: return ring_request(engine_number, node, REG_SCRATCH, writes, model.random_word());
+      2, 3: return ring_request(engine_number, node, REG_SCRATCH, 1'b0, model.random_word());
+      4: return ring_request(engine_number, node, REG_IDENTITY, model.random_below(2) == 1, model.random_word());
+      5: return ring_request(engine_number, node, REG_SUPPRESS, 1'b0, 32'h0);
+      6: return ring_request(engine_number, node, model.random_below(2) == 1 ? REG_CLEAR : REG_SNAPSHOT, 1'b0, 32'h0);
+      7: return ring_request(engine_number, node, 8'h05 + 8'(model.random_below(11)), model.random_below(2) == 1,
+                          model.random_word());
+      default: return ring_request(engine_number, node, 8'h1B + 8'(model.random_below(229)), 1'b0, model.random_word());
+    endcase
+  endfunction
+
+  // Request for another engine or response, every other field random
+  function automatic logic [51:0] passing_frame();
+    logic [51:0] frame;
+    frame = 52'({model.random_word(), model.random_word()});
+    if (model.random_below(2) == 1) begin
+      frame[45] = 1'b1;
+    end else begin
+      frame[45] = 1'b0;
+      while (frame[51:48] == engine_number[3:0]) frame[51:48] = 4'(model.random_word());
+    end
+    return frame;
+  endfunction
+
+  // Requests for this engine and frames it must pass, about one in eight with its error and unused bits set.
+  // Without writes, scratch reads take the place of scratch writes.
+  function automatic logic [51:0] mixed_frame(bit writes = 1'b1);
+    logic [51:0] frame;
+    frame = model.random_below(5) < 2 ? own_request(writes) : passing_frame();
+    if (model.random_below(8) == 0) begin
+      frame[47:46] = 2'(model.random_below(4));
+      frame[44] = model.random_below(2) == 1;
+    end
+    return frame;
+  endfunction
+
+  task automatic run_engine_addressing();
+    ring_engine_model ring_model;
+    logic [51:0] frames [$];
+    logic [51:0] expected [$];
+    bit idle [$];
+    int own;
+    own = engine_number;
+    ring_model = new(own, walk_contexts);
+    for (int n = 0; n <= TOP_NODE; n++) ring_model.scratch[n] = 32'hA5A5_0000 + n;
+
+    // Write scratch of every other engine, which must leave this engine's scratch alone
+    note($sformatf("ring: engine %0d, requests for every engine number and node", own));
+    for (int n = 0; n <= TOP_NODE; n++) frames.push_back(ring_request(own, n, REG_SCRATCH, 1'b1, 32'h5C00_0000 + 32'(own << 8) + n));
+    for (int e = 0; e < 16; e++) begin
+      for (int n = 0; n <= 7; n++) begin
+        if (e != own) frames.push_back(ring_request(e, n, REG_SCRATCH, 1'b1, {4'(e), 4'(n), 24'hD1_5C00}));
+        frames.push_back(ring_request(e, n, REG_SCRATCH, 1'b0, e == own ? 32'h0 : model.random_word()));
+        frames.push_back(ring_request(e, n, REG_IDENTITY, 1'b0, e == own ? 32'h0 : model.random_word()));
+        frames.push_back(ring_request(e, n, 8'h05 + 8'(e), 1'b1, model.random_word()));
+      end
+    end
+    for (int n = 0; n <= TOP_NODE; n++) frames.push_back(ring_request(own, n, REG_SCRATCH, 1'b0, 32'h0));
+    foreach (frames[i]) expected.push_back(ring_model.pass(frames[i]));
+    ring_transfer(frames);
+    ring_compare(expected, "engine numbers");
+    for (int n = 0; n <= TOP_NODE; n++) begin
+      if (ring_response[ring_response.size() - 5 + n][31:0] != 32'h5C00_0000 + 32'(own << 8) + n) begin
+        fail($sformatf("ring: scratch of node %0d changed by a write for another engine", n));
+      end
+    end
+
+    // Put responses of every engine right behind requests and ahead of them
+    note("ring: responses of every engine number among requests, back to back");
+    frames.delete();
+    expected.delete();
+    for (int e = 0; e < 16; e++) begin
+      for (int n = 0; n <= 7; n++) begin
+        logic [51:0] response;
+        response = 52'({model.random_word(), model.random_word()});
+        response[51:48] = 4'(e);
+        response[45] = 1'b1;
+        response[42:40] = 3'(n);
+        frames.push_back(response);
+        frames.push_back(ring_request((e + n) % 2 == 0 ? own : (own + 1 + n) % 16, n, REG_SCRATCH, 1'b0, 32'h0));
+      end
+    end
+    foreach (frames[i]) expected.push_back(ring_model.pass(frames[i]));
+    ring_transfer(frames);
+    ring_compare(expected, "responses");
+
+    // Set the error and unused bits of requests
+    note("ring: requests with the error and unused bits set");
+    frames.delete();
+    expected.delete();
+    for (int e = 0; e < 16; e++) begin
+      for (int bits = 1; bits < 8; bits++) begin
+        logic [51:0] request;
+        request = ring_request(e, (e + bits) % 8, bits % 2 == 1 ? REG_SCRATCH : REG_IDENTITY, bits >= 4, model.random_word());
+        request[47:46] = 2'(bits >> 1);
+        request[44] = bits[0];
+        frames.push_back(request);
+      end
+    end
+    foreach (frames[i]) expected.push_back(ring_model.pass(frames[i]));
+    ring_transfer(frames);
+    ring_compare(expected, "error and unused bits");
+
+    // Send random frames with idle slots, each idle slot carrying a scratch write for this engine
+    note("ring: 600 slots of mixed frames with idle slots among them");
+    frames.delete();
+    expected.delete();
+    for (int i = 0; i < 600; i++) begin
+      if (model.random_below(10) == 0) begin
+        frames.push_back(ring_request(own, model.random_below(5), REG_SCRATCH, 1'b1, 32'hDEAD_0000 + i));
+        idle.push_back(1'b1);
+      end else begin
+        frames.push_back(mixed_frame());
+        idle.push_back(1'b0);
+        expected.push_back(ring_model.pass(frames[i]));
+      end
+    end
+    for (int n = 0; n <= TOP_NODE; n++) begin
+      frames.push_back(ring_request(own, n, REG_SCRATCH, 1'b0, 32'h0));
+      idle.push_back(1'b0);
+      expected.push_back(ring_model.pass(frames[frames.size() - 1]));
+    end
+    ring_transfer_spaced(frames, idle);
+    ring_compare(expected, "mixed frames");
+    for (int i = 0; i < ring_sent.size(); i++) begin
+      if (i > 0 && ring_sent_cycle[i] == ring_sent_cycle[i - 1]) fail("ring: two frames sent in one ring cycle");
+    end
+
+    if (engines_seen != 16'hFFFF) fail($sformatf("ring: engine numbers seen 0x%04h, not all 16", engines_seen));
+    for (int n = 0; n <= TOP_NODE; n++) begin
+      ring_expect(n, REG_SCRATCH, 1'b1, 32'hA5A5_0000 + n, 1'b0, 32'hA5A5_0000 + n, "scratch restored");
+    end
+  endtask
+
+  // Send one frame a ring cycle across a ring reset and check what leaves the engine
+  // With ring_rst_n set low at the negedge of cycle L and high at that of cycle H, the synchronised reset is active
+  // at the rising edges L+1 to H+2. A frame put on ring_in at cycle C passes the edges C+1 to C+5, so the frames of
+  // cycles L-4 to H+1 are lost and the frame of H+2 is the first taken. The frame of L-5 already stands on ring_out
+  // when the reset falls, and leaves. Without falls, the reset is already low and only its release is driven.
+  task automatic ring_reset_window(ring_engine_model ring_model, bit falls, int lead, int low_cycles, int tail,
+                                   logic [51:0] first_frame, string what);
+    logic [51:0] frames [$];
+    longint sent [$];
+    logic [51:0] expected [$];
+    longint expected_cycle [$];
+    longint low_at;
+    longint high_at;
+    int lost;
+    int mismatches;
+    bit reset_applied;
+    ring_seen.delete();
+    ring_seen_cycle.delete();
+    ring_ignore = 1'b0;
+    low_at = -1000;
+    for (int i = 0; i < lead + low_cycles + tail; i++) begin
+      @(negedge ring_clk);
+      if (falls && i == lead) begin
+        ring_rst_n = 1'b0;
+        low_at = ring_cycle;
+      end
+      if (i == (falls ? lead + low_cycles : lead)) begin
+        ring_rst_n = 1'b1;
+        high_at = ring_cycle;
+      end
+      if (i == (falls ? lead + low_cycles : lead) + 2) frames.push_back(first_frame);
+      else frames.push_back(mixed_frame(i < (falls ? lead + low_cycles : lead)));
+      ring_in_valid = 1'b1;
+      ring_in_data = frames[i];
+      sent.push_back(ring_cycle);
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    repeat (8) @(negedge ring_clk);
+    ring_ignore = 1'b1;
+
+    // Work out what must leave the engine
+    lost = 0;
+    reset_applied = 1'b0;
+    foreach (frames[i]) begin
+      if (sent[i] >= low_at - 4 && sent[i] <= high_at + 1) begin
+        lost++;
+      end else begin
+        if (sent[i] > high_at && !reset_applied) begin
+          ring_model.ring_reset();
+          reset_applied = 1'b1;
+        end
+        expected.push_back(ring_model.pass(frames[i]));
+        expected_cycle.push_back(sent[i] + 5);
+      end
+    end
+    if (lost == 0) fail($sformatf("ring %s: no frame met the reset", what));
+
+    mismatches = 0;
+    if (ring_seen.size() != expected.size()) begin
+      fail($sformatf("ring %s: %0d frames left the engine, %0d expected (%0d sent, %0d lost to the reset)", what,
+                     ring_seen.size(), expected.size(), frames.size(), lost));
+    end
+    foreach (expected[i]) begin
+      if (i < ring_seen.size() && (ring_seen[i] !== expected[i] || ring_seen_cycle[i] != expected_cycle[i])) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail($sformatf("ring %s: expected %s at ring cycle %0d, seen %s at %0d", what, frame_text(expected[i]),
+                         expected_cycle[i], frame_text(ring_seen[i]), ring_seen_cycle[i]));
+        end
+      end
+    end
+    note($sformatf("ring %s: %0d frames sent, %0d lost to the reset, %0d checked", what, frames.size(), lost,
+                   expected.size()));
   endtask
 
   // Resets
@@ -967,7 +1226,7 @@ module obe_engine_tb;
   endtask
 
   task automatic run_ring();
-    logic [47:0] frames [$];
+    logic [51:0] frames [$];
     longint first_values [0:PARTITIONS-1][0:PARTITION_COUNTERS-1];
     int series;
     int index;
@@ -990,16 +1249,17 @@ module obe_engine_tb;
     read_identity();
     for (int p = 0; p < PARTITIONS; p++) ring_expect(p, REG_SUPPRESS, 1'b0, 32'h0, 1'b1, 32'h0, "no suppression enable");
     ring_expect(TOP_NODE, REG_SUPPRESS, 1'b0, 32'h0, 1'b0, 32'h1, "suppression enable after reset");
+    run_engine_addressing();
 
     note("ring: back-to-back frames, foreign nodes and responses pass unchanged");
     frames.delete();
-    for (int n = 0; n <= 7; n++) frames.push_back(ring_request(n, REG_SCRATCH, 1'b0, 32'h0));
+    for (int n = 0; n <= 7; n++) frames.push_back(ring_request(engine_number, n, REG_SCRATCH, 1'b0, 32'h0));
     for (int n = 0; n <= TOP_NODE; n++) begin
-      frames.push_back(48'h2000_0000_0000 | ring_request(n, REG_SCRATCH, 1'b1, 32'hBAD0_0000 + n));
+      frames.push_back(52'h0_2000_0000_0000 | ring_request(engine_number, n, REG_SCRATCH, 1'b1, 32'hBAD0_0000 + n));
     end
-    frames.push_back(48'h3000_0000_0000 | ring_request(TOP_NODE, REG_IDENTITY, 1'b0, 32'h0));
-    frames.push_back(ring_request(2, REG_SCRATCH, 1'b1, 32'hFFFF_FFFF));
-    frames.push_back(ring_request(2, REG_SCRATCH, 1'b0, 32'h0));
+    frames.push_back(52'h0_3000_0000_0000 | ring_request(engine_number, TOP_NODE, REG_IDENTITY, 1'b0, 32'h0));
+    frames.push_back(ring_request(engine_number, 2, REG_SCRATCH, 1'b1, 32'hFFFF_FFFF));
+    frames.push_back(ring_request(engine_number, 2, REG_SCRATCH, 1'b0, 32'h0));
     ring_transfer(frames);
     for (int n = 0; n <= TOP_NODE; n++) begin
       if (ring_response[n][31:0] != 32'hA5A5_0000 + n || ring_response[n][44]) fail($sformatf("ring: scratch of node %0d", n));
@@ -1013,8 +1273,8 @@ module obe_engine_tb;
     for (int p = 0; p < PARTITIONS; p++) prefill(p * 128 + 3, BID, 3, 16);
     wait_quiet();
     frames.delete();
-    frames.push_back(ring_request(0, REG_SNAPSHOT, 1'b1, 32'h0));
-    frames.push_back(ring_request(0, REG_COUNTERS, 1'b0, 32'h0));
+    frames.push_back(ring_request(engine_number, 0, REG_SNAPSHOT, 1'b1, 32'h0));
+    frames.push_back(ring_request(engine_number, 0, REG_COUNTERS, 1'b0, 32'h0));
     ring_transfer(frames);
     if (!ring_response[1][44]) fail("ring: counter read right after the snapshot write gave no error");
     check_counters("first snapshot");
@@ -1025,8 +1285,8 @@ module obe_engine_tb;
     // A held snapshot must not be read once a new one has been asked for
     frames.delete();
     for (int n = 0; n <= TOP_NODE; n++) begin
-      frames.push_back(ring_request(n, REG_SNAPSHOT, 1'b1, 32'h0));
-      frames.push_back(ring_request(n, REG_COUNTERS, 1'b0, 32'h0));
+      frames.push_back(ring_request(engine_number, n, REG_SNAPSHOT, 1'b1, 32'h0));
+      frames.push_back(ring_request(engine_number, n, REG_COUNTERS, 1'b0, 32'h0));
     end
     ring_transfer(frames);
     for (int n = 0; n <= TOP_NODE; n++) begin
@@ -1232,8 +1492,9 @@ module obe_engine_tb;
   task automatic run_ring_reset();
     int index;
     int series;
-    longint released;
+    ring_engine_model ring_model;
     note("ring_reset: configuration and traffic");
+    read_identity();
     prefill_partitions(4'b1111, 8, 4, 16);
     wait_quiet();
     for (int n = 0; n <= TOP_NODE; n++) ring_expect(n, REG_SCRATCH, 1'b1, 32'hBEEF_0000 + n, 1'b0, 32'hBEEF_0000 + n, "scratch");
@@ -1250,27 +1511,15 @@ module obe_engine_tb;
       end
       begin
         repeat (300) @(negedge clk);
-        @(negedge ring_clk);
-        ring_ignore = 1'b1;
-        ring_rst_n = 1'b0;
-        suppress_ring = 1'b1;
-        repeat (3) @(negedge ring_clk);
-        for (int n = 0; n <= TOP_NODE; n++) begin
-          ring_in_valid = 1'b1;
-          ring_in_data = ring_request(n, REG_SCRATCH, 1'b1, 32'hDEAD_0000);
-          if (ring_out_valid) fail("ring: a frame left the ring in ring reset");
-          @(negedge ring_clk);
-        end
-        ring_in_valid = 1'b0;
-        if (ring_out_valid) fail("ring: a frame left the ring in ring reset");
-        ring_rst_n = 1'b1;
-        released = ring_cycle;
-        @(negedge ring_clk);
-        ring_ignore = 1'b0;
 
-        // The synchroniser releases at the second edge, so the first frame it must answer is sampled at the third
-        ring_expect(TOP_NODE, REG_SCRATCH, 1'b0, 32'h0, 1'b0, 32'h0, "first access after ring reset");
-        if (ring_sent_cycle[0] != released + 2) fail("ring_reset: first access not sent in the first ring cycle");
+        // Run mixed frames through the reset, the first taken after it a read of the top's scratch
+        ring_model = new(engine_number, walk_contexts);
+        for (int n = 0; n <= TOP_NODE; n++) ring_model.scratch[n] = 32'hBEEF_0000 + n;
+        ring_model.suppress = 1'b0;
+        suppress_ring = 1'b1;
+        ring_reset_window(ring_model, 1'b1, 12, 8, 10, ring_request(engine_number, TOP_NODE, REG_SCRATCH, 1'b0, 32'h0),
+                          "reset in mid-traffic");
+        ring_ignore = 1'b0;
         for (int n = 0; n <= TOP_NODE; n++) begin
           ring_expect(n, REG_SCRATCH, 1'b0, 32'h0, 1'b0, 32'h0, "scratch after ring reset");
           ring_expect(n, REG_COUNTERS + 1, 1'b0, 32'h0, 1'b1, 32'h0, "counter before a snapshot");
@@ -1298,8 +1547,11 @@ module obe_engine_tb;
       send_update(OP_MODIFY, ASK, s * 64 + 2, model.book[index][0].price, model.book[index][0].quantity, 16'd7);
     end
     wait_quiet(100);
-    ring_rst_n = 1'b1;
-    repeat (3) @(negedge ring_clk);
+
+    // The first frame taken after the release is a request for another engine, which must pass unchanged
+    ring_reset_window(ring_model, 1'b0, 6, 0, 10,
+                      ring_request((engine_number + 1) % 16, TOP_NODE, REG_SCRATCH, 1'b1, 32'h0BAD_0000),
+                      "release");
     ring_ignore = 1'b0;
     repeat (20) @(negedge ring_clk);
     model.suppress_core = 1'b1;
@@ -1913,7 +2165,11 @@ module obe_engine_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     model.seed(seed);
-    $display("run %s, seed %0d", test_name, seed);
+
+    // The ring reset run takes its engine number from the seed, the others 5, unless +engine gives one
+    if (test_name == "ring_reset") engine_number = seed % 16;
+    void'($value$plusargs("engine=%d", engine_number));
+    $display("run %s, seed %0d, engine number %0d", test_name, seed, engine_number);
 
     // Allow about three times a run's normal length
     case (test_name)

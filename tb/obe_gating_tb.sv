@@ -22,9 +22,9 @@ module obe_gating_tb;
   wire tob_tvalid;
   logic tob_tready = 1'b1;
   logic ring_in_valid = 1'b0;
-  logic [47:0] ring_in_data = '0;
+  logic [51:0] ring_in_data = '0;
   wire ring_out_valid;
-  wire [47:0] ring_out_data;
+  wire [51:0] ring_out_data;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [13:0] scan_in = '0;
@@ -41,6 +41,7 @@ module obe_gating_tb;
     .tob_tdata(tob_tdata),
     .tob_tvalid(tob_tvalid),
     .tob_tready(tob_tready),
+    .ring_in_engine_number(4'd0),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),

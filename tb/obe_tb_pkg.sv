@@ -139,15 +139,79 @@ package obe_tb_pkg;
                      beat[1:0], beat[11:3], beat[2], beat[43:12], beat[75:44], beat[123:92]);
   endfunction
 
-  function automatic logic [47:0] ring_request(int node, logic [7:0] register, bit write, logic [31:0] data);
-    logic [47:0] frame;
+  function automatic logic [51:0] ring_request(int engine, int node, logic [7:0] register, bit write, logic [31:0] data);
+    logic [51:0] frame;
     frame = '0;
     frame[31:0] = data;
     frame[39:32] = register;
     frame[42:40] = node[2:0];
     frame[43] = write;
+    frame[51:48] = engine[3:0];
     return frame;
   endfunction
+
+  function automatic string frame_text(logic [51:0] frame);
+    return $sformatf("engine %0d node %0d %s %s register 0x%02h data 0x%08h error %0d unused %0d",
+                     frame[51:48], frame[42:40], frame[45] ? "response" : "request", frame[43] ? "write" : "read",
+                     frame[39:32], frame[31:0], frame[44], frame[47:46]);
+  endfunction
+
+  // Ring side of one engine, as its five nodes answer requests while its core is out of reset. Counter reads are
+  // predicted as errors, so the model holds only until the first snapshot write after a ring reset.
+  class ring_engine_model;
+
+    int number;
+    int contexts;
+    logic [31:0] scratch [0:TOP_NODE];
+    bit suppress;
+
+    function new(int engine_number, int walk_contexts);
+      number = engine_number;
+      contexts = walk_contexts;
+      ring_reset();
+    endfunction
+
+    function void ring_reset();
+      for (int n = 0; n <= TOP_NODE; n++) scratch[n] = '0;
+      suppress = 1'b1;
+    endfunction
+
+    function bit addressed(logic [51:0] frame);
+      return !frame[45] && frame[51:48] == number[3:0] && frame[42:40] <= 3'(TOP_NODE);
+    endfunction
+
+    // Return the frame as it leaves the engine and apply a write
+    function logic [51:0] pass(logic [51:0] frame);
+      int node;
+      logic [7:0] address;
+      logic [31:0] data;
+      logic [31:0] value;
+      bit write;
+      bit error;
+      if (!addressed(frame)) return frame;
+      node = int'(frame[42:40]);
+      address = frame[39:32];
+      data = frame[31:0];
+      write = frame[43];
+      error = 1'b0;
+      value = '0;
+      if (address == REG_IDENTITY && !write) begin
+        value = node == TOP_NODE ? TOP_IDENTITY : PARTITION_IDENTITY + 32'(256 * contexts) + 32'(node);
+      end else if (address == REG_SCRATCH) begin
+        if (write) scratch[node] = data;
+        value = write ? data : scratch[node];
+      end else if (address == REG_CLEAR || address == REG_SNAPSHOT) begin
+        value = write ? data : 32'h0;
+      end else if (address == REG_SUPPRESS && node == TOP_NODE) begin
+        if (write) suppress = data[0];
+        value = write ? data : {31'b0, suppress};
+      end else begin
+        error = 1'b1;
+      end
+      return {frame[51:46], 1'b1, error, frame[43:32], error ? 32'h0 : value};
+    endfunction
+
+  endclass
 
   // Spread the series over the whole price range, asks above bids
   function automatic logic [31:0] base_price(int series, bit side);

@@ -41,7 +41,7 @@ module reset_xcheck_tb;
   wire [127:0] tob_tdata;
   wire         tob_tvalid;
   wire         ring_out_valid;
-  wire [47:0]  ring_out_data;
+  wire [51:0]  ring_out_data;
   wire [13:0]  scan_out;
 
   obe_engine dut (
@@ -55,8 +55,9 @@ module reset_xcheck_tb;
     .tob_tdata      (tob_tdata),
     .tob_tvalid     (tob_tvalid),
     .tob_tready     (1'b1),
+    .ring_in_engine_number (4'd0),
     .ring_in_valid  (1'b0),
-    .ring_in_data   (48'd0),
+    .ring_in_data   (52'd0),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),

@@ -11,7 +11,7 @@ around a spine of top logic, `obe_engine`, which holds two more SRAMs for the to
 ![Routed engine of release 1.1: four mirrored partitions around the spine, M7 and M9 straps](doc/images/obe_engine_eco.png)
 
 The picture shows the routed engine of release 1.1 (placement density shaded, the M7 and M9 supply straps drawn),
-made by `make images-eco`.
+made by `make images-eco` at f834309.
 
 ## Releases
 
@@ -19,6 +19,10 @@ made by `make images-eco`.
 |---|---|---|---|---|
 | 1.0 | c9ecb79 | aaba54d | 30 (`make signoff`), 31 (`--release`, hand-off) | both levels SIGNOFF PASS |
 | 1.1 | f834309 | 8cd2c2e | 42 (`make signoff`), 43 (`--release`, hand-off) | both levels SIGNOFF PASS |
+
+The head holds release 1.1's design in `rtl/` and `tb/`, with the bench as the locked copy, and builds both
+levels from those sources with the whole flow; its layouts are not release 1.1's, whose top was an ECO on release
+1.0's routed database. Build an earlier release from its own commit, as *Building an earlier release* below says.
 
 A release is named by two commits: the one whose design, flow and sign-off files gave its figures, and the one that
 adds its documents; the commits between them change only documents, records and `runs/signoff.csv`.
@@ -41,8 +45,8 @@ What changed since release 1.0:
   number and passed unchanged by every other (*Glaucous-OBE interface*, section Register ring). The plan was
   reviewed again with the requirements only (G1 to G7 in *Glaucous-OBE design review*).
 - The top-of-book store is read without an index past its end, so synthesis prints no SV-276 for release 1.1's top.
-- The change is confined to the top. `rtl/` and `tb/` stay release 1.0's, so that `make` rebuilds release 1.0's
-  routed top, and the change is the patches in `eco/` (RTL frozen at 406f843). Release 1.1's top is a functional
+- The change is confined to the top. At f834309, `rtl/` and `tb/` stayed release 1.0's and the change was the
+  patches in `eco/` (RTL frozen at 406f843); the head holds the patched sources. Release 1.1's top is a functional
   ECO on that database (`flow/eco_engine.tcl`): 352 cells added, 2 resized, none removed or moved, 681 nets routed
   again, and the outline, every released pin, the clock tree and the M8 and M9 straps unchanged, which the
   sign-off's `frozen` check confirms (*Engine number ECO of the top*). `eqcheck` and the sign-off's `equiv` and
@@ -134,42 +138,51 @@ What is closed and what is open:
 
 Release 1.0 is signed off by run 30, `make signoff` from a clean checkout of commit c9ecb79 (SIGNOFF PASS for
 `obe_partition` and `obe_engine`), and run 31 (`--release` and the hand-off views); its documents are at aaba54d.
-Its top is still built by `make` from `rtl/`, since release 1.1's top is an ECO on it, and
-`signoff/obe_engine.toml` still judges it.
 Its figures stand in the first column of the table above and in *Closure of both levels*.
+
+## Building an earlier release
+
+Check out the release's figures' commit into a folder of its own, copy the locked limits beside it as that commit's
+README says, and run `make signoff` there:
+
+| Release | Commit | What `make signoff` builds |
+|---|---|---|
+| 1.0 | c9ecb79 | both levels from `rtl/`, and signs off `obe_partition` and `obe_engine` |
+| 1.1 | f834309 | release 1.0's levels, then release 1.1's top as the ECO stage on release 1.0's routed top, from `rtl/` and `tb/` patched by `eco/`, and signs off `obe_partition` and `obe_engine_eco` |
+
+The locked files now hold release 1.1's bench, so beside them the sign-off's `lock` check of either commit fails on
+the file comparison alone, since its `tb/` predates that lock; every other check runs as it did.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of sources, bench, coverage and mutants of the partition and of release 1.0's and 1.1's tops, the clock gating bench, the partition's flow through global placement with its checks, equivalence of that netlist and of release 1.1's synthesized top, the floorplan and scan checks and their planted faults, and the early sign-off of every level |
-| `make eco-sources` | release 1.1's sources: `rtl/` and `tb/` with the patches in `eco/` applied, in `build/eco/src/` |
+| `bash .ci/run` | the test command: sign-off of sources, bench, coverage and mutants of both levels, the clock gating bench, the partition's flow through global placement with its checks, equivalence of that netlist and of the synthesized top, the floorplan and scan checks and their planted faults, and the early sign-off of both levels |
 | `make bench` | builds the testbench and runs its twelve runs |
 | `make bench-forward`, `make bench-forward-negative` | the forwarding monitor on the workload and the forwarding cases, and the planted forwarding stages that it must catch |
 | `make model-test` | unit tests of the reference model |
 | `make model` | the two Murphi models and their fault variants (outside CI, about 10 minutes) |
-| `make synth-obe_partition`, `make synth-obe_engine`, `make synth-obe_engine_eco` | synthesis of each level; the last is release 1.1's top |
-| `make equiv-obe_partition`, `make equiv-obe_engine`, `make equiv-obe_engine_eco`, `make equiv-obe_engine_eco-final` | equivalence of each level's netlist with its RTL, and of release 1.1's final netlist |
+| `make synth-obe_partition`, `make synth-obe_engine` | synthesis of each level |
+| `make equiv-obe_partition`, `make equiv-obe_engine` | equivalence of each level's netlist with its RTL |
 | `make place` | floorplan, grid, scan, placement and the partition's abstract, both levels |
-| `make final-obe_partition`, `make final-obe_engine` | clock tree, routing, hold ECO, fill, final views and GDS of the partition and of release 1.0's top |
-| `make final-obe_engine_eco` | release 1.1's top: the ECO stage on release 1.0's routed top, final checks and GDS |
-| `make abstract-obe_partition`, `make abstract-obe_engine`, `make abstract-obe_engine_eco` | each level's LEF and its Liberty at SS, TT and FF |
-| `make handoff`, `make handoff-check`, `make handoff-check-negative` | GDS, LEF, Liberty, netlist, SPEF and plain SDC of the partition and release 1.1's top in `build/handoff/`, the check that those views agree and time as the sign-off did, and its planted faults |
-| `make signoff` | every level from the committed files to GDS, the sign-off of the partition and of release 1.1's top, and the checks below on release 1.1 (about two hours on eight threads) |
-| `signoff run signoff/LEVEL.toml` | the full sign-off of one level (`obe_partition`, `obe_engine_eco` for release 1.1's top, `obe_engine` for release 1.0's) |
+| `make final-obe_partition`, `make final-obe_engine` | clock tree, routing, hold ECO, fill, final views and GDS of each level |
+| `make abstract-obe_partition`, `make abstract-obe_engine` | each level's LEF and its Liberty at SS, TT and FF |
+| `make handoff`, `make handoff-check`, `make handoff-check-negative` | GDS, LEF, Liberty, netlist, SPEF and plain SDC of both levels in `build/handoff/`, the check that those views agree and time as the sign-off did, and its planted faults |
+| `make signoff` | every level from the committed files to GDS, the sign-off of both levels, and the checks below |
+| `signoff run signoff/LEVEL.toml` | the full sign-off of one level (`obe_partition`, `obe_engine`) |
 | `make flat-timing` | flat timing across the levels at SS and FF |
 | `make power`, `make power-tt` | standard-cell and SRAM power of the full-load, partial and idle runs at SS (with SRAM enables, Vt mix, utilisation, channels) and at TT |
 | `make ir-engine` | the engine's supply drop from the bumps |
 | `make scan-shift`, `make reset-xcheck` | a pattern through every scan chain, and no unknown control output after reset |
 | `make bench-gating` | the clock gating and reset hold bench |
-| `make signoff-checks-eco`, `make CHECK-eco` | the checks above on release 1.1's top and benches; without `-eco` they run on release 1.0's |
-| `make images`, `make images-eco` | the layout pictures in `doc/images/` (generated files) |
+| `make signoff-checks` | the checks above, each in a make of its own |
+| `make images` | the layout pictures in `doc/images/` (generated files) |
 
 The build goes to `build/`, which you can make a link to a cache folder.
 `THREADS` sets the thread count of every tool (8 unless given), and layouts repeat exactly for the same count.
 
 You need these installed tools: the sign-off command `signoff`, which is the project's sign-off and judges every
-level by `signoff/obe_partition.toml`, `signoff/obe_engine_eco.toml` and `signoff/obe_engine.toml`; the synthesis, place-and-route, simulation and
+level by `signoff/obe_partition.toml` and `signoff/obe_engine.toml`; the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, whose commands all stand in `tools/`; OpenROAD, Verilator, Yosys,
 KLayout and the ASAP7 platform of the OpenROAD flow scripts in `$FLOW_HOME`; and Debian's `rumur` for `make model`.
 CI installs `pytest` from PyPI for the model's unit tests.
@@ -189,9 +202,8 @@ CI installs `pytest` from PyPI for the model's unit tests.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file, as of release 1.0 |
-| `tb/` | the self-checking testbench, the gating, scan and reset benches, monitors and the SRAM models, as of release 1.0 |
-| `eco/` | release 1.1's change to `rtl/` and `tb/`, as patches |
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the self-checking testbench, the chain, gating, scan and reset benches, monitors and the SRAM models (the locked copy) |
 | `model/` | the reference model, its tests, the directed case generator and the Murphi models |
 | `tests/cases/` | directed cases written by the generator, and planted faults for the flow checks |
 | `constraints/` | constraints of each level by mode |

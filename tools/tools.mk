@@ -10,20 +10,16 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
-.PHONY: synth synth-obe_partition synth-obe_engine synth-obe_engine_eco equiv equiv-obe_partition equiv-obe_engine \
-  equiv-obe_engine_eco synth-walk-contexts tools-force
+.PHONY: synth synth-obe_partition synth-obe_engine equiv equiv-obe_partition equiv-obe_engine \
+  synth-walk-contexts tools-force
 tools-force: ;
 
 # Sources
-# The file list is the one the bench uses, from the engine's design description once it exists. Release 1.1's
-# description names the patched copy of the sources under build/, which stands for $(BUILD) here.
+# The file list is the one the bench uses, from the engine's design description once it exists.
 DESIGN_JSON := designs/obe_engine.json
 RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),\
   $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),\
   $(sort $(wildcard rtl/*.sv)))
-ECO_DESIGN_JSON := designs/obe_engine_eco.json
-RTL_FILES_obe_engine_eco := $(if $(wildcard $(ECO_DESIGN_JSON)),$(patsubst build/%,$(BUILD)/%,\
-  $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))))
 
 # Slow-corner Liberty, LVT first, macros last
 SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,\
@@ -34,23 +30,18 @@ SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,\
 
 # Levels
 # A level is named by its build folder, which maps to a top module. The engine sees the partition as a hardened
-# block, and release 1.1's top is the engine's module built from the patched sources.
+# block.
 SYNTH_SCRIPT := tools/synth.tcl
 LEVEL_TOP_obe_partition := obe_partition
 LEVEL_TOP_obe_engine := obe_engine
-LEVEL_TOP_obe_engine_eco := obe_engine
 SYNTH_BLACKBOXES_obe_partition :=
 SYNTH_BLACKBOXES_obe_engine := obe_partition
-SYNTH_BLACKBOXES_obe_engine_eco := obe_partition
 level_rtl = $(or $(RTL_FILES_$(1)),$(RTL_FILES))
-# Release 1.1's constraints add the engine number ports to the engine's
 level_sdc = $(or $(SYNTH_SDC_$(1)),constraints/$(LEVEL_TOP_$(1)).func.sdc)
-SYNTH_SDC_obe_engine_eco := constraints/obe_engine_eco.func.sdc
 
 synth: synth-obe_partition synth-obe_engine
 synth-obe_partition: $(BUILD)/obe_partition/1_synth.v
 synth-obe_engine: $(BUILD)/obe_engine/1_synth.v
-synth-obe_engine_eco: $(BUILD)/obe_engine_eco/1_synth.v
 
 # Content stamps
 # A stamp is rewritten only when the content of its inputs changes, so later stages ignore file dates.
@@ -62,7 +53,7 @@ define content_stamp
 endef
 
 WALK_CONTEXTS_STUDY ?= 12 14 16
-SYNTH_NETLISTS := $(BUILD)/obe_partition/1_synth.v $(BUILD)/obe_engine/1_synth.v $(BUILD)/obe_engine_eco/1_synth.v \
+SYNTH_NETLISTS := $(BUILD)/obe_partition/1_synth.v $(BUILD)/obe_engine/1_synth.v \
   $(foreach contexts,$(WALK_CONTEXTS_STUDY),$(BUILD)/synth/walk_$(contexts)/obe_partition/1_synth.v)
 SYNTH_STAMPS := $(SYNTH_NETLISTS:%/1_synth.v=%/synth.sha)
 
@@ -104,13 +95,9 @@ synth-walk-contexts: $(WALK_NETLISTS)
 equiv: equiv-obe_partition equiv-obe_engine
 equiv-obe_partition: $(BUILD)/obe_partition/equiv/pass
 equiv-obe_engine: $(BUILD)/obe_engine/equiv/pass
-equiv-obe_engine_eco: $(BUILD)/obe_engine_eco/equiv/pass
 
 EQUIV_NETLIST_obe_partition ?= $(BUILD)/obe_partition/1_synth.v
 EQUIV_NETLIST_obe_engine ?= $(BUILD)/obe_engine/1_synth.v
-EQUIV_NETLIST_obe_engine_eco ?= $(BUILD)/obe_engine_eco/1_synth.v
-# The release-1.1 top's final netlist, for EQUIV_NETLIST_obe_engine_eco with EQUIV_SCAN=1
-EQUIV_FINAL_obe_engine_eco := $(BUILD)/obe_engine_eco/6_final.v
 EQUIV_SCAN ?= 0
 EQUIV_WALL_SECONDS ?= 3600
 EQUIV_THREADS ?= $(THREADS)
@@ -151,4 +138,4 @@ $(BUILD)/$(1)/equiv/pass: $(BUILD)/$(1)/equiv.sha
 	@echo "equiv: $(1) PASS"
 endef
 
-$(foreach level,obe_partition obe_engine obe_engine_eco,$(eval $(call equiv_level,$(level))))
+$(foreach level,obe_partition obe_engine,$(eval $(call equiv_level,$(level))))

@@ -37,16 +37,16 @@ $(eval $(call breakdown_module,obe_partition,commit_unit,commit_unit,1,,WALK_CON
 $(eval $(call breakdown_module,obe_partition,result_tx,result_tx,1))
 $(eval $(call breakdown_module,obe_partition,ring_node,ring_node,1,,COUNTERS=11 IDENTITY=$(PARTITION_IDENTITY) TOP=0))
 
-$(eval $(call breakdown_module,obe_engine_eco,obe_engine,obe_engine,1,$(ENGINE_PARTS)))
-$(eval $(call breakdown_module,obe_engine_eco,clock_reset_control,clock_reset_control,1))
-$(eval $(call breakdown_module,obe_engine_eco,feed_rx,feed_rx,1))
-$(eval $(call breakdown_module,obe_engine_eco,dispatch,dispatch,1))
-$(eval $(call breakdown_module,obe_engine_eco,merge,merge,1,result_queue))
-$(eval $(call breakdown_module,obe_engine_eco,result_queue,result_queue,4,,WIDTH=105 DEPTH=8 KEY_WIDTH=7))
-$(eval $(call breakdown_module,obe_engine_eco,tob_store,tob_store,1))
-$(eval $(call breakdown_module,obe_engine_eco,tob_tx,tob_tx,1))
-$(eval $(call breakdown_module,obe_engine_eco,top_counters,top_counters,1))
-$(eval $(call breakdown_module,obe_engine_eco,ring_node,ring_node,1,,TOP=1))
+$(eval $(call breakdown_module,obe_engine,obe_engine,obe_engine,1,$(ENGINE_PARTS)))
+$(eval $(call breakdown_module,obe_engine,clock_reset_control,clock_reset_control,1))
+$(eval $(call breakdown_module,obe_engine,feed_rx,feed_rx,1))
+$(eval $(call breakdown_module,obe_engine,dispatch,dispatch,1))
+$(eval $(call breakdown_module,obe_engine,merge,merge,1,result_queue))
+$(eval $(call breakdown_module,obe_engine,result_queue,result_queue,4,,WIDTH=105 DEPTH=8 KEY_WIDTH=7))
+$(eval $(call breakdown_module,obe_engine,tob_store,tob_store,1))
+$(eval $(call breakdown_module,obe_engine,tob_tx,tob_tx,1))
+$(eval $(call breakdown_module,obe_engine,top_counters,top_counters,1))
+$(eval $(call breakdown_module,obe_engine,ring_node,ring_node,1,,TOP=1))
 
 # Context table and age order at 8 and 16 contexts, for the slope per context
 $(eval $(call breakdown_module,study,context_table_8,context_table,1,walk_context age_order,WALK_CONTEXTS=8))
@@ -54,12 +54,11 @@ $(eval $(call breakdown_module,study,context_table_16,context_table,1,walk_conte
 $(eval $(call breakdown_module,study,age_order_8,age_order,1,,COUNT=9 RESOURCES=8))
 $(eval $(call breakdown_module,study,age_order_16,age_order,1,,COUNT=17 RESOURCES=8))
 
-BREAKDOWN_NETLISTS := $(foreach level,obe_partition obe_engine_eco study,\
+BREAKDOWN_NETLISTS := $(foreach level,obe_partition obe_engine study,\
   $(foreach entry,$(BREAKDOWN_ENTRIES_$(level)),$(firstword $(subst :, ,$(entry)))/1_synth.v))
 
 # Synthesize one module as its level is synthesized, with its parts as black boxes
 $(BREAKDOWN_NETLISTS): $(SYNTH_SCRIPT) $(BREAKDOWN_SDC) tools/breakdown.mk
-$(filter $(BREAKDOWN)/obe_engine_eco/%,$(BREAKDOWN_NETLISTS)): $(ECO_SOURCES_STAMP)
 $(BREAKDOWN_NETLISTS): %/1_synth.v:
 	@mkdir -p $(@D)
 	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_RTL="$(BREAKDOWN_RTL)" SYNTH_SDC=$(BREAKDOWN_SDC) \
@@ -70,12 +69,12 @@ $(BREAKDOWN_NETLISTS): %/1_synth.v:
 	  "$$(awk '$$1 == "logic_cells" { print $$2 }' $(@D)/synth_counts.txt) logic cells"
 
 # Write the tables
-breakdown: $(BREAKDOWN_NETLISTS) $(BUILD)/obe_partition/1_synth.v $(BUILD)/obe_engine_eco/1_synth.v \
+breakdown: $(BREAKDOWN_NETLISTS) $(BUILD)/obe_partition/1_synth.v $(BUILD)/obe_engine/1_synth.v \
   $(BREAKDOWN_GROUPS) scripts/register_groups.py scripts/breakdown_table.py
 	@{ $(PYTHON) scripts/breakdown_table.py --lib $(SYNTH_LIBS) --title "Partition" \
 	    --flat $(BUILD)/obe_partition $(BREAKDOWN_ENTRIES_obe_partition) && echo && \
-	  $(PYTHON) scripts/breakdown_table.py --lib $(SYNTH_LIBS) --title "Top (release 1.1)" \
-	    --flat $(BUILD)/obe_engine_eco $(BREAKDOWN_ENTRIES_obe_engine_eco) && echo && \
+	  $(PYTHON) scripts/breakdown_table.py --lib $(SYNTH_LIBS) --title "Top" \
+	    --flat $(BUILD)/obe_engine $(BREAKDOWN_ENTRIES_obe_engine) && echo && \
 	  $(PYTHON) scripts/breakdown_table.py --lib $(SYNTH_LIBS) --title "Context table and age order by contexts" \
 	    $(BREAKDOWN)/study/context_table_8:1 $(BREAKDOWN)/obe_partition/context_table:1 \
 	    $(BREAKDOWN)/study/context_table_16:1 $(BREAKDOWN)/study/age_order_8:1 \

@@ -139,3 +139,5 @@ $(BUILD)/$(1)/equiv/pass: $(BUILD)/$(1)/equiv.sha
 endef
 
 $(foreach level,obe_partition obe_engine,$(eval $(call equiv_level,$(level))))
+
+include tools/breakdown.mk

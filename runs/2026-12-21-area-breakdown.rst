@@ -5,8 +5,10 @@ The partition (``obe_partition``, 12 walk contexts) synthesizes to 42,585 logic 
 24,000, and release 1.1's top (``obe_engine``, partitions as black boxes) to 20,745 against 16,000.
 This record shows where those cells are, by module, by register group inside ``walk_context`` and by select tree
 inside ``context_table``, so that a restructure can be planned.
-Every figure comes from the runs below, on the files of commit aaed335 (the RTL, the release-1.1 patch and the
-synthesis script are those of release 1.1).
+Every figure comes from the runs below on release 1.1's sources: ``rtl/`` of commit 5040961 with
+``eco/engine_number.patch`` applied, which is ``rtl/`` of commit 4e6066c, and release 1.1's synthesis script.
+The runs were made with the rules of 5570f4e before the release-1.1 level left the make rules; at later commits
+``make breakdown`` synthesizes the top's modules from ``rtl/`` under the level name ``obe_engine``.
 
 Runs
 ----

@@ -98,6 +98,10 @@ An update passes through the units in this order.
    the neighbours' links and the header.
 6. A context that touched the best level hands its result to the result queue.
 
+The held registers of a context, the queues and the write queues load through leaf clock gates (section Clocks,
+gating and resets), in the same cycles as a select would load them, so the stages above and their latencies do not
+depend on the gating.
+
 ========= ================================ ===========================================================
 Opcode    Header says                      Next
 ========= ================================ ===========================================================
@@ -299,6 +303,42 @@ The feed stage sits on a leaf gate, ``u_feed_gate``, enabled by ``feed_tvalid`` 
 Only the wake registers, the gate-enable registers and the core-side synchronisers run free, so an idle engine
 clocks a few hundred flops.
 
+Below each root gate, a register that holds its value for many cycles is loaded through a leaf gate of its own
+(``clock_gate``, test enable on ``scan_en``).
+An ASAP7 flop has no enable, so a held bit would otherwise cost a select in front of its D pin, and the selects of
+the walk contexts' held words were the largest single group of cells in release 1.1
+(*Area breakdown of the partition and the top*).
+Each group that loads under one enable has one gate:
+
+=============== ================= ========================================================================= ======
+Level           Module            Groups                                                                    Gates
+=============== ================= ========================================================================= ======
+partition       ``walk_context``  update, header, current address, current row, previous row and address,  72
+                                  node; six a context
+partition       ``intake``        each of the eight queue entries                                           8
+partition       ``node_store``    each of the three write-queue entries of each bank                        12
+partition       ``result_tx``     each of the two queue entries                                             2
+both            ``ring_node``     the counter snapshot                                                      1
+top             ``result_queue``  each of the eight entries of each partition's queue                       32
+top             ``tob_tx``        each of the three store entries                                           3
+=============== ================= ========================================================================= ======
+
+A leaf gate's enable is the condition that used to select the new value, so every register loads in the same
+cycles as before and the pipelines are unchanged cycle for cycle.
+Only the free context chosen for the next allocation follows the queue head, so that allocation still only moves
+the state, and the other free contexts hold their update without a clock.
+Port registers, control state and every register with a reset stay on the level's tree: the port registers keep
+their clock at the mean arrival, and a reset always sees edges.
+The enable must arrive before the clock reaches the gate, one stage up the tree, so the enables taken from the bank
+grant (current address, previous row) have the shortest paths of the new gates.
+
+A register that only copies another register is stored inverted: a context's previous row copies its current row,
+the middle entry of a bank's write queue takes the entry behind it and passes to the one in front, the intake's
+entries and the top's result queue entries copy their input flops, and the ring node's snapshot copies the counters.
+The copy then reads the source flop's inverted output directly, and the copy's own inverted output is the true
+value, so same-polarity mapping puts no inverter on either side.
+The values at every module port are unchanged.
+
 Every register on a port path is clocked at the mean clock arrival of its level, because sign-off holds port
 registers to 5% of the period around the mean.
 The enables of the root gates have the least time in the design: the gate's clock is near the root while the
@@ -389,7 +429,11 @@ Each bus of about 130 pins fits its 10 um mouth only when spread over M2, M4 and
 No channel is wider than 12 um.
 The clock, resets, ring and scan pins sit on the south edge at the spine.
 
-The flow builds the partition at 128.79 x 193.32 um, 54.0% full at the floorplan.
+The flow builds the partition of release 1.2 with a core of 684 rows of 2,280 sites, 123.12 x 184.68 um (a die of
+123.55 x 185.76 um), derived from the restructured RTL's 5,207 um2 of cells, 5,870 um2 with the scan twins, and the
+macros' 6,320 um2: 54% of that area at 1.5:1 gives 681.5 rows, and the nearest count of 4 modulo 8 with the width
+at 1.5:1 leaves 53.6% at the floorplan.
+Releases 1.0 and 1.1 were built at 128.79 x 193.32 um.
 The four banks stand flush with the far end, the outer two flush with the side edges so that no row narrower than a
 tap pitch is left beside them.
 The two banks of a pair are 4.32 um apart, exactly two halos, so the gap holds no rows and stays free for the outer
@@ -403,7 +447,9 @@ M4 alone keeps every pin on the top's tracks in all four orientations, and the r
 mirrored copies' pins land on those tracks.
 The root gate is placed beside the ``clk`` pin.
 
-The engine is 294.03 x 400.68 um, with a 36 um spine and a 9.72 um channel.
+The engine follows from two partition widths and the spine across and two partition heights and the channel down.
+With the partition of release 1.2 it is about 283.6 x 385.6 um (releases 1.0 and 1.1: 294.03 x 400.68 um), with a
+36 um spine and a 9.72 um channel.
 ``u_tob_sram_0`` (MY) stands in the upper spine and ``u_tob_sram_1`` (R0) in the lower, both upright with their pins
 facing the spine's centre, above and below the partitions' port spans so that they do not shadow them.
 The feed pins enter on M4 and M6 at the west end of the channel and the top-of-book pins leave at its east end.
@@ -461,6 +507,9 @@ Standard-cell power is measured at SS on three bench runs: full load (``workload
 load (``partial``, one partition at its sustained rate and three idle) and idle (``idle``, no updates).
 Idle must be at most 15% and partial at most 50% of full load.
 Clock power dominates, so the root gates carry these targets, and leakage at 100 C is watched through the Vt mix.
+The leaf gates of release 1.2 sit below the root gates, so an idle engine clocks what it clocked before.
+Under load they stop the clock to every held word between its loads, which lowers full and partial power and
+raises the idle share a little, since idle power does not fall with them.
 SLVT is at most 25% of cells at each level.
 LVT is the main flavour, and RVT replaces it wherever slack allows.
 
@@ -518,6 +567,38 @@ against the first plan's 112 x 168 um and 260 x 346 um.
 The planned size is corrected to these figures.
 The flow computed the outline from the netlist up to the RTL freeze, and since then takes the frozen outline (712 rows
 of 2,377 sites in the partition's core), so that an RTL change moves the utilisation and not the outline.
+
+Release 1.2 recovers area in the contexts.
+In release 1.1 each context held 421 flops, of which 416 were loaded through a select (the update following the
+queue head, the header, the current row with its 4:1 bank select, the previous row and the addresses), and same
+polarity put an inverter after 420 of them, so a context cost about 2,240 logic cells with its share of the context
+table and age order (*Area breakdown of the partition and the top*).
+A context must hold its update (122 bits), the header it read (63), the current and previous rows and addresses
+(100, 90 and 20) and its node (10), because the commit writes whole rows and the whole header and the result is
+sent from them; only 130 of its flops are read by the walk itself.
+The restructure keeps every held bit and removes what surrounds it: the held groups load through leaf gates, and the
+registers that copy other registers are stored inverted (section Clocks, gating and resets).
+The price compare, the tail compare and the 4:1 bank select stay in each context, because a shared compare would
+need the target price of each bank's reader on a select of the same size.
+The same two measures apply in the top, whose four result queues held 12,312 of its 20,745 cells.
+
+Synthesis of the restructured RTL gives, with the same settings and counting as above:
+
+=============== =========== ======= ================
+Contexts        Logic cells Flops   Clock gates
+=============== =========== ======= ================
+12              31,724      9,095   96
+14              34,948      9,982   108
+16              38,965      10,873  120
+20              44,941      12,687  144
+=============== =========== ======= ================
+
+A context now costs about 1,600 logic cells and the rest of the partition about 12,400.
+12 remains the value from 12 to 20 nearest the estimate of 24,000, so ``WALK_CONTEXTS`` stays 12, and the partition
+has 25.5% fewer logic cells than release 1.1's 42,585.
+The top synthesizes to 13,311 logic cells, under its estimate of 16,000.
+The rate, the latency and the forwarding stage are those of release 1.1, since every register loads in the same
+cycle as before.
 
 Protocol models
 ---------------
@@ -635,14 +716,10 @@ scan shift              ``make scan-shift``     a pattern through every chain of
 reset in four states    ``make reset-xcheck``   no control output unknown after reset, RTL and final netlists
 ======================= ======================= ================================================================
 
-Release 1.1's top is judged by its own configuration, ``signoff/obe_engine_eco.toml``, with the same limits and a
-frozen table against release 1.0's routed top: the outline, every released pin and cell, the clock tree and the
-straps on M8 and M9 must be unchanged.
-``make signoff`` builds every level to GDS, release 1.0's top and the ECO on it included, writes their views, runs
-the command on the partition and on release 1.1's top with the figures recorded, and then runs these scripts on
-release 1.1.
-``make handoff`` gathers the GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and plain SDC of the partition and
-release 1.1's top in ``build/handoff``.
+``make signoff`` builds both levels to GDS from ``rtl/``, writes their views, runs the command on the partition and
+on the engine with the figures recorded, and then runs these scripts.
+``make handoff`` gathers the GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and plain SDC of both levels in
+``build/handoff``.
 
 RTL freeze
 ----------
@@ -669,3 +746,10 @@ together with the benches' patch ``eco/engine_number_bench.patch``.
 The patched RTL is frozen at commit 406f843, which adds the patch.
 The layout of release 1.1's top is the ECO stage ``flow/eco_engine.tcl`` on release 1.0's routed top
 (*Engine number ECO of the top*).
+From release 1.2 on, ``rtl/`` and ``tb/`` hold release 1.1's design and its bench, and the ECO stage, its patches
+and its configuration are no longer at the head; they stay in the history at commit f834309.
+
+Release 1.2 restructures the registers of both levels for area, as section Sizing describes: the partition was
+43% larger than its estimate and the top 30%, and every cell of the partition is placed 64 times on the chip.
+The RTL is frozen again at the commit that adds the leaf gates and the inverted copies, and the outlines are
+derived again from its synthesis (section Floorplan).

@@ -5,6 +5,7 @@ module context_table #(
 ) (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      test_enable,
 
   // Intake queue head
   input  logic                      head_valid,
@@ -331,6 +332,8 @@ module context_table #(
     walk_context u_context (
       .clk              (clk),
       .reset            (reset),
+      .test_enable      (test_enable),
+      .chosen           (free_choice[i]),
       .allocate         (allocate[i]),
       .allocate_update  (head_update),
       .allocate_issued  (allocate_issued),

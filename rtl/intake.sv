@@ -3,6 +3,7 @@
 module intake (
   input  logic          clk,
   input  logic          reset,
+  input  logic          test_enable,
   input  logic          init_active,
 
   // Dispatch link
@@ -85,11 +86,25 @@ module intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      queue[write_pointer]      <= input_data;
-      queue_drop[write_pointer] <= input_drop;
+  // Load each entry through its own clock gate, which holds it without a select a bit
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (store && write_pointer == 3'(e)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [121:0] entry_inverted;
+
+    always_ff @(posedge entry_clk) begin
+      entry_inverted <= ~input_data;
+      queue_drop[e]  <= input_drop;
     end
+
+    assign queue[e] = ~entry_inverted;
   end
 
   // Credits: one per entry, granted only once the book is initialised

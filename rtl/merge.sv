@@ -3,6 +3,7 @@
 module merge (
   input  logic              clk,
   input  logic              reset,
+  input  logic              test_enable,
   input  logic              initialising,
   input  logic [3:0]        res_valid,
   input  logic [3:0][104:0] res_data,
@@ -51,14 +52,15 @@ module merge (
       .DEPTH     (8),
       .KEY_WIDTH (7)
     ) u_queue (
-      .clk       (clk),
-      .reset     (reset),
-      .push      (queue_push[p]),
-      .push_data (in_data[p]),
-      .pop       (queue_pop[p]),
-      .nonempty  (queue_nonempty[p]),
-      .head_data (queue_head[p]),
-      .head_key  (queue_key[p])
+      .clk         (clk),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .push        (queue_push[p]),
+      .push_data   (in_data[p]),
+      .pop         (queue_pop[p]),
+      .nonempty    (queue_nonempty[p]),
+      .head_data   (queue_head[p]),
+      .head_key    (queue_key[p])
     );
   end
 

@@ -5,6 +5,7 @@ module node_store #(
 ) (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          test_enable,
 
   // Free-list threading after reset
   input  logic                          init_active,
@@ -46,6 +47,7 @@ module node_store #(
     logic [2:0] count_next;
     logic [DEPTH-1:0][7:0]   row_next;
     logic [DEPTH-1:0][107:0] data_next;
+    logic [DEPTH-1:0]        load_entry;
 
     // A queued write takes the bank in a cycle with no read of it; a waiting commit holds reads off
     assign dequeue = count[b] != 3'd0 && !init_active && !read[b];
@@ -53,7 +55,8 @@ module node_store #(
 
     // Shift out the written head and append this cycle's writes in slot order
     always_comb begin
-      hits = 3'd0;
+      hits       = 3'd0;
+      load_entry = {DEPTH{dequeue}};
       for (int e = 0; e < DEPTH; e++) begin
         if (dequeue && e < DEPTH - 1) begin
           row_next[e]  = entry_row[b][e + 1];
@@ -67,8 +70,9 @@ module node_store #(
         if (enqueue && slot_valid[s] && slot_address[s][1:0] == 2'(b)) begin
           for (int e = 0; e < DEPTH; e++) begin
             if (base + hits == 3'(e)) begin
-              row_next[e]  = slot_address[s][9:2];
-              data_next[e] = slot_data[s];
+              row_next[e]   = slot_address[s][9:2];
+              data_next[e]  = slot_data[s];
+              load_entry[e] = 1'b1;
             end
           end
           hits = hits + 3'd1;
@@ -95,9 +99,34 @@ module node_store #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      entry_row[b]  <= row_next;
-      entry_data[b] <= data_next;
+    // Load an entry only when it shifts or takes a write, through a clock gate of its own
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (load_entry[e]),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      if (e % 2 == 1) begin : g_inverted
+        logic [7:0]   row_inverted;
+        logic [107:0] data_inverted;
+
+        always_ff @(posedge entry_clk) begin
+          row_inverted  <= ~row_next[e];
+          data_inverted <= ~data_next[e];
+        end
+
+        assign entry_row[b][e]  = ~row_inverted;
+        assign entry_data[b][e] = ~data_inverted;
+      end else begin : g_true
+        always_ff @(posedge entry_clk) begin
+          entry_row[b][e]  <= row_next[e];
+          entry_data[b][e] <= data_next[e];
+        end
+      end
     end
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_valid

@@ -131,6 +131,7 @@ module obe_engine (
   merge u_merge (
     .clk          (core_clk),
     .reset        (reset),
+    .test_enable  (scan_en),
     .initialising (initialising),
     .res_valid    (res_valid),
     .res_data     (res_data),
@@ -207,15 +208,16 @@ module obe_engine (
 
   // Top-of-book output
   tob_tx u_tob_tx (
-    .clk        (core_clk),
-    .reset      (reset),
-    .beat_valid (store_beat_valid),
-    .beat       (store_beat),
-    .tob_tready (tob_tready),
-    .tob_tvalid (tob_tvalid),
-    .tob_tdata  (tob_tdata),
-    .pop        (tob_pop),
-    .busy       (tx_busy)
+    .clk         (core_clk),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .beat_valid  (store_beat_valid),
+    .beat        (store_beat),
+    .tob_tready  (tob_tready),
+    .tob_tvalid  (tob_tvalid),
+    .tob_tdata   (tob_tdata),
+    .pop         (tob_pop),
+    .busy        (tx_busy)
   );
 
   // Counters
@@ -270,6 +272,7 @@ module obe_engine (
     .clk_free        (clk),
     .clk             (core_clk),
     .core_reset      (reset),
+    .test_enable     (scan_en),
     .node_id         (3'd4),
     .id_low          (2'd0),
     .ring_in_valid   (ring_in_valid),

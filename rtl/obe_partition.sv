@@ -100,6 +100,7 @@ module obe_partition #(
   intake u_intake (
     .clk         (gated_clk),
     .reset       (core_reset),
+    .test_enable (scan_en),
     .init_active (init_active),
     .disp_valid  (disp_valid),
     .disp_data   (disp_data),
@@ -193,6 +194,7 @@ module obe_partition #(
   ) u_nodes (
     .clk             (gated_clk),
     .reset           (core_reset),
+    .test_enable     (scan_en),
     .init_active     (init_active),
     .init_row        (init_row),
     .enqueue         (enqueue),
@@ -350,6 +352,7 @@ module obe_partition #(
   ) u_contexts (
     .clk                     (gated_clk),
     .reset                   (core_reset),
+    .test_enable             (scan_en),
     .head_valid              (head_valid),
     .head_update             (head_update),
     .head_drop               (head_drop),
@@ -456,18 +459,19 @@ module obe_partition #(
   logic result_sent;
 
   result_tx u_result_tx (
-    .clk        (gated_clk),
-    .reset      (core_reset),
-    .take       (result_take),
-    .take_data  (result_data),
-    .expected   (result_expected),
-    .accept     (result_accept),
-    .res_credit (res_credit),
-    .res_wake   (res_wake),
-    .res_valid  (res_valid),
-    .res_data   (res_data),
-    .sent       (result_sent),
-    .busy       (result_busy)
+    .clk         (gated_clk),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .take        (result_take),
+    .take_data   (result_data),
+    .expected    (result_expected),
+    .accept      (result_accept),
+    .res_credit  (res_credit),
+    .res_wake    (res_wake),
+    .res_valid   (res_valid),
+    .res_data    (res_data),
+    .sent        (result_sent),
+    .busy        (result_busy)
   );
 
   // Counters for the ring
@@ -540,6 +544,7 @@ module obe_partition #(
     .clk_free        (clk),
     .clk             (gated_clk),
     .core_reset      (core_reset),
+    .test_enable     (scan_en),
     .node_id         ({1'b0, part_id}),
     .id_low          (part_id),
     .ring_in_valid   (ring_in_valid),

@@ -7,6 +7,7 @@ module result_queue #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -22,11 +23,25 @@ module result_queue #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
 
-  // Store
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  // Store each entry through a clock gate of its own
+  // The entries are kept inverted: they copy the merge's input flops, whose only output is inverted, so the copy
+  // then needs no inverter a bit.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_inverted;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_BITS'(e)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_inverted <= ~push_data;
     end
+
+    assign entry[e] = ~entry_inverted;
   end
 
   // Move the pointers

@@ -3,6 +3,7 @@
 module result_tx (
   input  logic          clk,
   input  logic          reset,
+  input  logic          test_enable,
 
   // Results from the contexts
   input  logic          take,
@@ -69,10 +70,24 @@ module result_tx (
     credit_in <= res_credit;
   end
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      queue[write_pointer] <= take_data;
+  // Load each entry through its own clock gate; the port register stays on the level's clock, as every port
+  // register does
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (store && write_pointer == 1'(e)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      queue[e] <= take_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (send) begin
       res_data <= direct ? take_data : queue[read_pointer];
     end

@@ -10,6 +10,7 @@ module ring_node #(
   input  logic                  clk_free,
   input  logic                  clk,
   input  logic                  core_reset,
+  input  logic                  test_enable,
   input  logic [2:0]            node_id,
   input  logic [1:0]            id_low,
   input  logic                  ring_in_valid,
@@ -234,12 +235,23 @@ module ring_node #(
     .q   ({clear_request_core, snapshot_request_core})
   );
 
-  // Take the snapshot
-  always_ff @(posedge clk) begin
-    if (snapshot_request_core && !snapshot_ack) begin
-      snapshot_held <= counter_values;
-    end
+  // Take the snapshot through a clock gate, which holds the counters' copy without a select a bit
+  logic snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_request_core && !snapshot_ack),
+    .test_enable (test_enable),
+    .gated_clk   (snapshot_clk)
+  );
+
+  logic [COUNTERS*32-1:0] snapshot_inverted;
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_inverted <= ~counter_values;
   end
+
+  assign snapshot_held = ~snapshot_inverted;
 
   // Acknowledge snapshots and clears
   // A core reset drops the acknowledges, so a request still raised after the reset is served again

@@ -3,6 +3,7 @@
 module tob_tx (
   input  logic              clk,
   input  logic              reset,
+  input  logic              test_enable,
   input  logic [1:0]        beat_valid,
   input  logic [1:0][106:0] beat,
   input  logic              tob_tready,
@@ -42,13 +43,24 @@ module tob_tx (
   assign next_write       = (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
   assign after_next_write = (next_write == 2'd2) ? 2'd0 : next_write + 2'd1;
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 3; j++) begin
-      if (first_valid && write_pointer == 2'(j)) begin
-        store[j] <= first;
-      end else if (second_valid && next_write == 2'(j)) begin
-        store[j] <= beat[1];
-      end
+  for (genvar j = 0; j < 3; j++) begin : g_entry
+    logic take_first;
+    logic take_second;
+    logic entry_clk;
+
+    assign take_first  = first_valid && write_pointer == 2'(j);
+    assign take_second = second_valid && next_write == 2'(j);
+
+    // Load the entry through a clock gate of its own
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (take_first || take_second),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      store[j] <= take_first ? first : beat[1];
     end
   end
 

@@ -3,8 +3,10 @@
 module walk_context (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  test_enable,
 
   // Allocation
+  input  logic                  chosen,
   input  logic                  allocate,
   input  logic [121:0]          allocate_update,
   input  logic                  allocate_issued,
@@ -412,33 +414,116 @@ module walk_context (
     end
   end
 
-  // Held update, header, walk registers and node addresses
+  // Walk registers
   always_ff @(posedge clk) begin
     purpose        <= purpose_next;
     read_from_best <= read_from_best_next;
     read_shift     <= read_shift_next;
-    // Free contexts follow the queue head, so that allocation only has to move the state
-    if (state == FREE) begin
-      update <= allocate_update;
-    end
-    if (header_capture) begin
-      header <= header_row;
-    end
-    if (state == READ_REQUEST && read_grant) begin
-      current_address <= read_address;
-    end
-    if (state == READ_WAIT) begin
-      current_row <= bank_data[current_address[1:0]];
-    end
-    if ((state == READ_REQUEST && read_grant && read_shift) || shift_to_previous) begin
-      previous_row     <= current_row[89:0];
-      previous_address <= current_address;
-    end
-    if (state == HEADER_WAIT && (header_verdict[VERDICT_DELETE_ONLY] || header_verdict[VERDICT_DELETE_BEST])) begin
+  end
+
+  // Enables of the held registers
+  // Each group is loaded through a clock gate of its own, since an ASAP7 flop has no enable and a held bit would
+  // otherwise cost a select. The free context chosen for the next allocation follows the queue head, so that
+  // allocation only has to move the state, and the other free contexts hold theirs without a clock.
+  logic load_update;
+  logic load_current_address;
+  logic load_current_row;
+  logic load_previous;
+  logic load_node;
+  logic take_deleted;
+
+  assign take_deleted         = state == HEADER_WAIT
+                             && (header_verdict[VERDICT_DELETE_ONLY] || header_verdict[VERDICT_DELETE_BEST]);
+  assign load_update          = state == FREE && chosen;
+  assign load_current_address = state == READ_REQUEST && read_grant;
+  assign load_current_row     = state == READ_WAIT;
+  assign load_previous        = (state == READ_REQUEST && read_grant && read_shift) || shift_to_previous;
+  assign load_node            = take_deleted || save_target || (pop_grant && !pop_exhausted);
+
+  // Gate each group
+  logic update_clk;
+  logic header_clk;
+  logic current_address_clk;
+  logic current_row_clk;
+  logic previous_clk;
+  logic node_clk;
+
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (load_update),
+    .test_enable (test_enable),
+    .gated_clk   (update_clk)
+  );
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_capture),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  clock_gate u_current_address_gate (
+    .clk         (clk),
+    .enable      (load_current_address),
+    .test_enable (test_enable),
+    .gated_clk   (current_address_clk)
+  );
+
+  clock_gate u_current_row_gate (
+    .clk         (clk),
+    .enable      (load_current_row),
+    .test_enable (test_enable),
+    .gated_clk   (current_row_clk)
+  );
+
+  clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (load_previous),
+    .test_enable (test_enable),
+    .gated_clk   (previous_clk)
+  );
+
+  clock_gate u_node_gate (
+    .clk         (clk),
+    .enable      (load_node),
+    .test_enable (test_enable),
+    .gated_clk   (node_clk)
+  );
+
+  // Held update, header, walk rows and node addresses
+  always_ff @(posedge update_clk) begin
+    update <= allocate_update;
+  end
+
+  always_ff @(posedge header_clk) begin
+    header <= header_row;
+  end
+
+  always_ff @(posedge current_address_clk) begin
+    current_address <= read_address;
+  end
+
+  always_ff @(posedge current_row_clk) begin
+    current_row <= bank_data[current_address[1:0]];
+  end
+
+  // Keep the previous row inverted: it is a copy of the current row's flops, whose only output is inverted, so the
+  // copy then needs no inverter a bit
+  logic [89:0] previous_row_inverted;
+
+  always_ff @(posedge previous_clk) begin
+    previous_row_inverted <= ~current_row[89:0];
+    previous_address      <= current_address;
+  end
+
+  assign previous_row = ~previous_row_inverted;
+
+  always_ff @(posedge node_clk) begin
+    if (take_deleted) begin
       node <= header_row[9:0];
     end else if (save_target) begin
       node <= current_address;
-    end else if (pop_grant && !pop_exhausted) begin
+    end else begin
       node <= pop_node;
     end
   end

@@ -30,11 +30,11 @@ export LIB_CORNER ?= SS
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan, partition
-# The outline is frozen at 128.79 x 193.32 um (1:1.5, 54.0% at the RTL freeze); rows of 4 modulo 8 keep the
-# mirrored copies' M4 pins on track
+# The outline is frozen at a core of 122.42 x 183.60 um (1:1.5, 54.2% at the RTL freeze of release 1.2); a die
+# of 4 modulo 8 rows keeps the mirrored copies' M4 pins on track
 export PART_UTILISATION := 54
-export PART_CORE_ROWS := 712
-export PART_CORE_SITES := 2377
+export PART_CORE_ROWS := 680
+export PART_CORE_SITES := 2267
 export PART_ASPECT := 1.5
 export PART_CORE_MARGIN_X := 0.216
 export PART_CORE_MARGIN_Y := 0.54

@@ -27,20 +27,6 @@ if {$root_gate eq ""} {
 set gated_net [[$root_gate findITerm GCLK] getNet]
 puts "root gate: [$root_gate getName], gated clock [$gated_net getName] with [llength [$gated_net getITerms]] pins"
 
-# Take the SRAM clock pins off the gated net
-# The tree builder would give them a tree of their own, clocked well before the registers. They are hung on
-# the register tree once it stands, so that their clock arrives with the registers' clock.
-set macro_pins {}
-foreach iterm [$gated_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
-  }
-}
-foreach iterm $macro_pins {
-  $iterm disconnect
-}
-puts "sram clocks: [llength $macro_pins] pins taken off [$gated_net getName]"
-
 # Build the trees below the root gate
 # The skew bound and the rule against copies of the root gate are options of the tool's own, set in its hook.
 if {[info exists ::env(CTS_TREE_HOOK)]} {
@@ -52,43 +38,10 @@ if {[[$root_gate findITerm CLK] getNet] ne [[$block findBTerm clk] getNet]} {
   error "the tree was built ahead of the root gate"
 }
 
-# Hang each SRAM clock pin on the register tree
-# Each pin gets a copy of the nearest leaf buffer, driven from that leaf's own input and placed beside it, so the
-# SRAM is clocked with the registers and the leaf keeps its load. The bank clock pins sit at the top end of the
-# banks, beside channels without rows, whose rails are fed from one side only: a copy placed by the pin drew the
-# worst supply drop of the partition there.
-set leaves {}
-foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
-  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [$iterm getInst]
-    }
-  }
-}
-set leaves [lsort -unique $leaves]
-if {[llength $leaves] == 0} {
-  error "no buffered leaf net on the register tree"
-}
-foreach iterm $macro_pins {
-  set macro [$iterm getInst]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  lassign [$best getLocation] place_x place_y
-  $iterm connect [[$best findITerm A] getNet]
-  set copy [insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins [$macro getName]/clk] \
-    -location [list [microns $place_x] [microns $place_y]] -buffer_name sram_clock -net_name sram_clock]
-  puts [format "sram clock: %s from the input of %s, %.1f um from it" [$macro getName] [$best getName] [microns $best_distance]]
-}
-detailed_placement
+# Check that the SRAMs are clocked behind the root gate alone
+# The SRAM clock pins stay sinks of the tree, which balances them with the registers. A leaf gate in front of one
+# would clock it only in the cycles that open that gate.
+check_sram_clocks [$root_gate getName]
 
 # Time the ports from the mean arrival of the built tree
 set ::clock_tree_built 1
@@ -97,10 +50,12 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 check_port_spread $reports/4_cts_port_spread_tree.rpt $::env(PORT_SPREAD_LIMIT)
-foreach iterm $macro_pins {
-  set pin [get_pins [[$iterm getInst] getName]/clk]
-  puts [format "sram clock: %s at %.1f ps (SS), %.1f ps (FF)" [[$iterm getInst] getName] \
-    [pin_latency $pin clk SS] [pin_latency $pin clk FF]]
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set pin [get_pins [$inst getName]/clk]
+    puts [format "sram clock: %s at %.1f ps (SS), %.1f ps (FF)" [$inst getName] \
+      [pin_latency $pin clk SS] [pin_latency $pin clk FF]]
+  }
 }
 
 # Repair slew and load, then setup at SS and hold at FF

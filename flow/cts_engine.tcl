@@ -1,7 +1,7 @@
 # Engine clock tree
 # The partitions' clock pins stay sinks of the tree, which balances them with the insertion delay that their
-# timing views give, so that their registers are clocked with the engine's own. The top-of-book SRAMs are hung
-# on the register tree once it stands, as in the partition.
+# timing views give, so that their registers are clocked with the engine's own. The top-of-book SRAMs stay sinks
+# too, as in the partition.
 
 source [file dirname [info script]]/route_common.tcl
 read_db $::env(IN).odb
@@ -14,18 +14,6 @@ set reports $::env(REPORTS)
 file mkdir $reports
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off their nets
-set macro_pins {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [string match fakeram* [$master getName]]} {
-    set iterm [$inst findITerm clk]
-    lappend macro_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
-  }
-}
-puts "sram clocks: [llength $macro_pins] pins taken off their nets"
-
 # Build the trees
 if {[info exists ::env(CTS_TREE_HOOK)]} {
   source $::env(CTS_TREE_HOOK)
@@ -33,41 +21,18 @@ if {[info exists ::env(CTS_TREE_HOOK)]} {
   clock_tree_synthesis
 }
 
-# Hang each SRAM clock pin on the register tree, from the input of the nearest leaf buffer of its own clock
-# (see flow/cts.tcl for the reasons)
-set leaves {}
-foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
-  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [$iterm getInst]
-    }
+# Check that the SRAMs are clocked behind the root gate alone
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_root_gate* [$inst getName]]} {
+    lappend root_gates [$inst getName]
   }
 }
-set leaves [lsort -unique $leaves]
-if {[llength $leaves] == 0} {
-  error "no buffered leaf net on the register tree"
+if {[llength $root_gates] != 1} {
+  error "expected one root gate, found {$root_gates}"
 }
-foreach pair $macro_pins {
-  lassign $pair iterm old_net
-  set macro [$iterm getInst]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  lassign [$best getLocation] place_x place_y
-  $iterm connect [[$best findITerm A] getNet]
-  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins [$macro getName]/clk] \
-    -location [list [microns $place_x] [microns $place_y]] -buffer_name sram_clock -net_name sram_clock
-  puts [format "sram clock: %s from the input of %s, %.1f um from it" [$macro getName] [$best getName] [microns $best_distance]]
-}
-detailed_placement
+set root_gate [lindex $root_gates 0]
+check_sram_clocks $root_gate
 
 # Time the ports from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -32,6 +32,47 @@ proc keep_port_buffers {} {
   puts "port buffers: $kept more kept from repair"
 }
 
+# Clock gates on the path from a pin back to the clock port, nearest first
+proc upstream_gates {iterm} {
+  set gates {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      lappend gates [$driver getName]
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $gates
+}
+
+# Check that every SRAM clock pin is behind the root gate alone
+proc check_sram_clocks {root_gate} {
+  set wrong 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      set gates [upstream_gates [$inst findITerm clk]]
+      if {$gates ne [list $root_gate]} {
+        puts "sram clock: [$inst getName] is behind {$gates}, not $root_gate alone"
+        incr wrong
+      }
+    }
+  }
+  if {$wrong} {
+    error "$wrong SRAM clock pins are not behind the root gate alone"
+  }
+}
+
 # Worst slack of one corner, in ps, from the end-point report
 proc corner_slack {corner side} {
   with_output_to_variable text {

@@ -107,8 +107,8 @@ reason = "four-phase request and acknowledge levels of the snapshot and clear ha
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.snapshot_held", "u_ring_node.suppress_ring"]
-reason = "the counter snapshot is held from the core's acknowledge until the next request and read by the ring only once the synchronised acknowledge has marked it ready; the suppression enable is held on the ring side and taken by the core only when the synchronised toggle moves"
+from = ["u_ring_node.snapshot_inverted", "u_ring_node.suppress_ring"]
+reason = "the counter snapshot (kept inverted) is held from the core's acknowledge until the next request and read by the ring only once the synchronised acknowledge has marked it ready; the suppression enable is held on the ring side and taken by the core only when the synchronised toggle moves"
 
 # Power over the workload's full-rate window, as the bench prints it, not over the fill and drain around it;
 # supply feed at the bumps of the plan, on the M9 straps
@@ -116,5 +116,5 @@ reason = "the counter snapshot is held from the core's acknowledge until the nex
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # Bump feed points, written by scripts/bump_sources.py from the routed engine: one on each strap under a bump, 8 rows 50 um apart
-sources.VDD = [["M9", 31.316, 25.0], ["M9", 31.316, 75.0], ["M9", 31.316, 125.0], ["M9", 31.316, 175.0], ["M9", 31.316, 225.0], ["M9", 31.316, 275.0], ["M9", 31.316, 325.0], ["M9", 31.316, 375.0], ["M9", 37.716, 25.0], ["M9", 37.716, 75.0], ["M9", 37.716, 125.0], ["M9", 37.716, 175.0], ["M9", 37.716, 225.0], ["M9", 37.716, 275.0], ["M9", 37.716, 325.0], ["M9", 37.716, 375.0], ["M9", 44.116, 25.0], ["M9", 44.116, 75.0], ["M9", 44.116, 125.0], ["M9", 44.116, 175.0], ["M9", 44.116, 225.0], ["M9", 44.116, 275.0], ["M9", 44.116, 325.0], ["M9", 44.116, 375.0], ["M9", 81.316, 25.0], ["M9", 81.316, 75.0], ["M9", 81.316, 125.0], ["M9", 81.316, 175.0], ["M9", 81.316, 225.0], ["M9", 81.316, 275.0], ["M9", 81.316, 325.0], ["M9", 81.316, 375.0], ["M9", 87.716, 25.0], ["M9", 87.716, 75.0], ["M9", 87.716, 125.0], ["M9", 87.716, 175.0], ["M9", 87.716, 225.0], ["M9", 87.716, 275.0], ["M9", 87.716, 325.0], ["M9", 87.716, 375.0], ["M9", 94.116, 25.0], ["M9", 94.116, 75.0], ["M9", 94.116, 125.0], ["M9", 94.116, 175.0], ["M9", 94.116, 225.0], ["M9", 94.116, 275.0], ["M9", 94.116, 325.0], ["M9", 94.116, 375.0], ["M9", 131.316, 25.0], ["M9", 131.316, 75.0], ["M9", 131.316, 125.0], ["M9", 131.316, 175.0], ["M9", 131.316, 225.0], ["M9", 131.316, 275.0], ["M9", 131.316, 325.0], ["M9", 131.316, 375.0], ["M9", 137.716, 25.0], ["M9", 137.716, 75.0], ["M9", 137.716, 125.0], ["M9", 137.716, 175.0], ["M9", 137.716, 225.0], ["M9", 137.716, 275.0], ["M9", 137.716, 325.0], ["M9", 137.716, 375.0], ["M9", 144.116, 25.0], ["M9", 144.116, 75.0], ["M9", 144.116, 125.0], ["M9", 144.116, 175.0], ["M9", 144.116, 225.0], ["M9", 144.116, 275.0], ["M9", 144.116, 325.0], ["M9", 144.116, 375.0], ["M9", 181.316, 25.0], ["M9", 181.316, 75.0], ["M9", 181.316, 125.0], ["M9", 181.316, 175.0], ["M9", 181.316, 225.0], ["M9", 181.316, 275.0], ["M9", 181.316, 325.0], ["M9", 181.316, 375.0], ["M9", 187.716, 25.0], ["M9", 187.716, 75.0], ["M9", 187.716, 125.0], ["M9", 187.716, 175.0], ["M9", 187.716, 225.0], ["M9", 187.716, 275.0], ["M9", 187.716, 325.0], ["M9", 187.716, 375.0], ["M9", 194.116, 25.0], ["M9", 194.116, 75.0], ["M9", 194.116, 125.0], ["M9", 194.116, 175.0], ["M9", 194.116, 225.0], ["M9", 194.116, 275.0], ["M9", 194.116, 325.0], ["M9", 194.116, 375.0], ["M9", 231.316, 25.0], ["M9", 231.316, 75.0], ["M9", 231.316, 125.0], ["M9", 231.316, 175.0], ["M9", 231.316, 225.0], ["M9", 231.316, 275.0], ["M9", 231.316, 325.0], ["M9", 231.316, 375.0], ["M9", 237.716, 25.0], ["M9", 237.716, 75.0], ["M9", 237.716, 125.0], ["M9", 237.716, 175.0], ["M9", 237.716, 225.0], ["M9", 237.716, 275.0], ["M9", 237.716, 325.0], ["M9", 237.716, 375.0], ["M9", 244.116, 25.0], ["M9", 244.116, 75.0], ["M9", 244.116, 125.0], ["M9", 244.116, 175.0], ["M9", 244.116, 225.0], ["M9", 244.116, 275.0], ["M9", 244.116, 325.0], ["M9", 244.116, 375.0], ["M9", 281.316, 25.0], ["M9", 281.316, 75.0], ["M9", 281.316, 125.0], ["M9", 281.316, 175.0], ["M9", 281.316, 225.0], ["M9", 281.316, 275.0], ["M9", 281.316, 325.0], ["M9", 281.316, 375.0], ["M9", 287.716, 25.0], ["M9", 287.716, 75.0], ["M9", 287.716, 125.0], ["M9", 287.716, 175.0], ["M9", 287.716, 225.0], ["M9", 287.716, 275.0], ["M9", 287.716, 325.0], ["M9", 287.716, 375.0]]
+sources.VDD = [["M9", 31.316, 25.0], ["M9", 31.316, 75.0], ["M9", 31.316, 125.0], ["M9", 31.316, 175.0], ["M9", 31.316, 225.0], ["M9", 31.316, 275.0], ["M9", 31.316, 325.0], ["M9", 31.316, 375.0], ["M9", 37.716, 25.0], ["M9", 37.716, 75.0], ["M9", 37.716, 125.0], ["M9", 37.716, 175.0], ["M9", 37.716, 225.0], ["M9", 37.716, 275.0], ["M9", 37.716, 325.0], ["M9", 37.716, 375.0], ["M9", 44.116, 25.0], ["M9", 44.116, 75.0], ["M9", 44.116, 125.0], ["M9", 44.116, 175.0], ["M9", 44.116, 225.0], ["M9", 44.116, 275.0], ["M9", 44.116, 325.0], ["M9", 44.116, 375.0], ["M9", 81.316, 25.0], ["M9", 81.316, 75.0], ["M9", 81.316, 125.0], ["M9", 81.316, 175.0], ["M9", 81.316, 225.0], ["M9", 81.316, 275.0], ["M9", 81.316, 325.0], ["M9", 81.316, 375.0], ["M9", 87.716, 25.0], ["M9", 87.716, 75.0], ["M9", 87.716, 125.0], ["M9", 87.716, 175.0], ["M9", 87.716, 225.0], ["M9", 87.716, 275.0], ["M9", 87.716, 325.0], ["M9", 87.716, 375.0], ["M9", 94.116, 25.0], ["M9", 94.116, 75.0], ["M9", 94.116, 125.0], ["M9", 94.116, 175.0], ["M9", 94.116, 225.0], ["M9", 94.116, 275.0], ["M9", 94.116, 325.0], ["M9", 94.116, 375.0], ["M9", 131.316, 25.0], ["M9", 131.316, 75.0], ["M9", 131.316, 125.0], ["M9", 131.316, 175.0], ["M9", 131.316, 225.0], ["M9", 131.316, 275.0], ["M9", 131.316, 325.0], ["M9", 131.316, 375.0], ["M9", 137.716, 25.0], ["M9", 137.716, 75.0], ["M9", 137.716, 125.0], ["M9", 137.716, 175.0], ["M9", 137.716, 225.0], ["M9", 137.716, 275.0], ["M9", 137.716, 325.0], ["M9", 137.716, 375.0], ["M9", 144.116, 25.0], ["M9", 144.116, 75.0], ["M9", 144.116, 125.0], ["M9", 144.116, 175.0], ["M9", 144.116, 225.0], ["M9", 144.116, 275.0], ["M9", 144.116, 325.0], ["M9", 144.116, 375.0], ["M9", 181.316, 25.0], ["M9", 181.316, 75.0], ["M9", 181.316, 125.0], ["M9", 181.316, 175.0], ["M9", 181.316, 225.0], ["M9", 181.316, 275.0], ["M9", 181.316, 325.0], ["M9", 181.316, 375.0], ["M9", 187.716, 25.0], ["M9", 187.716, 75.0], ["M9", 187.716, 125.0], ["M9", 187.716, 175.0], ["M9", 187.716, 225.0], ["M9", 187.716, 275.0], ["M9", 187.716, 325.0], ["M9", 187.716, 375.0], ["M9", 194.116, 25.0], ["M9", 194.116, 75.0], ["M9", 194.116, 125.0], ["M9", 194.116, 175.0], ["M9", 194.116, 225.0], ["M9", 194.116, 275.0], ["M9", 194.116, 325.0], ["M9", 194.116, 375.0], ["M9", 231.316, 25.0], ["M9", 231.316, 75.0], ["M9", 231.316, 125.0], ["M9", 231.316, 175.0], ["M9", 231.316, 225.0], ["M9", 231.316, 275.0], ["M9", 231.316, 325.0], ["M9", 231.316, 375.0], ["M9", 237.716, 25.0], ["M9", 237.716, 75.0], ["M9", 237.716, 125.0], ["M9", 237.716, 175.0], ["M9", 237.716, 225.0], ["M9", 237.716, 275.0], ["M9", 237.716, 325.0], ["M9", 237.716, 375.0], ["M9", 244.116, 25.0], ["M9", 244.116, 75.0], ["M9", 244.116, 125.0], ["M9", 244.116, 175.0], ["M9", 244.116, 225.0], ["M9", 244.116, 275.0], ["M9", 244.116, 325.0], ["M9", 244.116, 375.0]]
 sources.VSS = [["M9", 6.316, 25.0], ["M9", 6.316, 75.0], ["M9", 6.316, 125.0], ["M9", 6.316, 175.0], ["M9", 6.316, 225.0], ["M9", 6.316, 275.0], ["M9", 6.316, 325.0], ["M9", 6.316, 375.0], ["M9", 12.716, 25.0], ["M9", 12.716, 75.0], ["M9", 12.716, 125.0], ["M9", 12.716, 175.0], ["M9", 12.716, 225.0], ["M9", 12.716, 275.0], ["M9", 12.716, 325.0], ["M9", 12.716, 375.0], ["M9", 19.116, 25.0], ["M9", 19.116, 75.0], ["M9", 19.116, 125.0], ["M9", 19.116, 175.0], ["M9", 19.116, 225.0], ["M9", 19.116, 275.0], ["M9", 19.116, 325.0], ["M9", 19.116, 375.0], ["M9", 56.316, 25.0], ["M9", 56.316, 75.0], ["M9", 56.316, 125.0], ["M9", 56.316, 175.0], ["M9", 56.316, 225.0], ["M9", 56.316, 275.0], ["M9", 56.316, 325.0], ["M9", 56.316, 375.0], ["M9", 62.716, 25.0], ["M9", 62.716, 75.0], ["M9", 62.716, 125.0], ["M9", 62.716, 175.0], ["M9", 62.716, 225.0], ["M9", 62.716, 275.0], ["M9", 62.716, 325.0], ["M9", 62.716, 375.0], ["M9", 69.116, 25.0], ["M9", 69.116, 75.0], ["M9", 69.116, 125.0], ["M9", 69.116, 175.0], ["M9", 69.116, 225.0], ["M9", 69.116, 275.0], ["M9", 69.116, 325.0], ["M9", 69.116, 375.0], ["M9", 106.316, 25.0], ["M9", 106.316, 75.0], ["M9", 106.316, 125.0], ["M9", 106.316, 175.0], ["M9", 106.316, 225.0], ["M9", 106.316, 275.0], ["M9", 106.316, 325.0], ["M9", 106.316, 375.0], ["M9", 112.716, 25.0], ["M9", 112.716, 75.0], ["M9", 112.716, 125.0], ["M9", 112.716, 175.0], ["M9", 112.716, 225.0], ["M9", 112.716, 275.0], ["M9", 112.716, 325.0], ["M9", 112.716, 375.0], ["M9", 119.116, 25.0], ["M9", 119.116, 75.0], ["M9", 119.116, 125.0], ["M9", 119.116, 175.0], ["M9", 119.116, 225.0], ["M9", 119.116, 275.0], ["M9", 119.116, 325.0], ["M9", 119.116, 375.0], ["M9", 156.316, 25.0], ["M9", 156.316, 75.0], ["M9", 156.316, 125.0], ["M9", 156.316, 175.0], ["M9", 156.316, 225.0], ["M9", 156.316, 275.0], ["M9", 156.316, 325.0], ["M9", 156.316, 375.0], ["M9", 162.716, 25.0], ["M9", 162.716, 75.0], ["M9", 162.716, 125.0], ["M9", 162.716, 175.0], ["M9", 162.716, 225.0], ["M9", 162.716, 275.0], ["M9", 162.716, 325.0], ["M9", 162.716, 375.0], ["M9", 169.116, 25.0], ["M9", 169.116, 75.0], ["M9", 169.116, 125.0], ["M9", 169.116, 175.0], ["M9", 169.116, 225.0], ["M9", 169.116, 275.0], ["M9", 169.116, 325.0], ["M9", 169.116, 375.0], ["M9", 206.316, 25.0], ["M9", 206.316, 75.0], ["M9", 206.316, 125.0], ["M9", 206.316, 175.0], ["M9", 206.316, 225.0], ["M9", 206.316, 275.0], ["M9", 206.316, 325.0], ["M9", 206.316, 375.0], ["M9", 212.716, 25.0], ["M9", 212.716, 75.0], ["M9", 212.716, 125.0], ["M9", 212.716, 175.0], ["M9", 212.716, 225.0], ["M9", 212.716, 275.0], ["M9", 212.716, 325.0], ["M9", 212.716, 375.0], ["M9", 219.116, 25.0], ["M9", 219.116, 75.0], ["M9", 219.116, 125.0], ["M9", 219.116, 175.0], ["M9", 219.116, 225.0], ["M9", 219.116, 275.0], ["M9", 219.116, 325.0], ["M9", 219.116, 375.0], ["M9", 256.316, 25.0], ["M9", 256.316, 75.0], ["M9", 256.316, 125.0], ["M9", 256.316, 175.0], ["M9", 256.316, 225.0], ["M9", 256.316, 275.0], ["M9", 256.316, 325.0], ["M9", 256.316, 375.0], ["M9", 262.716, 25.0], ["M9", 262.716, 75.0], ["M9", 262.716, 125.0], ["M9", 262.716, 175.0], ["M9", 262.716, 225.0], ["M9", 262.716, 275.0], ["M9", 262.716, 325.0], ["M9", 262.716, 375.0], ["M9", 269.116, 25.0], ["M9", 269.116, 75.0], ["M9", 269.116, 125.0], ["M9", 269.116, 175.0], ["M9", 269.116, 225.0], ["M9", 269.116, 275.0], ["M9", 269.116, 325.0], ["M9", 269.116, 375.0]]

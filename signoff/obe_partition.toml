@@ -94,8 +94,8 @@ reason = "four-phase request and acknowledge levels of the snapshot and clear ha
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.snapshot_held"]
-reason = "the counter snapshot is held from the core's acknowledge until the next request, and the ring reads it only once the synchronised acknowledge has marked it ready"
+from = ["u_ring_node.snapshot_inverted"]
+reason = "the counter snapshot (kept inverted) is held from the core's acknowledge until the next request, and the ring reads it only once the synchronised acknowledge has marked it ready"
 
 # Power over the workload's full-rate window, as the bench prints it, not over the fill and drain around it
 [power]

@@ -97,6 +97,8 @@ An update passes through the units in this order.
 5. The finished context goes to the commit stage, which takes one context a cycle and writes the changed nodes,
    the neighbours' links and the header.
 6. A context that touched the best level hands its result to the result queue.
+   A context stays live until its commit has completed and its result, if it has one, has been granted the result
+   queue, so a context whose result waits on a full queue is never allocated again before the result has left.
 
 The held registers of a context, the queues and the write queues load through leaf clock gates (section Clocks,
 gating and resets), in the same cycles as a select would load them, so the stages above and their latencies do not
@@ -257,6 +259,12 @@ E13   output buffer     output flop, ``tob_tvalid`` high
 ===== ================= ================================================= =================================
 
 One spare edge remains on the delete path, so no stage may be added to it.
+The two columns differ at the result queue because of ``res_wake``.
+A result may go straight from the context into the result link flop when the queue is empty and ``res_wake`` has
+been high for a cycle.
+A delete of the best raises ``res_wake`` at E5, when its result becomes pending, so its result ready at E8 takes the
+link flop at E9.
+A modify's result is due at E4, while ``res_wake`` rises only at E5, so it waits one edge in the queue.
 
 Throughput
 ----------
@@ -346,20 +354,27 @@ launching flop is at the mean, so with a tree of about 200 ps the enable has abo
 to a few levels.
 
 The partition's tree is built below its root gate, which stays a single cell at the clock pin.
-The SRAM clock pins are taken off the gated net before the tree is built and hung on the register tree afterwards,
-each on a copy of the nearest leaf buffer, so that the SRAMs are clocked with the registers and not on a tree of
-their own well ahead of them.
+Up to release 1.1 the SRAM clock pins were taken off the gated net before the tree was built and hung on a copy of
+the nearest leaf buffer afterwards.
+With the leaf gates of release 1.2 the nearest leaf buffer is almost always behind a leaf gate, which would clock
+the SRAM only in the cycles that open that gate, and the nearest buffer behind the root gate alone lay 97 to 134 um
+from the banks, which clocked them about 100 ps after the registers.
+The SRAM clock pins therefore stay sinks of the tree, which the tree builder balances with the registers (397 to
+409 ps at SS against a mean of 404 ps at the registers, at the clock tree stage), and the clock tree stage fails if
+any SRAM clock pin is behind a gate other than the root gate.
 The partition's timing views carry its clock insertion delay (at SS, 246 ps to the earliest and 295 ps to the latest
 register).
 The engine's tree keeps the partitions' clock pins as sinks and balances them with that delay, so the pins are
 clocked about 170 ps after the clock port and the partitions' registers land within about 15 ps of the engine
 registers' mean arrival (432 ps at SS).
-The top-of-book SRAMs are hung on the engine's register tree as in the partition.
+The top-of-book SRAMs stay sinks of the engine's tree, as in the partition.
 
 Flops that need a reset use a synchronous one, released by a two-flop reset synchroniser of their own domain, one
 for each domain at each level.
-``reset_active`` is the synchronised reset held for one cycle past its release, and it is ORed into every gate
-enable, so a synchronous reset always sees clock edges.
+``reset_active`` is the synchronised reset held for one cycle past its release, and it is ORed into the enable of
+every root gate and of the feed stage's gate, so a synchronous reset always sees clock edges.
+The leaf gates of release 1.2 have no such term, since no register behind them has a reset, and a core reset leaves
+what they hold as it was.
 Configuration crosses from the ring to the core by a toggle handshake with a synchronised toggle.
 Counters cross from the core to the ring by a request and acknowledge handshake with a held snapshot, only on a
 write to the snapshot register.
@@ -429,16 +444,19 @@ Each bus of about 130 pins fits its 10 um mouth only when spread over M2, M4 and
 No channel is wider than 12 um.
 The clock, resets, ring and scan pins sit on the south edge at the spine.
 
-The flow builds the partition of release 1.2 with a core of 684 rows of 2,280 sites, 123.12 x 184.68 um (a die of
-123.55 x 185.76 um), derived from the restructured RTL's 5,207 um2 of cells, 5,870 um2 with the scan twins, and the
-macros' 6,320 um2: 54% of that area at 1.5:1 gives 681.5 rows, and the nearest count of 4 modulo 8 with the width
-at 1.5:1 leaves 53.6% at the floorplan.
+The flow builds the partition of release 1.2 with a core of 680 rows of 2,267 sites, 122.42 x 183.60 um, in a die of
+122.85 x 184.68 um (684 rows), derived from the restructured RTL's 5,207 um2 of cells, 5,870 um2 with the scan twins,
+and the macros' 6,320 um2: 54% of that area at 1.5:1 gives 681.5 rows, and the nearest core whose die has 4 modulo 8
+rows, with the width at 1.5:1, leaves 54.2% at the floorplan.
+A die of 4 modulo 8 rows is an odd number of 24 nm half-pitches high, so the M4 pins of the mirrored copies land on
+the engine's M4 tracks.
 Releases 1.0 and 1.1 were built at 128.79 x 193.32 um.
 The four banks stand flush with the far end, the outer two flush with the side edges so that no row narrower than a
 tap pitch is left beside them.
 The two banks of a pair are 4.32 um apart, exactly two halos, so the gap holds no rows and stays free for the outer
 bank's pins, which escape on M4 and climb to M6 over the inner bank.
-The walk region between the pairs is 61.8 um wide, wider than the first plan's 40 um because the partition grew.
+The walk region between the pairs was 52.8 um wide in releases 1.0 and 1.1, and with the narrower partition of
+release 1.2 it is 46.9 um, a little wider than the first plan's 40 um.
 The header SRAM is MY, its pins facing the ports, under the walk region and 8.64 um below the banks.
 All 345 partition ports sit on M4 on the east edge, between 2 and 68 um from the end nearest the engine's centre
 line, four M4 tracks apart, grouped from the centre line: dispatch link, clocks, resets and test, result link and
@@ -448,14 +466,15 @@ mirrored copies' pins land on those tracks.
 The root gate is placed beside the ``clk`` pin.
 
 The engine follows from two partition widths and the spine across and two partition heights and the channel down.
-With the partition of release 1.2 it is about 283.6 x 385.6 um (releases 1.0 and 1.1: 294.03 x 400.68 um), with a
+With the partition of release 1.2 it is about 282.2 x 383.4 um (releases 1.0 and 1.1: 294.03 x 400.68 um), with a
 36 um spine and a 9.72 um channel.
 ``u_tob_sram_0`` (MY) stands in the upper spine and ``u_tob_sram_1`` (R0) in the lower, both upright with their pins
 facing the spine's centre, above and below the partitions' port spans so that they do not shadow them.
 The feed pins enter on M4 and M6 at the west end of the channel and the top-of-book pins leave at its east end.
 M2 was tried for the channel pins, and the pin placer found no free track near the rails.
 
-The south edge carries 132 pins of release 1.0 between 130.0 and 164.0 um, under the spine, spread over M3, M5 and
+The south edge carries 132 pins of release 1.0, in releases 1.0 and 1.1 between 130.0 and 164.0 um, under the spine
+(the pin script takes the span from the spine's position), spread over M3, M5 and
 M7, so that pins of one layer stand about 0.77 um apart.
 Release 1.1 adds 12 (``ring_in_engine_number``, ``ring_in_data[51:48]`` and ``ring_out_data[51:48]``).
 They take free tracks between the existing pins of the same span, the inputs among the ring inputs and the outputs

@@ -81,3 +81,7 @@ export PLACE_DENSITY := 0.62
 export PLACE_DENSITY_ENGINE := 0.55
 export SCAN_EN_FANOUT := 24
 export PORT_BUFFER := BUFx4_ASAP7_75t_R
+
+# Spare cell groups of ten cells each, 0 for none
+export PART_SPARE_GROUPS := 64
+export ENGINE_SPARE_GROUPS := 32

@@ -14,6 +14,7 @@ unset_dont_touch [get_nets scan_en]
 
 # Stitch the chains on the placed flops
 source [file dirname [info script]]/scan_stitch.tcl
+source [file dirname [info script]]/spare_cells.tcl
 
 # Place again for timing with ideal clocks, keeping the scan_en tree
 set tree_nets [get_nets -quiet {scan_en scan_en_tree_*}]

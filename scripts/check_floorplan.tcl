@@ -392,7 +392,7 @@ if {$stage ne "floorplan"} {
   # Scan chains: follow each from its input port and hold it to one clock domain
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
   }
   set chained 0
   foreach {ports domain} $::env(SCAN_CHAINS) {

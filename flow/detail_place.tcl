@@ -37,9 +37,12 @@ puts $summary [format "setup tns %.1f ps" [expr {1e12 * [sta::total_negative_sla
 puts $summary [format "hold wns %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
 set counts [dict create]
 set total 0
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
   set cell [[$inst getMaster] getName]
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} $cell -> flavour] && ![string match TAPCELL* $cell]} {
+  if {[is_spare $inst]} {
+    incr spares
+  } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $cell -> flavour] && ![string match TAPCELL* $cell]} {
     dict incr counts $flavour
     incr total
   }
@@ -48,6 +51,7 @@ foreach flavour {L R SL} {
   set count [expr {[dict exists $counts $flavour] ? [dict get $counts $flavour] : 0}]
   puts $summary [format "cells %-2s %6d %5.1f%%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
 }
+puts $summary [format "spare cells %d, %.2f%% of the logic" $spares [expr {100.0 * $spares / max($total, 1)}]]
 close $summary
 puts [exec cat $reports/3_place_summary.rpt]
 

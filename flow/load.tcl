@@ -44,3 +44,24 @@ proc read_rc {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 }
+
+# An unused spare: named as a spare, and driving no pin but other spares' (a group's tie drives its group)
+proc is_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$iterm getNet] getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![string match spare_* [[$load getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}

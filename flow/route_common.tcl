@@ -216,12 +216,15 @@ proc stage_summary {file} {
   puts $summary [string trim $area]
   set counts [dict create]
   set total 0
+  set spares 0
   foreach inst [[ord::get_db_block] getInsts] {
     set cell [[$inst getMaster] getName]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
       continue
     }
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} $cell -> flavour]} {
+    if {[is_spare $inst]} {
+      incr spares
+    } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $cell -> flavour]} {
       dict incr counts $flavour
       incr total
     }
@@ -231,6 +234,7 @@ proc stage_summary {file} {
     set count [expr {[dict exists $counts $flavour] ? [dict get $counts $flavour] : 0}]
     puts $summary [format "cells %-2s %6d %5.1f%%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
   }
+  puts $summary [format "spare cells %d, %.2f%% of the logic" $spares [expr {100.0 * $spares / max($total, 1)}]]
   close $summary
   puts [exec cat $file]
 }

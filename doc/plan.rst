@@ -481,6 +481,64 @@ They take free tracks between the existing pins of the same span, the inputs amo
 among the ring outputs, and no existing pin moves.
 The span holds about 940 M3, 700 M5 and 530 M7 tracks, so 144 pins use about a fifteenth of them.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a logic fix after tapeout can be made in the metal layers alone.
+Every group holds the same ten cells in the RVT flavour, and every input of a group is tied low by the group's own
+tie cell.
+Outputs are left open.
+
+============================== ============ =====================================================================
+Instance                       Cell         Use
+============================== ============ =====================================================================
+``spare_G_nand2_0``, ``_1``    NAND2x1      gate
+``spare_G_nor2_0``, ``_1``     NOR2x1       gate
+``spare_G_inv``                INVx1        inverter, also the inverted select of the AO22
+``spare_G_buf``                BUFx2        buffer
+``spare_G_aoi22``              AOI22x1      gate
+``spare_G_ao22``               AO22x1       two-input select (the kit has no two-input mux)
+``spare_G_flop``               SDFHx1       register, with clock, data, scan input and scan enable tied low
+``spare_G_tie``                TIELOx1      drives every input of the group
+============================== ============ =====================================================================
+
+The gates and the tie are dont_touch, so repair leaves them alone.
+The flop is left free, because the clock tree builder stops on a dont_touch flop.
+Its clock pin is tied, so it joins no tree, and it is made after the scan chains are stitched, so it is on no chain.
+Each level sets its number of groups in ``flow/config.mk`` (``PART_SPARE_GROUPS`` 64, ``ENGINE_SPARE_GROUPS`` 32),
+which keeps the spares between 1% and 2% of the level's logic cells.
+The counts of the release 1.2 layouts are in section Sizing.
+The stage summaries give the spares on a line of their own and leave them out of the cell and threshold counts.
+A spare that drives a logic cell counts as logic.
+
+The spares are made in the global placement stage, after scan stitching and before the timing-driven placement.
+The core is divided into a grid of about twice as many bins as groups, and the groups are shared out over the bins
+in proportion to the placed cells in each, by largest remainder.
+Each group is laid out as one row at the centre of its bin's cells, and the later placement legalises it.
+
+A change is written as a text file with one edit a line, and ``#`` starts a comment:
+
+========================================= ==================================================================
+Edit                                      Effect
+========================================= ==================================================================
+``connect SPARE/PIN SOURCE``              takes a spare's input off its tie onto SOURCE
+``reconnect CELL/PIN SOURCE``             moves a logic cell's input onto SOURCE
+``add NAME CELL X Y``                     places a new cell at X Y um, which changes the base layers
+========================================= ==================================================================
+
+SOURCE is a net name, or CELL/PIN for the net on that pin.
+Edits run in order, so you can take a net from a pin before you move that pin.
+The stage ``flow/eco_spare.tcl`` reads ``IN.odb`` and writes ``OUT.odb``, ``.def``, ``.v`` and ``.spef``, with setup
+and hold before and after.
+It moves no cell and keeps the fill, unless an ``add`` line needs room, and only the touched nets are routed again.
+``make spare-eco-test`` runs the change in ``tests/cases/spare_eco_change.txt`` (a spare inverter into the D input of
+``u_commit.previous_valid``) on a copy of the routed partition in ``build/spare_eco/``, and the sign-off's frozen
+check then compares it with the released ``6_final.def``: every cell, fill included, must keep its master and place,
+and the pins and the outline must stay, so only wires and vias may differ.
+``make spare-eco-test-negative`` runs the same change with an added cell and must fail that check.
+Pick a group near the cells you change, since the group number tells you nothing of its place.
+The released layouts carry no such change.
+
 Power grid and IR
 -----------------
 

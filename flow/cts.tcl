@@ -43,6 +43,48 @@ if {[[$root_gate findITerm CLK] getNet] ne [[$block findBTerm clk] getNet]} {
 # would clock it only in the cycles that open that gate.
 check_sram_clocks [$root_gate getName]
 
+# Move the tree's buffers off the row ends beside the macros
+# Those rows end at a halo and are fed through the thin rails from one side, and a large clock buffer there drew the
+# partition's worst drop (run 54: 0.54% on VSS beside the header SRAM, against 0.4%). Each buffer within an M5 pitch
+# of a halo is moved along its row until it stands an M5 pitch and a micron from it, where straps feed it from both
+# sides.
+set keep [expr {$::env(GRID_M5_PITCH) + 1.0}]
+set halo_x $::env(PART_BANK_HALO_X)
+set halo_y $::env(PART_BANK_HALO_Y)
+set moved 0
+foreach macro [$block getInsts] {
+  if {![string match fakeram* [[$macro getMaster] getName]]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set left [expr {[microns [$box xMin]] - $halo_x}]
+  set right [expr {[microns [$box xMax]] + $halo_x}]
+  set bottom [expr {[microns [$box yMin]] - $halo_y}]
+  set top [expr {[microns [$box yMax]] + $halo_y}]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set x0 [microns [$cell xMin]]
+    set x1 [microns [$cell xMax]]
+    set y0 [microns [$cell yMin]]
+    set y1 [microns [$cell yMax]]
+    if {$y1 <= $bottom || $y0 >= $top} {
+      continue
+    }
+    if {$x0 >= $right && $x0 - $right < $keep} {
+      $inst setLocation [dbu [expr {$right + $keep}]] [$cell yMin]
+      incr moved
+    } elseif {$x1 <= $left && $left - $x1 < $keep} {
+      $inst setLocation [dbu [expr {$left - $keep - ($x1 - $x0)}]] [$cell yMin]
+      incr moved
+    }
+  }
+}
+detailed_placement
+puts "clock buffers: $moved moved off the row ends beside the macros"
+
 # Time the ports from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

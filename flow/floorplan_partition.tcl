@@ -114,6 +114,21 @@ foreach macro [list $bank(0) $bank(1) $bank(2) $bank(3) $header] {
     [expr {min([$core xMax], [$box xMax] + [dbu $halo_x])}] [expr {min([$core yMax], [$box yMax] + [dbu $halo_y])}]
 }
 
+# Block the top corners of the walk region above the last M6 strap pair, inside the row-end caps
+# The rows there end at a bank's halo and take their supply from one side through the thin rails, and the tree
+# puts the banks' clock buffers there, beside the clock pins: in run 51 two BUFx24 drew a drop of 1.06% on VSS.
+set m6_offset 1.0
+set m6_pair 1.536
+set m6_top [expr {[microns [$core yMin]] + $m6_offset + floor(($height - $m6_offset - $m6_pair) / $::env(GRID_M6_PITCH)) \
+  * $::env(GRID_M6_PITCH) + $m6_pair}]
+set corner [expr {$halo_x + $::env(GRID_M5_PITCH)}]
+set inside [expr {$halo_x + 3 * $site_width}]
+foreach {x0 x1} [list [expr {$walk_left + $inside}] [expr {$walk_left + $corner}] \
+    [expr {$walk_right - $corner}] [expr {$walk_right - $inside}]] {
+  odb::dbBlockage_create $block [dbu $x0] [dbu $m6_top] [dbu $x1] [$core yMax]
+  puts [format "corner: no cells in %.2f to %.2f, %.2f to %.2f um" $x0 $x1 $m6_top [microns [$core yMax]]]
+}
+
 # Order the ports from the engine's centre line up the east edge
 set groups {
   dispatch {^disp_}
@@ -174,7 +189,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $::env(GRID_M5_PITCH) -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.96 -pitch $::env(GRID_M6_PITCH) -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.96 -pitch $::env(GRID_M6_PITCH) -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -458,6 +458,13 @@ bank's pins, which escape on M4 and climb to M6 over the inner bank.
 The walk region between the pairs was 52.8 um wide in releases 1.0 and 1.1, and with the narrower partition of
 release 1.2 it is 46.9 um, a little wider than the first plan's 40 um.
 The header SRAM is MY, its pins facing the ports, under the walk region and 8.64 um below the banks.
+The two top corners of the walk region, above the last M6 strap pair and 7.56 um in from each bank's pin edge, take
+no cells.
+The rows there end at a halo and are fed through the thin rails from one side, and the tree put the banks' clock
+buffers there, beside the clock pins, where two BUFx24 drew a drop of 1.06% on VSS against the partition's 0.4%.
+The clock tree stage also moves every tree buffer within an M5 pitch of a macro's halo along its row, to 6.4 um from
+the halo, where straps feed it from both sides, because the rows beside the header SRAM and the banks end there too.
+With both, the partition's drop is 0.223% on VDD and 0.278% on VSS (run 54).
 All 345 partition ports sit on M4 on the east edge, between 2 and 68 um from the end nearest the engine's centre
 line, four M4 tracks apart, grouped from the centre line: dispatch link, clocks, resets and test, result link and
 ring.
@@ -828,5 +835,7 @@ and its configuration are no longer at the head; they stay in the history at com
 
 Release 1.2 restructures the registers of both levels for area, as section Sizing describes: the partition was
 43% larger than its estimate and the top 30%, and every cell of the partition is placed 64 times on the chip.
-The RTL is frozen again at the commit that adds the leaf gates and the inverted copies, and the outlines are
+The RTL is frozen again at commit 45b4230, which adds the leaf gates and the inverted copies, and the outlines are
 derived again from its synthesis (section Floorplan).
+Every register loads in the same cycles as before and no stall or bypass changed, so the pipeline's Murphi model
+stands as it is.

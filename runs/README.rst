@@ -51,6 +51,14 @@ Run  Commit   Level         Stage         Cells   WNS     TNS    Hold   Overflow
 37   582b0b1  obe_engine    ECO sign-off  20,745  +44.7   0      +13.4  \-       0      117,812    engine number ECO (partial)
 42   f834309  obe_partition sign-off      42,585  +52.0   0      +12.7  0        0      24,898     engine number ECO (PASS)
 42   f834309  obe_engine    ECO sign-off  20,745  +44.7   0      +13.4  0        0      117,812    engine number ECO (PASS)
+48   45b4230  obe_partition synthesis     31,724  -42     \-     \-     \-       \-     11,399     area recovery (12 contexts)
+48   45b4230  obe_engine    synthesis     13,311  -33     -255   \-     \-       \-     5,183      area recovery
+51   f100adb  obe_partition routed, GDS   47,309  +32.6   0      +11.5  0        0      22,688     area recovery (no spares)
+51   f100adb  obe_engine    routed, GDS   22,076  +24.6   0      +12.9  0        0      108,176    area recovery (no spares)
+52   def321d  obe_partition routed, GDS   46,482  +43.9   0      +11.3  0        0      22,688     area recovery (spares)
+52   def321d  obe_engine    routed, GDS   23,213  -28.6   0      +12.4  0        0      108,176    area recovery (spares)
+55   1b64d22  obe_partition sign-off      31,724  +40.0   0      +11.6  0        0      22,688     area recovery (make signoff, PASS)
+55   1b64d22  obe_engine    sign-off      13,311  +73.2   0      +10.1  0        0      108,176    area recovery (make signoff, PASS)
 ==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
 
 Rows of release 1.1's top carry ``ECO`` in the stage and are judged by ``signoff/obe_engine_eco.toml``; run 36's
@@ -126,4 +134,32 @@ Run  Commit   Result
 45   f834309  ``make power-tt-eco``, ``make power-negative-eco`` on release 1.1's layout (the same as run 42's): full
               load 90.85 mW, partial 29.66 mW, idle 0.84 mW in the standard cells at TT; every planted fault fails its
               check (power)
+46   40ca01e  ``bash .ci/run`` in a fresh clone with an empty HOME after the sources were folded: 14 passed, 0 failed,
+              26 min (area recovery)
+47   5570f4e  ``make breakdown`` on release 1.1's sources: cells, flops, inverters and selects by module of both levels,
+              by register group of ``walk_context`` and by select tree of ``context_table`` (area breakdown)
+48   45b4230  trial syntheses of the restructure, step by step from 42,585 to 31,724 logic cells, and
+              ``make synth-walk-contexts`` at 12, 14, 16 and 20 contexts (area recovery)
+49   45b4230  the command's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` on both levels, ``make bench``
+              and ``make bench-forward`` on the restructured RTL: every run passes, coverage 99.75/99.68% and
+              99.61/99.53%, mutants 28 of 30 and 27 of 30 (area recovery)
+50   45b4230  partition layouts with the SRAMs hung on leaf buffers (behind a leaf gate, then 97 to 134 um away and
+              about 100 ps late) and a clock tree stage that keeps them as sinks (397 to 409 ps against a mean of 404);
+              the SRAM clock check fails on a planted bank (area recovery)
+51   f100adb  both levels on the new outlines without spares: partition +32.6 / +11.5 ps, engine +24.6 / +12.9 ps;
+              ``make flat-timing`` and ``make signoff-checks`` pass; the command's full run on the partition fails only
+              ``crossings`` on the renamed snapshot (area recovery)
+52   def321d  both levels with 640 and 320 spare cells: partition +43.9 / +11.3 ps, engine -28.6 ps on a flow-only
+              ``test_mode`` path / +12.4 ps; equivalence of the placed partition with spares; the spare ECO test and
+              its negative (area recovery)
+53   a64bd01  ``bash .ci/run`` in a fresh clone with an empty HOME, with spare cells in the placed partition: 14 passed,
+              0 failed, 26 min (area recovery)
+54   50e0e90  the partition's drop: corner blockage 0.484% / 0.543%, then clock buffers off the row ends beside the
+              macros 0.223% / 0.278% (limit 0.4%) (area recovery)
+55   1b64d22  ``make signoff`` in a fresh clone beside the locked limits: ``obe_partition`` and ``obe_engine`` SIGNOFF
+              PASS; flat timing, power, drop, scan, reset and gating checks all pass; ``runs/signoff.csv`` recorded
+              (area recovery)
+56   1b64d22  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside run 55: 14 passed, 0 failed, 22 min
+57   1b64d22  ``make spare-eco-test`` on the partition of run 55's commit: 0 cells added, removed or moved, 3 nets
+              routed again, ``frozen`` passes; ``make spare-eco-test-negative`` fails ``base_layers`` (area recovery)
 ==== ======== =========================================================================================================

@@ -11,20 +11,20 @@ obe_engine,bench_partition_updates_per_kcycle,573
 obe_engine,bench_walk_contexts,12
 obe_engine,bench_workload_end_ns,8877
 obe_engine,bench_workload_start_ns,4428
-obe_engine,cell_area_um2,4058.4
-obe_engine,core_area_um2,116371
-obe_engine,die_area_um2,117812
+obe_engine,cell_area_um2,3796.81
+obe_engine,core_area_um2,106794
+obe_engine,die_area_um2,108176
 obe_engine,excepted_endpoints,224
 obe_engine,exceptions,16
-obe_engine,hold_slack_ns,0.013302
+obe_engine,hold_slack_ns,0.010058
 obe_engine,max_delays_ns,1
 obe_engine,partition_rate_per_16_contexts,764
 obe_engine,period_ns,1.111
-obe_engine,power_mw,202.96
-obe_engine,setup_slack_ns,0.079648
-obe_engine,synth_cells,20529
-obe_engine,timed_endpoints,23974
-obe_engine,wire_length_um,259179
+obe_engine,power_mw,158.211
+obe_engine,setup_slack_ns,0.073209
+obe_engine,synth_cells,13336
+obe_engine,timed_endpoints,24154
+obe_engine,wire_length_um,232126
 obe_engine_eco,bench_bank_utilisation_pct,73
 obe_engine_eco,bench_best_update_latency_cycles,13
 obe_engine_eco,bench_engine_updates_per_kcycle,1000
@@ -63,17 +63,17 @@ obe_partition,bench_partition_updates_per_kcycle,573
 obe_partition,bench_walk_contexts,12
 obe_partition,bench_workload_end_ns,8877
 obe_partition,bench_workload_start_ns,4428
-obe_partition,cell_area_um2,7818.03
-obe_partition,core_area_um2,24675.5
-obe_partition,die_area_um2,24897.7
+obe_partition,cell_area_um2,7268.83
+obe_partition,core_area_um2,22475.9
+obe_partition,die_area_um2,22687.9
 obe_partition,excepted_endpoints,168
 obe_partition,exceptions,14
-obe_partition,hold_slack_ns,0.012678
+obe_partition,hold_slack_ns,0.011617
 obe_partition,max_delays_ns,1
 obe_partition,partition_rate_per_16_contexts,764
 obe_partition,period_ns,1.111
-obe_partition,power_mw,45.5021
-obe_partition,setup_slack_ns,0.05199
-obe_partition,synth_cells,42677
-obe_partition,timed_endpoints,37753
-obe_partition,wire_length_um,440965
+obe_partition,power_mw,35.4537
+obe_partition,setup_slack_ns,0.04004
+obe_partition,synth_cells,31729
+obe_partition,timed_endpoints,37901
+obe_partition,wire_length_um,392726

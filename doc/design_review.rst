@@ -9,6 +9,8 @@ A review of the routed design against the requirements (F1 to F5) changed the no
 change was reviewed again, with the requirements and the revised plan only (B1 to B6).
 Release 1.1 adds an engine number to the register ring; its revised plan was reviewed with the requirements only
 (G1 to G7), and a review of release 1.0's hand-off gave H1 to H5.
+A review of release 1.1 gave I1 to I3, and the plan revised for release 1.2's area recovery was reviewed with the
+requirements only (J1 to J10).
 Bench runs are named by their ``+test`` plusarg.
 
 First review
@@ -382,6 +384,131 @@ Review of release 1.0's hand-off
        writing to the next, but the timer can list the SRAM derates in another order (runs 41 and 43).
      - run 40
 
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - I1
+     - medium
+     - ``rtl/`` and ``tb/`` held release 1.0, and release 1.1's design existed only as patches applied inside the
+       build folder: ``rtl/obe_engine.sv`` showed 48-bit ring ports where the hand-off netlist had 52, the top was
+       judged through a second configuration, and the next change would have stacked a patch on a patch.
+     - ``rtl/`` holds the engine number change and ``tb/`` the locked bench with the chain bench (commit 4e6066c).
+       The ECO stage, its patches and the ``obe_engine_eco`` configuration left the head, and
+       ``signoff/obe_engine.toml`` judges the head's top. The README says how to build releases 1.0 and 1.1 from
+       their commits.
+     - run 46 (CI at 40ca01e), run 55 (``make signoff`` signs off ``obe_engine`` built from ``rtl/``)
+   * - I2
+     - medium
+     - Neither level had spare cells, so a logic fix after tapeout would need every mask again. Release 1.1's own
+       ECO added 352 cells and changed the base layers.
+     - Both levels carry groups of ten spare cells (two NAND2, two NOR2, an inverter, a buffer, an AOI22, an AO22 and a
+       scan flop on a tie cell of their own), 64 groups in the partition and 32 in the engine, about 1.4% of each
+       level's logic, placed by bins of logic and counted apart. ``flow/eco_spare.tcl`` wires named spares from a
+       change file and routes only the touched nets; ``make spare-eco-test`` runs a change kept in ``tests/cases/``
+       on a copy of the routed partition, and the sign-off's ``frozen`` check with the base layers kept passes it,
+       while ``make spare-eco-test-negative`` (a change that adds a cell) fails it.
+     - runs 52 and 57 (the spare ECO test passes ``frozen``, its negative fails), run 55
+   * - I3
+     - low
+     - The README was about 17,500 characters, with two releases, a 30-row table and a full list of weaknesses,
+       where the requirements ask for a short README.
+     - The README keeps the design, the picture, the current release's targets with their figures and runs, a few
+       lines on what is closed and open, the test command and the tools. Release history and detail moved to
+       *Glaucous-OBE release notes*.
+     - the README of release 1.2
+
+Review of the area recovery
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - high
+     - After the tree was built, each SRAM clock pin was hung on a copy of the nearest leaf buffer. With the leaf
+       gates, that buffer is almost always behind a context's or a write queue's gate, so the bank would be clocked
+       only in the cycles that open that gate: reads for every other context would return stale data, and queued
+       writes would never drain.
+     - The SRAM clock pins stay sinks of the tree, which the tree builder balances with the registers, and the
+       clock tree stage of both levels fails when an SRAM clock pin is behind any gate but the root gate. A first
+       layout with the old hook did hang the banks on gated leaves, and one restricted to leaves behind the root
+       gate alone clocked the banks about 100 ps late from 97 to 134 um away (run 50).
+     - run 50 (the check fails on a bank hung on a context's gate), run 55 (the clock tree stage's check, the command's ``equiv``, ``rtl`` and ``gatesim``)
+   * - J2
+     - medium
+     - The mirrored copies keep their M4 pins on the engine's tracks only with a die of 4 modulo 8 rows. The revised
+       plan applied the rule to the core (684 rows, a die of 688).
+     - A core of 680 rows of 2,267 sites (122.42 x 183.60 um) in a die of 684 rows, 54.2% at the floorplan.
+     - run 51, run 55 (the engine's routing and LVS)
+   * - J3
+     - medium
+     - The latency table's delete path goes from the result ready at E8 to the result link flop at E9 with no queue
+       edge, while the modify path waits one edge in the queue; with that edge the delete would take 14.
+     - No change: a result goes straight into the link flop when the queue is empty and ``res_wake`` has been high
+       for a cycle. A delete raises it at E5, and a modify's result is due at E4, a cycle before it. The plan now
+       says so.
+     - ``latency`` measures 13 for a delete of the best (run 49)
+   * - J4
+     - medium
+     - The plan ORed ``reset_active`` into every gate enable, so the snapshot's leaf gate would reload the snapshot
+       from clearing counters during a core reset while the ring reads it.
+     - The leaf gates have no ``reset_active`` term (only the root gates and the feed stage's gate have it), so the
+       snapshot loads only on a synchronised request, as in release 1.1. The plan now says so.
+     - ``core_reset`` and ``ring_reset`` (run 49)
+   * - J5
+     - medium
+     - The leaf gates cut full-load power but not idle power, so the idle share rises; the plan gave neither share.
+     - Measured on the release 1.2 layouts and given in the plan and the power report.
+     - run 51 (idle 8.76%, partial 39.85%), run 55
+   * - J6
+     - medium
+     - The plan had no rule keeping a context live until its result is granted the result queue, so with
+       ``tob_tready`` held low a freed context could be reloaded before its result left.
+     - The RTL already frees a context only after its commit has completed and its result, if any, has been
+       granted. The plan now states the rule.
+     - ``backpressure`` (run 49)
+   * - J7
+     - low
+     - The south pin span of 130.0 to 164.0 um would reach under ``u_partition_3`` with the narrower partition.
+     - The pin script already takes the span from the spine's position, and the plan now says so.
+     - run 55 (the engine's pins and routing)
+   * - J8
+     - low
+     - The plan gave a walk region of 61.8 um; with the new core it is 46.9 um.
+     - Figure corrected; the placement and global route of the partition show no overflow in it.
+     - run 52 (global route of the partition without overflow)
+   * - J9
+     - low
+     - The middle write-queue entry also loads from the commit's slots, so its inverted storage needs inverters on
+       those inputs, and the entry gates take their enables from the read grant and the commit's room check.
+     - Kept: the whole partition still lost 1,615 cells with that entry inverted (run 48), and the forwarding stage
+       and its monitor take the entries in age order, which a queue written in place would lose. The enable paths
+       are timed with the layouts.
+     - run 48, run 55
+   * - J10
+     - low
+     - Several figures were stale or differed: release 1.1's cells as 42,585 and 42,677, the top as 20,621 and
+       20,745, a context as 2,880 and 2,240 cells, about 112,000 placed cells, and clock and scan figures of the
+       release 1.1 layout.
+     - Each figure now names its commit or run; the clock, scan and placed-cell figures are those of the release
+       1.2 layouts.
+     - run 55, *Area recovery of release 1.2*
+
 Status
 ------
 
@@ -447,4 +574,20 @@ H3     run 39: rebuilds of 26ccf64 and of c9ecb79 with and without run 20's grid
 H4     run 35: the released gates' value at pointer 3 is none of the four tried; synthesis of release 1.1's top
        prints no SV-276 (run 42), and the assertion holds in every bench run (run 38)
 H5     run 40: two streams of one DEF, and two rebuilds of both levels' views, equal byte for byte
+I1     run 55: ``make signoff`` from a fresh clone builds both levels from ``rtl/`` and signs off ``obe_partition`` and
+       ``obe_engine``; runs 46, 53 and 56: CI passes at the folded sources
+I2     run 57: the spare ECO test routes 3 nets and moves no cell, ``frozen`` passes with the base layers kept, and the
+       negative fails ``base_layers``; run 55 signs off both levels with 640 and 320 spare cells
+I3     the README of release 1.2 is under 5,000 characters, and the release history is in *Glaucous-OBE release notes*
+J1     run 55: no SRAM clock pin behind a leaf gate (the clock tree stage's check), and the command's ``equiv``, ``rtl``
+       and ``gatesim`` pass on both levels; run 50: the check fails on a bank hung on a context's gate
+J2     run 55: the engine routes and passes LVS with the mirrored copies of the 684-row partition
+J3     run 55: ``latency`` measures 13 edges for a delete of the best
+J4     run 55: ``core_reset`` and ``ring_reset`` pass, on the RTL and in gate-level simulation
+J5     run 55: idle 8.23% and partial 39.57% of full load (release 1.1: 3.25% and 34.19%)
+J6     run 55: ``backpressure`` passes
+J7     run 55: the engine's south pins lie under the spine, and the engine routes without a violation
+J8     run 52: the partition's global route ends without overflow
+J9     run 55: partition setup +40.0 ps at SS, the worst path not through a write-queue gate
+J10    run 55: the figures of the plan's sections Sizing and Floorplan are those of this run
 ====== =========================================================================================================

@@ -9,7 +9,8 @@ The engine is built in ASAP7 and closed at 900 MHz (1.111 ns) at the SS corner (
 One book partition, ``obe_partition``, is hardened once and placed four times around a central spine that holds the
 shared top logic of ``obe_engine``.
 Each partition owns 128 series.
-The engine holds 22 SRAM macros and about 112,000 placed cells.
+The engine holds 22 SRAM macros and 214,191 placed cells in release 1.2, against the requirements' estimate of about
+112,000 (section Sizing).
 Ports, word formats, the register ring and the outcome of every conflict are given in the interface specification
 (*Glaucous-OBE interface*).
 This plan gives the structure, the pipelines, the clocking and the floorplan, and derives the main sizes and margins.
@@ -473,7 +474,7 @@ mirrored copies' pins land on those tracks.
 The root gate is placed beside the ``clk`` pin.
 
 The engine follows from two partition widths and the spine across and two partition heights and the channel down.
-With the partition of release 1.2 it is about 282.2 x 383.4 um (releases 1.0 and 1.1: 294.03 x 400.68 um), with a
+With the partition of release 1.2 it is 282.15 x 383.40 um (releases 1.0 and 1.1: 294.03 x 400.68 um), with a
 36 um spine and a 9.72 um channel.
 ``u_tob_sram_0`` (MY) stands in the upper spine and ``u_tob_sram_1`` (R0) in the lower, both upright with their pins
 facing the spine's centre, above and below the partitions' port spans so that they do not shadow them.
@@ -683,6 +684,21 @@ has 25.5% fewer logic cells than release 1.1's 42,585.
 The top synthesizes to 13,311 logic cells, under its estimate of 16,000.
 The rate, the latency and the forwarding stage are those of release 1.1, since every register loads in the same
 cycle as before.
+
+The layouts of the closing sign-off (run 55) hold these cells, spare cells apart from the logic:
+
+=============== ============ ============ ============ ============================== ==================
+Level           Logic cells  Placed cells Spare cells  Outline (die)                  Utilisation
+=============== ============ ============ ============ ============================== ==================
+partition       31,724       46,829       640 (1.37%)  122.85 x 184.68 um             54.2% placed, 60.8%
+                                                                                      routed
+engine top      13,311       23,995       320 (1.33%)  282.15 x 383.40 um             \-
+=============== ============ ============ ============ ============================== ==================
+
+Logic cells are the synthesis count, and placed cells those of the routed level with the tree, repair and port
+buffers, spares and tap cells apart.
+Over the engine, the logic cells add up to 140,207 and the placed cells with spares to 214,191, against the
+requirements' estimate of about 112,000 placed cells.
 
 Protocol models
 ---------------

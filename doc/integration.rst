@@ -1,7 +1,7 @@
 Glaucous-OBE integration
 ========================
 
-``obe_engine`` is a hard block of 294.03 x 400.68 um in ASAP7 that keeps the books of 512 option series.
+``obe_engine`` is a hard block of 282.15 x 383.40 um in ASAP7 that keeps the books of 512 option series.
 It takes updates from the feed decoder on its west edge and sends top-of-book changes to the trigger block from its
 east edge, both at 900 MHz.
 Its LEF, Liberty, GDS, netlist, parasitics and constraints come in one hand-off folder, and
@@ -10,17 +10,22 @@ The ports, word formats and register map are given in the *Glaucous-OBE interfac
 covers what you need to place, supply, clock, reset, test and time the engine on your chip.
 
 Every figure below names the run that gave it, from the table of runs (*Runs*).
-The figures are those of release 1.1: run 42 is the closing ``make signoff`` from a clean checkout of commit
-f834309, and run 43 ran both levels with ``--release`` and built and checked the hand-off views on run 42's build.
-Release 1.1 changes the top alone, as a functional ECO of release 1.0's routed top: each engine takes a number on
-the register ring, and the ring ports widen to 52 bits (*Engine number ECO of the top*).
+The figures are those of release 1.2, from run 55, the closing ``make signoff`` from a clean checkout of commit
+1b64d22, and release 1.1's figure (run 42, views of run 43) is given beside one where the change matters.
+Release 1.2 keeps the ports and cycle behaviour of release 1.1 and rebuilds both levels for area: held registers
+load through leaf clock gates, registers that only copy others are stored inverted, both levels carry spare cells
+(64 groups of ten in the partition, 32 in the top), and both outlines are derived again (*Glaucous-OBE plan*,
+sections Sizing, Spare cells and Floorplan).
 
 Outline and pins
 ----------------
 
-The engine is a ``CLASS BLOCK`` macro of 294.03 x 400.68 um (*Glaucous-OBE plan*, section RTL freeze).
-Four copies of the book partition stand 2x2 around a 36.02 um spine of top logic, with a 9.72 um channel between the
-upper and lower pairs (*Glaucous-OBE plan*, section Floorplan).
+The engine is a ``CLASS BLOCK`` macro of 282.15 x 383.40 um, against 294.03 x 400.68 um in release 1.1
+(*Glaucous-OBE plan*, section Floorplan).
+Four copies of the book partition, each 122.85 x 184.68 um, stand 2x2 around a 36.02 um spine of top logic, with a
+9.72 um channel between the upper and lower pairs.
+With a margin of 0.216 um on the west and east edges and 2.16 um on the south and north edges, that gives
+2 x 122.85 + 36.02 + 2 x 0.216 = 282.15 um across and 2 x 184.68 + 9.72 + 2 x 2.16 = 383.40 um up.
 The feed bus enters at the west end of that channel and the top-of-book bus leaves at its east end.
 The clocks, resets, ring and scan pins sit on the south edge under the spine.
 
@@ -31,28 +36,29 @@ supply reaches it only through its M9 pins.
 
 The LEF declares no symmetry, and every figure in this guide is for R0.
 A mirrored engine moves its pins and straps (MY puts the feed on the east edge and the first VDD strap bundle at
-6.314 um instead of 37.716 um), so keep R0 unless you have planned for the change.
+44.434 um instead of 37.716 um), so keep R0 unless you have planned for the change.
 
-Pin positions are read from the LEF of run 43 by ``make handoff-check``, along the edge from the lower left corner:
+Pin positions are the pin centres in the engine's LEF and final layout of run 55, along the edge from the lower left
+corner:
 
 ========== =========== ========== ============== ===========================================================
 Edge       Pins        Layers     Along the edge Ports
 ========== =========== ========== ============== ===========================================================
-west       130         M4, M6     195.804 to     ``feed_tdata[127:0]``, ``feed_tvalid``, ``feed_tready``
-                                  204.880 um
-east       130         M4, M6     195.804 to     ``tob_tdata[127:0]``, ``tob_tvalid``, ``tob_tready``
-                                  204.880 um
-south      144         M3, M5, M7 130.005 to     ``ring_in_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
-                                  164.048 um     ``scan_in[13:0]``, ``ring_clk``, ``ring_rst_n``, ``scan_out[13:0]``,
+west       130         M4, M6     187.164 to     ``feed_tdata[127:0]``, ``feed_tvalid``, ``feed_tready``
+                                  196.240 um
+east       130         M4, M6     187.164 to     ``tob_tdata[127:0]``, ``tob_tvalid``, ``tob_tready``
+                                  196.240 um
+south      144         M3, M5, M7 124.065 to     ``ring_in_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+                                  158.096 um     ``scan_in[13:0]``, ``ring_clk``, ``ring_rst_n``, ``scan_out[13:0]``,
                                                  ``ring_out_*``, in that order from west to east
 ========== =========== ========== ============== ===========================================================
 
-The feed and top-of-book pins alternate between M4 and M6, and the south pins of release 1.0 cycle through M3, M5
-and M7.
-The twelve pins that release 1.1 adds stand on M5 between them: ``ring_in_engine_number[3:0]`` and
-``ring_in_data[51:48]`` among the first ring inputs at the west end, ``ring_out_data[51:48]`` among the last ring
-outputs at the east end, and no pin of release 1.0 moved.
-``clk`` is on M5 at x = 142.716 um and ``ring_clk`` on M5 at x = 147.420 um.
+The feed and top-of-book pins alternate between M4 and M6.
+The south pins were placed afresh on the new outline and cycle through M3, M5 and M7, 48 on each layer, with
+``ring_in_engine_number[3:0]`` right after ``ring_in_data[51:0]``.
+Every pin moved with the new outline.
+``clk`` is on M3 at x = 137.637 um and ``ring_clk`` on M3 at x = 141.921 um (release 1.1: M5 at 142.716 and
+147.420 um).
 
 Supply
 ------
@@ -60,7 +66,7 @@ Supply
 The engine takes VDD and VSS from bumps on M9.
 Each rail has a bump array of 50 um pitch, and the VSS array is offset from the VDD array by half a pitch along x.
 Under each bump column the engine has a bundle of three 4 um M9 straps of that rail, 6.4 um apart centre to centre,
-which run from y = 2.151 um to 398.529 um.
+which run from y = 2.151 um up to 381.249 um (VDD) and 382.160 um (VSS).
 These straps are the engine's supply pins in the LEF, and your bumps must land on them.
 Below M9 the straps reach the partitions' M6 pins through one 2 um M8 strap a rail every 12.5 um and M7 straps of
 0.544 um every 5.4 um for each rail (*Glaucous-OBE plan*, section Power grid and IR).
@@ -68,12 +74,13 @@ Below M9 the straps reach the partitions' M6 pins through one 2 um M8 strap a ra
 =========== ================================= =================================== ====================
 Rail        Bundle centres (x, um)            Strap centres (x, um)               Source
 =========== ================================= =================================== ====================
-VDD         37.716 + 50 k, k = 0 to 5         bundle centre -6.4, 0 and +6.4      LEF, run 43
-VSS         12.716 + 50 k, k = 0 to 5         bundle centre -6.4, 0 and +6.4      LEF, run 43
-bump rows   y = 25 + 50 k um, k = 0 to 7      one feed point on each strap        sign-off, run 42
+VDD         37.716 + 50 k, k = 0 to 4         bundle centre -6.4, 0 and +6.4      LEF, run 55
+VSS         12.716 + 50 k, k = 0 to 5         bundle centre -6.4, 0 and +6.4      LEF, run 55
+bump rows   y = 25 + 50 k um, k = 0 to 7      one feed point on each strap        sign-off, run 55
 =========== ================================= =================================== ====================
 
-The last VDD bundle has only its two western straps, because the third would lie outside the outline.
+VDD has five bundles and VSS six, every one with its three straps, because a sixth VDD bundle at 287.716 um would
+lie outside the outline (release 1.1 had six of each, the last VDD bundle with two straps).
 The drop figures below assume a bump at every crossing of a bundle and a bump row, each bump feeding the straps of
 its bundle.
 Because the straps run the full height, you may move the rows along the columns, but the drop was not measured
@@ -92,17 +99,18 @@ What the engine takes is smaller, and the rest is yours:
 Drop, % of 0.63 V at SS       Limit at     VDD             VSS             Run
                               1.25 x load  at 1.25 x load  at 1.25 x load
 ============================= ============ =============== =============== =====================
-partition                     0.5          0.38            0.40            42 (0.302% and 0.316%)
-engine grid, at the bumps     2.5          1.62            1.88            42 (1.295% and 1.501%)
-engine in total               3.0          2.00            2.27            computed
-left to the chip              \-           1.00 (6.3 mV)   0.73 (4.6 mV)   computed
+partition                     0.5          0.28            0.35            55 (0.223% and 0.278%)
+engine grid, at the bumps     2.5          1.71            1.47            55 (1.366% and 1.177%)
+engine in total               3.0          1.99            1.82            computed
+left to the chip              \-           1.01 (6.4 mV)   1.18 (7.4 mV)   computed
 ============================= ============ =============== =============== =====================
 
+Release 1.1 left 1.00% (VDD) and 0.73% (VSS) to the chip (run 42).
 The engine's figures are those of the sign-off's own drop analysis, which feeds the grid at the bump points of
-``signoff/obe_engine.toml``, takes each partition at the 45.50 mW of its own sign-off run, injected at the
+``signoff/obe_engine.toml``, takes each partition at the 35.45 mW of its own sign-off run, injected at the
 partition's middle, and uses the kit's sheet resistance on M7 to M9.
 The project's own drop script, which spreads each partition's current over its supply pins and uses the extraction
-rules' lower resistance on M8 and M9, gives 0.695% and 0.622% on the same layout (run 42).
+rules' lower resistance on M8 and M9, gives 0.617% and 0.584% on the same layout (run 55).
 Neither counts the bumps' own resistance or your grid.
 
 Clocks
@@ -119,33 +127,34 @@ both           10 ns     scan shift
 The engine's own trees start at its clock pins.
 Its registers see each clock edge later than the pin by the insertion delay below, which the Liberty views carry as
 the earliest and latest register of each clock.
-``make handoff-check`` reads the figures from the views of run 43, at a rising edge with 0 ps transition at the
-pin; the Liberty tables give them for other transitions.
-The latest ``ring_clk`` register is 8 to 16 ps later than in release 1.0 (249.4 ps at SS), because the side
-registers of release 1.1 hang on a copy of a leaf buffer.
+The figures below are read from the engine's Liberty views of run 55, at a rising edge with 0 ps transition at the
+pin, and the Liberty tables give them for other transitions.
+In release 1.2 the partition's tree also drives the leaf gates and the SRAM clock pins (*Glaucous-OBE plan*, section
+Clocks, gating and resets), and every insertion is later than in release 1.1: at SS the latest ``clk`` register by
+90.7 ps (442.8 ps in release 1.1) and the latest ``ring_clk`` register by 36.3 ps (265.2 ps).
 
 ======== ============== ================ ================ ================ ================
 Corner   PVT            ``clk`` earliest ``clk`` latest   ``ring_clk``     ``ring_clk``
                                                           earliest         latest
 ======== ============== ================ ================ ================ ================
-SS       0.63 V, 100 C  367.1 ps         442.8 ps         229.0 ps         265.2 ps
-TT       0.70 V, 25 C   269.0 ps         326.6 ps         168.2 ps         191.7 ps
-FF       0.77 V, 0 C    211.9 ps         259.3 ps         133.1 ps         149.4 ps
+SS       0.63 V, 100 C  471.5 ps         533.6 ps         285.3 ps         301.5 ps
+TT       0.70 V, 25 C   342.3 ps         383.5 ps         207.8 ps         220.0 ps
+FF       0.77 V, 0 C    262.7 ps         299.6 ps         162.0 ps         174.5 ps
 ======== ============== ================ ================ ================ ================
 
-The engine's sign-off gives the mean clock arrival at its registers as 456 ps at SS and 257 ps at FF, with every
-port register within 14.8 ps of that mean (run 42).
+The engine's sign-off gives the mean clock arrival at its registers as 558 ps at SS and 293 ps at FF, with every
+port register within 5.0 ps of that mean (run 55, against 456 ps, 257 ps and 14.8 ps in release 1.1).
 
 The port budgets below count from that mean arrival, as if the feed decoder's output registers and the trigger
 block's input registers were clocked at the same moment as the engine's port registers.
 Your tree should therefore reach the engine's ``clk`` pin earlier than those blocks' registers by the engine's
-mean insertion, 456 ps at SS.
+mean insertion, 558 ps at SS.
 Treat the ``clk`` pin as a sink with its own insertion delay taken from the Liberty, as the engine itself treats its
 partitions' clock pins.
 Any skew that is left comes out of the budgets.
 A decoder clocked later than the engine's registers shortens its 450 ps, and one clocked earlier by more than its
 clock-to-output delay breaks the hold side of the feed.
-The engine's latest register moves from 442.8 ps at SS to 259.3 ps at FF, and your own tree must follow it at each
+The engine's latest register moves from 533.6 ps at SS to 299.6 ps at FF, and your own tree must follow it at each
 corner.
 Balance ``ring_clk`` the same way at the engine's ``ring_clk`` pin, where the budget is half the ring period and
 leaves plenty of room.
@@ -180,7 +189,7 @@ Counter reads give a response with ``error`` set until a snapshot is taken after
 After ``rst_n`` is released, the partitions clear their headers and thread their free lists, and the top clears its
 512 rows in 256 cycles.
 The engine raises ``feed_tready`` 261 ``clk`` cycles after the release, and a partition sends its first credit
-after 259 cycles (run 30).
+after 259 cycles (run 55).
 A ring request is answered from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 No port accepts a transfer while its logic is in reset.
@@ -277,8 +286,8 @@ corner, except ``feed_tdata[127:124]``, which the engine ignores, and ``tob_tdat
 ``rst_n`` and ``ring_rst_n`` have a setup arc only, from the 1.0 ns bound inside.
 ``scan_en`` and ``test_mode`` have no arcs, because the views were written with both at 0.
 
-Against these constraints the engine has +44.7 ps of setup slack at SS and +13.4 ps of hold slack at FF, and flat
-timing across both levels finds no negative slack (run 42).
+Against these constraints the engine has +73.2 ps of setup slack at SS and +10.1 ps of hold slack at FF, and flat
+timing across both levels finds no negative slack (run 55).
 
 Scan
 ----
@@ -286,7 +295,7 @@ Scan
 The engine has full scan in 14 chains, each on one clock, so no chain needs a lockup latch between clocks
 (*Glaucous-OBE plan*, section Scan).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
-The lengths are traced in the final netlists, and run 42 shifted every chain of both levels without a wrong bit:
+The lengths are traced in the final netlists, and run 55 shifted every chain of both levels without a wrong bit:
 
 ============================= ============ ===================== ============
 Chains                        Clock        Registers             Flops each
@@ -301,14 +310,15 @@ Chains                        Clock        Registers             Flops each
 Chain 3p and 3p + 1 belong to ``u_partition_p``, and chain 3p + 2 is its ring chain.
 Chains 1, 4, 7, 10 and 13 hold an odd number of inversions, so a pattern leaves them inverted; your test program
 must expect the complement at ``scan_out`` of those chains.
-Chain 13 holds 96 flops in release 1.0 and 121 in release 1.1, whose ring registers were added to it.
+Release 1.2 keeps every chain's length and polarity, and chain 13 holds the 121 flops of release 1.1 (96 in release
+1.0).
 The longest chain, 12, needs 5,312 shift cycles a load, 53.1 us at 10 ns.
 
 Hold ``scan_en`` and ``test_mode`` at 1 to shift, and run both clocks at 10 ns.
 ``scan_en`` is the test enable of every clock gate, so every gate passes its clock while it is 1.
 ``test_mode`` holds the synchronised resets inactive, so the reset pins cannot disturb shift or capture.
 Both are 0 in operation, and the engine's constraints assume that they change only between test phases.
-Sign-off timed shift at +617.4 ps of setup slack at SS (run 42).
+Sign-off timed shift at +651.9 ps of setup slack at SS (run 55).
 
 Power
 -----
@@ -318,23 +328,23 @@ wires: full load (the ``workload`` run), partial load (one partition at its sust
 updates).
 The SRAM figures are the macros' Liberty power at the simulated accesses.
 
-========== ================ ================ ================ ================ ================ ================
-Load       Standard cells,  SRAMs, SS        Total, SS        Standard cells,  SRAMs, TT        Total, TT
-           SS                                                 TT
-========== ================ ================ ================ ================ ================ ================
-full load  75.13 mW         56.31 mW         131.44 mW        90.85 mW         56.31 mW         147.17 mW
-partial    25.69 mW         19.89 mW         45.58 mW         29.66 mW         19.89 mW         49.55 mW
-idle       2.44 mW          2.84 mW          5.28 mW          0.84 mW          2.84 mW          3.68 mW
-========== ================ ================ ================ ================ ================ ================
+========== ================ ================ ================ ==================
+Load       Standard cells   SRAMs            Total            Total, release 1.1
+========== ================ ================ ================ ==================
+full load  28.51 mW         56.34 mW         84.85 mW         131.44 mW
+partial    11.28 mW         19.91 mW         31.19 mW         45.58 mW
+idle       2.35 mW          2.84 mW          5.18 mW          5.28 mW
+========== ================ ================ ================ ==================
 
-The SS figures are from ``make power`` in run 42, and the TT figures from ``make power-tt`` in run 45, on the same
-layout, activity and parasitics with the kit's TT libraries.
-In the standard cells idle is 3.25% and partial load 34.19% of full load at SS (run 42).
-At TT the standard cells take more at load than at SS, because switching power grows with the supply (0.70 V
-against 0.63 V), and less at idle, where leakage dominates and falls with temperature.
+The figures are at SS, from ``make power`` in run 55 (release 1.1: run 42).
+In the standard cells idle is 8.23% and partial load 39.57% of full load.
+The leaf clock gates stop the clock to held registers between their loads, which cuts power under load and leaves
+idle power, mostly leakage, nearly as it was.
+Release 1.2 has no TT figures, because ``make power-tt`` has not been run on its layouts.
 
-The sign-off's own power check gives the engine 203.0 mW at SS over the workload's full-rate window (run 42).
-It counts each partition at the 45.50 mW of the partition's own sign-off run, and adds to every SRAM's Liberty power
+The sign-off's own power check gives the engine 158.2 mW at SS over the workload's full-rate window (run 55,
+against 203.0 mW in release 1.1).
+It counts each partition at the 35.45 mW of the partition's own sign-off run, and adds to every SRAM's Liberty power
 the full-access power that the specification gives for the drop analysis (3.5 mW for each 256x128 and 2 mW for each
 256x64 macro), 71 mW over the 22 SRAMs.
 Budget your supply for that figure: it is the load at which the drop above was measured.
@@ -403,8 +413,11 @@ The check repeats none of the sign-off.
 Open items and estimates
 ------------------------
 
-Both levels give SIGNOFF PASS (run 42) and again with ``--release`` (run 43), and ``signoff/pending`` is empty:
-no check of the sign-off is open.
+Both levels give SIGNOFF PASS and every own check of ``make signoff`` passes (run 55), and ``signoff/pending`` is
+empty: no check of the sign-off is open.
+Release 1.2 has not yet been signed off with ``--release``, and its hand-off views have not been built or checked
+by ``make handoff-check``, so the pins, straps and insertion delays above are those of the flow's LEF and Liberty
+views of run 55.
 
 These figures rest on estimates or were not checked:
 
@@ -412,8 +425,8 @@ These figures rest on estimates or were not checked:
 * The drop assumes the bump rows above and leaves out the bumps' own resistance and your grid.
 * The power runs have no delays and start from one random state.
 * Scan capture was not simulated, only shift.
-* The hand-off SPEF is the flow's extraction, not the sign-off's, and gives up to 6.2 ps less setup slack (partition,
-  func, SS); the hand-off SDCs were read only by OpenROAD, which wrote them.
+* The hand-off SPEF is the flow's extraction, not the sign-off's, and gave up to 6.2 ps less setup slack in release
+  1.1 (partition, func, SS, run 43); the hand-off SDCs were read only by OpenROAD, which wrote them.
 * The sign-off times with copies of the kit's sequential libraries whose clock gate arcs lack their ``when``
   condition; with the kit's own libraries the shift mode's slack differs.
 * The clock insertion delays are those of the views, and no chip-level tree has been built against them.

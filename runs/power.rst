@@ -1,15 +1,14 @@
 Power, SRAM enables and Vt mix of the final engine
 ==================================================
 
-At SS (0.63 V, 100 C) release 1.1's engine draws 131.4 mW at full load, 45.6 mW with one partition busy and 5.3 mW
-idle, standard cells and SRAMs together.
-In the standard cells idle is 3.25% and partial load 34.19% of full load, against limits of 15% and 50%.
-The figures are from ``make power`` in the closing ``make signoff`` of release 1.1 (run 42), on the final netlists of
-the partition and of release 1.1's top with their extracted wires, and the TT figures from ``make power-tt`` on the
-same layout (run 45).
-``make power-negative`` runs the planted faults (run 45).
-Release 1.0's figures (runs 30 and 32) are given beside them where they differ; the ECO added 372 cells to the top
-and 0.03 mW at full load.
+At SS (0.63 V, 100 C) release 1.2's engine draws 84.9 mW at full load, 31.2 mW with one partition busy and 5.2 mW
+idle, standard cells and SRAMs together, against 131.4, 45.6 and 5.3 mW in release 1.1 (run 42).
+In the standard cells idle is 8.23% and partial load 39.57% of full load, against limits of 15% and 50%.
+The figures are from ``make power`` in the closing ``make signoff`` of release 1.2 (run 55), on the final netlists of
+both levels with their extracted wires.
+The leaf clock gates stop the clock to every held word between its loads, so the standard cells' power at full load
+falls from 75.13 to 28.51 mW, while idle power, mostly leakage, falls only from 2.44 to 2.35 mW and both ratios rise
+(*Glaucous-OBE plan*, section Power).
 
 Activity
 --------
@@ -27,7 +26,7 @@ idle      ``+test=idle``             924 to 5372   none
 ========= ========================== ============= ==============================================
 
 A second run of each test writes the activity of the DUT over the window.
-The script gives each net's toggles and duty to every pin on the net, and all 240,717 nets of each file are found
+The script gives each net's toggles and duty to every pin on the net, and all 216,155 nets of each file are found
 in the design.
 Clock pins take the simulated activity too, so a stopped gate counts as stopped.
 The SRAMs' power is their Liberty power at the simulated accesses.
@@ -38,28 +37,27 @@ Power by level
 Each leaf cell's power is summed by its level; the levels add up to the run's total.
 A partition's figure is that of one copy (the four copies differ by under 0.1 mW at full load).
 
-============================== ============ ============ ============ ============ ============ ============
-Level                          Full, SS     Partial, SS  Idle, SS     Full, TT     Partial, TT  Idle, TT
-============================== ============ ============ ============ ============ ============ ============
-partition, standard cells      16.53-16.59  0.55 (15.89) 0.47-0.48    19.98-20.07  0.20 (19.25) 0.11
-partition, SRAMs               12.80        0.64 (12.86) 0.64         12.80        0.64 (12.86) 0.64
-top, standard cells            8.88         8.16         0.54         10.75        9.81         0.40
-top, SRAMs                     5.11         5.10         0.26         5.11         5.10         0.26
-engine, standard cells         75.13        25.69        2.44         90.85        29.66        0.84
-engine, SRAMs                  56.31        19.89        2.84         56.31        19.89        2.84
-engine, total                  131.44       45.58        5.28         147.17       49.55        3.68
-release 1.0, engine total      131.41       45.57        5.27         147.14       49.54        3.67
-============================== ============ ============ ============ ============ ============ ============
+============================== ============ ============ ============
+Level                          Full         Partial      Idle
+============================== ============ ============ ============
+partition, standard cells      6.02-6.12    0.53 (6.41)  0.46
+partition, SRAMs               12.80-12.81  0.64 (12.88) 0.64
+top, standard cells            4.23         3.30         0.52
+top, SRAMs                     5.11         5.10         0.26
+engine, standard cells         28.51        11.28        2.35
+engine, SRAMs                  56.34        19.91        2.84
+engine, total                  84.85        31.19        5.18
+release 1.1, engine total      131.44       45.58        5.28
+============================== ============ ============ ============
 
-All figures are in mW.
+All figures are in mW at SS.
 In the partial run only ``u_partition_2`` is busy, and its figure is given in parentheses beside the idle copies'.
-At TT the standard cells take more at load than at SS, because switching power grows with the supply (0.70 V
-against 0.63 V), and less at idle, where leakage dominates and falls with temperature.
 Idle power is mostly leakage.
+A busy partition's standard cells take 6.0 to 6.4 mW against 15.9 to 16.6 mW in release 1.1, and the top's 4.23 mW
+against 8.88 mW.
 In the partial run the top's own root gate stays open for the whole window, because the feed keeps arriving at 375
 updates per 1,000 cycles.
-The SRAM power rests on the typical-only views of the macros, is the same at both corners and is not part of either
-ratio.
+The SRAM power rests on the typical-only views of the macros and is not part of either ratio.
 
 Sign-off's power beside the project's
 -------------------------------------
@@ -67,17 +65,20 @@ Sign-off's power beside the project's
 ============================================= ============== ==============================================
 Full load at SS                               Engine         Partition
 ============================================= ============== ==============================================
-sign-off (run 30)                             202.96 mW      45.50 mW (16.54 standard cells + 28.96 SRAMs)
-``make power`` (run 30)                       131.41 mW      29.36 mW (one copy, 16.56 + 12.80)
+sign-off (run 55)                             158.21 mW      35.45 mW (6.46 standard cells + 29.00 SRAMs)
+``make power`` (run 55)                       84.85 mW       18.83 mW (one copy, 6.02 + 12.81)
 ============================================= ============== ==============================================
 
-Both take the same window of the workload run (4,428 to 8,877 ns) and the same activity, and the standard cells
-agree: 16.54 mW from sign-off against 16.53 to 16.59 mW for each copy from ``make power`` (within 0.3%), and in
-the top 8.81 mW (clock, sequential and combinational power of the engine's own cells) against 8.86 mW.
-The difference is in the SRAMs.
-Their Liberty power differs by 1.2% in the partition (12.96 mW against 12.80 mW), a gap whose cause was not traced,
-and sign-off adds to every SRAM's Liberty power the full-access power that the specification gives for the drop
-analysis, 3.5 mW for each 256x128 and 2 mW for each 256x64 macro: 16 mW in a partition and 71 mW in the engine.
+Both take the same window of the workload run (4,428 to 8,877 ns) and the same activity.
+In the top the standard cells agree, 4.25 mW from sign-off (clock, sequential and combinational power of the
+engine's own cells) against 4.23 mW.
+In the partition sign-off gives 6.46 mW against 6.02 to 6.12 mW for each copy from ``make power``, 5% to 7% more,
+where release 1.1's layouts agreed within 0.3%, and this gap was not traced.
+Most of the difference is in the SRAMs.
+Their Liberty power differs by 1.5% in the partition (13.00 mW against 12.80 to 12.81 mW), a gap whose cause was not
+traced either, and sign-off adds to every SRAM's Liberty power the full-access power that the specification gives
+for the drop analysis, 3.5 mW for each 256x128 and 2 mW for each 256x64 macro: 16 mW in a partition and 71 mW in
+the engine.
 The project's figure is the Liberty power at the simulated accesses alone.
 The engine's sign-off figure counts each partition at its own run's power, so it is the one to budget a supply for,
 and the drop of both levels was measured at it.
@@ -106,22 +107,24 @@ SRAM                        Enabled cycles   Reads            Writes           E
 =========================== ================ ================ ================ ========================
 
 Every SRAM was enabled in the RTL only in cycles with an access, and its enables and writes at the netlist's macro
-pins equal its accesses and writes in the RTL, for all 22 (run 42).
+pins equal its accesses and writes in the RTL, for all 22 (run 55).
+The counts are those of release 1.1, because every register loads in the same cycles as before.
 
 Vt mix and floorplan
 --------------------
 
-The counts leave out tap, fill and decap cells and take every other cell of each level's final DEF (run 42).
+The counts leave out tap, fill and decap cells and take every other cell of each level's final DEF (run 55), the
+spare cells included (640 in the partition and 320 in the top, all RVT).
 
 ============== ======== =============== =============== ============
 Level          Cells    RVT             LVT             SLVT
 ============== ======== =============== =============== ============
-obe_partition  52,155   39,949 (76.6%)  11,297 (21.7%)  909 (1.7%)
-obe_engine top 27,895   20,542 (73.6%)  6,850 (24.6%)   503 (1.8%)
+obe_partition  47,469   36,388 (76.7%)  10,330 (21.8%)  751 (1.6%)
+obe_engine top 24,315   17,229 (70.9%)  6,431 (26.4%)   655 (2.7%)
 ============== ======== =============== =============== ============
 
-The partition's utilisation is 57.6% after routing: 7,900.5 um2 of cells (taps included, fill and decap left out)
-and 6,320.2 um2 of SRAMs in a core of 24,675.5 um2.
+The partition's utilisation is 60.8% after routing: 7,344.2 um2 of cells (taps included, fill and decap left out)
+and 6,320.2 um2 of SRAMs in a core of 22,475.9 um2, against 57.6% in release 1.1's core of 24,675.5 um2.
 Both channels of the engine are 9.72 um wide, against 12 um, and the spine between the west and east partitions is
 36.02 um; the top-of-book SRAMs stand 2.16 and 2.18 um from the nearest partition edge.
 
@@ -129,7 +132,8 @@ Planted faults
 --------------
 
 ``make power-negative`` plants each fault below, and each check fails on it (run 32 on release 1.0's build, and run 45
-on release 1.1's):
+on release 1.1's).
+It is not part of ``make signoff`` and has not been run on release 1.2's build:
 
 ==================================================== ==========================================================
 Fault                                                Check that fails
@@ -152,6 +156,8 @@ were seen to fail on a cell report cut in half.
 Open
 ----
 
+Release 1.2 has no TT figures, because ``make power-tt`` is not part of ``make signoff`` and has not been run on its
+layouts.
 The gate-level runs have no delays, so glitches are not counted and combinational power is low by their share.
 They start from random sequential tables with one seed, and only the three power runs of the bench were run on the
 netlists.

@@ -340,7 +340,8 @@ The figures are at SS, from ``make power`` in run 55 (release 1.1: run 42).
 In the standard cells idle is 8.23% and partial load 39.57% of full load.
 The leaf clock gates stop the clock to held registers between their loads, which cuts power under load and leaves
 idle power, mostly leakage, nearly as it was.
-Release 1.2 has no TT figures, because ``make power-tt`` has not been run on its layouts.
+At TT the standard cells draw 33.43 mW at full load, 11.98 mW with one partition busy and 0.83 mW idle, and the
+SRAMs 56.34, 19.91 and 2.84 mW (run 59).
 
 The sign-off's own power check gives the engine 158.2 mW at SS over the workload's full-rate window (run 55,
 against 203.0 mW in release 1.1).

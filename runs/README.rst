@@ -162,4 +162,6 @@ Run  Commit   Result
 56   1b64d22  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside run 55: 14 passed, 0 failed, 22 min
 57   1b64d22  ``make spare-eco-test`` on the partition of run 55's commit: 0 cells added, removed or moved, 3 nets
               routed again, ``frozen`` passes; ``make spare-eco-test-negative`` fails ``base_layers`` (area recovery)
+59   1b64d22  ``make power-tt`` and ``make power-negative`` on run 55's layouts: standard cells 33.43, 11.98 and
+              0.83 mW at TT; every planted fault fails its check (power)
 ==== ======== =========================================================================================================

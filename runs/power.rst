@@ -156,8 +156,11 @@ were seen to fail on a cell report cut in half.
 Open
 ----
 
-Release 1.2 has no TT figures, because ``make power-tt`` is not part of ``make signoff`` and has not been run on its
-layouts.
+At TT (``make power-tt`` on run 55's layouts, run 59) the standard cells draw 33.43 mW at full load, 11.98 mW with
+one partition busy and 0.83 mW idle, and the SRAMs 56.34, 19.91 and 2.84 mW.
+Release 1.1's standard cells drew 90.85, 29.66 and 0.84 mW at TT (run 45).
+``make power-negative`` fails on every planted fault (ratios, limits, a missing run, SRAM enables, SRAM pins and the
+Vt mix, run 59).
 The gate-level runs have no delays, so glitches are not counted and combinational power is low by their share.
 They start from random sequential tables with one seed, and only the three power runs of the bench were run on the
 netlists.

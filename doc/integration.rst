@@ -416,9 +416,9 @@ Open items and estimates
 
 Both levels give SIGNOFF PASS and every own check of ``make signoff`` passes (run 55), and ``signoff/pending`` is
 empty: no check of the sign-off is open.
-Release 1.2 has not yet been signed off with ``--release``, and its hand-off views have not been built or checked
-by ``make handoff-check``, so the pins, straps and insertion delays above are those of the flow's LEF and Liberty
-views of run 55.
+Run 58 signs off both levels again with ``--release`` on run 55's build, and ``make handoff`` writes the 26 views
+of both levels there; ``make handoff-check`` times each of the 12 plain SDCs against the sign-off within 0.000 ps,
+and ``make handoff-check-negative`` fails on every planted fault.
 
 These figures rest on estimates or were not checked:
 
@@ -426,8 +426,9 @@ These figures rest on estimates or were not checked:
 * The drop assumes the bump rows above and leaves out the bumps' own resistance and your grid.
 * The power runs have no delays and start from one random state.
 * Scan capture was not simulated, only shift.
-* The hand-off SPEF is the flow's extraction, not the sign-off's, and gave up to 6.2 ps less setup slack in release
-  1.1 (partition, func, SS, run 43); the hand-off SDCs were read only by OpenROAD, which wrote them.
+* The hand-off SPEF is the flow's extraction, not the sign-off's, and gives up to 20.6 ps less setup slack (engine,
+  func, SS, +52.7 against +73.2 ps, run 58; 6.2 ps in release 1.1); the hand-off SDCs were read only by OpenROAD,
+  which wrote them.
 * The sign-off times with copies of the kit's sequential libraries whose clock gate arcs lack their ``when``
   condition; with the kit's own libraries the shift mode's slack differs.
 * The clock insertion delays are those of the views, and no chip-level tree has been built against them.

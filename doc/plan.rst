@@ -322,14 +322,14 @@ Each group that loads under one enable has one gate:
 =============== ================= ========================================================================= ======
 Level           Module            Groups                                                                    Gates
 =============== ================= ========================================================================= ======
-partition       ``walk_context``  update, header, current address, current row, previous row and address,  72
-                                  node; six a context
-partition       ``intake``        each of the eight queue entries                                           8
-partition       ``node_store``    each of the three write-queue entries of each bank                        12
-partition       ``result_tx``     each of the two queue entries                                             2
-both            ``ring_node``     the counter snapshot                                                      1
-top             ``result_queue``  each of the eight entries of each partition's queue                       32
-top             ``tob_tx``        each of the three store entries                                           3
+partition       ``walk_context``  update, header, current address, current row, previous row and            72
+                                  address, node (six a context)
+partition       ``intake``        each of the eight queue entries                                            8
+partition       ``node_store``    each of the three write-queue entries of each bank                         12
+partition       ``result_tx``     each of the two queue entries                                              2
+both            ``ring_node``     the counter snapshot                                                       1
+top             ``result_queue``  each of the eight entries of each partition's queue                        32
+top             ``tob_tx``        each of the three store entries                                            3
 =============== ================= ========================================================================= ======
 
 A leaf gate's enable is the condition that used to select the new value, so every register loads in the same

@@ -221,3 +221,16 @@ The engine's four surviving control mutants get no new test, since the bench is 
 weaknesses.
 The spare ECO test covers the partition alone.
 The SRAMs still have typical views only, so the paths that touch them are estimates.
+
+Release runs
+------------
+
+Run 58 ran ``signoff run --release`` on both levels with run 55's build and ``runs/signoff.csv``, and ``make handoff``,
+``make handoff-check`` and ``make handoff-check-negative`` on the same build.
+Each level gave SIGNOFF PASS with the release bars (29 checks for the partition, ``record`` among them).
+The hand-off holds 26 views, and each of its 12 plain SDCs gives the sign-off's worst setup and hold within
+0.000 ps.
+The flow's extraction, which the hand-off carries as SPEF, gives up to 20.6 ps less setup slack than the sign-off's
+(engine, ``func``, SS: +52.7 against +73.2 ps).
+Every planted fault of the hand-off check fails (a file sourced, 10 ps more uncertainty, a view missing and others).
+``make power-tt`` and ``make power-negative`` ran on the same layouts as run 59.

@@ -12,11 +12,13 @@ Release Figures' commit  Release commit   Runs
 ======= ================ ================ ================================================================
 1.0     c9ecb79          aaba54d          30 (``make signoff``), 31 (``--release`` and hand-off)
 1.1     f834309          8cd2c2e          42 (``make signoff``), 43 (``--release`` and hand-off)
+1.2     1b64d22          this commit      55 (``make signoff``), 58 (``--release`` and hand-off)
 ======= ================ ================ ================================================================
 
 The figures' commit holds the design, flow and sign-off files that gave a release's figures, and the release commit
 adds its documents; the commits between them change only documents, records and ``runs/signoff.csv``.
 Release 1.1's top is built from release 1.0's routed top, so its figures' commit rebuilds both releases' layouts.
+From release 1.2 on, both levels are built from ``rtl/`` with the whole flow.
 
 Layout runs
 -----------
@@ -162,6 +164,9 @@ Run  Commit   Result
 56   1b64d22  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside run 55: 14 passed, 0 failed, 22 min
 57   1b64d22  ``make spare-eco-test`` on the partition of run 55's commit: 0 cells added, removed or moved, 3 nets
               routed again, ``frozen`` passes; ``make spare-eco-test-negative`` fails ``base_layers`` (area recovery)
+58   1b64d22  ``signoff run --release`` of both levels on run 55's build: SIGNOFF PASS each; ``make handoff`` (26 views),
+              ``make handoff-check`` (12 plain SDCs, each within 0.000 ps of the sign-off; the flow's SPEF up to
+              20.6 ps less setup) and ``make handoff-check-negative`` (every planted fault fails) (area recovery)
 59   1b64d22  ``make power-tt`` and ``make power-negative`` on run 55's layouts: standard cells 33.43, 11.98 and
               0.83 mW at TT; every planted fault fails its check (power)
 ==== ======== =========================================================================================================

@@ -19,7 +19,9 @@ Release 1.2 builds release 1.1's design from one set of sources, recovers area w
 both levels again.
 It is signed off: run 55, `make signoff` from a clean checkout of commit 1b64d22 with the locked limits beside it,
 gives SIGNOFF PASS for `obe_partition` and `obe_engine`, and every check of the project's own passes.
-The commits after 1b64d22 change only documents, records and `runs/signoff.csv`, which run 55 wrote.
+Run 58 gives SIGNOFF PASS for both with `--release` and builds and checks the hand-off views.
+The commits after 1b64d22 change only documents, records and `runs/signoff.csv`, which run 55 wrote; the release
+commit is the one that adds these documents.
 The table gives the targets at SS and the figures of run 55.
 Releases 1.0 and 1.1 are in *Glaucous-OBE release notes*.
 To build one, check out its figures' commit (c9ecb79 or f834309) into a folder of its own, copy the locked limits
@@ -59,8 +61,8 @@ comparison, since those commits' `tb/` predates the lock.
 | DRC, LVS | no class of error beyond a stock block's | clean at both levels | 55 | met |
 | Coverage | sign-off's bars | partition 99.75% lines and 99.68% branches, engine 99.61% and 99.53% | 55 | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | partition 28 of 30 and control 18 of 20, engine 27 of 30 and control 16 of 20 | 55 | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | 55 | met |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, `levels` among them) | 55 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), and with `--release` (29) | 55, 58 | met |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, `levels` among them), and with `--release` (30) | 55, 58 | met |
 
 ## Closed and open
 
@@ -73,7 +75,8 @@ comparison, since those commits' `tb/` predates the lock.
   - Power comes from zero-delay gate-level runs, with no glitch power.
   - Four of the engine's 20 control mutants survive, and the locked bench gets no new test for them.
   - The spare ECO test runs on the partition alone.
-  - The chain bench has three engines, not 16, and the hand-off SPEF is the flow's extraction.
+  - The chain bench has three engines, not 16.
+  - The hand-off SPEF is the flow's extraction, up to 20.6 ps more pessimistic in setup than the sign-off's.
 
 Earlier releases' estimates and weaknesses are in *Glaucous-OBE release notes*.
 

@@ -18,7 +18,7 @@ Release Figures' commit Release commit Runs                                     
                                        hand-off)
 1.1     f834309         8cd2c2e        42 (``make signoff``), 43 (``--release``,         both levels SIGNOFF PASS
                                        hand-off)
-1.2     1b64d22         this commit    55 (``make signoff``), 58 (``--release``,         both levels SIGNOFF PASS
+1.2     1b64d22         552a140        55 (``make signoff``), 58 (``--release``,         both levels SIGNOFF PASS
                                        hand-off)
 ======= =============== ============== ================================================= ========================
 

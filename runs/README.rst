@@ -12,7 +12,7 @@ Release Figures' commit  Release commit   Runs
 ======= ================ ================ ================================================================
 1.0     c9ecb79          aaba54d          30 (``make signoff``), 31 (``--release`` and hand-off)
 1.1     f834309          8cd2c2e          42 (``make signoff``), 43 (``--release`` and hand-off)
-1.2     1b64d22          this commit      55 (``make signoff``), 58 (``--release`` and hand-off)
+1.2     1b64d22          552a140          55 (``make signoff``), 58 (``--release`` and hand-off)
 ======= ================ ================ ================================================================
 
 The figures' commit holds the design, flow and sign-off files that gave a release's figures, and the release commit

@@ -21,7 +21,7 @@ It is signed off: run 55, `make signoff` from a clean checkout of commit 1b64d22
 gives SIGNOFF PASS for `obe_partition` and `obe_engine`, and every check of the project's own passes.
 Run 58 gives SIGNOFF PASS for both with `--release` and builds and checks the hand-off views.
 The commits after 1b64d22 change only documents, records and `runs/signoff.csv`, which run 55 wrote; the release
-commit is the one that adds these documents.
+commit is 552a140.
 The table gives the targets at SS and the figures of run 55.
 Releases 1.0 and 1.1 are in *Glaucous-OBE release notes*.
 To build one, check out its figures' commit (c9ecb79 or f834309) into a folder of its own, copy the locked limits

@@ -60,7 +60,7 @@ SYNTH_STAMPS := $(SYNTH_NETLISTS:%/1_synth.v=%/synth.sha)
 $(SYNTH_STAMPS): %/synth.sha: tools-force
 	$(call content_stamp,$@,$(call level_rtl,$(notdir $*)) $(SYNTH_SCRIPT) tools/tools.mk \
 	  $(call level_sdc,$(notdir $*)) $(SYNTH_LIBS),\
-	  $(notdir $*) $(SYNTH_BLACKBOXES_$(notdir $*)) $(SYNTH_PARAMETERS) $(shell $(SYNTH) --version))
+	  $(notdir $*) $(SYNTH_BLACKBOXES_$(notdir $*)) $(SYNTH_PARAMETERS) CORE_PERIOD=$(CORE_PERIOD) $(shell $(SYNTH) --version))
 
 # Synthesis
 # Each level is built alone at the slow corner against its functional constraints. A read past the end of an array

@@ -7,7 +7,9 @@ set scan_controls_free [expr {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(
 set driving_cells [expr {![info exists ::env(NO_DRIVING_CELLS)] || !$::env(NO_DRIVING_CELLS)}]
 
 # Clocks
-create_clock -name clk -period 1111 [get_ports clk]
+# Core period of the speed grade, in ps
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
@@ -72,9 +74,9 @@ set core_scan_inputs [get_ports [lmap chain $core_chains {string cat scan_in \[ 
 set core_scan_outputs [get_ports [lmap chain $core_chains {string cat scan_out \[ $chain \]}]]
 set ring_scan_inputs [get_ports [lmap chain $ring_chains {string cat scan_in \[ $chain \]}]]
 set ring_scan_outputs [get_ports [lmap chain $ring_chains {string cat scan_out \[ $chain \]}]]
-set_input_delay {*}$core -max 555 $core_scan_inputs
+set_input_delay {*}$core -max [expr {$core_period / 2}] $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 555 $core_scan_outputs
+set_output_delay {*}$core -max [expr {$core_period / 2}] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$ring -max 2500 $ring_scan_inputs
 set_input_delay {*}$ring -min 0 $ring_scan_inputs

@@ -7,7 +7,9 @@ set scan_controls_free [expr {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(
 set driving_cells [expr {![info exists ::env(NO_DRIVING_CELLS)] || !$::env(NO_DRIVING_CELLS)}]
 
 # Clocks
-create_clock -name clk -period 1111 [get_ports clk]
+# Core period of the speed grade, in ps
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
@@ -42,9 +44,9 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Dispatch and result links
-# Every link signal is a flop-to-flop cycle across the boundary. The top's flop, the channel wire and its buffers
-# are given 600 ps (54% of the period), which leaves 478 ps inside the partition after the uncertainty.
-set link_outside 600
+# Every link signal is a flop-to-flop cycle across the boundary. The partition keeps 511 ps of each cycle at every
+# grade (478 ps after the uncertainty), and the top's flop, the channel wire and its buffers get the rest.
+set link_outside [expr {$core_period - 511}]
 set link_inputs [get_ports {disp_wake disp_valid disp_data[*] res_credit}]
 set link_outputs [get_ports {disp_credit res_wake res_valid res_data[*]}]
 set_input_delay {*}$core -max $link_outside $link_inputs

@@ -5,6 +5,8 @@
 set driving_cells [expr {![info exists ::env(NO_DRIVING_CELLS)] || !$::env(NO_DRIVING_CELLS)}]
 
 # Clocks
+# Core period of the speed grade, in ps
+set core_period $::env(CORE_PERIOD)
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [get_clocks {clk ring_clk}]
@@ -39,7 +41,7 @@ set ring [at_mean_arrival ring_clk]
 
 # Dispatch and result links
 # The links keep their functional budgets, which the slower shift clock covers.
-set link_outside 600
+set link_outside [expr {$core_period - 511}]
 set link_inputs [get_ports {disp_wake disp_valid disp_data[*] res_credit}]
 set link_outputs [get_ports {disp_credit res_wake res_valid res_data[*]}]
 set_input_delay {*}$core -max $link_outside $link_inputs

@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 export THREADS
-OPENROAD_EXE ?= openroad
+export OPENROAD_EXE ?= openroad
 
 # Kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -25,6 +25,11 @@ export LIBS_SS := $(call cell_libs,SS) $(MACRO_LIBS)
 export LIBS_TT := $(call cell_libs,TT) $(MACRO_LIBS)
 export LIBS_FF := $(call cell_libs,FF) $(MACRO_LIBS)
 export LIB_CORNER ?= SS
+
+# Core period of the layouts, in ps
+# The constraints read the period of their speed grade. The flow closes the layouts at the 1 GHz grade, and both
+# grades sign off the same layouts.
+export CORE_PERIOD := 1000
 
 # Cells that repair may not insert; DFFHQx4 has no scan twin
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -16,7 +16,7 @@ BENCH_TB = $(call design_path,$(shell $(BENCH_JSON) '" ".join(d["bench"]["files"
 BENCH_TOP = $(shell $(BENCH_JSON) 'd["bench"]["top"]')
 BENCH_MODELS := $(wildcard $(TB_DIR)/models/fakeram_*.sv)
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_PERIOD_NS := 1.111
+BENCH_PERIOD_NS = $(GRADE_PERIOD_NS)
 BENCH_EXE = $(BENCH_DIR)/V$(BENCH_TOP)
 
 .PHONY: bench bench-build model-test cases

@@ -1,12 +1,12 @@
 # Power, SRAM enables, Vt mix and utilisation of the final netlists
 
-POWER := $(BUILD)/power
+POWER := $(BUILD)/power$(GRADE_SUFFIX)
 POWER_RUNS := workload partial idle
 POWER_ARGS_workload := +test=workload +seed=1
 POWER_ARGS_partial := +test=partial +seed=3
 POWER_ARGS_idle := +test=idle
 POWER_NETLISTS = $(PART)/6_final.v $(TOP_LAYOUT)/6_final.v
-POWER_PERIOD_PS := 1111
+POWER_PERIOD_PS = $(GRADE_PERIOD_PS)
 POWER_IDLE_LIMIT ?= 15
 POWER_PARTIAL_LIMIT ?= 50
 POWER_MONITOR := $(TB_DIR)/sram_enable_monitor.sv
@@ -53,8 +53,9 @@ include tools/power.mk
 power-sim: $(addprefix $(POWER)/,$(addsuffix .saif,$(POWER_RUNS)))
 
 # Power of the standard cells at SS from the three windows
-POWER_ENV = LIBS_SS="$(LIBS_SS)" PART_NETLIST=$(PART)/6_final.v ENGINE_NETLIST=$(TOP_LAYOUT)/6_final.v \
-  PART_SPEF=$(PART)/5_3_eco.spef ENGINE_SPEF=$(TOP_SPEF) SDC=$(TOP_SDC) \
+# The wires are the sign-off's extraction of the grade.
+POWER_ENV = CORE_PERIOD=$(GRADE_PERIOD_PS) LIBS_SS="$(LIBS_SS)" PART_NETLIST=$(PART)/6_final.v ENGINE_NETLIST=$(TOP_LAYOUT)/6_final.v \
+  PART_SPEF=$(call signoff_spef,obe_partition,SS) ENGINE_SPEF=$(call signoff_spef,$(notdir $(TOP_LAYOUT)),SS) SDC=$(TOP_SDC) \
   ACTIVITY_DIR=$(POWER) POWER_RUNS="$(POWER_RUNS)" IDLE_LIMIT=$(POWER_IDLE_LIMIT) PARTIAL_LIMIT=$(POWER_PARTIAL_LIMIT) \
   RESULT=$(POWER)/power.txt
 

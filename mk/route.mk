@@ -15,7 +15,8 @@ $(ROUTE_STAGES): THREADS := $(ROUTE_THREADS)
 # Clock tree
 CTS_TREE_HOOK := tools/hooks/cts_tree.tcl
 CTS_MAX_SKEW := 40
-PORT_SPREAD_LIMIT := 55
+# Registers on port paths stay within 5% of the period of the layouts
+PORT_SPREAD_LIMIT := $(shell expr $(CORE_PERIOD) / 20)
 
 # Repair margins, in ps; the ECO repairs hold on the extracted design up to its target
 SETUP_MARGIN := 0
@@ -77,7 +78,7 @@ ENGINE_ROUTE_STAGES := $(addprefix $(ENGINE)/,4_cts.odb 5_1_grt.odb 5_route.odb 
 $(ENGINE_ROUTE_STAGES): THREADS := $(ROUTE_THREADS)
 ENGINE_ROUTE_VIEWS := $(ABSTRACT)/obe_partition.lef $(ABSTRACT)/obe_partition_SS.lib $(ABSTRACT)/obe_partition_FF.lib
 
-ENGINE_ROUTE_ENV = TOP_LAYER=$(ENGINE_TOP_LAYER) SDC=$(ENGINE_ROUTE_SDC) SCAN_CONTROLS_FREE=1 \
+ENGINE_ROUTE_ENV = TOP_LAYER=$(ENGINE_TOP_LAYER) SDC=$(ENGINE_ROUTE_SDC) SCAN_CONTROLS_FREE=1 EXTRA_LEFS=$(ABSTRACT)/obe_partition.lef \
   LIBS_SS="$(LIBS_SS) $(ABSTRACT)/obe_partition_SS.lib" LIBS_FF="$(LIBS_FF) $(ABSTRACT)/obe_partition_FF.lib" \
   REPORTS=$(ENGINE)/reports CTS_TREE_HOOK=$(CTS_TREE_HOOK) CTS_MAX_SKEW=$(CTS_MAX_SKEW) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
   SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES)

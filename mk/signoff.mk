@@ -1,17 +1,16 @@
 # Whole sign-off of every level from the committed files
 
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CHECKS := flat-timing power ir-engine scan-shift reset-xcheck bench-gating
+SIGNOFF_GRADE_CHECKS := flat-timing power ir-engine
+SIGNOFF_CHECKS := scan-shift reset-xcheck bench-gating
 
 # Top under the own checks
 TOP_LAYOUT ?= $(ENGINE)
-TOP_SPEF ?= $(ENGINE)/5_3_eco.spef
 TOP_SDC ?= $(ENGINE_SDC)
-TOP_SUMMARY ?= $(ENGINE)/reports/5_3_eco_summary.rpt
 
 # Levels, configurations and own checks of the sign-off
 SIGNOFF_BUILDS := final-obe_partition abstract-obe_partition final-obe_engine abstract-obe_engine
-SIGNOFF_CONFIGS := signoff/obe_partition.toml signoff/obe_engine.toml
+SIGNOFF_CONFIGS := $(foreach level,obe_partition obe_engine,$(foreach grade,$(GRADES),signoff/$(level)$(GRADE_SUFFIX_$(grade)).toml))
 SIGNOFF_OWN := signoff-checks
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 
@@ -36,9 +35,15 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "signoff: every level and check passed"
 
-# Run each own check in a make of its own
+# Run each own check in a make of its own, those that depend on the period once for each grade
 signoff-checks:
 	@failed=; \
+	for grade in $(GRADES); do \
+	  for check in $(SIGNOFF_GRADE_CHECKS); do \
+	    echo "signoff: $$check at $$grade"; \
+	    $(MAKE) --no-print-directory $$check GRADE=$$grade || failed="$$failed $$check-$$grade"; \
+	  done; \
+	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

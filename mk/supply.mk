@@ -1,12 +1,12 @@
 # Supply drop of the engine at the bumps of the plan
 # The partitions draw the power of their own sign-off run and the top-of-book SRAMs their full-access figure.
 
-IR ?= $(BUILD)/ir
+IR ?= $(BUILD)/ir$(GRADE_SUFFIX)
 IR_LIMIT_PCT := 2.0
-IR_SRAM_MW := 3.5
+IR_SRAM_MW = $(GRADE_SRAM_MW)
 IR_SUPPLY_VOLTS := 0.63
 IR_BUMP_SIZE ?= 1.6
-PART_SIGNOFF_REPORT ?= $(BUILD)/signoff/obe_partition/report.json
+PART_SIGNOFF_REPORT ?= $(call signoff_report,obe_partition)
 
 .PHONY: ir-engine
 ir-engine: $(POWER)/workload.saif
@@ -18,7 +18,8 @@ ir-engine: $(POWER)/workload.saif
 	  > $(IR)/VDD.vsrc
 	$(PYTHON_EXE) scripts/bump_sources.py $(TOP_LAYOUT)/6_final.def --vsrc VSS 0 --size $(IR_BUMP_SIZE) > $(IR)/VSS.vsrc
 	@echo "ir: partitions at $$(cat $(IR)/partition_mw.txt) mW each, from their sign-off run"
-	IN=$(TOP_LAYOUT)/6_final SDC=$(TOP_SDC) SPEF=$(TOP_SPEF) SAIF=$(POWER)/workload.saif \
+	CORE_PERIOD=$(GRADE_PERIOD_PS) IN=$(TOP_LAYOUT)/6_final SDC=$(TOP_SDC) SPEF=$(call signoff_spef,$(notdir $(TOP_LAYOUT)),SS) \
+	  SAIF=$(POWER)/workload.saif \
 	  EXTRA_LIBS=$(ABSTRACT)/obe_partition_SS.lib LIB_CORNER=SS REPORTS=$(IR) \
 	  PARTITION_POWER_MW=$$(cat $(IR)/partition_mw.txt) SRAM_POWER_MW=$(IR_SRAM_MW) SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) \
 	  VSRC_VDD=$(IR)/VDD.vsrc VSRC_VSS=$(IR)/VSS.vsrc LIMIT_PCT=$(IR_LIMIT_PCT) \

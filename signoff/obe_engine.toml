@@ -9,10 +9,12 @@ gds = "build/obe_engine/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/obe_engine.func.sdc"]
+vars = { CORE_PERIOD = "1111" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/obe_engine.shift.sdc"]
+vars = { CORE_PERIOD = "1111" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -85,6 +85,9 @@ set_output_delay {*}$ring -min 0 $ring_scan_outputs
 # The test controls change only between test phases, so the flow times them from the clock edge.
 if {$scan_controls_free} {
   set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
+  # Both sign-off modes hold scan_en and test_mode constant, so neither times a path from them. The flow leaves
+  # those paths out too, so that its worst paths are the sign-off's, while the shift paths keep their hold repair.
+  set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # Ring and core crossings

@@ -48,12 +48,7 @@ check_placement -verbose
 write_checkpoint_files $::env(OUT)
 
 # Time the routed design on extracted wires at both corners
-set spef [file rootname $::env(OUT)].spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
-}
+read_extracted $::env(OUT).def $::env(OUT).spef
 report_clock_latency -scene SS -digits 1 > $reports/5_route_latency.rpt
 report_clock_latency -scene FF -digits 1 >> $reports/5_route_latency.rpt
 report_clock_skew -scene SS -digits 1 >> $reports/5_route_latency.rpt

@@ -61,11 +61,7 @@ if {$hold_before < $::env(ECO_HOLD_TARGET)} {
   global_connect
   check_placement -verbose
   write_checkpoint_files $::env(OUT)
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
+  read_extracted $::env(OUT).def $spef
 } else {
   puts "eco: nothing to repair"
   write_checkpoint_files $::env(OUT)

@@ -96,15 +96,6 @@ proc move_pin {iterm net} {
   connect_held $iterm $net
 }
 
-# Extract the wires and read them at both corners
-proc read_extracted {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Read the change, one edit a line; '#' starts a comment
 #   connect SPARE/PIN SOURCE    takes a spare's (or an added cell's) input off its tie onto SOURCE
 #   reconnect CELL/PIN SOURCE   moves a logic cell's input onto SOURCE
@@ -144,7 +135,7 @@ if {[catch {read_change $change} edits]} {
 }
 
 # Time the routed design before the change, as it will be timed after
-read_extracted $::env(OUT)_start.spef
+read_extracted $::env(IN).def $::env(OUT)_start.spef
 set setup_before [corner_slack SS max]
 set hold_before [corner_slack FF min]
 
@@ -298,7 +289,7 @@ write_verilog -remove_cells $fillers $::env(OUT).v
 puts "eco: $::env(OUT).odb, .def and .v"
 
 # Time the changed design on its extracted wires
-read_extracted $::env(OUT).spef
+read_extracted $::env(OUT).def $::env(OUT).spef
 report_checks -scene SS -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $reports/eco_spare_setup.rpt
 report_checks -scene FF -path_delay min -group_path_count 5 -digits 1 > $reports/eco_spare_hold.rpt
 puts [format "eco: setup %s ps (SS) from %s, hold %s ps (FF) from %s" \

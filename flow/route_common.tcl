@@ -11,6 +11,19 @@ foreach corner {SS FF} {
 set ::env(LIB_CORNER) NONE
 set ::env(LIBS_NONE) {}
 source [file dirname [info script]]/load.tcl
+set ::flow_dir [file dirname [info script]]
+
+# Extract a routed DEF as the sign-off does and read the wires at both corners
+proc read_extracted {def spef} {
+  set log [file rootname $spef]_extract.log
+  if {[catch {exec env DEF=$def SPEF=$spef $::env(OPENROAD_EXE) -no_splash -no_init -exit \
+      -threads $::env(THREADS) $::flow_dir/extract.tcl > $log 2>@1} message]} {
+    error "extraction of $def failed, see $log: $message"
+  }
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
 
 # Keep the buffer at every port
 # Repair would otherwise take out a port buffer that only slows a path, such as the one on test_mode.

@@ -58,8 +58,8 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.489]
+output_ns = [0.0, 0.489]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -2,6 +2,8 @@
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_GRADE_CHECKS := flat-timing power ir-engine
+# Flat timing's two corners and the three power runs of a grade go side by side
+SIGNOFF_CHECK_JOBS := 2
 SIGNOFF_CHECKS := scan-shift reset-xcheck bench-gating
 
 # Top under the own checks
@@ -41,7 +43,7 @@ signoff-checks:
 	for grade in $(GRADES); do \
 	  for check in $(SIGNOFF_GRADE_CHECKS); do \
 	    echo "signoff: $$check at $$grade"; \
-	    $(MAKE) --no-print-directory $$check GRADE=$$grade || failed="$$failed $$check-$$grade"; \
+	    $(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) $$check GRADE=$$grade || failed="$$failed $$check-$$grade"; \
 	  done; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \

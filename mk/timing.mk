@@ -4,8 +4,19 @@
 # wires that the sign-off timed.
 FLAT := $(BUILD)/flat$(GRADE_SUFFIX)
 FLAT_LEVELS := obe_partition $(notdir $(TOP_LAYOUT))
-flat_inputs = $(foreach level,$(FLAT_LEVELS),$(call signoff_netlist,$(level)) $(call signoff_spef,$(level),$(1))) \
-  $(TOP_SDC) scripts/flat_timing.tcl $(FLOW_COMMON)
+flat_check = $(if $(filter FF,$(1)),hold,setup)
+flat_report = $(call signoff_dir,$(1))/timing/func/$(2)/$(call flat_check,$(2)).rpt
+flat_inputs = $(foreach level,$(FLAT_LEVELS),$(call signoff_netlist,$(level)) $(call signoff_spef,$(level),$(1)) \
+  $(call flat_report,$(level),$(1))) $(TOP_SDC) scripts/flat_timing.tcl $(FLOW_COMMON)
+
+# Each level's worst end points of the sign-off, setup at SS and hold at FF, are timed again flat and must agree
+# with the sign-off to within 1 ps. A partition's port paths are left out of that comparison, since flat timing
+# gives them the top's real drivers and loads.
+FLAT_SAME_END_PS := SAME_END_PS_obe_partition=1 SAME_END_PS_obe_engine=1
+
+# The sign-off's timer runs flat timing, because the router's own timer reads some of the partition's worst paths
+# up to 9.5 ps slower than the sign-off on the same netlist and extraction.
+FLAT_TIMER ?= sta
 
 .PHONY: flat-timing
 flat-timing: $(FLAT)/flat_SS.rpt $(FLAT)/flat_FF.rpt
@@ -18,10 +29,28 @@ flat-timing: $(FLAT)/flat_SS.rpt $(FLAT)/flat_FF.rpt
 	    $(BUILD)/signoff/$$level$(GRADE_SUFFIX)/report.json || exit 1; \
 	done
 
-$(FLAT)/flat_%.rpt: $(call sums,$(call flat_inputs,%))
+# $(1): corner
+define flat_rule
+$(FLAT)/flat_$(1).rpt: $(call sums,$(call flat_inputs,$(1)))
 	@mkdir -p $(FLAT)/logs
-	CORE_PERIOD=$(GRADE_PERIOD_PS) LIB_CORNER=$* REPORTS=$(FLAT) \
+	CORE_PERIOD=$(GRADE_PERIOD_PS) LIB_CORNER=$(1) REPORTS=$(FLAT) $(FLAT_SAME_END_PS) \
+	  SIGNOFF_REPORTS="$(foreach level,$(FLAT_LEVELS),$(level) $(call flat_report,$(level),$(1)))" \
 	  PART_NETLIST=$(call signoff_netlist,obe_partition) ENGINE_NETLIST=$(call signoff_netlist,$(notdir $(TOP_LAYOUT))) \
-	  PART_SPEF=$(call signoff_spef,obe_partition,$*) ENGINE_SPEF=$(call signoff_spef,$(notdir $(TOP_LAYOUT)),$*) \
-	  SDC=$(TOP_SDC) $(call pnr_run,scripts/flat_timing.tcl,$(FLAT)/logs/flat_$*.log) > /dev/null \
-	  || { tail -n 20 $(FLAT)/logs/flat_$*.log; exit 1; }
+	  PART_SPEF=$(call signoff_spef,obe_partition,$(1)) ENGINE_SPEF=$(call signoff_spef,$(notdir $(TOP_LAYOUT)),$(1)) \
+	  SDC=$(TOP_SDC) THREADS=$(THREADS) $(FLAT_TIMER) -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/logs/flat_$(1).log 2>&1 \
+	  || { rm -f $$@; grep -E '^(FAIL|Error)' $(FLAT)/logs/flat_$(1).log || tail -n 20 $(FLAT)/logs/flat_$(1).log; exit 1; }
+	@grep -E '^flat timing at' $(FLAT)/logs/flat_$(1).log
+endef
+$(foreach corner,SS FF,$(eval $(call flat_rule,$(corner))))
+
+# Setup slack by group of paths, on the global-route estimates of both levels
+PATH_GROUPS := $(BUILD)/path_groups
+.PHONY: path-groups
+path-groups: $(PART)/5_1_grt.odb $(ENGINE)/5_1_grt.odb
+	@mkdir -p $(PATH_GROUPS)
+	IN=$(PART)/5_1_grt LEVEL=obe_partition SDC=$(PART_SDC) REPORT=$(PATH_GROUPS)/obe_partition.rpt \
+	  $(call pnr_run,scripts/path_groups.tcl,$(PATH_GROUPS)/obe_partition.log) > /dev/null
+	IN=$(ENGINE)/5_1_grt LEVEL=obe_engine SDC=$(ENGINE_SDC) REPORT=$(PATH_GROUPS)/obe_engine.rpt \
+	  LIBS_SS="$(LIBS_SS) $(ABSTRACT)/obe_partition_SS.lib" LIBS_FF="$(LIBS_FF) $(ABSTRACT)/obe_partition_FF.lib" \
+	  $(call pnr_run,scripts/path_groups.tcl,$(PATH_GROUPS)/obe_engine.log) > /dev/null
+	@sed -n '/^histogram/,/^root gate/p' $(PATH_GROUPS)/obe_partition.rpt $(PATH_GROUPS)/obe_engine.rpt

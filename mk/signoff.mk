@@ -1,6 +1,6 @@
 # Whole sign-off of every level from the committed files
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 SIGNOFF_GRADE_CHECKS := flat-timing power ir-engine
 # Flat timing's two corners and the three power runs of a grade go side by side
 SIGNOFF_CHECK_JOBS := 2
@@ -12,13 +12,17 @@ TOP_SDC ?= $(ENGINE_SDC)
 
 # Levels, configurations and own checks of the sign-off
 SIGNOFF_BUILDS := final-obe_partition abstract-obe_partition final-obe_engine abstract-obe_engine
-SIGNOFF_CONFIGS := $(foreach level,obe_partition obe_engine,$(foreach grade,$(GRADES),signoff/$(level)$(GRADE_SUFFIX_$(grade)).toml))
+# The partition is signed off first, since the engine's check of its levels reads the partition's run, and the two
+# grades of a level go side by side on half the cores each.
+SIGNOFF_LEVELS := obe_partition obe_engine
+level_configs = $(foreach grade,$(GRADES),signoff/$(1)$(GRADE_SUFFIX_$(grade)).toml)
+SIGNOFF_CONFIGS := $(foreach level,$(SIGNOFF_LEVELS),$(call level_configs,$(level)))
 SIGNOFF_OWN := signoff-checks
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 
 .PHONY: signoff-checks
 
-# Build every level, sign each configuration off in turn, then run the own checks
+# Build every level, sign off each level's grades side by side, then run the own checks
 # A failed level or check does not stop the rest, so that one run shows every miss; the target fails at the end. The
 # configurations read build/, so no other build folder is signed off. Each step is a recipe line of its own, so that
 # make -n only prints the sign-off runs.
@@ -27,10 +31,16 @@ signoff:
 	  || { echo "signoff: the configurations read build/, not $(BUILD)"; exit 1; }
 	$(MAKE) $(SIGNOFF_BUILDS)
 	@rm -f $(SIGNOFF_FAILED)
-	@for config in $(SIGNOFF_CONFIGS); do \
-	  echo "signoff: $$config"; \
-	  signoff run $$config -j $(SIGNOFF_JOBS) --record || echo "$$config" >> $(SIGNOFF_FAILED); \
-	done
+	@$(foreach level,$(SIGNOFF_LEVELS),\
+	  for config in $(call level_configs,$(level)); do \
+	    log=$(BUILD)/signoff_$$(basename $$config .toml).log; \
+	    echo "signoff: $$config, log in $$log"; \
+	    { signoff run $$config -j $(SIGNOFF_JOBS) --record > $$log 2>&1 || echo "$$config" >> $(SIGNOFF_FAILED); } & \
+	  done; \
+	  wait; \
+	  for config in $(call level_configs,$(level)); do \
+	    grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF|figures)' $(BUILD)/signoff_$$(basename $$config .toml).log; \
+	  done;)
 	@for own in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$own || echo "$$own" >> $(SIGNOFF_FAILED); \
 	done

@@ -54,3 +54,23 @@ path-groups: $(PART)/5_1_grt.odb $(ENGINE)/5_1_grt.odb
 	  LIBS_SS="$(LIBS_SS) $(ABSTRACT)/obe_partition_SS.lib" LIBS_FF="$(LIBS_FF) $(ABSTRACT)/obe_partition_FF.lib" \
 	  $(call pnr_run,scripts/path_groups.tcl,$(PATH_GROUPS)/obe_engine.log) > /dev/null
 	@sed -n '/^histogram/,/^root gate/p' $(PATH_GROUPS)/obe_partition.rpt $(PATH_GROUPS)/obe_engine.rpt
+
+# A sign-off report whose slacks are 5 ps off must fail the comparison
+FLAT_NEGATIVE := $(FLAT)/negative
+.PHONY: flat-timing-negative
+flat-timing-negative:
+	@mkdir -p $(FLAT_NEGATIVE)
+	@$(PYTHON_EXE) -c 'import re, sys; print(re.sub(r"^(\s*)(-?\d+\.\d+)(\s+slack)", \
+	  lambda m: "%s%.4f%s" % (m.group(1), float(m.group(2)) + 0.005, m.group(3)), open(sys.argv[1]).read(), \
+	  flags=re.M), end="")' $(call flat_report,obe_partition,SS) > $(FLAT_NEGATIVE)/setup.rpt
+	@if CORE_PERIOD=$(GRADE_PERIOD_PS) LIB_CORNER=SS REPORTS=$(FLAT_NEGATIVE) $(FLAT_SAME_END_PS) \
+	    SIGNOFF_REPORTS="obe_partition $(FLAT_NEGATIVE)/setup.rpt" \
+	    PART_NETLIST=$(call signoff_netlist,obe_partition) ENGINE_NETLIST=$(call signoff_netlist,$(notdir $(TOP_LAYOUT))) \
+	    PART_SPEF=$(call signoff_spef,obe_partition,SS) ENGINE_SPEF=$(call signoff_spef,$(notdir $(TOP_LAYOUT)),SS) \
+	    SDC=$(TOP_SDC) THREADS=$(THREADS) $(FLAT_TIMER) -no_splash -exit scripts/flat_timing.tcl \
+	    > $(FLAT_NEGATIVE)/flat.log 2>&1; then \
+	  echo "flat-timing-negative: the shifted sign-off report passed"; exit 1; fi
+	@grep -E '^FAIL' $(FLAT_NEGATIVE)/flat.log | head -n 3
+	@grep -q 'from its sign-off, more than' $(FLAT_NEGATIVE)/flat.log \
+	  || { echo "flat-timing-negative: failed without a same-end failure"; exit 1; }
+	@echo "flat-timing-negative: the shifted report failed as it must"

@@ -4,7 +4,8 @@ Glaucous-OBE plan
 Glaucous-OBE keeps the full-depth price-level books of 512 option series and reports every change of top of book.
 Updates arrive from the feed decoder on a 128-bit AXI4-Stream at up to one a cycle, and top-of-book changes leave
 on another 128-bit AXI4-Stream to the trigger block.
-The engine is built in ASAP7 and closed at 900 MHz (1.111 ns) at the SS corner (0.63 V, 100 C).
+The engine is built in ASAP7 in two speed grades, 900 MHz (1.111 ns) and 1 GHz (1.000 ns), which sign off the same
+layouts at the SS corner (0.63 V, 100 C).
 
 One book partition, ``obe_partition``, is hardened once and placed four times around a central spine that holds the
 shared top logic of ``obe_engine``.
@@ -296,7 +297,7 @@ Clocks, gating and resets
 ============== ========= ============================================================
 Clock          Period    Use
 ============== ========= ============================================================
-``clk``        1.111 ns  core of both levels
+``clk``        1.111 ns  core of both levels, 900 MHz grade (1.000 ns in the 1 GHz grade)
 ``ring_clk``   10 ns     register ring, asynchronous to ``clk``
 both           10 ns     scan shift (mode ``shift``)
 ============== ========= ============================================================
@@ -350,9 +351,14 @@ The values at every module port are unchanged.
 
 Every register on a port path is clocked at the mean clock arrival of its level, because sign-off holds port
 registers to 5% of the period around the mean.
-The enables of the root gates have the least time in the design: the gate's clock is near the root while the
-launching flop is at the mean, so with a tree of about 200 ps the enable has about 800 ps, and its logic is kept
-to a few levels.
+The enables of the root gates have the least time in the design, because the gate's clock is near the root while
+the launching flop is at the mean, and each gate drives its level's whole tree.
+Their logic is kept to a few levels, and every term is a register: the partition registers ``disp_wake`` as
+``wake_q``, and the top registers each partition's ``res_wake`` (``res_wake_held``) on its free-running branch.
+At 1.0 ns, on the sign-off's extraction, the partition's gate ``u_clock_reset.u_root_gate.u_icg`` meets its enable
+check with 173.6 ps to spare from ``wake_q`` and 100.3 ps on its worst path (from the ring request's synchroniser),
+ahead of 9,001 registers and the five SRAMs, and the engine's gate with 182.2 ps (from the core reset
+synchroniser).
 
 The partition's tree is built below its root gate, which stays a single cell at the clock pin.
 Up to release 1.1 the SRAM clock pins were taken off the gated net before the tree was built and hung on a copy of
@@ -360,15 +366,24 @@ the nearest leaf buffer afterwards.
 With the leaf gates of release 1.2 the nearest leaf buffer is almost always behind a leaf gate, which would clock
 the SRAM only in the cycles that open that gate, and the nearest buffer behind the root gate alone lay 97 to 134 um
 from the banks, which clocked them about 100 ps after the registers.
-The SRAM clock pins therefore stay sinks of the tree, which the tree builder balances with the registers (397 to
-409 ps at SS against a mean of 404 ps at the registers, at the clock tree stage), and the clock tree stage fails if
-any SRAM clock pin is behind a gate other than the root gate.
-The partition's timing views carry its clock insertion delay (at SS, 246 ps to the earliest and 295 ps to the latest
-register).
-The engine's tree keeps the partitions' clock pins as sinks and balances them with that delay, so the pins are
-clocked about 170 ps after the clock port and the partitions' registers land within about 15 ps of the engine
-registers' mean arrival (432 ps at SS).
+The SRAM clock pins therefore stay sinks of the tree, which the tree builder balances with the registers, and the
+clock tree stage fails if any SRAM clock pin is behind a gate other than the root gate.
+The engine's tree keeps the partitions' clock pins as sinks and balances them with the partitions' insertion delay,
+which their timing views carry.
 The top-of-book SRAMs stay sinks of the engine's tree, as in the partition.
+On the layouts routed at 1.0 ns the clock arrives at SS, on the sign-off's extraction and counted from the clock
+port with its driver, as follows:
+
+=============== ================================= ================================================
+Level           Registers (first, mean, last)     SRAM and block clock pins
+=============== ================================= ================================================
+partition       355.3, 367.7, 391.1 ps (9,001)    banks 354.2 to 365.3 ps, header SRAM 363.9 ps
+engine          218.1, 628.5, 636.3 ps (5,322)    top-of-book SRAMs 617.6 and 626.9 ps, partition
+                                                  clock pins 236.7 to 242.2 ps
+=============== ================================= ================================================
+
+The engine's first registers are the free-running wake and enable registers near the root.
+Every SRAM is clocked within its level's register spread, so no SRAM read loses time to its clock.
 
 Flops that need a reset use a synchronous one, released by a two-flop reset synchroniser of their own domain, one
 for each domain at each level.
@@ -377,6 +392,13 @@ every root gate and of the feed stage's gate, so a synchronous reset always sees
 The leaf gates of release 1.2 have no such term, since no register behind them has a reset, and a core reset leaves
 what they hold as it was.
 Configuration crosses from the ring to the core by a toggle handshake with a synchronised toggle.
+The ring side holds the configuration (the suppression enable at the top) and moves the toggle after each write,
+after the ring leaves reset and after the core leaves reset.
+A core reset alone clears the core's copy of the toggle and its copy of the configuration, so after the release the
+core sees the toggle differ and takes the ring's held configuration, and the send at the core's release takes the
+same value again.
+A configuration write during a core reset is held on the ring side, answered, and taken by the core after the
+release, as *Glaucous-OBE interface* (section Configuration crossing) specifies.
 Counters cross from the core to the ring by a request and acknowledge handshake with a held snapshot, only on a
 write to the snapshot register.
 
@@ -514,7 +536,7 @@ The gates and the tie are dont_touch, so repair leaves them alone.
 The flop is left free, because the clock tree builder stops on a dont_touch flop.
 Its clock pin is tied, so it joins no tree, and it is made after the scan chains are stitched, so it is on no chain.
 Each level sets its number of groups in ``flow/config.mk`` (``PART_SPARE_GROUPS`` 64, ``ENGINE_SPARE_GROUPS`` 32),
-which keeps the spares between 1% and 2% of the level's logic cells.
+which keeps the spares between 1% and 2% of the level's placed cells.
 The counts of the release 1.2 layouts are in section Sizing.
 The stage summaries give the spares on a line of their own and leave them out of the cell and threshold counts.
 A spare that drives a logic cell counts as logic.
@@ -581,7 +603,18 @@ top          2.0%               2.5%
 sum          2.4%               3.0%
 ============ ================== ==================
 
-Each 256x128 macro draws 3.5 mW and each 256x64 macro 2 mW for IR.
+Each 256x128 macro draws 3.5 mW and each 256x64 macro 2 mW for IR at 900 MHz, and 3.89 mW and 2.23 mW at 1 GHz,
+since an SRAM's full-access power scales with the clock.
+The standard cells' power rises about as much (1.11 times), so the drop of each level grows by about 11% at 1 GHz.
+Release 1.2 measured 0.223% and 0.278% in the partition and 1.37% and 1.18% in the engine, which leaves about 0.31%
+against 0.4% and about 1.5% against 2.0% at 1 GHz, and the hierarchy about 2.2% of its 3% at 1.25 times the power.
+The grid therefore stays as it is.
+These are estimates from release 1.2, and the closing sign-off measures each grade at its own period: the command's
+drop of each level from its own configuration, with ``obe_engine_1ghz`` taking the power of ``obe_partition_1ghz``,
+and ``make signoff`` runs the project's power, drop and flat timing checks once for each grade
+(``GRADE=900mhz`` and ``GRADE=1ghz``).
+Leakage does not scale with the clock, so the idle and partial ratios are highest at 900 MHz and the drop at 1 GHz,
+and both grades are judged.
 At the engine, each partition draws the power of its own sign-off run, and each bump feeds one point on every M9
 strap of its bundle at the bump's row.
 
@@ -602,7 +635,7 @@ Constraints
 -----------
 
 Constraints are written for each mode and clock.
-``func`` sets ``clk`` at 1.111 ns and ``ring_clk`` at 10 ns, with uncertainty of 33 ps for setup and 8 ps for hold,
+``func`` sets ``clk`` at the grade's period and ``ring_clk`` at 10 ns, with uncertainty of 33 ps for setup and 8 ps for hold,
 5% derates early and late on cells and nets, and 10% on the SRAMs, whose views are typical only.
 Port delays count from the mean clock arrival at the registers:
 
@@ -618,6 +651,47 @@ Ports               Outside    Reason
 Paths between ``clk`` and ``ring_clk`` and from the asynchronous resets carry a ``set_max_delay
 -ignore_clock_latency`` of at most 1.0 ns and no hold check.
 The partition's port budgets follow from the flop-to-flop links and are checked by flat timing across the levels.
+
+Speed grades
+~~~~~~~~~~~~
+
+One set of layouts signs off at two grades, 900 MHz and 1 GHz.
+The constraints take the core period from ``CORE_PERIOD`` (ps), which each sign-off configuration sets for its
+grade (``obe_partition`` and ``obe_engine`` at 1111, ``obe_partition_1ghz`` and ``obe_engine_1ghz`` at 1000), and the
+flow closes the layouts at 1000 (``flow/config.mk``).
+Port budgets that are fixed by the chip stay absolute at both grades: the feed's 450 ps, the top of book's 500 ps and
+the ring's 5 ns.
+The engine's scan ports take half the core period in ``func``.
+A layout that meets 1.0 ns meets 1.111 ns with 111 ps more on every core path, so the 900 MHz grade adds no path of
+its own, and hold, which does not depend on the period, is the same at both.
+
+The partition's links are flop-to-flop cycles across the boundary.
+At 1.111 ns the plan gave the top's flop, the channel wire and its buffers 600 ps and left the partition 511 ps
+(478 ps after the 33 ps uncertainty).
+The partition keeps its 511 ps at 1.0 ns, so the outside share becomes 489 ps, because the partition's side holds
+the longer logic (the intake's decode and the result queue's select) and a tighter inside budget would have to be
+met by the partition alone.
+The top's side of a dispatch link is a dispatch register and its wire to the partition's pin, and the result link
+ends in the merge, whose arbitration takes the result valid through about 16 gates into its input registers.
+On release 1.2's RTL placed and routed at 1.0 ns, with the sign-off's extraction, the partition's link inputs met
+their 478 ps with 223 ps to spare and its outputs with 197 ps, and in the engine the dispatch data reached the
+partitions' pins with 316 ps to spare and the result valid reached the merge with 102 ps
+(*The 1 GHz trial and the flow's view of timing*).
+The budgets therefore hold at 1.0 ns on both sides, and flat timing across the levels judges the whole cycle at each
+grade.
+
+The flow's view of timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow times, repairs and reports in one session with both corners, on a merged mode: ``func`` with ``scan_en``
+and ``test_mode`` free, so that shift hops get their hold repair.
+Both sign-off modes hold those two ports constant, so no sign-off path starts at them, and the flow leaves paths from
+them out as well.
+After routing, each stage extracts its wires from the DEF in OpenROAD with the kit's rules and via resistances, as
+the sign-off does, because the router's own extractor reads about 9% more capacitance, most of it on M2 and on
+short nets (*The 1 GHz trial and the flow's view of timing*).
+Flat timing, power and the engine's drop read each level's sign-off netlist and extraction, and the hand-off SPEF is
+the sign-off's.
 
 Sizing
 ------
@@ -684,6 +758,23 @@ has 25.5% fewer logic cells than release 1.1's 42,585.
 The top synthesizes to 13,311 logic cells, under its estimate of 16,000.
 The rate, the latency and the forwarding stage are those of release 1.1, since every register loads in the same
 cycle as before.
+
+At the 1 GHz grade both levels are synthesized against 1.0 ns, with the same script, settings and counting:
+
+=============== =========== ======= ================ ==========================
+Contexts        Logic cells Flops   Clock gates      Against 1.111 ns
+=============== =========== ======= ================ ==========================
+12              32,081      9,095   96               +357
+14              35,149      9,982   108              +201
+16              38,937      10,873  120              -28
+20              45,134      12,687  144              +193
+=============== =========== ======= ================ ==========================
+
+The shorter period costs the partition 357 logic cells (1.1%), and the top synthesizes to 13,268 logic cells, 43
+fewer than at 1.111 ns.
+12 remains the value nearest the estimate of 24,000, so ``WALK_CONTEXTS`` stays 12.
+The cells moved by 1.1%, so the partition keeps release 1.2's outline, at 54.3% utilisation at the floorplan, and the
+engine keeps its outline, channels, bumps and grid.
 
 The layouts of the closing sign-off (run 55) hold these cells, spare cells apart from the logic:
 
@@ -855,3 +946,14 @@ The RTL is frozen again at commit 45b4230, which adds the leaf gates and the inv
 derived again from its synthesis (section Floorplan).
 Every register loads in the same cycles as before and no stall or bypass changed, so the pipeline's Murphi model
 stands as it is.
+
+Release 1.3 adds the 1 GHz grade.
+The trial at 1.0 ns placed and routed both levels from release 1.2's RTL, and every group of paths met 1.0 ns with
+room, the tightest by 36.8 ps in the partition (a context's held price bit through the price compare into its next
+state, 24 gates) and by 49.8 ps in the engine (*The 1 GHz trial and the flow's view of timing*).
+No path is limited by its logic depth, its distance or the clock tree at 1.0 ns, so the grade needs no RTL change,
+and the RTL of release 1.3 is frozen unchanged from commit 45b4230.
+The latency table, the partition's rate bound at 12 contexts, the one-cycle forwarding stage, the SRAM enables and
+idle power per cycle are therefore those of release 1.2.
+The engine's rate (one update a cycle) and the partition's rate per cycle are unchanged, so both grow by 11% in
+updates per second at 1 GHz.

@@ -11,6 +11,8 @@ Release 1.1 adds an engine number to the register ring; its revised plan was rev
 (G1 to G7), and a review of release 1.0's hand-off gave H1 to H5.
 A review of release 1.1 gave I1 to I3, and the plan revised for release 1.2's area recovery was reviewed with the
 requirements only (J1 to J10).
+A review of release 1.2 gave K1 to K5, and the plan revised for the 1 GHz grade was reviewed with the requirements
+only (K6 to K11).
 Bench runs are named by their ``+test`` plusarg.
 
 First review
@@ -509,6 +511,114 @@ Review of the area recovery
        1.2 layouts.
      - run 55, *Area recovery of release 1.2*
 
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - medium
+     - Inside a partition flat timing gave +26.6 ps where the partition's sign-off gave +40.0 ps, and the hand-off
+       SPEF gave the engine +52.7 ps against its sign-off's +73.2 ps. Flat timing and the hand-off read the flow's
+       extraction, which the flow also closed against.
+     - The router's extractor read 8.6% more capacitance than the sign-off's on the same layout, most of it on M2
+       and on short nets, whatever its settings. The flow now extracts each routed stage in OpenROAD as the sign-off
+       does, flat timing runs in the sign-off's timer on each level's sign-off netlist and extraction, and the
+       hand-off SPEF is the sign-off's. Flat timing fails when a level's worst sign-off end points differ from the
+       sign-off by more than 1 ps.
+     - run 60 (the comparison by layer and length), run 61 (flat timing of release 1.2 on the sign-off's
+       extraction), the closing runs (flat timing at both grades, hand-off check with the SPEF)
+   * - K2
+     - low
+     - The flow's functional constraints left ``test_mode`` free, and the engine's flow reported -4.1 ps on a path
+       from ``test_mode`` through the reset bypass, which no sign-off mode times.
+     - The flow's merged mode leaves paths from ``scan_en`` and ``test_mode`` out, with the reason that both
+       sign-off modes hold them constant; shift hops keep their hold repair.
+     - runs 62 and 63 (each level's worst flow path is a functional one)
+   * - K3
+     - low
+     - The engine's spare cells had no ECO test, and the partition's test used one inverter, so a spare flop that
+       cannot reach a clock net would show only in a real change.
+     - K3_FIX
+     - K3_RUN
+   * - K4
+     - low
+     - Four of the engine's control mutants survived with no test.
+     - K4_FIX
+     - K4_RUN
+   * - K5
+     - low
+     - The review table said release 1.2's README was under 5,000 characters (it has 8,679), the power report said
+       ``make power-negative`` had not been run on release 1.2's build and then that run 59 ran it, and no file
+       named the 3,069 unannotated drivers of the power runs.
+     - Both statements are corrected, and the power report gives the drivers: the outputs of the spare cells and
+       of the SRAM read bits that no logic reads, and a few tie outputs, none of which has a wire, so they change no
+       figure.
+     - *Power and drop* (section Unannotated drivers)
+
+Review of the 1 GHz grade
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K6
+     - medium
+     - The plan gave the root gates' enables about 800 ps from a tree of about 200 ps, which its own insertion
+       delays did not support, and it did not say whether the top registers ``res_wake`` before its enable. Taken
+       straight from a partition's output, ``res_wake`` would leave about 50 ps at 1.0 ns.
+     - The RTL registers each ``res_wake`` in the top (``res_wake_held``), as the partition registers
+       ``disp_wake``. The plan now gives the measured checks at 1.0 ns instead of the estimate.
+     - run 63 (partition +100.3 ps, +173.6 ps from ``wake_q``; engine +182.2 ps), the closing run
+   * - K7
+     - medium
+     - The plan's SRAM clock figures (397 to 409 ps at the clock tree stage) and its view insertion delays (246 to
+       295 ps) could not both hold, and if the first were true the banks would be clocked 100 ps after the
+       registers.
+     - The figures came from different stages and references. The plan now gives the routed 1.0 ns arrivals from
+       the clock port at SS in one table: the partition's registers at 355.3 to 391.1 ps and its SRAMs at 354.2 to
+       365.3 ps. The clock tree stage's check that no SRAM pin is behind a leaf gate stays.
+     - run 63, the closing run
+   * - K8
+     - high
+     - No layout built at 1.0 ns had been signed off at either grade, and the trial's slack was the flow's.
+     - The closing layouts are built at 1.0 ns and signed off by all four configurations and the project's checks
+       at both grades; the 1 GHz grade's misses stand in ``signoff/pending`` until then.
+     - run 63 (the 1 GHz configurations' timing on the 1.0 ns layouts), the closing run
+   * - K9
+     - medium
+     - After an odd number of configuration writes, a core reset alone clears the core's copy of the toggle, so the
+       core sees the toggle move after the release and takes a configuration that no frame sent.
+     - No change: the ring side sends its held configuration after the core leaves reset, as the interface
+       specification states, and taking it at the release is that send. The plan now says so, and that a write
+       during a core reset is held and taken after it.
+     - ``core_reset`` and ``obe_chain_tb`` at both periods (the closing run)
+   * - K10
+     - medium
+     - The plan did not say at which period power, the drop and flat timing run, and the engine's 1 GHz drop could
+       have taken the 900 MHz partition power.
+     - ``make signoff`` runs the power, drop and flat timing checks once for each grade, and ``obe_engine_1ghz``
+       takes ``obe_partition_1ghz``'s power. The 1 GHz drops in the plan are estimates until measured.
+     - the closing run
+   * - K11
+     - low
+     - The plan said the spares stay between 1% and 2% of the logic cells, where they are 2.02% and 2.40% of them.
+     - The ratio is of placed cells (1.37% and 1.33%), and the plan now says so.
+     - the closing run
+
 Status
 ------
 
@@ -578,7 +688,8 @@ I1     run 55: ``make signoff`` from a fresh clone builds both levels from ``rtl
        ``obe_engine``; runs 46, 53 and 56: CI passes at the folded sources
 I2     run 57: the spare ECO test routes 3 nets and moves no cell, ``frozen`` passes with the base layers kept, and the
        negative fails ``base_layers``; run 55 signs off both levels with 640 and 320 spare cells
-I3     the README of release 1.2 is under 5,000 characters, and the release history is in *Glaucous-OBE release notes*
+I3     the README of release 1.2 has 8,679 characters, shortened from release 1.1's, and the release history is in
+       *Glaucous-OBE release notes*
 J1     run 55: no SRAM clock pin behind a leaf gate (the clock tree stage's check), and the command's ``equiv``, ``rtl``
        and ``gatesim`` pass on both levels; run 50: the check fails on a bank hung on a context's gate
 J2     run 55: the engine routes and passes LVS with the mirrored copies of the 684-row partition

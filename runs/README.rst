@@ -61,6 +61,12 @@ Run  Commit   Level         Stage         Cells   WNS     TNS    Hold   Overflow
 52   def321d  obe_engine    routed, GDS   23,213  -28.6   0      +12.4  0        0      108,176    area recovery (spares)
 55   1b64d22  obe_partition sign-off      31,724  +40.0   0      +11.6  0        0      22,688     area recovery (make signoff, PASS)
 55   1b64d22  obe_engine    sign-off      13,311  +73.2   0      +10.1  0        0      108,176    area recovery (make signoff, PASS)
+62   cf2eb4e  obe_partition synthesis     32,081  -27     -248   \-     \-       \-     11,418     1 GHz trial (1.0 ns)
+62   cf2eb4e  obe_engine    synthesis     13,268  -162    -21,658 \-    \-       \-     5,181      1 GHz trial (1.0 ns)
+62   cf2eb4e  obe_partition global route  32,081  +11.6   0      +9.4   0        \-     22,688     1 GHz trial (1.0 ns)
+62   cf2eb4e  obe_engine    global route  13,268  +12.2   0      +9.1   0        \-     108,176    1 GHz trial (1.0 ns)
+63   cf2eb4e  obe_partition sign-off      32,081  +37.2   0      +12.2  0        0      22,688     1 GHz trial (timing at 1.0 ns)
+63   cf2eb4e  obe_engine    sign-off      13,268  +49.8   0      +13.0  0        0      108,176    1 GHz trial (timing at 1.0 ns)
 ==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
 
 Rows of release 1.1's top carry ``ECO`` in the stage and are judged by ``signoff/obe_engine_eco.toml``; run 36's
@@ -169,4 +175,18 @@ Run  Commit   Result
               20.6 ps less setup) and ``make handoff-check-negative`` (every planted fault fails) (area recovery)
 59   1b64d22  ``make power-tt`` and ``make power-negative`` on run 55's layouts: standard cells 33.43, 11.98 and
               0.83 mW at TT; every planted fault fails its check (power)
+60   88bd969  the flow's extraction against the sign-off's on run 55's layouts, net by net and by layer: +8.6% of
+              capacitance in the partition, mostly on M2 and short nets, unmoved by any extraction setting; OpenROAD
+              with the kit's rules and via resistances equals the sign-off's; the power runs' 3,069 unannotated
+              drivers sorted by kind (1 GHz trial, power)
+61   64d41db  ``make flat-timing`` on run 55's sign-off netlists and extraction in OpenSTA: inside +40.0 ps, across
+              +112.5 ps, top +73.2 ps at SS, each level's five worst sign-off end points within 0.0 ps; in the
+              router's timer the partition's read up to 9.5 ps worse (1 GHz trial)
+62   cf2eb4e  synthesis, placement and global route of both levels at 1.0 ns from release 1.2's RTL, and
+              ``make path-groups``: every group meets 1.0 ns, root gate enables +53.1 and +116.6 ps (1 GHz trial)
+63   cf2eb4e  both levels routed at 1.0 ns with the new extraction, and the 1 GHz configurations' timing checks
+              on them: partition +37.2 / +12.2 ps, engine +49.8 / +13.0 ps; the partition's ``sdc`` failed on its
+              core scan ports' 600 ps, fixed at 1bf995a (1 GHz trial)
+64   cf2eb4e  ``make synth-walk-contexts`` at 1.0 ns: 32,081, 35,149, 38,937 and 45,134 logic cells at 12, 14, 16
+              and 20 contexts (1 GHz trial)
 ==== ======== =========================================================================================================

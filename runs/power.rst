@@ -131,9 +131,9 @@ Both channels of the engine are 9.72 um wide, against 12 um, and the spine betwe
 Planted faults
 --------------
 
-``make power-negative`` plants each fault below, and each check fails on it (run 32 on release 1.0's build, and run 45
-on release 1.1's).
-It is not part of ``make signoff`` and has not been run on release 1.2's build:
+``make power-negative`` plants each fault below, and each check fails on it (run 32 on release 1.0's build, run 45 on
+release 1.1's and run 59 on release 1.2's).
+It is not part of ``make signoff``:
 
 ==================================================== ==========================================================
 Fault                                                Check that fails
@@ -152,6 +152,30 @@ The planted SLVT limit was 2% until the layouts of the new bank order came in un
 planted fault passed and the limit was lowered to 1%.
 The split by level fails unless every cell is read back and the levels add up to the total within 0.1%; both guards
 were seen to fail on a cell report cut in half.
+
+Unannotated drivers
+-------------------
+
+The power script reads each level's extraction and prints the timer's count of drivers whose net has no extracted
+wire.
+On release 1.2's layouts it counted 3,069 of them (run 59, sorted by kind in run 60), against 479 on release 1.1's,
+which had no spare cells:
+
+=============================================== ========= =======================================================
+Drivers                                         Count     Why they have no wire
+=============================================== ========= =======================================================
+outputs of the partitions' spare cells          2,304     576 a partition, each output drives nothing
+outputs of the top's spare cells                288       each output drives nothing
+read-data bits of the banks that no logic reads 448       112 a partition, left unconnected by the macro's width
+tie and gate outputs without a load             29        constant outputs that synthesis left unconnected
+=============================================== ========= =======================================================
+
+None of these nets exists in the layout, so the extraction has nothing to give them and the timer takes their wire
+as zero, which is what the layout holds.
+The spare cells' inputs are tied and never switch, and the unread bank bits load only their own output pin, so the
+drivers change no power figure and no ratio.
+With the sign-off's extraction, which power now reads, the count is 3,073: the same drivers and the four unread
+feed input bits (``feed_tdata[127:124]``), which are ports.
 
 Open
 ----

@@ -1,5 +1,5 @@
 include = "signoff/obe_engine_1ghz.limits.toml"
-design = "designs/obe_engine.json"
+design = "designs/obe_engine_1ghz.json"
 
 [files]
 synth = "build/obe_engine/1_synth.v"

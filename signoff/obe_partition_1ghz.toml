@@ -1,5 +1,5 @@
 include = "signoff/obe_partition_1ghz.limits.toml"
-design = "designs/obe_partition.json"
+design = "designs/obe_partition_1ghz.json"
 
 [files]
 synth = "build/obe_partition/1_synth.v"

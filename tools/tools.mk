@@ -107,6 +107,28 @@ space := $(empty) $(empty)
 comma := ,
 scan_words = $(if $(filter 1,$(EQUIV_SCAN)),$(1),$(2))
 
+# One job: a reference of the RTL files, a copy of the netlist and the synthesis stages go to FOLDER/in/, and the
+# job runs in FOLDER; exits 1 unless the tool proves the two equal
+# $(1): level, $(2): netlist, $(3): RTL files, $(4): folder, $(5): 1 for a netlist with scan chains, $(6): stages
+equiv_job = rm -rf $(4)/in && mkdir -p $(4)/in && \
+  echo "equiv: $(1) reference from $$(ls -d $(3) | wc -l) files" && \
+  { $(SYNTH) ref --top $(LEVEL_TOP_$(1)) $(addprefix --lib ,$(SYNTH_LIBS)) \
+      $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) $(if $(filter 1,$(5)),--remove-port scan_out) \
+      --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(3) > $(4)/ref.log 2>&1 \
+      || { tail -n 20 $(4)/ref.log; exit 1; }; } && \
+  $(PYTHON) tools/equiv_ports.py $(2) $(4)/in/netlist.v $(if $(filter 1,$(5)),--drop-output scan_out) && \
+  if [ -d $(6) ]; then cp -r $(6) $(4)/in/stages; else mkdir $(4)/in/stages; fi && \
+  golden_x=free && \
+  if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(4)/in/ref.findings; then golden_x=dont_care; fi && \
+  sed -e 's|@TOP@|$(LEVEL_TOP_$(1))|g' -e "s|@GOLDEN_X@|$$golden_x|" \
+    -e "s|@LIBS@|'$(subst $(space),'$(comma)$(space)',$(strip $(SYNTH_LIBS)))'|" \
+    -e '$(if $(filter 1,$(5)),s|@CONSTANTS@|constants: {scan_en: 0}|,/@CONSTANTS@/d)' \
+    -e 's|@WALL@|$(EQUIV_WALL_SECONDS)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+    tools/equiv.job.in > $(4)/job.yaml && \
+  cd "$$(realpath $(4))" && echo "equiv: $(1) running $(EQUIV) in $$PWD" && \
+  { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 5 eqcheck.out; \
+    if [ $$status -ne 0 ]; then echo "equiv: $(1) FAIL (exit $$status)"; exit 1; fi; }
+
 # $(1): level
 define equiv_level
 $(BUILD)/$(1)/equiv.sha: $(EQUIV_NETLIST_$(1)) tools-force
@@ -116,24 +138,7 @@ $(BUILD)/$(1)/equiv.sha: $(EQUIV_NETLIST_$(1)) tools-force
 
 $(BUILD)/$(1)/equiv/pass: $(BUILD)/$(1)/equiv.sha
 	@rm -f $$@
-	@rm -rf $$(@D)/in && mkdir -p $$(@D)/in
-	@echo "equiv: $(1) reference from $(words $(call level_rtl,$(1))) files"
-	@$(SYNTH) ref --top $(LEVEL_TOP_$(1)) $(addprefix --lib ,$(SYNTH_LIBS)) \
-	  $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) \
-	  $(call scan_words,--remove-port scan_out) --findings $$(@D)/in/ref.findings -o $$(@D)/in/ref.v \
-	  $(call level_rtl,$(1)) > $$(@D)/ref.log 2>&1 || { tail -n 20 $$(@D)/ref.log; exit 1; }
-	@$(PYTHON) tools/equiv_ports.py $(EQUIV_NETLIST_$(1)) $$(@D)/in/netlist.v $(call scan_words,--drop-output scan_out)
-	@if [ -d $(BUILD)/$(1)/stages ]; then cp -r $(BUILD)/$(1)/stages $$(@D)/in/stages; else mkdir $$(@D)/in/stages; fi
-	@golden_x=free; \
-	  if grep -qE '^(x|undriven|full_case|parallel_case)\b' $$(@D)/in/ref.findings; then golden_x=dont_care; fi; \
-	  sed -e 's|@TOP@|$(LEVEL_TOP_$(1))|g' -e "s|@GOLDEN_X@|$$$$golden_x|" \
-	    -e "s|@LIBS@|'$(subst $(space),'$(comma)$(space)',$(strip $(SYNTH_LIBS)))'|" \
-	    -e '$(call scan_words,s|@CONSTANTS@|constants: {scan_en: 0}|,/@CONSTANTS@/d)' \
-	    -e 's|@WALL@|$(EQUIV_WALL_SECONDS)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
-	    tools/equiv.job.in > $$(@D)/job.yaml
-	@cd "$$$$(realpath $$(@D))" && echo "equiv: $(1) running $(EQUIV) in $$$$PWD" && \
-	  { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; tail -n 5 eqcheck.out; \
-	    if [ $$$$status -ne 0 ]; then echo "equiv: $(1) FAIL (exit $$$$status)"; exit 1; fi; }
+	@$$(call equiv_job,$(1),$(EQUIV_NETLIST_$(1)),$(call level_rtl,$(1)),$$(@D),$(EQUIV_SCAN),$(BUILD)/$(1)/stages)
 	@touch $$@
 	@echo "equiv: $(1) PASS"
 endef

@@ -96,11 +96,49 @@ proc move_pin {iterm net} {
   connect_held $iterm $net
 }
 
+# Fault of a pin on a net, for the clock tree's sake, or nothing
+# A clock pin must join a built tree, so its net must already clock a logic cell and belong to no port, which would put
+# the flop ahead of the tree. A data pin must stay off the tree.
+proc clock_fault {iterm net} {
+  set clock_loads 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK"
+        && ![string match spare_* [[$load getInst] getName]]} {
+      incr clock_loads
+    }
+  }
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+    if {$clock_loads > 0} {
+      return "$pin is no clock pin, and [$net getName] clocks $clock_loads cells"
+    }
+    return ""
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return "$pin would be on the port net [$net getName], ahead of the clock tree; give a register's clock pin"
+  }
+  if {$clock_loads == 0} {
+    return "$pin is a clock pin, and [$net getName] clocks no cell; give a register's clock pin"
+  }
+  return ""
+}
+
+# Net of SOURCE for a pin, failing on a clock fault
+proc target_net {iterm source where} {
+  set net [source_net $source]
+  set fault [clock_fault $iterm $net]
+  if {$fault ne ""} {
+    error "eco: $where: $fault"
+  }
+  return $net
+}
+
 # Read the change, one edit a line; '#' starts a comment
 #   connect SPARE/PIN SOURCE    takes a spare's (or an added cell's) input off its tie onto SOURCE
 #   reconnect CELL/PIN SOURCE   moves a logic cell's input onto SOURCE
 #   add NAME CELL X Y           places a new cell at X Y um, which changes the base layers
-# SOURCE is a net, or CELL/PIN for the net on that pin; an output pin on no net gets a net named CELL_PIN.
+# SOURCE is a net, or CELL/PIN for the net on that pin; an output pin on no net gets a net named CELL_PIN. A flop's
+# CLK takes a register's clock pin as SOURCE, and so joins that register's leaf of the tree.
 proc read_change {file} {
   set edits {}
   set handle [open $file]
@@ -154,7 +192,7 @@ foreach edit $edits {
       if {![string match spare_* $owner] && $owner ni $added} {
         error "eco: $change:$number: $owner is neither a spare nor an added cell; use reconnect"
       }
-      move_pin $iterm [source_net $source]
+      move_pin $iterm [target_net $iterm $source $change:$number]
     }
     reconnect {
       lassign $edit number verb pin source
@@ -162,7 +200,7 @@ foreach edit $edits {
       if {[string match spare_* [[$iterm getInst] getName]]} {
         error "eco: $change:$number: $pin is a spare's pin; use connect"
       }
-      move_pin $iterm [source_net $source]
+      move_pin $iterm [target_net $iterm $source $change:$number]
     }
     add {
       lassign $edit number verb name cell x y
@@ -178,6 +216,43 @@ foreach edit $edits {
   }
   puts "eco: [join [lrange $edit 1 end]]"
 }
+
+# List the inputs that used spares keep on their tie
+# A used flop must not keep its clock or data there, since it would never load a value; the scan pins stay tied.
+set used_spares {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_[0-9]+_} $name] || [string match *_tie $name]} {
+    continue
+  }
+  set used 0
+  set tied {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set used 1
+    }
+    if {[$iterm isInputSignal] && [string match spare_*_tie_net [$net getName]]} {
+      lappend tied [[$iterm getMTerm] getName]
+    }
+  }
+  if {!$used} {
+    continue
+  }
+  lappend used_spares $name
+  if {[string match *_flop $name]} {
+    set stuck [lsearch -all -inline -not -regexp $tied {^(SE|SI)$}]
+    if {[llength $stuck] > 0} {
+      error "eco: $name is used with $stuck still on its tie"
+    }
+  } elseif {[llength $tied] > 0} {
+    puts "eco: $name keeps $tied tied low"
+  }
+}
+puts "eco: spares in use: [expr {[llength $used_spares] ? $used_spares : "none"}]"
 
 # Legalise added cells alone, with fill taken out only for them
 if {[llength $added] > 0} {
@@ -294,3 +369,37 @@ report_checks -scene SS -path_delay max -group_path_count 5 -sort_by_slack -digi
 report_checks -scene FF -path_delay min -group_path_count 5 -digits 1 > $reports/eco_spare_hold.rpt
 puts [format "eco: setup %s ps (SS) from %s, hold %s ps (FF) from %s" \
   [corner_slack SS max] $setup_before [corner_slack FF min] $hold_before]
+
+# Time the paths through the changed signal nets
+proc nets_slack {corner side nets} {
+  set worst ""
+  foreach name $nets {
+    with_output_to_variable text {
+      report_checks -scene $corner -path_delay $side -through [get_nets $name] -format end -digits 3
+    }
+    foreach line [split $text "\n"] {
+      if {[regexp {(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+set changed_nets {}
+foreach name $touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_*_tie_net $name]} {
+    continue
+  }
+  if {[llength [get_nets -quiet $name]] != 1} {
+    error "eco: the timer finds no single net $name to time"
+  }
+  lappend changed_nets $name
+}
+file delete $reports/eco_spare_changed.rpt
+foreach name $changed_nets {
+  report_checks -scene SS -path_delay max -through [get_nets $name] -digits 1 >> $reports/eco_spare_changed.rpt
+  report_checks -scene FF -path_delay min -through [get_nets $name] -digits 1 >> $reports/eco_spare_changed.rpt
+}
+puts [format "eco: through the changed nets: setup %s ps (SS), hold %s ps (FF)" \
+  [nets_slack SS max $changed_nets] [nets_slack FF min $changed_nets]]

@@ -3,7 +3,7 @@ design = "designs/obe_partition.json"
 
 [vars]
 start = "build/obe_partition/6_final.def"
-eco = "build/spare_eco"
+eco = "build/spare_eco/obe_partition"
 
 [files]
 synth = "build/obe_partition/1_synth.v"

@@ -558,15 +558,43 @@ Edit                                      Effect
 
 SOURCE is a net name, or CELL/PIN for the net on that pin.
 Edits run in order, so you can take a net from a pin before you move that pin.
-The stage ``flow/eco_spare.tcl`` reads ``IN.odb`` and writes ``OUT.odb``, ``.def``, ``.v`` and ``.spef``, with setup
-and hold before and after.
-It moves no cell and keeps the fill, unless an ``add`` line needs room, and only the touched nets are routed again.
-``make spare-eco-test`` runs the change in ``tests/cases/spare_eco_change.txt`` (a spare inverter into the D input of
-``u_commit.previous_valid``) on a copy of the routed partition in ``build/spare_eco/``, and the sign-off's frozen
-check then compares it with the released ``6_final.def``: every cell, fill included, must keep its master and place,
-and the pins and the outline must stay, so only wires and vias may differ.
-``make spare-eco-test-negative`` runs the same change with an added cell and must fail that check.
+Name cells by their names in the netlist, which for a register is the synthesised one: a bit of a packed array carries
+its flat index, so ``increment[3]`` is bit 0 of ``increment[1]``.
 Pick a group near the cells you change, since the group number tells you nothing of its place.
+
+To clock a spare flop, give as the source of its ``CLK`` the clock pin of the register that it feeds or is fed by.
+The flop then joins that register's leaf of the tree, behind the same clock gates, which is also the clock that the
+RTL gives the new register.
+The stage refuses a clock pin on a net that clocks no other cell or on a port's net, a data pin on a net that clocks
+cells, and a used spare flop whose ``CLK`` or ``D`` is still on its tie.
+It prints the inputs that other used spares keep tied low, since a gate can use its tie as a constant.
+
+The stage ``flow/eco_spare.tcl`` reads ``IN.odb`` and writes ``OUT.odb``, ``.def``, ``.v`` and ``.spef``.
+It moves no cell and keeps the fill, unless an ``add`` line needs room, and only the touched nets are routed again.
+It times the level at SS (setup) and FF (hold) on its extracted wires before and after the change, and gives the worst
+slack of the paths through the changed nets apart.
+
+``make spare-eco-test`` runs one change on each level, on a copy of the routed level in ``build/spare_eco/LEVEL/``:
+
+============= ================================================================ ==============================
+Level         Change                                                           Spares
+============= ================================================================ ==============================
+obe_partition the result event takes one more register stage ahead of its     ``spare_15_flop``,
+              counter (``increment[3]``), on the gated clock's leaf            ``spare_15_inv``
+obe_engine    the configuration toggle's synchroniser gets a third flop,       ``spare_2_flop``, ``spare_2_inv``
+              between its two, on the free-running clock's leaf
+============= ================================================================ ==============================
+
+Each change is kept as ``tests/cases/spare_eco_LEVEL.txt`` and, for the RTL, as ``tests/cases/spare_eco_LEVEL.patch``,
+which the test applies to a copy of ``rtl/`` in the same folder.
+A changed level passes when three checks pass.
+Its setup and hold slack must not fall below ``SPARE_ECO_MIN_SLACK`` (0 ps).
+Its netlist must be proved equal to the patched copy of the RTL, as ``make equiv-LEVEL`` proves a netlist after scan.
+The sign-off's frozen check (``signoff/LEVEL_spare_eco.toml``) must find it equal to the released ``6_final.def`` in
+the base layers, the pins and the outline: every cell, fill included, keeps its master and place, so only wires and
+vias may differ.
+``make spare-eco-test-negative`` runs a change with an added cell on each level, which must fail the frozen check on
+the base layers, and two bad flop changes on the engine, which the stage must refuse.
 The released layouts carry no such change.
 
 Power grid and IR

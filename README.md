@@ -74,7 +74,7 @@ comparison, since those commits' `tb/` predates the lock.
   - The SRAMs have typical-only views and no layout.
   - Power comes from zero-delay gate-level runs, with no glitch power.
   - Four of the engine's 20 control mutants survive, and the locked bench gets no new test for them.
-  - The spare ECO test runs on the partition alone.
+  - The spare ECO tests prove and time one change on each level, but run no bench on it.
   - The chain bench has three engines, not 16.
   - The hand-off SPEF is the flow's extraction, up to 20.6 ps more pessimistic in setup than the sign-off's.
 

@@ -37,6 +37,12 @@ top = "obe_chain_tb"
 files = ["tb/obe_tb_pkg.sv", "tb/obe_chain_tb.sv"]
 plusargs = ["+test=chain +seed=21"]
 
+# Bursts of long walks that hold every walk context of every partition at once, each burst of one failure class
+[[extra_bench]]
+top = "obe_contexts_tb"
+files = ["tb/obe_tb_pkg.sv", "tb/obe_contexts_tb.sv"]
+plusargs = ["+test=contexts +seed=31"]
+
 # Ports that the locked limits leave out: feed and top of book in shift, scan in func, and the drivers of the rest
 [[timing.port]]
 name = "feed_*"

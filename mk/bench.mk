@@ -68,6 +68,47 @@ bench-gating:
 	$(GATING_DIR)/Vobe_gating_tb +test=gating +period_ns=$(BENCH_PERIOD_NS) | tee $(GATING_DIR)/run.log | grep -v '^- '
 	@test "$$(grep -v '^- ' $(GATING_DIR)/run.log | tail -n 1)" = "BENCH PASS"
 
+# Walk context bench, with bursts of long walks that hold every context of every partition
+CONTEXTS_DIR ?= $(BUILD)/contexts
+CONTEXTS_NEGATIVE_DIR ?= $(BUILD)/contexts_negative
+CONTEXTS_ARGS := +test=contexts +seed=31
+CONTEXTS_COUNT := $(shell sed -n 's/^ *parameter int WALK_CONTEXTS = \([0-9]*\).*/\1/p' $(RTL_DIR)/obe_partition.sv)
+CONTEXTS_BUILD = verilator --binary --timing -Wno-fatal -j 2 --top-module obe_contexts_tb -Mdir $(1) \
+  $(BENCH_MODELS) $(BENCH_CELLS) $(2) $(TB_DIR)/obe_tb_pkg.sv $(TB_DIR)/obe_contexts_tb.sv > $(1)/build.log 2>&1 \
+  || { tail -n 30 $(1)/build.log; exit 1; }
+
+.PHONY: bench-contexts bench-contexts-negative
+
+bench-contexts:
+	@test -f "$(BENCH_CELLS)" || { echo "missing clock gate model $(BENCH_CELLS) (is FLOW_HOME set?)"; exit 1; }
+	mkdir -p $(CONTEXTS_DIR)
+	$(call CONTEXTS_BUILD,$(CONTEXTS_DIR),$(BENCH_RTL))
+	timeout 120 $(CONTEXTS_DIR)/Vobe_contexts_tb $(CONTEXTS_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(CONTEXTS_DIR)/run.log 2>&1; \
+	  grep -v '^- ' $(CONTEXTS_DIR)/run.log
+	@test "$$(grep -v '^- ' $(CONTEXTS_DIR)/run.log | tail -n 1)" = "BENCH PASS"
+
+# Plant the fault in the last context of partition 1, which takes a walk only while every other context is busy.
+# A modify or delete that passes the tail unmatched is then counted as finding no free node, so the bench must
+# fail on partition 1's absent level counter.
+bench-contexts-negative:
+	@test -f "$(BENCH_CELLS)" || { echo "missing clock gate model $(BENCH_CELLS) (is FLOW_HOME set?)"; exit 1; }
+	@test -n "$(CONTEXTS_COUNT)" || { echo "no WALK_CONTEXTS default in $(RTL_DIR)/obe_partition.sv"; exit 1; }
+	mkdir -p $(CONTEXTS_NEGATIVE_DIR)
+	python3 scripts/plant_walk_fault.py $(RTL_DIR)/walk_context.sv $(CONTEXTS_NEGATIVE_DIR)/walk_context.sv \
+	  --instance 'u_partition_1.u_contexts.g_context[$(shell echo $$(($(CONTEXTS_COUNT) - 1)))].u_context'
+	$(call CONTEXTS_BUILD,$(CONTEXTS_NEGATIVE_DIR),$(filter-out $(RTL_DIR)/walk_context.sv,$(BENCH_RTL)) $(CONTEXTS_NEGATIVE_DIR)/walk_context.sv)
+	@log=$(CONTEXTS_NEGATIVE_DIR)/run.log; \
+	timeout 120 $(CONTEXTS_NEGATIVE_DIR)/Vobe_contexts_tb $(CONTEXTS_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	grep -m 1 '^plant:' $$log | sed 's/^/  /'; \
+	grep -m 3 '^ERROR' $$log | sed 's/^/  /'; \
+	if ! grep -q '^plant:' $$log; then \
+	  echo "negative test: FAIL (the fault is in no instance)"; exit 1; \
+	elif ! grep -q '^BENCH FAIL' $$log || ! grep -q '^ERROR.*partition 1 absent level counter' $$log; then \
+	  echo "negative test: FAIL (planted fault not caught)"; exit 1; \
+	else \
+	  echo "negative test: pass (partition 1 counted the tail miss as no free node)"; \
+	fi
+
 # Forwarding monitor bound into every partition's forwarding stage, on the engine bench
 FORWARD_DIR ?= $(BUILD)/forward
 FORWARD_NEGATIVE_DIR ?= $(BUILD)/forward_negative

@@ -8,49 +8,56 @@ HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_CHECK_THREADS := 1
 HANDOFF_CHECK_TIMEOUT := 600
 
-# Sources of each level: final layout, extraction, constraints of each mode and sign-off report
+# Sign-off runs: one configuration a level and grade, named as the level with the grade's suffix
+HANDOFF_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(GRADES),$(level)$(GRADE_SUFFIX_$(grade))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(GRADES),\
+  $(eval HANDOFF_LEVEL_$(level)$(GRADE_SUFFIX_$(grade)) := $(level))\
+  $(eval HANDOFF_GRADE_$(level)$(GRADE_SUFFIX_$(grade)) := $(grade))))
+
+# Sources of each level: final layout, extraction, constraints of each mode, and the report of each sign-off run
 HANDOFF_SOURCE_obe_partition ?= $(PART)
 HANDOFF_SPEF_obe_partition ?= $(PART)/5_3_eco.spef
 HANDOFF_SDC_obe_partition_func ?= constraints/obe_partition.func.sdc
 HANDOFF_SDC_obe_partition_shift ?= constraints/obe_partition.shift.sdc
-HANDOFF_SIGNOFF_obe_partition ?= $(BUILD)/signoff/obe_partition/report.json
 HANDOFF_SOURCE_obe_engine ?= $(ENGINE)
 HANDOFF_SPEF_obe_engine ?= $(ENGINE)/5_3_eco.spef
 HANDOFF_SDC_obe_engine_func ?= constraints/obe_engine.func.sdc
 HANDOFF_SDC_obe_engine_shift ?= constraints/obe_engine.shift.sdc
-HANDOFF_SIGNOFF_obe_engine ?= $(BUILD)/signoff/obe_engine/report.json
+$(foreach run,$(HANDOFF_RUNS),$(eval HANDOFF_SIGNOFF_$(run) ?= $(BUILD)/signoff/$(run)/report.json))
 
-# Resolved constraints, one file a level, mode and corner
+# Resolved constraints, one file a level, grade, mode and corner, named after the sign-off run they come from
 # The budgets are resolved in OpenROAD, the timer that sign-off runs, with the sign-off's own extraction and
 # libraries. The router's timer, the flow's extraction and the kit's unchanged clock gate views each pick other
 # reference pins from the same layout.
 HANDOFF_TIMER ?= openroad
 HANDOFF_SDC := $(BUILD)/handoff_sdc
 HANDOFF_SDC_THREADS := 4
-handoff_sdc_files = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(1)_$(corner).$(mode).sdc))
+handoff_sdc_files = $(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_SDC)/$(1)$(GRADE_SUFFIX_$(grade))_$(corner).$(mode).sdc)))
 handoff_partition_views = $(HANDOFF_SOURCE_obe_partition)/abstract/obe_partition.lef \
   $(HANDOFF_SOURCE_obe_partition)/abstract/obe_partition_$(1).lib
 
-# $(1): level, $(2): mode, $(3): corner
+# $(1): sign-off run, $(2): mode, $(3): corner, $(4): level, $(5): grade
 define handoff_sdc_rule
-$(HANDOFF_SDC)/$(1)_$(3).$(2).sdc: $(call sums,$(HANDOFF_SOURCE_$(1))/6_final.def $(HANDOFF_SDC_$(1)_$(2)) \
-    $(if $(filter obe_engine,$(1)),$(call handoff_partition_views,$(3))) scripts/write_handoff_sdc.tcl $(FLOW_COMMON)) \
+$(HANDOFF_SDC)/$(1)_$(3).$(2).sdc: $(call sums,$(HANDOFF_SOURCE_$(4))/6_final.def $(HANDOFF_SDC_$(4)_$(2)) \
+    $(if $(filter obe_engine,$(4)),$(call handoff_partition_views,$(3))) scripts/write_handoff_sdc.tcl $(FLOW_COMMON)) \
     $(HANDOFF_SIGNOFF_$(1))
 	@mkdir -p $$(@D)
-	env -u SCAN_CONTROLS_FREE -u NO_DRIVING_CELLS LEVEL=$(1) MODE=$(2) LIB_CORNER=$(3) THREADS=$(HANDOFF_SDC_THREADS) \
-	  DEF=$(HANDOFF_SOURCE_$(1))/6_final.def SPEF=$(dir $(HANDOFF_SIGNOFF_$(1)))parasitics/$(3).spef \
-	  SDC_FILES="$(HANDOFF_SDC_$(1)_$(2))" SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_$(1)) OUT=$$@ \
-	  $(if $(filter obe_engine,$(1)),EXTRA_LEFS=$(word 1,$(call handoff_partition_views,$(3))) \
+	env -u SCAN_CONTROLS_FREE -u NO_DRIVING_CELLS LEVEL=$(4) RUN=$(1) GRADE=$(5) CORE_PERIOD=$(GRADE_PERIOD_PS_$(5)) \
+	  MODE=$(2) LIB_CORNER=$(3) THREADS=$(HANDOFF_SDC_THREADS) \
+	  DEF=$(HANDOFF_SOURCE_$(4))/6_final.def SPEF=$(dir $(HANDOFF_SIGNOFF_$(1)))parasitics/$(3).spef \
+	  SDC_FILES="$(HANDOFF_SDC_$(4)_$(2))" SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_$(1)) OUT=$$@ \
+	  $(if $(filter obe_engine,$(4)),EXTRA_LEFS=$(word 1,$(call handoff_partition_views,$(3))) \
 	    EXTRA_LIBS=$(word 2,$(call handoff_partition_views,$(3)))) \
 	  $(HANDOFF_TIMER) -no_splash -no_init -exit -threads $(HANDOFF_SDC_THREADS) scripts/write_handoff_sdc.tcl \
 	  > $$(basename $$@).log 2>&1 || { tail -n 20 $$(basename $$@).log; exit 1; }
 	@grep '^handoff-sdc: ' $$(basename $$@).log
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+$(foreach run,$(HANDOFF_RUNS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(run),$(mode),$(corner),$(HANDOFF_LEVEL_$(run)),$(HANDOFF_GRADE_$(run)))))))
 
-# A sign-off report comes from the sign-off command alone
-$(HANDOFF_SIGNOFF_obe_partition) $(HANDOFF_SIGNOFF_obe_engine):
+# Sign-off reports come from the sign-off command alone
+$(foreach run,$(HANDOFF_RUNS),$(HANDOFF_SIGNOFF_$(run))):
 	@echo "handoff: no sign-off report $@; the constraints are resolved from the sign-off of the final layout"
 	@exit 1
 
@@ -80,22 +87,23 @@ handoff: $(HANDOFF_SOURCE_obe_partition)/6_final.gds $(HANDOFF_SOURCE_obe_partit
 # One step of the check script in a fresh session, without the constraints' run-time switches
 # $(1): views folder, $(2): work folder, $(3): step, $(4): timer, $(5): threads
 handoff_step = env -u SCAN_CONTROLS_FREE -u NO_DRIVING_CELLS HANDOFF=$(1) WORK=$(2) STEP=$(3) \
-  SIGNOFF_REPORTS="$(foreach level,$(HANDOFF_LEVELS),$(level) $(HANDOFF_SIGNOFF_$(level)))" \
+  GRADE_SUFFIXES="$(foreach grade,$(GRADES),$(grade) {$(GRADE_SUFFIX_$(grade))})" \
+  SIGNOFF_REPORTS="$(foreach run,$(HANDOFF_RUNS),$(run) $(HANDOFF_SIGNOFF_$(run)))" \
   SLACK_TOLERANCE=$(HANDOFF_SLACK_TOLERANCE) timeout $(HANDOFF_CHECK_TIMEOUT) \
   $(4) -no_splash -no_init -exit -threads $(5) scripts/handoff_check.tcl
 
-# List the views: file, view, level, corner, bytes and sha256
+# List the views: file, view, level, grade, corner, bytes and sha256
 handoff-manifest:
 	@$(call handoff_step,$(HANDOFF),$(HANDOFF_CHECK),manifest,$(OPENROAD_EXE),$(HANDOFF_CHECK_THREADS))
 
-# Timing of each level, mode and corner with the hand-off constraints alone, in the sign-off's timer
-# Worst setup and hold slack on the sign-off's extraction must come within the tolerance, in ps, of the sign-off's
-# own figures. The sign-off reports slack to the femtosecond, so the tolerance only absorbs rounding. The same
-# session then times the hand-off SPEF, which must not show a negative slack.
+# Timing of each sign-off run, mode and corner with the hand-off constraints alone, in the sign-off's timer
+# Worst setup and hold slack with each grade's SDC on the sign-off's extraction must come within the tolerance, in
+# ps, of that grade's sign-off figures. The sign-off reports slack to the femtosecond, so the tolerance only absorbs
+# rounding. The same session then times the hand-off SPEF, which must not show a negative slack.
 HANDOFF_SLACK_TOLERANCE := 1
 HANDOFF_TIMING_THREADS := 4
-HANDOFF_TIMING_STEPS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-  $(foreach corner,$(HANDOFF_CORNERS),timing-$(level)-$(mode)-$(corner))))
+HANDOFF_TIMING_STEPS := $(foreach run,$(HANDOFF_RUNS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),timing-$(run)-$(mode)-$(corner))))
 
 # Views, pins, arcs and clock insertion of the hand-off, one fresh session a corner, then timing
 # A step passes only if it exits 0, prints its PASS line and the tool printed no warning or error, so a view that
@@ -131,15 +139,17 @@ handoff-check:
 # gets a fresh MANIFEST, so that its planted fault is the only difference. A fault in the constraints is timed in
 # the one session it touches.
 HANDOFF_PLANTED := $(HANDOFF_CHECK)/planted
-HANDOFF_FAULTS := lef_pin missing_corner no_arcs truncated sourced uncertainty
+HANDOFF_FAULTS := lef_pin missing_corner no_arcs truncated sourced uncertainty period_1ghz
 HANDOFF_FAULT_lef_pin := obe_engine pin ring_in_valid is missing from the LEF
 HANDOFF_FAULT_missing_corner := obe_partition/obe_partition_FF.lib is missing
 HANDOFF_FAULT_no_arcs := tob_tvalid has no clock-to-output arc from clk
 HANDOFF_FAULT_truncated := obe_engine/obe_engine_SS.lib could not be read
 HANDOFF_FAULT_sourced := obe_engine/obe_engine_TT.func.sdc sources a file
-HANDOFF_FAULT_uncertainty := setup slack of obe_engine func at TT is .* ps apart
+HANDOFF_FAULT_uncertainty := setup slack of obe_engine func at TT is .* with obe_engine/obe_engine_TT.func.sdc
+HANDOFF_FAULT_period_1ghz := setup slack of obe_engine_1ghz func at SS is .* with obe_engine/obe_engine_1ghz_SS.func.sdc
 HANDOFF_FAULT_TIMING_sourced := timing-obe_engine-func-TT
 HANDOFF_FAULT_TIMING_uncertainty := timing-obe_engine-func-TT
+HANDOFF_FAULT_TIMING_period_1ghz := timing-obe_engine_1ghz-func-SS
 
 handoff-check-negative:
 	@rm -rf $(HANDOFF_PLANTED)

@@ -5,6 +5,7 @@ set step $::env(STEP)
 set levels {obe_partition obe_engine}
 set corners {SS TT FF}
 set modes {func shift}
+set grades $::env(GRADE_SUFFIXES)
 set failures 0
 
 proc fail {message} {
@@ -17,17 +18,34 @@ proc say {message} {
   puts "handoff-check: $step: $message"
 }
 
-# Views of a level as view, corner and file name
-# The Liberty and the constraints depend on the corner. The netlist and the single extraction serve every corner.
+# Views of a level as view, grade, corner and file name
+# The Liberty and the constraints depend on the corner, and the constraints also on the speed grade, whose sign-off
+# run names them. The netlist and the single extraction serve every grade and corner.
 proc views_of {level} {
-  set views [list gds all $level.gds lef all $level.lef netlist all $level.v spef all $level.spef]
+  set views [list gds all all $level.gds lef all all $level.lef netlist all all $level.v spef all all $level.spef]
   foreach corner $::corners {
-    lappend views liberty $corner ${level}_$corner.lib
-    foreach mode $::modes {
-      lappend views sdc-$mode $corner ${level}_$corner.$mode.sdc
+    lappend views liberty all $corner ${level}_$corner.lib
+  }
+  dict for {grade suffix} $::grades {
+    foreach corner $::corners {
+      foreach mode $::modes {
+        lappend views sdc-$mode $grade $corner $level${suffix}_$corner.$mode.sdc
+      }
     }
   }
   return $views
+}
+
+# Level and grade of a sign-off run
+proc run_of {run} {
+  foreach level $::levels {
+    dict for {grade suffix} $::grades {
+      if {$run eq "$level$suffix"} {
+        return [list $level $grade]
+      }
+    }
+  }
+  return {}
 }
 
 # Find every view, and fail on a missing one or a file that names no view
@@ -40,15 +58,16 @@ proc present_views {} {
   set found {}
   foreach level $levels {
     set expected {}
-    foreach {view corner name} [views_of $level] {
+    foreach {view grade corner name} [views_of $level] {
       set path $level/$name
       lappend expected $name
       if {![file isfile $handoff/$path]} {
-        fail "$path is missing ($view of $level[expr {$corner eq "all" ? "" : " at $corner"}])"
+        set where [expr {$grade eq "all" ? "" : " for $grade"}][expr {$corner eq "all" ? "" : " at $corner"}]
+        fail "$path is missing ($view of $level$where)"
       } elseif {[file size $handoff/$path] == 0} {
         fail "$path is empty"
       } else {
-        lappend found [list $path $view $level $corner]
+        lappend found [list $path $view $level $grade $corner]
       }
     }
     foreach name [glob -nocomplain -directory $handoff/$level -tails *] {
@@ -183,7 +202,7 @@ proc header_matches {path pattern} {
   return [regexp -inline $pattern $text]
 }
 
-# Write the views' list: file, view, level, corner, bytes, sha256
+# Write the views' list: file, view, level, grade, corner, bytes, sha256
 if {$step eq "manifest"} {
   set found [present_views]
   if {$failures} {
@@ -193,10 +212,11 @@ if {$step eq "manifest"} {
   cd $handoff
   set sums [checksums [lmap entry $found { lindex $entry 0 }]]
   set out [open MANIFEST w]
-  puts $out [format "# %-40s %-9s %-13s %-6s %10s %s" file view level corner bytes sha256]
+  puts $out [format "# %-44s %-9s %-13s %-6s %-6s %10s %s" file view level grade corner bytes sha256]
   foreach entry $found {
-    lassign $entry path view level corner
-    puts $out [format "%-42s %-9s %-13s %-6s %10d %s" $path $view $level $corner [file size $path] [dict get $sums $path]]
+    lassign $entry path view level grade corner
+    puts $out [format "%-46s %-9s %-13s %-6s %-6s %10d %s" $path $view $level $grade $corner [file size $path] \
+      [dict get $sums $path]]
   }
   close $out
   say "[llength $found] views listed in $handoff/MANIFEST"
@@ -217,7 +237,8 @@ if {$step eq "views"} {
       if {$line eq "" || [string match "#*" $line]} {
         continue
       }
-      if {[llength $line] != 6 || ![string is integer [lindex $line 4]] || ![regexp {^[0-9a-f]{64}$} [lindex $line 5]]} {
+      if {[llength $line] != 7 || ![string is integer [lindex $line 5]]
+          || ![regexp {^[0-9a-f]{64}$} [lindex $line 6]]} {
         fail "MANIFEST: cannot read the line '$line'"
         continue
       }
@@ -227,14 +248,15 @@ if {$step eq "views"} {
     set paths [lmap entry $found { lindex $entry 0 }]
     set sums [checksums [lmap path $paths { file join $handoff $path }]]
     foreach entry $found {
-      lassign $entry path view level corner
+      lassign $entry path view level grade corner
       if {![dict exists $listed $path]} {
         fail "MANIFEST does not list $path"
         continue
       }
-      lassign [dict get $listed $path] listed_view listed_level listed_corner bytes sum
-      if {[list $listed_view $listed_level $listed_corner] ne [list $view $level $corner]} {
-        fail "MANIFEST gives $path as $listed_view $listed_level $listed_corner, not $view $level $corner"
+      lassign [dict get $listed $path] listed_view listed_level listed_grade listed_corner bytes sum
+      if {[list $listed_view $listed_level $listed_grade $listed_corner] ne [list $view $level $grade $corner]} {
+        fail "MANIFEST gives $path as $listed_view $listed_level $listed_grade $listed_corner,\
+          not $view $level $grade $corner"
       }
       if {$bytes != [file size $handoff/$path] || $sum ne [dict get $sums [file join $handoff $path]]} {
         fail "$path differs from its MANIFEST line (size or sha256)"
@@ -257,35 +279,37 @@ if {$step eq "views"} {
     if {[file isfile $handoff/$level/$level.v]} {
       say "$level netlist: [dict size [netlist_ports $level]] ports"
     }
-    foreach mode $modes {
-      foreach corner $corners {
-        set path $level/${level}_$corner.$mode.sdc
-        if {![file isfile $handoff/$path]} {
-          continue
-        }
-        set file [open $handoff/$path]
-        set text [read $file]
-        close $file
-        foreach clock {clk ring_clk} {
-          if {![regexp "create_clock\\s+-name\\s+$clock\\s+-period\\s+\[0-9.\]+" $text]} {
-            fail "$path creates no clock $clock"
-          }
-        }
-        set others {}
-        foreach {kind problem} [sdc_problems $handoff/$path] {
-          if {$kind eq "source"} {
-            fail "$path sources a file $problem"
-          } else {
-            lappend others $problem
-          }
-        }
-        if {[llength $others]} {
-          fail "$path is not plain SDC: [llength $others] commands, queries or variables of Tcl\
-            ([join [lrange $others 0 4] {, }][expr {[llength $others] > 5 ? ", ..." : ""}])"
+    foreach {view grade corner name} [views_of $level] {
+      if {![string match sdc-* $view]} {
+        continue
+      }
+      set path $level/$name
+      if {![file isfile $handoff/$path]} {
+        continue
+      }
+      set file [open $handoff/$path]
+      set text [read $file]
+      close $file
+      foreach clock {clk ring_clk} {
+        if {![regexp "create_clock\\s+-name\\s+$clock\\s+-period\\s+\[0-9.\]+" $text]} {
+          fail "$path creates no clock $clock"
         }
       }
+      set others {}
+      foreach {kind problem} [sdc_problems $handoff/$path] {
+        if {$kind eq "source"} {
+          fail "$path sources a file $problem"
+        } else {
+          lappend others $problem
+        }
+      }
+      if {[llength $others]} {
+        fail "$path is not plain SDC: [llength $others] commands, queries or variables of Tcl\
+          ([join [lrange $others 0 4] {, }][expr {[llength $others] > 5 ? ", ..." : ""}])"
+      }
     }
-    say "$level: constraints of [llength $modes] modes at [llength $corners] corners read as plain SDC"
+    say "$level: constraints of [dict size $grades] grades and [llength $modes] modes at [llength $corners] corners\
+      read as plain SDC"
   }
   if {$failures} {
     say "FAIL, $failures [expr {$failures == 1 ? "problem" : "problems"}]"
@@ -295,22 +319,29 @@ if {$step eq "views"} {
   exit 0
 }
 
-# One level, mode and corner: the hand-off netlist timed with its constraints alone, against sign-off
-if {[regexp {^timing-(\w+)-(\w+)-(\w+)$} $step -> level mode corner]} {
-  set path $level/${level}_$corner.$mode.sdc
+# One sign-off run, mode and corner: the hand-off netlist timed with its constraints alone, against sign-off
+if {[regexp {^timing-(\w+)-(\w+)-(\w+)$} $step -> run mode corner]} {
   set tolerance $::env(SLACK_TOLERANCE)
+  set level_grade [run_of $run]
+  if {![llength $level_grade]} {
+    fail "$run is no sign-off run of a level and grade"
+    exit 1
+  }
+  lassign $level_grade level grade
+  set path $level/${run}_$corner.$mode.sdc
 
-  # Take the sign-off's figures and extraction of this level
+  # Take the sign-off's figures and extraction of this run
   set signoff {}
-  set report [expr {[dict exists $::env(SIGNOFF_REPORTS) $level] ? [dict get $::env(SIGNOFF_REPORTS) $level] : ""}]
+  set report [expr {[dict exists $::env(SIGNOFF_REPORTS) $run] ? [dict get $::env(SIGNOFF_REPORTS) $run] : ""}]
   if {![file isfile $report]} {
-    fail "no sign-off report of $level ('$report')"
+    fail "no sign-off report of $run ('$report')"
   } else {
     set file [open $report]
     set text [read $file]
     close $file
-    if {![regexp {"top"\s*:\s*"([^"]*)"} $text -> top] || $top ne $level} {
-      fail "$report is no sign-off of $level"
+    if {![regexp {"top"\s*:\s*"([^"]*)"} $text -> top] || $top ne $level
+        || ![regexp {"name"\s*:\s*"([^"]*)"} $text -> name] || $name ne $run} {
+      fail "$report is no sign-off of $level in the run $run"
     }
     foreach check {setup hold} {
       set key ${check}_slack_${mode}_${corner}_ns
@@ -413,13 +444,13 @@ if {[regexp {^timing-(\w+)-(\w+)-(\w+)$} $step -> level mode corner]} {
     set spef_slack [dict get $slacks hand-off $check]
     set apart [expr {abs($ours - $theirs)}]
     say [format "%s slack %s %s %s: %+.3f ps with the hand-off SDC, %+.3f ps at sign-off, %.3f ps apart;\
-      %+.3f ps on the hand-off SPEF" $check $level $mode $corner $ours $theirs $apart $spef_slack]
+      %+.3f ps on the hand-off SPEF" $check $run $mode $corner $ours $theirs $apart $spef_slack]
     if {$apart > $tolerance} {
       fail [format "%s slack of %s %s at %s is %+.3f ps with %s and %+.3f ps at sign-off, %.3f ps apart (more than %s ps)" \
-        $check $level $mode $corner $ours $path $theirs $apart $tolerance]
+        $check $run $mode $corner $ours $path $theirs $apart $tolerance]
     }
     if {$spef_slack < 0} {
-      fail [format "%s slack of %s %s at %s is %+.3f ps on the hand-off SPEF" $check $level $mode $corner $spef_slack]
+      fail [format "%s slack of %s %s at %s is %+.3f ps on the hand-off SPEF" $check $run $mode $corner $spef_slack]
     }
   }
   if {$failures} {

@@ -2,13 +2,16 @@
 
 set_thread_count $::env(THREADS)
 set level $::env(LEVEL)
+set run $::env(RUN)
+set grade $::env(GRADE)
+set period $::env(CORE_PERIOD)
 set mode $::env(MODE)
 set corner $::env(LIB_CORNER)
 set sdc_files $::env(SDC_FILES)
 set out $::env(OUT)
 set signoff [file dirname $::env(SIGNOFF_REPORT)]
 
-# Check that the sign-off report is of this layout
+# Check that the sign-off report is of this run, grade and layout
 set file [open $::env(SIGNOFF_REPORT)]
 set report [read $file]
 close $file
@@ -22,11 +25,21 @@ foreach key {name top verdict} {
 if {[dict get $fields top] ne $level} {
   error "$::env(SIGNOFF_REPORT) signs off [dict get $fields top], not $level"
 }
+if {[dict get $fields name] ne $run} {
+  error "$::env(SIGNOFF_REPORT) is of the sign-off run [dict get $fields name], not $run"
+}
+if {![regexp {"period_clk_ns"\s*:\s*([0-9.eE+-]+)} $report -> signoff_period]} {
+  error "$::env(SIGNOFF_REPORT) gives no period_clk_ns"
+}
+if {abs($signoff_period * 1000.0 - $period) > 0.5} {
+  error "$::env(SIGNOFF_REPORT) times clk at $signoff_period ns, not at the $period ps of the $grade grade"
+}
 set def_sum [lindex [exec sha256sum $::env(DEF)] 0]
 if {[string first "\"$def_sum\"" $report] < 0} {
   error "$::env(SIGNOFF_REPORT) was not made from $::env(DEF)"
 }
-puts "handoff-sdc: sign-off [dict get $fields name], verdict [dict get $fields verdict], of $::env(DEF)"
+puts "handoff-sdc: sign-off [dict get $fields name], verdict [dict get $fields verdict], clk at $period ps,\
+  of $::env(DEF)"
 
 # Read the kit's Liberty of this corner as sign-off read it
 # Sign-off keeps its own copy of each kit library that it changed, at the library's path under liberty/, so that
@@ -71,7 +84,7 @@ foreach clock [all_clocks] {
 set_operating_conditions -analysis_type on_chip_variation
 sta::with_output_to_variable setup { report_worst_slack -max -digits 3 }
 sta::with_output_to_variable hold { report_worst_slack -min -digits 3 }
-puts "handoff-sdc: $level $mode $corner with [join $sdc_files { and }]: [string trim $setup], [string trim $hold]"
+puts "handoff-sdc: $run $mode $corner with [join $sdc_files { and }]: [string trim $setup], [string trim $hold]"
 
 # Write the resolved constraints in the libraries' units
 set body $out.body
@@ -82,11 +95,12 @@ close $file
 file delete $body
 set mode_name [dict get {func "functional mode" shift "scan shift mode"} $mode]
 set handle [open $out w]
-puts $handle "# $level, $mode_name, $corner corner"
+puts $handle "# $level, $mode_name, $corner corner, $grade grade"
 puts $handle ""
-puts $handle "# Resolved from [join $sdc_files { and }] on the final layout with the sign-off's extraction and"
-puts $handle "# libraries, so every number is the one sign-off timed at this corner. Port budgets count from the clock"
-puts $handle "# pin that -reference_pin names, the register nearest the clock's mean arrival."
+puts $handle "# Resolved from [join $sdc_files { and }] at a core period of $period ps"
+puts $handle "# on the final layout with the sign-off's extraction and libraries, so every number is the one that the"
+puts $handle "# sign-off run $run timed at this corner. Port budgets count from the clock pin that -reference_pin"
+puts $handle "# names, the register nearest the clock's mean arrival."
 puts $handle "set_units -time ps -capacitance fF"
 puts $handle "set_operating_conditions -analysis_type on_chip_variation"
 puts -nonewline $handle [regsub {^(#[^\n]*\n)+} $text {}]

@@ -75,3 +75,9 @@ set case [new_case uncertainty]
 edit_view $case obe_engine/obe_engine_TT.func.sdc {
   regsub {set_clock_uncertainty -setup 33(\.0*)? clk\n} $text "set_clock_uncertainty -setup 43 clk\n"
 }
+
+# Give the engine's 1 GHz constraints at SS the 900 MHz core period
+set case [new_case period_1ghz]
+edit_view $case obe_engine/obe_engine_1ghz_SS.func.sdc {
+  regsub {(create_clock -name clk -period )[0-9.]+} $text {\11111.000000}
+}

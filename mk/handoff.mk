@@ -14,16 +14,20 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(GRADES),\
   $(eval HANDOFF_LEVEL_$(level)$(GRADE_SUFFIX_$(grade)) := $(level))\
   $(eval HANDOFF_GRADE_$(level)$(GRADE_SUFFIX_$(grade)) := $(grade))))
 
-# Sources of each level: final layout, extraction, constraints of each mode, and the report of each sign-off run
+# Sources of each level: final layout, constraints of each mode, and the report of each sign-off run
 HANDOFF_SOURCE_obe_partition ?= $(PART)
-HANDOFF_SPEF_obe_partition ?= $(PART)/5_3_eco.spef
 HANDOFF_SDC_obe_partition_func ?= constraints/obe_partition.func.sdc
 HANDOFF_SDC_obe_partition_shift ?= constraints/obe_partition.shift.sdc
 HANDOFF_SOURCE_obe_engine ?= $(ENGINE)
-HANDOFF_SPEF_obe_engine ?= $(ENGINE)/5_3_eco.spef
 HANDOFF_SDC_obe_engine_func ?= constraints/obe_engine.func.sdc
 HANDOFF_SDC_obe_engine_shift ?= constraints/obe_engine.shift.sdc
 $(foreach run,$(HANDOFF_RUNS),$(eval HANDOFF_SIGNOFF_$(run) ?= $(BUILD)/signoff/$(run)/report.json))
+
+# The SPEF of each level is the sign-off's extraction of its final layout
+# Every grade signs off the same layout, and the sign-off writes one extraction under each corner's name, so the
+# first grade's SS file serves every grade and corner.
+$(foreach level,$(HANDOFF_LEVELS),\
+  $(eval HANDOFF_SPEF_$(level) ?= $(BUILD)/signoff/$(level)$(GRADE_SUFFIX_$(firstword $(GRADES)))/parasitics/SS.spef))
 
 # Resolved constraints, one file a level, grade, mode and corner, named after the sign-off run they come from
 # The budgets are resolved in OpenROAD, the timer that sign-off runs, with the sign-off's own extraction and
@@ -56,16 +60,20 @@ endef
 $(foreach run,$(HANDOFF_RUNS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc_rule,$(run),$(mode),$(corner),$(HANDOFF_LEVEL_$(run)),$(HANDOFF_GRADE_$(run)))))))
 
-# Sign-off reports come from the sign-off command alone
+# Sign-off reports and extractions come from the sign-off command alone
 $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_SIGNOFF_$(run))):
 	@echo "handoff: no sign-off report $@; the constraints are resolved from the sign-off of the final layout"
+	@exit 1
+$(sort $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SPEF_$(level)))):
+	@echo "handoff: no sign-off extraction $@; only a sign-off run writes it"
 	@exit 1
 
 .PHONY: handoff handoff-sdc handoff-manifest handoff-check handoff-check-negative
 handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sdc_files,$(level)))
 
 handoff: $(HANDOFF_SOURCE_obe_partition)/6_final.gds $(HANDOFF_SOURCE_obe_partition)/abstract/obe_partition.lef \
-    $(HANDOFF_SOURCE_obe_engine)/6_final.gds $(HANDOFF_SOURCE_obe_engine)/abstract/obe_engine.lef handoff-sdc
+    $(HANDOFF_SOURCE_obe_engine)/6_final.gds $(HANDOFF_SOURCE_obe_engine)/abstract/obe_engine.lef \
+    $(HANDOFF_SPEF_obe_partition) $(HANDOFF_SPEF_obe_engine) handoff-sdc
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/obe_partition $(HANDOFF)/obe_engine
 	cp $(HANDOFF_SOURCE_obe_partition)/6_final.gds $(HANDOFF)/obe_partition/obe_partition.gds
@@ -98,8 +106,9 @@ handoff-manifest:
 
 # Timing of each sign-off run, mode and corner with the hand-off constraints alone, in the sign-off's timer
 # Worst setup and hold slack with each grade's SDC on the sign-off's extraction must come within the tolerance, in
-# ps, of that grade's sign-off figures. The sign-off reports slack to the femtosecond, so the tolerance only absorbs
-# rounding. The same session then times the hand-off SPEF, which must not show a negative slack.
+# ps, of that grade's sign-off figures, and the hand-off SPEF must give the same SDC's slack on the sign-off's
+# extraction within the same tolerance. The sign-off reports slack to the femtosecond, so the tolerance only absorbs
+# rounding.
 HANDOFF_SLACK_TOLERANCE := 1
 HANDOFF_TIMING_THREADS := 4
 HANDOFF_TIMING_STEPS := $(foreach run,$(HANDOFF_RUNS),$(foreach mode,$(HANDOFF_MODES),\
@@ -139,16 +148,18 @@ handoff-check:
 # gets a fresh MANIFEST, so that its planted fault is the only difference. A fault in the constraints is timed in
 # the one session it touches.
 HANDOFF_PLANTED := $(HANDOFF_CHECK)/planted
-HANDOFF_FAULTS := lef_pin missing_corner no_arcs truncated sourced uncertainty period_1ghz
+HANDOFF_FAULTS := lef_pin missing_corner no_arcs truncated sourced uncertainty spef_other_run period_1ghz
 HANDOFF_FAULT_lef_pin := obe_engine pin ring_in_valid is missing from the LEF
 HANDOFF_FAULT_missing_corner := obe_partition/obe_partition_FF.lib is missing
 HANDOFF_FAULT_no_arcs := tob_tvalid has no clock-to-output arc from clk
 HANDOFF_FAULT_truncated := obe_engine/obe_engine_SS.lib could not be read
 HANDOFF_FAULT_sourced := obe_engine/obe_engine_TT.func.sdc sources a file
 HANDOFF_FAULT_uncertainty := setup slack of obe_engine func at TT is .* with obe_engine/obe_engine_TT.func.sdc
+HANDOFF_FAULT_spef_other_run := setup slack of obe_engine func at SS is .* on obe_engine/obe_engine.spef
 HANDOFF_FAULT_period_1ghz := setup slack of obe_engine_1ghz func at SS is .* with obe_engine/obe_engine_1ghz_SS.func.sdc
 HANDOFF_FAULT_TIMING_sourced := timing-obe_engine-func-TT
 HANDOFF_FAULT_TIMING_uncertainty := timing-obe_engine-func-TT
+HANDOFF_FAULT_TIMING_spef_other_run := timing-obe_engine-func-SS
 HANDOFF_FAULT_TIMING_period_1ghz := timing-obe_engine_1ghz-func-SS
 
 handoff-check-negative:

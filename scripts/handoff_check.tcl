@@ -417,12 +417,15 @@ if {[regexp {^timing-(\w+)-(\w+)-(\w+)$} $step -> run mode corner]} {
   }
   say "$path read alone, without sourced scripts or run-time switches"
 
-  # Worst slacks on the sign-off's extraction, then on the hand-off's own
+  # Worst slacks on the hand-off SPEF, then on the sign-off's extraction
+  # A second read_spef replaces only the nets that its file holds, so the hand-off SPEF is read first, into a design
+  # with no parasitics. A hand-off SPEF that lacks nets then shows them unannotated, and the sign-off's complete
+  # extraction replaces every net it left behind.
   # Recovery, removal and clock gating checks are on, as sign-off times them.
   set ::sta_recovery_removal_checks_enabled 1
   set ::sta_gated_clock_checks_enabled 1
   set slacks {}
-  foreach {parasitics spef} [list sign-off $extraction hand-off $handoff/$level/$level.spef] {
+  foreach {parasitics spef} [list hand-off $handoff/$level/$level.spef sign-off $extraction] {
     read_spef $spef
     foreach {check side} {setup max hold min} {
       sta::with_output_to_variable text [list report_worst_slack -$side -digits 3]
@@ -434,7 +437,7 @@ if {[regexp {^timing-(\w+)-(\w+)-(\w+)$} $step -> run mode corner]} {
     }
   }
 
-  # Compare with sign-off
+  # Compare the SDC with sign-off, and the hand-off SPEF with the sign-off's extraction under the same SDC
   foreach check {setup hold} {
     if {![dict exists $signoff $check] || ![dict exists $slacks sign-off $check] || ![dict exists $slacks hand-off $check]} {
       continue
@@ -443,14 +446,17 @@ if {[regexp {^timing-(\w+)-(\w+)-(\w+)$} $step -> run mode corner]} {
     set theirs [dict get $signoff $check]
     set spef_slack [dict get $slacks hand-off $check]
     set apart [expr {abs($ours - $theirs)}]
+    set spef_apart [expr {abs($spef_slack - $ours)}]
     say [format "%s slack %s %s %s: %+.3f ps with the hand-off SDC, %+.3f ps at sign-off, %.3f ps apart;\
-      %+.3f ps on the hand-off SPEF" $check $run $mode $corner $ours $theirs $apart $spef_slack]
+      %+.3f ps on the hand-off SPEF, %.3f ps apart" \
+      $check $run $mode $corner $ours $theirs $apart $spef_slack $spef_apart]
     if {$apart > $tolerance} {
       fail [format "%s slack of %s %s at %s is %+.3f ps with %s and %+.3f ps at sign-off, %.3f ps apart (more than %s ps)" \
         $check $run $mode $corner $ours $path $theirs $apart $tolerance]
     }
-    if {$spef_slack < 0} {
-      fail [format "%s slack of %s %s at %s is %+.3f ps on the hand-off SPEF" $check $run $mode $corner $spef_slack]
+    if {$spef_apart > $tolerance} {
+      fail [format "%s slack of %s %s at %s is %+.3f ps on %s and %+.3f ps on the sign-off's extraction, %.3f ps apart\
+        (more than %s ps)" $check $run $mode $corner $spef_slack $level/$level.spef $ours $spef_apart $tolerance]
     }
   }
   if {$failures} {

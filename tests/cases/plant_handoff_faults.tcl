@@ -76,6 +76,24 @@ edit_view $case obe_engine/obe_engine_TT.func.sdc {
   regsub {set_clock_uncertainty -setup 33(\.0*)? clk\n} $text "set_clock_uncertainty -setup 43 clk\n"
 }
 
+# Give the engine a SPEF of another extraction: the same nets with 10% more capacitance on each
+set case [new_case spef_other_run]
+edit_view $case obe_engine/obe_engine.spef {
+  set section ""
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^\*(CAP|RES|CONN|END)\M} $line -> name]} {
+      set section $name
+    } elseif {[regexp {^(\*D_NET \S+ )(\S+)$} $line -> head total]} {
+      set line $head[format %.6g [expr {$total * 1.1}]]
+    } elseif {$section eq "CAP" && [regexp {^(.* )(\S+)$} $line -> head value]} {
+      set line $head[format %.6g [expr {$value * 1.1}]]
+    }
+    lappend lines $line
+  }
+  join $lines \n
+}
+
 # Give the engine's 1 GHz constraints at SS the 900 MHz core period
 set case [new_case period_1ghz]
 edit_view $case obe_engine/obe_engine_1ghz_SS.func.sdc {

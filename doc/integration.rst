@@ -271,9 +271,11 @@ takes the ring inputs' budget rather than a static exception.
 
 Each budget is written as ``set_input_delay`` or ``set_output_delay`` with ``-clock`` and ``-reference_pin``, where
 the reference pin is the register clock pin nearest the mean arrival, which differs between corners.
-The hand-off's constraints are plain SDC, one file for each level, mode and corner (``obe_engine_SS.func.sdc`` and
-so on), with every budget resolved to the numbers of the sign-off: each was written from a timing session on the
-final layout with the sign-off's extraction and libraries.
+The hand-off's constraints are plain SDC, one file for each level, speed grade, mode and corner, with every budget
+resolved to the numbers of that grade's sign-off run: each was written from a timing session on the final layout with
+the sign-off's extraction and libraries, at the grade's core period.
+The 900 MHz files carry the level's name (``obe_engine_SS.func.sdc``), and the 1 GHz files the name of the 1 GHz
+sign-off run (``obe_engine_1ghz_SS.func.sdc``).
 The repository's own constraints compute the reference pin with a procedure of the sign-off installation and read
 run-time switches, and you need neither.
 Both SDC files also set 33 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and nets, and 10% on the
@@ -369,16 +371,23 @@ timing         ``obe_engine_SS.lib``,             extracted models of the routed
                ``obe_engine_TT.lib``,             with clock insertion delay
                ``obe_engine_FF.lib``
 netlist        ``obe_engine.v``                   the top, with four instances of ``obe_partition``
-parasitics     ``obe_engine.spef``                the top's wires, from one extraction with the kit's rules
-constraints    ``obe_engine_SS.func.sdc``,        operation and scan shift at each corner, plain SDC with
-               ``obe_engine_SS.shift.sdc``,       the budgets resolved to the sign-off's numbers
+parasitics     ``obe_engine.spef``                the top's wires, the sign-off's extraction with the
+                                                  kit's rules
+constraints    ``obe_engine_SS.func.sdc``,        operation and scan shift at each corner at 900 MHz,
+               ``obe_engine_SS.shift.sdc``,       plain SDC with the budgets resolved to the sign-off's
+               and the same for TT and FF         numbers
+constraints    ``obe_engine_1ghz_SS.func.sdc``,   the same at 1 GHz, from the 1 GHz sign-off run
+               ``obe_engine_1ghz_SS.shift.sdc``,
                and the same for TT and FF
-lists          ``MANIFEST``, ``SHA256SUMS``       view, level, corner, size and sha256 of every file
+lists          ``MANIFEST``, ``SHA256SUMS``       view, level, grade, corner, size and sha256 of every file
 ============== ================================== ======================================================
 
 The partition's folder holds the same views under ``obe_partition``.
 The Liberty views and the constraints depend on the corner, and each names its corner in its file name.
-The netlist and the parasitics serve every corner.
+The constraints also depend on the speed grade, and the ``MANIFEST`` gives the grade of each.
+The GDS, LEF, Liberty, netlist and parasitics serve both grades, because both sign off the same layout.
+The SPEF is the extraction that the sign-off timed, and it serves every corner, since the sign-off extracts once and
+times each corner on that one extraction.
 
 ==== ============== ============================================================================
      PVT            Liberty views
@@ -395,20 +404,23 @@ The SRAMs (``fakeram_256x128`` and ``fakeram_256x64``) have no layout in the kit
 Your DRC and LVS must treat them as black boxes.
 
 ``make handoff-check`` checks that the views agree with each other.
-It finds every view and corner under its expected name, compares each file with the ``MANIFEST``, and then, in a
-fresh timing session for each corner, reads the LEF and Liberty of both levels.
+It finds every view, grade and corner under its expected name, compares each file with the ``MANIFEST``, and then,
+in a fresh timing session for each corner, reads the LEF and Liberty of both levels.
 It compares every pin's name, direction and bus width in the LEF, the Liberty and the netlist's port list, links a
 small wrapper that instantiates ``obe_engine`` with every port, and checks that each feed, top-of-book and ring port
 has its arcs.
 It reads every hand-off SDC and fails on one that sources a file or holds anything but SDC commands.
-Then, for each level, mode and corner, it reads the netlist, the sign-off's extraction and that SDC in a fresh
-session with no sourced procedure and no run-time switches, and compares the worst setup and hold slack with the
-sign-off's figures, within 1 ps; it also times the hand-off SPEF and fails on negative slack there.
+Then, for each level, grade, mode and corner, it reads the netlist and that SDC in a fresh session with no sourced
+procedure and no run-time switches.
+On the sign-off's extraction, the worst setup and hold slack must come within 1 ps of that grade's sign-off figures.
+On the hand-off SPEF, the same SDC must give the slack of the sign-off's extraction within 1 ps, so an extraction
+of another run or with other values fails.
 A missing view, a file it cannot read, a warning from the tool or a crash fails it, and it ends with one PASS or
 FAIL line.
 ``make handoff-check-negative`` plants a LEF without ``ring_in_valid``, a missing corner, a Liberty without the arcs
-of ``tob_tvalid``, a truncated Liberty, an SDC that sources a file and an SDC with 10 ps more setup uncertainty, and
-passes only if the check fails on each.
+of ``tob_tvalid``, a truncated Liberty, an SDC that sources a file, an SDC with 10 ps more setup uncertainty, an
+engine SPEF with 10% more capacitance on every net and a 1 GHz SDC with the 900 MHz period, and passes only if the
+check fails on each with its own message.
 The check repeats none of the sign-off.
 
 Open items and estimates
@@ -426,9 +438,12 @@ These figures rest on estimates or were not checked:
 * The drop assumes the bump rows above and leaves out the bumps' own resistance and your grid.
 * The power runs have no delays and start from one random state.
 * Scan capture was not simulated, only shift.
-* The hand-off SPEF is the flow's extraction, not the sign-off's, and gives up to 20.6 ps less setup slack (engine,
-  func, SS, +52.7 against +73.2 ps, run 58; 6.2 ps in release 1.1); the hand-off SDCs were read only by OpenROAD,
-  which wrote them.
+* Release 1.2's hand-off (run 58) carries the flow's extraction as SPEF, not the sign-off's, and it gives up to
+  20.6 ps less setup slack (engine, func, SS, +52.7 against +73.2 ps; 6.2 ps in release 1.1), with 900 MHz SDCs
+  only.
+  ``make handoff`` now hands over the sign-off's extraction and the SDCs of both grades, but no release build has
+  been handed off that way yet.
+* The hand-off SDCs were read only by OpenROAD, which wrote them.
 * The sign-off times with copies of the kit's sequential libraries whose clock gate arcs lack their ``when``
   condition; with the kit's own libraries the shift mode's slack differs.
 * The clock insertion delays are those of the views, and no chip-level tree has been built against them.

@@ -937,8 +937,8 @@ reset in four states    ``make reset-xcheck``   no control output unknown after 
 
 ``make signoff`` builds both levels to GDS from ``rtl/``, writes their views, runs the command on the partition and
 on the engine with the figures recorded, and then runs these scripts.
-``make handoff`` gathers the GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and plain SDC of both levels in
-``build/handoff``.
+``make handoff`` gathers the GDS, LEF, Liberty for SS, TT and FF, netlist, the sign-off's SPEF and plain SDC for
+each speed grade of both levels in ``build/handoff``.
 
 RTL freeze
 ----------

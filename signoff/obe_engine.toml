@@ -29,6 +29,7 @@ name = "obe_partition"
 lef = "build/obe_partition/abstract/obe_partition.lef"
 gds = "build/obe_partition/6_final.gds"
 lib = { slow = "build/obe_partition/abstract/obe_partition_SS.lib", typical = "build/obe_partition/abstract/obe_partition_TT.lib", fast = "build/obe_partition/abstract/obe_partition_FF.lib" }
+report = "build/signoff/obe_partition/report.json"
 
 # A chain of three engines on one ring, each with its core running traffic
 [[extra_bench]]

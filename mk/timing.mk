@@ -10,8 +10,8 @@ flat_inputs = $(foreach level,$(FLAT_LEVELS),$(call signoff_netlist,$(level)) $(
   $(call flat_report,$(level),$(1))) $(TOP_SDC) scripts/flat_timing.tcl $(FLOW_COMMON)
 
 # Each level's worst end points of the sign-off, setup at SS and hold at FF, are timed again flat and must agree
-# with the sign-off to within 1 ps. A partition's port paths are left out of that comparison, since flat timing
-# gives them the top's real drivers and loads.
+# with the sign-off to within 1 ps. Port paths are left out, because their budgets count from a level's own mean
+# clock arrival, which a flat netlist moves to the mean over both levels; each level's sign-off judges them.
 FLAT_SAME_END_PS := SAME_END_PS_obe_partition=1 SAME_END_PS_obe_engine=1
 
 # The sign-off's timer runs flat timing, because the router's own timer reads some of the partition's worst paths

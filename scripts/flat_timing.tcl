@@ -36,6 +36,11 @@ proc level_of {name} {
 proc worst_by_kind {side count} {
   set worst [dict create]
   foreach path [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    # The top's port budgets count from the mean clock arrival at the top's registers, which a flat netlist moves to
+    # the mean over both levels, so the top's port paths are left to the engine's own sign-off.
+    if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} {
+      continue
+    }
     set from [level_of [get_full_name [get_property $path startpoint]]]
     set to [level_of [get_full_name [get_property $path endpoint]]]
     if {$from eq "top" && $to eq "top"} {
@@ -98,8 +103,8 @@ foreach {level report} $::env(SIGNOFF_REPORTS) {
     if {[regexp {^Endpoint: (\S+)} $line -> name]} {
       set end $name
     } elseif {$end ne "" && [regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
-      # A partition's port paths have the port's budget alone, and the top's real driver or load flat
-      if {![regexp {^u_partition_[0-9]+$} $end] && !($port_path && $level eq "obe_partition")} {
+      # Port paths count from a level's own mean clock arrival, which flat timing does not keep
+      if {![regexp {^u_partition_[0-9]+$} $end] && !$port_path} {
         lappend ends [list $end [expr {$slack * 1000.0}]]
       }
       set end ""

@@ -26,7 +26,7 @@ flat-timing: $(FLAT)/flat_SS.rpt $(FLAT)/flat_FF.rpt
 	  echo "$$level alone:"; \
 	  $(PYTHON_EXE) -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; \
 	    print("  setup %.1f ps, hold %.1f ps" % (f["setup_slack_ns"] * 1e3, f["hold_slack_ns"] * 1e3))' \
-	    $(BUILD)/signoff/$$level$(GRADE_SUFFIX)/report.json || exit 1; \
+	    $(BUILD)/signoff/$${level}$(GRADE_SUFFIX)/report.json || exit 1; \
 	done
 
 # $(1): corner

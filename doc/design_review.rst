@@ -534,7 +534,7 @@ Review of release 1.2
        hand-off SPEF is the sign-off's. Flat timing fails when a level's worst sign-off end points differ from the
        sign-off by more than 1 ps.
      - run 60 (the comparison by layer and length), run 61 (flat timing of release 1.2 on the sign-off's
-       extraction), the closing runs (flat timing at both grades, hand-off check with the SPEF)
+       extraction), runs 65 and 68 (flat timing at both grades), run 69 (hand-off check with the SPEF)
    * - K2
      - low
      - The flow's functional constraints left ``test_mode`` free, and the engine's flow reported -4.1 ps on a path
@@ -546,13 +546,28 @@ Review of release 1.2
      - low
      - The engine's spare cells had no ECO test, and the partition's test used one inverter, so a spare flop that
        cannot reach a clock net would show only in a real change.
-     - K3_FIX
-     - K3_RUN
+     - Each level has a test change that uses a spare flop on its core clock and a spare inverter: the partition
+       gives its result event one more register stage on the event register's gated leaf, and the engine makes
+       its configuration synchroniser three flops on the free-running leaf. Each change is a patch to a copy of the
+       RTL. The stage now refuses a spare flop whose clock or data is still tied, a clock taken from a net that
+       clocks nothing or from a port, and a data pin on a clock net. ``make spare-eco-test`` runs both levels:
+       each result is timed at SS and FF, proved equal to its patched RTL and judged by the frozen check with the
+       base layers kept.
+     - run 66 (both levels pass, 5 nets routed again each, equal to the patched RTL, unequal to the unpatched;
+       the negative fails ``base_layers`` on both levels and the stage refuses both planted flop faults)
    * - K4
      - low
      - Four of the engine's control mutants survived with no test.
-     - K4_FIX
-     - K4_RUN
+     - A new bench, ``obe_contexts_tb``, fills every walk context of every partition with walks of 24 levels and
+       more, one burst for each failure class of a walk, and compares every event counter over the ring; it runs as
+       an extra bench of both engine grades. It catches 105 (a tail miss counted as no free node in partition 1's
+       last context), which ``make bench-contexts-negative`` plants. 101 and 108 change nothing at any port: the
+       node loaded by 101 is read only behind ``!fail`` or reloaded before its use, and every ``slot_valid`` that
+       108's ``enqueue`` is ANDed with already holds ``!fail`` (a one-step proof gives ``|slot_valid -> !fail``
+       from any state), and lockstep runs of every bench saw no output differ. 103 needs 2^29 head pops in one
+       partition, about 13 hours of simulation, against the bench's 40-second budget.
+     - run 67 (the bench passes at both periods and fails on 105, the command's mutant draw counts 105 as caught,
+       control 17 of 20); at a release only the main bench counts, so 105 stays a survivor there
    * - K5
      - low
      - The review table said release 1.2's README was under 5,000 characters (it has 8,679), the power report said
@@ -582,7 +597,7 @@ Review of the 1 GHz grade
        straight from a partition's output, ``res_wake`` would leave about 50 ps at 1.0 ns.
      - The RTL registers each ``res_wake`` in the top (``res_wake_held``), as the partition registers
        ``disp_wake``. The plan now gives the measured checks at 1.0 ns instead of the estimate.
-     - run 63 (partition +100.3 ps, +173.6 ps from ``wake_q``; engine +182.2 ps), the closing run
+     - run 63 (partition +100.3 ps, +173.6 ps from ``wake_q``; engine +182.2 ps), runs 65 and 68
    * - K7
      - medium
      - The plan's SRAM clock figures (397 to 409 ps at the clock tree stage) and its view insertion delays (246 to
@@ -591,13 +606,13 @@ Review of the 1 GHz grade
      - The figures came from different stages and references. The plan now gives the routed 1.0 ns arrivals from
        the clock port at SS in one table: the partition's registers at 355.3 to 391.1 ps and its SRAMs at 354.2 to
        365.3 ps. The clock tree stage's check that no SRAM pin is behind a leaf gate stays.
-     - run 63, the closing run
+     - runs 63 and 65
    * - K8
      - high
      - No layout built at 1.0 ns had been signed off at either grade, and the trial's slack was the flow's.
      - The closing layouts are built at 1.0 ns and signed off by all four configurations and the project's checks
        at both grades; the 1 GHz grade's misses stand in ``signoff/pending`` until then.
-     - run 63 (the 1 GHz configurations' timing on the 1.0 ns layouts), the closing run
+     - run 63 (the 1 GHz configurations' timing on the 1.0 ns layouts), runs 65 and 68
    * - K9
      - medium
      - After an odd number of configuration writes, a core reset alone clears the core's copy of the toggle, so the
@@ -605,19 +620,20 @@ Review of the 1 GHz grade
      - No change: the ring side sends its held configuration after the core leaves reset, as the interface
        specification states, and taking it at the release is that send. The plan now says so, and that a write
        during a core reset is held and taken after it.
-     - ``core_reset`` and ``obe_chain_tb`` at both periods (the closing run)
+     - ``core_reset`` and ``obe_chain_tb`` at both periods (runs 65 and 68)
    * - K10
      - medium
      - The plan did not say at which period power, the drop and flat timing run, and the engine's 1 GHz drop could
        have taken the 900 MHz partition power.
      - ``make signoff`` runs the power, drop and flat timing checks once for each grade, and ``obe_engine_1ghz``
-       takes ``obe_partition_1ghz``'s power. The 1 GHz drops in the plan are estimates until measured.
-     - the closing run
+       takes ``obe_partition_1ghz``'s power. The 900 MHz configuration first took it too, and now names the
+       900 MHz partition's run.
+     - runs 65 and 68
    * - K11
      - low
      - The plan said the spares stay between 1% and 2% of the logic cells, where they are 2.02% and 2.40% of them.
      - The ratio is of placed cells (1.37% and 1.33%), and the plan now says so.
-     - the closing run
+     - the plan, section Spare cells
 
 Status
 ------
@@ -701,4 +717,21 @@ J7     run 55: the engine's south pins lie under the spine, and the engine route
 J8     run 52: the partition's global route ends without overflow
 J9     run 55: partition setup +40.0 ps at SS, the worst path not through a write-queue gate
 J10    run 55: the figures of the plan's sections Sizing and Floorplan are those of this run
+K1     run 60: the router's extraction 8.6% over the sign-off's, OpenROAD's equal to it; run 61: flat timing of
+       release 1.2 on the sign-off's extraction in OpenSTA equals each level's five worst sign-off end points;
+       runs 65 and 68: flat timing at both grades passes with every compared end point within 0.05 ps; run 69: the
+       hand-off SPEF is the sign-off's, and a SPEF with 10% more capacitance fails the hand-off check
+K2     runs 62 and 63: each level's worst flow path at 1.0 ns is a functional one
+K3     run 66: both levels' spare ECO changes pass the frozen check, timing and equivalence; the negative fails
+K4     run 67: ``obe_contexts_tb`` passes at both periods and fails on mutant 105; runs 65 and 68: the engine's draw
+       catches 105 with the extra bench (control 17 of 20)
+K5     the review table and the power report corrected; the unannotated drivers sorted by kind (run 60)
+K6     run 63 and run 68: the root gates' enables meet 1.0 ns (partition +100.3 ps, engine +182.2 ps)
+K7     run 63: every SRAM clock pin within its level's register spread at 1.0 ns
+K8     runs 65 and 68: the 1.0 ns layouts give SIGNOFF PASS in all four configurations and pass every own check at
+       both grades
+K9     runs 65 and 68: ``core_reset`` and the chain bench pass at both periods
+K10    run 68: flat timing, power and the drop at both grades; ``obe_engine_1ghz`` counts each partition at the
+       1 GHz run's 39.37 mW and ``obe_engine`` at the 900 MHz run's 35.49 mW
+K11    the plan gives the spares against placed cells
 ====== =========================================================================================================

@@ -798,7 +798,7 @@ Contexts        Logic cells Flops   Clock gates      Against 1.111 ns
 20              45,134      12,687  144              +193
 =============== =========== ======= ================ ==========================
 
-The shorter period costs the partition 357 logic cells (1.1%), and the top synthesizes to 13,268 logic cells, 43
+The shorter period costs the partition 357 logic cells (1.1%), and the top synthesizes to 13,237 logic cells, 74
 fewer than at 1.111 ns.
 12 remains the value nearest the estimate of 24,000, so ``WALK_CONTEXTS`` stays 12.
 The cells moved by 1.1%, so the partition keeps release 1.2's outline, at 54.3% utilisation at the floorplan, and the
@@ -918,15 +918,16 @@ every partition; no order of the other walks that was tried fills a queue in ban
 Sign-off
 --------
 
-Both levels are signed off by the ``signoff`` command, configured in ``signoff/``, the partition first, since the
-engine is judged on the partition's views and GDS.
+Both levels are signed off by the ``signoff`` command, configured in ``signoff/`` for each grade, the partition
+first, since the engine is judged on the partition's views, GDS and report of the same grade.
 The project's own scripts cover what the command does not measure:
 
 ======================= ======================= ================================================================
 Target                  Command                 What it does
 ======================= ======================= ================================================================
-flat timing             ``make flat-timing``    both final netlists linked flat with each level's extracted wires,
-                                                at SS and FF, against each level's own figures
+flat timing             ``make flat-timing``    both levels' sign-off netlists linked flat with their sign-off
+                                                extraction in OpenSTA, at SS and FF, and each level's worst sign-off
+                                                end points within 1 ps of the sign-off
 power ratios            ``make power``          standard-cell power at SS from gate-level activity of the workload,
                                                 partial and idle runs; SRAM enables against accesses; Vt mix,
                                                 partition utilisation and channel widths
@@ -935,8 +936,9 @@ scan shift              ``make scan-shift``     a pattern through every chain of
 reset in four states    ``make reset-xcheck``   no control output unknown after reset, RTL and final netlists
 ======================= ======================= ================================================================
 
-``make signoff`` builds both levels to GDS from ``rtl/``, writes their views, runs the command on the partition and
-on the engine with the figures recorded, and then runs these scripts.
+``make signoff`` builds both levels to GDS from ``rtl/``, writes their views, runs the command on the partition's two
+grades side by side and then on the engine's, with the figures recorded, and then runs these scripts, flat timing,
+power and the drop once for each grade.
 ``make handoff`` gathers the GDS, LEF, Liberty for SS, TT and FF, netlist, the sign-off's SPEF and plain SDC for
 each speed grade of both levels in ``build/handoff``.
 
@@ -980,7 +982,7 @@ The trial at 1.0 ns placed and routed both levels from release 1.2's RTL, and ev
 room, the tightest by 36.8 ps in the partition (a context's held price bit through the price compare into its next
 state, 24 gates) and by 49.8 ps in the engine (*The 1 GHz trial and the flow's view of timing*).
 No path is limited by its logic depth, its distance or the clock tree at 1.0 ns, so the grade needs no RTL change,
-and the RTL of release 1.3 is frozen unchanged from commit 45b4230.
+and the RTL of release 1.3 is frozen unchanged from commit 45b4230 (freeze commit bda9faa).
 The latency table, the partition's rate bound at 12 contexts, the one-cycle forwarding stage, the SRAM enables and
 idle power per cycle are therefore those of release 1.2.
 The engine's rate (one update a cycle) and the partition's rate per cycle are unchanged, so both grow by 11% in

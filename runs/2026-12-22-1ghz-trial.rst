@@ -93,7 +93,7 @@ Trial at 1.0 ns
 
 Run 62 synthesized release 1.2's RTL against 1.0 ns and placed and globally routed both levels with the whole flow:
 scan flops, clock gates, spare cells, OCV derates and uncertainty in.
-Synthesis gave 32,081 logic cells in the partition (31,724 at 1.111 ns) and 13,268 in the top (13,311).
+Synthesis gave 32,081 logic cells in the partition (31,724 at 1.111 ns) and 13,237 in the top (13,311).
 ``make path-groups`` sorts every end point's worst setup path at SS into groups and gives the worst of each.
 
 ========= ==== ===== ===== ===== ===== ===== ===== ====== ====== ====== =====

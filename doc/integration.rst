@@ -3,25 +3,25 @@ Glaucous-OBE integration
 
 ``obe_engine`` is a hard block of 282.15 x 383.40 um in ASAP7 that keeps the books of 512 option series.
 It takes updates from the feed decoder on its west edge and sends top-of-book changes to the trigger block from its
-east edge, both at 900 MHz.
+east edge, both on a core clock of 900 MHz or 1 GHz.
 Its LEF, Liberty, GDS, netlist, parasitics and constraints come in one hand-off folder, and
 ``make handoff-check`` tells you whether those views agree with each other.
-The ports, word formats and register map are given in the *Glaucous-OBE interface*, and this guide
-covers what you need to place, supply, clock, reset, test and time the engine on your chip.
+The ports, word formats and register map are given in the *Glaucous-OBE interface*.
 
 Every figure below names the run that gave it, from the table of runs (*Runs*).
-The figures are those of release 1.2, from run 55, the closing ``make signoff`` from a clean checkout of commit
-1b64d22, and release 1.1's figure (run 42, views of run 43) is given beside one where the change matters.
-Release 1.2 keeps the ports and cycle behaviour of release 1.1 and rebuilds both levels for area: held registers
-load through leaf clock gates, registers that only copy others are stored inverted, both levels carry spare cells
-(64 groups of ten in the partition, 32 in the top), and both outlines are derived again (*Glaucous-OBE plan*,
-sections Sizing, Spare cells and Floorplan).
+The figures are those of release 1.3, from run 65, the closing ``make signoff`` from a clean checkout of commit
+8a72ec3, and from run 68 on its build, which signs off the 900 MHz engine again and runs the project's own checks.
+Release 1.2's figure (run 55) is given beside one where the change matters.
+Release 1.3 keeps the RTL, ports and cycle behaviour of release 1.2 and adds a 1 GHz speed grade.
+Both levels are laid out again at 1.0 ns on release 1.2's outlines, and the same layouts sign off at 900 MHz
+(configurations ``obe_partition`` and ``obe_engine``, core clock 1.111 ns) and at 1 GHz (``obe_partition_1ghz`` and
+``obe_engine_1ghz``, 1.000 ns) (*Glaucous-OBE plan*, section Speed grades).
 
 Outline and pins
 ----------------
 
-The engine is a ``CLASS BLOCK`` macro of 282.15 x 383.40 um, against 294.03 x 400.68 um in release 1.1
-(*Glaucous-OBE plan*, section Floorplan).
+The engine is a ``CLASS BLOCK`` macro of 282.15 x 383.40 um (*Glaucous-OBE plan*, section Floorplan).
+The LEF of run 65 gives the same outline, pins and supply straps as release 1.2's (run 55).
 Four copies of the book partition, each 122.85 x 184.68 um, stand 2x2 around a 36.02 um spine of top logic, with a
 9.72 um channel between the upper and lower pairs.
 With a margin of 0.216 um on the west and east edges and 2.16 um on the south and north edges, that gives
@@ -38,7 +38,7 @@ The LEF declares no symmetry, and every figure in this guide is for R0.
 A mirrored engine moves its pins and straps (MY puts the feed on the east edge and the first VDD strap bundle at
 44.434 um instead of 37.716 um), so keep R0 unless you have planned for the change.
 
-Pin positions are the pin centres in the engine's LEF and final layout of run 55, along the edge from the lower left
+Pin positions are the pin centres in the engine's LEF and final layout of run 65, along the edge from the lower left
 corner:
 
 ========== =========== ========== ============== ===========================================================
@@ -53,12 +53,9 @@ south      144         M3, M5, M7 124.065 to     ``ring_in_*``, ``clk``, ``rst_n
                                                  ``ring_out_*``, in that order from west to east
 ========== =========== ========== ============== ===========================================================
 
-The feed and top-of-book pins alternate between M4 and M6.
-The south pins were placed afresh on the new outline and cycle through M3, M5 and M7, 48 on each layer, with
-``ring_in_engine_number[3:0]`` right after ``ring_in_data[51:0]``.
-Every pin moved with the new outline.
-``clk`` is on M3 at x = 137.637 um and ``ring_clk`` on M3 at x = 141.921 um (release 1.1: M5 at 142.716 and
-147.420 um).
+The feed and top-of-book pins alternate between M4 and M6, and the south pins cycle through M3, M5 and M7, 48 on
+each layer, with ``ring_in_engine_number[3:0]`` right after ``ring_in_data[51:0]``.
+``clk`` is on M3 at x = 137.637 um and ``ring_clk`` on M3 at x = 141.921 um.
 
 Supply
 ------
@@ -74,13 +71,13 @@ Below M9 the straps reach the partitions' M6 pins through one 2 um M8 strap a ra
 =========== ================================= =================================== ====================
 Rail        Bundle centres (x, um)            Strap centres (x, um)               Source
 =========== ================================= =================================== ====================
-VDD         37.716 + 50 k, k = 0 to 4         bundle centre -6.4, 0 and +6.4      LEF, run 55
-VSS         12.716 + 50 k, k = 0 to 5         bundle centre -6.4, 0 and +6.4      LEF, run 55
-bump rows   y = 25 + 50 k um, k = 0 to 7      one feed point on each strap        sign-off, run 55
+VDD         37.716 + 50 k, k = 0 to 4         bundle centre -6.4, 0 and +6.4      LEF, run 65
+VSS         12.716 + 50 k, k = 0 to 5         bundle centre -6.4, 0 and +6.4      LEF, run 65
+bump rows   y = 25 + 50 k um, k = 0 to 7      one feed point on each strap        sign-off, run 65
 =========== ================================= =================================== ====================
 
 VDD has five bundles and VSS six, every one with its three straps, because a sixth VDD bundle at 287.716 um would
-lie outside the outline (release 1.1 had six of each, the last VDD bundle with two straps).
+lie outside the outline.
 The drop figures below assume a bump at every crossing of a bundle and a bump row, each bump feeding the straps of
 its bundle.
 Because the straps run the full height, you may move the rows along the columns, but the drop was not measured
@@ -92,25 +89,28 @@ The requirement allows a static drop of 3% a rail at 1.25 times full load, from 
 shared between the levels.
 The drop is linear in the current, so the figures at the workload are multiplied by 1.25.
 The sign-off limits give the partition 0.4% and the engine's grid 2.0% at the workload (0.5% and 2.5% at 1.25
-times), which leaves nothing to the chip.
-What the engine takes is smaller, and the rest is yours:
+times) at both grades, which leaves nothing to the chip.
+The engine takes less, and the rest is yours:
 
-============================= ============ =============== =============== =====================
-Drop, % of 0.63 V at SS       Limit at     VDD             VSS             Run
-                              1.25 x load  at 1.25 x load  at 1.25 x load
-============================= ============ =============== =============== =====================
-partition                     0.5          0.28            0.35            55 (0.223% and 0.278%)
-engine grid, at the bumps     2.5          1.71            1.47            55 (1.366% and 1.177%)
-engine in total               3.0          1.99            1.82            computed
-left to the chip              \-           1.01 (6.4 mV)   1.18 (7.4 mV)   computed
-============================= ============ =============== =============== =====================
+============================= =========== ============= ============= ============= =============
+Drop, % of 0.63 V at SS       Limit       VDD           VSS           VDD           VSS
+at 1.25 x load                            900 MHz       900 MHz       1 GHz         1 GHz
+============================= =========== ============= ============= ============= =============
+partition                     0.5         0.39          0.33          0.43          0.36
+engine grid, at the bumps     2.5         1.71          1.47          1.90          1.63
+engine in total               3.0         2.10          1.80          2.33          2.00
+left to the chip              \-          0.90 (5.7 mV) 1.20 (7.6 mV) 0.67 (4.2 mV) 1.00 (6.3 mV)
+============================= =========== ============= ============= ============= =============
 
-Release 1.1 left 1.00% (VDD) and 0.73% (VSS) to the chip (run 42).
+At the workload the partition's sign-off gives 0.310% (VDD) and 0.262% (VSS) at 900 MHz and 0.345% and 0.290% at
+1 GHz (run 65), and the engine's 1.368% and 1.178% at 900 MHz (run 68) and 1.517% and 1.307% at 1 GHz (run 65).
+Release 1.2 left 1.01% (VDD) and 1.18% (VSS) to the chip (run 55).
 The engine's figures are those of the sign-off's own drop analysis, which feeds the grid at the bump points of
-``signoff/obe_engine.toml``, takes each partition at the 35.45 mW of its own sign-off run, injected at the
+``signoff/obe_engine.toml``, takes each partition at the power of its own grade's sign-off run, injected at the
 partition's middle, and uses the kit's sheet resistance on M7 to M9.
 The project's own drop script, which spreads each partition's current over its supply pins and uses the extraction
-rules' lower resistance on M8 and M9, gives 0.617% and 0.584% on the same layout (run 55).
+rules' lower resistance on M8 and M9, gives 0.617% (VDD) and 0.538% (VSS) at 900 MHz and 0.686% and 0.597% at
+1 GHz on the same layout (run 68).
 Neither counts the bumps' own resistance or your grid.
 
 Clocks
@@ -119,7 +119,8 @@ Clocks
 ============== ========= ================================================================
 Clock          Period    Use
 ============== ========= ================================================================
-``clk``        1.111 ns  core of the engine and both streams (900 MHz)
+``clk``        1.111 ns  core of the engine and both streams, 900 MHz grade
+``clk``        1.000 ns  core of the engine and both streams, 1 GHz grade
 ``ring_clk``   10 ns     register ring (100 MHz), asynchronous to ``clk``
 both           10 ns     scan shift
 ============== ========= ================================================================
@@ -127,34 +128,31 @@ both           10 ns     scan shift
 The engine's own trees start at its clock pins.
 Its registers see each clock edge later than the pin by the insertion delay below, which the Liberty views carry as
 the earliest and latest register of each clock.
-The figures below are read from the engine's Liberty views of run 55, at a rising edge with 0 ps transition at the
-pin, and the Liberty tables give them for other transitions.
-In release 1.2 the partition's tree also drives the leaf gates and the SRAM clock pins (*Glaucous-OBE plan*, section
-Clocks, gating and resets), and every insertion is later than in release 1.1: at SS the latest ``clk`` register by
-90.7 ps (442.8 ps in release 1.1) and the latest ``ring_clk`` register by 36.3 ps (265.2 ps).
+The figures below, which serve both grades, are read from the engine's Liberty views of run 65, at a rising edge
+with 0 ps transition at the pin, and the Liberty tables give them for other transitions.
 
 ======== ============== ================ ================ ================ ================
 Corner   PVT            ``clk`` earliest ``clk`` latest   ``ring_clk``     ``ring_clk``
                                                           earliest         latest
 ======== ============== ================ ================ ================ ================
-SS       0.63 V, 100 C  471.5 ps         533.6 ps         285.3 ps         301.5 ps
-TT       0.70 V, 25 C   342.3 ps         383.5 ps         207.8 ps         220.0 ps
-FF       0.77 V, 0 C    262.7 ps         299.6 ps         162.0 ps         174.5 ps
+SS       0.63 V, 100 C  487.9 ps         561.9 ps         243.5 ps         259.1 ps
+TT       0.70 V, 25 C   355.0 ps         402.3 ps         183.3 ps         195.1 ps
+FF       0.77 V, 0 C    275.4 ps         314.2 ps         145.8 ps         157.7 ps
 ======== ============== ================ ================ ================ ================
 
-The engine's sign-off gives the mean clock arrival at its registers as 558 ps at SS and 293 ps at FF, with every
-port register within 5.0 ps of that mean (run 55, against 456 ps, 257 ps and 14.8 ps in release 1.1).
+The engine's sign-off gives the mean clock arrival at its registers as 587 ps at SS and 314 ps at FF at both grades,
+with every port register within 9.5 ps of that mean (runs 65 and 68, against 558 ps, 293 ps and 5.0 ps in run 55).
 
 The port budgets below count from that mean arrival, as if the feed decoder's output registers and the trigger
 block's input registers were clocked at the same moment as the engine's port registers.
 Your tree should therefore reach the engine's ``clk`` pin earlier than those blocks' registers by the engine's
-mean insertion, 558 ps at SS.
+mean insertion, 587 ps at SS.
 Treat the ``clk`` pin as a sink with its own insertion delay taken from the Liberty, as the engine itself treats its
 partitions' clock pins.
 Any skew that is left comes out of the budgets.
 A decoder clocked later than the engine's registers shortens its 450 ps, and one clocked earlier by more than its
 clock-to-output delay breaks the hold side of the feed.
-The engine's latest register moves from 533.6 ps at SS to 299.6 ps at FF, and your own tree must follow it at each
+The engine's latest register moves from 561.9 ps at SS to 314.2 ps at FF, and your own tree must follow it at each
 corner.
 Balance ``ring_clk`` the same way at the engine's ``ring_clk`` pin, where the budget is half the ring period and
 leaves plenty of room.
@@ -189,7 +187,7 @@ Counter reads give a response with ``error`` set until a snapshot is taken after
 After ``rst_n`` is released, the partitions clear their headers and thread their free lists, and the top clears its
 512 rows in 256 cycles.
 The engine raises ``feed_tready`` 261 ``clk`` cycles after the release, and a partition sends its first credit
-after 259 cycles (run 55).
+after 259 cycles (run 68).
 A ring request is answered from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 No port accepts a transfer while its logic is in reset.
@@ -228,17 +226,13 @@ field names, and every other engine passes it unchanged, so one chain reaches ev
       5 cycles        5 cycles              5 cycles        5 cycles      80 ring_clk cycles in all
 
 Every engine keeps each frame in its slot, so frames leave the chain in the order and spacing in which you sent them,
-80 ``ring_clk`` cycles later on a chain of 16.
-The order of the engines on the chain need not follow their numbers.
+and the order of the engines on the chain need not follow their numbers.
 A request for a number that no engine has, or for node 5 to 7, comes back as sent, without ``response``; so does a
 request for a number that two engines share, which is how a wrong tie-off shows.
 Change a number only while that engine's ``ring_rst_n`` is low.
 A ring reset of one engine loses the frames inside it and those that reach it before its release, for every engine,
 and leaves the rest of the chain running (*Glaucous-OBE interface*, section Resets).
 
-Release 1.0 had 48-bit ring ports and no engine number, so on a chain it reached the first engine only.
-
-The ring ports are timed on ``ring_clk`` with 5 ns outside the engine on each side, half the ring period.
 Time a connection between two engines, or between an engine and your register block, with the Liberty views of
 both ends.
 
@@ -258,13 +252,14 @@ Ports                                           Dir    Clock        Outside, max
 ``ring_in_valid``, ``ring_in_data[51:0]``       in     ``ring_clk`` 5 ns         0     ``BUFx4_ASAP7_75t_R``
 ``ring_in_engine_number[3:0]``                  in     ``ring_clk`` 5 ns         0     ``BUFx4_ASAP7_75t_R``
 ``ring_out_valid``, ``ring_out_data[51:0]``     out    ``ring_clk`` 5 ns         0     5 fF
-``scan_in``, ``scan_out`` of the ``clk`` chains both   ``clk``      555 ps       0     as above
+``scan_in``, ``scan_out`` of the ``clk`` chains both   ``clk``      555 / 500 ps 0     as above
 ``scan_in``, ``scan_out`` of the ring chains    both   ``ring_clk`` 2.5 ns       0     as above
 =============================================== ====== ============ ============ ===== ========================
 
 The feed budget is short because the decoder abuts the west edge, and the top-of-book budget allows for the channel
 between the engine and the trigger block (*Glaucous-OBE plan*, section Constraints).
 A minimum of 0 means that your logic must hold the data until the engine's registers have seen the edge.
+Every budget but that of the ``clk`` chains' scan ports, half the core period, is the same at both grades.
 In the shift constraints both clocks run at 10 ns and every scan port has 2.5 ns.
 ``ring_in_engine_number`` is tied by your chip, but the engine compares it with each frame in every ring cycle, so it
 takes the ring inputs' budget rather than a static exception.
@@ -288,8 +283,23 @@ corner, except ``feed_tdata[127:124]``, which the engine ignores, and ``tob_tdat
 ``rst_n`` and ``ring_rst_n`` have a setup arc only, from the 1.0 ns bound inside.
 ``scan_en`` and ``test_mode`` have no arcs, because the views were written with both at 0.
 
-Against these constraints the engine has +73.2 ps of setup slack at SS and +10.1 ps of hold slack at FF, and flat
-timing across both levels finds no negative slack (run 55).
+Against these constraints the engine's worst setup slack at SS is +105.8 ps at 900 MHz (run 68) and +49.8 ps at
+1 GHz (run 65), and its worst hold slack, at FF, is +13.0 ps at both grades, against +73.2 ps and +10.1 ps in
+release 1.2 (run 55).
+The partition has +148.2 ps and +37.2 ps of setup slack and +12.2 ps of hold slack (run 65).
+Flat timing across both levels finds no negative slack between registers at either grade (run 68):
+
+================ ======= ============= ============= =============
+Worst flat slack Grade   Inside a      Across the    In the top
+                         partition     boundary
+================ ======= ============= ============= =============
+setup at SS      900 MHz +148.2 ps     +213.3 ps     +176.0 ps
+setup at SS      1 GHz   +37.2 ps      +102.3 ps     +65.0 ps
+hold at FF       both    +12.3 ps      +73.0 ps      +13.0 ps
+================ ======= ============= ============= =============
+
+The top's port paths are left to the engine's sign-off, because a flat netlist moves the mean clock arrival that
+their budgets count from, and timed flat, ``tob_tready`` reads -3.5 ps of hold at SS.
 
 Scan
 ----
@@ -297,7 +307,7 @@ Scan
 The engine has full scan in 14 chains, each on one clock, so no chain needs a lockup latch between clocks
 (*Glaucous-OBE plan*, section Scan).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
-The lengths are traced in the final netlists, and run 55 shifted every chain of both levels without a wrong bit:
+The lengths are traced in the final netlists, and run 68 shifted every chain of both levels without a wrong bit:
 
 ============================= ============ ===================== ============
 Chains                        Clock        Registers             Flops each
@@ -312,48 +322,41 @@ Chains                        Clock        Registers             Flops each
 Chain 3p and 3p + 1 belong to ``u_partition_p``, and chain 3p + 2 is its ring chain.
 Chains 1, 4, 7, 10 and 13 hold an odd number of inversions, so a pattern leaves them inverted; your test program
 must expect the complement at ``scan_out`` of those chains.
-Release 1.2 keeps every chain's length and polarity, and chain 13 holds the 121 flops of release 1.1 (96 in release
-1.0).
+Release 1.3 keeps every chain's length and polarity.
 The longest chain, 12, needs 5,312 shift cycles a load, 53.1 us at 10 ns.
 
 Hold ``scan_en`` and ``test_mode`` at 1 to shift, and run both clocks at 10 ns.
 ``scan_en`` is the test enable of every clock gate, so every gate passes its clock while it is 1.
 ``test_mode`` holds the synchronised resets inactive, so the reset pins cannot disturb shift or capture.
 Both are 0 in operation, and the engine's constraints assume that they change only between test phases.
-Sign-off timed shift at +651.9 ps of setup slack at SS (run 55).
+Sign-off timed shift at +647.8 ps of setup slack at SS at both grades (runs 65 and 68).
 
 Power
 -----
 
-Power was measured from gate-level activity of three testbench runs on the final netlists with their extracted
-wires: full load (the ``workload`` run), partial load (one partition at its sustained rate, three idle) and idle (no
-updates).
+Power was measured from gate-level activity of three testbench runs on the final netlists with the sign-off's
+extraction, once at each grade's clock: full load (the ``workload`` run), partial load (one partition at its
+sustained rate, three idle) and idle (no updates).
 The SRAM figures are the macros' Liberty power at the simulated accesses.
 
-========== ================ ================ ================ ==================
-Load       Standard cells   SRAMs            Total            Total, release 1.1
-========== ================ ================ ================ ==================
-full load  28.51 mW         56.34 mW         84.85 mW         131.44 mW
-partial    11.28 mW         19.91 mW         31.19 mW         45.58 mW
-idle       2.35 mW          2.84 mW          5.18 mW          5.28 mW
-========== ================ ================ ================ ==================
+========== ================== ================== ================== ==================
+Load       Standard cells     SRAMs              Total              Total, release 1.2
+           900 MHz / 1 GHz    900 MHz / 1 GHz    900 MHz / 1 GHz    900 MHz
+========== ================== ================== ================== ==================
+full load  28.07 / 31.00 mW   56.32 / 62.31 mW   84.39 / 93.32 mW   84.85 mW
+partial    11.22 / 12.24 mW   19.90 / 21.81 mW   31.11 / 34.05 mW   31.19 mW
+idle       2.50 / 2.54 mW     2.84 / 2.84 mW     5.34 / 5.38 mW     5.18 mW
+========== ================== ================== ================== ==================
 
-The figures are at SS, from ``make power`` in run 55 (release 1.1: run 42).
-In the standard cells idle is 8.23% and partial load 39.57% of full load.
-The leaf clock gates stop the clock to held registers between their loads, which cuts power under load and leaves
-idle power, mostly leakage, nearly as it was.
-At TT the standard cells draw 33.43 mW at full load, 11.98 mW with one partition busy and 0.83 mW idle, and the
-SRAMs 56.34, 19.91 and 2.84 mW (run 59).
+The figures are at SS, from ``make power`` at each grade in run 68 (release 1.2: run 55), and no TT run was made.
+In the standard cells idle is 8.91% and partial load 39.96% of full load at 900 MHz, and 8.19% and 39.48% at 1 GHz.
 
-The sign-off's own power check gives the engine 158.2 mW at SS over the workload's full-rate window (run 55,
-against 203.0 mW in release 1.1).
-It counts each partition at the 35.45 mW of the partition's own sign-off run, and adds to every SRAM's Liberty power
-the full-access power that the specification gives for the drop analysis (3.5 mW for each 256x128 and 2 mW for each
-256x64 macro), 71 mW over the 22 SRAMs.
-Budget your supply for that figure: it is the load at which the drop above was measured.
-
-The SRAM power rests on the macros' typical-only views, so it is an estimate at every corner.
-The gate-level runs have no delays, so glitches are not counted and combinational power is low by their share.
+The sign-off's own power check gives the engine 158.2 mW at 900 MHz (run 68) and 175.4 mW at 1 GHz (run 65), at SS
+over the workload's full-rate window, against 158.2 mW in release 1.2 (run 55).
+It counts each partition at the power of its own grade's sign-off run (35.49 and 39.37 mW, run 65), and adds to
+the SRAMs' Liberty power the full-access power that the specification gives for the drop analysis, 71 mW at
+900 MHz and 78.9 mW at 1 GHz.
+Budget your supply for the figure of your grade, because it is the load at which the drop above was measured.
 
 Hand-off views
 --------------
@@ -426,11 +429,14 @@ The check repeats none of the sign-off.
 Open items and estimates
 ------------------------
 
-Both levels give SIGNOFF PASS and every own check of ``make signoff`` passes (run 55), and ``signoff/pending`` is
-empty: no check of the sign-off is open.
-Run 58 signs off both levels again with ``--release`` on run 55's build, and ``make handoff`` writes the 26 views
-of both levels there; ``make handoff-check`` times each of the 12 plain SDCs against the sign-off within 0.000 ps,
-and ``make handoff-check-negative`` fails on every planted fault.
+All four configurations give SIGNOFF PASS (run 65, and the 900 MHz engine again in run 68), and
+``signoff/pending`` is empty: no check of the sign-off is open.
+Every own check of ``make signoff`` passes at both grades (run 68), 1 GHz flat timing once commit fe49ff7 had
+mended a shell line in its summary.
+Run 69 signs off the four configurations again with ``--release`` on run 65's build (SIGNOFF PASS each), and
+``make handoff`` writes 38 views of both levels and both grades there; ``make handoff-check`` passes its 24 timing
+sessions, each hand-off SDC and the hand-off SPEF within 0.000 ps of the sign-off, and ``make handoff-check-negative``
+fails on every planted fault.
 
 These figures rest on estimates or were not checked:
 
@@ -438,11 +444,6 @@ These figures rest on estimates or were not checked:
 * The drop assumes the bump rows above and leaves out the bumps' own resistance and your grid.
 * The power runs have no delays and start from one random state.
 * Scan capture was not simulated, only shift.
-* Release 1.2's hand-off (run 58) carries the flow's extraction as SPEF, not the sign-off's, and it gives up to
-  20.6 ps less setup slack (engine, func, SS, +52.7 against +73.2 ps; 6.2 ps in release 1.1), with 900 MHz SDCs
-  only.
-  ``make handoff`` now hands over the sign-off's extraction and the SDCs of both grades, but no release build has
-  been handed off that way yet.
 * The hand-off SDCs were read only by OpenROAD, which wrote them.
 * The sign-off times with copies of the kit's sequential libraries whose clock gate arcs lack their ``when``
   condition; with the kit's own libraries the shift mode's slack differs.

@@ -1,7 +1,7 @@
 Glaucous-OBE release notes
 ==========================
 
-Glaucous-OBE is a full-depth options order book engine in ASAP7 at 900 MHz.
+Glaucous-OBE is a full-depth options order book engine in ASAP7 at 900 MHz and 1 GHz.
 It is released as two hard blocks, the book partition ``obe_partition`` and the engine ``obe_engine``, which
 places four partitions around a spine of top logic.
 
@@ -20,7 +20,51 @@ Release Figures' commit Release commit Runs                                     
                                        hand-off)
 1.2     1b64d22         552a140        55 (``make signoff``), 58 (``--release``,         both levels SIGNOFF PASS
                                        hand-off)
+1.3     fe49ff7         (this one)     65 and 68 (``make signoff``), 69 (``--release``,  both levels SIGNOFF PASS
+                                       hand-off)                                         at both grades
 ======= =============== ============== ================================================= ========================
+
+Release 1.3
+-----------
+
+Release 1.3 adds a 1 GHz speed grade.
+The same layouts of both levels sign off at 900 MHz (``obe_partition``, ``obe_engine``) and at 1 GHz
+(``obe_partition_1ghz``, ``obe_engine_1ghz``), whose locked limits differ only in the core clock's period and the
+SRAMs' full-access power for the drop.
+The constraints take the period of each grade from ``CORE_PERIOD``, the flow closes the layouts at 1.0 ns, and
+``make signoff`` runs all four configurations and the project's flat timing, power and drop checks at both grades
+(*Glaucous-OBE plan*, section Speed grades).
+
+The grade needed no RTL change.
+A trial placed and routed release 1.2's RTL at 1.0 ns, and every group of paths met the period with the whole flow,
+the tightest by logic depth with room, so the RTL is frozen unchanged (freeze commit bda9faa) and the latency, rates,
+forwarding stage and SRAM enables are those of release 1.2 (*The 1 GHz trial and the flow's view of timing*).
+The synthesis against 1.0 ns costs the partition 357 logic cells (32,081) and saves the top 74 (13,237), and
+``WALK_CONTEXTS`` stays 12.
+The outlines, channels, bumps and grid of release 1.2 stay.
+
+The flow now times what the sign-off times.
+The routed stages extract in OpenROAD with the kit's rules and via resistances, because the router's own extractor
+read 8.6% more capacitance than the sign-off's; flat timing runs in OpenSTA on each level's sign-off netlist and
+extraction and must meet each level's worst sign-off end points within 1 ps; the flow's merged mode leaves out paths
+from ``scan_en`` and ``test_mode``, which both sign-off modes hold constant; and the hand-off SPEF is the sign-off's.
+The spare-cell ECO test covers both levels with a spare flop on each level's clock, and a new bench of the walk
+contexts catches one of the engine's surviving control mutants, with reasons given for the other three
+(*Glaucous-OBE design review*, K1 to K11).
+
+Run 65 is ``make signoff`` from a clean checkout of commit 8a72ec3 with the locked limits beside it.
+It gives SIGNOFF PASS for all four configurations, and it showed two faults of the project's own, both fixed before
+the own checks were counted: ``obe_engine`` had taken the 1 GHz partition's run as its partition report (commit
+40dbdc9), and flat timing judged the top's port paths against a reference that a flat netlist moves (commit
+a5d631f).
+Run 68, in the same checkout and build, signs off ``obe_engine`` again and runs the project's checks at both grades,
+which pass (the 1 GHz flat timing's summary after commit fe49ff7).
+At 1 GHz the partition has +37.2 ps of setup and the engine +49.8 ps, hold is +12.2 and +13.0 ps at both grades,
+standard-cell power at full load is 31.00 mW at 1 GHz and 28.07 mW at 900 MHz, idle 8.19% and 8.91% and partial
+39.48% and 39.96% of it, and the drop of the hierarchy at 1.25 times is 2.33% and 2.10% at worst
+(*Sign-off of release 1.3*).
+Nothing stands in ``signoff/pending``.
+The partition and all placed cells stay above the requirements' estimates.
 
 Release 1.2
 -----------

@@ -13,6 +13,7 @@ Release Figures' commit  Release commit   Runs
 1.0     c9ecb79          aaba54d          30 (``make signoff``), 31 (``--release`` and hand-off)
 1.1     f834309          8cd2c2e          42 (``make signoff``), 43 (``--release`` and hand-off)
 1.2     1b64d22          552a140          55 (``make signoff``), 58 (``--release`` and hand-off)
+1.3     fe49ff7          (this one)       65 and 68 (``make signoff``), 69 (``--release`` and hand-off)
 ======= ================ ================ ================================================================
 
 The figures' commit holds the design, flow and sign-off files that gave a release's figures, and the release commit
@@ -62,11 +63,15 @@ Run  Commit   Level         Stage         Cells   WNS     TNS    Hold   Overflow
 55   1b64d22  obe_partition sign-off      31,724  +40.0   0      +11.6  0        0      22,688     area recovery (make signoff, PASS)
 55   1b64d22  obe_engine    sign-off      13,311  +73.2   0      +10.1  0        0      108,176    area recovery (make signoff, PASS)
 62   cf2eb4e  obe_partition synthesis     32,081  -27     -248   \-     \-       \-     11,418     1 GHz trial (1.0 ns)
-62   cf2eb4e  obe_engine    synthesis     13,268  -162    -21,658 \-    \-       \-     5,181      1 GHz trial (1.0 ns)
+62   cf2eb4e  obe_engine    synthesis     13,237  -162    -21,658 \-    \-       \-     5,181      1 GHz trial (1.0 ns)
 62   cf2eb4e  obe_partition global route  32,081  +11.6   0      +9.4   0        \-     22,688     1 GHz trial (1.0 ns)
-62   cf2eb4e  obe_engine    global route  13,268  +12.2   0      +9.1   0        \-     108,176    1 GHz trial (1.0 ns)
+62   cf2eb4e  obe_engine    global route  13,237  +12.2   0      +9.1   0        \-     108,176    1 GHz trial (1.0 ns)
 63   cf2eb4e  obe_partition sign-off      32,081  +37.2   0      +12.2  0        0      22,688     1 GHz trial (timing at 1.0 ns)
-63   cf2eb4e  obe_engine    sign-off      13,268  +49.8   0      +13.0  0        0      108,176    1 GHz trial (timing at 1.0 ns)
+63   cf2eb4e  obe_engine    sign-off      13,237  +49.8   0      +13.0  0        0      108,176    1 GHz trial (timing at 1.0 ns)
+65   8a72ec3  obe_partition sign-off      32,081  +148.2  0      +12.2  0        0      22,688     release 1.3 (900 MHz, PASS)
+65   8a72ec3  obe_partition sign-off      32,081  +37.2   0      +12.2  0        0      22,688     release 1.3 (1 GHz, PASS)
+65   8a72ec3  obe_engine    sign-off      13,237  +49.8   0      +13.0  0        0      108,176    release 1.3 (1 GHz, PASS)
+68   a5d631f  obe_engine    sign-off      13,237  +105.8  0      +13.0  0        0      108,176    release 1.3 (900 MHz, PASS)
 ==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
 
 Rows of release 1.1's top carry ``ECO`` in the stage and are judged by ``signoff/obe_engine_eco.toml``; run 36's
@@ -189,4 +194,21 @@ Run  Commit   Result
               core scan ports' 600 ps, fixed at 1bf995a (1 GHz trial)
 64   cf2eb4e  ``make synth-walk-contexts`` at 1.0 ns: 32,081, 35,149, 38,937 and 45,134 logic cells at 12, 14, 16
               and 20 contexts (1 GHz trial)
+65   8a72ec3  ``make signoff`` in a fresh clone beside the locked limits, the two grades of a level side by side:
+              ``obe_partition``, ``obe_partition_1ghz``, ``obe_engine`` and ``obe_engine_1ghz`` SIGNOFF PASS, figures
+              recorded; ``obe_engine`` had taken the 1 GHz partition's report, and flat timing, run ahead at 1 GHz,
+              failed on the top's port paths; the own checks were stopped (sign-off of release 1.3)
+66   9a8acb1  ``make spare-eco-test`` on both 1.0 ns layouts (the DEFs of run 65): 5 nets routed again each, equal to
+              the patched RTL, frozen passes; ``make spare-eco-test-negative`` fails as it must (K3)
+67   8a72ec3  ``make bench-contexts`` at both periods and its negative, and the command's mutants of the engine with
+              the walk context bench: 27 of 30, control 17 of 20, mutant 105 caught (K4)
+68   a5d631f  in run 65's checkout and build: ``obe_engine`` signed off again with its partition report named
+              (SIGNOFF PASS, 158.17 mW, drop 1.368%), and ``make signoff-checks`` at both grades: every check passes
+              but the 1 GHz flat timing's summary of each level alone, whose shell line failed after flat timing had
+              passed; ``make flat-timing GRADE=1ghz`` passes at fe49ff7 (sign-off of release 1.3)
+69   a5d631f  ``signoff run --release`` of all four configurations on run 65's build: SIGNOFF PASS each; ``make handoff``,
+              ``make handoff-check`` and ``make handoff-check-negative``: 38 views, 24 timing sessions with every SDC and the SPEF 0.000 ps
+              from the sign-off, every planted fault failing (sign-off of release 1.3)
+70   a5d631f  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside runs 68 and 69: 18 passed, 0 failed,
+              39 min
 ==== ======== =========================================================================================================

@@ -153,6 +153,30 @@ planted fault passed and the limit was lowered to 1%.
 The split by level fails unless every cell is read back and the levels add up to the total within 0.1%; both guards
 were seen to fail on a cell report cut in half.
 
+Release 1.3
+-----------
+
+Release 1.3 signs off the same 1.0 ns layouts at 900 MHz and at 1 GHz, and ``make power`` runs once for each grade
+on the sign-off's extraction (run 68), at SS:
+
+=============================== =============== =============== ===============
+Figure                          Release 1.2     1.3, 900 MHz    1.3, 1 GHz
+=============================== =============== =============== ===============
+standard cells at full load     28.51 mW        28.07 mW        31.00 mW
+partial load                    39.57%          39.96%          39.48%
+idle                            8.23%           8.91%           8.19%
+SRAMs at full load              \-              56.32 mW        62.31 mW
+partition (sign-off)            35.45 mW        35.49 mW        39.37 mW
+engine (sign-off)               158.21 mW       158.17 mW       175.42 mW
+SLVT, partition and top         1.58%, 2.69%    2.71%, 2.81%    same layouts
+=============================== =============== =============== ===============
+
+Release 1.2's standard-cell figures read the flow's extraction, and release 1.3's the sign-off's.
+Leakage does not scale with the clock, so the idle share is highest at 900 MHz.
+No SRAM is enabled without an access at either grade, the partition's routed utilisation is 60.6% and both channels
+are 9.72 um.
+``make power-tt`` and ``make power-negative`` were not run on release 1.3's layouts.
+
 Unannotated drivers
 -------------------
 

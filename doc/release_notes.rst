@@ -20,7 +20,7 @@ Release Figures' commit Release commit Runs                                     
                                        hand-off)
 1.2     1b64d22         552a140        55 (``make signoff``), 58 (``--release``,         both levels SIGNOFF PASS
                                        hand-off)
-1.3     fe49ff7         (this one)     65 and 68 (``make signoff``), 69 (``--release``,  both levels SIGNOFF PASS
+1.3     fe49ff7         cb96a74        65 and 68 (``make signoff``), 69 (``--release``,  both levels SIGNOFF PASS
                                        hand-off)                                         at both grades
 ======= =============== ============== ================================================= ========================
 

@@ -27,7 +27,7 @@ Run 68, in the same checkout and build at a5d631f, signs off `obe_engine` again 
 check of the project's own at both grades, the 1 GHz flat timing's summary once fe49ff7 had mended its shell line.
 Run 69 gives SIGNOFF PASS for all four configurations with `--release` and builds and checks the hand-off views.
 The figures' commit is fe49ff7; the commits after it change only documents, records and `runs/signoff.csv`, which
-runs 65 and 68 wrote, and the release commit adds these documents.
+runs 65 and 68 wrote, and the release commit is cb96a74.
 The table gives the targets at SS and the figures of runs 65 and 68.
 Earlier releases are in *Glaucous-OBE release notes*; to build one, check out its figures' commit into a folder of
 its own, copy the locked limits beside it and run `make signoff` there.

@@ -576,14 +576,14 @@ slack of the paths through the changed nets apart.
 
 ``make spare-eco-test`` runs one change on each level, on a copy of the routed level in ``build/spare_eco/LEVEL/``:
 
-============= ================================================================ ==============================
+============= ================================================================ ===================================
 Level         Change                                                           Spares
-============= ================================================================ ==============================
-obe_partition the result event takes one more register stage ahead of its     ``spare_15_flop``,
+============= ================================================================ ===================================
+obe_partition the result event takes one more register stage ahead of its      ``spare_15_flop``,
               counter (``increment[3]``), on the gated clock's leaf            ``spare_15_inv``
 obe_engine    the configuration toggle's synchroniser gets a third flop,       ``spare_2_flop``, ``spare_2_inv``
               between its two, on the free-running clock's leaf
-============= ================================================================ ==============================
+============= ================================================================ ===================================
 
 Each change is kept as ``tests/cases/spare_eco_LEVEL.txt`` and, for the RTL, as ``tests/cases/spare_eco_LEVEL.patch``,
 which the test applies to a copy of ``rtl/`` in the same folder.

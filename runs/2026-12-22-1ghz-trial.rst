@@ -96,7 +96,7 @@ scan flops, clock gates, spare cells, OCV derates and uncertainty in.
 Synthesis gave 32,081 logic cells in the partition (31,724 at 1.111 ns) and 13,237 in the top (13,311).
 ``make path-groups`` sorts every end point's worst setup path at SS into groups and gives the worst of each.
 
-========= ==== ===== ===== ===== ===== ===== ===== ====== ====== ====== =====
+========= ==== ===== ===== ===== ===== ===== ===== ====== ====== =====
 Level     < 0  < 25  < 50  < 75  < 100 < 150 < 200 < 300  >= 300 Worst
 ========= ==== ===== ===== ===== ===== ===== ===== ====== ====== =====
 partition 0    25    74    112   194   1,492 1,577 1,075  14,434 +11.6

@@ -49,14 +49,14 @@ Cell area, partition and top       7,269 and 3,797 um2           7,235 and 3,738
 Partition outline (die)            122.85 x 184.68 um, 22,688    unchanged                       same layout
 Engine outline                     282.15 x 383.40 um, 108,176   unchanged                       same layout
 Partition utilisation              54.24% placed, 60.8% routed   54.3% placed, 60.6% routed      same layout
-Standard cells at full load        28.51 mW                      28.07 mW                           31.00 mW
-Partial and idle load              39.57% and 8.23%              39.96% and 8.91%                        39.48% and 8.19%
+Standard cells at full load        28.51 mW                      28.07 mW                        31.00 mW
+Partial and idle load              39.57% and 8.23%              39.96% and 8.91%                39.48% and 8.19%
 Partition power (sign-off)         35.45 mW                      35.49 mW                        39.37 mW
 Engine power at the workload       158.21 mW                     158.17 mW                       175.42 mW
 Partition drop (VDD, VSS)          0.223%, 0.278%                0.310%, 0.262%                  0.345%, 0.290%
 Engine drop (VDD, VSS)             1.366%, 1.177%                1.368%, 1.178%                  1.517%, 1.307%
 Hierarchy at 1.25 times            1.99%, 1.82%                  2.10%, 1.80%                    2.33%, 2.00%
-Engine drop, own script            0.617%, 0.584%                0.617%, 0.538%                        0.686%, 0.597%
+Engine drop, own script            0.617%, 0.584%                0.617%, 0.538%                  0.686%, 0.597%
 SLVT, partition and top            1.58%, 2.69%                  2.71%, 2.81%                    same layout
 Contexts, partition rate           12, 573 per 1,000 cycles      12, 573 per 1,000 cycles        12, 563 per 1,000 cycles
 Best-update latency                13 cycles                     13 cycles                       13 cycles

@@ -27,52 +27,52 @@ Layout runs
 Slack is at SS with the functional constraints (hold at FF once extracted), in ps.
 Placement slack is with ideal clocks, OCV derates, uncertainty, scan flops and clock gates in.
 
-==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
-Run  Commit   Level         Stage         Cells   WNS     TNS    Hold   Overflow DRC    Area (um2) Record
-==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
-1    8745ca9  obe_partition synthesis     56,415  -35     -344   \-     \-       \-     14,001     context sizing (16 contexts)
-1    8745ca9  obe_engine    synthesis     20,621  -81     -2,820 \-     \-       \-     5,764      context sizing
-2    8745ca9  obe_partition synthesis     44,885  -50     -1,441 \-     \-       \-     12,616     context sizing (12 contexts)
-3    905ef93  obe_partition placement     43,151  +87.7   0      +28.6  0        \-     24,898     placement
-3    905ef93  obe_engine    placement     20,504  +71.6   0      +30.4  0        \-     117,812    placement
-4    a9f9f80  obe_partition routed, GDS   43,151  +38.6   0      +8.2   0        0      24,898     partition route
-5    60dfe1d  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     partition sign-off
-12   f745f99  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     partition sign-off (PASS)
-13   4c55050  obe_engine    routed, GDS   20,504  +111.0  0      +7.2   0        0      117,812    engine route
-14   81696f6  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     engine route (PASS again)
-15   3b5e21c  obe_engine    sign-off      20,504  +116.4  0      +7.6   0        348k   117,812    engine route (first)
-16   ef01434  obe_engine    routed, GDS   20,504  +94.7   0      +7.7   0        0      117,812    engine route (bump straps)
-20   26ccf64  obe_partition sign-off      43,151  +50.8   0      +8.6   0        0      24,898     make signoff (PASS)
-20   26ccf64  obe_engine    sign-off      20,504  +119.0  0      +7.3   0        0      117,812    make signoff (open)
-24   ae30688  obe_partition sign-off      42,585  +52.0   0      +12.7  0        0      24,898     closure (PASS)
-24   ae30688  obe_engine    sign-off      20,504  +107.3  0      +13.1  0        0      117,812    closure (open: design, ir)
-27   95c3d90  obe_partition sign-off      42,585  +52.0   0      +12.7  0        0      24,898     closure (PASS)
-27   95c3d90  obe_engine    sign-off      20,504  +79.6   0      +13.3  0        0      117,812    closure (open: mutants)
-30   c9ecb79  obe_partition sign-off      42,585  +52.0   0      +12.7  0        0      24,898     closure (make signoff, PASS)
-30   c9ecb79  obe_engine    sign-off      20,504  +79.6   0      +13.3  0        0      117,812    closure (make signoff, PASS)
-36   582b0b1  obe_engine    ECO route     20,745  +43.3   0      +13.5  \-       0      117,812    engine number ECO (flow)
-37   582b0b1  obe_engine    ECO sign-off  20,745  +44.7   0      +13.4  \-       0      117,812    engine number ECO (partial)
-42   f834309  obe_partition sign-off      42,585  +52.0   0      +12.7  0        0      24,898     engine number ECO (PASS)
-42   f834309  obe_engine    ECO sign-off  20,745  +44.7   0      +13.4  0        0      117,812    engine number ECO (PASS)
-48   45b4230  obe_partition synthesis     31,724  -42     \-     \-     \-       \-     11,399     area recovery (12 contexts)
-48   45b4230  obe_engine    synthesis     13,311  -33     -255   \-     \-       \-     5,183      area recovery
-51   f100adb  obe_partition routed, GDS   47,309  +32.6   0      +11.5  0        0      22,688     area recovery (no spares)
-51   f100adb  obe_engine    routed, GDS   22,076  +24.6   0      +12.9  0        0      108,176    area recovery (no spares)
-52   def321d  obe_partition routed, GDS   46,482  +43.9   0      +11.3  0        0      22,688     area recovery (spares)
-52   def321d  obe_engine    routed, GDS   23,213  -28.6   0      +12.4  0        0      108,176    area recovery (spares)
-55   1b64d22  obe_partition sign-off      31,724  +40.0   0      +11.6  0        0      22,688     area recovery (make signoff, PASS)
-55   1b64d22  obe_engine    sign-off      13,311  +73.2   0      +10.1  0        0      108,176    area recovery (make signoff, PASS)
-62   cf2eb4e  obe_partition synthesis     32,081  -27     -248   \-     \-       \-     11,418     1 GHz trial (1.0 ns)
-62   cf2eb4e  obe_engine    synthesis     13,237  -162    -21,658 \-    \-       \-     5,181      1 GHz trial (1.0 ns)
-62   cf2eb4e  obe_partition global route  32,081  +11.6   0      +9.4   0        \-     22,688     1 GHz trial (1.0 ns)
-62   cf2eb4e  obe_engine    global route  13,237  +12.2   0      +9.1   0        \-     108,176    1 GHz trial (1.0 ns)
-63   cf2eb4e  obe_partition sign-off      32,081  +37.2   0      +12.2  0        0      22,688     1 GHz trial (timing at 1.0 ns)
-63   cf2eb4e  obe_engine    sign-off      13,237  +49.8   0      +13.0  0        0      108,176    1 GHz trial (timing at 1.0 ns)
-65   8a72ec3  obe_partition sign-off      32,081  +148.2  0      +12.2  0        0      22,688     release 1.3 (900 MHz, PASS)
-65   8a72ec3  obe_partition sign-off      32,081  +37.2   0      +12.2  0        0      22,688     release 1.3 (1 GHz, PASS)
-65   8a72ec3  obe_engine    sign-off      13,237  +49.8   0      +13.0  0        0      108,176    release 1.3 (1 GHz, PASS)
-68   a5d631f  obe_engine    sign-off      13,237  +105.8  0      +13.0  0        0      108,176    release 1.3 (900 MHz, PASS)
-==== ======== ============= ============= ======= ======= ====== ====== ======== ====== ========== ==============================
+==== ======== ============= ============= ======= ======= ======= ====== ======== ====== ========== ==============================
+Run  Commit   Level         Stage         Cells   WNS     TNS     Hold   Overflow DRC    Area (um2) Record
+==== ======== ============= ============= ======= ======= ======= ====== ======== ====== ========== ==============================
+1    8745ca9  obe_partition synthesis     56,415  -35     -344    \-     \-       \-     14,001     context sizing (16 contexts)
+1    8745ca9  obe_engine    synthesis     20,621  -81     -2,820  \-     \-       \-     5,764      context sizing
+2    8745ca9  obe_partition synthesis     44,885  -50     -1,441  \-     \-       \-     12,616     context sizing (12 contexts)
+3    905ef93  obe_partition placement     43,151  +87.7   0       +28.6  0        \-     24,898     placement
+3    905ef93  obe_engine    placement     20,504  +71.6   0       +30.4  0        \-     117,812    placement
+4    a9f9f80  obe_partition routed, GDS   43,151  +38.6   0       +8.2   0        0      24,898     partition route
+5    60dfe1d  obe_partition sign-off      43,151  +50.8   0       +8.6   0        0      24,898     partition sign-off
+12   f745f99  obe_partition sign-off      43,151  +50.8   0       +8.6   0        0      24,898     partition sign-off (PASS)
+13   4c55050  obe_engine    routed, GDS   20,504  +111.0  0       +7.2   0        0      117,812    engine route
+14   81696f6  obe_partition sign-off      43,151  +50.8   0       +8.6   0        0      24,898     engine route (PASS again)
+15   3b5e21c  obe_engine    sign-off      20,504  +116.4  0       +7.6   0        348k   117,812    engine route (first)
+16   ef01434  obe_engine    routed, GDS   20,504  +94.7   0       +7.7   0        0      117,812    engine route (bump straps)
+20   26ccf64  obe_partition sign-off      43,151  +50.8   0       +8.6   0        0      24,898     make signoff (PASS)
+20   26ccf64  obe_engine    sign-off      20,504  +119.0  0       +7.3   0        0      117,812    make signoff (open)
+24   ae30688  obe_partition sign-off      42,585  +52.0   0       +12.7  0        0      24,898     closure (PASS)
+24   ae30688  obe_engine    sign-off      20,504  +107.3  0       +13.1  0        0      117,812    closure (open: design, ir)
+27   95c3d90  obe_partition sign-off      42,585  +52.0   0       +12.7  0        0      24,898     closure (PASS)
+27   95c3d90  obe_engine    sign-off      20,504  +79.6   0       +13.3  0        0      117,812    closure (open: mutants)
+30   c9ecb79  obe_partition sign-off      42,585  +52.0   0       +12.7  0        0      24,898     closure (make signoff, PASS)
+30   c9ecb79  obe_engine    sign-off      20,504  +79.6   0       +13.3  0        0      117,812    closure (make signoff, PASS)
+36   582b0b1  obe_engine    ECO route     20,745  +43.3   0       +13.5  \-       0      117,812    engine number ECO (flow)
+37   582b0b1  obe_engine    ECO sign-off  20,745  +44.7   0       +13.4  \-       0      117,812    engine number ECO (partial)
+42   f834309  obe_partition sign-off      42,585  +52.0   0       +12.7  0        0      24,898     engine number ECO (PASS)
+42   f834309  obe_engine    ECO sign-off  20,745  +44.7   0       +13.4  0        0      117,812    engine number ECO (PASS)
+48   45b4230  obe_partition synthesis     31,724  -42     \-      \-     \-       \-     11,399     area recovery (12 contexts)
+48   45b4230  obe_engine    synthesis     13,311  -33     -255    \-     \-       \-     5,183      area recovery
+51   f100adb  obe_partition routed, GDS   47,309  +32.6   0       +11.5  0        0      22,688     area recovery (no spares)
+51   f100adb  obe_engine    routed, GDS   22,076  +24.6   0       +12.9  0        0      108,176    area recovery (no spares)
+52   def321d  obe_partition routed, GDS   46,482  +43.9   0       +11.3  0        0      22,688     area recovery (spares)
+52   def321d  obe_engine    routed, GDS   23,213  -28.6   0       +12.4  0        0      108,176    area recovery (spares)
+55   1b64d22  obe_partition sign-off      31,724  +40.0   0       +11.6  0        0      22,688     area recovery (make signoff, PASS)
+55   1b64d22  obe_engine    sign-off      13,311  +73.2   0       +10.1  0        0      108,176    area recovery (make signoff, PASS)
+62   cf2eb4e  obe_partition synthesis     32,081  -27     -248    \-     \-       \-     11,418     1 GHz trial (1.0 ns)
+62   cf2eb4e  obe_engine    synthesis     13,237  -162    -21,658 \-     \-       \-     5,181      1 GHz trial (1.0 ns)
+62   cf2eb4e  obe_partition global route  32,081  +11.6   0       +9.4   0        \-     22,688     1 GHz trial (1.0 ns)
+62   cf2eb4e  obe_engine    global route  13,237  +12.2   0       +9.1   0        \-     108,176    1 GHz trial (1.0 ns)
+63   cf2eb4e  obe_partition sign-off      32,081  +37.2   0       +12.2  0        0      22,688     1 GHz trial (timing at 1.0 ns)
+63   cf2eb4e  obe_engine    sign-off      13,237  +49.8   0       +13.0  0        0      108,176    1 GHz trial (timing at 1.0 ns)
+65   8a72ec3  obe_partition sign-off      32,081  +148.2  0       +12.2  0        0      22,688     release 1.3 (900 MHz, PASS)
+65   8a72ec3  obe_partition sign-off      32,081  +37.2   0       +12.2  0        0      22,688     release 1.3 (1 GHz, PASS)
+65   8a72ec3  obe_engine    sign-off      13,237  +49.8   0       +13.0  0        0      108,176    release 1.3 (1 GHz, PASS)
+68   a5d631f  obe_engine    sign-off      13,237  +105.8  0       +13.0  0        0      108,176    release 1.3 (900 MHz, PASS)
+==== ======== ============= ============= ======= ======= ======= ====== ======== ====== ========== ==============================
 
 Rows of release 1.1's top carry ``ECO`` in the stage and are judged by ``signoff/obe_engine_eco.toml``; run 36's
 slack is the flow's own.

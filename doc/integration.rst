@@ -431,12 +431,14 @@ Open items and estimates
 
 All four configurations give SIGNOFF PASS (run 65, and the 900 MHz engine again in run 68), and
 ``signoff/pending`` is empty: no check of the sign-off is open.
-Every own check of ``make signoff`` passes at both grades (run 68), 1 GHz flat timing once commit fe49ff7 had
-mended a shell line in its summary.
-Run 69 signs off the four configurations again with ``--release`` on run 65's build (SIGNOFF PASS each), and
-``make handoff`` writes 38 views of both levels and both grades there; ``make handoff-check`` passes its 24 timing
-sessions, each hand-off SDC and the hand-off SPEF within 0.000 ps of the sign-off, and ``make handoff-check-negative``
-fails on every planted fault.
+Every own check of ``make signoff`` passes at both grades (run 68).
+Only the 1 GHz flat timing check failed there, on a script error in its summary after every path had met, and it
+passed again once the script was mended (run 68).
+Run 69 signs off the four configurations again with ``--release`` on run 65's build, and ``make handoff`` writes the
+38 views of both levels and both grades there.
+``make handoff-check`` times every plain SDC, on the sign-off's extraction and on the hand-off SPEF, within
+0.000 ps of its grade's sign-off in 24 timing sessions, and ``make handoff-check-negative`` fails on every planted
+fault (run 69).
 
 These figures rest on estimates or were not checked:
 

@@ -1,33 +1,38 @@
 Power, SRAM enables and Vt mix of the final engine
 ==================================================
 
-At SS (0.63 V, 100 C) release 1.2's engine draws 84.9 mW at full load, 31.2 mW with one partition busy and 5.2 mW
-idle, standard cells and SRAMs together, against 131.4, 45.6 and 5.3 mW in release 1.1 (run 42).
-In the standard cells idle is 8.23% and partial load 39.57% of full load, against limits of 15% and 50%.
-The figures are from ``make power`` in the closing ``make signoff`` of release 1.2 (run 55), on the final netlists of
-both levels with their extracted wires.
-The leaf clock gates stop the clock to every held word between its loads, so the standard cells' power at full load
-falls from 75.13 to 28.51 mW, while idle power, mostly leakage, falls only from 2.44 to 2.35 mW and both ratios rise
-(*Glaucous-OBE plan*, section Power).
+Release 1.3 signs off one set of layouts at 900 MHz and at 1 GHz.
+At SS its engine draws 84.4 mW at full load, 31.1 mW with one partition busy and 5.3 mW idle at 900 MHz, and
+93.3, 34.0 and 5.4 mW at 1 GHz, standard cells and SRAMs together.
+In the standard cells idle is 8.91% and partial load 39.96% of full load at 900 MHz, and 8.19% and 39.48% at 1 GHz,
+against limits of 15% and 50%.
+The figures are from ``make power`` at each grade in run 68, the project's own checks on the build of run 65 (the
+closing ``make signoff`` of commit 8a72ec3), on the final netlists of both levels with the sign-off's extraction of
+the grade.
+Run 71, ``make signoff`` of commit 44e9805 in a new clone and an empty build, gave every figure of this report again.
+Release 1.2 drew 84.9, 31.2 and 5.2 mW at 900 MHz (run 55), so the layouts closed at 1.0 ns draw about the same at
+900 MHz, and the 1 GHz grade adds about 10% under load and 1% idle.
 
 Activity
 --------
 
-Each of the three bench runs is simulated on the gate-level netlists of the engine and the partition, with the
-kit's cell models copied under ``build/power/cells/`` for the LVT and SLVT names.
-The bench passes on the netlists in all three runs, with the same windows as on the RTL:
+Each of the three bench runs is simulated at the grade's clock on the gate-level netlists of the engine and the
+partition, with the kit's cell models copied under ``build/power/cells/`` for the LVT and SLVT names.
+The bench passes on the netlists in all six runs, with the same windows as on the RTL:
 
-========= ========================== ============= ==============================================
-Run       Bench arguments            Window (ns)   Root and feed gates toggling, edges a cycle
-========= ========================== ============= ==============================================
-full      ``+test=workload +seed=1`` 4428 to 8877  all six at 1.996 to 1.998
-partial   ``+test=partial +seed=3``  1902 to 6350  top and ``u_partition_2`` at 1.997, feed at 1.499
-idle      ``+test=idle``             924 to 5372   none
-========= ========================== ============= ==============================================
+========= ========================== ============== ============== ==========================================
+Run       Bench arguments            Window (ns),   Window (ns),   Root and feed gates toggling, edges a cycle
+                                     900 MHz        1 GHz
+========= ========================== ============== ============== ==========================================
+full      ``+test=workload +seed=1`` 4428 to 8877   3990 to 7991   all six at 1.996 to 2.000
+partial   ``+test=partial +seed=3``  1902 to 6350   1762 to 5762   top and ``u_partition_2`` at 1.997 to
+                                                                   2.000, feed at 1.499 to 1.500
+idle      ``+test=idle``             924 to 5372    883 to 4883    none
+========= ========================== ============== ============== ==========================================
 
 A second run of each test writes the activity of the DUT over the window.
-The script gives each net's toggles and duty to every pin on the net, and all 216,155 nets of each file are found
-in the design.
+The script gives each net's toggles and duty to every pin on the net, and all 214,841 nets of each file are found
+in the design (216,155 in release 1.2).
 Clock pins take the simulated activity too, so a stopped gate counts as stopped.
 The SRAMs' power is their Liberty power at the simulated accesses.
 
@@ -35,57 +40,59 @@ Power by level
 --------------
 
 Each leaf cell's power is summed by its level; the levels add up to the run's total.
-A partition's figure is that of one copy (the four copies differ by under 0.1 mW at full load).
+A partition's figure is that of one copy, and in the partial run only ``u_partition_2`` is busy, so its figure is
+given in parentheses beside the idle copies'.
+All figures are in mW at SS (run 68):
 
-============================== ============ ============ ============
-Level                          Full         Partial      Idle
-============================== ============ ============ ============
-partition, standard cells      6.02-6.12    0.53 (6.41)  0.46
-partition, SRAMs               12.80-12.81  0.64 (12.88) 0.64
-top, standard cells            4.23         3.30         0.52
-top, SRAMs                     5.11         5.10         0.26
-engine, standard cells         28.51        11.28        2.35
-engine, SRAMs                  56.34        19.91        2.84
-engine, total                  84.85        31.19        5.18
-release 1.1, engine total      131.44       45.58        5.28
-============================== ============ ============ ============
+============================== ============= ============= ============= ============= ======= =======
+Level                          Full,         Full,         Partial,      Partial,      Idle,   Idle,
+                               900 MHz       1 GHz         900 MHz       1 GHz         900 MHz 1 GHz
+============================== ============= ============= ============= ============= ======= =======
+partition, standard cells      5.98-6.06     6.62-6.68     0.57 (6.37)   0.58 (7.05)   0.50    0.50
+partition, SRAMs               12.80-12.81   14.16-14.17   0.64 (12.86)  0.64 (14.23)  0.64    0.64
+top, standard cells            4.00          4.38          3.15          3.46          0.50    0.52
+top, SRAMs                     5.11          5.65          5.10          5.64          0.26    0.26
+engine, standard cells         28.07         31.00         11.22         12.24         2.50    2.54
+engine, SRAMs                  56.32         62.31         19.90         21.81         2.84    2.84
+engine, total                  84.39         93.32         31.11         34.05         5.34    5.38
+============================== ============= ============= ============= ============= ======= =======
 
-All figures are in mW at SS.
-In the partial run only ``u_partition_2`` is busy, and its figure is given in parentheses beside the idle copies'.
-Idle power is mostly leakage.
-A busy partition's standard cells take 6.0 to 6.4 mW against 15.9 to 16.6 mW in release 1.1, and the top's 4.23 mW
-against 8.88 mW.
+Power under load scales with the clock, about 1.10 times from 900 MHz to 1 GHz, while idle power, mostly leakage,
+stays nearly where it is.
 In the partial run the top's own root gate stays open for the whole window, because the feed keeps arriving at 375
 updates per 1,000 cycles.
 The SRAM power rests on the typical-only views of the macros and is not part of either ratio.
+No TT run was made for release 1.3.
 
 Sign-off's power beside the project's
 -------------------------------------
 
-============================================= ============== ==============================================
-Full load at SS                               Engine         Partition
-============================================= ============== ==============================================
-sign-off (run 55)                             158.21 mW      35.45 mW (6.46 standard cells + 29.00 SRAMs)
-``make power`` (run 55)                       84.85 mW       18.83 mW (one copy, 6.02 + 12.81)
-============================================= ============== ==============================================
+================================ ========================= ==================================================
+Full load at SS                  Engine                    Partition
+================================ ========================= ==================================================
+sign-off, 900 MHz                158.17 mW (run 68)        35.49 mW (6.51 standard cells + 28.98 SRAMs, run 65)
+``make power``, 900 MHz (run 68) 84.39 mW                  18.78 to 18.87 mW (one copy, 5.98-6.06 + 12.80-12.81)
+sign-off, 1 GHz                  175.42 mW (run 65)        39.37 mW (7.22 standard cells + 32.15 SRAMs, run 65)
+``make power``, 1 GHz (run 68)   93.32 mW                  20.79 to 20.85 mW (one copy, 6.62-6.68 + 14.16-14.17)
+================================ ========================= ==================================================
 
-Both take the same window of the workload run (4,428 to 8,877 ns) and the same activity.
-In the top the standard cells agree, 4.25 mW from sign-off (clock, sequential and combinational power of the
-engine's own cells) against 4.23 mW.
-In the partition sign-off gives 6.46 mW against 6.02 to 6.12 mW for each copy from ``make power``, 5% to 7% more,
-where release 1.1's layouts agreed within 0.3%, and this gap was not traced.
+Both take the same window of the workload run and the same activity.
+In the top the standard cells nearly agree: the sign-off gives the engine's own cells 4.06 mW at 900 MHz and
+4.45 mW at 1 GHz, against 4.00 and 4.38 mW.
+In the partition the sign-off gives 7% to 9% more standard-cell power than ``make power`` at both grades, against
+5% to 7% in release 1.2, and this gap was not traced.
 Most of the difference is in the SRAMs.
-Their Liberty power differs by 1.5% in the partition (13.00 mW against 12.80 to 12.81 mW), a gap whose cause was not
-traced either, and sign-off adds to every SRAM's Liberty power the full-access power that the specification gives
-for the drop analysis, 3.5 mW for each 256x128 and 2 mW for each 256x64 macro: 16 mW in a partition and 71 mW in
-the engine.
+Their Liberty power differs by 1.4% in the partition, and the sign-off adds to every SRAM's Liberty power the
+full-access power that the specification gives for the drop analysis: 3.5 mW for each 256x128 and 2 mW for each
+256x64 macro at 900 MHz, scaled with the clock to 3.89 and 2.23 mW at 1 GHz, which is 16 and 17.8 mW in a partition
+and 71 and 78.9 mW in the engine.
 The project's figure is the Liberty power at the simulated accesses alone.
-The engine's sign-off figure counts each partition at its own run's power, so it is the one to budget a supply for,
+The engine's sign-off figure counts each partition at its own grade's run, so it is the one to budget a supply for,
 and the drop of both levels was measured at it.
 
-Up to run 27 the sign-off averaged the workload run from its start to its end (10,134 ns), reset, fill and drain
-included, and gave 40.36 mW for the partition and 180.7 mW for the engine.
-Both levels now take the bench's window, as ``make power`` does.
+In run 65 the 900 MHz engine configuration named no partition report, took the 1 GHz partition's run and counted
+each partition at 39.37 mW, which gave 173.71 mW.
+With the 900 MHz partition's report named, run 68 signed it off again at 158.17 mW, and that is the figure above.
 
 SRAM enables
 ------------
@@ -96,6 +103,7 @@ The requests and the RTL's chip enable (the macro's ``ce_in``) are counted on th
 the final netlists in the gate-level workload run by a monitor bound to every macro.
 Both count at each edge of the SRAM's own clock from the bench's cycle 8, once the reset synchronisers have cleared
 the random power-up state.
+The counts at 900 MHz (run 68) are those of release 1.2, because every register loads in the same cycles as before:
 
 =========================== ================ ================ ================ ========================
 SRAM                        Enabled cycles   Reads            Writes           Enabled without access
@@ -106,27 +114,60 @@ SRAM                        Enabled cycles   Reads            Writes           E
 16 bank SRAMs               2,223 to 2,417   1,153 to 1,262   1,060 to 1,155   0
 =========================== ================ ================ ================ ========================
 
-Every SRAM was enabled in the RTL only in cycles with an access, and its enables and writes at the netlist's macro
-pins equal its accesses and writes in the RTL, for all 22 (run 55).
-The counts are those of release 1.1, because every register loads in the same cycles as before.
+At 1 GHz the counts differ a little (4,214 and 4,130 cycles for the
+top-of-book SRAMs, 3,338 to 3,380 for the headers and 2,253 to 2,462 for the banks).
+At both grades every SRAM was enabled in the RTL only in cycles with an access, and its enables and writes at the
+netlist's macro pins equal its accesses and writes in the RTL, for all 22 (run 68).
 
 Vt mix and floorplan
 --------------------
 
-The counts leave out tap, fill and decap cells and take every other cell of each level's final DEF (run 55), the
-spare cells included (640 in the partition and 320 in the top, all RVT).
+The counts leave out tap, fill and decap cells and take every other cell of each level's final DEF, the spare cells
+included (640 in the partition and 320 in the top).
+Both grades share the layouts, so the figures hold at both (run 68, against run 55 for release 1.2):
 
-============== ======== =============== =============== ============
-Level          Cells    RVT             LVT             SLVT
-============== ======== =============== =============== ============
-obe_partition  47,469   36,388 (76.7%)  10,330 (21.8%)  751 (1.6%)
-obe_engine top 24,315   17,229 (70.9%)  6,431 (26.4%)   655 (2.7%)
-============== ======== =============== =============== ============
+============================ ======== =============== =============== ============
+Level                        Cells    RVT             LVT             SLVT
+============================ ======== =============== =============== ============
+obe_partition                47,316   34,322 (72.5%)  11,712 (24.8%)  1,282 (2.7%)
+obe_engine top               23,623   16,553 (70.1%)  6,406 (27.1%)   664 (2.8%)
+obe_partition, release 1.2   47,469   36,388 (76.7%)  10,330 (21.8%)  751 (1.6%)
+obe_engine top, release 1.2  24,315   17,229 (70.9%)  6,431 (26.4%)   655 (2.7%)
+============================ ======== =============== =============== ============
 
-The partition's utilisation is 60.8% after routing: 7,344.2 um2 of cells (taps included, fill and decap left out)
-and 6,320.2 um2 of SRAMs in a core of 22,475.9 um2, against 57.6% in release 1.1's core of 24,675.5 um2.
-Both channels of the engine are 9.72 um wide, against 12 um, and the spine between the west and east partitions is
-36.02 um; the top-of-book SRAMs stand 2.16 and 2.18 um from the nearest partition edge.
+The layouts closed at 1.0 ns carry more LVT and SLVT cells in the partition, well under the limit of 25% SLVT.
+The partition's utilisation is 60.6% after routing: 7,309.9 um2 of cells (taps included, fill and decap left out)
+and 6,320.2 um2 of SRAMs in a core of 22,475.9 um2, against 60.8% in release 1.2.
+Both channels of the engine are 9.72 um wide and the spine between the west and east partitions is 36.02 um, as in
+release 1.2, and the top-of-book SRAMs stand 2.16 and 2.18 um from the nearest partition edge.
+
+Against release 1.2
+-------------------
+
+At 900 MHz, on the same outlines and RTL:
+
+================================== ================= =================
+Figure at SS, 900 MHz              Release 1.2       Release 1.3
+                                   (run 55)          (runs 65 and 68)
+================================== ================= =================
+standard cells, full load          28.51 mW          28.07 mW
+standard cells, partial load       11.28 mW          11.22 mW
+standard cells, idle               2.35 mW           2.50 mW
+idle / full load                   8.23%             8.91%
+partial / full load                39.57%            39.96%
+SRAMs, full load                   56.34 mW          56.32 mW
+engine total, full load            84.85 mW          84.39 mW
+sign-off, partition                35.45 mW          35.49 mW
+sign-off, engine                   158.21 mW         158.17 mW
+SLVT share, partition              1.6%              2.7%
+partition utilisation              60.8%             60.6%
+================================== ================= =================
+
+Release 1.2's figures read the flow's extraction, which gave the partition 8.6% more capacitance than the
+sign-off's (run 60), and release 1.3's read the sign-off's, so the columns differ in extraction as well as layout.
+Full and partial load move by under 2%.
+Idle power rises by 0.15 mW, about 0.04 mW in each partition, and with it the idle ratio, while the partition's LVT
+and SLVT cells rise from 23.4% to 27.5% of its cells.
 
 Planted faults
 --------------
@@ -153,30 +194,6 @@ planted fault passed and the limit was lowered to 1%.
 The split by level fails unless every cell is read back and the levels add up to the total within 0.1%; both guards
 were seen to fail on a cell report cut in half.
 
-Release 1.3
------------
-
-Release 1.3 signs off the same 1.0 ns layouts at 900 MHz and at 1 GHz, and ``make power`` runs once for each grade
-on the sign-off's extraction (run 68), at SS:
-
-=============================== =============== =============== ===============
-Figure                          Release 1.2     1.3, 900 MHz    1.3, 1 GHz
-=============================== =============== =============== ===============
-standard cells at full load     28.51 mW        28.07 mW        31.00 mW
-partial load                    39.57%          39.96%          39.48%
-idle                            8.23%           8.91%           8.19%
-SRAMs at full load              \-              56.32 mW        62.31 mW
-partition (sign-off)            35.45 mW        35.49 mW        39.37 mW
-engine (sign-off)               158.21 mW       158.17 mW       175.42 mW
-SLVT, partition and top         1.58%, 2.69%    2.71%, 2.81%    same layouts
-=============================== =============== =============== ===============
-
-Release 1.2's standard-cell figures read the flow's extraction, and release 1.3's the sign-off's.
-Leakage does not scale with the clock, so the idle share is highest at 900 MHz.
-No SRAM is enabled without an access at either grade, the partition's routed utilisation is 60.6% and both channels
-are 9.72 um.
-``make power-tt`` and ``make power-negative`` were not run on release 1.3's layouts.
-
 Unannotated drivers
 -------------------
 
@@ -200,15 +217,16 @@ The spare cells' inputs are tied and never switch, and the unread bank bits load
 drivers change no power figure and no ratio.
 With the sign-off's extraction, which power now reads, the count is 3,073: the same drivers and the four unread
 feed input bits (``feed_tdata[127:124]``), which are ports.
+On release 1.3's layouts it is 3,072 at both grades (run 68), and that count was not sorted by kind.
 
 Open
 ----
 
-At TT (``make power-tt`` on run 55's layouts, run 59) the standard cells draw 33.43 mW at full load, 11.98 mW with
-one partition busy and 0.83 mW idle, and the SRAMs 56.34, 19.91 and 2.84 mW.
-Release 1.1's standard cells drew 90.85, 29.66 and 0.84 mW at TT (run 45).
-``make power-negative`` fails on every planted fault (ratios, limits, a missing run, SRAM enables, SRAM pins and the
-Vt mix, run 59).
+No TT run was made for release 1.3, so release 1.2's remain the last TT figures: at TT (``make power-tt`` on run 55's
+layouts, run 59) the standard cells drew 33.43 mW at full load, 11.98 mW with one partition busy and 0.83 mW idle,
+and the SRAMs 56.34, 19.91 and 2.84 mW.
+``make power-negative`` is not part of ``make signoff``, so runs 65 and 68 did not plant the faults, and its last run,
+on release 1.2's layouts (run 59), failed on every planted fault.
 The gate-level runs have no delays, so glitches are not counted and combinational power is low by their share.
 They start from random sequential tables with one seed, and only the three power runs of the bench were run on the
 netlists.

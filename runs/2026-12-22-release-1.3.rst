@@ -27,6 +27,13 @@ every worst slack and comparison.
 Run 66 is the spare ECO test and run 67 the walk context bench and its mutant draw (*Glaucous-OBE design review*,
 K3 and K4).
 Run 69 gives SIGNOFF PASS for all four configurations with ``--release``, and builds and checks the hand-off views.
+Once the builds of runs 65 to 70 had been lost with the machine's cache, run 71 ran ``make signoff`` again in a new
+clone of commit 44e9805 with an empty build folder.
+The flow rebuilt both layouts, all four configurations gave SIGNOFF PASS, every own check passed at both grades, and
+every figure in ``runs/signoff.csv`` and in the power, drop, port skew, Vt mix and flat timing reports came out as in
+runs 65 and 68.
+Run 72 is ``bash .ci/run`` in another clone with an empty HOME (18 passed, 0 failed).
+The hand-off was not built again after run 69.
 
 Before and after
 ----------------

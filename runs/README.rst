@@ -211,4 +211,8 @@ Run  Commit   Result
               from the sign-off, every planted fault failing (sign-off of release 1.3)
 70   a5d631f  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside runs 68 and 69: 18 passed, 0 failed,
               39 min
+71   44e9805  ``make signoff`` in a fresh clone with an empty build, the earlier builds being lost: all four
+              configurations SIGNOFF PASS and every own check passes at both grades, with the figures of runs 65 and 68
+              to the last digit of ``runs/signoff.csv`` and of the power, drop, skew and flat timing reports (release 1.3)
+72   44e9805  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside run 71: 18 passed, 0 failed
 ==== ======== =========================================================================================================

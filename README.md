@@ -26,6 +26,7 @@ judged the top's port paths against a reference that a flat netlist moves; both 
 Run 68, in the same checkout and build at a5d631f, signs off `obe_engine` again (SIGNOFF PASS) and passes every
 check of the project's own at both grades, the 1 GHz flat timing's summary once fe49ff7 had mended its shell line.
 Run 69 gives SIGNOFF PASS for all four configurations with `--release` and builds and checks the hand-off views.
+Run 71 repeats `make signoff` from a clean checkout of 44e9805 into an empty build and gives the same figures.
 The figures' commit is fe49ff7; the commits after it change only documents, records and `runs/signoff.csv`, which
 runs 65 and 68 wrote, and the release commit is cb96a74.
 The table gives the targets at SS and the figures of runs 65 and 68.

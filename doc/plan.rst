@@ -597,6 +597,104 @@ vias may differ.
 the base layers, and two bad flop changes on the engine, which the stage must refuse.
 The released layouts carry no such change.
 
+Top-of-book engine tag
+----------------------
+
+The chip merges the top-of-book streams of its 16 engines onto one input of the trigger block, so release 1.4 puts
+the engine's number, ``ring_in_engine_number[3:0]``, in bits [110:107] of every top-of-book beat.
+Bits [127:111] stay 0, and every other field, port, latency and rate is that of release 1.3.
+The change is a metal-only ECO of release 1.3's routed engine on its spare cells, and the partition does not change.
+``rtl/`` keeps release 1.3's design, and the RTL, bench and reference model changes are patches in ``eco/``, which
+``make eco-sources`` applies to a copy in ``build/eco/src``.
+
+In the patched RTL, ``tob_tx`` holds the number in a 4-bit register, ``engine_tag``, on the clock of its output
+register, with no reset and no enable, and drives ``tob_tdata`` as ``{17'b0, engine_tag, out_data}``.
+The register loads the number at every edge of the top's root-gated clock.
+The number is static while the core clock runs, so the register never changes once loaded, and ``tob_tdata`` keeps
+its value while a beat waits on ``tob_tready`` exactly as before.
+
+The tag's value in the first beat after each kind of start is as follows:
+
+===================== ============================================================================================
+Start                 First beat
+===================== ============================================================================================
+core reset alone      ``reset_active`` keeps the root gate open during the reset and one cycle past it, so the tag
+                      register holds the number before the release, and the first beat carries it
+ring reset alone      the core clock and the tag register are untouched, so every beat carries the number
+power-up, gate closed the tag register is unknown until the root gate opens; the chip applies ``rst_n`` after
+                      power-up, which opens the gate, and no beat can leave before the gate has opened for the
+                      output register on the same clock, so no beat carries an unknown tag
+===================== ============================================================================================
+
+The number enters the core clock domain with no synchroniser.
+This is a static crossing: the chip ties the number, and ``constraints/obe_engine_eco.func.sdc`` and
+``.shift.sdc`` add a false path from ``ring_in_engine_number`` to ``clk`` on top of release 1.3's constraints, which
+would otherwise bound it by the 1 ns ring-to-core maximum delay after the ring inputs' 5 ns budget.
+The patched bench asserts that the number never changes while the core runs out of reset, and the sign-off's
+crossing check takes it under the ``static`` scheme with that reason.
+
+Spares
+~~~~~~
+
+Each bit uses the flop of one spare group, named as a register in ``eco/obe_engine_tob_tag.txt``.
+The flop has only an inverted output, so the group's inverter restores the polarity.
+The output registers sit in the horizontal channel at x = 181 to 198 um and the top-of-book pins on the east edge at
+y = 194 um, behind the buffer of each port.
+Only group 22 lies east of the registers, so the other three bits use the nearest groups in the channel, about 150 um
+from the port buffers, and each of those adds the group's buffer to drive the long wire.
+The release 1.3 cells of the four bits stay in place: the port buffers ``_21759_`` to ``_21762_`` take the tag in
+place of the tie net that drove them.
+
+=== ===== =============== ====================== ======================================================== ===========
+Bit Port  Group (x, y um) Cells                  Clock leaf (register whose clock pin it takes)           Output wire
+=== ===== =============== ====================== ======================================================== ===========
+0   [107] 22 (205, 192)   flop, inverter         ``clknet_leaf_50`` (``u_tob_tx.out_data[103]``)          81.3 um
+1   [108] 16 (129, 194)   flop, inverter, buffer ``clknet_leaf_17`` (``u_dispatch.disp_valid[1]``)        156.0 um
+2   [109] 18 (138, 201)   flop, inverter, buffer ``clknet_leaf_59`` (``u_tob_store.compare_result[130]``) 152.5 um
+3   [110] 14 (127, 200)   flop, inverter, buffer ``clknet_leaf_20`` (``u_merge.in_data[218]``)            162.2 um
+=== ===== =============== ====================== ======================================================== ===========
+
+Eleven spares are used and 309 of the engine's 320 are left.
+Each flop's data pin is on the net of its engine number port buffer at the south edge, 202 to 262 um away, which is
+not timed.
+
+Every flop joins the leaf of the root-gated clock nearest to it, behind no leaf gate.
+The tag registers drive ports, so they must be clocked at the level's mean arrival, as every port register is.
+A leaf behind a leaf gate would load only when its group loads, and the free-running branch clocks its registers
+near the root, 400 ps ahead of the mean.
+At SS on the ECO's extraction the four flops are clocked at 621.4 to 632.3 ps against the mean of 628.5 ps, so the
+port-register skew limit (5% of the period) holds.
+
+In scan shift the used flops keep their scan enable and scan input on the group's tie, so they load the number at
+every shift edge, as in capture, and they are on no chain.
+The chains, their lengths and the scan shift bench are unchanged, and the eleven cells of the tag are not tested by
+scan, which is listed as a weakness.
+
+Timing
+~~~~~~
+
+The tag paths are register to port, with the output budget of 500 ps from the mean clock arrival.
+On the ECO's extraction, with the flow's timer at SS for setup and FF for hold:
+
+===== ============= =============== =========
+Port  Setup, 1.0 ns Setup, 1.111 ns Hold
+===== ============= =============== =========
+[107] +181.7 ps     +292.7 ps       +86.3 ps
+[108] +142.9 ps     +253.9 ps       +96.6 ps
+[109] +161.0 ps     +272.0 ps       +100.3 ps
+[110] +143.9 ps     +254.9 ps       +100.2 ps
+===== ============= =============== =========
+
+The largest slew on the new nets is 195 ps at the far buffers, against the library's 320 ps.
+Two earlier choices missed (*Engine tag ECO*): the groups' inverters alone drove the 150 um wires at 342 to 378 ps of
+slew, and group 22's AND-OR as a repeater cost bit 2 its setup (-1.9 ps at 1.0 ns).
+The worst setup and hold of the level do not move by more than 0.3 ps.
+
+The change file names release 1.3's synthesised cells (``_21759_``) and registers, which ``make`` rebuilds with the
+same names from the same sources, and the stage stops on a name it cannot find.
+The ECO's hand-off netlist has the four flops driving ``tob_tdata[110:107]`` through their inverters and buffers, and
+its Liberty gives those outputs a ``clk`` arc as for the other top-of-book bits, where release 1.3's had none.
+
 Power grid and IR
 -----------------
 

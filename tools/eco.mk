@@ -5,7 +5,6 @@ RTL_FILES_obe_engine_eco = $(if $(wildcard $(ECO_DESIGN_JSON)),$(patsubst build/
   $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))))
 LEVEL_TOP_obe_engine_eco := obe_engine
 SYNTH_BLACKBOXES_obe_engine_eco := obe_partition
-SYNTH_SDC_obe_engine_eco := constraints/obe_engine_eco.func.sdc
 ECO_SYNTH := $(BUILD)/obe_engine_eco
 
 .PHONY: synth-obe_engine_eco equiv-obe_engine_eco

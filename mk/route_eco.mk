@@ -2,8 +2,8 @@
 
 ECO_ENGINE := $(BUILD)/obe_engine_eco
 ECO_CHANGE ?= eco/obe_engine_tob_tag.txt
-ECO_ENGINE_SDC := constraints/obe_engine_eco.func.sdc
-ECO_ENGINE_SDCS := $(ECO_ENGINE_SDC) $(ENGINE_SDC)
+ECO_ENGINE_SDC := $(ENGINE_SDC)
+ECO_ENGINE_SDCS := $(ENGINE_SDC)
 ECO_ENGINE_STAGES := $(addprefix $(ECO_ENGINE)/,6_1_eco.odb 6_final.odb)
 $(ECO_ENGINE_STAGES): THREADS := $(ROUTE_THREADS)
 
@@ -11,18 +11,28 @@ ECO_ENGINE_ENV = TOP_LAYER=$(ENGINE_TOP_LAYER) SDC=$(ECO_ENGINE_SDC) EXTRA_LEFS=
   LIBS_SS="$(LIBS_SS) $(ABSTRACT)/obe_partition_SS.lib" LIBS_FF="$(LIBS_FF) $(ABSTRACT)/obe_partition_FF.lib" \
   FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES)
 
-.PHONY: eco-obe_engine final-obe_engine_eco abstract-obe_engine_eco
+# Port buffers that the change takes off their tie, each with the port it drives
+ECO_PORT_BUFFERS := _21759_=tob_tdata[107] _21760_=tob_tdata[108] _21761_=tob_tdata[109] _21762_=tob_tdata[110]
+
+.PHONY: eco-obe_engine final-obe_engine_eco abstract-obe_engine_eco eco-start-check-negative
 eco-obe_engine: $(ECO_ENGINE)/6_1_eco.odb
 final-obe_engine_eco: $(ECO_ENGINE)/6_final.gds
 
 # Wire the spares of the change on the routed engine and route only the touched nets
-$(ECO_ENGINE)/6_1_eco.odb: $(call sums,$(ENGINE)/6_final.odb $(ENGINE)/6_final.def $(ECO_CHANGE) $(ECO_ENGINE_SDCS) \
-    flow/eco_spare.tcl $(ENGINE_ROUTE_COMMON))
+$(ECO_ENGINE)/6_1_eco.odb: $(call sums,$(ENGINE)/6_final.odb $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ECO_CHANGE) \
+    $(ECO_ENGINE_SDCS) flow/eco_spare.tcl scripts/check_eco_start.py $(ENGINE_ROUTE_COMMON))
 	@mkdir -p $(ECO_ENGINE)/logs
+	$(PYTHON) scripts/check_eco_start.py $(ENGINE)/6_final.v $(ECO_PORT_BUFFERS)
 	IN=$(ENGINE)/6_final OUT=$(basename $@) CHANGE=$(ECO_CHANGE) REPORTS=$(ECO_ENGINE)/reports $(ECO_ENGINE_ENV) \
 	  $(call pnr_run,flow/eco_spare.tcl,$(ECO_ENGINE)/logs/6_1_eco.log) > /dev/null \
 	  || { grep -E '^(eco|Error)' $(ECO_ENGINE)/logs/6_1_eco.log | tail -5; echo "eco: the ECO stage failed"; exit 1; }
 	@grep "^eco: " $(ECO_ENGINE)/logs/6_1_eco.log
+
+# The ECO's own netlist no longer has those buffers on their tie, so the check must fail on it
+eco-start-check-negative: $(ECO_ENGINE)/6_final.v
+	@if $(PYTHON) scripts/check_eco_start.py $(ECO_ENGINE)/6_final.v $(ECO_PORT_BUFFERS); then \
+	  echo "eco-start-check-negative: the check passed the ECO's netlist"; exit 1; fi
+	@echo "eco-start-check-negative: the check failed the ECO's netlist, as it must"
 
 $(ECO_ENGINE)/6_1_eco.def $(ECO_ENGINE)/6_1_eco.v $(ECO_ENGINE)/6_1_eco.spef: $(ECO_ENGINE)/6_1_eco.odb ;
 

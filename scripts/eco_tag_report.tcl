@@ -58,6 +58,43 @@ foreach name $spares {
   }
 }
 
+# Slew at every input pin on the spares' nets, which includes the untimed data pins of the flops
+foreach name $spares {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_*_tie_net [$net getName]]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        puts [format "tag: slew at %s %.1f ps (SS)" [get_full_name $pin] [get_property $pin slew_max]]
+      }
+    }
+  }
+}
+
+# Paths into every used flop: the port into the ring-clock flops, and the ring-to-core bound into the tag flops
+foreach name $spares {
+  if {![string match *_flop $name]} {
+    continue
+  }
+  foreach {corner side} {SS max FF min} {
+    with_output_to_variable text {
+      report_checks -scene $corner -path_delay $side -to [get_pins $name/D] -digits 1
+    }
+    puts $text
+    if {[regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+      regexp {Startpoint: (\S+)} $text -> start
+      puts "tag: $name/D $corner $side slack $slack ps from $start"
+    } elseif {$side eq "min" && [regexp {No paths found} $text]} {
+      puts "tag: $name/D $corner $side no hold check (clocks asynchronous)"
+    } else {
+      error "tag: no $side path to $name/D at $corner"
+    }
+  }
+}
+
 # Tag paths to the top-of-book port, setup at SS and hold at FF
 foreach bit {107 108 109 110} {
   set port [get_ports "tob_tdata\[$bit\]"]

@@ -5,6 +5,10 @@ Glaucous-OBE keeps the price-level books of 512 option series and reports every 
 This guide gives what you see at the ports of ``obe_engine`` and of the book partition ``obe_partition``, the word
 formats on each link, the register ring and its register map, what each reset does, and the outcome wherever two
 requests can meet on one resource.
+This guide describes release 1.4, whose engine tags every top-of-book beat with its number.
+``rtl/`` holds release 1.3's design, and release 1.4 is that design with the patches in ``eco/`` applied
+(``make eco-sources`` writes the patched copy to ``build/eco/src``); the hand-off netlist of the engine is the ECO'd
+one.
 Bit 0 is the least significant bit of every field.
 All core-side ports are sampled and driven on the rising edge of ``clk`` and all ring ports on the rising edge of
 ``ring_clk``.
@@ -105,8 +109,17 @@ Bits          Field     Meaning
 [104:96]      series    series index
 [105]         side      0 bid, 1 ask
 [106]         empty     1 when the side has no level
-[127:107]     unused    driven 0
+[110:107]     engine    the engine's number, ``ring_in_engine_number``
+[127:111]     unused    driven 0
 ============= ========= ===========================================================
+
+The engine field lets the chip merge the streams of several engines onto one receiver.
+It holds the number that the engine takes from ``ring_in_engine_number`` at every ``ring_clk`` edge and then at every
+edge of its core clock, a reset included.
+The first beat after a core reset alone, and every beat across a ring reset alone, carry the tied number.
+The number must be static while the core clock runs: change it only while both ``rst_n`` and ``ring_rst_n`` are low
+(section Register ring).
+Release 1.3 drives bits [110:107] as 0.
 
 Results and suppression
 -----------------------
@@ -219,8 +232,9 @@ Each engine takes its number on the chain from ``ring_in_engine_number``, which 
 to 15.
 Give every engine of a chain a number of its own.
 The number is compared with each frame in every ring cycle and is not held in a register.
-Change it only while ``ring_rst_n`` is low: a change while the ring runs can make one request be answered by two
-engines or by none.
+Change it only while both ``ring_rst_n`` and ``rst_n`` are low: a change while the ring runs can make one request
+be answered by two engines or by none, and a change while the core runs can change the engine field of a waiting
+top-of-book beat.
 A number that two engines share, or that no engine has, shows as requests for it that come back unanswered, since
 the first engine with the number answers and every later one passes the response.
 

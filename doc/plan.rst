@@ -230,8 +230,9 @@ engine stays five ring cycles for every frame and frames keep their order and sp
 
 The ring reset drops a frame by clearing the nodes' valid registers, as before; the side registers have no reset,
 because they matter only beside a valid frame.
-The engine number is compared in every ring cycle and not registered, so the chip may change it only while the
-ring is in reset.
+The engine number is compared in every ring cycle and not registered, and release 1.4 also registers it on the
+core clock (section Top-of-book engine tag), so the chip may change it only while both ``ring_rst_n`` and ``rst_n``
+are asserted.
 The 25 side registers are scan flops on chain 13, the top's ring-clock chain, which grows from 96 to 121 flops.
 
 Latency
@@ -607,68 +608,92 @@ The change is a metal-only ECO of release 1.3's routed engine on its spare cells
 ``rtl/`` keeps release 1.3's design, and the RTL, bench and reference model changes are patches in ``eco/``, which
 ``make eco-sources`` applies to a copy in ``build/eco/src``.
 
-In the patched RTL, ``tob_tx`` holds the number in a 4-bit register, ``engine_tag``, on the clock of its output
-register, with no reset and no enable, and drives ``tob_tdata`` as ``{17'b0, engine_tag, out_data}``.
-The register loads the number at every edge of the top's root-gated clock.
-The number is static while the core clock runs, so the register never changes once loaded, and ``tob_tdata`` keeps
-its value while a beat waits on ``tob_tready`` exactly as before.
+In the patched RTL the top takes the number into a 4-bit register on ``ring_clk``, ``engine_number_ring``, and
+``tob_tx`` holds it in a second 4-bit register, ``engine_tag``, on the clock of its output register.
+Neither has a reset or an enable, and ``tob_tx`` drives ``tob_tdata`` as ``{17'b0, engine_tag, out_data}``.
+The first register loads at every ring clock edge, and the second at every edge of the top's root-gated clock.
+The number is static while the core clock runs, so the tag never changes once loaded, and ``tob_tdata`` keeps its
+value while a beat waits on ``tob_tready`` exactly as before.
 
 The tag's value in the first beat after each kind of start is as follows:
 
 ===================== ============================================================================================
 Start                 First beat
 ===================== ============================================================================================
-core reset alone      ``reset_active`` keeps the root gate open during the reset and one cycle past it, so the tag
-                      register holds the number before the release, and the first beat carries it
-ring reset alone      the core clock and the tag register are untouched, so every beat carries the number
-power-up, gate closed the tag register is unknown until the root gate opens; the chip applies ``rst_n`` after
-                      power-up, which opens the gate, and no beat can leave before the gate has opened for the
-                      output register on the same clock, so no beat carries an unknown tag
+core reset alone      the ring register is untouched, and ``reset_active`` keeps the root gate open during the
+                      reset and one cycle past it, so the tag register holds the number before the release and the
+                      first beat carries it
+ring reset alone      the ring register keeps reloading the tied number and the core side is untouched, so every
+                      beat carries the number
+power-up, gate closed both registers are unknown until their clocks run; the chip applies ``rst_n`` after power-up,
+                      which opens the root gate, and the top clears its 512 rows before it takes a beat, so the ring
+                      register has seen many ring edges and the tag register many core edges before the first beat
 ===================== ============================================================================================
 
-The number enters the core clock domain with no synchroniser.
-This is a static crossing: the chip ties the number, and ``constraints/obe_engine_eco.func.sdc`` and
-``.shift.sdc`` add a false path from ``ring_in_engine_number`` to ``clk`` on top of release 1.3's constraints, which
-would otherwise bound it by the 1 ns ring-to-core maximum delay after the ring inputs' 5 ns budget.
-The patched bench asserts that the number never changes while the core runs out of reset, and the sign-off's
-crossing check takes it under the ``static`` scheme with that reason.
+The number crosses into the core clock domain from the ring register, with no synchroniser.
+This is a static crossing: the chip ties the number and may change it only while both ``rst_n`` and
+``ring_rst_n`` are asserted.
+A change while the core runs would reach the four tag flops at different edges and could change a beat that waits
+on ``tob_tready``, and a change during a core reset alone would break the ring's compare, so both resets are needed.
+The crossing runs from a ring-clock register, so release 1.3's constraints already bound it by the 1 ns ring-to-core
+maximum delay, and the ECO needs no constraint of its own.
+Taking the port straight into the core flops would have needed a false path, because a 1 ns bound cannot be met
+after the ring inputs' 5 ns budget, and the sign-off wants every crossing bounded (*Engine tag ECO*).
+The patched bench asserts that the number never changes while either reset is released, and the sign-off's crossing
+check takes the four ring registers under the ``static`` scheme with that reason.
 
 Spares
 ~~~~~~
 
-Each bit uses the flop of one spare group, named as a register in ``eco/obe_engine_tob_tag.txt``.
-The flop has only an inverted output, so the group's inverter restores the polarity.
+Each bit uses two spare groups, named as registers in ``eco/obe_engine_tob_tag.txt``, one near the engine number's
+port buffers at the south edge and one in the channel near the top-of-book output.
+A spare flop has only an inverted output, so each group's inverter restores the polarity.
+In the ring group the port reaches the flop through the group's two NOR gates, each with B left tied low, because the
+ports' hold budget of 0 ps left the flops nearest the port 9 ps short; the group's buffer drives the 100 to 166 um to
+the tag flop.
 The output registers sit in the horizontal channel at x = 181 to 198 um and the top-of-book pins on the east edge at
 y = 194 um, behind the buffer of each port.
-Only group 22 lies east of the registers, so the other three bits use the nearest groups in the channel, about 150 um
-from the port buffers, and each of those adds the group's buffer to drive the long wire.
+Only group 22 lies east of the registers, so the other three tag flops use the nearest groups in the channel, about
+150 um from the port buffers, and each of those adds the group's buffer to drive the long wire.
 The release 1.3 cells of the four bits stay in place: the port buffers ``_21759_`` to ``_21762_`` take the tag in
 place of the tie net that drove them.
 
-=== ===== =============== ====================== ======================================================== ===========
-Bit Port  Group (x, y um) Cells                  Clock leaf (register whose clock pin it takes)           Output wire
-=== ===== =============== ====================== ======================================================== ===========
-0   [107] 22 (205, 192)   flop, inverter         ``clknet_leaf_50`` (``u_tob_tx.out_data[103]``)          81.3 um
-1   [108] 16 (129, 194)   flop, inverter, buffer ``clknet_leaf_17`` (``u_dispatch.disp_valid[1]``)        156.0 um
-2   [109] 18 (138, 201)   flop, inverter, buffer ``clknet_leaf_59`` (``u_tob_store.compare_result[130]``) 152.5 um
-3   [110] 14 (127, 200)   flop, inverter, buffer ``clknet_leaf_20`` (``u_merge.in_data[218]``)            162.2 um
-=== ===== =============== ====================== ======================================================== ===========
+=== ===== =============== ===================================== ============== ===================================== ======
+Bit Port  Ring group (um) Ring clock leaf (register)            Tag group (um) Core clock leaf (register)            Output
+=== ===== =============== ===================================== ============== ===================================== ======
+0   [107] 4 (133, 118)    ``clknet_leaf_10_ring_clk``           22 (205, 192)  ``clknet_leaf_50``                    81 um
+                          (``u_ring_reset_sync.stage2``)                       (``u_tob_tx.out_data[103]``)
+1   [108] 3 (131, 98)     ``clknet_leaf_10_ring_clk``           16 (129, 194)  ``clknet_leaf_17``                    156 um
+                          (``u_core_reset_status_sync.stage1``)                (``u_dispatch.disp_valid[1]``)
+2   [109] 1 (130, 46)     ``clknet_leaf_14_ring_clk``           18 (138, 201)  ``clknet_leaf_59``                    153 um
+                          (``u_ring_node.scratch[24]``)                        (``u_tob_store.compare_result[130]``)
+3   [110] 0 (132, 46)     ``clknet_leaf_13_ring_clk``           14 (127, 200)  ``clknet_leaf_20``                    162 um
+                          (``u_ring_node.ring_out_data[46]``)                  (``u_merge.in_data[218]``)
+=== ===== =============== ===================================== ============== ===================================== ======
 
-Eleven spares are used and 309 of the engine's 320 are left.
-Each flop's data pin is on the net of its engine number port buffer at the south edge, 202 to 262 um away, which is
-not timed.
+Each ring group uses its flop, two NORs, inverter and buffer, and each tag group its flop and inverter, with the
+buffer in groups 16, 18 and 14: 27 spares are used and 293 of the engine's 320 are left.
+Group 2 stays free, because the spare ECO test uses it.
+Before the stage, ``scripts/check_eco_start.py`` checks in release 1.3's netlist that each of the four port buffers
+drives its port from a tie-low net, so a rebuild that named other cells ``_21759_`` to ``_21762_`` stops the ECO.
 
-Every flop joins the leaf of the root-gated clock nearest to it, behind no leaf gate.
+Every ring flop joins the ring clock leaf of the ring node's registers nearest to it, like the ring registers on the
+other ring input ports.
+Every tag flop joins the leaf of the root-gated clock nearest to it, behind no leaf gate.
 The tag registers drive ports, so they must be clocked at the level's mean arrival, as every port register is.
 A leaf behind a leaf gate would load only when its group loads, and the free-running branch clocks its registers
 near the root, 400 ps ahead of the mean.
-At SS on the ECO's extraction the four flops are clocked at 621.4 to 632.3 ps against the mean of 628.5 ps, so the
-port-register skew limit (5% of the period) holds.
+At SS on the ECO's extraction the four tag flops are clocked at 621.4 to 632.2 ps against the mean of 628.5 ps, so
+the port-register skew limit (5% of the period) holds.
 
-In scan shift the used flops keep their scan enable and scan input on the group's tie, so they load the number at
+In scan shift the used flops keep their scan enable and scan input on the group's tie, so they load their data at
 every shift edge, as in capture, and they are on no chain.
-The chains, their lengths and the scan shift bench are unchanged, and the eleven cells of the tag are not tested by
+The chains, their lengths and the scan shift bench are unchanged, and the 27 cells of the tag are not tested by
 scan, which is listed as a weakness.
+A splice into chains 12 and 13 in metal would add QN-to-SI hops that release 1.3's hold repair never saw, with no
+hold buffer left to add in the metal layers, and would change the chains that the scan checks trace from the stitch,
+so the tag stays off the chains in this release.
+A stuck tag bit still shows at the port in every beat, which the functional bench checks.
 
 Timing
 ~~~~~~
@@ -679,21 +704,32 @@ On the ECO's extraction, with the flow's timer at SS for setup and FF for hold:
 ===== ============= =============== =========
 Port  Setup, 1.0 ns Setup, 1.111 ns Hold
 ===== ============= =============== =========
-[107] +181.7 ps     +292.7 ps       +86.3 ps
-[108] +142.9 ps     +253.9 ps       +96.6 ps
-[109] +161.0 ps     +272.0 ps       +100.3 ps
-[110] +143.9 ps     +254.9 ps       +100.2 ps
+[107] +181.6 ps     +292.6 ps       +86.3 ps
+[108] +142.7 ps     +253.7 ps       +96.7 ps
+[109] +161.0 ps     +272.0 ps       +100.4 ps
+[110] +143.8 ps     +254.8 ps       +100.2 ps
 ===== ============= =============== =========
 
-The largest slew on the new nets is 195 ps at the far buffers, against the library's 320 ps.
-Two earlier choices missed (*Engine tag ECO*): the groups' inverters alone drove the 150 um wires at 342 to 378 ps of
-slew, and group 22's AND-OR as a repeater cost bit 2 its setup (-1.9 ps at 1.0 ns).
-The worst setup and hold of the level do not move by more than 0.3 ps.
+The ring-to-core paths into the tag flops meet the 1 ns bound by 706.4 ps or more, and the ports into the ring
+flops have +5.9 to +22.4 ps of hold at FF and 4.77 ns of setup to spare.
+The largest slew on the new nets is 215 ps, at the far end of a ring group's buffer, against the library's 320 ps.
+Three earlier choices missed (*Engine tag ECO*): the groups' inverters alone drove the 150 um wires at 342 to 378 ps
+of slew, group 22's AND-OR as a repeater cost bit 2 its setup (-1.9 ps at 1.0 ns), and the ports taken into the core
+flops left those crossings unbounded.
+The level's worst setup does not move by more than 0.2 ps, and its worst hold, +13.0 ps in release 1.3, is now the
+port path into a ring flop, +5.9 ps in the flow's timer.
 
 The change file names release 1.3's synthesised cells (``_21759_``) and registers, which ``make`` rebuilds with the
 same names from the same sources, and the stage stops on a name it cannot find.
-The ECO's hand-off netlist has the four flops driving ``tob_tdata[110:107]`` through their inverters and buffers, and
-its Liberty gives those outputs a ``clk`` arc as for the other top-of-book bits, where release 1.3's had none.
+
+Release 1.4 is signed off by ``signoff/obe_engine_eco.toml`` and ``signoff/obe_engine_eco_1ghz.toml``, with the
+engine's locked limits of each grade, the patched bench and RTL copies, and the partition's views as its macro.
+Their ``[frozen]`` table holds the ECO to release 1.3's ``6_final.def`` in the base layers, the pins and the outline.
+``make signoff`` builds release 1.3's engine, runs the stage on it (``build/obe_engine_eco``), and signs off the
+partition and the ECO'd engine at both grades, with the own checks on the ECO'd engine.
+The ECO's hand-off netlist has the four tag flops driving ``tob_tdata[110:107]`` through their inverters and
+buffers, and its Liberty gives those outputs a ``clk`` arc as for the other top-of-book bits, where release 1.3's had
+none, and ``ring_in_engine_number`` a setup and hold arc to ``ring_clk``, as before.
 
 Power grid and IR
 -----------------
@@ -1034,9 +1070,12 @@ scan shift              ``make scan-shift``     a pattern through every chain of
 reset in four states    ``make reset-xcheck``   no control output unknown after reset, RTL and final netlists
 ======================= ======================= ================================================================
 
-``make signoff`` builds both levels to GDS from ``rtl/``, writes their views, runs the command on the partition's two
-grades side by side and then on the engine's, with the figures recorded, and then runs these scripts, flat timing,
-power and the drop once for each grade.
+``make signoff`` builds both levels to GDS from ``rtl/``, makes release 1.4's engine from release 1.3's by the
+ECO stage, writes the views, runs the command on the partition's two grades side by side and then on the ECO'd
+engine's, with the figures recorded, and then runs these scripts on the ECO'd engine, flat timing, power and the drop
+once for each grade.
+``make eco-checks`` adds the ECO's own tests: the tag paths at both grades, the final netlist against release 1.3's
+RTL (which must differ), and the bench with two tag bits swapped (which must fail).
 ``make handoff`` gathers the GDS, LEF, Liberty for SS, TT and FF, netlist, the sign-off's SPEF and plain SDC for
 each speed grade of both levels in ``build/handoff``.
 

@@ -13,6 +13,8 @@ A review of release 1.1 gave I1 to I3, and the plan revised for release 1.2's ar
 requirements only (J1 to J10).
 A review of release 1.2 gave K1 to K5, and the plan revised for the 1 GHz grade was reviewed with the requirements
 only (K6 to K11).
+A review of release 1.3 gave L1 to L8, and the plan revised for release 1.4's engine tag was reviewed with the
+requirements only (M1 to M5).
 Bench runs are named by their ``+test`` plusarg.
 
 First review
@@ -634,6 +636,107 @@ Review of the 1 GHz grade
      - The plan said the spares stay between 1% and 2% of the logic cells, where they are 2.02% and 2.40% of them.
      - The ratio is of placed cells (1.37% and 1.33%), and the plan now says so.
      - the plan, section Spare cells
+
+Review of release 1.3 and of the engine tag
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - low
+     - Flat timing's total negative hold slack at SS was -3.5 ps from the top's port paths, which its worst slacks
+       and comparisons left out, so one report both showed and hid a violation.
+     - Flat timing takes the port budgets' reference from the register nearest the mean clock arrival at the top's
+       own registers, as the engine's sign-off does, so the top's port paths are timed flat again and compared with
+       the engine's sign-off.
+     - ``make flat-timing`` at both grades in run 81
+   * - L2
+     - low
+     - The README marked the row for 16 engines on one ring met by a chain of three.
+     - A bench of 16 engines numbered 0 to 15 on one ring, each answering only its own requests and checking its own
+       top-of-book tag, runs as an extra bench of the ECO'd engine.
+     - ``obe_ring16_tb`` in the sign-off of ``obe_engine_eco`` (run 81)
+   * - L3
+     - low
+     - The partition rate was 573 per 1,000 cycles at 1.111 ns and 563 at 1.0 ns on the same RTL and seed.
+     - The bench draws stimulus and idle filler from one generator, and the ring waits before the measured phase last
+       a fixed time in ns, so each period draws a different update stream. Over seeds 2 to 9 the rate spans 560 to
+       574 at either period. The bench is unchanged, and the figure is a single seed's.
+     - run 77
+   * - L4
+     - low
+     - A run record and two rows of the table of runs named the equivalence checker by its product name, and a log
+       excerpt carried absolute build paths.
+     - The documents speak of the equivalence checker, and the excerpt gives paths from the checkout.
+     - grep of the repository outside ``tools/`` (run 77)
+   * - L5
+     - low
+     - The sign-off gave the partition's standard cells 7% to 9% more power than ``make power``, untraced, and
+       release 1.3 had no TT or planted-fault power run.
+     - The gap lies in the read-data cone of the SRAMs: the bench's SRAM models drive their read data unknown in
+       every cycle without a chip enable, which ``make power``'s four-state activity counts as no toggle and the
+       sign-off's two-state activity as toggles. ``make power-tt`` and ``make power-negative`` were run on release
+       1.3's layouts.
+     - run 78 (*Power and drop*, section Release 1.3's power runs again)
+   * - L6
+     - low
+     - CI took 39 minutes on a shared machine, against an aim of 20.
+     - CI runs its steps in three lanes on 12 threads, and each sign-off run gets its own core count. With release
+       1.4's three steps added it took 15 min 5 s on a loaded machine, against 20 min 33 s before for the old steps.
+     - runs 79 and 80
+   * - L7
+     - low
+     - The README narrated the faults of the sign-off runs.
+     - The README keeps the design, the picture, the targets with their figures and runs, what is open, the commands
+       and the tools, and the release notes keep the story.
+     - the README of release 1.4
+   * - L8
+     - low
+     - The engine's reported worst setup at 1.0 ns was a scan input path in ``func``, which carries no function
+       there.
+     - The README and the integration notes give the worst functional path beside it, and say that the partition's
+       timing model keeps a core-clock check on its scan inputs in every mode, so the engine's sign-off times them in
+       ``func`` too.
+     - run 81
+   * - M1
+     - high
+     - The ring section let the chip change the engine number during a ring reset alone, while the tag registers on
+       the core clock would then load it at different edges and could change a beat waiting on ``tob_tready``.
+     - The number may change only while both ``rst_n`` and ``ring_rst_n`` are asserted; the plan, the interface
+       specification and the integration notes say so, and the patched bench asserts it.
+     - the patched bench in run 81
+   * - M2
+     - medium
+     - The used spare flops are on no scan chain, so 27 cells of the tag are untested by scan.
+     - No change in this release: a splice in metal adds scan hops that no hold repair has seen, with no hold buffer
+       left to add, and changes the chains that the scan checks trace. A stuck tag bit shows at the port in every
+       beat. Listed as a weakness.
+     - ``make scan-shift`` on the ECO's netlist (run 81)
+   * - M3
+     - medium
+     - The plan named no sign-off configuration for the ECO, and ``make signoff`` built only ``rtl/``.
+     - ``signoff/obe_engine_eco.toml`` and ``_1ghz.toml`` with a frozen table against release 1.3's engine, and
+       ``make signoff`` runs the stage and signs off the ECO'd engine.
+     - run 81
+   * - M4
+     - low
+     - The data nets of the tag flops were untimed and their slew not given.
+     - The tag report gives the slew at every pin on the new nets; the largest is 215 ps, under 320 ps, and the sign-
+       off's electrical check passes.
+     - ``make eco-checks`` and the sign-off (run 81)
+   * - M5
+     - low
+     - The change file names synthesised cells, which a rebuild with other names could turn into a silent wrong edit.
+     - Before the stage, a script checks in release 1.3's netlist that each named port buffer drives its port from a
+       tie-low net; it fails on the ECO'd netlist.
+     - ``make eco-start-check-negative`` (run 74), and the stage in run 81
 
 Status
 ------

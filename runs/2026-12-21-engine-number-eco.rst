@@ -40,9 +40,9 @@ Its worst path ran from ``scan_en`` into the ring node's flops, because the 25 s
 
 For the top-of-book store, the released netlist's value at read pointer 3 was sought first, to choose the RTL's
 value so that no gate would change.
-``eqcheck`` compared the released netlist with the patched RTL selecting entry 2, entry 1, entry 0 or zero at
-pointer 3; each was INCONCLUSIVE with ``u_tob_tx.read_pointer[0]`` as the suspect, so the released gates choose a
-value of their own, bit by bit, and the data registers' inputs must change.
+The equivalence checker compared the released netlist with the patched RTL selecting entry 2, entry 1, entry 0 or
+zero at pointer 3; each was INCONCLUSIVE with ``u_tob_tx.read_pointer[0]`` as the suspect, so the released gates
+choose a value of their own, bit by bit, and the data registers' inputs must change.
 
 Copying the 107 registers' input cones from the patched synthesis gave 932 new cells; only 366 of the 1,004 old cone
 cells could be swept, because the rest also feed the store, and 2,070 nets were routed again.

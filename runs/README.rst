@@ -119,11 +119,13 @@ Run  Commit   Result
 33   c9ecb79  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside run 30: 13 passed, 0 failed, 25 min
 34   0aceff7  ``bash .ci/run`` in a fresh clone of the release documents with an empty HOME: 13 passed, 0 failed,
               25 min
-35   aaba54d  ``eqcheck`` of run 30's top netlist against the top RTL with ``tob_tx`` selecting entry 2, 1, 0 or zero
-              at read pointer 3: INCONCLUSIVE each, so the released gates choose a value of their own (engine number ECO)
+35   aaba54d  the equivalence checker on run 30's top netlist against the top RTL with ``tob_tx`` selecting entry 2,
+              1, 0 or zero at read pointer 3: INCONCLUSIVE each, so the released gates choose a value of their own
+              (engine number ECO)
 36   582b0b1  the ECO stage on run 30's routed top, in five attempts: 2 pins off track, a loaded scan enable leaf,
               5,536 router violations with copied cones, -309.5 ps before the setup round, then +43.3 ps and +13.5 ps
-              with 0 violations; ``eqcheck`` proves its final netlist equal to the patched RTL (engine number ECO)
+              with 0 violations; the equivalence checker proves its final netlist equal to the patched RTL
+              (engine number ECO)
 37   582b0b1  on run 36's layout: the command's frozen, rtl, equiv, crossings, slack, electrical, clocks, placement,
               routing, macros, structure, corners, parasitics, sdc, constrained and exceptions checks pass (clocks after
               the leaf copy, 62.3 ps of clock slew before); flat timing, power, drop, scan and reset checks and the

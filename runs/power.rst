@@ -62,7 +62,7 @@ stays nearly where it is.
 In the partial run the top's own root gate stays open for the whole window, because the feed keeps arriving at 375
 updates per 1,000 cycles.
 The SRAM power rests on the typical-only views of the macros and is not part of either ratio.
-No TT run was made for release 1.3.
+The TT figures of release 1.3 are given in *Release 1.3's power runs again*.
 
 Sign-off's power beside the project's
 -------------------------------------
@@ -76,11 +76,12 @@ sign-off, 1 GHz                  175.42 mW (run 65)        39.37 mW (7.22 standa
 ``make power``, 1 GHz (run 68)   93.32 mW                  20.79 to 20.85 mW (one copy, 6.62-6.68 + 14.16-14.17)
 ================================ ========================= ==================================================
 
-Both take the same window of the workload run and the same activity.
+Both take the same window of the workload run, each from a simulation of its own.
 In the top the standard cells nearly agree: the sign-off gives the engine's own cells 4.06 mW at 900 MHz and
 4.45 mW at 1 GHz, against 4.00 and 4.38 mW.
 In the partition the sign-off gives 7% to 9% more standard-cell power than ``make power`` at both grades, against
-5% to 7% in release 1.2, and this gap was not traced.
+5% to 7% in release 1.2.
+The gap is traced to the SRAMs' read data in *Release 1.3's power runs again* below.
 Most of the difference is in the SRAMs.
 Their Liberty power differs by 1.4% in the partition, and the sign-off adds to every SRAM's Liberty power the
 full-access power that the specification gives for the drop analysis: 3.5 mW for each 256x128 and 2 mW for each
@@ -194,6 +195,125 @@ planted fault passed and the limit was lowered to 1%.
 The split by level fails unless every cell is read back and the levels add up to the total within 0.1%; both guards
 were seen to fail on a cell report cut in half.
 
+Release 1.3's power runs again
+------------------------------
+
+``make power``, ``make power-tt`` and ``make power-negative`` were run at both grades on release 1.3's layouts
+(run N).
+The engine's sign-off folders were not yet written, so the engine's SS extraction came from
+``signoff run signoff/obe_engine.toml --only parasitics`` and its 1 GHz twin, each into a folder of its own.
+``make power`` gives every figure of run 68 again, for example 5.976 to 6.064 mW in the partitions' standard cells
+at 900 MHz and 6.620 to 6.684 mW at 1 GHz.
+
+The partition's gap to the sign-off
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both figures rest on the partition's final netlist, the sign-off's SS extraction, the same standard-cell Liberty at
+SS and the same window of the workload run (4428 to 8877 ns at 900 MHz, 3990 to 7991 ns at 1 GHz).
+Only the activity differs.
+The sign-off simulates the partitions' netlists inside the RTL engine in a two-state simulator, and ``make power``
+simulates the final netlists of both levels in the four-state simulator.
+Read into the partition alone in the project's timer, the sign-off's activity gives the sign-off's figure within
+0.001 mW, and the activity of each copy from ``make power`` gives that copy's ``make power`` figure within 0.004 mW
+(run N).
+The timer, the port drivers and loads, the clocks and the extraction therefore add nothing that can be measured.
+
+Compared cell by cell, the gap lies in the cells fed by the SRAMs' 576 read-data nets: 3,643 logic cells,
+mostly ``AO221`` and ``AO32`` read selects and their buffers, and the 2,218 flops that they and the nets feed.
+The figures are in mW at SS, with the range over the four copies for ``make power`` (run N).
+At 900 MHz:
+
+============================== ======== ============== ================
+Cells                          Sign-off ``make power`` Difference
+============================== ======== ============== ================
+clock tree (806)               1.256    1.258 to 1.266 -0.010 to -0.001
+flops fed by read data (2,218) 0.532    0.373 to 0.378 +0.154 to +0.159
+other flops (6,941)            2.347    2.349 to 2.369 -0.022 to -0.002
+logic fed by read data (3,643) 0.533    0.143 to 0.156 +0.377 to +0.390
+other logic (36,291)           1.842    1.849 to 1.895 -0.053 to -0.007
+standard cells                 6.510    5.976 to 6.064 +0.446 to +0.534
+============================== ======== ============== ================
+
+At 1 GHz:
+
+============================== ======== ============== ================
+Cells                          Sign-off ``make power`` Difference
+============================== ======== ============== ================
+clock tree (806)               1.402    1.402 to 1.406 -0.004 to 0.000
+flops fed by read data (2,218) 0.589    0.410 to 0.415 +0.174 to +0.179
+other flops (6,941)            2.595    2.593 to 2.607 -0.012 to +0.002
+logic fed by read data (3,643) 0.594    0.165 to 0.171 +0.423 to +0.429
+other logic (36,291)           2.041    2.044 to 2.089 -0.048 to -0.003
+standard cells                 7.221    6.620 to 6.684 +0.538 to +0.602
+============================== ======== ============== ================
+
+Elsewhere the two figures agree within 0.09 mW, with the sign-off the lower.
+The clock tree and flops take the sign-off's own groups (cells driving a clock, and its registers).
+Of the difference at 900 MHz, 0.28 to 0.32 mW is internal and 0.16 to 0.21 mW switching power, and leakage differs by
+under 0.003 mW.
+In the read selects both kinds rise, by about 0.17 mW internal and 0.22 mW switching power.
+In the flops only internal power rises, on the D pins, and 756 of the flops sit on the read-data nets themselves.
+In the sign-off's activity 790 of the 2,218 flops have no clock edge in the window while their D pins toggle.
+
+The cause is the SRAM model of the testbench, which drives the read data to X in every cycle without a chip enable.
+The four-state run keeps those bits at X, and its activity file books that time as unknown with no toggles (2.5 to
+3.1 us of the window, within a clock period of the time ``ce_in`` is low).
+The two-state run of the sign-off cannot hold X, so the read data takes values that change from cycle to cycle.
+In partition 0 the read-data nets toggle 870 to 1,118 times a bit over the window in the sign-off's activity,
+against 124 to 185 times in that of ``make power``, at both grades.
+
+Neither activity is what a real macro does, because the SRAM views do not say what the read data does between
+accesses.
+If the macro holds its last read, its nets change only when a read returns new data, which is close to the count of
+``make power``.
+The sign-off's figure stays the one to budget a supply with.
+Release 1.2's ``make power`` read the flow's extraction, with 8.6% more capacitance, which raised its switching
+power and is the likely reason for its smaller gap of 5% to 7%.
+Release 1.2 was not run again to show it.
+
+TT
+^^
+
+``make power-tt`` reads the TT libraries of the standard cells with the same activity and SS extraction (run N):
+
+================================== ============ ============ ============================
+Figure at TT                       900 MHz      1 GHz        Release 1.2, 900 MHz (run 59)
+================================== ============ ============ ============================
+standard cells, full load          32.64 mW     36.28 mW     33.43 mW
+standard cells, partial load       11.68 mW     12.95 mW     11.98 mW
+standard cells, idle               0.81 mW      0.86 mW      0.83 mW
+partition, full load (one copy)    6.93-7.04 mW 7.73-7.81 mW
+top, full load                     4.70 mW      5.18 mW
+SRAMs, full, partial and idle      56.32, 19.90 62.32, 21.81 56.34, 19.91 and 2.84 mW
+                                   and 2.84 mW  and 2.84 mW
+idle / full load                   2.48%        2.37%
+partial / full load                35.78%       35.69%
+================================== ============ ============ ============================
+
+At TT the standard cells draw about 16% more under load than at SS and a third of the idle power, because TT
+has the higher supply (0.7 V against 0.63 V) and the lower temperature (25 C against 100 C).
+
+Planted faults on release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make power-negative`` failed every check on its planted fault at both grades (run N), as in the table of
+*Planted faults*:
+
+============================================ ================================= =================================
+Fault                                        900 MHz                           1 GHz
+============================================ ================================= =================================
+idle activity replaced by the workload's     idle at 100% of full load         idle at 100% of full load
+root gate output dropped from partial        every partition's root gate       every partition's root gate
+                                             propagated, 10 pins without       propagated, 10 pins without
+                                             activity                          activity
+partial limit set to 30%                     39.96% over 30%                   39.48% over 30%
+idle run left out                            no activity of the idle run       no activity of the idle run
+header wrapper with ``ce_in`` tied on        4,304 to 4,335 enabled cycles     4,309 to 4,321 enabled cycles
+                                             without an access                 without an access
+idle run's macro pins given as the workload  316 enables at each bank's pins   324 enables at each bank's pins
+SLVT limit of 1%, channel limit of 9 um      2.71% and 2.81% SLVT, 9.72 um     2.71% and 2.81% SLVT, 9.72 um
+============================================ ================================= =================================
+
 Unannotated drivers
 -------------------
 
@@ -222,11 +342,12 @@ On release 1.3's layouts it is 3,072 at both grades (run 68), and that count was
 Open
 ----
 
-No TT run was made for release 1.3, so release 1.2's remain the last TT figures: at TT (``make power-tt`` on run 55's
-layouts, run 59) the standard cells drew 33.43 mW at full load, 11.98 mW with one partition busy and 0.83 mW idle,
-and the SRAMs 56.34, 19.91 and 2.84 mW.
-``make power-negative`` is not part of ``make signoff``, so runs 65 and 68 did not plant the faults, and its last run,
-on release 1.2's layouts (run 59), failed on every planted fault.
+``make power-tt`` and ``make power-negative`` are not part of ``make signoff``, so they are run by hand on each
+release's layouts (run N for release 1.3).
+In run N the engine's extraction came from runs of the sign-off's parasitics check alone, not from the engine's full
+sign-off.
+The SRAM models leave the read data unknown between accesses, so the power of the read selects and of the flops
+behind them depends on how the simulator treats X, and neither count is checked against a real macro.
 The gate-level runs have no delays, so glitches are not counted and combinational power is low by their share.
 They start from random sequential tables with one seed, and only the three power runs of the bench were run on the
 netlists.

@@ -9,10 +9,13 @@ Its LEF, Liberty, GDS, netlist, parasitics and constraints come in one hand-off 
 The ports, word formats and register map are given in the *Glaucous-OBE interface*.
 
 Every figure below names the run that gave it, from the table of runs (*Runs*).
-The figures are those of release 1.3, from run 65, the closing ``make signoff`` from a clean checkout of commit
-8a72ec3, and from run 68 on its build, which signs off the 900 MHz engine again and runs the project's own checks.
-Release 1.2's figure (run 55) is given beside one where the change matters.
-Release 1.3 keeps the RTL, ports and cycle behaviour of release 1.2 and adds a 1 GHz speed grade.
+This guide describes release 1.4, whose engine tags every top-of-book beat with its engine number.
+Release 1.4 is a metal-only ECO of release 1.3's routed engine: ``rtl/`` holds release 1.3's design, release 1.4 is
+that design with the patches in ``eco/``, and the engine's hand-off netlist, GDS and Liberty are the ECO'd engine's.
+The partition is release 1.3's.
+The figures are those of run 81, the closing ``make signoff`` from a clean checkout, and release 1.3's figure (runs
+65 and 68) is given beside one where the change matters.
+Release 1.3 kept the RTL, ports and cycle behaviour of release 1.2 and added a 1 GHz speed grade.
 Both levels are laid out again at 1.0 ns on release 1.2's outlines, and the same layouts sign off at 900 MHz
 (configurations ``obe_partition`` and ``obe_engine``, core clock 1.111 ns) and at 1 GHz (``obe_partition_1ghz`` and
 ``obe_engine_1ghz``, 1.000 ns) (*Glaucous-OBE plan*, section Speed grades).
@@ -229,12 +232,32 @@ Every engine keeps each frame in its slot, so frames leave the chain in the orde
 and the order of the engines on the chain need not follow their numbers.
 A request for a number that no engine has, or for node 5 to 7, comes back as sent, without ``response``; so does a
 request for a number that two engines share, which is how a wrong tie-off shows.
-Change a number only while that engine's ``ring_rst_n`` is low.
+Change a number only while both that engine's ``ring_rst_n`` and its ``rst_n`` are low.
 A ring reset of one engine loses the frames inside it and those that reach it before its release, for every engine,
 and leaves the rest of the chain running (*Glaucous-OBE interface*, section Resets).
 
 Time a connection between two engines, or between an engine and your register block, with the Liberty views of
 both ends.
+
+Top-of-book engine tag
+----------------------
+
+Release 1.4 puts the engine's number in bits [110:107] of every top-of-book beat, so that you can merge the streams
+of all 16 engines onto one input of the trigger block and still tell which engine sent each beat.
+Bits [127:111] stay 0, and no other field, port, latency or rate changes.
+The engine takes ``ring_in_engine_number`` into a register on ``ring_clk`` and from there into a register on its
+core clock, which drives bits [110:107] at the mean clock arrival like the rest of the beat.
+Both registers load at every edge of their clocks, with no reset, so the first beat after a core reset alone, and
+every beat across a ring reset alone, carry the tied number, and the field never changes while a beat waits on
+``tob_tready``.
+The number must be static while the core clock runs.
+Tie it, and change it only while both ``rst_n`` and ``ring_rst_n`` are low.
+
+The change uses 27 of the engine's 320 spare cells, in eight groups, and no cell moved or was added, so only the
+metal masks of the engine differ from release 1.3's (*Glaucous-OBE plan*, section Top-of-book engine tag).
+The eight flops are on no scan chain: they keep their scan enable and scan input tied low, so in shift they load
+their data like in capture, every chain keeps its length and polarity, and the tag's cells are not tested by scan.
+The crossing from the ring register into the core is static, and release 1.3's 1 ns ring-to-core bound times it.
 
 Port timing
 -----------
@@ -279,7 +302,9 @@ Paths between ``clk`` and ``ring_clk`` and from the reset ports carry a maximum 
 
 At the chip you time the engine with its Liberty views, whose arcs already hold the insertion delay.
 The feed, top-of-book and ring ports have setup and hold arcs or clock-to-output arcs to their clock at every
-corner, except ``feed_tdata[127:124]``, which the engine ignores, and ``tob_tdata[127:107]``, which it drives at 0.
+corner, except ``feed_tdata[127:124]``, which the engine ignores, and ``tob_tdata[127:111]``, which it drives at 0.
+``tob_tdata[110:107]`` has a clock-to-output arc to ``clk`` like the other top-of-book bits, where release 1.3's
+views had none.
 ``rst_n`` and ``ring_rst_n`` have a setup arc only, from the 1.0 ns bound inside.
 ``scan_en`` and ``test_mode`` have no arcs, because the views were written with both at 0.
 
@@ -322,7 +347,7 @@ Chains                        Clock        Registers             Flops each
 Chain 3p and 3p + 1 belong to ``u_partition_p``, and chain 3p + 2 is its ring chain.
 Chains 1, 4, 7, 10 and 13 hold an odd number of inversions, so a pattern leaves them inverted; your test program
 must expect the complement at ``scan_out`` of those chains.
-Release 1.3 keeps every chain's length and polarity.
+Releases 1.3 and 1.4 keep every chain's length and polarity, and the engine tag's spare flops are on no chain.
 The longest chain, 12, needs 5,312 shift cycles a load, 53.1 us at 10 ns.
 
 Hold ``scan_en`` and ``test_mode`` at 1 to shift, and run both clocks at 10 ns.
@@ -361,7 +386,8 @@ Budget your supply for the figure of your grade, because it is the load at which
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff``, one folder a level.
+``make handoff`` writes the views of both levels into ``build/handoff``, one folder a level, and the engine's are
+those of release 1.4's ECO'd engine (``build/obe_engine_eco``).
 You need the engine's folder to place it, and the partition's folder only to re-time the engine with its netlists and
 parasitics.
 
@@ -450,4 +476,6 @@ These figures rest on estimates or were not checked:
 * The sign-off times with copies of the kit's sequential libraries whose clock gate arcs lack their ``when``
   condition; with the kit's own libraries the shift mode's slack differs.
 * The clock insertion delays are those of the views, and no chip-level tree has been built against them.
-* A chip that changes an engine number while the ring runs, or ties two engines to one number, is not tested.
+* A chip that changes an engine number while the ring or the core runs, or ties two engines to one number, is not
+  tested.
+* The engine tag's 27 spare cells are on no scan chain, so scan does not test them.

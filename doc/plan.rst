@@ -1054,14 +1054,23 @@ Sign-off
 
 Both levels are signed off by the ``signoff`` command, configured in ``signoff/`` for each grade, the partition
 first, since the engine is judged on the partition's views, GDS and report of the same grade.
-The project's own scripts cover what the command does not measure:
+The project's own scripts cover what the command does not measure.
+Flat timing counts the top's port budgets from the register that the engine's sign-off takes as the mean clock
+arrival, because it reads the engine's constraints with the register list narrowed to the top's own registers, as
+the sign-off sees them with the partitions as abstracts.
+Port paths then count in its worst slacks and total like every other path, and each port path of the top that stays
+clear of the partitions' pins must meet the engine's sign-off within 1 ps.
+The partition's SRAMs keep their 10% derate in the flat session, as in the partition's constraints.
+
+
 
 ======================= ======================= ================================================================
 Target                  Command                 What it does
 ======================= ======================= ================================================================
 flat timing             ``make flat-timing``    both levels' sign-off netlists linked flat with their sign-off
-                                                extraction in OpenSTA, at SS and FF, and each level's worst sign-off
-                                                end points within 1 ps of the sign-off
+                                                extraction in OpenSTA, at SS and FF, each level's worst sign-off
+                                                end points and every port path of the top within 1 ps of the
+                                                sign-off
 power ratios            ``make power``          standard-cell power at SS from gate-level activity of the workload,
                                                 partial and idle runs; SRAM enables against accesses; Vt mix,
                                                 partition utilisation and channel widths

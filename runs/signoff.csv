@@ -63,20 +63,46 @@ obe_engine_eco,bench_partition_updates_per_kcycle,573
 obe_engine_eco,bench_walk_contexts,12
 obe_engine_eco,bench_workload_end_ns,8877
 obe_engine_eco,bench_workload_start_ns,4428
-obe_engine_eco,cell_area_um2,4095.49
-obe_engine_eco,core_area_um2,116371
-obe_engine_eco,die_area_um2,117812
-obe_engine_eco,excepted_endpoints,224
+obe_engine_eco,cell_area_um2,3737.83
+obe_engine_eco,core_area_um2,106794
+obe_engine_eco,die_area_um2,108176
+obe_engine_eco,excepted_endpoints,240
 obe_engine_eco,exceptions,16
-obe_engine_eco,hold_slack_ns,0.013432
+obe_engine_eco,hold_slack_ns,0.006333
 obe_engine_eco,max_delays_ns,1
 obe_engine_eco,partition_rate_per_16_contexts,764
 obe_engine_eco,period_ns,1.111
-obe_engine_eco,power_mw,202.982
-obe_engine_eco,setup_slack_ns,0.044727
-obe_engine_eco,synth_cells,20770
-obe_engine_eco,timed_endpoints,24082
-obe_engine_eco,wire_length_um,265159
+obe_engine_eco,power_mw,158.176
+obe_engine_eco,setup_slack_ns,0.106
+obe_engine_eco,synth_cells,13399
+obe_engine_eco,timed_endpoints,24178
+obe_engine_eco,wire_length_um,235279
+obe_engine_eco_1ghz,bench_bank_utilisation_pct,72
+obe_engine_eco_1ghz,bench_best_update_latency_cycles,13
+obe_engine_eco_1ghz,bench_engine_updates_per_kcycle,1000
+obe_engine_eco_1ghz,bench_header_utilisation_pct,85
+obe_engine_eco_1ghz,bench_idle_end_ns,4883
+obe_engine_eco_1ghz,bench_idle_start_ns,883
+obe_engine_eco_1ghz,bench_partial_end_ns,5762
+obe_engine_eco_1ghz,bench_partial_start_ns,1762
+obe_engine_eco_1ghz,bench_partition_updates_per_kcycle,563
+obe_engine_eco_1ghz,bench_walk_contexts,12
+obe_engine_eco_1ghz,bench_workload_end_ns,7991
+obe_engine_eco_1ghz,bench_workload_start_ns,3990
+obe_engine_eco_1ghz,cell_area_um2,3737.83
+obe_engine_eco_1ghz,core_area_um2,106794
+obe_engine_eco_1ghz,die_area_um2,108176
+obe_engine_eco_1ghz,excepted_endpoints,240
+obe_engine_eco_1ghz,exceptions,16
+obe_engine_eco_1ghz,hold_slack_ns,0.006333
+obe_engine_eco_1ghz,max_delays_ns,1
+obe_engine_eco_1ghz,partition_rate_per_16_contexts,750.667
+obe_engine_eco_1ghz,period_ns,1
+obe_engine_eco_1ghz,power_mw,175.428
+obe_engine_eco_1ghz,setup_slack_ns,0.05
+obe_engine_eco_1ghz,synth_cells,13399
+obe_engine_eco_1ghz,timed_endpoints,24178
+obe_engine_eco_1ghz,wire_length_um,235279
 obe_partition,bench_bank_utilisation_pct,73
 obe_partition,bench_best_update_latency_cycles,13
 obe_partition,bench_engine_updates_per_kcycle,1000

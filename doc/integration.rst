@@ -308,23 +308,31 @@ views had none.
 ``rst_n`` and ``ring_rst_n`` have a setup arc only, from the 1.0 ns bound inside.
 ``scan_en`` and ``test_mode`` have no arcs, because the views were written with both at 0.
 
-Against these constraints the engine's worst setup slack at SS is +105.8 ps at 900 MHz (run 68) and +49.8 ps at
-1 GHz (run 65), and its worst hold slack, at FF, is +13.0 ps at both grades, against +73.2 ps and +10.1 ps in
-release 1.2 (run 55).
-The partition has +148.2 ps and +37.2 ps of setup slack and +12.2 ps of hold slack (run 65).
-Flat timing across both levels finds no negative slack between registers at either grade (run 68):
+Against these constraints the engine's worst setup slack at SS is +106.0 ps at 900 MHz and +50.0 ps at 1 GHz, and
+its worst hold slack, at FF, is +6.3 ps at both grades, against +105.8, +49.8 and +13.0 ps in release 1.3 (runs 65
+and 68), all from run 81.
+The worst setup path at 1 GHz runs from ``scan_in[0]`` into partition 0's scan input in ``func``, where ``scan_en``
+is 0 and the path carries no function.
+The partition's timing model keeps a core-clock check on its scan inputs in every mode, so the engine's sign-off
+times them in ``func`` too.
+The worst functional path is ``tob_tready`` into the top-of-book output register, +54.1 ps at 1 GHz and +165.1 ps
+at 900 MHz.
+The worst hold path is release 1.4's ``ring_in_engine_number[2]`` into the engine tag's ring-clock register.
+The partition has +148.2 ps and +37.2 ps of setup slack and +12.2 ps of hold slack.
+Flat timing across both levels finds no negative slack at either grade, and its total negative slack is 0 (run 81):
 
-================ ======= ============= ============= =============
-Worst flat slack Grade   Inside a      Across the    In the top
-                         partition     boundary
-================ ======= ============= ============= =============
-setup at SS      900 MHz +148.2 ps     +213.3 ps     +176.0 ps
-setup at SS      1 GHz   +37.2 ps      +102.3 ps     +65.0 ps
-hold at FF       both    +12.3 ps      +73.0 ps      +13.0 ps
-================ ======= ============= ============= =============
+================ ======= ============= ============= ============= ==============
+Worst flat slack Grade   Inside a      Across the    In the top    The top's
+                         partition     boundary                    ports
+================ ======= ============= ============= ============= ==============
+setup at SS      900 MHz +148.2 ps     +238.5 ps     +176.1 ps     +115.5 ps
+setup at SS      1 GHz   +37.2 ps      +127.5 ps     +65.1 ps      +54.1 ps
+hold at FF       both    +12.3 ps      +14.5 ps      +13.0 ps      +6.3 ps
+================ ======= ============= ============= ============= ==============
 
-The top's port paths are left to the engine's sign-off, because a flat netlist moves the mean clock arrival that
-their budgets count from, and timed flat, ``tob_tready`` reads -3.5 ps of hold at SS.
+Flat timing counts the top's port budgets from the same register as the engine's sign-off, and each of the top's
+port paths that stays clear of the partitions' pins agrees with the sign-off within 0.04 ps (491 setup and 438 hold
+end points at SS).
 
 Scan
 ----
@@ -332,7 +340,7 @@ Scan
 The engine has full scan in 14 chains, each on one clock, so no chain needs a lockup latch between clocks
 (*Glaucous-OBE plan*, section Scan).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
-The lengths are traced in the final netlists, and run 68 shifted every chain of both levels without a wrong bit:
+The lengths are traced in the final netlists, and run 81 shifted every chain of both levels without a wrong bit:
 
 ============================= ============ ===================== ============
 Chains                        Clock        Registers             Flops each
@@ -354,7 +362,7 @@ Hold ``scan_en`` and ``test_mode`` at 1 to shift, and run both clocks at 10 ns.
 ``scan_en`` is the test enable of every clock gate, so every gate passes its clock while it is 1.
 ``test_mode`` holds the synchronised resets inactive, so the reset pins cannot disturb shift or capture.
 Both are 0 in operation, and the engine's constraints assume that they change only between test phases.
-Sign-off timed shift at +647.8 ps of setup slack at SS at both grades (runs 65 and 68).
+Sign-off timed shift at +647.7 ps of setup slack at SS at both grades (run 81).
 
 Power
 -----
@@ -368,15 +376,16 @@ The SRAM figures are the macros' Liberty power at the simulated accesses.
 Load       Standard cells     SRAMs              Total              Total, release 1.2
            900 MHz / 1 GHz    900 MHz / 1 GHz    900 MHz / 1 GHz    900 MHz
 ========== ================== ================== ================== ==================
-full load  28.07 / 31.00 mW   56.32 / 62.31 mW   84.39 / 93.32 mW   84.85 mW
-partial    11.22 / 12.24 mW   19.90 / 21.81 mW   31.11 / 34.05 mW   31.19 mW
+full load  28.07 / 31.01 mW   56.32 / 62.31 mW   84.39 / 93.32 mW   84.85 mW
+partial    11.22 / 12.25 mW   19.90 / 21.81 mW   31.12 / 34.06 mW   31.19 mW
 idle       2.50 / 2.54 mW     2.84 / 2.84 mW     5.34 / 5.38 mW     5.18 mW
 ========== ================== ================== ================== ==================
 
-The figures are at SS, from ``make power`` at each grade in run 68 (release 1.2: run 55), and no TT run was made.
-In the standard cells idle is 8.91% and partial load 39.96% of full load at 900 MHz, and 8.19% and 39.48% at 1 GHz.
+The figures are at SS, from ``make power`` at each grade on release 1.4's engine in run 81 (release 1.2: run 55).
+In the standard cells idle is 8.91% and partial load 39.98% of full load at 900 MHz, and 8.19% and 39.49% at 1 GHz.
+Release 1.3's TT figures are in *Power and drop* (run 78), and release 1.4 changes power by less than 0.01 mW.
 
-The sign-off's own power check gives the engine 158.2 mW at 900 MHz (run 68) and 175.4 mW at 1 GHz (run 65), at SS
+The sign-off's own power check gives the engine 158.2 mW at 900 MHz and 175.4 mW at 1 GHz (run 81), at SS
 over the workload's full-rate window, against 158.2 mW in release 1.2 (run 55).
 It counts each partition at the power of its own grade's sign-off run (35.49 and 39.37 mW, run 65), and adds to
 the SRAMs' Liberty power the full-access power that the specification gives for the drop analysis, 71 mW at
@@ -455,16 +464,12 @@ The check repeats none of the sign-off.
 Open items and estimates
 ------------------------
 
-All four configurations give SIGNOFF PASS (run 65, and the 900 MHz engine again in run 68), and
-``signoff/pending`` is empty: no check of the sign-off is open.
-Every own check of ``make signoff`` passes at both grades (run 68).
-Only the 1 GHz flat timing check failed there, on a script error in its summary after every path had met, and it
-passed again once the script was mended (run 68).
-Run 69 signs off the four configurations again with ``--release`` on run 65's build, and ``make handoff`` writes the
-38 views of both levels and both grades there.
-``make handoff-check`` times every plain SDC, on the sign-off's extraction and on the hand-off SPEF, within
-0.000 ps of its grade's sign-off in 24 timing sessions, and ``make handoff-check-negative`` fails on every planted
-fault (run 69).
+``obe_partition``, ``obe_partition_1ghz``, ``obe_engine_eco`` and ``obe_engine_eco_1ghz`` give SIGNOFF PASS (run 81),
+and ``signoff/pending`` is empty: no check of the sign-off is open.
+Every own check of ``make signoff`` passes at both grades on the ECO'd engine, and so do the ECO's own tests
+(run 81).
+Run 82, the release runs of the four configurations and the hand-off of release 1.4, had not ended when these
+notes were written.
 
 These figures rest on estimates or were not checked:
 

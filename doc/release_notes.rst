@@ -22,7 +22,48 @@ Release Figures' commit Release commit Runs                                     
                                        hand-off)
 1.3     fe49ff7         cb96a74        65 and 68 (``make signoff``), 69 (``--release``,  both levels SIGNOFF PASS
                                        hand-off)                                         at both grades
+1.4     514480c         \-             81 (``make signoff``), 82 (``--release``,         both levels SIGNOFF PASS
+                                       hand-off)                                         at both grades
 ======= =============== ============== ================================================= ========================
+
+Release 1.4
+-----------
+
+Release 1.4 tags every top-of-book beat with the engine's number in bits [110:107], so that the chip can merge the
+streams of its 16 engines onto one input of the trigger block.
+It is a metal-only ECO of release 1.3's routed engine: 27 spare cells in eight groups are wired from a change file,
+no cell is added, removed or moved, and only the metal layers of the engine differ.
+The engine takes the number on the ring clock and then on its core clock, and the crossing between the two is a
+static one that release 1.3's ring-to-core bound times (*Glaucous-OBE plan*, section Top-of-book engine tag).
+The partition, its layout and its views are release 1.3's.
+
+``rtl/``, the flow and the constraints are those of release 1.3, so ``make`` rebuilds release 1.3's routed engine.
+Release 1.4's RTL, bench and reference model are the patches in ``eco/``, which ``make eco-sources`` applies to a
+copy in ``build/eco/src``, and the ECO stage makes ``build/obe_engine_eco`` from release 1.3's engine.
+``signoff/obe_engine_eco.toml`` and ``signoff/obe_engine_eco_1ghz.toml`` sign it off with the engine's locked limits
+and a frozen table that keeps release 1.3's base layers, pins and outline.
+The hand-off's engine views are the ECO'd engine's.
+
+The patched bench checks the tag in every beat of every run, at eight engine numbers, and asserts that the number
+changes only while both resets are asserted.
+A new bench chains 16 engines numbered 0 to 15 on one ring, each answering only its own requests and checking its
+own tag, and the chain bench's three engines check theirs.
+Two tag bits swapped in the RTL fail the bench, as a planted fault of the ECO's sign-off and as
+``make eco-bench-negative``.
+The review of release 1.3 (L1 to L8) and of the tag's plan (M1 to M5) are in *Glaucous-OBE design review*.
+Flat timing now times the top's port paths and compares them with the engine's sign-off, the power gap between the
+sign-off and ``make power`` is traced to the SRAM models' unknown read data, and CI runs in three lanes.
+
+Run 81 is ``make signoff`` from a clean checkout of commit 514480c with the locked limits beside it.
+It gives SIGNOFF PASS for ``obe_partition``, ``obe_partition_1ghz``, ``obe_engine_eco`` and ``obe_engine_eco_1ghz``,
+and every own check passes at both grades on the ECO'd engine, with the ECO's own tests.
+The frozen check finds no cell added, removed, resized or moved and 54 nets routed again.
+The tag paths have +282.0 ps of setup at 900 MHz and +171.0 ps at 1 GHz and +100.6 ps of hold, and the engine's
+worst hold fell from +13.0 to +6.3 ps, on the port path into the tag's ring-clock register.
+Power, the drop and the partition's figures are those of release 1.3 to 0.01 mW and 0.001% (*Engine tag ECO*).
+
+Still open: the tag's 27 spare cells are on no scan chain; the release runs with ``--release`` and the hand-off of
+release 1.4 were not made in the closing session.
 
 Release 1.3
 -----------

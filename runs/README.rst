@@ -14,12 +14,14 @@ Release Figures' commit  Release commit   Runs
 1.1     f834309          8cd2c2e          42 (``make signoff``), 43 (``--release`` and hand-off)
 1.2     1b64d22          552a140          55 (``make signoff``), 58 (``--release`` and hand-off)
 1.3     fe49ff7          cb96a74          65 and 68 (``make signoff``), 69 (``--release`` and hand-off)
+1.4     514480c          \-               81 (``make signoff``), 82 (``--release`` and hand-off)
 ======= ================ ================ ================================================================
 
 The figures' commit holds the design, flow and sign-off files that gave a release's figures, and the release commit
 adds its documents; the commits between them change only documents, records and ``runs/signoff.csv``.
 Release 1.1's top is built from release 1.0's routed top, so its figures' commit rebuilds both releases' layouts.
-From release 1.2 on, both levels are built from ``rtl/`` with the whole flow.
+From release 1.2 on, both levels are built from ``rtl/`` with the whole flow, and release 1.4's engine is made from
+release 1.3's by the ECO stage.
 
 Layout runs
 -----------
@@ -72,10 +74,19 @@ Run  Commit   Level         Stage         Cells   WNS     TNS     Hold   Overflo
 65   8a72ec3  obe_partition sign-off      32,081  +37.2   0       +12.2  0        0      22,688     release 1.3 (1 GHz, PASS)
 65   8a72ec3  obe_engine    sign-off      13,237  +49.8   0       +13.0  0        0      108,176    release 1.3 (1 GHz, PASS)
 68   a5d631f  obe_engine    sign-off      13,237  +105.8  0       +13.0  0        0      108,176    release 1.3 (900 MHz, PASS)
+73   66b43c8  obe_partition sign-off      32,081  +148.2  0       +12.2  0        0      22,688     engine tag ECO (900 MHz, PASS)
+73   66b43c8  obe_partition sign-off      32,081  +37.2   0       +12.2  0        0      22,688     engine tag ECO (1 GHz, PASS)
+76   4266c7d  obe_engine    ECO sign-off  13,378  +50.0   0       +6.3   0        0      108,176    engine tag ECO (1 GHz, open)
+81   514480c  obe_partition sign-off      32,081  +148.2  0       +12.2  0        0      22,688     release 1.4 (900 MHz, PASS)
+81   514480c  obe_partition sign-off      32,081  +37.2   0       +12.2  0        0      22,688     release 1.4 (1 GHz, PASS)
+81   514480c  obe_engine    ECO sign-off  13,378  +106.0  0       +6.3   0        0      108,176    release 1.4 (900 MHz, PASS)
+81   514480c  obe_engine    ECO sign-off  13,378  +50.0   0       +6.3   0        0      108,176    release 1.4 (1 GHz, PASS)
 ==== ======== ============= ============= ======= ======= ======= ====== ======== ====== ========== ==============================
 
-Rows of release 1.1's top carry ``ECO`` in the stage and are judged by ``signoff/obe_engine_eco.toml``; run 36's
-slack is the flow's own.
+Rows of release 1.1's top and of release 1.4's engine carry ``ECO`` in the stage and are judged by
+``signoff/obe_engine_eco.toml`` of their release (and ``_1ghz``); run 36's slack is the flow's own.
+Release 1.4's engine counts the logic cells of its patched RTL as synthesised, while its layout keeps release 1.3's
+13,237 with 27 spares wired.
 Cells are logic cells as sign-off's size check counts them, and the area is the die once a layout exists, the
 synthesised cell and macro area before.
 Synthesis slack is the report's, with ideal clocks and wires by fan-out, before any buffering.
@@ -217,4 +228,25 @@ Run  Commit   Result
               configurations SIGNOFF PASS and every own check passes at both grades, with the figures of runs 65 and 68
               to the last digit of ``runs/signoff.csv`` and of the power, drop, skew and flat timing reports (release 1.3)
 72   44e9805  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside run 71: 18 passed, 0 failed
+73   66b43c8  release 1.3 built again in the working build after the machine's cache was lost, and both partition
+              configurations signed off: SIGNOFF PASS, 573 and 563 updates per 1,000 cycles (engine tag ECO)
+74   4266c7d  the spare ECO stage on run 73's engine, five choices of spares: inverters alone 342 to 378 ps of slew,
+              an AND-OR repeater -1.9 ps, each group's buffer +142.9 ps, the ring-clock flops -9.4 ps of hold, and
+              two NORs ahead of them +5.9 ps; 0 router violations and no cell moved in each (engine tag ECO)
+75   bd2512c  ``obe_engine_eco`` at both grades on the third choice: every check passes but ``constrained``, no bound
+              on the ports' paths into the core's tag flops (engine tag ECO)
+76   4266c7d  ``obe_engine_eco_1ghz`` on the fifth choice: every check passes but ``design`` (a removed constraint
+              file still named) and ``record`` (no row yet); setup +50.0 ps, hold +6.3 ps (engine tag ECO)
+77   d14a6df  the partition rate at both periods and over seeds 2 to 9 (560 to 574 at either period), and a grep of
+              the repository for tool names and machine paths (*Glaucous-OBE design review*, L3 and L4)
+78   d14a6df  ``make power`` at both grades gives run 68's figures again; the power gap traced cell by cell to the
+              SRAMs' read-data cone; ``make power-tt`` and ``make power-negative`` at both grades pass (*Power and
+              drop*, section Release 1.3's power runs again)
+79   66b43c8  ``bash .ci/run`` in a fresh clone with an empty HOME, each step timed: 18 passed, 20 min 33 s, load
+              10.4 to 27.6
+80   c1d2d28  the three-lane ``.ci/run`` with release 1.4's steps, in a fresh clone with the working files: 21 passed,
+              15 min 5 s, load 10.2 to 23.6
+81   514480c  ``make signoff`` in a fresh clone with an empty build: release 1.3 rebuilt, the ECO stage on its engine,
+              ``obe_partition``, ``obe_partition_1ghz``, ``obe_engine_eco`` and ``obe_engine_eco_1ghz`` SIGNOFF PASS, every
+              own check and the ECO's own tests pass at both grades; ``runs/signoff.csv`` recorded (engine tag ECO)
 ==== ======== =========================================================================================================

@@ -22,7 +22,7 @@ Release Figures' commit Release commit Runs                                     
                                        hand-off)
 1.3     fe49ff7         cb96a74        65 and 68 (``make signoff``), 69 (``--release``,  both levels SIGNOFF PASS
                                        hand-off)                                         at both grades
-1.4     514480c         \-             81 (``make signoff``), 82 (``--release``,         both levels SIGNOFF PASS
+1.4     514480c         c36aea7        81 (``make signoff``), 82 (``--release``,         both levels SIGNOFF PASS
                                        hand-off)                                         at both grades
 ======= =============== ============== ================================================= ========================
 

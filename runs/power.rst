@@ -13,6 +13,22 @@ Run 71, ``make signoff`` of commit 44e9805 in a new clone and an empty build, ga
 Release 1.2 drew 84.9, 31.2 and 5.2 mW at 900 MHz (run 55), so the layouts closed at 1.0 ns draw about the same at
 900 MHz, and the 1 GHz grade adds about 10% under load and 1% idle.
 
+Release 1.4
+-----------
+
+Release 1.4's engine tag changes only the wires of 27 spare cells, so its power is release 1.3's.
+In run 81, ``make power`` on the ECO'd engine gives the standard cells 28.07 mW at full load, 11.22 mW partial and
+2.50 mW idle at 900 MHz (39.98% and 8.91% of full load), and 31.01, 12.25 and 2.54 mW at 1 GHz (39.49% and 8.19%).
+The top's standard cells take 4.00 and 4.39 mW at full load.
+The sign-off's power check gives the engine 158.18 mW at 900 MHz and 175.43 mW at 1 GHz, and the partition 35.49 and
+39.37 mW, each within 0.01 mW of release 1.3's.
+The SRAM enable check passes (none of the 22 SRAMs is enabled without an access), and the Vt mix is 2.7% SLVT in
+the partition and 2.8% in the top.
+The engine's drop at the bumps is 1.368% (VDD) and 1.178% (VSS) at 900 MHz and 1.517% and 1.307% at 1 GHz, and the
+project's own drop script gives 0.617% and 0.686% on VDD.
+No TT or planted-fault power run was made on release 1.4's engine; release 1.3's are below (run 78).
+
+
 Activity
 --------
 
@@ -199,7 +215,7 @@ Release 1.3's power runs again
 ------------------------------
 
 ``make power``, ``make power-tt`` and ``make power-negative`` were run at both grades on release 1.3's layouts
-(run N).
+(run 78).
 The engine's sign-off folders were not yet written, so the engine's SS extraction came from
 ``signoff run signoff/obe_engine.toml --only parasitics`` and its 1 GHz twin, each into a folder of its own.
 ``make power`` gives every figure of run 68 again, for example 5.976 to 6.064 mW in the partitions' standard cells
@@ -215,12 +231,12 @@ The sign-off simulates the partitions' netlists inside the RTL engine in a two-s
 simulates the final netlists of both levels in the four-state simulator.
 Read into the partition alone in the project's timer, the sign-off's activity gives the sign-off's figure within
 0.001 mW, and the activity of each copy from ``make power`` gives that copy's ``make power`` figure within 0.004 mW
-(run N).
+(run 78).
 The timer, the port drivers and loads, the clocks and the extraction therefore add nothing that can be measured.
 
 Compared cell by cell, the gap lies in the cells fed by the SRAMs' 576 read-data nets: 3,643 logic cells,
 mostly ``AO221`` and ``AO32`` read selects and their buffers, and the 2,218 flops that they and the nets feed.
-The figures are in mW at SS, with the range over the four copies for ``make power`` (run N).
+The figures are in mW at SS, with the range over the four copies for ``make power`` (run 78).
 At 900 MHz:
 
 ============================== ======== ============== ================
@@ -274,7 +290,7 @@ Release 1.2 was not run again to show it.
 TT
 ^^
 
-``make power-tt`` reads the TT libraries of the standard cells with the same activity and SS extraction (run N):
+``make power-tt`` reads the TT libraries of the standard cells with the same activity and SS extraction (run 78):
 
 ================================== ============ ============ ============================
 Figure at TT                       900 MHz      1 GHz        Release 1.2, 900 MHz (run 59)
@@ -296,7 +312,7 @@ has the higher supply (0.7 V against 0.63 V) and the lower temperature (25 C aga
 Planted faults on release 1.3
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make power-negative`` failed every check on its planted fault at both grades (run N), as in the table of
+``make power-negative`` failed every check on its planted fault at both grades (run 78), as in the table of
 *Planted faults*:
 
 ============================================ ================================= =================================
@@ -343,8 +359,8 @@ Open
 ----
 
 ``make power-tt`` and ``make power-negative`` are not part of ``make signoff``, so they are run by hand on each
-release's layouts (run N for release 1.3).
-In run N the engine's extraction came from runs of the sign-off's parasitics check alone, not from the engine's full
+release's layouts (run 78 for release 1.3).
+In run 78 the engine's extraction came from runs of the sign-off's parasitics check alone, not from the engine's full
 sign-off.
 The SRAM models leave the read data unknown between accesses, so the power of the read selects and of the flops
 behind them depends on how the simulator treats X, and neither count is checked against a real macro.

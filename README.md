@@ -22,7 +22,7 @@ Release 1.4 tags every top-of-book beat with the engine's number in bits [110:10
 the shipped engine from release 1.3's, and the hand-off netlist and views are the ECO'd engine's.
 Run 81, `make signoff` from a clean checkout of commit 514480c with the locked limits beside it, gives SIGNOFF PASS for
 `obe_partition`, `obe_partition_1ghz`, `obe_engine_eco` and `obe_engine_eco_1ghz`, and every check of the project's own passes at both grades on the ECO'd engine.
-The figures' commit is 514480c; the commits after it change only documents, records, `runs/signoff.csv` and the hand-off's sources.
+The figures' commit is 514480c, and the release commit is c36aea7; the commits between them change only documents, records, `runs/signoff.csv` and the hand-off's sources.
 *Glaucous-OBE release notes* give the history, and *Engine tag ECO* the record of this release.
 
 | Target | Limit | 900 MHz | 1 GHz | State |

@@ -468,8 +468,12 @@ Open items and estimates
 and ``signoff/pending`` is empty: no check of the sign-off is open.
 Every own check of ``make signoff`` passes at both grades on the ECO'd engine, and so do the ECO's own tests
 (run 81).
-Run 82, the release runs of the four configurations and the hand-off of release 1.4, had not ended when these
-notes were written.
+Run 82 gives SIGNOFF PASS with ``--release`` for ``obe_partition``, ``obe_partition_1ghz`` and
+``obe_engine_eco_1ghz`` on run 81's build; the run of ``obe_engine_eco`` had not ended when these notes were written.
+The hand-off of release 1.4 is not built: ``make handoff`` stops at the engine's first resolved SDC, because the
+script that writes it wants the sign-off run named after the level (``obe_engine``), and release 1.4's engine is
+signed off as ``obe_engine_eco``.
+Release 1.3's hand-off (run 69) is the last one built, and its engine views lack the tag.
 
 These figures rest on estimates or were not checked:
 

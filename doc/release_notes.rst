@@ -62,8 +62,11 @@ The tag paths have +282.0 ps of setup at 900 MHz and +171.0 ps at 1 GHz and +100
 worst hold fell from +13.0 to +6.3 ps, on the port path into the tag's ring-clock register.
 Power, the drop and the partition's figures are those of release 1.3 to 0.01 mW and 0.001% (*Engine tag ECO*).
 
-Still open: the tag's 27 spare cells are on no scan chain; the release runs with ``--release`` and the hand-off of
-release 1.4 were not made in the closing session.
+Run 82 gives SIGNOFF PASS with ``--release`` for ``obe_partition``, ``obe_partition_1ghz`` and
+``obe_engine_eco_1ghz``; the run of ``obe_engine_eco`` had not ended when recorded.
+Still open: the hand-off of release 1.4 is not built, because the script that resolves the hand-off SDCs wants the
+sign-off run named after the level and release 1.4's engine is signed off as ``obe_engine_eco``; and the tag's 27
+spare cells are on no scan chain.
 
 Release 1.3
 -----------

@@ -121,3 +121,15 @@ Not run or not checked
 
 * The eight tag flops are on no scan chain, and no mutant was drawn in the tag's registers.
 * Scan capture was not simulated, as before.
+* The hand-off of release 1.4 is not built (run 82).
+  ``make handoff`` wrote the partition's twelve SDCs and stopped at the engine's first:
+
+  .. code-block:: text
+
+     Error: write_handoff_sdc.tcl, 30 build/signoff/obe_engine_eco/report.json is of the sign-off run obe_engine_eco, not obe_engine
+
+  The hand-off scripts name each SDC and check each report by the sign-off run named after the level, and release
+  1.4's engine is signed off as ``obe_engine_eco``; they need a map from the level to its run.
+* Run 82's ``--release`` runs gave SIGNOFF PASS for ``obe_partition``, ``obe_partition_1ghz`` and
+  ``obe_engine_eco_1ghz``; the run of ``obe_engine_eco`` had not ended when this record was written.
+* Run 83, ``bash .ci/run`` in a fresh clone with an empty HOME, passed 21 of 21 steps in 12 min 25 s.

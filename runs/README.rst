@@ -249,4 +249,8 @@ Run  Commit   Result
 81   514480c  ``make signoff`` in a fresh clone with an empty build: release 1.3 rebuilt, the ECO stage on its engine,
               ``obe_partition``, ``obe_partition_1ghz``, ``obe_engine_eco`` and ``obe_engine_eco_1ghz`` SIGNOFF PASS, every
               own check and the ECO's own tests pass at both grades; ``runs/signoff.csv`` recorded (engine tag ECO)
+82   5d5a2ff  on run 81's build: ``signoff run --release`` SIGNOFF PASS for ``obe_partition``, ``obe_partition_1ghz`` and
+              ``obe_engine_eco_1ghz``, ``obe_engine_eco`` not ended when recorded; ``make handoff`` stopped at the
+              engine's first SDC, whose script wants a sign-off run named ``obe_engine`` (engine tag ECO)
+83   1800981  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside run 82: 21 passed, 0 failed, 12 min 25 s
 ==== ======== =========================================================================================================

@@ -75,7 +75,8 @@ Bits          Field     Meaning
 [127:124]     unused    ignored
 ============= ========= ===========================================================
 
-Series bits [8:7] select the partition and bits [6:0] are the local series inside it.
+Series bits [8:7] give the number p of the partition that owns the series (``u_partition_p``, ring node p), and
+bits [6:0] are the local series inside it.
 On the bid side the best level is the highest price, and on the ask side the lowest.
 Prices compare as unsigned numbers.
 
@@ -119,6 +120,7 @@ edge of its core clock, a reset included.
 The first beat after a core reset alone, and every beat across a ring reset alone, carry the tied number.
 The number must be static while the core clock runs: change it only while both ``rst_n`` and ``ring_rst_n`` are low
 (section Register ring).
+``ring_clk`` must run whenever ``clk`` runs, because the field is taken on it.
 Release 1.3 drives bits [110:107] as 0.
 
 Results and suppression
@@ -153,7 +155,7 @@ Port                      Dir    Clock    Function
 ``clk``, ``ring_clk``     in              clocks
 ``rst_n``, ``ring_rst_n`` in     async    resets
 ``part_id[1:0]``          in     static   partition number, tied at the top
-``disp_wake``             in     clk      an update follows in the next cycle
+``disp_wake``             in     clk      the top holds a beat for this partition, which follows at the earliest in the next cycle (section Credit links)
 ``disp_valid``            in     clk      dispatch beat valid
 ``disp_data[121:0]``      in     clk      dispatch beat
 ``disp_credit``           out    clk      one intake entry freed, one cycle pulse
@@ -282,8 +284,8 @@ Address Register              Access Reset     Meaning
 ======= ===================== ====== ========= ===============================================================
 0x00    identity              R      see text  ``32'h0B10_0000`` + 256 x contexts + ``part_id``
 0x01    scratch               RW     0         ring-side storage for software
-0x02    counter clear         W      \-        any write clears every core counter of the node; reads give 0
-0x03    snapshot              W      \-        any write requests a fresh snapshot of the counters; reads give 0
+0x02    counter clear         W      \-        any write clears every core counter of the node; reads give 0 without error, also while the core is in reset
+0x03    snapshot              W      \-        any write requests a fresh snapshot of the counters; reads give 0 without error, also while the core is in reset
 0x10    updates               R      \-        updates taken from the dispatch link
 0x11    results               R      \-        results sent on the result link
 0x12    absent level          R      \-        failed updates of that class
@@ -309,7 +311,7 @@ Address Register              Access Reset     Meaning
 0x01    scratch               RW     0         ring-side storage for software
 0x02    counter clear         W      \-        as in a partition
 0x03    snapshot              W      \-        as in a partition
-0x04    suppression enable    RW     1         bit 0: suppress results that leave the stored best unchanged
+0x04    suppression enable    RW     1         bit 0: suppress results that leave the stored best unchanged; bits [31:1] read 0
 0x10    updates               R      \-        updates sent to the partitions
 0x11    results               R      \-        partition results merged
 0x12    messages sent         R      \-        top-of-book beats sent
@@ -320,6 +322,8 @@ Counters are 32 bits wide, count up from 0 and wrap.
 Free nodes is a level, not a count, so a counter clear leaves it alone.
 A counter clear and a snapshot act in the core domain some ``ring_clk`` cycles after the write's response leaves
 the node; the order of a clear and of updates in flight at that time is free.
+A snapshot written 30 or more ``ring_clk`` cycles after a counter clear of the node copies the cleared counters; one
+written sooner may be taken before the clear.
 
 Counter reads
 ~~~~~~~~~~~~~
@@ -350,13 +354,15 @@ The node keeps its configuration (suppression enable at the top) on the ring sid
 core after each write, after the ring leaves reset, and after the core leaves reset.
 The core keeps using its previous copy until the new one arrives; after a core reset that copy is the register's
 reset value.
+The core uses the new copy within 30 ``ring_clk`` cycles of the write or of either release.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-flop synchroniser of their own domain.
-Every root and leaf clock gate is enabled while the synchronised reset is active and for one more cycle past its
-release, so every synchronous reset sees clock edges.
+Every root clock gate, and the feed stage's gate, is enabled while the synchronised reset is active and for one
+more cycle past its release, so every synchronous reset sees clock edges.
+Registers behind leaf gates have no reset and keep their contents.
 That extra cycle holds only the gate enables, not the registers' resets.
 While ``test_mode`` is 1 the synchronised resets are held inactive, so scan shift and capture are not disturbed by
 the reset pins.
@@ -418,7 +424,8 @@ One bank
 ~~~~~~~~
 
 Each bank serves one access a cycle.
-Queued writes go first, in the order they were queued, then the oldest waiting read.
+A read goes ahead of the bank's queued writes, except while a waiting commit needs room in that bank.
+Queued writes drain in their order, and every read returns the youngest write to its node.
 
 Free nodes across series
 ~~~~~~~~~~~~~~~~~~~~~~~~

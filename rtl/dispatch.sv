@@ -10,6 +10,7 @@ module dispatch (
   output logic         send,
   output logic [3:0]   disp_valid,
   output logic [121:0] disp_data,
+  output logic         ready,
   output logic         feed_tready,
   output logic         credit_short
 );
@@ -62,15 +63,18 @@ module dispatch (
 
   // Accept a beat only when every partition will hold a credit
   // The beat taken then leaves at the next edge whatever its partition, so the single beat register never overflows.
+  // The synchronised reset asserts without a clock, and the port's ready falls with it.
   always_ff @(posedge clk) begin
     if (reset) begin
-      feed_tready  <= 1'b0;
+      ready        <= 1'b0;
       credit_short <= 1'b1;
     end else begin
-      feed_tready  <= ~initialising_next & (&credit_left);
+      ready        <= ~initialising_next & (&credit_left);
       credit_short <= |credit_missing;
     end
   end
+
+  assign feed_tready = ready & ~reset;
 
   // Drive the link
   always_ff @(posedge clk) begin

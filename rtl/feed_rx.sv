@@ -8,7 +8,7 @@ module feed_rx (
   input  logic [127:0] feed_tdata,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         feed_tvalid,
-  input  logic         feed_tready,
+  input  logic         ready,
   input  logic         send,
   output logic         beat_valid,
   output logic [3:0]   wake,
@@ -17,7 +17,9 @@ module feed_rx (
 
   logic accept;
 
-  assign accept = feed_tvalid & feed_tready;
+  // Take the beat on the ungated ready, since the reset has priority here and its gating would only lengthen the
+  // capture enable
+  assign accept = feed_tvalid & ready;
 
   // Hold the beat until dispatch sends it
   // The wake is decoded from the port in the capture cycle, so the partition sees it one cycle before the update.

@@ -83,6 +83,7 @@ module obe_engine (
   );
 
   // Feed
+  logic         feed_ready;
   logic         send;
   logic [121:0] beat_data;
 
@@ -91,7 +92,7 @@ module obe_engine (
     .reset       (reset),
     .feed_tdata  (feed_tdata),
     .feed_tvalid (feed_tvalid),
-    .feed_tready (feed_tready),
+    .ready       (feed_ready),
     .send        (send),
     .beat_valid  (beat_valid),
     .wake        (disp_wake),
@@ -113,6 +114,7 @@ module obe_engine (
     .send              (send),
     .disp_valid        (disp_valid),
     .disp_data         (disp_data),
+    .ready             (feed_ready),
     .feed_tready       (feed_tready),
     .credit_short      (credit_short)
   );
@@ -206,18 +208,28 @@ module obe_engine (
     end
   end
 
+  // Take the engine number on the ring clock for the top-of-book tag
+  // The chip ties the number and changes it only while both resets are asserted, so the register has no reset or
+  // enable, and the tag registers in u_tob_tx take it across to the core clock with no synchroniser.
+  logic [3:0] engine_number_ring;
+
+  always_ff @(posedge ring_clk) begin
+    engine_number_ring <= ring_in_engine_number;
+  end
+
   // Top-of-book output
   tob_tx u_tob_tx (
-    .clk         (core_clk),
-    .reset       (reset),
-    .test_enable (scan_en),
-    .beat_valid  (store_beat_valid),
-    .beat        (store_beat),
-    .tob_tready  (tob_tready),
-    .tob_tvalid  (tob_tvalid),
-    .tob_tdata   (tob_tdata),
-    .pop         (tob_pop),
-    .busy        (tx_busy)
+    .clk           (core_clk),
+    .reset         (reset),
+    .test_enable   (scan_en),
+    .beat_valid    (store_beat_valid),
+    .beat          (store_beat),
+    .tob_tready    (tob_tready),
+    .engine_number (engine_number_ring),
+    .tob_tvalid    (tob_tvalid),
+    .tob_tdata     (tob_tdata),
+    .pop           (tob_pop),
+    .busy          (tx_busy)
   );
 
   // Counters

@@ -67,10 +67,12 @@ module ring_node #(
   assign frame_response = ring_in_data[45];
 
   // Decode a request for this node
+  // The ring reset stays out of the decode: every state register gives it priority, and the unreset frame register
+  // selects by the frame alone, so that a reset meeting a ring edge drops the frame or lets it leave whole.
   logic hit;
   logic hit_write;
 
-  assign hit       = ring_in_valid & ~ring_reset & ~frame_response & (frame_node == node_id);
+  assign hit       = ring_in_valid & ~frame_response & (frame_node == node_id);
   assign hit_write = hit & frame_write;
 
   // Decode the register
@@ -307,6 +309,7 @@ module ring_node #(
       logic config_send;
       logic config_seen;
       logic suppress_core;
+      logic suppress_sent;
       logic config_toggle;
       logic config_toggle_core;
 
@@ -329,11 +332,14 @@ module ring_node #(
 
       assign config_send = suppress_write | (core_down_previous & ~core_down) | (ring_reset_previous & ~ring_reset);
 
+      // A ring reset clears the toggle, which the core may see move, so the core takes the copy of the last send,
+      // which no reset changes, and keeps its enable until the ring sends again after the release.
       always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
           config_toggle <= 1'b0;
         end else if (config_send) begin
           config_toggle <= ~config_toggle;
+          suppress_sent <= suppress_write ? frame_data[0] : suppress_ring;
         end
       end
 
@@ -351,7 +357,7 @@ module ring_node #(
         end else begin
           config_seen <= config_toggle_core;
           if (config_toggle_core != config_seen) begin
-            suppress_core <= suppress_ring;
+            suppress_core <= suppress_sent;
           end
         end
       end

@@ -7,6 +7,7 @@ module tob_tx (
   input  logic [1:0]        beat_valid,
   input  logic [1:0][106:0] beat,
   input  logic              tob_tready,
+  input  logic [3:0]        engine_number,
   output logic              tob_tvalid,
   output logic [127:0]      tob_tdata,
   output logic              pop,
@@ -119,8 +120,17 @@ module tob_tx (
     end
   end
 
-  assign tob_tvalid = out_valid;
-  assign tob_tdata  = {21'b0, out_data};
+  // Tag every beat with the engine number
+  // The chip ties the number, so the register has no reset or enable and only ever reloads the value it holds.
+  logic [3:0] engine_tag;
+
+  always_ff @(posedge clk) begin
+    engine_tag <= engine_number;
+  end
+
+  // The synchronised reset asserts without a clock, and the valid falls with it
+  assign tob_tvalid = out_valid & ~reset;
+  assign tob_tdata  = {17'b0, engine_tag, out_data};
   assign busy       = out_valid;
 
   // Check the reservation and the pointers

@@ -8,7 +8,6 @@ all: bench place
 
 -include tools/tools.mk
 -include $(sort $(wildcard mk/*.mk))
--include tools/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*

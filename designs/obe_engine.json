@@ -31,8 +31,8 @@
   "bench": {
     "top": "obe_engine_tb",
     "files": [
-      "tb/obe_tb_pkg.sv",
-      "tb/obe_engine_tb.sv"
+      "build/src/tb/obe_tb_pkg.sv",
+      "build/src/tb/obe_engine_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -40,22 +40,22 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=partition_rate +seed=2",
-      "+test=partial +seed=3",
-      "+test=idle",
-      "+test=deep_walks +seed=5",
-      "+test=errors +seed=6",
-      "+test=backpressure +seed=7",
-      "+test=ring +seed=8",
-      "+test=core_reset +seed=9",
-      "+test=ring_reset +seed=10",
-      "+test=races +seed=11",
-      "+test=latency +seed=12"
+      "+test=workload +seed=1 +engine=15",
+      "+test=partition_rate +seed=2 +engine=10",
+      "+test=partial +seed=3 +engine=5",
+      "+test=idle +engine=12",
+      "+test=deep_walks +seed=5 +engine=3",
+      "+test=errors +seed=6 +engine=6",
+      "+test=backpressure +seed=7 +engine=9",
+      "+test=ring +seed=8 +engine=15 +second_engine=10",
+      "+test=core_reset +seed=9 +engine=10",
+      "+test=ring_reset +seed=10 +engine=10 +second_engine=15",
+      "+test=races +seed=11 +engine=15",
+      "+test=latency +seed=12 +engine=0"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/obe_model.py",
+  "model": "build/src/model/obe_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

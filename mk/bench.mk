@@ -3,7 +3,7 @@
 BENCH_DIR ?= $(BUILD)/bench
 
 # Sources of the top
-# A later release is checked from its own design description and its patched copy of rtl/ and tb/. Paths in a
+# The engine's bench comes from the patched copy of tb/ that bench-sources writes. Paths in a
 # description start at the project's root, with build/ for the build folder.
 BENCH_DESIGN ?= designs/obe_engine.json
 RTL_DIR ?= rtl
@@ -22,7 +22,7 @@ BENCH_EXE = $(BENCH_DIR)/V$(BENCH_TOP)
 .PHONY: bench bench-build model-test cases
 
 # Build the bench once
-bench-build:
+bench-build: bench-sources
 	@test -f "$(BENCH_CELLS)" || { echo "missing clock gate model $(BENCH_CELLS) (is FLOW_HOME set?)"; exit 1; }
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -j 2 --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR) \
@@ -49,8 +49,8 @@ bench: bench-build
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-model-test:
-	python3 -m pytest -q model/test_obe_model.py
+model-test: bench-sources
+	python3 -m pytest -q -p no:cacheprovider $(SRC)/model/test_obe_model.py
 
 # Regenerate the directed cases from the model
 cases:

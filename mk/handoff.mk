@@ -18,11 +18,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(GRADES),\
 HANDOFF_SOURCE_obe_partition ?= $(PART)
 HANDOFF_SDC_obe_partition_func ?= constraints/obe_partition.func.sdc
 HANDOFF_SDC_obe_partition_shift ?= constraints/obe_partition.shift.sdc
-# Release 1.4's engine is the ECO'd one, signed off as obe_engine_eco at each grade
-HANDOFF_SOURCE_obe_engine ?= $(BUILD)/obe_engine_eco
-HANDOFF_SIGNOFF_obe_engine ?= $(BUILD)/signoff/obe_engine_eco/report.json
-HANDOFF_SIGNOFF_obe_engine_1ghz ?= $(BUILD)/signoff/obe_engine_eco_1ghz/report.json
-HANDOFF_SPEF_obe_engine ?= $(BUILD)/signoff/obe_engine_eco/parasitics/SS.spef
+HANDOFF_SOURCE_obe_engine ?= $(ENGINE)
 HANDOFF_SDC_obe_engine_func ?= constraints/obe_engine.func.sdc
 HANDOFF_SDC_obe_engine_shift ?= constraints/obe_engine.shift.sdc
 $(foreach run,$(HANDOFF_RUNS),$(eval HANDOFF_SIGNOFF_$(run) ?= $(BUILD)/signoff/$(run)/report.json))

@@ -10,24 +10,20 @@ SIGNOFF_CHECKS := scan-shift reset-xcheck bench-gating
 TOP_LAYOUT ?= $(ENGINE)
 TOP_SDC ?= $(ENGINE_SDC)
 
-# Release 1.4's engine under the own checks: the ECO's layout and constraints, and the patched copy of the sources
-ECO_SRC_DIR = $(BUILD)/eco/src
-ECO_CHECK_SETTINGS = TOP_LAYOUT=$(ECO_ENGINE) TOP_SDC=$(ECO_ENGINE_SDC) RTL_DIR=$(ECO_SRC_DIR)/rtl \
-  TB_DIR=$(ECO_SRC_DIR)/tb BENCH_DESIGN=designs/obe_engine_eco.json
+# The own checks read the benches from the patched copy of tb/
+OWN_CHECK_SETTINGS = TB_DIR=$(SRC)/tb
 
 # Levels, configurations and own checks of the sign-off
-SIGNOFF_BUILDS := final-obe_partition abstract-obe_partition final-obe_engine abstract-obe_engine eco-sources \
-  synth-obe_engine_eco final-obe_engine_eco abstract-obe_engine_eco
+SIGNOFF_BUILDS := final-obe_partition abstract-obe_partition final-obe_engine abstract-obe_engine bench-sources
 # The partition is signed off first, since the engine's check of its levels reads the partition's run, and the two
 # grades of a level go side by side on half the cores each.
-# Release 1.4 signs off the ECO'd engine; release 1.3's engine is built as its start.
-SIGNOFF_LEVELS := obe_partition obe_engine_eco
+SIGNOFF_LEVELS := obe_partition obe_engine
 level_configs = $(foreach grade,$(GRADES),signoff/$(1)$(GRADE_SUFFIX_$(grade)).toml)
 SIGNOFF_CONFIGS := $(foreach level,$(SIGNOFF_LEVELS),$(call level_configs,$(level)))
-SIGNOFF_OWN := signoff-checks-eco eco-checks
+SIGNOFF_OWN := signoff-checks-own own-tests
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 
-.PHONY: signoff-checks signoff-checks-eco eco-checks
+.PHONY: signoff-checks signoff-checks-own own-tests
 
 # Build every level, sign off each level's grades side by side, then run the own checks
 # A failed level or check does not stop the rest, so that one run shows every miss; the target fails at the end. The
@@ -70,18 +66,15 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
 	echo "signoff-checks: every check passed"
 
-# Own checks on release 1.4's engine
-signoff-checks-eco: eco-sources
-	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_SETTINGS)
+# Own checks with the patched benches
+signoff-checks-own: bench-sources
+	$(MAKE) --no-print-directory signoff-checks $(OWN_CHECK_SETTINGS)
 
-# The ECO's own tests: the tag paths at both grades, the netlist against release 1.3's RTL, and the swapped tag bits
-eco-checks: eco-sources
+# The ring's frame registers against the ring reset, and the planted faults of the engine tag and of that proof
+own-tests: bench-sources
 	@failed=; \
-	for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory eco-tag-report GRADE=$$grade || failed="$$failed eco-tag-report-$$grade"; \
-	done; \
-	for check in equiv-obe_engine_eco-release eco-bench-negative; do \
+	for check in ring-reset-frames ring-reset-frames-negative tag-bench-negative; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
-	echo "eco-checks: every check passed"
+	if [ -n "$$failed" ]; then echo "own-tests: failed:$$failed"; exit 1; fi; \
+	echo "own-tests: every check passed"

@@ -34,14 +34,49 @@ report = "build/signoff/obe_partition/report.json"
 # A chain of three engines on one ring, each with its core running traffic
 [[extra_bench]]
 top = "obe_chain_tb"
-files = ["tb/obe_tb_pkg.sv", "tb/obe_chain_tb.sv"]
+files = ["build/src/tb/obe_tb_pkg.sv", "build/src/tb/obe_chain_tb.sv"]
 plusargs = ["+test=chain +seed=21"]
 
 # Bursts of long walks that hold every walk context of every partition at once, each burst of one failure class
 [[extra_bench]]
 top = "obe_contexts_tb"
-files = ["tb/obe_tb_pkg.sv", "tb/obe_contexts_tb.sv"]
+files = ["build/src/tb/obe_tb_pkg.sv", "build/src/tb/obe_contexts_tb.sv"]
 plusargs = ["+test=contexts +seed=31"]
+
+# Sixteen engines numbered 0 to 15 on one ring, each answering only its own requests and tagging its own beats
+[[extra_bench]]
+top = "obe_ring16_tb"
+files = ["build/src/tb/obe_tb_pkg.sv", "build/src/tb/obe_ring16_tb.sv"]
+plusargs = ["+test=ring16 +seed=41"]
+
+# Edges of the resets: a ring reset alone against the core's suppression enable, and rst_n falling between two
+# clock edges with a feed beat offered and with a top-of-book beat waiting
+[[extra_bench]]
+top = "obe_reset_edges_tb"
+files = ["build/src/tb/obe_tb_pkg.sv", "tb/obe_reset_edges_tb.sv"]
+plusargs = ["+test=suppress_ring_reset +seed=51", "+test=feed_reset_edge +seed=52", "+test=tob_reset_edge +seed=53"]
+
+# Planted faults: two engine tag bits swapped, which the runs at engine numbers 10, 5, 6 and 9 must catch, and each
+# reset edge fault as it stood before the mend, which the reset edge bench must catch
+[[fault]]
+patch = "tests/faults/tob_tag_swapped.patch"
+build = "make bench-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/config_reset_send.patch"
+build = "make bench-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/feed_ready_reset.patch"
+build = "make bench-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tob_valid_reset.patch"
+build = "make bench-sources"
+fails = "bench"
 
 # Ports that the locked limits leave out: feed and top of book in shift, scan in func, and the drivers of the rest
 [[timing.port]]
@@ -81,8 +116,8 @@ load_ff = 5
 
 [[allow]]
 what = "constant_output"
-names = ["tob_tdata[107]", "tob_tdata[108]", "tob_tdata[109]", "tob_tdata[110]", "tob_tdata[111]", "tob_tdata[112]", "tob_tdata[113]", "tob_tdata[114]", "tob_tdata[115]", "tob_tdata[116]", "tob_tdata[117]", "tob_tdata[118]", "tob_tdata[119]", "tob_tdata[120]", "tob_tdata[121]", "tob_tdata[122]", "tob_tdata[123]", "tob_tdata[124]", "tob_tdata[125]", "tob_tdata[126]", "tob_tdata[127]"]
-reason = "bits 127 to 107 of a top-of-book beat are unused and driven 0, as the interface specification fixes"
+names = ["tob_tdata[111]", "tob_tdata[112]", "tob_tdata[113]", "tob_tdata[114]", "tob_tdata[115]", "tob_tdata[116]", "tob_tdata[117]", "tob_tdata[118]", "tob_tdata[119]", "tob_tdata[120]", "tob_tdata[121]", "tob_tdata[122]", "tob_tdata[123]", "tob_tdata[124]", "tob_tdata[125]", "tob_tdata[126]", "tob_tdata[127]"]
+reason = "bits 127 to 111 of a top-of-book beat are unused and driven 0, as the interface specification fixes"
 
 [[allow]]
 what = "unread_input"
@@ -96,6 +131,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after the first global placement"
 
 # Crossings
+[[crossing]]
+scheme = "static"
+from = ["engine_number_ring"]
+modes = ["func"]
+reason = "the ring-clock register of the engine number, which the chip ties and changes only while both resets are asserted, so the core's tag register in u_tob_tx only ever loads the value it holds; the path is bounded by the ring-to-core maximum delay"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
@@ -116,8 +157,8 @@ reason = "four-phase request and acknowledge levels of the snapshot and clear ha
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.snapshot_inverted", "u_ring_node.suppress_ring"]
-reason = "the counter snapshot (kept inverted) is held from the core's acknowledge until the next request and read by the ring only once the synchronised acknowledge has marked it ready; the suppression enable is held on the ring side and taken by the core only when the synchronised toggle moves"
+from = ["u_ring_node.snapshot_inverted", "u_ring_node.g_config.suppress_sent"]
+reason = "the counter snapshot (kept inverted) is held from the core's acknowledge until the next request and read by the ring only once the synchronised acknowledge has marked it ready; the copy of the suppression enable that the ring last sent is held on the ring side and taken by the core only when the synchronised toggle moves"
 
 # Power over the workload's full-rate window, as the bench prints it, not over the fill and drain around it;
 # supply feed at the bumps of the plan, on the M9 straps

@@ -49,6 +49,35 @@ bench: bench-build
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Reset edge bench
+# The runs are those of its [[extra_bench]] entry in the engine's configuration, which the planted reset edge
+# faults of the sign-off run through this target.
+RESET_EDGES_DIR := $(BUILD)/bench_reset_edges
+RESET_EDGES_TOP := obe_reset_edges_tb
+RESET_EDGES_RUNS := $(shell python3 -c 'import sys, tomllib; d = tomllib.load(open("signoff/obe_engine.toml", "rb")); \
+  print(" ".join(a.replace(" +", ",").lstrip("+") for b in d["extra_bench"] if b["top"] == "$(RESET_EDGES_TOP)" for a in b["plusargs"]))')
+
+.PHONY: bench-reset-edges
+bench-reset-edges: bench-sources
+	@test -n "$(RESET_EDGES_RUNS)" || { echo "no runs of $(RESET_EDGES_TOP) in signoff/obe_engine.toml"; exit 1; }
+	@test -f "$(BENCH_CELLS)" || { echo "missing clock gate model $(BENCH_CELLS) (is FLOW_HOME set?)"; exit 1; }
+	@mkdir -p $(RESET_EDGES_DIR)
+	verilator --binary --timing -Wno-fatal -j 2 --top-module $(RESET_EDGES_TOP) -Mdir $(RESET_EDGES_DIR) \
+	  $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_RTL) $(SRC)/tb/obe_tb_pkg.sv $(TB_DIR)/$(RESET_EDGES_TOP).sv \
+	  > $(RESET_EDGES_DIR)/build.log 2>&1 || { tail -n 30 $(RESET_EDGES_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(RESET_EDGES_RUNS); do \
+	  log=$(RESET_EDGES_DIR)/$$(echo "$$run" | tr '=,' '_-').log; \
+	  timeout 120 $(RESET_EDGES_DIR)/V$(RESET_EDGES_TOP) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) \
+	    > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "$$run: pass"; \
+	  else \
+	    failed=1; echo "$$run: FAIL, $$log"; grep -m 3 'BENCH FAIL\|ERROR\|Error' $$log | cut -c 1-200 | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
 model-test: bench-sources
 	python3 -m pytest -q -p no:cacheprovider $(SRC)/model/test_obe_model.py
 

@@ -57,7 +57,7 @@ files = ["build/src/tb/obe_tb_pkg.sv", "tb/obe_reset_edges_tb.sv"]
 plusargs = ["+test=suppress_ring_reset +seed=51", "+test=feed_reset_edge +seed=52", "+test=tob_reset_edge +seed=53"]
 
 # Planted faults: two engine tag bits swapped, which the runs at engine numbers 10, 5, 6 and 9 must catch, and each
-# reset edge fault as it stood before the mend, which the reset edge bench must catch
+# reset edge fault as it stood before the mend, which its own run of the reset edge bench must catch
 [[fault]]
 patch = "tests/faults/tob_tag_swapped.patch"
 build = "make bench-sources"
@@ -66,17 +66,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/config_reset_send.patch"
 build = "make bench-sources"
-fails = "bench"
+command = "make bench-reset-edges"
+says = "test=suppress_ring_reset,seed=51: FAIL"
 
 [[fault]]
 patch = "tests/faults/feed_ready_reset.patch"
 build = "make bench-sources"
-fails = "bench"
+command = "make bench-reset-edges"
+says = "test=feed_reset_edge,seed=52: FAIL"
 
 [[fault]]
 patch = "tests/faults/tob_valid_reset.patch"
 build = "make bench-sources"
-fails = "bench"
+command = "make bench-reset-edges"
+says = "test=tob_reset_edge,seed=53: FAIL"
 
 # Ports that the locked limits leave out: feed and top of book in shift, scan in func, and the drivers of the rest
 [[timing.port]]

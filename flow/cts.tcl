@@ -82,8 +82,34 @@ foreach macro [$block getInsts] {
     }
   }
 }
-detailed_placement
 puts "clock buffers: $moved moved off the row ends beside the macros"
+
+# Move the tree's buffers off the rows at the core's top and bottom edges
+# Those rows lie beyond the last M6 strap of one supply and are fed from one side by the M5 straps alone, and two
+# leaf buffers of the bank clocks there drew the partition's worst drop (run 85: 0.43% on VSS at 1 GHz, against
+# 0.4%). Each buffer within an M6 pitch of the edge is moved towards the core until it stands an M6 pitch from it.
+set core [$block getCoreArea]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set edge_keep $::env(GRID_M6_PITCH)
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  set y0 [microns [$cell yMin]]
+  set y1 [microns [$cell yMax]]
+  if {$core_top - $y1 < $edge_keep} {
+    $inst setLocation [$cell xMin] [dbu [expr {$core_top - $edge_keep - ($y1 - $y0)}]]
+    incr moved
+  } elseif {$y0 - $core_bottom < $edge_keep} {
+    $inst setLocation [$cell xMin] [dbu [expr {$core_bottom + $edge_keep}]]
+    incr moved
+  }
+}
+detailed_placement
+puts "clock buffers: $moved moved off the rows at the core's edges"
 
 # Time the ports from the mean arrival of the built tree
 set ::clock_tree_built 1

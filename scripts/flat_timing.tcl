@@ -176,7 +176,7 @@ foreach {side name} $side_names {
   puts $summary [format "flat %s %s tns %.1f ps" $corner $name $tns]
 }
 
-# Read a sign-off report's end points as {end slack_ps port}
+# Read a sign-off report's end points as {end slack_ps port start}
 proc report_ends {report} {
   set handle [open $report]
   set text [read $handle]
@@ -185,7 +185,7 @@ proc report_ends {report} {
   set end ""
   set port 0
   foreach line [split $text "\n"] {
-    if {[regexp {^Startpoint: } $line]} {
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} {
       set port 0
     }
     if {[regexp {\((input|output) port} $line]} {
@@ -194,7 +194,7 @@ proc report_ends {report} {
     if {[regexp {^Endpoint: (\S+)} $line -> name]} {
       set end $name
     } elseif {$end ne "" && [regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
-      lappend ends [list $end [expr {$slack * 1000.0}] $port]
+      lappend ends [list $end [expr {$slack * 1000.0}] $port $start]
       set end ""
       set port 0
     }
@@ -203,14 +203,24 @@ proc report_ends {report} {
 }
 
 # Worst flat slack of a level's end point, as {slack copy}, over each copy of a partition
-# Count only paths from an input port start, because the table gives an end point once for each group, and a ring
-# output register, for one, also ends a crossing from the core.
+# Count only paths from the sign-off path's start, an input port or a register of the level, because the table and the
+# report give an end point once for each group, and a register that ends a crossing, for one, also ends paths of its
+# own clock. A start at a partition's pin continues inside it flat, so such a path counts from every start.
 proc flat_slack {level end side copies {start ""}} {
-  set from [expr {$start ne "" && [string first / $start] < 0 ? [list -from [get_ports $start]] : {}}]
   set escape [list "\[" "\\\[" "\]" "\\\]"]
   set prefixes [expr {$level eq "obe_partition" ? [lmap copy $copies { string cat $copy / }] : [list ""]}]
   set worst ""
   foreach prefix $prefixes {
+    set from {}
+    if {$start ne "" && [string first / $start] < 0 && ![regexp {^u_partition_[0-9]+$} $start]} {
+      if {[llength [get_ports -quiet $start]] && $prefix eq ""} {
+        set from [list -from [get_ports $start]]
+      } elseif {[llength [get_cells -quiet $prefix[string map $escape $start]]]} {
+        set from [list -from [get_cells $prefix[string map $escape $start]]]
+      } else {
+        error "flat timing: start point $start of $level not found"
+      }
+    }
     set name $prefix[string map $escape $end]
     set pins [get_pins -quiet $name]
     if {![llength $pins]} {
@@ -272,8 +282,8 @@ foreach {level check report} $::env(SIGNOFF_REPORTS) {
     error "flat timing: no register end point in $report"
   }
   foreach entry [lrange [lsort -real -index 1 $registers] 0 4] {
-    lassign $entry end signoff_slack
-    set line [lindex [compare $check end $level $end $signoff_slack [flat_slack $level $end $side $copies]] 1]
+    lassign $entry end signoff_slack port start
+    set line [lindex [compare $check end $level $end $signoff_slack [flat_slack $level $end $side $copies $start]] 1]
     puts $line
     puts $summary $line
   }

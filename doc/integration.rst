@@ -9,14 +9,12 @@ Its LEF, Liberty, GDS, netlist, parasitics and constraints come in one hand-off 
 The ports, word formats and register map are given in the *Glaucous-OBE interface*.
 
 Every figure below names the run that gave it, from the table of runs (*Runs*).
-This guide describes release 1.4, whose engine tags every top-of-book beat with its engine number.
-Release 1.4 is a metal-only ECO of release 1.3's routed engine: ``rtl/`` holds release 1.3's design, release 1.4 is
-that design with the patches in ``eco/``, and the engine's hand-off netlist, GDS and Liberty are the ECO'd engine's.
-The partition is release 1.3's.
-The figures are those of run 81, the closing ``make signoff`` from a clean checkout, and release 1.3's figure (runs
-65 and 68) is given beside one where the change matters.
-Release 1.3 kept the RTL, ports and cycle behaviour of release 1.2 and added a 1 GHz speed grade.
-Both levels are laid out again at 1.0 ns on release 1.2's outlines, and the same layouts sign off at 900 MHz
+This guide describes release 1.5, whose engine tags every top-of-book beat with its engine number and whose ports
+and ring behave at the edges of the resets as *Glaucous-OBE interface*, section Resets, states.
+Both levels are laid out from ``rtl/`` on release 1.3's outlines.
+The figures are those of run 88, the closing ``make signoff`` from a clean checkout, and release 1.4's figure (run
+81) is given beside one where the change matters.
+The layouts close at 1.0 ns, and the same layouts sign off at 900 MHz
 (configurations ``obe_partition`` and ``obe_engine``, core clock 1.111 ns) and at 1 GHz (``obe_partition_1ghz`` and
 ``obe_engine_1ghz``, 1.000 ns) (*Glaucous-OBE plan*, section Speed grades).
 
@@ -99,21 +97,21 @@ The engine takes less, and the rest is yours:
 Drop, % of 0.63 V at SS       Limit       VDD           VSS           VDD           VSS
 at 1.25 x load                            900 MHz       900 MHz       1 GHz         1 GHz
 ============================= =========== ============= ============= ============= =============
-partition                     0.5         0.39          0.33          0.43          0.36
-engine grid, at the bumps     2.5         1.71          1.47          1.90          1.63
-engine in total               3.0         2.10          1.80          2.33          2.00
-left to the chip              \-          0.90 (5.7 mV) 1.20 (7.6 mV) 0.67 (4.2 mV) 1.00 (6.3 mV)
+partition                     0.5         0.33          0.33          0.36          0.36
+engine grid, at the bumps     2.5         1.72          1.48          1.91          1.64
+engine in total               3.0         2.05          1.81          2.27          2.01
+left to the chip              \-          0.95 (6.0 mV) 1.19 (7.5 mV) 0.73 (4.6 mV) 0.99 (6.2 mV)
 ============================= =========== ============= ============= ============= =============
 
-At the workload the partition's sign-off gives 0.310% (VDD) and 0.262% (VSS) at 900 MHz and 0.345% and 0.290% at
-1 GHz (run 65), and the engine's 1.368% and 1.178% at 900 MHz (run 68) and 1.517% and 1.307% at 1 GHz (run 65).
-Release 1.2 left 1.01% (VDD) and 1.18% (VSS) to the chip (run 55).
+At the workload the partition's sign-off gives 0.260% (VDD) and 0.262% (VSS) at 900 MHz and 0.290% and 0.291% at
+1 GHz, and the engine's 1.376% and 1.184% at 900 MHz and 1.526% and 1.314% at 1 GHz (run 88).
+Release 1.4 left 0.90% (VDD) and 1.20% (VSS) to the chip at 900 MHz (run 81).
 The engine's figures are those of the sign-off's own drop analysis, which feeds the grid at the bump points of
 ``signoff/obe_engine.toml``, takes each partition at the power of its own grade's sign-off run, injected at the
 partition's middle, and uses the kit's sheet resistance on M7 to M9.
 The project's own drop script, which spreads each partition's current over its supply pins and uses the extraction
-rules' lower resistance on M8 and M9, gives 0.617% (VDD) and 0.538% (VSS) at 900 MHz and 0.686% and 0.597% at
-1 GHz on the same layout (run 68).
+rules' lower resistance on M8 and M9, gives 0.622% (VDD) and 0.559% (VSS) at 900 MHz and 0.690% and 0.621% at
+1 GHz on the same layout (run 88).
 Neither counts the bumps' own resistance or your grid.
 
 Clocks
@@ -185,6 +183,8 @@ Reset          Clock          Alone, it resets
 You may assert either reset alone, and the interface sets no order between the two releases.
 Each domain initialises on its own release, and each ring node sends its configuration to the core whenever either
 side leaves reset.
+During a ring reset alone the core keeps the suppression enable that it last took, and it takes the reset value 1
+from the ring after the release.
 Counter reads give a response with ``error`` set until a snapshot is taken after the reset of either domain.
 
 After ``rst_n`` is released, the partitions clear their headers and thread their free lists, and the top clears its
@@ -194,11 +194,17 @@ after 259 cycles (run 68).
 A ring request is answered from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 No port accepts a transfer while its logic is in reset.
+``feed_tready`` and ``tob_tvalid`` fall with the synchronised reset, within 1 ns of the fall of ``rst_n``, without
+waiting for a ``clk`` edge.
+A ``clk`` edge closer to the fall of ``rst_n`` than that, plus your receiver's setup time, can still make a
+transfer: a feed beat taken there can be lost, and a top-of-book beat taken there is whole.
+Assert ``rst_n`` so that no beat you need is in flight, or count such a beat as lost.
 ``feed_tready`` stays low until the initialisation has ended, so the decoder's first beat is taken in the first cycle
 in which ``feed_tready`` is high.
-``tob_tvalid`` stays low.
 The ring ignores ``ring_in_valid`` until its synchroniser releases and drops any frame in flight, so a frame that
 you send into a ring in reset is lost without a response.
+A frame taken at a ``ring_clk`` edge less than 1 ns after ``ring_rst_n`` falls can still leave, either passed
+unchanged or answered whole, and a write answered there can be lost to the reset.
 
 Register ring
 -------------
@@ -242,22 +248,18 @@ both ends.
 Top-of-book engine tag
 ----------------------
 
-Release 1.4 puts the engine's number in bits [110:107] of every top-of-book beat, so that you can merge the streams
-of all 16 engines onto one input of the trigger block and still tell which engine sent each beat.
-Bits [127:111] stay 0, and no other field, port, latency or rate changes.
+Every top-of-book beat carries the engine's number in bits [110:107], so that you can merge the streams of all 16
+engines onto one input of the trigger block and still tell which engine sent each beat.
+Bits [127:111] stay 0.
 The engine takes ``ring_in_engine_number`` into a register on ``ring_clk`` and from there into a register on its
 core clock, which drives bits [110:107] at the mean clock arrival like the rest of the beat.
 Both registers load at every edge of their clocks, with no reset, so the first beat after a core reset alone, and
 every beat across a ring reset alone, carry the tied number, and the field never changes while a beat waits on
 ``tob_tready``.
-The number must be static while the core clock runs.
+The number must be static while the core clock runs, and ``ring_clk`` must run whenever ``clk`` runs.
 Tie it, and change it only while both ``rst_n`` and ``ring_rst_n`` are low.
-
-The change uses 27 of the engine's 320 spare cells, in eight groups, and no cell moved or was added, so only the
-metal masks of the engine differ from release 1.3's (*Glaucous-OBE plan*, section Top-of-book engine tag).
-The eight flops are on no scan chain: they keep their scan enable and scan input tied low, so in shift they load
-their data like in capture, every chain keeps its length and polarity, and the tag's cells are not tested by scan.
-The crossing from the ring register into the core is static, and release 1.3's 1 ns ring-to-core bound times it.
+The crossing from the ring register into the core is static, and the 1 ns ring-to-core bound times it.
+Both registers are scan flops on the top's chains.
 
 Port timing
 -----------
@@ -303,35 +305,29 @@ Paths between ``clk`` and ``ring_clk`` and from the reset ports carry a maximum 
 At the chip you time the engine with its Liberty views, whose arcs already hold the insertion delay.
 The feed, top-of-book and ring ports have setup and hold arcs or clock-to-output arcs to their clock at every
 corner, except ``feed_tdata[127:124]``, which the engine ignores, and ``tob_tdata[127:111]``, which it drives at 0.
-``tob_tdata[110:107]`` has a clock-to-output arc to ``clk`` like the other top-of-book bits, where release 1.3's
-views had none.
+``tob_tdata[110:107]`` has a clock-to-output arc to ``clk`` like the other top-of-book bits.
 ``rst_n`` and ``ring_rst_n`` have a setup arc only, from the 1.0 ns bound inside.
 ``scan_en`` and ``test_mode`` have no arcs, because the views were written with both at 0.
 
-Against these constraints the engine's worst setup slack at SS is +106.0 ps at 900 MHz and +50.0 ps at 1 GHz, and
-its worst hold slack, at FF, is +6.3 ps at both grades, against +105.8, +49.8 and +13.0 ps in release 1.3 (runs 65
-and 68), all from run 81.
-The worst setup path at 1 GHz runs from ``scan_in[0]`` into partition 0's scan input in ``func``, where ``scan_en``
-is 0 and the path carries no function.
-The partition's timing model keeps a core-clock check on its scan inputs in every mode, so the engine's sign-off
-times them in ``func`` too.
-The worst functional path is ``tob_tready`` into the top-of-book output register, +54.1 ps at 1 GHz and +165.1 ps
-at 900 MHz.
-The worst hold path is release 1.4's ``ring_in_engine_number[2]`` into the engine tag's ring-clock register.
-The partition has +148.2 ps and +37.2 ps of setup slack and +12.2 ps of hold slack.
-Flat timing across both levels finds no negative slack at either grade, and its total negative slack is 0 (run 81):
+Against these constraints the engine's worst setup slack at SS is +94.1 ps at 900 MHz and +33.5 ps at 1 GHz, and
+its worst hold slack, at FF, is +14.0 ps at both grades, against +106.0, +50.0 and +6.3 ps in release 1.4 (run 81),
+all from run 88.
+The worst setup path at both grades runs from ``tob_tready`` into the merge's commit count
+(``u_merge.committed[2]``), whose clock leaf is 80 ps ahead of the register that the port budgets count from.
+The partition has +155.5 ps and +44.5 ps of setup slack and +12.2 ps of hold slack.
+Flat timing across both levels finds no negative slack at either grade, and its total negative slack is 0 (run 88):
 
 ================ ======= ============= ============= ============= ==============
 Worst flat slack Grade   Inside a      Across the    In the top    The top's
                          partition     boundary                    ports
 ================ ======= ============= ============= ============= ==============
-setup at SS      900 MHz +148.2 ps     +238.5 ps     +176.1 ps     +115.5 ps
-setup at SS      1 GHz   +37.2 ps      +127.5 ps     +65.1 ps      +54.1 ps
-hold at FF       both    +12.3 ps      +14.5 ps      +13.0 ps      +6.3 ps
+setup at SS      900 MHz +155.5 ps     +246.5 ps     +203.5 ps     +102.4 ps
+setup at SS      1 GHz   +44.5 ps      +135.5 ps     +92.5 ps      +33.5 ps
+hold at FF       both    +12.2 ps      +67.9 ps      +14.0 ps      +15.9 ps
 ================ ======= ============= ============= ============= ==============
 
 Flat timing counts the top's port budgets from the same register as the engine's sign-off, and each of the top's
-port paths that stays clear of the partitions' pins agrees with the sign-off within 0.04 ps (491 setup and 438 hold
+port paths that stays clear of the partitions' pins agrees with the sign-off within 0.26 ps (494 setup and 448 hold
 end points at SS).
 
 Scan
@@ -340,7 +336,7 @@ Scan
 The engine has full scan in 14 chains, each on one clock, so no chain needs a lockup latch between clocks
 (*Glaucous-OBE plan*, section Scan).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
-The lengths are traced in the final netlists, and run 81 shifted every chain of both levels without a wrong bit:
+The lengths are traced in the final netlists, and run 88 shifted every chain of both levels without a wrong bit:
 
 ============================= ============ ===================== ============
 Chains                        Clock        Registers             Flops each
@@ -348,21 +344,22 @@ Chains                        Clock        Registers             Flops each
 0, 3, 6, 9                    ``clk``      partition 0 to 3      4,500
 1, 4, 7, 10                   ``clk``      partition 0 to 3      4,499
 2, 5, 8, 11                   ``ring_clk`` partition 0 to 3      92
-12                            ``clk``      top                   5,312
-13                            ``ring_clk`` top                   121
+12                            ``clk``      top                   5,316
+13                            ``ring_clk`` top                   126
 ============================= ============ ===================== ============
 
 Chain 3p and 3p + 1 belong to ``u_partition_p``, and chain 3p + 2 is its ring chain.
 Chains 1, 4, 7, 10 and 13 hold an odd number of inversions, so a pattern leaves them inverted; your test program
 must expect the complement at ``scan_out`` of those chains.
-Releases 1.3 and 1.4 keep every chain's length and polarity, and the engine tag's spare flops are on no chain.
-The longest chain, 12, needs 5,312 shift cycles a load, 53.1 us at 10 ns.
+Release 1.5 adds the four tag registers to chain 12 and the engine number's four ring-clock registers and
+``suppress_sent`` to chain 13, and keeps every chain's polarity.
+The longest chain, 12, needs 5,316 shift cycles a load, 53.2 us at 10 ns.
 
 Hold ``scan_en`` and ``test_mode`` at 1 to shift, and run both clocks at 10 ns.
 ``scan_en`` is the test enable of every clock gate, so every gate passes its clock while it is 1.
 ``test_mode`` holds the synchronised resets inactive, so the reset pins cannot disturb shift or capture.
 Both are 0 in operation, and the engine's constraints assume that they change only between test phases.
-Sign-off timed shift at +647.7 ps of setup slack at SS at both grades (run 81).
+Sign-off timed shift at +642.5 ps of setup slack at SS at both grades (run 88).
 
 Power
 -----
@@ -373,21 +370,22 @@ sustained rate, three idle) and idle (no updates).
 The SRAM figures are the macros' Liberty power at the simulated accesses.
 
 ========== ================== ================== ================== ==================
-Load       Standard cells     SRAMs              Total              Total, release 1.2
+Load       Standard cells     SRAMs              Total              Total, release 1.4
            900 MHz / 1 GHz    900 MHz / 1 GHz    900 MHz / 1 GHz    900 MHz
 ========== ================== ================== ================== ==================
-full load  28.07 / 31.01 mW   56.32 / 62.31 mW   84.39 / 93.32 mW   84.85 mW
-partial    11.22 / 12.25 mW   19.90 / 21.81 mW   31.12 / 34.06 mW   31.19 mW
-idle       2.50 / 2.54 mW     2.84 / 2.84 mW     5.34 / 5.38 mW     5.18 mW
+full load  28.92 / 31.91 mW   56.34 / 62.33 mW   85.26 / 94.24 mW   84.39 mW
+partial    11.87 / 12.92 mW   19.91 / 21.82 mW   31.78 / 34.74 mW   31.12 mW
+idle       2.95 / 2.99 mW     2.84 / 2.84 mW     5.79 / 5.83 mW     5.34 mW
 ========== ================== ================== ================== ==================
 
-The figures are at SS, from ``make power`` at each grade on release 1.4's engine in run 81 (release 1.2: run 55).
-In the standard cells idle is 8.91% and partial load 39.98% of full load at 900 MHz, and 8.19% and 39.49% at 1 GHz.
-Release 1.3's TT figures are in *Power and drop* (run 78), and release 1.4 changes power by less than 0.01 mW.
+The figures are at SS, from ``make power`` at each grade in run 88 (release 1.4: run 81).
+In the standard cells idle is 10.21% and partial load 41.05% of full load at 900 MHz, and 9.38% and 40.49% at 1 GHz.
+Idle standard-cell power rose from 2.50 mW (8.91%) in release 1.4 to 2.95 mW with the new layouts; the cause is
+not traced.
 
-The sign-off's own power check gives the engine 158.2 mW at 900 MHz and 175.4 mW at 1 GHz (run 81), at SS
-over the workload's full-rate window, against 158.2 mW in release 1.2 (run 55).
-It counts each partition at the power of its own grade's sign-off run (35.49 and 39.37 mW, run 65), and adds to
+The sign-off's own power check gives the engine 159.1 mW at 900 MHz and 176.5 mW at 1 GHz (run 88), at SS
+over the workload's full-rate window, against 158.2 and 175.4 mW in release 1.4 (run 81).
+It counts each partition at the power of its own grade's sign-off run (35.69 and 39.59 mW, run 88), and adds to
 the SRAMs' Liberty power the full-access power that the specification gives for the drop analysis, 71 mW at
 900 MHz and 78.9 mW at 1 GHz.
 Budget your supply for the figure of your grade, because it is the load at which the drop above was measured.
@@ -395,8 +393,7 @@ Budget your supply for the figure of your grade, because it is the load at which
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff``, one folder a level, and the engine's are
-those of release 1.4's ECO'd engine (``build/obe_engine_eco``).
+``make handoff`` writes the views of both levels into ``build/handoff``, one folder a level.
 You need the engine's folder to place it, and the partition's folder only to re-time the engine with its netlists and
 parasitics.
 
@@ -464,16 +461,12 @@ The check repeats none of the sign-off.
 Open items and estimates
 ------------------------
 
-``obe_partition``, ``obe_partition_1ghz``, ``obe_engine_eco`` and ``obe_engine_eco_1ghz`` give SIGNOFF PASS (run 81),
+``obe_partition``, ``obe_partition_1ghz``, ``obe_engine`` and ``obe_engine_1ghz`` give SIGNOFF PASS (run 88),
 and ``signoff/pending`` is empty: no check of the sign-off is open.
-Every own check of ``make signoff`` passes at both grades on the ECO'd engine, and so do the ECO's own tests
-(run 81).
-Run 82 gives SIGNOFF PASS with ``--release`` for ``obe_partition``, ``obe_partition_1ghz`` and
-``obe_engine_eco_1ghz`` on run 81's build; the run of ``obe_engine_eco`` had not ended when these notes were written.
-The hand-off of release 1.4 is not built: ``make handoff`` stops at the engine's first resolved SDC, because the
-script that writes it wants the sign-off run named after the level (``obe_engine``), and release 1.4's engine is
-signed off as ``obe_engine_eco``.
-Release 1.3's hand-off (run 69) is the last one built, and its engine views lack the tag.
+Every own check of ``make signoff`` passes at both grades (run 88).
+The ``--release`` runs of release 1.5 were not made.
+Run 89 wrote the hand-off on run 87's build, whose layouts and sign-off runs equal run 88's: ``make handoff-check``
+passes in 24 timing sessions, and ``make handoff-check-negative`` fails on every planted fault.
 
 These figures rest on estimates or were not checked:
 
@@ -487,4 +480,5 @@ These figures rest on estimates or were not checked:
 * The clock insertion delays are those of the views, and no chip-level tree has been built against them.
 * A chip that changes an engine number while the ring or the core runs, or ties two engines to one number, is not
   tested.
-* The engine tag's 27 spare cells are on no scan chain, so scan does not test them.
+* The reset edge bench samples the ports at clock edges; how soon after the fall of ``rst_n`` the ports fall is
+  bounded only by the reset ports' 1 ns maximum delay, not measured.

@@ -42,8 +42,10 @@ Port                             Dir    Clock    Function
 
 Both streams follow AXI4-Stream: a beat is transferred on a rising edge of ``clk`` at which ``tvalid`` and
 ``tready`` are both high.
-``feed_tready`` and ``tob_tvalid`` are driven from registers.
-The engine never withdraws ``tob_tvalid`` or changes ``tob_tdata`` while a beat waits for ``tob_tready``.
+``feed_tready`` and ``tob_tvalid`` are driven from registers, each gated by the synchronised reset, so that they
+also fall with an assertion of ``rst_n`` (section Resets).
+Outside a reset the engine never withdraws ``tob_tvalid`` or changes ``tob_tdata`` while a beat waits for
+``tob_tready``.
 
 Scan chains are assigned as follows.
 
@@ -375,6 +377,11 @@ about 260 cycles, and only then grants its 8 dispatch credits.
 The top clears its 512 stored rows, which takes 256 cycles, and only then raises ``feed_tready`` and grants result
 credits.
 Until then ``feed_tready`` is low, so no beat is accepted while the logic behind the port is in reset.
+``feed_tready`` and ``tob_tvalid`` fall with the synchronised reset, which asserts without a clock edge, at most
+1 ns after ``rst_n`` falls (the reset ports' maximum delay).
+A transfer can still be made at a ``clk`` edge that comes less than that delay and the receiver's setup time after
+the fall of ``rst_n``.
+A feed beat transferred there can be lost, and a top-of-book beat transferred there leaves whole.
 The first feed beat may arrive in the first cycle in which ``feed_tready`` is high.
 
 ``ring_rst_n`` alone resets every ring node and its configuration to the reset values above, ignores
@@ -382,9 +389,12 @@ The first feed beat may arrive in the first cycle in which ``feed_tready`` is hi
 On a chain, a ring reset of one engine drops the frames inside that engine and every frame that reaches it while
 its reset is active, whichever engine the frame is for.
 The nodes clear their valid registers at the first ``ring_clk`` edge after ``ring_rst_n`` falls, so the frame that
-stands on ``ring_out`` when ``ring_rst_n`` falls still reaches the next engine, unchanged; when ``ring_rst_n`` falls
-within a setup time of an edge, the frame behind it can leave unchanged too.
-No frame leaves a resetting engine changed.
+stands on ``ring_out`` when ``ring_rst_n`` falls still reaches the next engine, unchanged.
+When ``ring_rst_n`` falls less than 1 ns before an edge (the reset ports' maximum delay), the frames taken at that
+edge can leave too, each passed unchanged or answered whole by its node as without the reset.
+A write answered there can be lost to the reset.
+No frame leaves a resetting engine with a response mixed from its request, because the node's frame registers
+select by the frame alone and only its valid register takes the reset.
 ``ring_out_valid`` of that engine then stays low until the frames sent after the release arrive.
 The other engines of the chain are not disturbed: they answer and pass frames as before, and a frame that has
 already passed the reset engine reaches the end of the chain.

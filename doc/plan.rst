@@ -230,9 +230,9 @@ engine stays five ring cycles for every frame and frames keep their order and sp
 
 The ring reset drops a frame by clearing the nodes' valid registers, as before; the side registers have no reset,
 because they matter only beside a valid frame.
-The engine number is compared in every ring cycle and not registered, and release 1.4 also registers it on the
-core clock (section Top-of-book engine tag), so the chip may change it only while both ``ring_rst_n`` and ``rst_n``
-are asserted.
+The engine number is compared in every ring cycle and not registered, and the top also registers it for the
+top-of-book tag (section Top-of-book engine tag), so the chip may change it only while both ``ring_rst_n`` and
+``rst_n`` are asserted.
 The 25 side registers are scan flops on chain 13, the top's ring-clock chain, which grows from 96 to 121 flops.
 
 Latency
@@ -395,13 +395,32 @@ what they hold as it was.
 Configuration crosses from the ring to the core by a toggle handshake with a synchronised toggle.
 The ring side holds the configuration (the suppression enable at the top) and moves the toggle after each write,
 after the ring leaves reset and after the core leaves reset.
+At each move it also loads ``suppress_sent``, the value sent, which has no reset, and the core takes that copy when
+it sees the toggle move.
+A ring reset clears the toggle, which the core can see move, so the core then takes the last value sent, which it
+already holds, and keeps its enable until the ring sends again after the release.
 A core reset alone clears the core's copy of the toggle and its copy of the configuration, so after the release the
-core sees the toggle differ and takes the ring's held configuration, and the send at the core's release takes the
-same value again.
+core sees the toggle differ and takes the last value sent, and the send at the core's release takes the ring's
+held configuration.
+The snapshot and clear handshakes are four-phase, and a ring reset only lowers their requests, which the core never
+takes as a command.
 A configuration write during a core reset is held on the ring side, answered, and taken by the core after the
 release, as *Glaucous-OBE interface* (section Configuration crossing) specifies.
 Counters cross from the core to the ring by a request and acknowledge handshake with a held snapshot, only on a
 write to the snapshot register.
+
+The synchronised reset asserts as soon as ``rst_n`` falls, but the registers take it at the next edge, so
+``feed_tready`` and ``tob_tvalid`` are each gated by it after their register, and no transfer is offered from the
+fall of ``rst_n`` on.
+The dispatch's own capture enable uses the ungated ready, since the feed stage gives the reset priority.
+In each ring node the decode of a request for the node leaves the ring reset out.
+The 48 frame flops have no reset and select between the response and the passed frame by the frame alone, and only
+``ring_out_valid`` takes the reset, so a reset that meets a ring edge drops the frame or lets it leave whole, never
+mixed.
+Every state register of the node gives the reset priority of its own.
+``make ring-reset-frames`` proves on the engine's RTL, the four partitions included, that the next value of every
+node's frame register and of the top's engine field and mark beside them is the same with ``ring_rst_n`` high and
+low, for every input and present state.
 
 Scan
 ----
@@ -601,19 +620,16 @@ The released layouts carry no such change.
 Top-of-book engine tag
 ----------------------
 
-The chip merges the top-of-book streams of its 16 engines onto one input of the trigger block, so release 1.4 puts
-the engine's number, ``ring_in_engine_number[3:0]``, in bits [110:107] of every top-of-book beat.
-Bits [127:111] stay 0, and every other field, port, latency and rate is that of release 1.3.
-The change is a metal-only ECO of release 1.3's routed engine on its spare cells, and the partition does not change.
-``rtl/`` keeps release 1.3's design, and the RTL, bench and reference model changes are patches in ``eco/``, which
-``make eco-sources`` applies to a copy in ``build/eco/src``.
+The chip merges the top-of-book streams of its 16 engines onto one input of the trigger block, so every top-of-book
+beat carries the engine's number, ``ring_in_engine_number[3:0]``, in bits [110:107].
+Bits [127:111] stay 0, and every other field, port, latency and rate is unchanged by the tag.
 
-In the patched RTL the top takes the number into a 4-bit register on ``ring_clk``, ``engine_number_ring``, and
-``tob_tx`` holds it in a second 4-bit register, ``engine_tag``, on the clock of its output register.
+The top takes the number into a 4-bit register on ``ring_clk``, ``engine_number_ring``, and ``tob_tx`` holds it in
+a second 4-bit register, ``engine_tag``, on the clock of its output register.
 Neither has a reset or an enable, and ``tob_tx`` drives ``tob_tdata`` as ``{17'b0, engine_tag, out_data}``.
 The first register loads at every ring clock edge, and the second at every edge of the top's root-gated clock.
 The number is static while the core clock runs, so the tag never changes once loaded, and ``tob_tdata`` keeps its
-value while a beat waits on ``tob_tready`` exactly as before.
+value while a beat waits on ``tob_tready``.
 
 The tag's value in the first beat after each kind of start is as follows:
 
@@ -635,101 +651,14 @@ This is a static crossing: the chip ties the number and may change it only while
 ``ring_rst_n`` are asserted.
 A change while the core runs would reach the four tag flops at different edges and could change a beat that waits
 on ``tob_tready``, and a change during a core reset alone would break the ring's compare, so both resets are needed.
-The crossing runs from a ring-clock register, so release 1.3's constraints already bound it by the 1 ns ring-to-core
-maximum delay, and the ECO needs no constraint of its own.
-Taking the port straight into the core flops would have needed a false path, because a 1 ns bound cannot be met
-after the ring inputs' 5 ns budget, and the sign-off wants every crossing bounded (*Engine tag ECO*).
-The patched bench asserts that the number never changes while either reset is released, and the sign-off's crossing
-check takes the four ring registers under the ``static`` scheme with that reason.
+The crossing runs from a ring-clock register, so the ring-to-core maximum delay of 1 ns bounds it.
+Taking the port straight into the core flops would need a false path, because a 1 ns bound cannot be met after the
+ring inputs' 5 ns budget, and the sign-off wants every crossing bounded.
+The bench asserts that the number never changes while either reset is released, and the sign-off's crossing check
+takes ``engine_number_ring`` under the ``static`` scheme with that reason.
 
-Spares
-~~~~~~
-
-Each bit uses two spare groups, named as registers in ``eco/obe_engine_tob_tag.txt``, one near the engine number's
-port buffers at the south edge and one in the channel near the top-of-book output.
-A spare flop has only an inverted output, so each group's inverter restores the polarity.
-In the ring group the port reaches the flop through the group's two NOR gates, each with B left tied low, because the
-ports' hold budget of 0 ps left the flops nearest the port 9 ps short; the group's buffer drives the 100 to 166 um to
-the tag flop.
-The output registers sit in the horizontal channel at x = 181 to 198 um and the top-of-book pins on the east edge at
-y = 194 um, behind the buffer of each port.
-Only group 22 lies east of the registers, so the other three tag flops use the nearest groups in the channel, about
-150 um from the port buffers, and each of those adds the group's buffer to drive the long wire.
-The release 1.3 cells of the four bits stay in place: the port buffers ``_21759_`` to ``_21762_`` take the tag in
-place of the tie net that drove them.
-
-=== ===== =============== ===================================== ============== ===================================== ======
-Bit Port  Ring group (um) Ring clock leaf (register)            Tag group (um) Core clock leaf (register)            Output
-=== ===== =============== ===================================== ============== ===================================== ======
-0   [107] 4 (133, 118)    ``clknet_leaf_10_ring_clk``           22 (205, 192)  ``clknet_leaf_50``                    81 um
-                          (``u_ring_reset_sync.stage2``)                       (``u_tob_tx.out_data[103]``)
-1   [108] 3 (131, 98)     ``clknet_leaf_10_ring_clk``           16 (129, 194)  ``clknet_leaf_17``                    156 um
-                          (``u_core_reset_status_sync.stage1``)                (``u_dispatch.disp_valid[1]``)
-2   [109] 1 (130, 46)     ``clknet_leaf_14_ring_clk``           18 (138, 201)  ``clknet_leaf_59``                    153 um
-                          (``u_ring_node.scratch[24]``)                        (``u_tob_store.compare_result[130]``)
-3   [110] 0 (132, 46)     ``clknet_leaf_13_ring_clk``           14 (127, 200)  ``clknet_leaf_20``                    162 um
-                          (``u_ring_node.ring_out_data[46]``)                  (``u_merge.in_data[218]``)
-=== ===== =============== ===================================== ============== ===================================== ======
-
-Each ring group uses its flop, two NORs, inverter and buffer, and each tag group its flop and inverter, with the
-buffer in groups 16, 18 and 14: 27 spares are used and 293 of the engine's 320 are left.
-Group 2 stays free, because the spare ECO test uses it.
-Before the stage, ``scripts/check_eco_start.py`` checks in release 1.3's netlist that each of the four port buffers
-drives its port from a tie-low net, so a rebuild that named other cells ``_21759_`` to ``_21762_`` stops the ECO.
-
-Every ring flop joins the ring clock leaf of the ring node's registers nearest to it, like the ring registers on the
-other ring input ports.
-Every tag flop joins the leaf of the root-gated clock nearest to it, behind no leaf gate.
-The tag registers drive ports, so they must be clocked at the level's mean arrival, as every port register is.
-A leaf behind a leaf gate would load only when its group loads, and the free-running branch clocks its registers
-near the root, 400 ps ahead of the mean.
-At SS on the ECO's extraction the four tag flops are clocked at 621.4 to 632.2 ps against the mean of 628.5 ps, so
-the port-register skew limit (5% of the period) holds.
-
-In scan shift the used flops keep their scan enable and scan input on the group's tie, so they load their data at
-every shift edge, as in capture, and they are on no chain.
-The chains, their lengths and the scan shift bench are unchanged, and the 27 cells of the tag are not tested by
-scan, which is listed as a weakness.
-A splice into chains 12 and 13 in metal would add QN-to-SI hops that release 1.3's hold repair never saw, with no
-hold buffer left to add in the metal layers, and would change the chains that the scan checks trace from the stitch,
-so the tag stays off the chains in this release.
-A stuck tag bit still shows at the port in every beat, which the functional bench checks.
-
-Timing
-~~~~~~
-
-The tag paths are register to port, with the output budget of 500 ps from the mean clock arrival.
-On the ECO's extraction, with the flow's timer at SS for setup and FF for hold:
-
-===== ============= =============== =========
-Port  Setup, 1.0 ns Setup, 1.111 ns Hold
-===== ============= =============== =========
-[107] +181.6 ps     +292.6 ps       +86.3 ps
-[108] +142.7 ps     +253.7 ps       +96.7 ps
-[109] +161.0 ps     +272.0 ps       +100.4 ps
-[110] +143.8 ps     +254.8 ps       +100.2 ps
-===== ============= =============== =========
-
-The ring-to-core paths into the tag flops meet the 1 ns bound by 706.4 ps or more, and the ports into the ring
-flops have +5.9 to +22.4 ps of hold at FF and 4.77 ns of setup to spare.
-The largest slew on the new nets is 215 ps, at the far end of a ring group's buffer, against the library's 320 ps.
-Three earlier choices missed (*Engine tag ECO*): the groups' inverters alone drove the 150 um wires at 342 to 378 ps
-of slew, group 22's AND-OR as a repeater cost bit 2 its setup (-1.9 ps at 1.0 ns), and the ports taken into the core
-flops left those crossings unbounded.
-The level's worst setup does not move by more than 0.2 ps, and its worst hold, +13.0 ps in release 1.3, is now the
-port path into a ring flop, +5.9 ps in the flow's timer.
-
-The change file names release 1.3's synthesised cells (``_21759_``) and registers, which ``make`` rebuilds with the
-same names from the same sources, and the stage stops on a name it cannot find.
-
-Release 1.4 is signed off by ``signoff/obe_engine_eco.toml`` and ``signoff/obe_engine_eco_1ghz.toml``, with the
-engine's locked limits of each grade, the patched bench and RTL copies, and the partition's views as its macro.
-Their ``[frozen]`` table holds the ECO to release 1.3's ``6_final.def`` in the base layers, the pins and the outline.
-``make signoff`` builds release 1.3's engine, runs the stage on it (``build/obe_engine_eco``), and signs off the
-partition and the ECO'd engine at both grades, with the own checks on the ECO'd engine.
-The ECO's hand-off netlist has the four tag flops driving ``tob_tdata[110:107]`` through their inverters and
-buffers, and its Liberty gives those outputs a ``clk`` arc as for the other top-of-book bits, where release 1.3's had
-none, and ``ring_in_engine_number`` a setup and hold arc to ``ring_clk``, as before.
+The tag registers drive ports, so they are clocked at the level's mean arrival like every port register, and they
+are scan flops on the top's chains like the rest of the top's registers.
 
 Power grid and IR
 -----------------
@@ -938,19 +867,20 @@ fewer than at 1.111 ns.
 The cells moved by 1.1%, so the partition keeps release 1.2's outline, at 54.3% utilisation at the floorplan, and the
 engine keeps its outline, channels, bumps and grid.
 
-The layouts of the closing sign-off (run 55) hold these cells, spare cells apart from the logic:
+With the engine tag and the reset edge mends the partition synthesizes to 31,962 logic cells and the top to 13,254.
+The layouts of release 1.5's closing sign-off (run 88) hold these cells, spare cells apart from the logic:
 
 =============== ============ ============ ============ ============================== ==================
 Level           Logic cells  Placed cells Spare cells  Outline (die)                  Utilisation
 =============== ============ ============ ============ ============================== ==================
-partition       31,724       46,829       640 (1.37%)  122.85 x 184.68 um             54.2% placed, 60.8%
-                                                                                      routed
-engine top      13,311       23,995       320 (1.33%)  282.15 x 383.40 um             \-
+partition       31,962       47,784       640 (1.34%)  122.85 x 184.68 um             54.3% at the floorplan,
+                                                                                      60.9% routed
+engine top      13,254       24,004       320 (1.33%)  282.15 x 383.40 um             \-
 =============== ============ ============ ============ ============================== ==================
 
 Logic cells are the synthesis count, and placed cells those of the routed level with the tree, repair and port
 buffers, spares and tap cells apart.
-Over the engine, the logic cells add up to 140,207 and the placed cells with spares to 214,191, against the
+Over the engine, the logic cells add up to 141,102 and the placed cells with spares to 215,140, against the
 requirements' estimate of about 112,000 placed cells.
 
 Protocol models
@@ -1079,12 +1009,12 @@ scan shift              ``make scan-shift``     a pattern through every chain of
 reset in four states    ``make reset-xcheck``   no control output unknown after reset, RTL and final netlists
 ======================= ======================= ================================================================
 
-``make signoff`` builds both levels to GDS from ``rtl/``, makes release 1.4's engine from release 1.3's by the
-ECO stage, writes the views, runs the command on the partition's two grades side by side and then on the ECO'd
-engine's, with the figures recorded, and then runs these scripts on the ECO'd engine, flat timing, power and the drop
-once for each grade.
-``make eco-checks`` adds the ECO's own tests: the tag paths at both grades, the final netlist against release 1.3's
-RTL (which must differ), and the bench with two tag bits swapped (which must fail).
+``make signoff`` builds both levels to GDS from ``rtl/``, writes the views, patches the benches
+(``make bench-sources``), runs the command on the partition's two grades side by side and then on the engine's,
+with the figures recorded, and then runs these scripts, flat timing, power and the drop once for each grade.
+It ends with the project's own tests: the proof that no frame register of the ring takes its next value from the
+ring reset (``make ring-reset-frames``, see section Clocks, gating and resets), the same proof on a planted fault,
+which must fail, and the bench with two tag bits swapped, which must fail.
 ``make handoff`` gathers the GDS, LEF, Liberty for SS, TT and FF, netlist, the sign-off's SPEF and plain SDC for
 each speed grade of both levels in ``build/handoff``.
 
@@ -1133,3 +1063,11 @@ The latency table, the partition's rate bound at 12 contexts, the one-cycle forw
 idle power per cycle are therefore those of release 1.2.
 The engine's rate (one update a cycle) and the partition's rate per cycle are unchanged, so both grow by 11% in
 updates per second at 1 GHz.
+
+Release 1.4 added the engine tag as a metal-only ECO of release 1.3's routed engine, with the RTL as a patch in
+``eco/``.
+Release 1.5 takes the tag into ``rtl/`` and mends three faults at the edges of the resets (section Clocks, gating
+and resets): the core's copy of the suppression enable across a ring reset alone, ``feed_tready`` and
+``tob_tvalid`` between the fall of ``rst_n`` and the next edge, and the ring reset in the node's decode.
+Both levels are laid out again from ``rtl/`` on release 1.3's outlines.
+Release 1.4's change file, stage include, patches and configurations stay in ``eco/`` and run at commit 94a64a9.

@@ -8,7 +8,7 @@ places four partitions around a spine of top logic.
 A release is named by two commits.
 The figures' commit holds the design, flow and sign-off files that gave the release's figures, and the release commit
 adds its documents.
-The commits between the two change only documents, records and ``runs/signoff.csv``.
+The commits between the two change only documents, records, ``runs/signoff.csv`` and CI.
 The repository holds no tags.
 
 ======= =============== ============== ================================================= ========================
@@ -24,7 +24,52 @@ Release Figures' commit Release commit Runs                                     
                                        hand-off)                                         at both grades
 1.4     514480c         c36aea7        81 (``make signoff``), 82 (``--release``,         both levels SIGNOFF PASS
                                        hand-off)                                         at both grades
+1.5     d862fec         @REL@        88 (``make signoff``), 89 (hand-off)              both levels SIGNOFF PASS
+                                                                                         at both grades
 ======= =============== ============== ================================================= ========================
+
+Release 1.5
+-----------
+
+Release 1.5 mends three faults at the edges of the resets that release 1.4 had, and lays out both levels again from
+``rtl/``, which now holds the engine tag.
+
+* A ring reset alone cleared the configuration toggle while it set the ring's suppression enable to 1, so the core,
+  seeing the toggle move, took 1 during the ring reset.
+  The ring now keeps a copy of the value it last sent (``suppress_sent``), which no reset changes, and the core
+  takes that copy.
+* ``feed_tready`` and ``tob_tvalid`` stayed high until the first ``clk`` edge after ``rst_n`` fell, so a beat could
+  be transferred into or out of a resetting engine.
+  Both are now gated by the synchronised reset, which asserts without a clock edge.
+* The ring node's decode held the ring reset, so the unreset frame flops could take a frame mixed from a response
+  and its request when the reset met a ring edge.
+  The decode now selects by the frame alone, and only the valid flop takes the reset.
+
+The interface specification states the edge windows that remain (section Resets), and nine statements of it were
+corrected or added (sections Resets, One bank, Partition ports, Registers of the top, Configuration crossing,
+Counter reads, Update beat and Top-of-book beat).
+A new bench, ``obe_reset_edges_tb``, gives each of the first two faults a run (three runs, the second fault at both
+ports), and ``make ring-reset-frames`` proves with the equivalence checker that no frame register of the ring takes
+its next value from the ring reset.
+Each run and the proof fail on release 1.4's RTL, and each fault is kept in ``tests/faults/`` and planted by the
+engine's sign-off.
+The tag's registers are now RTL registers on the top's scan chains, which answers the scan gap of release 1.4.
+The partition's tree stage keeps clock buffers off the rows at the core's top and bottom edges, which the first
+relayout's drop needed (*Reset edges of the engine's ports and ring*).
+
+Release 1.4's change file, stage include, patches, design files and configurations stay in ``eco/`` and
+``tools/eco.mk``, outside the build, and run at commit 94a64a9.
+
+Run 88 is ``make signoff`` from a clean checkout of commit d862fec with the locked limits beside it.
+It gives SIGNOFF PASS for ``obe_partition``, ``obe_partition_1ghz``, ``obe_engine`` and ``obe_engine_1ghz``, and every
+own check passes at both grades, with the ring reset proof and its negative and the swapped tag bits.
+The engine has +94.1 ps of setup at 900 MHz and +33.5 ps at 1 GHz and +14.0 ps of hold (release 1.4: +106.0, +50.0 and
++6.3 ps), and the partition +155.5, +44.5 and +12.2 ps.
+The engine's sign-off power is 159.1 and 176.5 mW, and the drop of the hierarchy at 1.25 times is 2.05% and 2.27% at
+worst.
+Run 87, the same from commit c17b97a, had failed only its own flat timing, on a comparison of two different paths
+into one register, which commit d862fec mends (*Reset edges of the engine's ports and ring*).
+The ``--release`` runs were not made.
 
 Release 1.4
 -----------

@@ -15,13 +15,14 @@ Release Figures' commit  Release commit   Runs
 1.2     1b64d22          552a140          55 (``make signoff``), 58 (``--release`` and hand-off)
 1.3     fe49ff7          cb96a74          65 and 68 (``make signoff``), 69 (``--release`` and hand-off)
 1.4     514480c          c36aea7          81 (``make signoff``), 82 (``--release`` and hand-off)
+1.5     d862fec          @RELEASE@          88 (``make signoff``), 89 (hand-off)
 ======= ================ ================ ================================================================
 
 The figures' commit holds the design, flow and sign-off files that gave a release's figures, and the release commit
 adds its documents; the commits between them change only documents, records and ``runs/signoff.csv``.
 Release 1.1's top is built from release 1.0's routed top, so its figures' commit rebuilds both releases' layouts.
-From release 1.2 on, both levels are built from ``rtl/`` with the whole flow, and release 1.4's engine is made from
-release 1.3's by the ECO stage.
+From release 1.2 on, both levels are built from ``rtl/`` with the whole flow; release 1.4's engine was made from
+release 1.3's by the ECO stage, whose files stay in ``eco/`` and run at commit 94a64a9.
 
 Layout runs
 -----------
@@ -81,12 +82,22 @@ Run  Commit   Level         Stage         Cells   WNS     TNS     Hold   Overflo
 81   514480c  obe_partition sign-off      32,081  +37.2   0       +12.2  0        0      22,688     release 1.4 (1 GHz, PASS)
 81   514480c  obe_engine    ECO sign-off  13,378  +106.0  0       +6.3   0        0      108,176    release 1.4 (900 MHz, PASS)
 81   514480c  obe_engine    ECO sign-off  13,378  +50.0   0       +6.3   0        0      108,176    release 1.4 (1 GHz, PASS)
+84   cdb7c92  obe_engine    sign-off      \-      +31.1   0       +12.2  0        0      108,176    reset edges (1 GHz, timing only, earlier feed capture)
+85   cdb7c92  obe_engine    sign-off      13,254  +17.9   0       +11.6  0        0      108,176    reset edges (1 GHz, timing only)
+85   cdb7c92  obe_partition sign-off      31,962  +44.5   0       +12.2  0        0      22,688     reset edges (1 GHz, open on ir)
+86   c17b97a  obe_engine    sign-off      13,254  +33.5   0       +14.0  0        0      108,176    reset edges (1 GHz, timing only)
+88   d862fec  obe_partition sign-off      31,962  +155.5  0       +12.2  0        0      22,688     release 1.5 (900 MHz, PASS)
+88   d862fec  obe_partition sign-off      31,962  +44.5   0       +12.2  0        0      22,688     release 1.5 (1 GHz, PASS)
+88   d862fec  obe_engine    sign-off      13,254  +94.1   0       +14.0  0        0      108,176    release 1.5 (900 MHz, PASS)
+88   d862fec  obe_engine    sign-off      13,254  +33.5   0       +14.0  0        0      108,176    release 1.5 (1 GHz, PASS)
 ==== ======== ============= ============= ======= ======= ======= ====== ======== ====== ========== ==============================
 
 Rows of release 1.1's top and of release 1.4's engine carry ``ECO`` in the stage and are judged by
-``signoff/obe_engine_eco.toml`` of their release (and ``_1ghz``); run 36's slack is the flow's own.
+``signoff/obe_engine_eco.toml`` of their release (and ``_1ghz``, in ``eco/`` from release 1.5 on); run 36's slack is
+the flow's own.
 Release 1.4's engine counts the logic cells of its patched RTL as synthesised, while its layout keeps release 1.3's
 13,237 with 27 spares wired.
+Rows marked "timing only" are ``signoff run --only timing`` on the working build.
 Cells are logic cells as sign-off's size check counts them, and the area is the die once a layout exists, the
 synthesised cell and macro area before.
 Synthesis slack is the report's, with ideal clocks and wires by fan-out, before any buffering.
@@ -253,4 +264,19 @@ Run  Commit   Result
               ``obe_engine_eco_1ghz``, ``obe_engine_eco`` not ended when recorded; ``make handoff`` stopped at the
               engine's first SDC, whose script wants a sign-off run named ``obe_engine`` (engine tag ECO)
 83   1800981  ``bash .ci/run`` in a fresh clone with an empty HOME, alongside run 82: 21 passed, 0 failed, 12 min 25 s
+84   cdb7c92  both levels laid out from the mended RTL (before its feed capture change); the engine meets 1 GHz by
+              +31.1 ps on ``feed_tvalid`` into the feed capture (reset edges)
+85   cdb7c92  the feed stage captures on the ungated ready: the feed path +105.5 ps, engine +17.9 ps on ``tob_tready``;
+              ``obe_partition`` SIGNOFF PASS, ``obe_partition_1ghz`` fails ``ir`` (VSS 0.4327%); the engine's
+              crossings, structure and bench pass; the bench, the reset edge bench and the frame proof fail on
+              release 1.4's RTL and pass on the mended RTL (reset edges)
+86   c17b97a  clock buffers kept off the partition's edge rows: drop 0.291% at 1 GHz, engine +33.5 ps (reset edges)
+87   c17b97a  ``make signoff`` in a fresh clone with an empty build: all four configurations SIGNOFF PASS, flat timing
+              fails on a comparison of two different paths into ``suppress_core`` (reset edges)
+88   d862fec  ``make signoff`` in a fresh clone with an empty build: ``obe_partition``, ``obe_partition_1ghz``, ``obe_engine`` and
+              ``obe_engine_1ghz`` SIGNOFF PASS, every own check and own test passes at both grades, figures equal to run
+              87's; ``runs/signoff.csv`` recorded (reset edges)
+89   c17b97a  on run 87's build: ``make handoff`` (24 plain SDCs), ``make handoff-check`` PASS (24 timing
+              sessions), ``make handoff-check-negative`` fails on every planted fault; run 87's layouts equal run 88's
+              byte for byte (reset edges)
 ==== ======== =========================================================================================================

@@ -24,7 +24,7 @@ Release Figures' commit Release commit Runs                                     
                                        hand-off)                                         at both grades
 1.4     514480c         c36aea7        81 (``make signoff``), 82 (``--release``,         both levels SIGNOFF PASS
                                        hand-off)                                         at both grades
-1.5     d862fec         @REL@        88 (``make signoff``), 89 (hand-off)              both levels SIGNOFF PASS
+1.5     d862fec         6bf57e3        88 (``make signoff``), 89 (hand-off)              both levels SIGNOFF PASS
                                                                                          at both grades
 ======= =============== ============== ================================================= ========================
 

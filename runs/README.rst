@@ -15,7 +15,7 @@ Release Figures' commit  Release commit   Runs
 1.2     1b64d22          552a140          55 (``make signoff``), 58 (``--release`` and hand-off)
 1.3     fe49ff7          cb96a74          65 and 68 (``make signoff``), 69 (``--release`` and hand-off)
 1.4     514480c          c36aea7          81 (``make signoff``), 82 (``--release`` and hand-off)
-1.5     d862fec          @RELEASE@          88 (``make signoff``), 89 (hand-off)
+1.5     d862fec          6bf57e3          88 (``make signoff``), 89 (hand-off)
 ======= ================ ================ ================================================================
 
 The figures' commit holds the design, flow and sign-off files that gave a release's figures, and the release commit

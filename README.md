@@ -21,7 +21,7 @@ enable, `feed_tready` and `tob_tvalid` between the fall of `rst_n` and the next 
 the ring node's decode) and lays out both levels again from `rtl/`, which now holds the engine tag.
 Run 88, `make signoff` from a clean checkout of commit d862fec with the locked limits beside it, gives SIGNOFF PASS for
 `obe_partition`, `obe_partition_1ghz`, `obe_engine` and `obe_engine_1ghz`, and every check of the project's own passes at both grades.
-The figures' commit is d862fec, and the release commit is @RELEASE@; the commits between them change only documents, records and `runs/signoff.csv`.
+The figures' commit is d862fec, and the release commit is 6bf57e3; the commits between them change only documents, records and `runs/signoff.csv`.
 Release 1.4's metal-only ECO (change file, stage include, patches and configurations) stays in `eco/` and `tools/eco.mk`, outside the build and CI, and runs at commit 94a64a9.
 *Glaucous-OBE release notes* give the history, and *Reset edges of the engine's ports and ring* the record of this release.
 
